@@ -1,0 +1,268 @@
+// March C- memory BIST over the three drain-buffer SRAMs, started from the TAP or the register port
+module ldr_mbist (
+  input  logic         clk,
+  input  logic         rst_sync_n,
+  input  logic         ahb_req_valid,
+  input  logic [2:0]   ahb_req_select,
+  output logic         ahb_req_done,
+  output logic         ahb_req_ok,
+  input  logic         tap_req_valid,
+  input  logic [2:0]   tap_req_select,
+  output logic         tap_req_done,
+  output logic         tap_req_ok,
+  input  logic         buffer_free,
+  output logic         busy,
+  output logic [2:0]   sram_ce,
+  output logic         sram_we,
+  output logic [7:0]   sram_addr,
+  output logic [767:0] sram_wdata,
+  input  logic [767:0] sram_rdata,
+  output logic         status_done,
+  output logic         status_fail,
+  output logic [1:0]   status_fail_sram,
+  output logic [7:0]   status_fail_addr,
+  output logic         status_refused,
+  output logic         status_from_tap,
+  output logic         event_done,
+  output logic         event_fail
+);
+
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = 768 / GROUP_BITS;
+  localparam int GROUPS_PER_SRAM = GROUPS / 3;
+
+  // START ARBITER
+  logic       tap_accept;
+  logic       ahb_accept;
+  logic       start;
+  logic [2:0] start_select;
+  logic [2:0] sram_select;                         // SRAMs under test, one bit each
+
+  // A start from the TAP wins over one from the register port in the same cycle.
+  assign tap_accept = tap_req_valid & ~busy & buffer_free;
+  assign ahb_accept = ahb_req_valid & ~busy & buffer_free & ~tap_req_valid;
+  assign start = tap_accept | ahb_accept;
+  assign start_select = tap_accept ? tap_req_select : ahb_req_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tap_req_done <= 1'b0;
+      tap_req_ok <= 1'b0;
+      ahb_req_done <= 1'b0;
+      ahb_req_ok <= 1'b0;
+      status_refused <= 1'b0;
+      status_from_tap <= 1'b0;
+      sram_select <= 3'b000;
+    end else begin
+      tap_req_done <= tap_req_valid;
+      tap_req_ok <= tap_accept;
+      ahb_req_done <= ahb_req_valid;
+      ahb_req_ok <= ahb_accept;
+      if (tap_req_valid | ahb_req_valid) begin
+        status_refused <= (tap_req_valid & ~tap_accept) | (ahb_req_valid & ~ahb_accept);
+      end
+      if (start) begin
+        status_from_tap <= tap_accept;
+        sram_select <= (start_select == 3'b000) ? 3'b111 : start_select;
+      end
+    end
+  end
+
+  // MARCH SEQUENCER
+  // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0).
+  logic       sequencing;
+  logic [2:0] element;
+  logic [7:0] address;
+  logic       second;                              // write half of a read-write element
+  logic       op_write;
+  logic       op_value;                            // data written, or data expected on a read
+  logic       element_down;
+  logic       address_done;
+  logic       last_address;
+  logic       next_down;
+
+  assign op_write = (element == 3'd0) | second;
+  assign op_value = op_write ? ((element == 3'd1) | (element == 3'd3)) : ((element == 3'd2) | (element == 3'd4));
+  assign element_down = (element == 3'd3) | (element == 3'd4);
+  assign address_done = (element == 3'd0) | (element == 3'd5) | second;
+  assign last_address = element_down ? (address == 8'h00) : (address == 8'hFF);
+  assign next_down = (element == 3'd2) | (element == 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sequencing <= 1'b0;
+      element <= 3'd0;
+      address <= 8'h00;
+      second <= 1'b0;
+    end else if (start) begin
+      sequencing <= 1'b1;
+      element <= 3'd0;
+      address <= 8'h00;
+      second <= 1'b0;
+    end else if (sequencing) begin
+      if (!address_done) begin
+        second <= 1'b1;
+      end else begin
+        second <= 1'b0;
+        if (!last_address) begin
+          address <= element_down ? address - 8'd1 : address + 8'd1;
+        end else if (element == 3'd5) begin
+          sequencing <= 1'b0;
+        end else begin
+          element <= element + 3'd1;
+          address <= next_down ? 8'hFF : 8'h00;
+        end
+      end
+    end
+  end
+
+  // SRAM PORT
+  logic write_bit;
+  logic issue_read;
+  logic issue_expect;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sram_ce <= 3'b000;
+      sram_we <= 1'b0;
+      sram_addr <= 8'h00;
+      write_bit <= 1'b0;
+      issue_read <= 1'b0;
+      issue_expect <= 1'b0;
+    end else begin
+      sram_ce <= sequencing ? sram_select : 3'b000;
+      sram_we <= sequencing & op_write;
+      sram_addr <= address;
+      write_bit <= op_value;
+      issue_read <= sequencing & ~op_write;
+      issue_expect <= op_value;
+    end
+  end
+
+  assign sram_wdata = {768{write_bit}};
+
+  // COMPARE PIPELINE
+  // Read data of the operation issued in cycle t arrives in cycle t+2. The 768-bit compare is split
+  // into 32-bit group flags (t+2), a per-SRAM mismatch (t+3) and the first-fail record (t+4).
+  logic [1:0]         read_pipe;
+  logic [1:0]         expect_pipe;
+  logic [7:0]         addr_pipe [2];
+  logic               group_read;
+  logic               group_expect;
+  logic [7:0]         group_addr;
+  logic [GROUPS-1:0]  group_any_one;
+  logic [GROUPS-1:0]  group_any_zero;
+  logic               check_read;
+  logic [2:0]         check_fail;
+  logic [7:0]         check_addr;
+  logic [2:0]         sram_any_one;
+  logic [2:0]         sram_any_zero;
+  logic [2:0]         sram_mismatch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_pipe <= 2'b00;
+      expect_pipe <= 2'b00;
+      addr_pipe[0] <= 8'h00;
+      addr_pipe[1] <= 8'h00;
+    end else begin
+      read_pipe <= {read_pipe[0], issue_read};
+      expect_pipe <= {expect_pipe[0], issue_expect};
+      addr_pipe[0] <= sram_addr;
+      addr_pipe[1] <= addr_pipe[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      group_read <= 1'b0;
+      group_expect <= 1'b0;
+      group_addr <= 8'h00;
+      group_any_one <= '0;
+      group_any_zero <= '0;
+    end else begin
+      group_read <= read_pipe[1];
+      group_expect <= expect_pipe[1];
+      group_addr <= addr_pipe[1];
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any_one[g] <= |sram_rdata[g*GROUP_BITS +: GROUP_BITS];
+        group_any_zero[g] <= ~&sram_rdata[g*GROUP_BITS +: GROUP_BITS];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      sram_any_one[s] = |group_any_one[s*GROUPS_PER_SRAM +: GROUPS_PER_SRAM];
+      sram_any_zero[s] = |group_any_zero[s*GROUPS_PER_SRAM +: GROUPS_PER_SRAM];
+    end
+  end
+
+  assign sram_mismatch = {3{group_read}} & sram_select & (group_expect ? sram_any_zero : sram_any_one);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      check_read <= 1'b0;
+      check_fail <= 3'b000;
+      check_addr <= 8'h00;
+    end else begin
+      check_read <= group_read;
+      check_fail <= sram_mismatch;
+      check_addr <= group_addr;
+    end
+  end
+
+  // RESULT
+  logic finish;
+
+  assign finish = busy & ~sequencing & ~issue_read & ~(|read_pipe) & ~group_read & ~check_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      busy <= 1'b0;
+      status_done <= 1'b0;
+      status_fail <= 1'b0;
+      status_fail_sram <= 2'd0;
+      status_fail_addr <= 8'h00;
+      event_done <= 1'b0;
+      event_fail <= 1'b0;
+    end else begin
+      event_done <= finish;
+      event_fail <= finish & status_fail;
+      if (start) begin
+        busy <= 1'b1;
+        status_done <= 1'b0;
+        status_fail <= 1'b0;
+        status_fail_sram <= 2'd0;
+        status_fail_addr <= 8'h00;
+      end else begin
+        if (finish) begin
+          busy <= 1'b0;
+          status_done <= 1'b1;
+        end
+        if (!status_fail && check_fail != 3'b000) begin
+          status_fail <= 1'b1;
+          status_fail_sram <= check_fail[0] ? 2'd0 : (check_fail[1] ? 2'd1 : 2'd2);
+          status_fail_addr <= check_addr;
+        end
+      end
+    end
+  end
+
+  // ASSERTIONS
+  property no_access_when_idle;
+    @(posedge clk) disable iff (!rst_sync_n) (sram_ce != 3'b000) |-> busy;
+  endproperty
+  assert property (no_access_when_idle);
+
+  property one_winner;
+    @(posedge clk) disable iff (!rst_sync_n) !(tap_accept && ahb_accept);
+  endproperty
+  assert property (one_winner);
+
+  property check_only_reads;
+    @(posedge clk) disable iff (!rst_sync_n) (check_fail != 3'b000) |-> check_read;
+  endproperty
+  assert property (check_only_reads);
+
+endmodule
