@@ -1,0 +1,630 @@
+===========================
+Criccieth-LDR specification
+===========================
+
+Design
+======
+
+Criccieth-LDR is the lane distributor and fault-remap block of an eight-port fabric-link group. The switch chip
+(51.2 Tb/s, 512 lanes of 106.25 Gb/s in 64 ports) places it eight times. Each port arrives from its MAC and FEC as
+640-bit words on valid and ready, and leaves as eight 80-bit lanes with valid and credit return towards the SerDes
+adapters. When a lane goes down, its port runs on the remaining lanes, down to four, at k/8 of the word rate, and no word
+is lost, duplicated or reordered.
+
+The block is built in ASAP7 at 1.47 GHz (period 0.680 ns) as two levels:
+
+* ``ldr_tile``, one per port, hardened once and placed eight times. It holds the window, the 64-slot calendar, the 8x8
+  crossbar at 80 bits, the lane FIFOs, the credit counters and the lane output registers.
+* ``ldr_top``, which holds the tiles, the ingress registers, the drain buffer (three ``fakeram7_256x256``) with its
+  gather and scatter chains, the remap manager, the AHB-Lite register port, the TAP and the MBIST engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Ports, lanes
+     - 8 ports, 8 lanes each (lane n = 8p + l)
+   * - Word, slice
+     - 640 bits, eight slices of 80 bits (eight 10-bit FEC symbols); slice s is bits 80s+79 to 80s
+   * - Core clock
+     - ``clk``, 0.680 ns (1.47 GHz)
+   * - Register port, TAP
+     - AHB-Lite on ``hclk`` (2.0 ns), IEEE 1149.1 on ``tck`` (20 ns), both asynchronous to ``clk``
+   * - Parameters
+     - ``FIFO_DEPTH`` = 8 (range 2 to 10), ``LANE_CREDITS`` = 8
+   * - Drain buffer
+     - 256 entries of 768 bits, one port at a time, gather stops at 246 entries
+
+Ports, registers and the receiver's rules are given in the interface specification. The faults found in the plan and
+their fixes are listed in the design review.
+
+Data path
+=========
+
+A word accepted at the ``rx`` pins passes five registers on its way to the lanes::
+
+   rx pins -> ingress reg -> tile window -> crossbar reg -> lane FIFO -> lane out reg -> lane pins
+                   \-> gather chain -> drain buffer -> scatter chain -> ingress (replay)
+
+Window and calendar
+-------------------
+
+The window holds two words, A (older) and B, as sixteen 80-bit slices with valid bits. With k healthy lanes
+(4 <= k <= 8), one calendar period of 8 phases carries exactly k words. The beat of phase c carries stream slices
+ck to ck + k - 1 of the period, so it spans at most two words.
+
+The calendar has 64 slots, 8 phases by 8 lanes. For mask bits m and rank(j) = number of set mask bits below j, slot
+(c, j) holds:
+
+* ``use`` = m[j]
+* ``pos`` = (ck + rank(j)) mod 8, the slice position in the window
+* ``from_b`` = 1 when floor((ck + rank(j)) / 8) > floor(ck / 8)
+
+and phase c retires word A when floor((c + 1)k / 8) > floor(ck / 8), which is always true for c = 7. Active and shadow
+calendars are flops. The shadow is built one phase a cycle (8 cycles) and a build restarts if ``build`` pulses again.
+
+Each lane issues its slot as soon as its own slice is in the window and its FIFO has room. A k-bit sent mask records the
+lanes already served. The phase advances, the selects load the next phase, and a finished A retires only when the mask
+is full. Without this a beat that spans two words would hold the end of A until the next word arrived, and at
+k = 5, 6 or 7 the tail of a burst and the end of every drain would stay in the window (design review, R1). The commit
+clears the mask.
+
+Lanes, FIFOs and credits
+------------------------
+
+Each lane has a FIFO of ``FIFO_DEPTH`` entries of 80 bits in flops, a credit counter and an output register. The counter
+is loaded with ``LANE_CREDITS`` (8), counts down for each slice sent and up for each ``lane_credit`` pulse, and a lane
+sends only with a credit. Eight credits cover the round trip of about 5 cycles with room to spare, so a lane runs at one
+slice a cycle when its adapter keeps up. A full FIFO holds back only its own lane's slice of the beat, through the sent
+mask.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Stage
+     - Cycles
+     - Note
+   * - Ingress register
+     - 1
+     -
+   * - Window
+     - 1
+     - plus up to 3 at k < 8
+   * - Crossbar register
+     - 1
+     -
+   * - Lane FIFO
+     - 1
+     -
+   * - Lane output register
+     - 1
+     -
+   * - Accept to last ``lane_valid``, k = 8
+     - 5
+     - budget 8
+   * - Accept to last ``lane_valid``, k = 4 to 7, saturated
+     - up to 8
+     - budget 8
+
+At k = 8 every word is one beat, so the latency is the five registers. Below k = 8 a word that enters B waits for the
+last beats of A and then spends two or three beats of its own, which adds up to three cycles in saturation and meets
+the budget of 8 with no cycle to spare. ``rx_ready`` comes from a flop and is high only when the window will take the
+word in the next cycle, so no word waits in the ingress register. A third word queued there took 9 cycles at k = 4
+(design review, R2).
+
+Throughput
+----------
+
+At one word a cycle a port carries 640 bits x 1.47 GHz = 940.8 Gb/s. Line rate is 8 x 106.25 = 850 Gb/s, so the margin
+is 90.8 Gb/s (10.7%) and the line needs 0.904 words a cycle. With k lanes the port carries k/8 of 940.8 Gb/s, which is
+below line rate from k = 7 (823.2 Gb/s), and the MAC then sees back-pressure on ``rx_ready``.
+
+Remap
+=====
+
+The remap manager in the top runs the remaps of all ports at once. Only the drain buffer serves one port at a time. For
+port p it takes four steps:
+
+1. Stall. The tile stops accepting. If the buffer is free (not held, empty, no MBIST) the port takes it, lowest port
+   first on a tie, and the ingress steers accepted words into the gather chain. Otherwise ``rx_ready[p]`` falls at once.
+2. Drain. The tile empties its window, crossbar and FIFOs on the old calendar, the retiring lane included. The drain
+   ends only when every active lane's FIFO and output register are empty and its credit counter is back at
+   ``LANE_CREDITS``, so the adapters have consumed the whole old epoch before ``lane_active`` can change (design review,
+   S1). With the buffer, ``rx_ready[p]`` falls when the drain ends, so the gather chain empties during step 3.
+3. Build and commit. The tile builds the shadow calendar from the new mask and the manager sends the registered commit.
+   In one cycle the commit copies shadow to active, resets the phase pointer, clears the sent mask, loads every crossbar
+   select and changes ``lane_active``. A lane that joins is loaded with ``LANE_CREDITS`` at the commit. When the new
+   mask equals the active one, no commit is sent and the port resumes in place on the old calendar, because a commit
+   without a change of ``lane_active`` would start an epoch that the receiver cannot see (design review, S2).
+4. Replay, with the buffer only. The stall is released, ``rx_ready[p]`` stays low, the buffered words pass through the
+   scatter chain into the tile in order, and the buffer is released.
+
+A second lane-down on a port under remap joins that remap. Before the commit the build restarts with the new mask.
+During replay the replay pauses, and the tile drains, rebuilds and commits again before the replay goes on (design
+review, R5). A lane rejoins only by a register write, which takes the same four steps.
+
+After a core reset every port is in INIT with ``lane_active`` and ``rx_ready`` low. The manager samples the registered
+``lane_down`` inputs, builds the first calendar from the requested lanes (0xFF after reset) less the lanes that are
+down, and commits it. Only then does the port accept words. A register request never re-enables a lane whose
+``lane_down`` is high (design review, S4).
+
+A target with fewer than four lanes is never committed. If the port holds the buffer, it first replays the buffered
+words on the active calendar (``lane_active`` is still high), then drains and releases the buffer. It then commits an
+empty mask, which drops ``lane_active``, holds ``rx_ready`` low, reports port-failed and raises ``ahb_irq`` (design
+review, S3). A failed port returns only by a register request that leaves four or more healthy lanes.
+
+Resume budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cycles after the ``lane_down`` edge
+     - Cycles
+   * - Pin register, report to the manager, stall reaches tile and ingress
+     - 5
+   * - Drain of the FIFOs (8 deep at 0.9 credit a cycle), window and crossbar
+     - 15
+   * - Credit wait for the last slices (design review, S1)
+     - about 5
+   * - Shadow build (8 phases) and commit, while the gather chain empties
+     - 9
+   * - SRAM read, read register, scatter (4), tile pipeline (4)
+     - 10
+   * - Total with the buffer, against 64
+     - about 44
+   * - Total without the buffer (the commit, then a new word through the five registers)
+     - about 39
+
+A port that remaps without the buffer accepts nothing from the stall to the commit. With the buffer about 21 words are
+accepted during one drain, against 256 entries. The ingress drops ``rx_ready[p]`` at 246 entries, because up to ten
+words can still be in the ingress and the gather chain when the buffer fills (design review, R10).
+
+Drain buffer
+============
+
+The buffer holds 256 words of 768 bits in three ``fakeram7_256x256`` macros, used as a ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Macro
+     - Bits
+   * - SRAM0
+     - data 255:0
+   * - SRAM1
+     - data 511:256
+   * - SRAM2
+     - data 639:512 in 127:0, parity in 191:128, tag in 255:192
+
+Parity bit i is the even parity of symbol i (data bits 10i+9 to 10i). The tag is {40'b0, port[2:0], epoch[4:0],
+sequence[15:0]}, where epoch is the port's commit count modulo 32 when the word was accepted and sequence counts the
+port's buffered words. Parity is checked when a word is read for replay. A mismatch is counted, its address recorded and
+the word still delivered, since the buffer reports errors and does not correct them.
+
+The gather is a registered chain with one stage per tile pitch (124 um), from ports 0 to 3 eastward and from ports 7 to 4
+westward into the SRAM write register at the centre, four cycles at most. The scatter is its mirror image. The macro is
+single-port, so each cycle is one read or one write, and the controller finishes every gathered write before the first
+replay read (design review, R14). The kit's simulation model of the macro ORs each write into the old word and returns X
+on idle cycles, so the testbenches use the project's own model of the macro, and sign-off is given that model (design
+review, R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path at SS, 0.63 V, 100 C
+     - Delay
+     - Slack after 20 ps uncertainty
+   * - SRAM clock to read register (240 ps clock to output, typical view plus 10%)
+     - about 330 ps (estimate)
+     - about 330 ps (estimate)
+   * - Gather or scatter hop, 124 um on M7 with repeaters
+     - about 370 ps
+     - about 290 ps
+
+The SRAM figures rest on the macro's typical-only model and are estimates. The read data is registered next to the
+macro pins so that only the clock-to-output delay and a short wire fall in that cycle.
+
+Size
+====
+
+The tile's flops, at ``FIFO_DEPTH`` = 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Flops
+   * - Window A and B with valid bits
+     - 1,282
+   * - Crossbar registers (8 x 81)
+     - 648
+   * - Lane FIFOs (8 x 8 x 80) and pointers
+     - 5,184
+   * - Lane output registers (8 x 81)
+     - 648
+   * - Active and shadow calendars (2 x (64 x 5 + 8))
+     - 656
+   * - Selects, sent mask, phase, credits, control
+     - about 180
+   * - Total
+     - about 8,600
+
+With the muxes of the window, crossbar and FIFO reads this comes to about 38,000 cells, or about 6,500 um2 placed. At 66%
+utilization the tile needs 9,850 um2, which is 112 x 88 um. The top holds about 29,000 cells. Eight tiles and the top give
+about 330,000 placed cells. The FIFOs hold 60% of the tile's flops, so ``FIFO_DEPTH`` moves the size most. At 2 entries
+the total drops by about a third.
+
+``FIFO_DEPTH`` is planned at 8. It is set from the first synthesis count, within 2 to 10, to the value whose tile comes
+nearest 38,000 cells. The tile limit allows 76,000 cells and the top 58,000.
+
+First synthesis. The count per tile and per top, and the ``FIFO_DEPTH`` chosen from it, are entered here when the first
+synthesis has run.
+
+Floorplan
+=========
+
+The outline is about 1000 x 200 um (5:1). The data flows from north to south, so the ports enter along the north edge,
+the tiles sit in a row along the south edge under their own lanes, and the top's spine, SRAMs and control fill the strip
+between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Placement
+   * - Die
+     - about 1000 x 200 um
+   * - Tiles
+     - 112 x 88 um, all R0, in a row 2 um above the south core edge, 12 um channels, pitch 124 um. The row is
+       8 x 112 + 7 x 12 = 980 um wide, from x = 10 to 990 um.
+   * - Top strip
+     - y from about 102 to 200 um, the full width. The north band holds the ingress registers of port p under its pins,
+       above tile p. The strip is sized by pins and buses, not by cells.
+   * - SRAMs
+     - 33.25 x 84 um, in a row centred on x = 500 um over tiles 3 and 4, on the south side of the strip. The pins lie on
+       one long edge on M4, on the west edge at R0 and the east edge at MY. From west to east: a channel,
+       SRAM0 (R0), SRAM1 (MY), a channel, SRAM2 (R0). Each pin edge faces a channel of 30 um or more that holds that
+       macro's write and read registers.
+   * - Centre
+     - drain-buffer controller, MBIST engine, remap manager, around the SRAMs
+   * - West end
+     - AHB slave, TAP, scan pin buffering
+   * - Tile inside
+     - window along the north edge in slice order, crossbar band across the middle, one lane column (FIFO and output
+       register) per lane along the south edge in lane order
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Edge
+     - Pins
+     - Average pitch
+   * - North
+     - ``rx_*`` in port order west to east (642 per port), ``clk`` and ``rst_n`` between port 3 and port 4
+     - 0.19 um (4 M5 tracks)
+   * - South
+     - ``lane_*`` in lane order west to east under their tile (672 per tile)
+     - 0.17 um
+   * - West
+     - ``ahb_*``, ``hclk``, ``hresetn``, TAP, ``test_mode``, ``scan_*`` (175 pins)
+     - 1.1 um
+   * - East
+     - none
+     -
+
+The tile has its data, clock, control and scan pins on its north edge and its lane pins on its south edge, in the same
+order as the die pins above and below it. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+======================
+
+The tile grid has M1 and M2 rails with straps up to M7, and its M7 straps are its supply pins. The top adds M8 and M9,
+with bumps on M9 every 50 um for each rail, which the drop analysis takes as sources.
+
+The drop limit is 3% per rail at 1.25 times peak load. Drop scales with current, so the limit is 3 / 1.25 = 2.4% at the
+workload's peak. The drops of the levels add, because the tile's current passes through the top's grid first. We share
+the 2.4% as 0.8% in the tile and 1.6% in the top, which carries the current of all eight tiles and the SRAMs from the
+bumps. Peak load is all eight ports at line rate (0.904 words and 0.904 credits a cycle) with random data, while one port
+remaps through the drain buffer, and each active SRAM counts as 5 mW. The tile's power is taken from a tile that is not
+remapping.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 14 14 10 28
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``hclk``
+     - ``tck``
+     - Purpose
+   * - func
+     - 0
+     - 0
+     - 0.680 ns
+     - 2.0 ns
+     - 20 ns
+     - traffic, remaps, registers, TAP
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - 20 ns
+     - scan shift through the 36 chains
+   * - capture
+     - 1
+     - 0
+     - 0.680 ns
+     - 2.0 ns
+     - 20 ns
+     - at-speed capture
+   * - mbist
+     - 0
+     - 0
+     - 0.680 ns
+     - 2.0 ns
+     - 20 ns
+     - March C- on the three SRAMs (top only)
+
+The three clocks are asynchronous to each other in every mode. The tile is timed in func, shift and capture.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge and drives a balanced spine along the strip to each tile's clock pin at
+the middle of its north edge and to the top's register groups. The caps of 645 ps from the block pin and 380 ps within
+a tile are met on late-derated arrivals at SS (5% OCV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Segment
+     - Nominal
+     - Derated
+     - Cap
+   * - Block pin to tile clock pin
+     - 260 ps
+     - 273 ps
+     -
+   * - Tile clock pin to flop
+     - 340 ps
+     - 357 ps
+     - 380 ps
+   * - Block pin to flop
+     - 600 ps
+     - 630 ps
+     - 645 ps
+
+The farthest tile clock pin is about 540 um from the block pin, which is about 245 ps of repeated M7 wire. An earlier
+split of 260 + 360 ps came to 651 ps derated (design review, R12). The top's own registers are balanced to the tiles'
+flops at 600 ps, so the paths across the tile boundary need little hold repair. ``hclk`` and ``tck`` have their own small
+trees at the west end.
+
+Port budgets
+------------
+
+External delays are counted from the mean clock arrival at the port registers, so the insertion delay cancels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Clock
+     - External
+     - Left inside, after 20 ps
+   * - ``rx_*`` in and out
+     - ``clk``
+     - 300 ps
+     - 360 ps
+   * - ``lane_*`` in and out
+     - ``clk``
+     - 270 ps
+     - 390 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.0 ns
+     - 0.98 ns
+   * - ``tap_*``
+     - ``tck``
+     - 10 ns
+     - about 10 ns
+
+``tap_tdo`` is launched on the falling edge of ``tck``, as IEEE 1149.1 requires, and its output delay is counted against
+the falling edge, which leaves 10 ns inside. Counted against the rising edge it left none (design review, R13).
+
+Resets
+======
+
+Every domain has its own active-low reset, and the clock of a domain must run during its reset. ASAP7 has no scan flop
+with an asynchronous reset, so every flop on a chain is reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 60
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Why it is long enough
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles (10.9 ns)
+     - The core is in reset within four ``clk`` edges (two synchronizer stages, the registered copy, the edge that resets
+       each flop), and one edge clears every pipeline. The rest covers the ``hclk`` side, which must see the pulse
+       through its own two-flop synchronizer and clear its halves of the handshakes. 10.9 ns is five ``hclk`` periods,
+       one to catch the edge, two for the synchronizer, one to set the flag and clear, and one to spare.
+   * - ``hresetn``
+     - ``hclk``
+     - 4 ``hclk`` cycles (8 ns)
+     - One edge resets every ``hclk`` flop. The ``clk`` halves of the handshakes see ``hresetn`` through a two-flop
+       synchronizer on ``clk`` and clear one edge later, about 3 ``clk`` cycles (2 ns). 8 ns is more than eleven
+       ``clk`` cycles.
+   * - ``trst_n``
+     - ``tck``
+     - 1 ``tck`` cycle (20 ns)
+     - It clears the TAP asynchronously and clears no handshake, so it needs no edge of any clock. One period covers
+       the clear and the recovery time before the next rising ``tck``.
+
+Core reset
+----------
+
+``rst_n`` passes through ``ldr_reset_sync``, two flops on ``clk`` that synchronize both edges. The first plan asserted
+the reset at once through flops with an asynchronous clear, which changed ``rx_ready``, ``lane_valid`` and the ``hclk``
+flag at any time, inside the neighbours' setup window (design review, S5). The core therefore runs for two or three
+cycles after the pin falls. In test mode a mux gives the
+pin to the core. Each tile registers the synchronized reset once and resets every flop from that copy. ``rx_ready`` and
+``lane_valid`` are gated by a registered copy of the synchronized reset, so they change only after a ``clk`` edge and are
+low in the cycle before every edge at which the logic behind them is reset.
+
+A reset of ``rst_n`` alone:
+
+* resets every ``clk`` flop. Every word held in the block (ingress, window, FIFOs, gather and scatter chains, drain
+  buffer) is discarded, a running MBIST test is abandoned, and the counters return to 0. The SRAM contents are not
+  cleared, but the buffer is empty.
+* holds ``rx_ready``, ``lane_valid`` and ``lane_active`` low. After the release each port passes through INIT and
+  accepts words only after its first commit.
+* clears both halves of every ``hclk``-``clk`` handshake, the ``clk`` half through the core's synchronizer and the
+  ``hclk`` half through the synchronizer of the core-in-reset flag.
+* clears both halves of the TAP's MBIST start handshake, the ``tck`` half asynchronously from the pin, because ``tck``
+  may be stopped (design review, S6).
+* sets the core-in-reset flag on ``hclk`` through two flops, and clears it the same way. While the flag is set, every
+  register write that needs the core ends with ERROR, including one pending when it sets. Reads go on, and the status
+  mirror holds its last values.
+* returns ``PORT_LANES`` to 0xFF, the core's own request after reset, and leaves the other registers of the register
+  port and the TAP as they are.
+
+Register-port reset
+-------------------
+
+``hresetn`` is used directly as a synchronous reset of every ``hclk`` flop, because AHB releases it on ``hclk``. A
+slave released two edges later would miss a transfer in the first cycle (design review, R9). During the reset
+``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``ahb_irq`` 0, and transfers are ignored. A reset of ``hresetn`` alone:
+
+* returns the registers of the register port to their reset values and clears the ``hclk`` halves of the handshakes and
+  of the status mirror.
+* clears the ``clk`` halves through ``hresetn`` synchronized on ``clk``, so that request and acknowledge return to 0
+  together and no command is invented or repeated (design review, R7). A core write in flight when the reset asserts
+  may or may not take effect.
+* leaves traffic, remaps, MBIST and the TAP running. The status mirror shows the core's state again a few cycles after
+  the release.
+
+TAP reset
+---------
+
+``trst_n`` clears the TAP asynchronously to Test-Logic-Reset with IDCODE in the instruction register and SCANCFG at 0.
+It clears neither half of the MBIST start handshake, so a start already sent completes, and a running test goes on.
+Only ``rst_n`` clears that handshake (design review, S6).
+
+No transfer during reset
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset. ``rx_ready`` and ``lane_valid`` are 0, ``lane_credit``
+is ignored on lanes that are not active, register writes that need the core end with ERROR, transfers during
+``hresetn`` are ignored, and the TAP stays in Test-Logic-Reset while ``trst_n`` is low.
+
+Test
+====
+
+Every flop on ``clk`` and ``hclk`` is a scan flop (SDFH, which has only QN, so the chains invert). There are 36 chains,
+four in each tile (tile p owns chains 4p to 4p+3) and four in the top (32 to 35). Each tile has about 2,150 flops per
+chain, balanced within 2% and ordered by placement, with no hop over 15 um except where a chain leaves its partition.
+At 100 MHz one load takes about 21.5 us. A lockup latch (DLLx1) goes where a chain changes clock or partition clock
+root.
+
+Two groups of flops stay off the chains:
+
+* The TAP's flops hold the test set-up (SCANCFG and the instruction), which shifting would destroy. They are reset
+  asynchronously from ``trst_n``, which no ASAP7 scan flop offers.
+* The two reset-synchronizer flops are not used in test mode, where the mux takes the reset from the pin. A scan mux on a
+  synchronizer stage would also shorten the time it has to settle.
+
+Clock gates are ``ldr_clock_gate`` instances of ICGx1 with SE driven by ``scan_en``. In test mode, with SCANCFG bit 0
+set, each SRAM read register loads the SRAM's registered write data instead of the macro output, so that the logic
+behind the SRAMs is controllable. The testability study follows the controllability and observability measures of the
+reference on design automation. It looks first at clock-gate enables, SRAM boundaries and remap control, and adds test
+points where the measures are poor.
+
+MBIST runs March C- on the selected SRAMs in parallel at 1.47 GHz over the 768-bit word: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0). That is 10 operations an address, about 2,560 cycles (1.74 us). The compare is
+pipelined, and the first failing SRAM and address are recorded. It is started from the TAP or the register port through
+one start arbiter, and only while no remap holds the buffer and the buffer is empty. During the test the buffer counts as
+busy, so a lane-down then remaps without it (design review, R6).
+
+Verification
+============
+
+The testbench reports three figures. Targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Figure
+     - Measured as
+     - Target
+   * - ``port_gbps``
+     - lowest port, one word offered each cycle, adapters consuming a slice a cycle, in steady state after the pipeline
+       has filled (the margin over 940 is under 0.1%)
+     - 940 Gb/s or more
+   * - ``latency_cycles``
+     - worst uncontended accept at the ``rx`` pins to the last slice's ``lane_valid``
+     - 8 or fewer
+   * - ``resume_cycles``
+     - worst ``lane_down`` edge to the first ``lane_valid`` of the new epoch
+     - 64 or fewer
+
+The adapter model holds at most ``LANE_CREDITS`` slices and returns one credit for each slice it consumes. The runs are
+selected with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Contents
+   * - workload
+     - all eight ports at line rate with random data while one port remaps through the buffer, words offered every cycle
+       up to the end of the drain; measures ``port_gbps`` and gives the activity for power
+   * - rates
+     - saturation at k = 4 to 8; measures ``latency_cycles``
+   * - sparse
+     - sparse traffic with an end-of-run flush at k = 5, 6 and 7, and a second remap on one port
+   * - multiport
+     - lane-down on two ports and on all eight ports in one cycle
+   * - join
+     - a second lane-down or a register request before the stall, during the drain, the build, at the commit and during
+       replay, including a request that restores the active mask
+   * - mbist
+     - MBIST on every SRAM, start during replay, lane-down during MBIST, TAP and register starts in one cycle and a few
+       cycles apart, a model with a stuck bit
+   * - resets
+     - each reset alone and all together, at minimum length, from a random start state, mid-traffic, mid-remap, in each
+       cycle of a transfer between clocks, and an access in the first cycle after each reset
+   * - credits_fill
+     - withheld credits, an adapter paused with full credit use that raises ``lane_down``, and a long drain that fills the
+       buffer to its stop threshold
+   * - failure
+     - lane-downs that leave fewer than four lanes, with and without the buffer, and recovery by a register request
+
+Assertions in every run check that no lane sends at zero credit, that no counter exceeds ``LANE_CREDITS``, that no SRAM
+cycle both reads and writes, and that no word arrives at a full window.
