@@ -372,9 +372,10 @@ The register port is an AHB-Lite slave on ``hclk`` with a 4 KB map, 32-bit littl
 * Reads take no wait state. Unmapped addresses and write-only registers read 0.
 * Writes to registers marked OKAY below take no wait state. Writes to unmapped addresses and read-only registers are
   ignored with OKAY.
-* Writes marked core pass to ``clk`` through a handshake. ``ahb_hreadyout`` stays low until the ``clk`` side has taken
-  the write, at most 8 ``hclk`` cycles. The answer is then OKAY, or ERROR if the write is refused or if the
-  core-in-reset flag is set. A write pending when the flag sets also ends with ERROR.
+* A write to a register marked core takes one wait state while it is decoded. If it needs the core it passes to
+  ``clk`` through a handshake, and ``ahb_hreadyout`` stays low until the ``clk`` side has taken it, at most 10
+  ``hclk`` cycles in all. The answer is then OKAY, or ERROR if the write is refused or if the core-in-reset flag is
+  set. A write pending when the flag sets also ends with ERROR.
 * ERROR is the two-cycle AHB-Lite response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
 
 Register map
@@ -413,7 +414,7 @@ Register map
      - ``PARITY_INJECT``
      - WO
      - reads 0
-     - core; ERROR only in core reset
+     - core when bit 8 is 1; ERROR only in core reset
    * - 0x014
      - ``PARITY_COUNT``
      - RO
@@ -448,7 +449,7 @@ Register map
 Registers on ``hclk`` (``IRQ_STATUS``, ``IRQ_ENABLE``, ``PORT_LANES``) are reset by ``hresetn``. ``PORT_LANES`` also
 returns to 0xFF while the core-in-reset flag is set, since the core's own request set returns to 0xFF then. The status
 values (``STATUS`` bits other than bit 0, ``PARITY_COUNT``, ``MBIST_STATUS``, ``PORT_STATUS``, ``PORT_REMAPS``) belong to
-the core, are reset by ``rst_n`` and reach ``hclk`` through a held, handshaked mirror. A value read is at most 8 ``hclk``
+the core, are reset by ``rst_n`` and reach ``hclk`` through a held, handshaked mirror. A value read is at most 12 ``hclk``
 cycles old. The mirror holds its last values while the core is in reset. Undefined bits read 0.
 
 .. list-table::
@@ -500,7 +501,7 @@ cycles old. The mirror holds its last values while the core is in reset. Undefin
      - parity bit to invert (symbol 0 to 63)
    * -
      - 8
-     - 1 arms an injection, 0 cancels one that is armed
+     - 1 arms an injection; a write with 0 is ignored with OKAY
    * - ``PARITY_COUNT``
      - 15:0
      - parity mismatches since reset, saturating at 0xFFFF
@@ -509,7 +510,7 @@ cycles old. The mirror holds its last values while the core is in reset. Undefin
      - buffer address of the last mismatch
    * - ``MBIST_CTRL``
      - 0
-     - 1 requests a run; a write with 0 is ignored with OKAY and no wait state
+     - 1 requests a run; a write with 0 is ignored with OKAY
    * -
      - 3:1
      - SRAM select, bit i for SRAM i, 0 for all three
