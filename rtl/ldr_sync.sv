@@ -1,0 +1,24 @@
+// Two-flop synchronizer for level signals entering the clock domain of clk.
+module ldr_sync #(
+  parameter int         WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,        // synchronous, active low
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule
