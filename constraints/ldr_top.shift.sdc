@@ -1,0 +1,13 @@
+set clk_period 10000
+set hclk_period 10000
+
+# The tester gives clk and hclk one shift clock, so chains that pass from one to
+# the other through a lockup latch are timed as synchronous in this mode.
+set scan_shift 1
+
+# Scan shift: the test set-up stays applied
+set_case_analysis 1 [get_ports test_mode]
+# Scan shift: scan_en is high for the whole load and unload
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ldr_top.sdc]
