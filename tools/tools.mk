@@ -1,0 +1,12 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+FLOW_THREADS ?= 8
+FLOW_CPUS ?= 0-7
+
+# A run uses exactly FLOW_THREADS threads on the cores FLOW_CPUS, so that results repeat.
+PIN := taskset -c $(FLOW_CPUS)
+SYNTH_RUN = $(PIN) $(SYNTH) tools/synth.tcl
+PNR_RUN = $(PIN) $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
