@@ -268,6 +268,9 @@ module ldr_ahb_regs (
 
   // COMMAND, HCLK HALF
   // Fields are taken from hwdata at the launch, which the master holds through the wait states.
+  // They are cleared by the core reset and not by hresetn, because a command launched just before
+  // hresetn can still be taken by clk before the synchronized hresetn blocks it, and it must be
+  // taken with its own fields.
   always_ff @(posedge hclk) begin
     if (!hresetn || core_in_reset) begin
       cmd_req <= 1'b0;
@@ -287,7 +290,7 @@ module ldr_ahb_regs (
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (core_in_reset) begin
       cmd_kind <= KIND_LANES;
       cmd_port <= 3'd0;
       cmd_data <= 8'd0;
