@@ -1,0 +1,94 @@
+`timescale 1ns/1ps
+// IEEE 1149.1 TAP driver with a state model that checks tap_tdo outside the shift states.
+module ldr_tap_driver
+  import ldr_ref_pkg::*;
+(
+  input  logic tck,
+  output logic trst_n,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo
+);
+
+  ldr_tap_model model = new();
+  int errors = 0;
+  bit check_tdo = 0;
+  event update_dr;
+  event exit1_dr;
+
+  initial begin
+    trst_n = 0;
+    tms = 1;
+    tdi = 0;
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %0t ns tap: %s", $realtime, text);
+  endfunction
+
+  // one tck cycle; returns tap_tdo as sampled on the rising edge
+  task automatic clock(input bit tms_bit, input bit tdi_bit, output bit tdo_bit);
+    @(negedge tck);
+    tms = tms_bit;
+    tdi = tdi_bit;
+    @(posedge tck);
+    tdo_bit = tdo;
+    if (check_tdo && !model.shifting() && tdo !== 1'b0) fail($sformatf("tap_tdo %b in state %s", tdo, model.state.name()));
+    if (check_tdo && model.shifting() && $isunknown(tdo)) fail("tap_tdo unknown while shifting");
+    model.step(tms_bit);
+    if (model.state == TAP_UPDATE_DR) -> update_dr;
+    if (model.state == TAP_EXIT1_DR) -> exit1_dr;
+  endtask
+
+  task automatic pulse_reset(input realtime length);
+    @(negedge tck);
+    trst_n = 0;
+    #(length);
+    trst_n = 1;
+    model.reset();
+  endtask
+
+  task automatic idle(input int cycles);
+    bit out;
+    repeat (cycles) clock(0, 0, out);
+  endtask
+
+  task automatic reset_by_tms();
+    bit out;
+    repeat (5) clock(1, 0, out);
+    clock(0, 0, out);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic shift_ir(input bit [3:0] ir, output bit [3:0] captured);
+    bit out;
+    if (model.state == TAP_RESET) clock(0, 0, out);
+    clock(1, 0, out);
+    clock(1, 0, out);
+    clock(0, 0, out);
+    clock(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == 3, ir[i], out);
+      captured[i] = out;
+    end
+    clock(1, 0, out);
+    clock(0, 0, out);
+    model.ir = ir;
+  endtask
+
+  task automatic shift_dr(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
+    bit out;
+    data_out = 0;
+    if (model.state == TAP_RESET) clock(0, 0, out);
+    clock(1, 0, out);
+    clock(0, 0, out);
+    clock(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    clock(1, 0, out);
+    clock(0, 0, out);
+  endtask
+endmodule

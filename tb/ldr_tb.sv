@@ -1,0 +1,1241 @@
+`timescale 1ns/1ps
+// Top-level testbench of the lane distributor, checked against the reference model.
+module ldr_tb;
+  import ldr_ref_pkg::*;
+  import ldr_tb_pkg::*;
+
+  // CLOCKS
+  realtime clk_period = 0.680;
+  realtime hclk_period = 2.0;
+  realtime tck_period = 20.0;
+  logic clk = 0;
+  logic hclk = 0;
+  logic tck = 0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) clk_period = value;
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  initial begin
+    #0.13;
+    forever #(hclk_period / 2) hclk = ~hclk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(tck_period / 2) tck = ~tck;
+  end
+
+  // DUT
+  logic rst_n = 0;
+  logic [7:0] rx_valid = 0;
+  logic [7:0] rx_ready;
+  logic [5119:0] rx_data = 0;
+  logic [63:0] lane_valid;
+  logic [63:0] lane_active;
+  logic [5119:0] lane_data;
+  logic [63:0] lane_credit = 0;
+  logic [63:0] lane_down = 0;
+  logic hresetn;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic ahb_irq;
+  logic trst_n;
+  logic tap_tms;
+  logic tap_tdi;
+  logic tap_tdo;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [35:0] scan_in = 0;
+  logic [35:0] scan_out;
+
+  ldr_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rx_valid(rx_valid),
+    .rx_ready(rx_ready),
+    .rx_data(rx_data),
+    .lane_valid(lane_valid),
+    .lane_active(lane_active),
+    .lane_data(lane_data),
+    .lane_credit(lane_credit),
+    .lane_down(lane_down),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ldr_ahb_master ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hrdata(ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp)
+  );
+
+  ldr_tap_driver tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tap_tms),
+    .tdi(tap_tdi),
+    .tdo(tap_tdo)
+  );
+
+  // MODELS AND RUN STATE
+  ldr_port_receiver receiver[PORTS];
+  ldr_lane_adapter adapter[64];
+  ldr_mac_driver mac[PORTS];
+  ldr_remap_model remap = new();
+  ldr_register_model registers = new();
+
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+
+  int rst_low = 0;
+  int since_release = 0;
+  bit core_started = 0;
+  bit [63:0] last_active = 0;
+  bit [63:0] last_down = 0;
+  longint down_since[64];
+  longint pending_resume[PORTS];
+  bit check_resume[PORTS];
+  longint worst_resume = -1;
+  bit check_latency = 0;
+  longint worst_latency = -1;
+  longint worst_latency_k[9];
+  longint commits[PORTS];
+  longint accepted[PORTS];
+  longint failed_since[PORTS];
+  longint last_commit_cycle[PORTS];
+  int hreset_low = 0;
+  bit hclk_started = 0;
+  int offsets_race[3] = '{2, 10, 16};
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int receiver_errors();
+    int total = 0;
+    foreach (receiver[p]) total += receiver[p].errors;
+    return total;
+  endfunction
+
+  // LANE AND MAC SIDE
+  // Outputs are read and inputs driven on the falling edge, half a cycle from the edges that use them.
+  always @(negedge clk) begin : lane_side
+    bit in_reset;
+
+    if (rst_n !== 1'b1) begin
+      rst_low++;
+      since_release = 0;
+    end
+    else begin
+      rst_low = 0;
+      if (since_release < 1000000) since_release++;
+    end
+    in_reset = rst_n !== 1'b1 || since_release <= 3;
+
+    if (rst_low >= 5 || (rst_n === 1'b1 && since_release <= 3)) begin
+      if (rx_ready !== 8'h00) fail($sformatf("rx_ready %02h while the core is in reset", rx_ready));
+      if (lane_valid !== 64'h0) fail($sformatf("lane_valid %016h while the core is in reset", lane_valid));
+    end
+    if (rst_n === 1'b1 && since_release > 6 && $isunknown({rx_ready, lane_valid, lane_active}))
+      fail("unknown control output after reset");
+
+    if (in_reset) begin
+      foreach (receiver[p]) receiver[p].clear();
+      last_active = lane_active;
+      foreach (pending_resume[p]) pending_resume[p] = -1;
+    end
+    if (rst_n === 1'b1 && since_release == 1) begin
+      remap.reset(lane_down);
+      foreach (commits[p]) commits[p] = 0;
+      foreach (failed_since[p]) failed_since[p] = cycle;
+      core_started = 1;
+    end
+
+    // epochs
+    if (!in_reset) begin
+      for (int p = 0; p < PORTS; p++) begin
+        automatic bit [7:0] active = lane_active[8*p +: 8];
+        automatic bit [7:0] previous = last_active[8*p +: 8];
+        if (active != previous) begin
+          for (int l = 0; l < 8; l++) begin
+            if (previous[l] && adapter[8*p+l].occupancy != 0)
+              fail($sformatf("port %0d lane_active %02h -> %02h while lane %0d still holds %0d slices",
+                             p, previous, active, l, adapter[8*p+l].occupancy));
+            if (active[l] && lane_down[8*p+l] && cycle - down_since[8*p+l] > 24)
+              fail($sformatf("port %0d commits %02h with lane %0d down since cycle %0d", p, active, l, down_since[8*p+l]));
+          end
+          receiver[p].new_epoch(active, cycle);
+          commits[p]++;
+          last_commit_cycle[p] = cycle;
+        end
+      end
+      last_active = lane_active;
+    end
+
+    // lanes
+    for (int n = 0; n < 64; n++) begin
+      automatic int held = adapter[n].occupancy;
+      if (lane_valid[n] === 1'b1) begin
+        automatic int p = n / 8;
+        if (!adapter[n].deliver()) fail($sformatf("lane %0d sent a slice at zero credit", n));
+        if (!in_reset) begin
+          if (receiver[p].slice(n % 8, lane_data[80*n +: 80], cycle)) begin
+            if (check_latency) begin
+              automatic int k = popcount8(receiver[p].epoch_mask);
+              if (receiver[p].last_latency > worst_latency) worst_latency = receiver[p].last_latency;
+              if (receiver[p].last_latency > worst_latency_k[k]) worst_latency_k[k] = receiver[p].last_latency;
+            end
+          end
+          if (pending_resume[p] >= 0 && receiver[p].epoch_start > pending_resume[p]) begin
+            automatic longint resume = cycle - pending_resume[p];
+            if (check_resume[p]) begin
+              if (resume > worst_resume) worst_resume = resume;
+              if (resume > 64) fail($sformatf("port %0d resumed %0d cycles after lane_down", p, resume));
+            end
+            pending_resume[p] = -1;
+          end
+        end
+      end
+      if (rst_n === 1'b1) lane_credit[n] = adapter[n].consume(held);
+      else lane_credit[n] = 0;
+      if (rst_low >= 5) adapter[n].occupancy = 0;
+    end
+
+    // MAC
+    for (int p = 0; p < PORTS; p++) begin
+      automatic bit valid = mac[p].offer();
+      rx_valid[p] = valid;
+      rx_data[640*p +: 640] = mac[p].word;
+      if (valid && rx_ready[p] === 1'b1) begin
+        mac[p].holding = 0;
+        if (rst_n === 1'b1) begin
+          receiver[p].accept(mac[p].word, cycle);
+          accepted[p]++;
+        end
+      end
+      if (remap.failed[p] && !in_reset && cycle - failed_since[p] > 300 && rx_ready[p] === 1'b1)
+        fail($sformatf("rx_ready high on failed port %0d", p));
+    end
+
+    // lane-down edges
+    for (int n = 0; n < 64; n++) begin
+      if (lane_down[n] && !last_down[n]) begin
+        automatic int p = n / 8;
+        down_since[n] = cycle;
+        if (!in_reset && remap.lane_down_rise(p, n % 8)) begin
+          if (remap.failed[p]) begin
+            pending_resume[p] = -1;
+            failed_since[p] = cycle;
+          end
+          else if (pending_resume[p] < 0) pending_resume[p] = cycle;
+        end
+      end
+    end
+    last_down = lane_down;
+  end
+
+  // REGISTER PORT SIDE
+  always @(negedge hclk) begin : register_side
+    if (hresetn !== 1'b1) begin
+      hreset_low++;
+      if (hreset_low >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b during hresetn", ahb_hreadyout, ahb_hresp));
+      if (hreset_low >= 3) hclk_started = 1;
+    end
+    else begin
+      hreset_low = 0;
+      if (hclk_started && $isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) fail("unknown register port output after hresetn");
+    end
+  end
+
+  // COMMON STEPS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic set_traffic(int permille);
+    foreach (mac[p]) begin
+      mac[p].offer_permille = permille;
+      mac[p].sparse = 0;
+    end
+  endtask
+
+  task automatic set_consume(int permille);
+    foreach (adapter[n]) adapter[n].consume_permille = permille;
+  endtask
+
+  task automatic set_port_consume(int p, int permille);
+    for (int l = 0; l < 8; l++) adapter[8*p+l].consume_permille = permille;
+  endtask
+
+  task automatic set_resume_check(bit value);
+    foreach (check_resume[p]) check_resume[p] = value;
+  endtask
+
+  function automatic bit all_settled();
+    for (int p = 0; p < PORTS; p++)
+      if (lane_active[8*p +: 8] !== remap.settled_mask(p)) return 0;
+    return 1;
+  endfunction
+
+  // waits until every port shows its expected mask for 40 cycles
+  task automatic settle(string tag, int timeout = 3000);
+    int stable = 0;
+    int waited = 0;
+    while (stable < 40 && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+      if (all_settled()) stable++;
+      else stable = 0;
+    end
+    if (stable < 40)
+      for (int p = 0; p < PORTS; p++)
+        if (lane_active[8*p +: 8] !== remap.settled_mask(p))
+          fail($sformatf("%s: port %0d lane_active %02h, expected %02h", tag, p, lane_active[8*p +: 8], remap.settled_mask(p)));
+  endtask
+
+  // stops new offers and waits for every accepted word to come out
+  task automatic flush(string tag, int timeout = 6000);
+    int waited = 0;
+    bit busy = 1;
+    foreach (mac[p]) begin
+      mac[p].offer_permille = 0;
+      mac[p].sparse = 0;
+    end
+    set_consume(1000);
+    while (busy && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+      busy = 0;
+      foreach (receiver[p]) begin
+        if (receiver[p].expected.size() != 0) busy = 1;
+        if (mac[p].holding && !remap.failed[p]) busy = 1;
+      end
+    end
+    foreach (receiver[p]) begin
+      if (receiver[p].expected.size() != 0)
+        fail($sformatf("%s: port %0d still owes %0d accepted words", tag, p, receiver[p].expected.size()));
+      if (mac[p].holding && !remap.failed[p]) fail($sformatf("%s: port %0d never took its offered word", tag, p));
+    end
+  endtask
+
+  // rst_n for a number of clk cycles, with lane_down as given
+  task automatic core_reset(int length);
+    @(posedge clk);
+    rst_n <= 0;
+    wait_cycles(length);
+    rst_n <= 1;
+    wait_cycles(1);
+  endtask
+
+  // all three resets, then every port through INIT
+  task automatic reset_all(bit [63:0] down);
+    @(posedge clk);
+    lane_down <= down;
+    rst_n <= 0;
+    fork
+      ahb.reset(6);
+      tap.pulse_reset(25);
+    join_none
+    wait_cycles(24);
+    rst_n <= 1;
+    wait_cycles(2);
+    registers.reset();
+    tap.check_tdo = 1;
+    settle("reset");
+  endtask
+
+  task automatic read_check(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string tag);
+    bit [31:0] value;
+    bit error;
+    ahb.read(address, value, error);
+    if (error) fail($sformatf("%s: read %03h answered ERROR", tag, address));
+    else if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: read %03h gave %08h, expected %08h under %08h", tag, address, value, expected, mask));
+  endtask
+
+  task automatic lanes_request(int p, bit [7:0] mask, output bit error);
+    ahb.write(12'h104 + 12'(16 * p), {24'h0, mask}, error);
+    registers.write(12'h104 + 12'(16 * p), {24'h0, mask});
+    if (!error) remap.lanes_request(p, mask, lane_down[8*p +: 8]);
+  endtask
+
+  // remap counters against the commits seen at lane_active
+  task automatic check_remap_counts(string tag);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) read_check(12'h108 + 12'(16 * p), 32'hFFFF, 32'(commits[p]), $sformatf("%s PORT_REMAPS %0d", tag, p));
+  endtask
+
+  task automatic check_port_status(string tag);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] expected;
+      expected[7:0] = lane_active[8*p +: 8];
+      expected[15:8] = lane_down[8*p +: 8];
+      expected[17:16] = remap.failed[p] ? 2'd3 : 2'd1;
+      expected[18] = 0;
+      read_check(12'h100 + 12'(16 * p), 32'h7_FFFF, expected, $sformatf("%s PORT_STATUS %0d", tag, p));
+    end
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] value);
+    bit error;
+    ahb.read(address, value, error);
+    if (error) fail($sformatf("read %03h answered ERROR", address));
+  endtask
+
+  task automatic mbist_wait(string tag, output bit [31:0] status, input int timeout = 8000);
+    int waited = 0;
+    do begin
+      wait_cycles(200);
+      waited += 200;
+      read_register(REG_MBIST_STATUS, status);
+    end while (status[0] && waited < timeout);
+    if (status[0]) fail($sformatf("%s: MBIST still busy after %0d cycles", tag, waited));
+  endtask
+
+  task automatic tap_mbist(bit [31:0] data_in, output bit [31:0] captured);
+    bit [3:0] ir_capture;
+    bit [63:0] out;
+    tap.shift_ir(IR_MBIST, ir_capture);
+    tap.shift_dr(32, {32'h0, data_in}, out);
+    captured = out[31:0];
+  endtask
+
+  // a word offered on every port in every cycle, adapters consuming every cycle
+  task automatic saturate();
+    set_traffic(1000);
+    set_consume(1000);
+  endtask
+
+  function automatic bit [63:0] port_down(int p, bit [7:0] lanes);
+    bit [63:0] value = lane_down;
+    value[8*p +: 8] = value[8*p +: 8] | lanes;
+    return value;
+  endfunction
+
+  // accepted words of each port over a window
+  task automatic measure_rates(int length, output longint words[PORTS]);
+    longint start[PORTS];
+    foreach (start[p]) start[p] = accepted[p];
+    wait_cycles(length);
+    foreach (start[p]) words[p] = accepted[p] - start[p];
+  endtask
+
+  // lowest port rate at k = 8 in Gb/s, one word being 640 bits at 1.47 GHz
+  function automatic real gbps(longint words, int length);
+    return real'(words) * 640.0 * 1.47 / real'(length);
+  endfunction
+
+  // TESTS
+  // WORKLOAD
+  // All ports at line rate with random data while port 3 remaps through the drain buffer.
+  task automatic test_workload();
+    longint words[PORTS];
+    real lowest = 1.0e9;
+    reset_all('0);
+
+    saturate();
+    wait_cycles(100);
+    measure_rates(400, words);
+    foreach (words[p]) if (gbps(words[p], 400) < lowest) lowest = gbps(words[p], 400);
+    $display("FIGURE port_gbps %.1f", lowest);
+    if (lowest < 940.0) fail($sformatf("lowest port carries %.1f Gb/s at k = 8", lowest));
+
+    set_traffic(904);
+    set_consume(904);
+    wait_cycles(300);
+    @(posedge clk);
+    lane_down <= port_down(3, 8'h20);
+    wait_cycles(700);
+    settle("workload remap");
+    flush("workload");
+    check_remap_counts("workload");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // RATES AND LATENCY
+  // k = 8, 7, 6, 5, 4, 7, 6, 8 on ports 0 to 7, lanes held down through reset, in saturation.
+  task automatic test_rates();
+    longint words[PORTS];
+    int k[PORTS];
+    real lowest = 1.0e9;
+    bit [63:0] down = {8'h00, 8'hC0, 8'h10, 8'h55, 8'h46, 8'h09, 8'h80, 8'h00};
+    reset_all(down);
+    foreach (k[p]) k[p] = popcount8(remap.settled_mask(p));
+
+    saturate();
+    check_latency = 1;
+    wait_cycles(100);
+    measure_rates(800, words);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d k = %0d: %0d words in 800 cycles", p, k[p], words[p]);
+      if (words[p] < 100 * k[p] - 1 || words[p] > 100 * k[p] + 1)
+        fail($sformatf("port %0d at k = %0d took %0d words in 800 cycles, expected %0d", p, k[p], words[p], 100 * k[p]));
+      if (k[p] == 8 && gbps(words[p], 800) < lowest) lowest = gbps(words[p], 800);
+    end
+    $display("FIGURE port_gbps %.1f", lowest);
+
+    // software retire on port 0 steps it through k = 7 and 6 in saturation
+    begin
+      bit error;
+      lanes_request(0, 8'hFE, error);
+      if (error) fail("PORT_LANES write answered ERROR");
+      settle("retire lane 0");
+      measure_rates(800, words);
+      if (words[0] < 699 || words[0] > 701) fail($sformatf("port 0 at k = 7 took %0d words in 800 cycles", words[0]));
+      lanes_request(0, 8'hEE, error);
+      settle("retire lane 4");
+      measure_rates(800, words);
+      if (words[0] < 599 || words[0] > 601) fail($sformatf("port 0 at k = 6 took %0d words in 800 cycles", words[0]));
+    end
+
+    flush("rates");
+    for (int n = 4; n <= 8; n++) $display("worst latency at k = %0d: %0d cycles", n, worst_latency_k[n]);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > 8) fail($sformatf("latency %0d cycles over the 8 allowed", worst_latency));
+    for (int n = 4; n <= 8; n++) if (worst_latency_k[n] < 0) fail($sformatf("no word measured at k = %0d", n));
+    check_remap_counts("rates");
+    check_port_status("rates");
+  endtask
+
+  // SPARSE TRAFFIC
+  // Words stop at varied points of the calendar at k = 5, 6 and 7 and must all leave.
+  task automatic test_sparse();
+    bit [63:0] down = {8'h01, 8'h80, 8'h0C, 8'h81, 8'h30, 8'h94, 8'h07, 8'hE0};
+    reset_all(down);
+    set_consume(1000);
+    set_resume_check(0);
+
+    for (int round = 0; round < 8; round++) begin
+      foreach (mac[p]) begin
+        mac[p].sparse = 1;
+        mac[p].words_left = 1 + $urandom_range(14);
+      end
+      wait_cycles(150);
+      flush($sformatf("sparse stop %0d", round), 1000);
+      foreach (mac[p]) mac[p].words_left = -1;
+    end
+
+    // a second remap on port 6, both under sparse traffic
+    foreach (mac[p]) mac[p].sparse = 1;
+    @(posedge clk);
+    lane_down <= port_down(6, 8'h08);
+    wait_cycles(300);
+    settle("sparse remap 1");
+    @(posedge clk);
+    lane_down <= port_down(6, 8'h40);
+    wait_cycles(300);
+    settle("sparse remap 2");
+    foreach (mac[p]) mac[p].words_left = 1 + $urandom_range(9);
+    wait_cycles(200);
+    flush("sparse end", 1000);
+    check_remap_counts("sparse");
+  endtask
+
+  // LANE-DOWN ON SEVERAL PORTS IN ONE CYCLE
+  task automatic test_multidown();
+    bit [63:0] down;
+    reset_all('0);
+    saturate();
+    wait_cycles(150);
+
+    down = port_down(0, 8'h04);
+    down[8 +: 8] = 8'h20;
+    @(posedge clk);
+    lane_down <= down;
+    wait_cycles(300);
+    settle("two ports");
+
+    for (int p = 0; p < PORTS; p++) down[8*p + ((p + 5) % 8)] = 1;
+    @(posedge clk);
+    lane_down <= down;
+    wait_cycles(400);
+    settle("eight ports");
+
+    set_traffic(904);
+    set_consume(904);
+    for (int p = 0; p < PORTS; p++) down[8*p + ((p + 2) % 8)] = 1;
+    @(posedge clk);
+    lane_down <= down;
+    wait_cycles(400);
+    settle("eight ports at line rate");
+
+    flush("multidown");
+    $display("FIGURE resume_cycles %0d", worst_resume);
+    if (worst_resume < 0) fail("no resume measured");
+    check_remap_counts("multidown");
+  endtask
+
+  // SECOND LANE-DOWN DURING A REMAP
+  // Offsets run from earlier the stall to the replay; the commit delay is measured first on port 7.
+  task automatic test_joins();
+    int delay;
+    int offsets[8];
+    bit error;
+    reset_all('0);
+    saturate();
+    wait_cycles(100);
+
+    @(posedge clk);
+    lane_down <= port_down(7, 8'h01);
+    wait_cycles(2);
+    begin
+      longint start = down_since[56];
+      int waited = 0;
+      while (commits[7] < 2 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      delay = int'(last_commit_cycle[7] - start);
+    end
+    $display("commit %0d cycles after lane_down", delay);
+    if (delay < 4 || delay > 64) begin
+      fail($sformatf("commit delay %0d cycles", delay));
+      delay = 30;
+    end
+    settle("calibration");
+    @(posedge clk);
+    lane_down[56] <= 0;
+    lanes_request(7, 8'hFF, error);
+    if (error) fail("rejoin of lane 56 answered ERROR");
+    settle("rejoin");
+
+    offsets = '{1, 4, 10, 18, delay - 1, delay, delay + 2, delay + 8};
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int first = (p + round) % 8;
+        int second = (p + 3 + round) % 8;
+        @(posedge clk);
+        lane_down <= port_down(p, 8'(1 << first));
+        wait_cycles(offsets[p] - 1);
+        @(posedge clk);
+        lane_down <= port_down(p, 8'(1 << second));
+        wait_cycles(250);
+        settle($sformatf("join port %0d offset %0d", p, offsets[p]));
+      end
+      flush($sformatf("joins round %0d", round));
+      check_remap_counts("joins");
+
+      // every lane back by register writes, then the next round at line rate
+      @(posedge clk);
+      lane_down <= 0;
+      wait_cycles(2);
+      for (int p = 0; p < PORTS; p++) begin
+        lanes_request(p, 8'hFF, error);
+        if (error) fail($sformatf("rejoin of port %0d answered ERROR", p));
+      end
+      settle("rejoin all");
+      set_traffic(904);
+      set_consume(950);
+      for (int i = 0; i < 8; i++) offsets[i] = offsets[i] + 1;
+    end
+    flush("joins");
+  endtask
+
+  // MBIST AGAINST REMAPS AND A SECOND START
+  task automatic test_mbist();
+    bit [31:0] status;
+    bit [31:0] captured;
+    bit error;
+    reset_all('0);
+    set_traffic(904);
+    set_consume(1000);
+    wait_cycles(100);
+
+    // all three SRAMs from the register port, with a lane-down during the run
+    ahb.write(REG_MBIST_CTRL, 32'h1, error);
+    if (error) fail("MBIST start on a free buffer answered ERROR");
+    wait_cycles(20);
+    read_check(REG_STATUS, 32'h20, 32'h20, "MBIST busy in STATUS");
+    begin
+      longint earlier;
+      longint start_commits = commits[5];
+      int waited = 0;
+      @(posedge clk);
+      lane_down <= port_down(5, 8'h04);
+      wait_cycles(8);
+      earlier = accepted[5];
+      while (commits[5] == start_commits && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (accepted[5] != earlier) fail($sformatf("port 5 took %0d words between its stall and commit without the buffer", accepted[5] - earlier));
+    end
+    settle("lane-down during MBIST");
+    mbist_wait("MBIST from AHB", status);
+    if (!status[1] || status[2]) fail($sformatf("MBIST_STATUS %08h after a run on good SRAMs", status));
+    read_check(REG_IRQ_STATUS, 32'h6_0000, 32'h2_0000, "MBIST done event");
+
+    // a start while port 2 replays is refused
+    saturate();
+    check_resume[2] = 0;
+    begin
+      longint start_commits = commits[2];
+      int waited = 0;
+      @(posedge clk);
+      lane_down <= port_down(2, 8'h02);
+      set_port_consume(2, 0);
+      wait_cycles(40);
+      set_port_consume(2, 1000);
+      while (commits[2] == start_commits && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      set_port_consume(2, 0);
+      ahb.write(REG_MBIST_CTRL, 32'h1, error);
+      if (!error) fail("MBIST start during replay answered OKAY");
+      read_check(REG_MBIST_STATUS, 32'h1_0001, 32'h1_0000, "refused start");
+      wait_cycles(100);
+      set_port_consume(2, 1000);
+    end
+    settle("replay");
+    flush("replay");
+
+    // TAP and register port starts a few cycles apart
+    foreach (offsets_race[i]) begin
+      bit ahb_error;
+      fork
+        tap_mbist(32'h1, captured);
+        begin
+          @(tap.exit1_dr);
+          repeat (offsets_race[i]) @(negedge hclk);
+          ahb.write(REG_MBIST_CTRL, 32'h1, ahb_error);
+        end
+      join
+      mbist_wait($sformatf("race %0d", i), status);
+      if (!status[1] || status[2]) fail($sformatf("MBIST_STATUS %08h after race %0d", status, i));
+      if (!status[16]) fail($sformatf("race %0d: the losing start was not flagged", i));
+      if (ahb_error != status[17]) fail($sformatf("race %0d: AHB %s but last run %s the TAP", i, ahb_error ? "ERROR" : "OKAY", status[17] ? "from" : "not from"));
+      $display("race %0d: %s won", i, status[17] ? "TAP" : "AHB");
+    end
+    tap_mbist(32'h0, captured);
+    if (captured[4] || !captured[5] || captured[6]) fail($sformatf("TAP MBIST capture %08h after a good run", captured));
+    check_remap_counts("mbist");
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    bit error;
+    bit [31:0] value;
+    bit [31:0] captured;
+    bit [63:0] out;
+    int waits;
+    longint earlier;
+    reset_all('0);
+    set_traffic(904);
+    set_consume(1000);
+    wait_cycles(100 + $urandom_range(50));
+
+    // rst_n alone in mid-traffic, a core write while it acts, a word offered from the first cycle after it
+    fork
+      core_reset(16);
+      begin
+        wait_cycles(10);
+        ahb.write(12'h104, 32'hEF, error);
+        if (!error) fail("PORT_LANES write during rst_n answered OKAY");
+      end
+    join
+    lanes_request(1, 8'hEF, error);
+    $display("PORT_LANES write right after rst_n: %s", error ? "ERROR" : "OKAY");
+    settle("rst_n mid-traffic");
+
+    // rst_n in mid-remap, lane still down
+    @(posedge clk);
+    lane_down <= port_down(4, 8'h08);
+    wait_cycles(6 + $urandom_range(20));
+    core_reset(16);
+    settle("rst_n mid-remap");
+
+    // hresetn alone after an odd and an even number of writes
+    for (int count = 3; count >= 2; count--) begin
+      bit [7:0] masks[3] = '{8'h7F, 8'hFF, 8'h7F};
+      if (count == 2) masks = '{8'hBF, 8'h7F, 8'h7F};
+      for (int i = 0; i < count; i++) begin
+        lanes_request(6, masks[i], error);
+        if (error) fail("PORT_LANES write answered ERROR");
+        settle("writes earlier hresetn");
+      end
+      earlier = commits[6];
+      ahb.reset(4);
+      ahb.access(0, REG_ID, 0, 3'd2, 1, value, error, waits);
+      if (error || value !== ID_VALUE || waits != 0) fail($sformatf("first read after hresetn: %08h error %b waits %0d", value, error, waits));
+      registers.reset();
+      wait_cycles(300);
+      if (commits[6] != earlier) fail($sformatf("hresetn after %0d writes caused a remap", count));
+      settle("hresetn alone");
+      read_check(12'h164, 32'hFF, 32'hFF, "PORT_LANES after hresetn");
+      check_remap_counts("hresetn");
+    end
+
+    // rst_n alone after an odd and an even number of writes, then both resets together
+    for (int count = 3; count >= 1; count--) begin
+      for (int i = 0; i < count; i++) begin
+        lanes_request(5, (i % 2) ? 8'hFF : 8'hFE, error);
+        settle("writes earlier rst_n");
+      end
+      if (count == 1) fork
+        core_reset(16);
+        ahb.reset(4);
+      join
+      else core_reset(16);
+      if (count == 1) registers.reset();
+      wait_cycles(300);
+      if (commits[5] != 1) fail($sformatf("port 5 made %0d commits after rst_n, one expected", commits[5]));
+      settle("rst_n alone");
+    end
+
+    // TAP MBIST starts, odd then even, then trst_n alone and rst_n alone
+    for (int count = 3; count >= 2; count--) begin
+      for (int i = 0; i < count; i++) tap_mbist(32'h1, captured);
+      mbist_wait("TAP starts", value);
+      tap.pulse_reset(20);
+      tap.shift_dr(32, 0, out);
+      if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h in the first scan after trst_n", out[31:0]));
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(100);
+        read_check(REG_MBIST_STATUS, 32'h1, 32'h0, $sformatf("MBIST idle after trst_n, %0d starts", count));
+      end
+      core_reset(16);
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(100);
+        read_check(REG_MBIST_STATUS, 32'h1, 32'h0, $sformatf("MBIST idle after rst_n, %0d starts", count));
+      end
+      settle("TAP starts");
+    end
+
+    // hresetn in each hclk cycle of a core write
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [7:0] old_mask = lane_active[16 +: 8];
+      bit [7:0] new_mask = old_mask == 8'hFF ? 8'hDF : 8'hFF;
+      earlier = commits[2];
+      fork
+        ahb.write(12'h124, {24'h0, new_mask}, error);
+        begin
+          @(ahb.address_taken);
+          repeat (offset) @(negedge hclk);
+          ahb.reset(4);
+        end
+      join
+      registers.reset();
+      wait_cycles(200);
+      if (commits[2] > earlier + 1) fail($sformatf("hresetn at offset %0d: %0d commits", offset, commits[2] - earlier));
+      if (commits[2] == earlier + 1) remap.lanes_request(2, new_mask, lane_down[16 +: 8]);
+      if (lane_active[16 +: 8] != old_mask && lane_active[16 +: 8] != new_mask)
+        fail($sformatf("hresetn at offset %0d: port 2 mask %02h", offset, lane_active[16 +: 8]));
+      lanes_request(2, 8'hFF, error);
+      if (error) fail($sformatf("write after hresetn at offset %0d answered ERROR", offset));
+      settle($sformatf("hresetn offset %0d", offset));
+    end
+
+    // rst_n in each stretch of a core write
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        ahb.write(12'h114, 32'hFB, error);
+        begin
+          @(ahb.address_taken);
+          wait_cycles(2 * offset);
+          core_reset(16);
+        end
+      join
+      wait_cycles(300);
+      if (commits[1] != 1) fail($sformatf("rst_n at offset %0d: port 1 made %0d commits after reset", offset, commits[1]));
+      settle($sformatf("rst_n offset %0d", offset));
+    end
+
+    flush("resets");
+    check_remap_counts("resets");
+    check_port_status("resets");
+  endtask
+
+  // CREDITS AND THE DRAIN BUFFER
+  task automatic test_credits();
+    bit [31:0] value;
+    longint earlier;
+    int low = 0;
+    int waited = 0;
+    int picks[3] = '{0, 300, 1000};
+    reset_all('0);
+    saturate();
+    set_resume_check(0);
+
+    // adapters that hold credits back
+    for (int i = 0; i < 40; i++) begin
+      adapter[$urandom_range(63)].consume_permille = picks[$urandom_range(2)];
+      wait_cycles(40);
+    end
+    set_consume(1000);
+    wait_cycles(100);
+
+    // a word offered every cycle up to the end of the drain
+    set_resume_check(1);
+    @(posedge clk);
+    lane_down <= port_down(1, 8'h40);
+    wait_cycles(300);
+    settle("saturated remap");
+
+    // surviving lanes hold their credits until the buffer stops the port
+    check_resume[2] = 0;
+    earlier = accepted[2];
+    @(posedge clk);
+    lane_down <= port_down(2, 8'h10);
+    set_port_consume(2, 0);
+    while (low < 64 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      low = rx_ready[2] ? 0 : low + 1;
+    end
+    $display("port 2 took %0d words earlier the buffer stopped it", accepted[2] - earlier);
+    if (accepted[2] - earlier < GATHER_STOP || accepted[2] - earlier > BUFFER_ENTRIES + 12)
+      fail($sformatf("port 2 took %0d words during a blocked drain", accepted[2] - earlier));
+    read_register(REG_STATUS, value);
+    if (!value[1] || value[4:2] != 2 || value[16:8] < GATHER_STOP || value[16:8] > BUFFER_ENTRIES)
+      fail($sformatf("STATUS %08h with the buffer stopped on port 2", value));
+    set_port_consume(2, 1000);
+    wait_cycles(700);
+    settle("full buffer");
+
+    // further remaps write into reused entries
+    for (int p = 3; p <= 6; p++) begin
+      @(posedge clk);
+      lane_down <= port_down(p, 8'(1 << p));
+      wait_cycles(250);
+      settle($sformatf("reuse on port %0d", p));
+    end
+    flush("credits");
+    check_remap_counts("credits");
+  endtask
+
+  // FEWER THAN FOUR LANES, REJOIN AND RESET WITH LANES DOWN
+  task automatic test_failover();
+    bit [63:0] down = {8'h00, 8'h00, 8'h00, 8'h00, 8'h07, 8'hF0, 8'h00, 8'h07};
+    bit error;
+    longint start_commits;
+    int waited = 0;
+    reset_all(down);
+    saturate();
+    wait_cycles(100);
+
+    // port 0 drops to three lanes holding the buffer
+    @(posedge clk);
+    lane_down <= port_down(0, 8'h18);
+    wait_cycles(300);
+    settle("port 0 below four");
+
+    // port 1 takes the buffer, port 2 drops below four without it
+    down = port_down(1, 8'h01);
+    down[16] = 1;
+    @(posedge clk);
+    lane_down <= down;
+    wait_cycles(300);
+    settle("port 2 below four");
+
+    // port 3 drops below four during its replay
+    start_commits = commits[3];
+    @(posedge clk);
+    lane_down <= port_down(3, 8'h08);
+    while (commits[3] == start_commits && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(3);
+    lane_down <= port_down(3, 8'h10);
+    wait_cycles(300);
+    settle("port 3 below four in replay");
+    flush("failover");
+    read_check(REG_IRQ_STATUS, 32'h0D, 32'h0D, "port failed events");
+    check_port_status("failed");
+
+    // port 0 rejoins by register write
+    saturate();
+    @(posedge clk);
+    lane_down[0 +: 8] <= 0;
+    wait_cycles(4);
+    lanes_request(0, 8'hFF, error);
+    if (error) fail("rejoin of port 0 answered ERROR");
+    settle("port 0 rejoin");
+
+    // port 3: lanes still down are left out of a request
+    lanes_request(3, 8'hFF, error);
+    wait_cycles(200);
+    settle("port 3 request with three healthy lanes");
+    @(posedge clk);
+    lane_down[28] <= 0;
+    wait_cycles(4);
+    lanes_request(3, 8'hFF, error);
+    settle("port 3 request with four healthy lanes");
+    if (lane_active[24 +: 8] !== 8'hF0) fail($sformatf("port 3 active %02h after a request with lanes 0 to 3 down", lane_active[24 +: 8]));
+
+    // rst_n with lanes down
+    wait_cycles(50);
+    core_reset(16);
+    settle("reset with lanes down");
+    wait_cycles(200);
+    flush("failover end");
+    check_remap_counts("failover");
+    check_port_status("failover");
+  endtask
+
+  // RESUME IN PLACE, FULL ADAPTERS AND PARITY
+  task automatic test_inplace();
+    bit error;
+    bit [31:0] value;
+    longint earlier;
+    int waited = 0;
+    reset_all('0);
+    saturate();
+    wait_cycles(100);
+    ahb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF, error);
+
+    // a lane-down and a request that restores the mask earlier the commit
+    check_resume[4] = 0;
+    earlier = commits[4];
+    @(posedge clk);
+    set_port_consume(4, 0);
+    lane_down <= port_down(4, 8'h40);
+    wait_cycles(3);
+    lane_down[38] <= 0;
+    wait_cycles(2);
+    lanes_request(4, 8'hFF, error);
+    if (error) fail("PORT_LANES write during a remap answered ERROR");
+    wait_cycles(10);
+    set_port_consume(4, 1000);
+    wait_cycles(300);
+    settle("unchanged mask");
+    if (commits[4] != earlier) fail("a remap to the unchanged mask committed");
+    read_check(REG_IRQ_STATUS, 32'h1000, 32'h0, "no remap-done event without a commit");
+
+    // adapters full with eight slices when the lane goes down
+    set_port_consume(5, 0);
+    while (waited < 200) begin
+      bit full = 1;
+      for (int l = 0; l < 8; l++) if (adapter[40+l].occupancy != LANE_CREDITS) full = 0;
+      if (full) break;
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) fail("port 5 adapters never filled");
+    check_resume[5] = 0;
+    @(posedge clk);
+    lane_down <= port_down(5, 8'h04);
+    wait_cycles(80);
+    if (lane_active[40 +: 8] !== 8'hFF) fail("port 5 changed lane_active while its adapters held slices");
+    set_port_consume(5, 1000);
+    settle("full adapters");
+
+    // a parity error injected into the buffer is counted and the word still delivered
+    ahb.write(REG_PARITY_INJECT, 32'h105, error);
+    if (error) fail("PARITY_INJECT answered ERROR");
+    @(posedge clk);
+    lane_down <= port_down(6, 8'h01);
+    wait_cycles(300);
+    settle("parity remap");
+    read_check(REG_PARITY_COUNT, 32'hFFFF, 32'h1, "parity count");
+    read_check(REG_IRQ_STATUS, 32'h1_0000, 32'h1_0000, "parity event");
+    flush("inplace");
+    check_remap_counts("inplace");
+  endtask
+
+  // REGISTER MAP AND TAP
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [3:0] ir_capture;
+    bit [63:0] out;
+    bit error;
+    int waits;
+    longint earlier;
+    reset_all('0);
+    set_traffic(500);
+    set_consume(1000);
+    wait_cycles(60);
+
+    read_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    read_check(REG_STATUS, 32'h1_FF23, 32'h0, "STATUS");
+    read_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE");
+    read_check(REG_IRQ_STATUS, 32'h7_FFFF, 32'h0_FF00, "IRQ_STATUS after the first commits");
+    read_check(REG_PARITY_COUNT, 32'hFFFF, 32'h0, "PARITY_COUNT");
+    read_check(REG_MBIST_STATUS, 32'h7, 32'h0, "MBIST_STATUS");
+    for (int p = 0; p < PORTS; p++) read_check(12'h104 + 12'(16 * p), 32'hFFFF_FFFF, 32'hFF, "PORT_LANES");
+    check_port_status("registers");
+    check_remap_counts("registers");
+    if (ahb_irq !== 1'b0) fail("ahb_irq high with no interrupt enabled");
+
+    // write one to clear, enable and ahb_irq
+    ahb.write(REG_IRQ_STATUS, 32'h100, error);
+    read_check(REG_IRQ_STATUS, 32'hFF00, 32'hFE00, "IRQ_STATUS after clearing bit 8");
+    ahb.write(REG_IRQ_STATUS, 32'h0, error);
+    read_check(REG_IRQ_STATUS, 32'hFF00, 32'hFE00, "IRQ_STATUS after writing zero");
+    ahb.write(REG_IRQ_ENABLE, 32'h200, error);
+    read_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h200, "IRQ_ENABLE");
+    wait_cycles(10);
+    if (ahb_irq !== 1'b1) fail("ahb_irq low with an enabled event pending");
+    ahb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF, error);
+    wait_cycles(10);
+    if (ahb_irq !== 1'b0) fail("ahb_irq high after clearing every event");
+    read_check(REG_IRQ_STATUS, 32'h7_FFFF, 32'h0, "IRQ_STATUS cleared");
+
+    // read-only, unmapped and sizes other than a word
+    ahb.write(REG_ID, 32'h0, error);
+    if (error) fail("write to ID answered ERROR");
+    read_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    ahb.write(12'h800, 32'hDEAD_BEEF, error);
+    if (error) fail("write to an unmapped address answered ERROR");
+    read_check(12'h800, 32'hFFFF_FFFF, 32'h0, "unmapped 800");
+    read_check(12'h0FC, 32'hFFFF_FFFF, 32'h0, "unmapped 0FC");
+    read_check(12'h18C, 32'hFFFF_FFFF, 32'h0, "unmapped 18C");
+    ahb.access(0, REG_ID, 0, 3'd0, 0, value, error, waits);
+    if (!error) fail("byte read answered OKAY");
+    ahb.access(1, REG_IRQ_ENABLE, 32'hFFFF, 3'd1, 0, value, error, waits);
+    if (!error) fail("halfword write answered OKAY");
+    read_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h200, "IRQ_ENABLE after a halfword write");
+    ahb.idle_transfer(2'b00, REG_PARITY_INJECT);
+    ahb.idle_transfer(2'b01, 12'h114);
+
+    // a software remap and rejoin, and a request equal to the active mask
+    lanes_request(3, 8'hF7, error);
+    if (error) fail("PORT_LANES write answered ERROR");
+    settle("software retire");
+    read_check(12'h134, 32'hFFFF_FFFF, 32'hF7, "PORT_LANES readback");
+    read_check(REG_IRQ_STATUS, 32'h800, 32'h800, "remap done on port 3");
+    lanes_request(3, 8'hFF, error);
+    settle("software rejoin");
+    earlier = commits[5];
+    lanes_request(5, 8'hFF, error);
+    wait_cycles(200);
+    if (commits[5] != earlier) fail("a request equal to the active mask committed");
+    check_remap_counts("software remaps");
+
+    // TAP instructions
+    tap.pulse_reset(20);
+    tap.shift_dr(32, 0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h after trst_n", out[31:0]));
+    tap.shift_ir(IR_BYPASS, ir_capture);
+    if (ir_capture[1:0] !== 2'b01) fail($sformatf("IR capture %b", ir_capture));
+    tap.shift_dr(9, 64'h1A5, out);
+    if (out[8:0] !== 9'h14A) fail($sformatf("BYPASS returned %03h for 1A5", out[8:0]));
+    tap.shift_ir(4'b0101, ir_capture);
+    tap.shift_dr(9, 64'h0C3, out);
+    if (out[8:0] !== 9'h186) fail($sformatf("unused instruction returned %03h for 0C3", out[8:0]));
+    tap.shift_ir(IR_SCANCFG, ir_capture);
+    tap.shift_dr(8, 64'h01, out);
+    tap.shift_dr(8, 64'h00, out);
+    if (out[7:0] !== 8'h01) fail($sformatf("SCANCFG read %02h after writing 01", out[7:0]));
+    tap.shift_ir(IR_MBIST, ir_capture);
+    tap.shift_dr(32, 0, out);
+    if (out[6:4] !== 3'b000) fail($sformatf("MBIST capture %08h earlier any run", out[31:0]));
+    tap.shift_ir(IR_IDCODE, ir_capture);
+    tap.shift_dr(32, 0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h", out[31:0]));
+    tap.shift_ir(IR_BYPASS, ir_capture);
+    tap.reset_by_tms();
+    tap.shift_dr(32, 0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h after Test-Logic-Reset", out[31:0]));
+
+    flush("registers");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    realtime limit = 400000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    $display("ERROR watchdog expired at %0t ns in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    int total;
+    for (int p = 0; p < PORTS; p++) begin
+      receiver[p] = new(p);
+      mac[p] = new(p);
+      pending_resume[p] = -1;
+      check_resume[p] = 1;
+      commits[p] = 0;
+      accepted[p] = 0;
+    end
+    foreach (adapter[n]) adapter[n] = new(n);
+    foreach (down_since[n]) down_since[n] = 0;
+    foreach (worst_latency_k[k]) worst_latency_k[k] = -1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d clk %.3f ns", test_name, seed, clk_period);
+
+    for (int mask = 0; mask < 256; mask++) begin
+      automatic ldr_calendar calendar = new(8'(mask));
+      automatic string problem = calendar.self_check();
+      if (problem != "") fail($sformatf("calendar model: %s", problem));
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "rates": test_rates();
+      "sparse": test_sparse();
+      "multidown": test_multidown();
+      "joins": test_joins();
+      "mbist": test_mbist();
+      "resets": test_resets();
+      "credits": test_credits();
+      "failover": test_failover();
+      "inplace": test_inplace();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    total = errors + receiver_errors() + ahb.errors + tap.errors;
+    $display("test %s: %0d cycles, %0d errors", test_name, cycle, total);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+endmodule
