@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] session.tcl]
+open_checkpoint 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via array between M6 and M7 puts cuts 34 nm apart, under the 45 nm
+# that the rules ask for.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+if {$level eq "ldr_top"} {
+    foreach {layer strap} [list M8 $strap_m8 M9 $strap_m9] {
+        lassign $strap width spacing pitch offset
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+    add_pdn_connect -grid core -layers {M7 M8}
+    # Cuts between M8 and M9 need a wider pitch than the default to pass the rules.
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # TILE GRID
+    # The tiles' supply pins are their M7 straps; the top's M8 straps land on them.
+    define_pdn_grid -name tiles -macro -cells ldr_tile -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_connect -grid tiles -layers {M7 M8}
+
+    # SRAM GRID
+    define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE \
+        -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+    add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+    add_pdn_connect -grid srams -layers {M4 M5}
+    add_pdn_connect -grid srams -layers {M5 M6}
+}
+
+pdngen
+save_checkpoint 2_pdn

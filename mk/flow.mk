@@ -1,0 +1,72 @@
+FLOW_LEVELS := ldr_tile ldr_top
+PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+
+RTL_ldr_tile = $(addprefix rtl/,ldr_tile.sv ldr_window.sv ldr_calendar.sv ldr_xbar.sv ldr_lane_fifo.sv \
+	ldr_tile_ctrl.sv ldr_clock_gate.sv ldr_sync.sv ldr_reset_sync.sv)
+RTL_ldr_top = $(sort $(wildcard rtl/*.sv))
+
+# The top places the tile as a hardened block: its abstract and slow timing view.
+VIEWS_ldr_top = $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib
+
+.PHONY: FORCE
+FORCE:
+
+# A stage reruns when the hash of its inputs' content changes, never for a date:
+# its .inputs file is rewritten only when the hash differs.
+define inputs_hash
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth.inputs: FORCE
+	$$(call inputs_hash,$$@,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1).sdc $$(VIEWS_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	@printf '%s\n' $$(RTL_$(1)) > $(BUILD)/$(1)/rtl.f
+	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/rtl.f constraints/$(1).sdc $$@ $(BUILD)/$(1)/synth_reports $(FLOW_THREADS) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/synth_reports/results.rpt
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+.PHONY: $(1)-synth
+endef
+
+# $(1) level, $(2) stage, $(3) script, $(4) input checkpoint or netlist
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: FORCE | $(4)
+	$$(call inputs_hash,$$@,flow/session.tcl flow/pins.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(wildcard flow/top_*.tcl) $$(VIEWS_$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) $$(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2).log; exit 1)
+
+$(1)-$(3): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(3)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),1_floorplan,floorplan,$(BUILD)/$(level)/synth.v)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),2_pdn,pdn,$(BUILD)/$(level)/1_floorplan.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),3_scan_swap,scan_swap,$(BUILD)/$(level)/2_pdn.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),4_global_place,global_place,$(BUILD)/$(level)/3_scan_swap.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),5_scan_stitch,scan_stitch,$(BUILD)/$(level)/4_global_place.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),6_detail_place,detail_place,$(BUILD)/$(level)/5_scan_stitch.odb)))
+
+# Placement reports and views of the placed design
+define report_rules
+$(1)-place: $(BUILD)/$(1)/6_detail_place.odb
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) $$(PNR_RUN) flow/report_place.tcl > $(BUILD)/$(1)/report_place.log 2>&1 || (tail -30 $(BUILD)/$(1)/report_place.log; exit 1)
+	@cat $(BUILD)/$(1)/reports/place_summary.txt
+.PHONY: $(1)-place
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call report_rules,$(level))))
+
+$(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib: $(BUILD)/ldr_tile/6_detail_place.odb
+	LEVEL=ldr_tile BUILD_DIR=$(BUILD)/ldr_tile THREADS=$(FLOW_THREADS) CORNER=SS $(PNR_RUN) flow/views.tcl > $(BUILD)/ldr_tile/views_SS.log 2>&1 || (tail -30 $(BUILD)/ldr_tile/views_SS.log; exit 1)
+
+ldr_tile-views: $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib
+.PHONY: ldr_tile-views
+
+floorplan-check: scripts/check_floorplan.tcl
+	for level in $(FLOW_LEVELS); do LEVEL=$$level BUILD_DIR=$(BUILD)/$$level THREADS=1 $(PNR_RUN) scripts/check_floorplan.tcl || exit 1; done
+.PHONY: floorplan-check
