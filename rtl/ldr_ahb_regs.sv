@@ -91,17 +91,21 @@ module ldr_ahb_regs (
   logic                   status_ack;
 
   // RESET VIEWS
-  // The core-in-reset flag follows the synchronizer output in both directions.
+  // The core-in-reset flag follows the synchronizer output in both directions. That synchronizer has
+  // no clear, so the flag is right in the first cycle after hresetn; a held value there let a write
+  // launch into a core in reset and the later clear of its request reach clk as a second command.
   ldr_sync u_rst_sync_hclk (
-    .clk (hclk),
-    .d   (rst_n),
-    .q   (rst_n_hclk)
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (rst_n_hclk)
   );
 
   ldr_sync u_hresetn_sync_clk (
-    .clk (clk),
-    .d   (hresetn),
-    .q   (hresetn_clk)
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (hresetn),
+    .q     (hresetn_clk)
   );
 
   assign core_in_reset = ~rst_n_hclk;
@@ -310,18 +314,20 @@ module ldr_ahb_regs (
   end
 
   ldr_sync u_cmd_ack_sync (
-    .clk (hclk),
-    .d   (cmd_ack),
-    .q   (cmd_ack_hclk)
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (cmd_ack),
+    .q     (cmd_ack_hclk)
   );
 
   // COMMAND, CLK HALF
   // The request passes one flop beyond its synchronizer so that the synchronized reset of the other
   // side, which sees the raw reset no later than the request does, always blocks a cleared request.
   ldr_sync u_cmd_req_sync (
-    .clk (clk),
-    .d   (cmd_req),
-    .q   (cmd_req_clk)
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (cmd_req),
+    .q     (cmd_req_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -389,9 +395,10 @@ module ldr_ahb_regs (
   assign status_load = ~clk_clear & (status_req == status_ack_clk);
 
   ldr_sync u_status_ack_sync (
-    .clk (clk),
-    .d   (status_ack),
-    .q   (status_ack_clk)
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (status_ack),
+    .q     (status_ack_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -439,9 +446,10 @@ module ldr_ahb_regs (
   logic                   mirror_mbist_from_tap;
 
   ldr_sync u_status_req_sync (
-    .clk (hclk),
-    .d   (status_req),
-    .q   (status_req_hclk)
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (status_req),
+    .q     (status_req_hclk)
   );
 
   assign status_copy = (status_req_hclk != status_ack) & ~core_in_reset;

@@ -172,10 +172,13 @@ module ldr_tap (
   // Cleared by the raw core reset only, asynchronously because tck may be stopped during it.
   // trst_n leaves this half alone so that a TAP reset never repeats or invents a start.
 
+  // The tck synchronizers have no clear, because tck may be stopped in a reset. A start waits until
+  // the acknowledge it sees matches its request, so a stale value only delays it.
   ldr_sync u_start_ack_sync (
-    .clk (tck),
-    .d   (start_ack),
-    .q   (start_ack_tck)
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (start_ack),
+    .q     (start_ack_tck)
   );
 
   always_ff @(posedge tck or negedge rst_n) begin
@@ -201,9 +204,10 @@ module ldr_tap (
   // sees the raw reset no later than the request does, always blocks a request cleared by it.
 
   ldr_sync u_start_req_sync (
-    .clk (clk),
-    .d   (start_req),
-    .q   (start_req_clk)
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (start_req),
+    .q     (start_req_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -232,9 +236,10 @@ module ldr_tap (
   // MBIST STATUS, CLK HALF
 
   ldr_sync u_status_ack_sync (
-    .clk (clk),
-    .d   (status_ack),
-    .q   (status_ack_clk)
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (status_ack),
+    .q     (status_ack_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -251,9 +256,10 @@ module ldr_tap (
   // MBIST STATUS, TCK HALF
 
   ldr_sync u_status_req_sync (
-    .clk (tck),
-    .d   (status_req),
-    .q   (status_req_tck)
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (status_req),
+    .q     (status_req_tck)
   );
 
   always_ff @(posedge tck or negedge rst_n) begin
