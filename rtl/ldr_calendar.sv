@@ -123,8 +123,6 @@ module ldr_calendar (
   // The rows two and three phases ahead are picked with the one-hot phase, so an advance only
   // chooses between registered values.
   logic [7:0]     phase;
-  logic [ROW-1:0] cur_row;
-  logic [ROW-1:0] next_row;
   logic [ROW-1:0] row_ahead_2;
   logic [ROW-1:0] row_ahead_3;
 
@@ -137,38 +135,69 @@ module ldr_calendar (
     end
   end
 
+  // Only use and retire bits are reset. Positions and from_b only steer data while no lane is
+  // in use, so they stay off the reset and commit fan-out.
+  logic [7:0]  cur_use_q;
+  logic        cur_retire_q;
+  logic [7:0]  next_use_q;
+  logic        next_retire_q;
+  logic [23:0] cur_pos_q;
+  logic [7:0]  cur_from_b_q;
+  logic [23:0] next_pos_q;
+  logic [7:0]  next_from_b_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 8'b0000_0001;
-      cur_row <= '0;
-      next_row <= '0;
+      cur_use_q <= '0;
+      cur_retire_q <= 1'b0;
+      next_use_q <= '0;
+      next_retire_q <= 1'b0;
       peek_use <= '0;
       peek_retire <= 1'b0;
       lane_active <= '0;
       live <= 1'b0;
     end else if (commit) begin
       phase <= 8'b0000_0001;
-      cur_row <= shadow[0];
-      next_row <= shadow[1];
+      cur_use_q <= shadow[0][7:0];
+      cur_retire_q <= shadow[0][40];
+      next_use_q <= shadow[1][7:0];
+      next_retire_q <= shadow[1][40];
       peek_use <= shadow[2][7:0];
       peek_retire <= shadow[2][40];
       lane_active <= mask;
       live <= |mask;
     end else if (advance) begin
       phase <= {phase[6:0], phase[7]};
-      cur_row <= next_row;
-      next_row <= row_ahead_2;
+      cur_use_q <= next_use_q;
+      cur_retire_q <= next_retire_q;
+      next_use_q <= row_ahead_2[7:0];
+      next_retire_q <= row_ahead_2[40];
       peek_use <= row_ahead_3[7:0];
       peek_retire <= row_ahead_3[40];
     end
   end
 
-  assign cur_use = cur_row[7:0];
-  assign cur_pos = cur_row[31:8];
-  assign cur_from_b = cur_row[39:32];
-  assign cur_retire = cur_row[40];
-  assign next_use = next_row[7:0];
-  assign next_from_b = next_row[39:32];
-  assign next_retire = next_row[40];
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      cur_pos_q <= shadow[0][31:8];
+      cur_from_b_q <= shadow[0][39:32];
+      next_pos_q <= shadow[1][31:8];
+      next_from_b_q <= shadow[1][39:32];
+    end else if (advance) begin
+      cur_pos_q <= next_pos_q;
+      cur_from_b_q <= next_from_b_q;
+      next_pos_q <= row_ahead_2[31:8];
+      next_from_b_q <= row_ahead_2[39:32];
+    end
+  end
+
+  assign cur_use = cur_use_q;
+  assign cur_pos = cur_pos_q;
+  assign cur_from_b = cur_from_b_q;
+  assign cur_retire = cur_retire_q;
+  assign next_use = next_use_q;
+  assign next_from_b = next_from_b_q;
+  assign next_retire = next_retire_q;
 
 endmodule

@@ -35,9 +35,16 @@ module ldr_lane_fifo #(
   logic [KW-1:0] credits;
   logic          credit_q;
   logic          out_valid;
+  logic          has_data;         // count != 0
+  logic          has_credit;       // credits != 0
   logic          pop;
+  logic [CW-1:0] count_next;
+  logic [KW-1:0] credits_next;
 
-  assign pop = (count != '0) && (credits != '0);
+  // pop comes from two flags, because it starts the room flags on the in_ready path
+  assign pop = has_data && has_credit;
+  assign count_next = count + CW'(push) - CW'(pop);
+  assign credits_next = commit ? FULL_CREDITS : credits - KW'(pop) + KW'(credit_q && lane_active);
 
   // ROOM FLAGS
   // Reserved count after this cycle's pop, compared for both outcomes of this cycle's issue.
@@ -90,6 +97,7 @@ module ldr_lane_fifo #(
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      has_data <= 1'b0;
       reserved <= '0;
       fifo_room <= 1'b1;
       out_valid <= 1'b0;
@@ -100,7 +108,8 @@ module ldr_lane_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + PW'(1);
       end
-      count <= count + CW'(push) - CW'(pop);
+      count <= count_next;
+      has_data <= count_next != '0;
       reserved <= reserved_left + CW'(issue);
       fifo_room <= issue ? room_if_issue : room_if_idle;
       out_valid <= pop;
@@ -114,13 +123,11 @@ module ldr_lane_fifo #(
     if (!rst_n) begin
       credit_q <= 1'b0;
       credits <= FULL_CREDITS;
+      has_credit <= 1'b1;
     end else begin
       credit_q <= lane_credit;
-      if (commit) begin
-        credits <= FULL_CREDITS;
-      end else begin
-        credits <= credits - KW'(pop) + KW'(credit_q && lane_active);
-      end
+      credits <= credits_next;
+      has_credit <= credits_next != '0;
     end
   end
 

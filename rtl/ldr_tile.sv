@@ -83,21 +83,24 @@ module ldr_tile #(parameter int FIFO_DEPTH = 8, parameter int LANE_CREDITS = 8) 
   // WINDOW
   logic         a_valid;
   logic         b_valid;
-  logic [639:0] window_a;
-  logic [639:0] window_b;
+  logic         head_next;
+  logic [639:0] slot_0;
+  logic [639:0] slot_1;
+  logic [7:0]   sel_slot;
 
   ldr_window u_window (
-    .clk      (clk),
-    .rst_n    (reset_q),
-    .scan_en  (scan_en),
-    .commit   (commit_q),
-    .in_valid (in_valid),
-    .in_data  (in_data),
-    .retire   (retire),
-    .a_valid  (a_valid),
-    .b_valid  (b_valid),
-    .window_a (window_a),
-    .window_b (window_b)
+    .clk       (clk),
+    .rst_n     (reset_q),
+    .scan_en   (scan_en),
+    .commit    (commit_q),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .retire    (retire),
+    .a_valid   (a_valid),
+    .b_valid   (b_valid),
+    .head_next (head_next),
+    .slot_0    (slot_0),
+    .slot_1    (slot_1)
   );
 
   // CROSSBAR
@@ -109,10 +112,10 @@ module ldr_tile #(parameter int FIFO_DEPTH = 8, parameter int LANE_CREDITS = 8) 
     .clk        (clk),
     .rst_n      (reset_q),
     .scan_en    (scan_en),
-    .window_a   (window_a),
-    .window_b   (window_b),
+    .slot_0     (slot_0),
+    .slot_1     (slot_1),
     .sel_pos    (cur_pos),
-    .sel_from_b (cur_from_b),
+    .sel_slot   (sel_slot),
     .issue      (issue),
     .xbar_valid (xbar_valid),
     .xbar_data  (xbar_data)
@@ -161,6 +164,7 @@ module ldr_tile #(parameter int FIFO_DEPTH = 8, parameter int LANE_CREDITS = 8) 
     .in_ready       (in_ready),
     .a_valid        (a_valid),
     .b_valid        (b_valid),
+    .head_next      (head_next),
     .live           (live),
     .cur_use        (cur_use),
     .cur_from_b     (cur_from_b),
@@ -177,6 +181,7 @@ module ldr_tile #(parameter int FIFO_DEPTH = 8, parameter int LANE_CREDITS = 8) 
     .room2_if_idle  (room2_if_idle),
     .lane_idle      (lane_idle),
     .issue          (issue),
+    .sel_slot       (sel_slot),
     .done           (done),
     .retire         (retire),
     .drained        (drained)

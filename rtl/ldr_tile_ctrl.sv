@@ -8,6 +8,7 @@ module ldr_tile_ctrl (
   output logic       in_ready,
   input  logic       a_valid,
   input  logic       b_valid,
+  input  logic       head_next,       // window slot of A in the next cycle
   input  logic       live,
   input  logic [7:0] cur_use,
   input  logic [7:0] cur_from_b,
@@ -24,6 +25,7 @@ module ldr_tile_ctrl (
   input  logic [7:0] room2_if_idle,
   input  logic [7:0] lane_idle,
   output logic [7:0] issue,
+  output logic [7:0] sel_slot,        // registered window slot of each lane's slice
   output logic       done,            // registered: the current beat completes this cycle
   output logic       retire,          // registered: done in a retire phase
   output logic       drained
@@ -131,12 +133,15 @@ module ldr_tile_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent <= '0;
+      sel_slot <= '0;
       done <= 1'b0;
       retire <= 1'b0;
       ready_q <= 1'b0;
       stall_q <= 1'b0;
     end else begin
       sent <= (commit || done) ? '0 : sent_after;
+      // phase 0 takes every slice from A, and a commit puts A in slot 0
+      sel_slot <= commit ? '0 : from_b_next ^ {8{head_next}};
       done <= !commit && done_if[in_valid];
       retire <= !commit && retire_if[in_valid];
       ready_q <= !commit && !stall && live && ready_if[in_valid];

@@ -9,52 +9,62 @@ module ldr_window (
   input  logic         retire,       // A leaves at the end of this cycle
   output logic         a_valid,
   output logic         b_valid,
-  output logic [639:0] window_a,
-  output logic [639:0] window_b
+  output logic         head_next,    // slot that holds A in the next cycle
+  output logic [639:0] slot_0,
+  output logic [639:0] slot_1
 );
 
-  // LOAD ENABLES
-  // A takes B when B holds a word, else the arriving word. The data select is the registered
-  // b_valid, so only the clock-gate enables wait for the retire decision.
-  logic load_a;
-  logic load_b;
-  logic a_clk;
-  logic b_clk;
+  // SLOT CHOICE
+  // A and B live in two slots and head names the slot of A. A retire flips head, so no word is
+  // copied and an arriving word always loads straight into the free slot.
+  logic       head;
+  logic [1:0] kept;
+  logic       write_slot;
+  logic       load_0;
+  logic       load_1;
 
-  assign load_a = (retire && (b_valid || in_valid)) || (!a_valid && in_valid);
-  assign load_b = in_valid && (retire ? b_valid : a_valid);
-
-  ldr_clock_gate u_a_gate (
-    .clk       (clk),
-    .enable    (load_a),
-    .scan_en   (scan_en),
-    .gated_clk (a_clk)
-  );
-
-  ldr_clock_gate u_b_gate (
-    .clk       (clk),
-    .enable    (load_b),
-    .scan_en   (scan_en),
-    .gated_clk (b_clk)
-  );
+  assign head_next = head ^ retire;
+  assign kept = 2'(a_valid) + 2'(b_valid) - 2'(retire);
+  assign write_slot = (kept == 2'd0) ? head_next : !head_next;
+  assign load_0 = in_valid && !write_slot;
+  assign load_1 = in_valid && write_slot;
 
   // WORD REGISTERS
-  always_ff @(posedge a_clk) begin
-    window_a <= b_valid ? window_b : in_data;
+  logic clk_0;
+  logic clk_1;
+
+  ldr_clock_gate u_slot_0_gate (
+    .clk       (clk),
+    .enable    (load_0),
+    .scan_en   (scan_en),
+    .gated_clk (clk_0)
+  );
+
+  ldr_clock_gate u_slot_1_gate (
+    .clk       (clk),
+    .enable    (load_1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_1)
+  );
+
+  always_ff @(posedge clk_0) begin
+    slot_0 <= in_data;
   end
 
-  always_ff @(posedge b_clk) begin
-    window_b <= in_data;
+  always_ff @(posedge clk_1) begin
+    slot_1 <= in_data;
   end
 
-  // VALID BITS
+  // VALID BITS AND HEAD
   always_ff @(posedge clk) begin
     if (!rst_n || commit) begin
+      head <= 1'b0;
       a_valid <= 1'b0;
       b_valid <= 1'b0;
     end else begin
-      a_valid <= (retire ? b_valid : a_valid) || in_valid;
-      b_valid <= (retire ? 1'b0 : b_valid) || (in_valid && (retire ? b_valid : a_valid));
+      head <= head_next;
+      a_valid <= (kept != 2'd0) || in_valid;
+      b_valid <= kept[1] || (kept == 2'd1 && in_valid);
     end
   end
 

@@ -3,22 +3,22 @@ module ldr_xbar (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [639:0] window_a,
-  input  logic [639:0] window_b,
+  input  logic [639:0] slot_0,
+  input  logic [639:0] slot_1,
   input  logic [23:0]  sel_pos,
-  input  logic [7:0]   sel_from_b,
+  input  logic [7:0]   sel_slot,
   input  logic [7:0]   issue,
   output logic [7:0]   xbar_valid,
   output logic [639:0] xbar_data
 );
 
   // SLICES
-  logic [79:0] slice_a [8];
-  logic [79:0] slice_b [8];
+  logic [79:0] slice_0 [8];
+  logic [79:0] slice_1 [8];
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice
-    assign slice_a[s] = window_a[80*s +: 80];
-    assign slice_b[s] = window_b[80*s +: 80];
+    assign slice_0[s] = slot_0[80*s +: 80];
+    assign slice_1[s] = slot_1[80*s +: 80];
   end
 
   // LANE REGISTERS
@@ -29,7 +29,7 @@ module ldr_xbar (
     logic [79:0] slice;
 
     assign pos = sel_pos[3*j +: 3];
-    assign picked = sel_from_b[j] ? slice_b[pos] : slice_a[pos];
+    assign picked = sel_slot[j] ? slice_1[pos] : slice_0[pos];
 
     ldr_clock_gate u_gate (
       .clk       (clk),
