@@ -70,47 +70,46 @@ module ldr_mbist (
 
   // MARCH SEQUENCER
   // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0).
+  // A single up-counter walks every element, and a down element inverts it into the address, so
+  // that the next-address logic stays one incrementer and one all-ones test.
   logic       sequencing;
   logic [2:0] element;
-  logic [7:0] address;
+  logic       element_down;
+  logic [7:0] count;
   logic       second;                              // write half of a read-write element
   logic       op_write;
   logic       op_value;                            // data written, or data expected on a read
-  logic       element_down;
   logic       address_done;
-  logic       last_address;
-  logic       next_down;
 
   assign op_write = (element == 3'd0) | second;
   assign op_value = op_write ? ((element == 3'd1) | (element == 3'd3)) : ((element == 3'd2) | (element == 3'd4));
-  assign element_down = (element == 3'd3) | (element == 3'd4);
   assign address_done = (element == 3'd0) | (element == 3'd5) | second;
-  assign last_address = element_down ? (address == 8'h00) : (address == 8'hFF);
-  assign next_down = (element == 3'd2) | (element == 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       sequencing <= 1'b0;
       element <= 3'd0;
-      address <= 8'h00;
+      element_down <= 1'b0;
+      count <= 8'h00;
       second <= 1'b0;
     end else if (start) begin
       sequencing <= 1'b1;
       element <= 3'd0;
-      address <= 8'h00;
+      element_down <= 1'b0;
+      count <= 8'h00;
       second <= 1'b0;
     end else if (sequencing) begin
       if (!address_done) begin
         second <= 1'b1;
       end else begin
         second <= 1'b0;
-        if (!last_address) begin
-          address <= element_down ? address - 8'd1 : address + 8'd1;
-        end else if (element == 3'd5) begin
-          sequencing <= 1'b0;
-        end else begin
+        count <= count + 8'd1;
+        if (&count) begin
+          if (element == 3'd5) begin
+            sequencing <= 1'b0;
+          end
           element <= element + 3'd1;
-          address <= next_down ? 8'hFF : 8'h00;
+          element_down <= (element == 3'd2) | (element == 3'd3);
         end
       end
     end
@@ -132,7 +131,7 @@ module ldr_mbist (
     end else begin
       sram_ce <= sequencing ? sram_select : 3'b000;
       sram_we <= sequencing & op_write;
-      sram_addr <= address;
+      sram_addr <= count ^ {8{element_down}};
       write_bit <= op_value;
       issue_read <= sequencing & ~op_write;
       issue_expect <= op_value;
