@@ -1,5 +1,5 @@
 // Port tile: word window, lane calendar, crossbar, lane FIFOs and lane output registers.
-module ldr_tile #(parameter int FIFO_DEPTH = 8, parameter int LANE_CREDITS = 8) (
+module ldr_tile #(parameter int FIFO_DEPTH = 10, parameter int LANE_CREDITS = 8) (
   input  logic         clk,
   input  logic         rst_n,        // synchronous, active low, from the top's reset synchronizer
   input  logic         test_mode,
