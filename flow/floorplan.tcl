@@ -72,6 +72,7 @@ if {$level eq "ldr_tile"} {
 }
 
 # TAPS
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $row_halo_y
 
 save_checkpoint 1_floorplan

@@ -11,6 +11,8 @@ set core_margin 0.54          ;# two rows between die and core
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set row_halo_y 2.0
+set macro_halo 2.0
 
 # PINS
 set pin_layer_north_south M5
@@ -29,6 +31,7 @@ set strap_m7 {0.544 0.256 10.8 1.0}
 # SCAN
 set scan_chains 4
 set scan_max_hop 15.0
+set scan_order serpentine         ;# down the west half of a strip and up the east half
 set scan_band_height 2.16     ;# rows of a serpentine band
 set scan_clocks {clk}
 set scan_excluded {u_reset_sync*}

@@ -38,11 +38,34 @@ if {$level eq "ldr_top"} {
 
     # SRAM GRID
     define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE \
-        -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
     add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
     add_pdn_connect -grid srams -layers {M4 M5}
     add_pdn_connect -grid srams -layers {M5 M6}
 }
 
 pdngen
+
+if {$level eq "ldr_top"} {
+    # BUMPS
+    # Each rail has a bump on its M9 straps every 50 um; VSS sits half a pitch off
+    # VDD in both directions. The list is the drop analysis's sources.
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set bumps [open $build_dir/bumps.tsv w]
+    puts $bumps "net\tlayer\tx_um\ty_um"
+    foreach net_name {VDD VSS} first_y [list [expr {$bump_pitch / 2}] $bump_pitch] {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
+                for {set y $first_y} {$y < [$box yMax] / $unit} {set y [expr {$y + $bump_pitch}]} {
+                    if {$y > [$box yMin] / $unit} { puts $bumps "$net_name\tM9\t[format %.3f $x]\t[format %.3f $y]" }
+                }
+            }
+        }
+    }
+    close $bumps
+}
+
 save_checkpoint 2_pdn

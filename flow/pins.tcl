@@ -34,7 +34,7 @@ proc place_ports_along {ports edge from to layer} {
     }
     set count [llength $ports]
     set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0}]
-    if {$count > 1 && $step < 2 * $pitch} { error "[llength $ports] pins do not fit $from to $to on the $edge edge" }
+    if {$count > 1 && abs($step) < 2 * $pitch} { error "[llength $ports] pins do not fit $from to $to on the $edge edge" }
     set index 0
     foreach port $ports {
         set along [expr {$from + $index * $step}]

@@ -98,6 +98,88 @@ proc serpentine {flops top direction} {
     return $order
 }
 
+# Greedy nearest-neighbour walk from the flop nearest the strip's north-west
+# corner, searched in square bins; for strips where flops stand in clusters.
+proc nearest_order {flops} {
+    set size 10.0
+    set bins {}
+    set index 0
+    foreach flop $flops {
+        dict lappend bins [list [expr {int([lindex $flop 1] / $size)}] [expr {int([lindex $flop 2] / $size)}]] $index
+        incr index
+    }
+    set xs [lmap flop $flops { lindex $flop 1 }]
+    set ys [lmap flop $flops { lindex $flop 2 }]
+    set start 0
+    set best 1e18
+    set west [tcl::mathfunc::min {*}$xs]
+    set north [tcl::mathfunc::max {*}$ys]
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+        set d [expr {[lindex $xs $i] - $west + $north - [lindex $ys $i]}]
+        if {$d < $best} { set best $d; set start $i }
+    }
+    set order {}
+    set current $start
+    set left [llength $flops]
+    while {1} {
+        lappend order [lindex $flops $current]
+        set x [lindex $xs $current]
+        set y [lindex $ys $current]
+        set key [list [expr {int($x / $size)}] [expr {int($y / $size)}]]
+        dict set bins $key [lsearch -all -inline -not -exact [dict get $bins $key] $current]
+        if {![dict size [dict filter $bins value ?*]]} break
+        set found -1
+        set best 1e18
+        for {set ring 0} {$found < 0 || $ring <= int($best / $size) + 1} {incr ring} {
+            lassign $key bx by
+            for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+                for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+                    if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $bins [list $i $j]]} continue
+                    foreach other [dict get $bins [list $i $j]] {
+                        set d [expr {abs([lindex $xs $other] - $x) + abs([lindex $ys $other] - $y)}]
+                        if {$d < $best} { set best $d; set found $other }
+                    }
+                }
+            }
+            if {$ring > 200} break
+        }
+        set current $found
+    }
+    return $order
+}
+
+# Flops at either end of a hop over the limit are taken out and put back where
+# they lengthen the chain least, between two flops of their own clock.
+proc hop {a b} { expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])} }
+proc shorten_hops {order} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            if {[hop [lindex $order [expr {$i - 1}]] [lindex $order $i]] <= $::scan_max_hop} continue
+            foreach victim [list $i [expr {$i - 1}]] {
+                set flop [lindex $order $victim]
+                set rest [lreplace $order $victim $victim]
+                set best_cost 1e18
+                set best_at -1
+                for {set j 0} {$j < [llength $rest] - 1} {incr j} {
+                    set a [lindex $rest $j]
+                    set b [lindex $rest [expr {$j + 1}]]
+                    if {[lindex $a 3] ne [lindex $flop 3] || [lindex $b 3] ne [lindex $flop 3]} continue
+                    set cost [expr {max([hop $a $flop], [hop $flop $b])}]
+                    if {$cost < $best_cost} { set best_cost $cost; set best_at [expr {$j + 1}] }
+                }
+                if {$best_at >= 0 && $best_cost <= $::scan_max_hop} {
+                    set order [linsert $rest $best_at $flop]
+                    incr moved
+                    break
+                }
+            }
+        }
+        if {!$moved} break
+    }
+    return $order
+}
+
 set by_x [lsort -real -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -108,6 +190,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach clock $scan_clocks {
         set members [lmap flop $strip { if {[lindex $flop 3] eq $clock} { set flop } else continue }]
         if {![llength $members]} continue
+        if {$scan_order eq "nearest"} {
+            lappend order {*}[shorten_hops [nearest_order $members]]
+            continue
+        }
         set top [tcl::mathfunc::max {*}[lmap flop $members { lindex $flop 2 }]]
         set half [expr {[llength $members] / 2}]
         lappend order {*}[serpentine [lrange $members 0 [expr {$half - 1}]] $top down]

@@ -7,6 +7,7 @@ RTL_ldr_top = $(sort $(wildcard rtl/*.sv))
 
 # The top places the tile as a hardened block: its abstract and slow timing view.
 VIEWS_ldr_top = $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib
+BLOCKS_ldr_top = ldr_tile:$(BUILD)/ldr_tile/ldr_tile_SS.lib
 
 .PHONY: FORCE
 FORCE:
@@ -20,12 +21,12 @@ define inputs_hash
 endef
 
 define level_rules
-$(BUILD)/$(1)/synth.inputs: FORCE
+$(BUILD)/$(1)/synth.inputs: FORCE | $$(VIEWS_$(1))
 	$$(call inputs_hash,$$@,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1).sdc $$(VIEWS_$(1)))
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs | $$(VIEWS_$(1))
 	@printf '%s\n' $$(RTL_$(1)) > $(BUILD)/$(1)/rtl.f
-	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/rtl.f constraints/$(1).sdc $$@ $(BUILD)/$(1)/synth_reports $(FLOW_THREADS) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/rtl.f constraints/$(1).sdc $$@ $(BUILD)/$(1)/synth_reports $(FLOW_THREADS) $$(BLOCKS_$(1)) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/synth_reports/results.rpt
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
@@ -67,6 +68,30 @@ $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib: $(BUILD)/ldr_t
 ldr_tile-views: $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib
 .PHONY: ldr_tile-views
 
-floorplan-check: scripts/check_floorplan.tcl
-	for level in $(FLOW_LEVELS); do LEVEL=$$level BUILD_DIR=$(BUILD)/$$level THREADS=1 $(PNR_RUN) scripts/check_floorplan.tcl || exit 1; done
-.PHONY: floorplan-check
+# Floorplan and scan targets on the placed design
+define check_rules
+$(1)-check: $(BUILD)/$(1)/6_detail_place.odb
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=1 $$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1; \
+	status=$$$$?; grep -E '^[a-z_0-9]+ +|^MISS|^FLOORPLAN|rror' $(BUILD)/$(1)/check_floorplan.log; exit $$$$status
+.PHONY: $(1)-check
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call check_rules,$(level))))
+
+floorplan-check: $(addsuffix -check,$(FLOW_LEVELS))
+
+# The check must fail on a tile with misplaced pins.
+floorplan-check-bad: $(BUILD)/ldr_tile/6_detail_place.odb
+	@if CHECK_EDIT=tests/cases/floorplan_misplaced_pins.tcl LEVEL=ldr_tile BUILD_DIR=$(BUILD)/ldr_tile THREADS=1 \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/ldr_tile/check_floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed a misplaced tile"; exit 1; fi
+	@grep -E '^MISS|^FLOORPLAN' $(BUILD)/ldr_tile/check_floorplan_bad.log
+
+.PHONY: floorplan-check floorplan-check-bad
+
+# Layout pictures
+define picture_rules
+$(1)-picture: $(BUILD)/$(1)/6_detail_place.odb
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PIN) python3 flow/picture.py
+.PHONY: $(1)-picture
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rules,$(level))))

@@ -1,0 +1,56 @@
+set macro_lefs [list [file dirname $build_dir]/ldr_tile/ldr_tile.lef $platform/lef/fakeram7_256x256.lef]
+set macro_libs [list [file dirname $build_dir]/ldr_tile/ldr_tile_$corner.lib $lib_dir/fakeram7_256x256.lib]
+set flow_sdc constraints/ldr_top.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL* ICGx*DC*}
+
+# FLOORPLAN
+set die_height 200.0
+set west_end 72.0             ;# AHB slave, TAP and scan pin buffering
+set east_end 72.0
+set core_margin 0.54
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set placement_growth 1.0      ;# the top's core is fixed by the tiles, not by its cells
+
+# MACROS
+set tile_count 8
+set tile_lift 2.0             ;# tiles above the south core edge
+set tile_channel 12.0         ;# at most; tiles snap down to the track grid
+set macro_grid_x 0.432        ;# common multiple of the site and the M5 track pitch
+set macro_grid_y 2.16         ;# SRAMs: common multiple of the row and the M4 track pitch
+set sram_lift 15.0            ;# room above the tiles for the word and lane wiring
+set sram_channel 32.0         ;# logic channel that the facing SRAM pin edges share
+set row_halo_y 0.0            ;# rows run on under the tiles for the lane pin buffers
+set macro_halo 2.0           ;# keep-out around macros, for cells and taps
+
+# PINS
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+
+# ROUTING LAYERS
+set signal_layers M1-M7
+
+# POWER GRID
+set grid_pin_layer M9
+set strap_m5 {0.12 0.072 5.4 0.300}     ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.256 10.8 1.0}
+set strap_m8 {1.6 8.4 20.0 2.0}
+set strap_m9 {1.6 23.4 50.0 12.5}       ;# VDD and VSS straps 25 um apart, each rail every 50 um
+set bump_pitch 50.0
+
+# SCAN
+set scan_chains 4
+set scan_clocks {clk hclk}
+set scan_max_hop 15.0
+set scan_order nearest            ;# the top's flops stand in clusters
+set scan_band_height 2.16
+set scan_excluded {u_reset_sync*}
+set scan_port_base 32
+set lockup_cell DLLx1_ASAP7_75t_R
+set lockup_at_end 1
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.70

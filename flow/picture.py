@@ -1,0 +1,21 @@
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+level = os.environ["LEVEL"]
+build_dir = os.environ["BUILD_DIR"]
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
+
+lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
+lefs += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
+if level == "ldr_top":
+    lefs += [os.path.abspath(os.path.join(build_dir, "..", "ldr_tile", "ldr_tile.lef")), platform + "/lef/fakeram7_256x256.lef"]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.macro_resolution_mode = 1
+view = lay.LayoutView()
+view.load_layout(os.path.join(build_dir, "6_detail_place.def"), options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.path.join(build_dir, "6_detail_place.png"), 1600, 1600 if level == "ldr_tile" else 400)

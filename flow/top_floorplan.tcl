@@ -1,0 +1,103 @@
+# TOP OUTLINE
+# The tiles set the width: a row of eight with their channels, plus the west and
+# east ends.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ldr_tile"} continue
+    if {![regexp {gen_port\\?\[([0-9]+)\\?\]} [$inst getName] -> port]} { error "tile [$inst getName] has no port index" }
+    lappend tiles [list $port $inst]
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+if {[llength $tiles] != $tile_count} { error "found [llength $tiles] tiles" }
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [expr {[$tile_master getWidth] / double($unit)}]
+set tile_height [expr {[$tile_master getHeight] / double($unit)}]
+set tile_pitch [expr {floor(($tile_width + $tile_channel) / $macro_grid_x) * $macro_grid_x}]
+
+set row_width [expr {($tile_count - 1) * $tile_pitch + $tile_width}]
+set die_width [expr {ceil(($west_end + $row_width + $east_end) / $macro_grid_x) * $macro_grid_x}]
+set core_top [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+puts "top die [format %.3f $die_width] x [format %.3f $die_height] um, tile pitch [format %.3f $tile_pitch] um"
+
+# TILES
+# One row, 2 um above the south core edge, all R0.
+set tile_x0 [expr {ceil(($core_margin + $west_end) / $macro_grid_x) * $macro_grid_x}]
+set tile_y [expr {$core_margin + $tile_lift}]
+set index 0
+foreach tile $tiles {
+    set x [expr {$tile_x0 + $index * $tile_pitch}]
+    place_macro -macro_name [$tile getName] -location [list $x $tile_y] -orientation R0 -exact
+    $tile setPlacementStatus FIRM
+    incr index
+}
+set tile_top [expr {$tile_y + $tile_height}]
+
+# SRAMS
+# Centred over tiles 3 and 4. SRAM0 (R0) turns its pins west to the logic over
+# tile 3; SRAM1 (MY) and SRAM2 (R0) turn theirs to a shared channel between them.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    if {![regexp {gen_sram\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} { error "SRAM [$inst getName] has no index" }
+    lappend srams [list $index $inst]
+}
+set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($unit)}]
+set group_width [expr {3 * $sram_width + $sram_channel}]
+set centre [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
+set sram_x0 [expr {round(($centre - $group_width / 2) / $macro_grid_x) * $macro_grid_x}]
+set sram_y [expr {ceil(($tile_top + $sram_lift) / $macro_grid_y) * $macro_grid_y}]
+set sram_places [list \
+    [list $sram_x0 R0] \
+    [list [expr {$sram_x0 + $sram_width}] MY] \
+    [list [expr {$sram_x0 + 2 * $sram_width + $sram_channel}] R0]]
+foreach sram $srams place $sram_places {
+    lassign $place x orientation
+    set x [expr {round($x / $macro_grid_x) * $macro_grid_x}]
+    place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orientation -exact
+    $sram setPlacementStatus FIRM
+}
+
+# PLACEMENT KEEP-OUTS
+# No cells right against the macros, but for the rows under the tiles, which
+# take the buffers of the lane pins below them.
+set halo [expr {int($macro_halo * $unit)}]
+foreach macro [concat $tiles $srams] {
+    set box [$macro getBBox]
+    set below [expr {[lsearch -exact $tiles $macro] >= 0 ? 0 : $halo}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $below}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# TOP PINS
+# North: each port's words over its tile, clock and reset between ports 3 and 4.
+# South: each tile's lanes under it in lane order, each with its credit and
+# lane-down inputs. West: register port, TAP, then scan.
+set edge_end 1.0
+for {set port 0} {$port < $tile_count} {incr port} {
+    set x [expr {$tile_x0 + $port * $tile_pitch}]
+    set ports [concat rx_valid\[$port\] rx_ready\[$port\] [port_range rx_data [expr {640 * $port}] [expr {640 * $port + 639}]]]
+    place_ports_along $ports north [expr {$x + $edge_end}] [expr {$x + $tile_width - $edge_end}] $pin_layer_north_south
+    set ports {}
+    for {set lane [expr {8 * $port}]} {$lane < 8 * $port + 8} {incr lane} {
+        lappend ports {*}[port_range lane_data [expr {80 * $lane}] [expr {80 * $lane + 79}]] \
+            lane_valid\[$lane\] lane_active\[$lane\] lane_credit\[$lane\] lane_down\[$lane\]
+    }
+    place_ports_along $ports south [expr {$x + $edge_end}] [expr {$x + $tile_width - $edge_end}] $pin_layer_north_south
+}
+set middle [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
+place_ports_along clk north $middle $middle $pin_layer_north_south
+place_ports_along rst_n north [expr {$middle + 2}] [expr {$middle + 2}] $pin_layer_north_south
+
+set west_ports [concat hclk hresetn ahb_hsel [port_bits ahb_haddr] [port_bits ahb_htrans] ahb_hwrite \
+    [port_bits ahb_hsize] [port_bits ahb_hburst] [port_bits ahb_hprot] [port_bits ahb_hwdata] ahb_hready \
+    [port_bits ahb_hrdata] ahb_hreadyout ahb_hresp ahb_irq \
+    tck trst_n tap_tms tap_tdi tap_tdo \
+    test_mode scan_en [port_bits scan_in] [port_bits scan_out]]
+place_ports_along $west_ports west [expr {$die_height - 5}] 5 $pin_layer_east_west
