@@ -75,4 +75,19 @@ if {$level eq "ldr_tile"} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $row_halo_y
 
+# Taps that fall in a macro's keep-out go, since no cell can stand beside them.
+set removed 0
+foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+puts "taps in keep-outs removed: $removed"
+
 save_checkpoint 1_floorplan

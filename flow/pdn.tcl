@@ -38,7 +38,7 @@ if {$level eq "ldr_top"} {
 
     # SRAM GRID
     define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE \
-        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+        -halo [list $macro_halo $row_halo_y $macro_halo $row_halo_y]
     add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
     add_pdn_connect -grid srams -layers {M4 M5}
     add_pdn_connect -grid srams -layers {M5 M6}

@@ -196,8 +196,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set top [tcl::mathfunc::max {*}[lmap flop $members { lindex $flop 2 }]]
         set half [expr {[llength $members] / 2}]
-        lappend order {*}[serpentine [lrange $members 0 [expr {$half - 1}]] $top down]
-        lappend order {*}[serpentine [lrange $members $half end] $top up]
+        set walk [serpentine [lrange $members 0 [expr {$half - 1}]] $top down]
+        lappend walk {*}[serpentine [lrange $members $half end] $top up]
+        lappend order {*}[shorten_hops $walk]
     }
     lappend chains $order
 }

@@ -62,10 +62,15 @@ $(1)-place: $(BUILD)/$(1)/6_detail_place.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call report_rules,$(level))))
 
-$(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib: $(BUILD)/ldr_tile/6_detail_place.odb
-	LEVEL=ldr_tile BUILD_DIR=$(BUILD)/ldr_tile THREADS=$(FLOW_THREADS) CORNER=SS $(PNR_RUN) flow/views.tcl > $(BUILD)/ldr_tile/views_SS.log 2>&1 || (tail -30 $(BUILD)/ldr_tile/views_SS.log; exit 1)
+# The tile's views, one corner a session; the abstract comes with the slow one.
+define view_rules
+$(BUILD)/ldr_tile/ldr_tile_$(1).lib: $(BUILD)/ldr_tile/6_detail_place.odb
+	LEVEL=ldr_tile BUILD_DIR=$(BUILD)/ldr_tile THREADS=$(FLOW_THREADS) CORNER=$(1) $$(PNR_RUN) flow/views.tcl > $(BUILD)/ldr_tile/views_$(1).log 2>&1 || (tail -30 $(BUILD)/ldr_tile/views_$(1).log; exit 1)
+endef
+$(foreach corner,SS TT FF,$(eval $(call view_rules,$(corner))))
+$(BUILD)/ldr_tile/ldr_tile.lef: $(BUILD)/ldr_tile/ldr_tile_SS.lib
 
-ldr_tile-views: $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib
+ldr_tile-views: $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib $(BUILD)/ldr_tile/ldr_tile_TT.lib $(BUILD)/ldr_tile/ldr_tile_FF.lib
 .PHONY: ldr_tile-views
 
 # Floorplan and scan targets on the placed design
