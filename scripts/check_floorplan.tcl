@@ -214,24 +214,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set latch_since_previous 0
     set ended 0
     for {set step 0} {$step < 100000} {incr step} {
+        # Scan pins reached from this net through buffers and inverters of the repair.
         set next {}
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set master [[[$iterm getInst] getMaster] getName]
-            if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master]) || ($pin eq "A" && [string match BUF* $master])} { set next $iterm }
+        set nets [list $net]
+        set ported 0
+        while {[llength $nets]} {
+            set nets [lassign $nets current]
+            if {[lsearch -exact [lmap b [$current getBTerms] { $b getName }] scan_out\[$index\]] >= 0} { set ported 1 }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set master [[[$iterm getInst] getMaster] getName]
+                if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+                    lappend next $iterm
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
         }
-        if {$next eq ""} {
-            set ended [expr {[lsearch -exact [lmap b [$net getBTerms] { $b getName }] scan_out\[$index\]] >= 0}]
+        if {[llength $next] != 1} {
+            set ended [expr {$ported && ![llength $next]}]
             break
         }
-        set inst [$next getInst]
+        set inst [[lindex $next 0] getInst]
         set master [[$inst getMaster] getName]
         if {[string match DLL* $master]} {
             set latch_since_previous 1
             set net [[$inst findITerm Q] getNet]
             continue
         }
-        if {[string match BUF* $master]} { set net [[$inst findITerm Y] getNet]; continue }
         set clock [dict get $clock_of [$inst getName]]
         if {[llength $previous]} {
             lassign [centre $inst] x y
@@ -259,11 +270,28 @@ expect scan_missing_lockups $missing_lockups [expr {$missing_lockups == 0}]
 if {$level eq "ldr_top"} {
     # Tile chains pass between the top's scan pins.
     set wired 1
+    proc reaches {net target} {
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set nets [lassign $nets current]
+            if {$current eq $target} { return 1 }
+            if {[dict exists $seen $current]} continue
+            dict set seen $current 1
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        return 0
+    }
     foreach tile $tiles port {0 1 2 3 4 5 6 7} {
         for {set chain 0} {$chain < 4} {incr chain} {
             set index [expr {4 * $port + $chain}]
-            if {[[$tile findITerm scan_in\[$chain\]] getNet] ne [[$block findBTerm scan_in\[$index\]] getNet]} { set wired 0 }
-            if {[[$tile findITerm scan_out\[$chain\]] getNet] ne [[$block findBTerm scan_out\[$index\]] getNet]} { set wired 0 }
+            if {![reaches [[$block findBTerm scan_in\[$index\]] getNet] [[$tile findITerm scan_in\[$chain\]] getNet]]} { set wired 0 }
+            if {![reaches [[$tile findITerm scan_out\[$chain\]] getNet] [[$block findBTerm scan_out\[$index\]] getNet]]} { set wired 0 }
         }
     }
     expect tile_chains_on_scan_pins $wired $wired
