@@ -74,8 +74,11 @@ set_max_delay -ignore_clock_latency [expr {$tck_period / 2}] -from [get_ports tr
 set_false_path -hold -from [get_ports trst_n]
 
 # SCAN AND TEST
-set_input_delay {*}$clk_mean -max 100 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$clk_mean -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+# test_mode is static for a whole test session, so it gets no share of the cycle.
+set_input_delay {*}$clk_mean -max 0 [get_ports test_mode]
+set_input_delay {*}$clk_mean -min 0 [get_ports test_mode]
+set_input_delay {*}$clk_mean -max 100 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clk_mean -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$clk_mean -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_mean -min 0 [get_ports {scan_out[*]}]
 
@@ -94,6 +97,11 @@ if {!$scan_shift} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
     # Asynchronous crossing from hclk to clk: no hold relation.
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+    # hresetn is also synchronized on clk. Its arrival already holds the 1.0 ns
+    # budget on hclk, so the crossing is bounded by that plus one clk period.
+    set_max_delay -ignore_clock_latency [expr {1000 + $clk_period}] -from [get_ports hresetn] -to [get_clocks clk]
+    # hresetn into the clk synchronizer: no hold relation, see above.
+    set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 }
 # Asynchronous crossing from clk to tck, bounded as above.
 set_max_delay -ignore_clock_latency $clk_tck_bound -from [get_clocks clk] -to [get_clocks tck]
