@@ -1,5 +1,7 @@
-# Arguments: level, RTL file list, SDC, netlist out, report folder, threads
+# Arguments: level, RTL file list, SDC, netlist out, report folder, threads, then
+# hardened blocks as MODULE:LIBERTY
 lassign $argv level file_list sdc_file netlist report_dir threads
+set blocks [lrange $argv 6 end]
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -13,6 +15,7 @@ foreach vt {RVT LVT SLVT} {
     lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
 }
 if {$level eq "ldr_top"} { lappend libs $lib_dir/fakeram7_256x256.lib }
+foreach block $blocks { lappend libs [lindex [split $block :] 1] }
 read_liberty {*}$libs
 
 # Flops with Q output (DFFHQx4, DFFLQx4) have no scan twin, and falling-edge
@@ -34,6 +37,8 @@ foreach line [split [read $list] "\n"] {
     lappend files $line
 }
 close $list
+# Hardened blocks stay instances, timed by their own views.
+foreach block $blocks { read_rtl -blackbox [lindex [split $block :] 0] }
 read_rtl -top $level {*}$files
 
 # Registers pair by name with the RTL, so that the netlist checks can follow them,
