@@ -48,3 +48,13 @@ slvt-fault:
 	@CHECK_EDIT=tests/cases/slvt_all_swapped.tcl PNR_COMMAND="$(CHECK_PNR)" BUILD=$(BUILD) \
 		tclsh scripts/slvt.tcl $(CHECKS)/faults/slvt
 .PHONY: slvt slvt-fault
+
+# CLOCK INSERTION DELAY AND CLOCK-PATH SLEW
+# CHECK_DB_ldr_tile and CHECK_DB_ldr_top may name the databases after clock tree synthesis.
+insertion:
+	@PNR_COMMAND="$(CHECK_PNR)" BUILD=$(BUILD) tclsh scripts/insertion.tcl $(CHECKS)/insertion
+
+insertion-fault:
+	@CHECK_DB_ldr_tile=$(BUILD)/ldr_tile/6_detail_place.odb PNR_COMMAND="$(CHECK_PNR)" BUILD=$(BUILD) \
+		tclsh scripts/insertion.tcl $(CHECKS)/faults/insertion
+.PHONY: insertion insertion-fault
