@@ -88,12 +88,14 @@ module ldr_ahb_regs (
   logic [EVENT_BITS-1:0]  event_pending;
   logic                   status_ack_clk;
   logic                   status_req_hclk;
+  logic                   status_req_seen;
   logic                   status_ack;
 
   // RESET VIEWS
-  // The core-in-reset flag follows the synchronizer output in both directions. That synchronizer has
-  // no clear, so the flag is right in the first cycle after hresetn; a held value there let a write
-  // launch into a core in reset and the later clear of its request reach clk as a second command.
+  // The two reset synchronizers have no clear, so that each shows the other domain's reset alone. The
+  // core-in-reset flag follows the first in both directions and is right in the first cycle after
+  // hresetn; a held value there let a write launch into a core in reset and the later clear of its
+  // request reach clk as a second command.
   ldr_sync u_rst_sync_hclk (
     .clk   (hclk),
     .rst_n (1'b1),
@@ -103,7 +105,7 @@ module ldr_ahb_regs (
 
   ldr_sync u_hresetn_sync_clk (
     .clk   (clk),
-    .rst_n (rst_sync_n),
+    .rst_n (1'b1),
     .d     (hresetn),
     .q     (hresetn_clk)
   );
@@ -404,10 +406,18 @@ module ldr_ahb_regs (
   always_ff @(posedge clk) begin
     if (clk_clear) begin
       status_req <= 1'b0;
+    end else if (status_load) begin
+      status_req <= ~status_req;
+    end
+  end
+
+  // The snapshot is cleared only by the reset of the receiving side, because a core reset alone must
+  // not change it under a copy that hclk is about to make.
+  always_ff @(posedge clk) begin
+    if (!hresetn_clk) begin
       status_hold <= '0;
       event_hold <= '0;
     end else if (status_load) begin
-      status_req <= ~status_req;
       status_hold <= status_now;
       event_hold <= event_pending | event_now;
     end
@@ -452,13 +462,24 @@ module ldr_ahb_regs (
     .q     (status_req_hclk)
   );
 
-  assign status_copy = (status_req_hclk != status_ack) & ~core_in_reset;
+  // The request passes one flop beyond its synchronizer, so that the core-in-reset flag always arrives
+  // no later than a request cleared by the core reset. The mirror then keeps its last values through a
+  // core reset instead of copying the cleared snapshot.
+  assign status_copy = (status_req_seen != status_ack) & ~core_in_reset;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      status_req_seen <= 1'b0;
+    end else begin
+      status_req_seen <= status_req_hclk;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn || core_in_reset) begin
       status_ack <= 1'b0;
     end else if (status_copy) begin
-      status_ack <= status_req_hclk;
+      status_ack <= status_req_seen;
     end
   end
 

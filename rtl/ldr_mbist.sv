@@ -38,11 +38,11 @@ module ldr_mbist (
   logic [2:0] start_select;
   logic [2:0] sram_select;                         // SRAMs under test, one bit each
 
-  // A start from the TAP wins over one from the register port in the same cycle.
-  assign tap_accept = tap_req_valid & ~busy & buffer_free;
-  assign ahb_accept = ahb_req_valid & ~busy & buffer_free & ~tap_req_valid;
+  // A start from the register port wins over one from the TAP in the same cycle.
+  assign ahb_accept = ahb_req_valid & ~busy & buffer_free;
+  assign tap_accept = tap_req_valid & ~busy & buffer_free & ~ahb_req_valid;
   assign start = tap_accept | ahb_accept;
-  assign start_select = tap_accept ? tap_req_select : ahb_req_select;
+  assign start_select = ahb_accept ? ahb_req_select : tap_req_select;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
