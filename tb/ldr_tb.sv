@@ -129,6 +129,7 @@ module ldr_tb;
   ldr_register_model registers = new();
 
   string test_name = "workload";
+  bit verbose = 0;
   int seed = 1;
   int errors = 0;
   longint cycle = 0;
@@ -139,7 +140,7 @@ module ldr_tb;
   bit [63:0] last_active = 0;
   bit [63:0] last_down = 0;
   longint down_since[64];
-  longint pending_resume[PORTS];
+  longint pending_resume[PORTS][$];
   bit check_resume[PORTS];
   longint worst_resume = -1;
   bit check_latency = 0;
@@ -151,7 +152,7 @@ module ldr_tb;
   longint last_commit_cycle[PORTS];
   int hreset_low = 0;
   bit hclk_started = 0;
-  int offsets_race[3] = '{2, 10, 16};
+  int offsets_race[3] = '{20, 25, 30};
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -191,14 +192,32 @@ module ldr_tb;
     if (in_reset) begin
       foreach (receiver[p]) receiver[p].clear();
       last_active = lane_active;
-      foreach (pending_resume[p]) pending_resume[p] = -1;
+      foreach (pending_resume[p]) pending_resume[p].delete();
     end
     if (rst_n === 1'b1 && since_release == 1) begin
       remap.reset(lane_down);
+      if (verbose) $display("cycle %0d: core reset released with lane_down %016h", cycle, lane_down);
       foreach (commits[p]) commits[p] = 0;
       foreach (failed_since[p]) failed_since[p] = cycle;
       core_started = 1;
     end
+
+    // lane-down edges
+    for (int n = 0; n < 64; n++) begin
+      if (lane_down[n] && !last_down[n]) begin
+        automatic int p = n / 8;
+        down_since[n] = cycle;
+        if (!in_reset && remap.lane_down_rise(p, n % 8)) begin
+          if (remap.failed[p]) begin
+            pending_resume[p].delete();
+            failed_since[p] = cycle;
+            if (verbose) $display("cycle %0d: port %0d fails at lane_down %02h", cycle, p, lane_down[8*p +: 8]);
+          end
+          else pending_resume[p].push_back(cycle);
+        end
+      end
+    end
+    last_down = lane_down;
 
     // epochs
     if (!in_reset) begin
@@ -235,13 +254,12 @@ module ldr_tb;
               if (receiver[p].last_latency > worst_latency_k[k]) worst_latency_k[k] = receiver[p].last_latency;
             end
           end
-          if (pending_resume[p] >= 0 && receiver[p].epoch_start > pending_resume[p]) begin
-            automatic longint resume = cycle - pending_resume[p];
+          while (pending_resume[p].size() != 0 && receiver[p].epoch_start > pending_resume[p][0]) begin
+            automatic longint resume = cycle - pending_resume[p].pop_front();
             if (check_resume[p]) begin
               if (resume > worst_resume) worst_resume = resume;
               if (resume > 64) fail($sformatf("port %0d resumed %0d cycles after lane_down", p, resume));
             end
-            pending_resume[p] = -1;
           end
         end
       end
@@ -262,25 +280,12 @@ module ldr_tb;
           accepted[p]++;
         end
       end
-      if (remap.failed[p] && !in_reset && cycle - failed_since[p] > 300 && rx_ready[p] === 1'b1)
-        fail($sformatf("rx_ready high on failed port %0d", p));
-    end
-
-    // lane-down edges
-    for (int n = 0; n < 64; n++) begin
-      if (lane_down[n] && !last_down[n]) begin
-        automatic int p = n / 8;
-        down_since[n] = cycle;
-        if (!in_reset && remap.lane_down_rise(p, n % 8)) begin
-          if (remap.failed[p]) begin
-            pending_resume[p] = -1;
-            failed_since[p] = cycle;
-          end
-          else if (pending_resume[p] < 0) pending_resume[p] = cycle;
-        end
+      if (remap.failed[p] && !in_reset && cycle - failed_since[p] > 300 && rx_ready[p] === 1'b1) begin
+        fail($sformatf("rx_ready high on port %0d, failed since cycle %0d", p, failed_since[p]));
+        failed_since[p] = cycle;
       end
     end
-    last_down = lane_down;
+
   end
 
   // REGISTER PORT SIDE
@@ -407,6 +412,7 @@ module ldr_tb;
     ahb.write(12'h104 + 12'(16 * p), {24'h0, mask}, error);
     registers.write(12'h104 + 12'(16 * p), {24'h0, mask});
     if (!error) remap.lanes_request(p, mask, lane_down[8*p +: 8]);
+    if (verbose) $display("cycle %0d: port %0d request %02h %s, lane_down %02h", cycle, p, mask, error ? "ERROR" : "OKAY", lane_down[8*p +: 8]);
   endtask
 
   // remap counters against the commits seen at lane_active
@@ -517,6 +523,7 @@ module ldr_tb;
     check_latency = 1;
     wait_cycles(100);
     measure_rates(800, words);
+    check_latency = 0;
     for (int p = 0; p < PORTS; p++) begin
       $display("port %0d k = %0d: %0d words in 800 cycles", p, k[p], words[p]);
       if (words[p] < 100 * k[p] - 1 || words[p] > 100 * k[p] + 1)
@@ -734,6 +741,7 @@ module ldr_tb;
       set_port_consume(2, 0);
       ahb.write(REG_MBIST_CTRL, 32'h1, error);
       if (!error) fail("MBIST start during replay answered OKAY");
+      wait_cycles(50);
       read_check(REG_MBIST_STATUS, 32'h1_0001, 32'h1_0000, "refused start");
       wait_cycles(100);
       set_port_consume(2, 1000);
@@ -1073,16 +1081,102 @@ module ldr_tb;
     settle("full adapters");
 
     // a parity error injected into the buffer is counted and the word still delivered
+    waited = 0;
+    do begin
+      wait_cycles(20);
+      waited += 20;
+      read_register(REG_STATUS, value);
+    end while (value[1] && waited < 1000);
+    if (value[1]) fail($sformatf("buffer still busy, STATUS %08h", value));
     ahb.write(REG_PARITY_INJECT, 32'h105, error);
     if (error) fail("PARITY_INJECT answered ERROR");
+    check_resume[6] = 0;
     @(posedge clk);
     lane_down <= port_down(6, 8'h01);
+    set_port_consume(6, 0);
+    wait_cycles(60);
+    read_register(REG_STATUS, value);
+    $display("STATUS %08h during the remap of port 6", value);
+    if (value[4:0] != 5'h1A || value[16:8] == 0) fail($sformatf("STATUS %08h, port 6 should hold a buffer with words", value));
+    read_check(12'h160, 32'h7_0000, 32'h6_0000, "port 6 in REMAP with the buffer");
+    set_port_consume(6, 1000);
     wait_cycles(300);
     settle("parity remap");
     read_check(REG_PARITY_COUNT, 32'hFFFF, 32'h1, "parity count");
     read_check(REG_IRQ_STATUS, 32'h1_0000, 32'h1_0000, "parity event");
     flush("inplace");
     check_remap_counts("inplace");
+  endtask
+
+  // RANDOM SOAK
+  // Lane-downs, rejoins, software retires, traffic and credit patterns and core resets drawn from the seed.
+  task automatic test_random();
+    bit [63:0] down = 0;
+    bit error;
+    int traffic[5] = '{0, 300, 904, 1000, -1};
+    int consume[4] = '{1000, 904, 500, 0};
+    for (int p = 0; p < PORTS; p++)
+      if ($urandom_range(2) == 0) down[8*p + $urandom_range(7)] = 1;
+    reset_all(down);
+    saturate();
+    set_resume_check(0);
+
+    for (int step = 0; step < 60; step++) begin
+      int p = $urandom_range(PORTS - 1);
+      case ($urandom_range(9))
+        0, 1, 2: begin
+          int l = $urandom_range(7);
+          @(posedge clk);
+          lane_down[8*p + l] <= 1;
+        end
+        3: begin
+          set_consume(1000);
+          settle("random before rejoin", 4000);
+          @(posedge clk);
+          lane_down[8*p +: 8] <= 0;
+          wait_cycles(4);
+          lanes_request(p, 8'hFF, error);
+          if (error) fail($sformatf("rejoin of port %0d answered ERROR", p));
+          settle("random rejoin", 4000);
+        end
+        4: begin
+          bit [7:0] mask;
+          do mask = 8'($urandom()); while (popcount8(mask) < 3);
+          set_consume(1000);
+          settle("random before request", 4000);
+          lanes_request(p, mask, error);
+          if (error) fail($sformatf("request on port %0d answered ERROR", p));
+          settle("random request", 4000);
+        end
+        5, 6: begin
+          int pick = traffic[$urandom_range(4)];
+          mac[p].sparse = pick < 0;
+          mac[p].offer_permille = pick < 0 ? 0 : pick;
+        end
+        7, 8: for (int l = 0; l < 8; l++) adapter[8*p + l].consume_permille = consume[$urandom_range(3)];
+        9: begin
+          if ($urandom_range(3) == 0) begin
+            set_consume(1000);
+            core_reset(16);
+            settle("random core reset", 4000);
+          end
+          else begin
+            bit [31:0] value;
+            read_register(12'h100 + 12'(16 * p), value);
+            read_register(REG_STATUS, value);
+          end
+        end
+      endcase
+      if (verbose) $display("cycle %0d step %0d port %0d: lane_down %02h active %02h model %02h%s", cycle, step, p,
+                            lane_down[8*p +: 8], lane_active[8*p +: 8], remap.settled_mask(p), remap.failed[p] ? " failed" : "");
+      wait_cycles(60 + $urandom_range(200));
+    end
+
+    set_consume(1000);
+    settle("random end", 6000);
+    flush("random");
+    check_remap_counts("random");
+    check_port_status("random");
   endtask
 
   // REGISTER MAP AND TAP
@@ -1198,7 +1292,6 @@ module ldr_tb;
     for (int p = 0; p < PORTS; p++) begin
       receiver[p] = new(p);
       mac[p] = new(p);
-      pending_resume[p] = -1;
       check_resume[p] = 1;
       commits[p] = 0;
       accepted[p] = 0;
@@ -1208,6 +1301,7 @@ module ldr_tb;
     foreach (worst_latency_k[k]) worst_latency_k[k] = -1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("test %s seed %0d clk %.3f ns", test_name, seed, clk_period);
 
@@ -1229,6 +1323,7 @@ module ldr_tb;
       "failover": test_failover();
       "inplace": test_inplace();
       "registers": test_registers();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
