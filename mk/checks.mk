@@ -1,14 +1,17 @@
 # PROJECT CHECKS
-# Each check prints FIGURE lines and ends on PASS or FAIL; make stops on a FAIL.
-
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_CPUS ?= 8-9
-CHECK_PIN := taskset -c $(CHECK_CPUS)
-CHECK_PNR = $(CHECK_PIN) $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit
-CHECK_SIM = $(CHECK_PIN) $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
+CHECK_SIM = taskset -c $(CHECK_CPUS) $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
+CHECK_TARGETS := fourstate scan-shift-ldr_tile scan-shift-ldr_top slvt insertion flat-timing
+CHECK_TARGETS += fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
 
-.PHONY: checks fourstate check-faults
+# The router runs as the flow runs it, on the checks' own threads and cores.
+$(CHECK_TARGETS): FLOW_THREADS := $(CHECK_THREADS)
+$(CHECK_TARGETS): PIN := taskset -c $(CHECK_CPUS)
+CHECK_PNR = $(PNR_RUN)
+
+.PHONY: checks fourstate fourstate-fault scan-shift-fault
 
 checks: fourstate scan-shift slvt insertion flat-timing
 
@@ -58,3 +61,52 @@ insertion-fault:
 	@CHECK_DB_ldr_tile=$(BUILD)/ldr_tile/6_detail_place.odb PNR_COMMAND="$(CHECK_PNR)" BUILD=$(BUILD) \
 		tclsh scripts/insertion.tcl $(CHECKS)/faults/insertion
 .PHONY: insertion insertion-fault
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# Sign-off writes each level's routed netlist and extracted parasitics.
+FLAT_TOP ?= $(BUILD)/signoff/ldr_top
+FLAT_TILE ?= $(BUILD)/signoff/ldr_tile
+FLAT_INPUTS = TOP_NETLIST=$(FLAT_TOP)/layout/final.v TILE_NETLIST=$(FLAT_TILE)/layout/final.v \
+	TOP_SPEF_SS=$(FLAT_TOP)/parasitics/slow.spef TOP_SPEF_FF=$(FLAT_TOP)/parasitics/fast.spef \
+	TILE_SPEF_SS=$(FLAT_TILE)/parasitics/slow.spef TILE_SPEF_FF=$(FLAT_TILE)/parasitics/fast.spef
+
+flat-timing:
+	@$(FLAT_INPUTS) PNR_COMMAND="$(CHECK_PNR)" tclsh scripts/flat_timing.tcl $(CHECKS)/flat_timing
+.PHONY: flat-timing
+
+# Placed netlists without a clock tree and parasitics without a net must fail on slack.
+flat-timing-fault:
+	@mkdir -p $(CHECKS)/faults/flat_timing
+	@for level in ldr_tile ldr_top; do \
+		CHECK_DB=$(BUILD)/$$level/6_detail_place.odb CHECK_NETLIST=$(CHECKS)/faults/flat_timing/$$level.v \
+			$(CHECK_PNR) scripts/write_netlist.tcl > $(CHECKS)/faults/flat_timing/$$level.log 2>&1 || exit 1; \
+	done
+	@TOP_NETLIST=$(CHECKS)/faults/flat_timing/ldr_top.v TILE_NETLIST=$(CHECKS)/faults/flat_timing/ldr_tile.v \
+		TOP_SPEF_SS=tests/cases/flat_timing_no_parasitics.spef TOP_SPEF_FF=tests/cases/flat_timing_no_parasitics.spef \
+		TILE_SPEF_SS=tests/cases/flat_timing_no_parasitics.spef TILE_SPEF_FF=tests/cases/flat_timing_no_parasitics.spef \
+		PNR_COMMAND="$(CHECK_PNR)" tclsh scripts/flat_timing.tcl $(CHECKS)/faults/flat_timing
+.PHONY: flat-timing-fault
+
+# BAD INPUTS
+# Each check must fail on its own bad input, for the reason given, or this target fails.
+FAULT_REASON_fourstate-fault := unknown control outputs after reset
+FAULT_REASON_scan-shift-fault := ^FIGURE scan_chains_failing [1-9]
+FAULT_REASON_slvt-fault := ^FIGURE slvt_pct_ldr_tile 100.00
+FAULT_REASON_insertion-fault := has no clock tree
+FAULT_REASON_flat-timing-fault := ^FIGURE flat_(setup|hold)_(SS|FF)_ps -
+CHECK_FAULTS := fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
+
+check-faults:
+	@mkdir -p $(CHECKS)
+	@missed=0; \
+	$(foreach fault,$(CHECK_FAULTS),\
+	if $(MAKE) --no-print-directory $(fault) > $(CHECKS)/$(fault).log 2>&1; then \
+		echo "$(fault): passed on its bad input"; missed=1; \
+	elif grep -Eq '$(FAULT_REASON_$(fault))' $(CHECKS)/$(fault).log && grep -qx FAIL $(CHECKS)/$(fault).log; then \
+		echo "$(fault): failed as expected"; \
+	else \
+		echo "$(fault): failed for another reason (see $(CHECKS)/$(fault).log)"; missed=1; \
+	fi; ) \
+	if [ $$missed = 1 ]; then echo FAIL; exit 1; fi; \
+	echo PASS
+.PHONY: check-faults

@@ -1,0 +1,30 @@
+set corner $::env(CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# CELL LIBRARIES
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach group {AO OA SIMPLE} { read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+}
+# The SRAM has a typical view only; the SDC derates it.
+read_liberty $lib_dir/fakeram7_256x256.lib
+
+# NETLISTS AND PARASITICS
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(TILE_NETLIST)
+link_design ldr_top
+read_spef $::env(TOP_SPEF)
+for {set port 0} {$port < 8} {incr port} {
+    read_spef -path gen_port\[$port\].u_tile $::env(TILE_SPEF)
+}
+
+# CONSTRAINTS
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# TIMING
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+puts "SLACK setup [format %.1f [sta::worst_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
