@@ -7,14 +7,18 @@
 #                                              400 ps      400 ps        260 ps
 #   top pin (270 ps) -> lane_credit, lane_down 300 ps      300 ps        360 ps
 #   lane_valid, lane_data, lane_active -> top pin (270 ps)
-#                                              300 ps      300 ps        360 ps
-#   in_ready -> ingress register               300 ps      300 ps        360 ps
+#                                              190 ps      460 ps        200 ps
+#   in_ready -> rx_ready pin (300 ps), ingress 210 ps      510 ps        150 ps
 #   drained, built, lane_down_q -> manager     450 ps      450 ps        210 ps
 #   scan_in, scan_out <-> top scan pins        100 ps      100 ps
 #   scan_en, test_mode from the top pins       300 ps      300 ps
 #
 # Shares are of 680 ps less 20 ps of setup uncertainty, counted from the mean
-# clock arrival at the registers on both sides.
+# clock arrival at the registers on both sides. The lanes and in_ready leave the
+# top through its pins after a short wire, so the tile keeps only a flop at its
+# edge for them (clock to output about 70 ps at SS, then pin wiring) and leaves
+# the top room for its port buffers, the rx_ready gating and the 116 um climb
+# from the tile's north edge to the rx pins.
 
 if {![info exists clk_period]} { set clk_period 680 }
 
@@ -50,13 +54,13 @@ set_output_delay {*}$clk_mean -max 450 [get_ports {drained built lane_down_q[*]}
 set_output_delay {*}$clk_mean -min 0 [get_ports {drained built lane_down_q[*]}]
 
 # INGRESS HANDSHAKE
-set_output_delay {*}$clk_mean -max 300 [get_ports in_ready]
+set_output_delay {*}$clk_mean -max 510 [get_ports in_ready]
 set_output_delay {*}$clk_mean -min 0 [get_ports in_ready]
 
 # LANES
 set_input_delay {*}$clk_mean -max 300 [get_ports {lane_credit[*] lane_down[*]}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {lane_credit[*] lane_down[*]}]
-set_output_delay {*}$clk_mean -max 300 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
+set_output_delay {*}$clk_mean -max 460 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
 set_output_delay {*}$clk_mean -min 0 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
 
 # SCAN AND TEST
@@ -66,3 +70,13 @@ set_input_delay {*}$clk_mean -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_mean -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_mean -min 0 [get_ports {scan_out[*]}]
+
+# STATIC TEST SIGNALS IN THE FLOW
+# The sign-off modes hold scan_en and test_mode by case analysis. The flow leaves
+# them free, so that shift paths get hold repair, but test_mode never changes in a
+# session and scan_en changes only between shift and capture, with idle cycles
+# around the change. Their setup is therefore not chased; their hold stays.
+if {![info exists test_ports_held]} {
+    # Static test inputs: setup not timed in the flow, hold kept (see above).
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -3,4 +3,14 @@ set_case_analysis 1 [get_ports test_mode]
 # At-speed capture: scan_en is low for the launch and capture pulses
 set_case_analysis 0 [get_ports scan_en]
 
+set test_ports_held 1
 source [file join [file dirname [info script]] ldr_top.sdc]
+
+# SCAN DATA PORTS
+# scan_en is held at 0 here, so every scan flop takes D and nothing launched from
+# scan_in is captured; the functional runs drive random scan_in and the
+# equivalence check holds scan_en at 0. Setup from scan_in is not timed, hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# scan_out is strobed only while scan_en is 1 in shift, so with scan_en held at 0
+# it carries nothing that is read. Setup to scan_out is not timed, hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]

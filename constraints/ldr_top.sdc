@@ -82,6 +82,16 @@ set_input_delay {*}$clk_mean -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$clk_mean -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_mean -min 0 [get_ports {scan_out[*]}]
 
+# STATIC TEST SIGNALS IN THE FLOW
+# The sign-off modes hold scan_en and test_mode by case analysis. The flow leaves
+# them free, so that shift paths get hold repair, but test_mode never changes in a
+# session and scan_en changes only between shift and capture, with idle cycles
+# around the change. Their setup is therefore not chased; their hold stays.
+if {![info exists test_ports_held]} {
+    # Static test inputs: setup not timed in the flow, hold kept (see above).
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # CLOCK CROSSINGS
 # clk, hclk and tck are asynchronous. Every crossing passes a two-flop synchronizer
 # or a value held stable under a synchronized qualifier, so its wire is bounded by

@@ -10,3 +10,26 @@ gds = "build/ldr_tile/final.gds"
 [[macro]]
 name = "fakeram7_256x256"
 model = ["model/fakeram7_256x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldr_tile.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ldr_tile.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldr_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the scan flops and stitches the chains by placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches at the chain ends, so that the next partition captures on the same edge"
