@@ -232,6 +232,7 @@ module ldr_tb;
             if (active[l] && lane_down[8*p+l] && cycle - down_since[8*p+l] > 24)
               fail($sformatf("port %0d commits %02h with lane %0d down since cycle %0d", p, active, l, down_since[8*p+l]));
           end
+          if (verbose) $display("cycle %0d: port %0d lane_active %02h -> %02h, lane_down %02h", cycle, p, previous, active, lane_down[8*p +: 8]);
           receiver[p].new_epoch(active, cycle);
           commits[p]++;
           last_commit_cycle[p] = cycle;
@@ -411,7 +412,11 @@ module ldr_tb;
   task automatic lanes_request(int p, bit [7:0] mask, output bit error);
     ahb.write(12'h104 + 12'(16 * p), {24'h0, mask}, error);
     registers.write(12'h104 + 12'(16 * p), {24'h0, mask});
-    if (!error) remap.lanes_request(p, mask, lane_down[8*p +: 8]);
+    if (!error) begin
+      automatic bit was_failed = remap.failed[p];
+      remap.lanes_request(p, mask, lane_down[8*p +: 8]);
+      if (remap.failed[p] && !was_failed) failed_since[p] = cycle;
+    end
     if (verbose) $display("cycle %0d: port %0d request %02h %s, lane_down %02h", cycle, p, mask, error ? "ERROR" : "OKAY", lane_down[8*p +: 8]);
   endtask
 
@@ -468,6 +473,40 @@ module ldr_tb;
     value[8*p +: 8] = value[8*p +: 8] | lanes;
     return value;
   endfunction
+
+  // words each listed port takes from eight cycles after a lane-down to its commit
+  task automatic stall_intake(bit [7:0] ports, output longint taken[PORTS]);
+    longint start[PORTS];
+    longint start_commits[PORTS];
+    bit [7:0] open_ports = ports;
+    int waited = 0;
+    wait_cycles(8);
+    foreach (start[p]) begin
+      start[p] = accepted[p];
+      start_commits[p] = commits[p];
+      taken[p] = -1;
+    end
+    while (open_ports != 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      for (int p = 0; p < PORTS; p++)
+        if (open_ports[p] && commits[p] != start_commits[p]) begin
+          taken[p] = accepted[p] - start[p];
+          open_ports[p] = 0;
+        end
+    end
+    if (open_ports != 0) fail($sformatf("ports %02h did not commit within 400 cycles", open_ports));
+  endtask
+
+  // only the lowest port gets the buffer and keeps taking words during its stall
+  task automatic check_buffer_winner(bit [7:0] ports, longint taken[PORTS], string tag);
+    int winner = ldr_remap_model::buffer_winner(ports, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      if (p == winner && taken[p] <= 0) fail($sformatf("%s: port %0d took no word during its stall, it should hold the buffer", tag, p));
+      if (p != winner && taken[p] != 0) fail($sformatf("%s: port %0d took %0d words during its stall without the buffer", tag, p, taken[p]));
+    end
+  endtask
 
   // accepted words of each port over a window
   task automatic measure_rates(int length, output longint words[PORTS]);
@@ -592,6 +631,7 @@ module ldr_tb;
   // LANE-DOWN ON SEVERAL PORTS IN ONE CYCLE
   task automatic test_multidown();
     bit [63:0] down;
+    longint taken[PORTS];
     reset_all('0);
     saturate();
     wait_cycles(150);
@@ -600,20 +640,26 @@ module ldr_tb;
     down[8 +: 8] = 8'h20;
     @(posedge clk);
     lane_down <= down;
+    stall_intake(8'h03, taken);
+    check_buffer_winner(8'h03, taken, "two ports");
     wait_cycles(300);
     settle("two ports");
 
     for (int p = 0; p < PORTS; p++) down[8*p + ((p + 5) % 8)] = 1;
     @(posedge clk);
     lane_down <= down;
+    stall_intake(8'hFF, taken);
+    check_buffer_winner(8'hFF, taken, "eight ports");
     wait_cycles(400);
     settle("eight ports");
 
     set_traffic(904);
     set_consume(904);
-    for (int p = 0; p < PORTS; p++) down[8*p + ((p + 2) % 8)] = 1;
+    for (int p = 0; p < PORTS; p++) down[8*p + ((p + 3) % 8)] = 1;
     @(posedge clk);
     lane_down <= down;
+    stall_intake(8'hFF, taken);
+    check_buffer_winner(8'hFF, taken, "eight ports at line rate");
     wait_cycles(400);
     settle("eight ports at line rate");
 
