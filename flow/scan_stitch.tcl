@@ -80,7 +80,7 @@ puts "scan flops: $count"
 # down its west half and back up its east half, in serpentine bands, so that the
 # chain starts and ends near the scan pins on the north edge. Flops of one clock
 # are walked together, so a chain changes clock as seldom as it can.
-proc serpentine {flops top direction} {
+proc serpentine {flops top direction {flip 0}} {
     set bands {}
     foreach flop $flops {
         dict lappend bands [expr {int(($top - [lindex $flop 2]) / $::scan_band_height)}] $flop
@@ -88,7 +88,6 @@ proc serpentine {flops top direction} {
     set keys [lsort -integer [dict keys $bands]]
     if {$direction eq "up"} { set keys [lreverse $keys] }
     set order {}
-    set flip 0
     foreach band $keys {
         set row [lsort -real -index 1 [dict get $bands $band]]
         if {$flip} { set row [lreverse $row] }
@@ -149,15 +148,28 @@ proc nearest_order {flops} {
 }
 
 # Flops at either end of a hop over the limit are taken out and put back where
-# they lengthen the chain least, between two flops of their own clock.
+# they lengthen the chain least, between two flops of their own clock, if that
+# lowers the chain's sum of lengths over the limit. Where it does not, the
+# stretch after the hop is turned round if both new hops meet the limit. Both aim
+# below the limit by the margin that legalization may add.
 proc hop {a b} { expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])} }
+proc excess {a b} { expr {max(0.0, [hop $a $b] - $::hop_limit)} }
 proc shorten_hops {order} {
+    set ::hop_limit [expr {$::scan_max_hop - $::scan_hop_margin}]
     for {set pass 0} {$pass < 4} {incr pass} {
         set moved 0
         for {set i 1} {$i < [llength $order]} {incr i} {
-            if {[hop [lindex $order [expr {$i - 1}]] [lindex $order $i]] <= $::scan_max_hop} continue
+            if {[hop [lindex $order [expr {$i - 1}]] [lindex $order $i]] <= $::hop_limit} continue
+            set fixed 0
             foreach victim [list $i [expr {$i - 1}]] {
+                set count [llength $order]
                 set flop [lindex $order $victim]
+                set gain 0.0
+                if {$victim > 0} { set gain [expr {$gain + [excess [lindex $order [expr {$victim - 1}]] $flop]}] }
+                if {$victim < $count - 1} { set gain [expr {$gain + [excess $flop [lindex $order [expr {$victim + 1}]]]}] }
+                if {$victim > 0 && $victim < $count - 1} {
+                    set gain [expr {$gain - [excess [lindex $order [expr {$victim - 1}]] [lindex $order [expr {$victim + 1}]]]}]
+                }
                 set rest [lreplace $order $victim $victim]
                 set best_cost 1e18
                 set best_at -1
@@ -165,17 +177,36 @@ proc shorten_hops {order} {
                     set a [lindex $rest $j]
                     set b [lindex $rest [expr {$j + 1}]]
                     if {[lindex $a 3] ne [lindex $flop 3] || [lindex $b 3] ne [lindex $flop 3]} continue
-                    set cost [expr {max([hop $a $flop], [hop $flop $b])}]
+                    set cost [expr {[excess $a $flop] + [excess $flop $b] - [excess $a $b] + 1e-3 * ([hop $a $flop] + [hop $flop $b])}]
                     if {$cost < $best_cost} { set best_cost $cost; set best_at [expr {$j + 1}] }
                 }
-                if {$best_at >= 0 && $best_cost <= $::scan_max_hop} {
+                if {$best_at >= 0 && $best_cost < $gain - 0.01} {
                     set order [linsert $rest $best_at $flop]
-                    incr moved
+                    set fixed 1
                     break
                 }
             }
+            if {!$fixed} {
+                set turned [reverse_after_hop $order $i $::hop_limit]
+                set fixed [expr {$turned ne $order}]
+                set order $turned
+            }
+            if {$fixed} { incr moved; incr i -1 }
         }
         if {!$moved} break
+    }
+    return $order
+}
+
+# Turns round order[i..j] for the nearest j that joins both ends within the limit.
+proc reverse_after_hop {order i limit} {
+    set count [llength $order]
+    set before [lindex $order [expr {$i - 1}]]
+    set first [lindex $order $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        if {[hop $before [lindex $order $j]] > $limit} continue
+        if {$j + 1 < $count && [hop $first [lindex $order [expr {$j + 1}]]] > $limit} continue
+        return [concat [lrange $order 0 [expr {$i - 1}]] [lreverse [lrange $order $i $j]] [lrange $order [expr {$j + 1}] end]]
     }
     return $order
 }
@@ -196,8 +227,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set top [tcl::mathfunc::max {*}[lmap flop $members { lindex $flop 2 }]]
         set half [expr {[llength $members] / 2}]
-        set walk [serpentine [lrange $members 0 [expr {$half - 1}]] $top down]
-        lappend walk {*}[serpentine [lrange $members $half end] $top up]
+        # Of the four ways to start the bands of the two halves, the one with the
+        # shortest hop at the turn is taken.
+        set walk {}
+        foreach down_flip {0 1} {
+            set down [serpentine [lrange $members 0 [expr {$half - 1}]] $top down $down_flip]
+            foreach up_flip {0 1} {
+                set up [serpentine [lrange $members $half end] $top up $up_flip]
+                set turn [hop [lindex $down end] [lindex $up 0]]
+                if {![llength $walk] || $turn < $best_turn} {
+                    set best_turn $turn
+                    set walk [concat $down $up]
+                }
+            }
+        }
         lappend order {*}[shorten_hops $walk]
     }
     lappend chains $order

@@ -19,9 +19,12 @@ foreach sta_inst [all_registers -clock [get_clocks $scan_clocks] -edge_triggered
     if {$excluded} { incr kept; continue }
     set nets {}
     foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_$suffix] $name]
     dict for {pin net} $nets { if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net } }
+    # A flop keeps its placement region.
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     [$scan_flop findITerm SE] connect $scan_en_net
     incr swapped
 }
