@@ -2,6 +2,7 @@ set macro_lefs {}
 set macro_libs {}
 set flow_sdc constraints/ldr_tile.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL* ICGx*DC*}
+set repair_corners {SS FF}    ;# setup at the slow corner, hold at both
 
 # FLOORPLAN
 set utilization 0.66          ;# cells and taps over the core, once placed
@@ -31,6 +32,7 @@ set strap_m7 {0.544 0.256 10.8 1.0}
 # SCAN
 set scan_chains 4
 set scan_max_hop 15.0
+set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
 set scan_order serpentine         ;# down the west half of a strip and up the east half
 set scan_band_height 2.16     ;# rows of a serpentine band
 set scan_clocks {clk}
@@ -42,3 +44,22 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.74
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um; the tree's trunks go on M5 at 19.
+set clock_wire_layer M5
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30         ;# ps, tree and routing reserve
+set clock_insertion_max 340   ;# ps at SS from the clock pin, nominal
+
+# TIMING REPAIR
+set setup_margin 10           ;# ps kept in hand for routing
+set hold_margin 12            ;# ps; flat timing reads hold inside a tile 4 to 6 ps worse
+
+# ROUTING
+set clock_layers M3-M6
+set routed_setup_margin 5     ;# ps, on extracted wires
+set routed_hold_margin 8      ;# ps, on extracted wires
+set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold voltage

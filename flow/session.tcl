@@ -13,12 +13,23 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 foreach lef $macro_lefs { read_lef $lef }
 
 # CELL LIBRARIES
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    foreach group {AO OA SIMPLE} { read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+# A stage that repairs hold sets both_corners before it opens the session and
+# then times the slow and the fast corner at once; views read one corner.
+if {[info exists both_corners] && $both_corners} {
+    set session_corners $repair_corners
+    define_corners {*}$session_corners
+} else {
+    set session_corners [list $corner]
 }
-foreach lib $macro_libs { read_liberty $lib }
+foreach lib_corner $session_corners {
+    set corner_option [expr {[llength $session_corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} { read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_211120.lib.gz }
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    }
+    foreach lib $macro_libs { read_liberty {*}$corner_option [string map [list CORNER $lib_corner] $lib] }
+}
 
 proc open_checkpoint {name} {
     read_db $::build_dir/$name.odb

@@ -5,8 +5,12 @@ RTL_ldr_tile = $(addprefix rtl/,ldr_tile.sv ldr_window.sv ldr_calendar.sv ldr_xb
 	ldr_tile_ctrl.sv ldr_clock_gate.sv ldr_sync.sv ldr_reset_sync.sv)
 RTL_ldr_top = $(sort $(wildcard rtl/*.sv))
 
-# The top places the tile as a hardened block: its abstract and slow timing view.
-VIEWS_ldr_top = $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib
+# Scripts that only the top's stages source
+SCRIPTS_ldr_top = $(wildcard flow/top_*.tcl)
+
+# The top places the tile as a hardened block: its abstract and its slow and fast
+# timing views.
+VIEWS_ldr_top = $(BUILD)/ldr_tile/ldr_tile.lef $(BUILD)/ldr_tile/ldr_tile_SS.lib $(BUILD)/ldr_tile/ldr_tile_FF.lib
 BLOCKS_ldr_top = ldr_tile:$(BUILD)/ldr_tile/ldr_tile_SS.lib
 
 .PHONY: FORCE
@@ -21,10 +25,12 @@ define inputs_hash
 endef
 
 define level_rules
-$(BUILD)/$(1)/synth.inputs: FORCE | $$(VIEWS_$(1))
+# A level's hardened blocks are built by their own targets (ldr_tile-views); their
+# views only enter the hash here, so that the top never starts the tile's flow.
+$(BUILD)/$(1)/synth.inputs: FORCE
 	$$(call inputs_hash,$$@,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1).sdc $$(VIEWS_$(1)))
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs | $$(VIEWS_$(1))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@printf '%s\n' $$(RTL_$(1)) > $(BUILD)/$(1)/rtl.f
 	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/rtl.f constraints/$(1).sdc $$@ $(BUILD)/$(1)/synth_reports $(FLOW_THREADS) $$(BLOCKS_$(1)) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(BUILD)/$(1)/synth_reports/results.rpt
@@ -36,7 +42,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) input checkpoint or netlist
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE | $(4)
-	$$(call inputs_hash,$$@,flow/session.tcl flow/pins.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(wildcard flow/top_*.tcl) $$(VIEWS_$(1)))
+	$$(call inputs_hash,$$@,flow/session.tcl flow/pins.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) $$(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2).log; exit 1)
@@ -52,6 +58,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),3_scan_swap,sc
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),4_global_place,global_place,$(BUILD)/$(level)/3_scan_swap.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),5_scan_stitch,scan_stitch,$(BUILD)/$(level)/4_global_place.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),6_detail_place,detail_place,$(BUILD)/$(level)/5_scan_stitch.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),7_cts,cts,$(BUILD)/$(level)/6_detail_place.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),8_global_route,global_route,$(BUILD)/$(level)/7_cts.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),9_detail_route,detail_route,$(BUILD)/$(level)/8_global_route.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),10_finish,finish,$(BUILD)/$(level)/9_detail_route.odb)))
 
 # Placement reports and views of the placed design
 define report_rules
@@ -62,9 +72,24 @@ $(1)-place: $(BUILD)/$(1)/6_detail_place.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call report_rules,$(level))))
 
-# The tile's views, one corner a session; the abstract comes with the slow one.
+# FINAL LAYOUT
+# The GDS is the final DEF streamed with the kit's layer map, each standard cell
+# and hardened block taken from its own GDS.
+GDS_ldr_top = $(BUILD)/ldr_tile/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_finish.odb flow/merge_gds.py $$(GDS_$(1))
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PIN) python3 flow/merge_gds.py > $(BUILD)/$(1)/merge_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/merge_gds.log; exit 1)
+
+$(1)-gds: $(BUILD)/$(1)/final.gds
+.PHONY: $(1)-gds
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call gds_rules,$(level))))
+
+# The tile's views of the routed layout, one corner a session; the abstract comes
+# with the slow one.
 define view_rules
-$(BUILD)/ldr_tile/ldr_tile_$(1).lib: $(BUILD)/ldr_tile/6_detail_place.odb
+$(BUILD)/ldr_tile/ldr_tile_$(1).lib: $(BUILD)/ldr_tile/10_finish.odb flow/views.tcl
 	LEVEL=ldr_tile BUILD_DIR=$(BUILD)/ldr_tile THREADS=$(FLOW_THREADS) CORNER=$(1) $$(PNR_RUN) flow/views.tcl > $(BUILD)/ldr_tile/views_$(1).log 2>&1 || (tail -30 $(BUILD)/ldr_tile/views_$(1).log; exit 1)
 endef
 $(foreach corner,SS TT FF,$(eval $(call view_rules,$(corner))))
@@ -81,6 +106,15 @@ $(1)-check: $(BUILD)/$(1)/6_detail_place.odb
 .PHONY: $(1)-check
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call check_rules,$(level))))
+
+# The same targets on the routed design
+define check_final_rules
+$(1)-check-final: $(BUILD)/$(1)/10_finish.odb
+	@CHECK_STAGE=10_finish LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=1 $$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_final.log 2>&1; \
+	status=$$$$?; grep -E '^[a-z_0-9]+ +|^MISS|^FLOORPLAN|rror' $(BUILD)/$(1)/check_final.log; exit $$$$status
+.PHONY: $(1)-check-final
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call check_final_rules,$(level))))
 
 floorplan-check: $(addsuffix -check,$(FLOW_LEVELS))
 

@@ -1,7 +1,9 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source [file join [file dirname [info script]] .. flow session.tcl]
-open_checkpoint 6_detail_place
+# The placed design unless a later checkpoint is named (10_finish for the routed one).
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_detail_place"}]
+open_checkpoint $stage
 if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 
 set block [ord::get_db_block]
@@ -51,10 +53,12 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } elseif {[$master getType] ne "CORE_SPACER"} { set cell_area [expr {$cell_area + $area}] }
 }
 set placed_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-if {$level eq "ldr_tile"} {
+# The core is sized for the utilization at placement; the tree and the repairs
+# behind it add to that, so later stages only report it.
+if {$level eq "ldr_tile" && $stage eq "6_detail_place"} {
     expect utilization_pct [format %.1f $placed_utilization] [expr {abs($placed_utilization - 100 * $utilization) <= 2.0}]
 } else {
     figure utilization_pct [format %.1f $placed_utilization]
@@ -83,6 +87,27 @@ foreach bterm [$block getBTerms] {
     }
 }
 expect signal_pins_above_top_layer $high_pins [expr {$high_pins == 0}]
+
+# ROUTED LAYERS
+# On the routed design, the final DEF's signal and clock wires stay at or below the
+# level's top layer.
+if {$stage eq "10_finish"} {
+    set top_level [string range $top_signal 1 end]
+    set def [open $build_dir/final.def]
+    set in_nets 0
+    set layers {}
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+        if {[regexp {^END NETS} $line]} break
+        if {!$in_nets} continue
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M[0-9]+)} $line] { dict incr layers $layer }
+    }
+    close $def
+    set high 0
+    dict for {layer count} $layers { if {[string range $layer 1 end] > $top_level} { incr high $count } }
+    expect routed_layers [lsort [dict keys $layers]] [expr {[dict size $layers] > 0}]
+    expect routes_above_top_layer $high [expr {$high == 0}]
+}
 
 # PINS
 set die [$block getDieArea]
@@ -178,13 +203,13 @@ foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
     set halo [expr {$macro_halo * $unit}]
-    set below [expr {[[$macro getMaster] getName] eq "ldr_tile" ? 0 : $halo}]
+    set vertical [expr {[[$macro getMaster] getName] eq "ldr_tile" ? 0 : $halo}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
         set ibox [$inst getBBox]
         if {[$ibox xMax] > [$box xMin] - $halo + 1 && [$ibox xMin] < [$box xMax] + $halo - 1 &&
-            [$ibox yMax] > [$box yMin] - $below + 1 && [$ibox yMin] < [$box yMax] + $halo - 1} { incr crowded }
+            [$ibox yMax] > [$box yMin] - $vertical + 1 && [$ibox yMin] < [$box yMax] + $vertical - 1} { incr crowded }
     }
 }
 expect cells_in_macro_keepouts $crowded [expr {$crowded == 0}]

@@ -1,0 +1,33 @@
+set both_corners 1
+source [file join [file dirname [info script]] session.tcl]
+open_checkpoint 8_global_route
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+file mkdir $reports
+
+# DETAILED ROUTE
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $reports/detail_route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# The routed tree is faster than its estimate, which moves the mean clock arrival
+# that the port budgets count from. The constraints are read again on extracted
+# wires, as sign-off reads them, and hold is mended at both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_flow_constraints
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+
+# FILL
+# Fillers carry only the supply rails, so they go in after the last route.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+save_checkpoint 9_detail_route

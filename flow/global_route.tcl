@@ -1,0 +1,37 @@
+set both_corners 1
+source [file join [file dirname [info script]] session.tcl]
+open_checkpoint 7_cts
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -congestion_report_file $reports/global_route_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/global_route_hold.rpt
+report_failing_paths -max_count 200 -format tsv -file $reports/global_route_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_drv.rpt
+set summary [open $reports/global_route_summary.txt w]
+puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+close $summary
+
+save_checkpoint 8_global_route
