@@ -849,6 +849,7 @@ module ldr_tb;
     wait_cycles(6 + $urandom_range(20));
     core_reset(16);
     settle("rst_n mid-remap");
+    read_check(12'h114, 32'hFF, 32'hFF, "PORT_LANES after a core reset");
 
     // hresetn alone after an odd and an even number of writes
     for (int count = 3; count >= 2; count--) begin
@@ -857,7 +858,7 @@ module ldr_tb;
       for (int i = 0; i < count; i++) begin
         lanes_request(6, masks[i], error);
         if (error) fail("PORT_LANES write answered ERROR");
-        settle("writes earlier hresetn");
+        settle("writes before hresetn");
       end
       earlier = commits[6];
       ahb.reset(4);
@@ -875,7 +876,7 @@ module ldr_tb;
     for (int count = 3; count >= 1; count--) begin
       for (int i = 0; i < count; i++) begin
         lanes_request(5, (i % 2) ? 8'hFF : 8'hFE, error);
-        settle("writes earlier rst_n");
+        settle("writes before rst_n");
       end
       if (count == 1) fork
         core_reset(16);
@@ -890,7 +891,11 @@ module ldr_tb;
 
     // TAP MBIST starts, odd then even, then trst_n alone and rst_n alone
     for (int count = 3; count >= 2; count--) begin
-      for (int i = 0; i < count; i++) tap_mbist(32'h1, captured);
+      for (int i = 0; i < count; i++) begin
+        tap_mbist(32'h1, captured);
+        if (i == 1 && !captured[4]) fail($sformatf("TAP MBIST capture %08h during a run", captured));
+        if (i == 2 && !captured[17]) fail($sformatf("TAP MBIST capture %08h after a refused start", captured));
+      end
       mbist_wait("TAP starts", value);
       tap.pulse_reset(20);
       tap.shift_dr(32, 0, out);
@@ -988,7 +993,7 @@ module ldr_tb;
       waited++;
       low = rx_ready[2] ? 0 : low + 1;
     end
-    $display("port 2 took %0d words earlier the buffer stopped it", accepted[2] - earlier);
+    $display("port 2 took %0d words before the buffer stopped it", accepted[2] - earlier);
     if (accepted[2] - earlier < GATHER_STOP || accepted[2] - earlier > BUFFER_ENTRIES + 12)
       fail($sformatf("port 2 took %0d words during a blocked drain", accepted[2] - earlier));
     read_register(REG_STATUS, value);
@@ -1277,6 +1282,11 @@ module ldr_tb;
     ahb.access(1, REG_IRQ_ENABLE, 32'hFFFF, 3'd1, 0, value, error, waits);
     if (!error) fail("halfword write answered OKAY");
     read_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h200, "IRQ_ENABLE after a halfword write");
+    read_check(REG_PARITY_INJECT, 32'hFFFF_FFFF, 32'h0, "PARITY_INJECT reads 0");
+    read_check(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h0, "MBIST_CTRL reads 0");
+    ahb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, error);
+    read_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7_FFFF, "IRQ_ENABLE keeps bits 18 to 0");
+    ahb.write(REG_IRQ_ENABLE, 32'h200, error);
     ahb.idle_transfer(2'b00, REG_PARITY_INJECT);
     ahb.idle_transfer(2'b01, 12'h114);
 
@@ -1307,11 +1317,15 @@ module ldr_tb;
     if (out[8:0] !== 9'h186) fail($sformatf("unused instruction returned %03h for 0C3", out[8:0]));
     tap.shift_ir(IR_SCANCFG, ir_capture);
     tap.shift_dr(8, 64'h01, out);
-    tap.shift_dr(8, 64'h00, out);
+    tap.shift_dr(8, 64'h01, out);
     if (out[7:0] !== 8'h01) fail($sformatf("SCANCFG read %02h after writing 01", out[7:0]));
+    tap.pulse_reset(20);
+    tap.shift_ir(IR_SCANCFG, ir_capture);
+    tap.shift_dr(8, 64'h01, out);
+    if (out[7:0] !== 8'h00) fail($sformatf("SCANCFG read %02h after trst_n", out[7:0]));
     tap.shift_ir(IR_MBIST, ir_capture);
     tap.shift_dr(32, 0, out);
-    if (out[6:4] !== 3'b000) fail($sformatf("MBIST capture %08h earlier any run", out[31:0]));
+    if (out[6:4] !== 3'b000) fail($sformatf("MBIST capture %08h before any run", out[31:0]));
     tap.shift_ir(IR_IDCODE, ir_capture);
     tap.shift_dr(32, 0, out);
     if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h", out[31:0]));
@@ -1325,7 +1339,7 @@ module ldr_tb;
 
   // WATCHDOG
   initial begin
-    realtime limit = 400000.0;
+    automatic realtime limit = 100000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     $display("ERROR watchdog expired at %0t ns in test %s", $realtime, test_name);
