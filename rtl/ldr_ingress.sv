@@ -28,26 +28,29 @@ module ldr_ingress (
   localparam logic [7:0] GATHER_LIMIT = 8'd246;
 
   logic         rst_q;
-  logic         direct_q;
   logic         steer_q;
-  logic         gather_ready_q;
-  logic [7:0]   count_q;
+  logic         direct_open_q;           // direct path open, reset released
+  logic         gather_open_q;           // gather path open and under the limit
+  logic [7:0]   count_q;                 // gathered words, counted from gather_valid
   logic         hold_q;
-  logic         ready;
-  logic         accept;
-  logic         limit_next;
+  logic         at_limit;
+  logic         one_below;
+  logic         gather_stop;
+  logic         open;
   logic         load;
   logic         data_clk;
   logic [639:0] data_q;
 
   // READY
-  // rx_ready is a mux of flops: the tile's in_ready and the local gather flag, selected by the steer flop.
-  assign ready = steer_q ? gather_ready_q : (direct_q & in_ready);
-  assign rx_ready = rst_q & ready;
-  assign accept = rx_valid & rx_ready;
+  // rx_ready is one gate between flops and the pin, and in_ready has no other load on its way to it.
+  assign rx_ready = (direct_open_q & in_ready) | gather_open_q;
 
-  // gather stop at 246 words in this hold
-  assign limit_next = (count_q >= GATHER_LIMIT) | ((count_q == GATHER_LIMIT - 8'd1) & accept);
+  // GATHER LIMIT
+  // The count lags the pin by one cycle, so gather_valid supplies the word taken in the last cycle
+  // and rx_valid the one that may be taken now.
+  assign at_limit = (count_q >= GATHER_LIMIT) | ((count_q == GATHER_LIMIT - 8'd1) & gather_valid);
+  assign one_below = ((count_q == GATHER_LIMIT - 8'd1) & ~gather_valid) | ((count_q == GATHER_LIMIT - 8'd2) & gather_valid);
+  assign gather_stop = at_limit | (one_below & rx_valid & gather_open_q);
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -56,9 +59,9 @@ module ldr_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      direct_q <= 1'b0;
       steer_q <= 1'b0;
-      gather_ready_q <= 1'b0;
+      direct_open_q <= 1'b0;
+      gather_open_q <= 1'b0;
       count_q <= 8'd0;
       in_valid <= 1'b0;
       gather_valid <= 1'b0;
@@ -66,12 +69,12 @@ module ldr_ingress (
       hold_q <= 1'b0;
       replay_done <= 1'b0;
     end else begin
-      direct_q <= direct;
       steer_q <= gather;
-      gather_ready_q <= gather & ~(steer_q & limit_next);
-      count_q <= steer_q ? count_q + {7'd0, accept} : 8'd0;
-      in_valid <= (accept & ~steer_q) | (hold_q & in_ready);
-      gather_valid <= accept & steer_q;
+      direct_open_q <= rst_n & direct & ~gather;
+      gather_open_q <= rst_n & gather & ~(steer_q & gather_stop);
+      count_q <= steer_q ? count_q + {7'd0, gather_valid} : 8'd0;
+      in_valid <= in_ready & ((rx_valid & direct_open_q) | hold_q);
+      gather_valid <= rx_valid & gather_open_q;
       gather_flush <= steer_q & ~gather;
       hold_q <= replay_load | (hold_q & ~in_ready);
       replay_done <= replay_flush;
@@ -81,8 +84,11 @@ module ldr_ingress (
   assign replay_hold = hold_q;
 
   // WORD REGISTER
-  // The register loads whenever rx_ready is high, so the pin's rx_valid stays off the clock-gate enable.
-  assign load = ready | replay_load;
+  // The register loads in every cycle in which a path is open, so that neither the pin's rx_valid
+  // nor the tile's in_ready reaches the clock-gate enable. A word is read by the tile or the gather
+  // chain in the cycle after it is taken, before the next load.
+  assign open = direct_open_q | gather_open_q;
+  assign load = open | replay_load;
 
   ldr_clock_gate u_data_gate (
     .clk       (clk),
@@ -99,12 +105,12 @@ module ldr_ingress (
 
   // ASSERTIONS
   property no_load_over_held_word;
-    @(posedge clk) disable iff (!rst_q) hold_q |-> !ready && !replay_load;
+    @(posedge clk) disable iff (!rst_q) hold_q |-> !open && !replay_load;
   endproperty
   assert property (no_load_over_held_word);
 
   property gather_within_limit;
-    @(posedge clk) disable iff (!rst_q) count_q <= GATHER_LIMIT;
+    @(posedge clk) disable iff (!rst_q) count_q + {7'd0, gather_valid} <= GATHER_LIMIT;
   endproperty
   assert property (gather_within_limit);
 
