@@ -48,9 +48,10 @@ module ldr_remap_mgr (
     FAILED      = 4'd8
   } state_t;
 
-  // Delay before drained or built is trusted after stall or build rises. It covers the tile's input
-  // register, its flag register and the manager's input register.
-  localparam logic [2:0] HOLDOFF = 3'd5;
+  // Delay before drained or built is trusted after stall or build rises. It covers the relay to the
+  // tile, the tile's input register, its flag register, the relay back and the manager's input
+  // register, with two cycles to spare.
+  localparam logic [2:0] HOLDOFF = 3'd7;
 
   function automatic logic [3:0] lane_count(input logic [7:0] mask);
     lane_count = 4'd0;
@@ -74,6 +75,7 @@ module ldr_remap_mgr (
     logic [7:0]  request_mask_q;
     logic [7:0]  lane_request_q;
     logic [7:0]  target_q;
+    logic        enough_lanes_q;    // target_q has four or more lanes
     logic        target_changed_q;
     logic [7:0]  active_q;
     logic [7:0]  mask_q;
@@ -86,7 +88,7 @@ module ldr_remap_mgr (
     logic        grant_q;
     logic        deny_q;
     logic [7:0]  target_d;
-    logic        enough_lanes;
+    logic [7:0]  target_next;
     logic        settled;
 
     // INPUT REGISTERS
@@ -113,8 +115,12 @@ module ldr_remap_mgr (
     // TARGET
     // A register request replaces the target, without the lanes that are down. A lane going down
     // leaves the target at once, and only a later request brings it back.
+    // The first target comes from lane_down sampled after the tile has left reset. The lane count
+    // of the target is registered with it, to keep the count out of the decision.
     assign target_d = (request_here_q ? request_mask_q : target_q) & ~down_q;
-    assign enough_lanes = (lane_count(target_q) >= 4'd4);
+    assign target_next = (state_q != INIT) ? target_d :
+                         settled ? ((request_here_q ? request_mask_q : lane_request_q) & ~down_q) :
+                         target_q;
     assign settled = (holdoff_q == 3'd0);
 
     // SEQUENCE
@@ -123,6 +129,7 @@ module ldr_remap_mgr (
         state_q <= INIT;
         lane_request_q <= 8'hFF;
         target_q <= 8'd0;
+        enough_lanes_q <= 1'b0;
         target_changed_q <= 1'b0;
         active_q <= 8'd0;
         mask_q <= 8'd0;
@@ -152,8 +159,9 @@ module ldr_remap_mgr (
         if (request_here_q) begin
           lane_request_q <= request_mask_q;
         end
+        target_q <= target_next;
+        enough_lanes_q <= (lane_count(target_next) >= 4'd4);
         if (state_q != INIT) begin
-          target_q <= target_d;
           target_changed_q <= (target_d != target_q);
         end
         if (holdoff_q != 3'd0) begin
@@ -171,10 +179,8 @@ module ldr_remap_mgr (
         end
 
         case (state_q)
-          // the first target comes from lane_down sampled after the tile has left reset
           INIT: begin
             if (settled) begin
-              target_q <= (request_here_q ? request_mask_q : lane_request_q) & ~down_q;
               state_q <= DECIDE;
             end
           end
@@ -200,7 +206,7 @@ module ldr_remap_mgr (
 
           DECIDE: begin
             if (active_q == 8'd0) begin
-              if (enough_lanes) begin
+              if (enough_lanes_q) begin
                 mask_q <= target_q;
                 build[p] <= 1'b1;
                 holdoff_q <= HOLDOFF;
@@ -219,7 +225,7 @@ module ldr_remap_mgr (
                 ingress_direct[p] <= 1'b1;
                 state_q <= RUN;
               end
-            end else if (enough_lanes) begin
+            end else if (enough_lanes_q) begin
               mask_q <= target_q;
               build[p] <= 1'b1;
               holdoff_q <= HOLDOFF;
@@ -295,7 +301,7 @@ module ldr_remap_mgr (
 
           // only a register request with four or more healthy lanes leaves FAILED
           FAILED: begin
-            if (enough_lanes) begin
+            if (enough_lanes_q) begin
               state_q <= DECIDE;
             end
           end

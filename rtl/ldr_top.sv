@@ -42,11 +42,15 @@ module ldr_top (
 );
 
   // RESET DISTRIBUTION
-  // The synchronized reset is copied once at each port and once at the centre, so that no
-  // synchronous reset net spans the strip.
+  // The synchronized reset is copied once at each port, once per port for the remap manager, and
+  // for the buffer and the MBIST engine at the centre, so that no synchronous reset net spans the
+  // strip and no copy drives more than a few hundred flops. Every copy is one flop after the
+  // synchronizer, so all of them release in the same cycle.
   logic       rst_sync_n;
   logic [7:0] rst_port_q;
+  logic [7:0] rst_manager_q;
   logic       rst_centre_q;
+  logic       rst_mbist_q;
   logic [1:0] rst_transport_q;
 
   ldr_reset_sync u_reset_sync (
@@ -58,7 +62,9 @@ module ldr_top (
 
   always_ff @(posedge clk) begin
     rst_port_q <= {8{rst_sync_n}};
+    rst_manager_q <= {8{rst_sync_n}};
     rst_centre_q <= rst_sync_n;
+    rst_mbist_q <= rst_sync_n;
     rst_transport_q <= {2{rst_sync_n}};
   end
 
@@ -86,8 +92,45 @@ module ldr_top (
   logic [31:0]   tile_scan_out;
 
   for (genvar p = 0; p < 8; p++) begin : gen_port
-    logic tile_in_valid;
-    logic tile_in_ready;
+    logic       tile_in_valid;
+    logic       tile_in_ready;
+    logic       relay_stall_q;
+    logic       relay_build_q;
+    logic [7:0] relay_mask_q;
+    logic       relay_commit_q;
+    logic       relay_drained_q;
+    logic       relay_built_q;
+    logic [7:0] relay_down_q;
+    logic       tile_drained;
+    logic       tile_built;
+    logic [7:0] tile_lane_down_q;
+
+    // TILE RELAY
+    // One register stage each way between the manager at the centre and the tile, placed next to
+    // the tile. The manager's waits count both stages.
+    always_ff @(posedge clk) begin
+      if (!rst_port_q[p]) begin
+        relay_stall_q <= 1'b1;
+        relay_build_q <= 1'b0;
+        relay_mask_q <= 8'd0;
+        relay_commit_q <= 1'b0;
+        relay_drained_q <= 1'b0;
+        relay_built_q <= 1'b0;
+        relay_down_q <= 8'd0;
+      end else begin
+        relay_stall_q <= stall[p];
+        relay_build_q <= build[p];
+        relay_mask_q <= build_mask[8*p +: 8];
+        relay_commit_q <= commit[p];
+        relay_drained_q <= tile_drained;
+        relay_built_q <= tile_built;
+        relay_down_q <= tile_lane_down_q;
+      end
+    end
+
+    assign drained[p] = relay_drained_q;
+    assign built[p] = relay_built_q;
+    assign lane_down_q[8*p +: 8] = relay_down_q;
 
     ldr_ingress u_ingress (
       .clk          (clk),
@@ -125,13 +168,13 @@ module ldr_top (
       .lane_credit (lane_credit[8*p +: 8]),
       .lane_active (lane_active[8*p +: 8]),
       .lane_down   (lane_down[8*p +: 8]),
-      .lane_down_q (lane_down_q[8*p +: 8]),
-      .stall       (stall[p]),
-      .build       (build[p]),
-      .build_mask  (build_mask[8*p +: 8]),
-      .commit      (commit[p]),
-      .drained     (drained[p]),
-      .built       (built[p])
+      .lane_down_q (tile_lane_down_q),
+      .stall       (relay_stall_q),
+      .build       (relay_build_q),
+      .build_mask  (relay_mask_q),
+      .commit      (relay_commit_q),
+      .drained     (tile_drained),
+      .built       (tile_built)
     );
   end
 
@@ -236,7 +279,7 @@ module ldr_top (
 
   ldr_remap_mgr u_remap_mgr (
     .clk                 (clk),
-    .rst_port_n          (rst_port_q),
+    .rst_port_n          (rst_manager_q),
     .rst_centre_n        (rst_centre_q),
     .lane_down_q         (lane_down_q),
     .drained             (drained),
@@ -294,7 +337,7 @@ module ldr_top (
 
   ldr_mbist u_mbist (
     .clk              (clk),
-    .rst_sync_n       (rst_centre_q),
+    .rst_sync_n       (rst_mbist_q),
     .ahb_req_valid    (mbist_start_valid_ahb),
     .ahb_req_select   (mbist_start_select_ahb),
     .ahb_req_done     (mbist_answer_done_ahb),
