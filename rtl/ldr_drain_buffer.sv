@@ -41,24 +41,28 @@ module ldr_drain_buffer (
   logic [8:0]   count;
   logic         writes_done;       // end marker of the gather reached the write register
   logic         marker_sent;       // end marker of the replay sent into the scatter
-  logic         inflight;          // read issued in the previous cycle
+  logic         inflight;          // read issued in the previous cycle, in the SRAM input register
   logic [7:0]   inflight_addr;
+  logic         landing;           // read data enters the read register at the end of this cycle
+  logic [7:0]   landing_addr;
   logic         check;             // read register loaded in the previous cycle
   logic [7:0]   check_addr;
   logic [15:0]  sequence_number;
   logic [4:0]   epoch;
-  logic         inject_armed;
-  logic [5:0]   inject_index;
+  logic [63:0]  inject_mask;       // parity bit to invert in the next written word, one-hot or 0
   logic         head_free;
   logic         read_issue;
   logic         marker_issue;
 
   // REPLAY ISSUE
   // Reads start only after the gather's end marker has been written, so every gathered word is in
-  // the SRAM first. A read is issued every other cycle at most, matching the scatter chain.
+  // the SRAM first. A read is issued only when no other read is on its way, so the read register
+  // is free when its data arrives. The count drops with inflight, and no read or marker is issued
+  // in that cycle, so it is exact whenever it is used here.
   assign head_free = ~head_full | head_take;
-  assign read_issue = held & writes_done & ~mbist_busy & ~write_valid & (count != 9'd0) & ~inflight & head_free;
-  assign marker_issue = held & writes_done & ~marker_sent & (count == 9'd0) & ~inflight & head_free;
+  assign read_issue = held & writes_done & ~mbist_busy & ~write_valid & (count != 9'd0) & ~inflight & ~landing
+                      & head_free;
+  assign marker_issue = held & writes_done & ~marker_sent & (count == 9'd0) & ~inflight & ~landing & head_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,6 +73,8 @@ module ldr_drain_buffer (
       marker_sent <= 1'b0;
       inflight <= 1'b0;
       inflight_addr <= 8'd0;
+      landing <= 1'b0;
+      landing_addr <= 8'd0;
       check <= 1'b0;
       check_addr <= 8'd0;
       head_full <= 1'b0;
@@ -84,7 +90,7 @@ module ldr_drain_buffer (
         read_pointer <= read_pointer + 8'd1;
         inflight_addr <= read_pointer;
       end
-      count <= count + {8'd0, write_valid} - {8'd0, read_issue};
+      count <= count + {8'd0, write_valid} - {8'd0, inflight};
 
       if (start) begin
         writes_done <= 1'b0;
@@ -101,10 +107,12 @@ module ldr_drain_buffer (
       end
 
       inflight <= read_issue;
-      check <= inflight;
-      check_addr <= inflight_addr;
-      head_full <= (head_full & ~head_take) | inflight | marker_issue;
-      if (inflight) begin
+      landing <= inflight;
+      landing_addr <= inflight_addr;
+      check <= landing;
+      check_addr <= landing_addr;
+      head_full <= (head_full & ~head_take) | landing | marker_issue;
+      if (landing) begin
         head_flush <= 1'b0;
       end else if (marker_issue) begin
         head_flush <= 1'b1;
@@ -116,15 +124,14 @@ module ldr_drain_buffer (
   assign entries = count;
 
   // PARITY INJECT
+  // The chosen bit is decoded when the request arrives, so the written word only passes an XOR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_armed <= 1'b0;
-      inject_index <= 6'd0;
+      inject_mask <= 64'd0;
     end else if (inject_valid) begin
-      inject_armed <= 1'b1;
-      inject_index <= inject_bit;
+      inject_mask <= 64'd1 << inject_bit;
     end else if (write_valid) begin
-      inject_armed <= 1'b0;
+      inject_mask <= 64'd0;
     end
   end
 
@@ -141,7 +148,7 @@ module ldr_drain_buffer (
   end
 
   assign tag = {40'd0, owner, epoch, sequence_number};
-  assign own_wdata = {tag, write_parity ^ ({63'd0, inject_armed} << inject_index), write_data};
+  assign own_wdata = {tag, write_parity ^ inject_mask, write_data};
 
   // SRAM PORTS
   logic [2:0]   sram_ce;
@@ -174,8 +181,12 @@ module ldr_drain_buffer (
   assign head_data = sram_rdata[639:0];
 
   // PARITY CHECK
-  // A mismatch is counted and reported, and the word is still replayed.
+  // The symbol parities are checked in the cycle after the read register loads and folded into
+  // eight group flags. The count, address and event follow one cycle later. A mismatch is counted
+  // and reported, and the word is still replayed.
   logic [63:0] read_parity_error;
+  logic [7:0]  group_error;
+  logic [7:0]  group_addr;
   logic        mismatch;
 
   always_comb begin
@@ -184,7 +195,19 @@ module ldr_drain_buffer (
     end
   end
 
-  assign mismatch = |read_parity_error;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_error <= 8'd0;
+      group_addr <= 8'd0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        group_error[g] <= check & (|read_parity_error[8*g +: 8]);
+      end
+      group_addr <= check_addr;
+    end
+  end
+
+  assign mismatch = |group_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,14 +215,24 @@ module ldr_drain_buffer (
       parity_count <= 16'd0;
       parity_addr <= 8'd0;
     end else begin
-      parity_event <= check & mismatch;
-      if (check & mismatch) begin
-        parity_addr <= check_addr;
+      parity_event <= mismatch;
+      if (mismatch) begin
+        parity_addr <= group_addr;
         if (parity_count != 16'hFFFF) begin
           parity_count <= parity_count + 16'd1;
         end
       end
     end
+  end
+
+  // PARITY OBSERVE POINT
+  // Test point: the OR of the group flags hides a symbol whenever another one fails, so the XOR of
+  // all 64 symbol parities is captured into a scan flop of its own in test mode. Only the scan
+  // chain reads it, so it is kept by attribute.
+  (* keep *) logic parity_observe;
+
+  always_ff @(posedge clk) begin
+    parity_observe <= test_mode & (^read_parity_error);
   end
 
   // ASSERTIONS

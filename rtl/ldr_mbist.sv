@@ -141,34 +141,40 @@ module ldr_mbist (
   assign sram_wdata = {768{write_bit}};
 
   // COMPARE PIPELINE
-  // Read data of the operation issued in cycle t arrives in cycle t+2. The 768-bit compare is split
-  // into 32-bit group flags (t+2), a per-SRAM mismatch (t+3) and the first-fail record (t+4).
-  logic [1:0]         read_pipe;
-  logic [1:0]         expect_pipe;
-  logic [7:0]         addr_pipe [2];
+  // Read data of the operation issued in cycle t arrives in cycle t+3, after the SRAM input and
+  // read registers. The 768-bit compare is split into 32-bit group flags (t+3), per-SRAM flags
+  // (t+4), a per-SRAM mismatch (t+5) and the first-fail record (t+6).
+  logic [2:0]         read_pipe;
+  logic [2:0]         expect_pipe;
+  logic [7:0]         addr_pipe [3];
   logic               group_read;
   logic               group_expect;
   logic [7:0]         group_addr;
   logic [GROUPS-1:0]  group_any_one;
   logic [GROUPS-1:0]  group_any_zero;
+  logic               sram_read;
+  logic               sram_expect;
+  logic [7:0]         sram_addr_q;
+  logic [2:0]         sram_any_one;
+  logic [2:0]         sram_any_zero;
   logic               check_read;
   logic [2:0]         check_fail;
   logic [7:0]         check_addr;
-  logic [2:0]         sram_any_one;
-  logic [2:0]         sram_any_zero;
   logic [2:0]         sram_mismatch;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      read_pipe <= 2'b00;
-      expect_pipe <= 2'b00;
+      read_pipe <= 3'b000;
+      expect_pipe <= 3'b000;
       addr_pipe[0] <= 8'h00;
       addr_pipe[1] <= 8'h00;
+      addr_pipe[2] <= 8'h00;
     end else begin
-      read_pipe <= {read_pipe[0], issue_read};
-      expect_pipe <= {expect_pipe[0], issue_expect};
+      read_pipe <= {read_pipe[1:0], issue_read};
+      expect_pipe <= {expect_pipe[1:0], issue_expect};
       addr_pipe[0] <= sram_addr;
       addr_pipe[1] <= addr_pipe[0];
+      addr_pipe[2] <= addr_pipe[1];
     end
   end
 
@@ -180,9 +186,9 @@ module ldr_mbist (
       group_any_one <= '0;
       group_any_zero <= '0;
     end else begin
-      group_read <= read_pipe[1];
-      group_expect <= expect_pipe[1];
-      group_addr <= addr_pipe[1];
+      group_read <= read_pipe[2];
+      group_expect <= expect_pipe[2];
+      group_addr <= addr_pipe[2];
       for (int g = 0; g < GROUPS; g++) begin
         group_any_one[g] <= |sram_rdata[g*GROUP_BITS +: GROUP_BITS];
         group_any_zero[g] <= ~&sram_rdata[g*GROUP_BITS +: GROUP_BITS];
@@ -190,14 +196,25 @@ module ldr_mbist (
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      sram_any_one[s] = |group_any_one[s*GROUPS_PER_SRAM +: GROUPS_PER_SRAM];
-      sram_any_zero[s] = |group_any_zero[s*GROUPS_PER_SRAM +: GROUPS_PER_SRAM];
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sram_read <= 1'b0;
+      sram_expect <= 1'b0;
+      sram_addr_q <= 8'h00;
+      sram_any_one <= 3'b000;
+      sram_any_zero <= 3'b000;
+    end else begin
+      sram_read <= group_read;
+      sram_expect <= group_expect;
+      sram_addr_q <= group_addr;
+      for (int s = 0; s < 3; s++) begin
+        sram_any_one[s] <= |group_any_one[s*GROUPS_PER_SRAM +: GROUPS_PER_SRAM];
+        sram_any_zero[s] <= |group_any_zero[s*GROUPS_PER_SRAM +: GROUPS_PER_SRAM];
+      end
     end
   end
 
-  assign sram_mismatch = {3{group_read}} & sram_select & (group_expect ? sram_any_zero : sram_any_one);
+  assign sram_mismatch = {3{sram_read}} & sram_select & (sram_expect ? sram_any_zero : sram_any_one);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -205,16 +222,16 @@ module ldr_mbist (
       check_fail <= 3'b000;
       check_addr <= 8'h00;
     end else begin
-      check_read <= group_read;
+      check_read <= sram_read;
       check_fail <= sram_mismatch;
-      check_addr <= group_addr;
+      check_addr <= sram_addr_q;
     end
   end
 
   // RESULT
   logic finish;
 
-  assign finish = busy & ~sequencing & ~issue_read & ~(|read_pipe) & ~group_read & ~check_read;
+  assign finish = busy & ~sequencing & ~issue_read & ~(|read_pipe) & ~group_read & ~sram_read & ~check_read;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
