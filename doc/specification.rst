@@ -145,6 +145,14 @@ port p it takes four steps:
 4. Replay, with the buffer only. The stall is released, ``rx_ready[p]`` stays low, the buffered words pass through the
    scatter chain into the tile in order, and the buffer is released.
 
+The manager sits at the centre of the strip, up to about 450 um from a tile, so its commands and the tile's status pass
+one relay register next to the tile in each direction. ``stall``, ``build``, ``build_mask`` and ``commit`` reach the tile
+one cycle after the manager sets them, and ``drained``, ``built`` and ``lane_down_q`` reach the manager one cycle after
+the tile sets them. The manager trusts ``drained`` and ``built`` only from the seventh cycle after it raises ``stall`` or
+pulses ``build``, which covers the five registers of the round trip (relay, tile input, tile flag, relay, manager input)
+with two to spare. ``stall`` and ``commit`` pass equal stages, so the tile still sees the stall fall one cycle after the
+commit.
+
 A second lane-down on a port under remap joins that remap. Before the commit the build restarts with the new mask.
 During replay the replay pauses, and the tile drains, rebuilds and commits again before the replay goes on (design
 review, R5). A lane rejoins only by a register write, which takes the same four steps.
@@ -168,20 +176,21 @@ Resume budget
 
    * - Cycles after the ``lane_down`` edge
      - Cycles
-   * - Pin register, report to the manager, stall reaches tile and ingress
-     - 5
+   * - Pin register, relay, report to the manager, stall through the relay to tile and ingress
+     - 7
    * - Drain of the FIFOs (8 deep at 0.9 credit a cycle), window and crossbar
      - 15
    * - Credit wait for the last slices (design review, S1)
      - about 5
-   * - Shadow build (8 phases) and commit, while the gather chain empties
-     - 9
-   * - SRAM read, read register, scatter (4), tile pipeline (4)
-     - 10
+   * - Shadow build (8 phases) and commit, with the relays of ``build``, ``built`` and ``commit``, while the gather
+       chain empties
+     - 12
+   * - SRAM input register, read, read register, scatter (4), tile pipeline (4)
+     - 11
    * - Total with the buffer, against 64
-     - about 44
+     - about 50
    * - Total without the buffer (the commit, then a new word through the five registers)
-     - about 39
+     - about 44
 
 A port that remaps without the buffer accepts nothing from the stall to the commit. With the buffer about 21 words are
 accepted during one drain, against 256 entries. The ingress drops ``rx_ready[p]`` at 246 entries, because up to ten
@@ -232,7 +241,12 @@ review, R11).
      - about 290 ps
 
 The SRAM figures rest on the macro's typical-only model and are estimates. The read data is registered next to the
-macro pins so that only the clock-to-output delay and a short wire fall in that cycle.
+macro pins so that only the clock-to-output delay and a short wire fall in that cycle. The macro's inputs (``ce``,
+``we``, address and write data) are registered next to its pins too, so the controller's decisions and the gather's
+long wires end at ordinary flops. A read issued in cycle t is therefore in the read register in cycle t+3, for replay and
+for MBIST alike. A replay read is issued only when no other read is on its way and the read register is free or being
+emptied, which gives one word every three cycles at most. The parity check takes two more cycles: the symbol parities
+of the read register are folded into eight registered group flags, and the count, address and event follow from them.
 
 Size
 ====

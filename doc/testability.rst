@@ -412,3 +412,9 @@ Each gain below was measured by rerunning the study with the point added to the 
 
 The first two are cheap and recommended. The third is worth having if random or compressed patterns are used for the
 tile, since a deterministic search reaches those nets at their measured cost.
+
+The first two are now in the RTL. ``ldr_drain_buffer`` captures the XOR of ``read_parity_error`` into
+``parity_observe`` while ``test_mode`` is 1 (0 otherwise), a scan flop that only the chain reads and that is kept by
+attribute. ``ldr_sram`` enables its read gate with ``read_q`` alone. The parity check has since been split over two
+cycles, with eight registered group flags between the symbol parities and the count, so the study's figures for
+``u_drain_buffer`` will move when it is rerun on the new netlist.
