@@ -1,0 +1,53 @@
+# CI: function checks, the flow at full size, its gate, early sign-off and the floorplan check
+
+CI_OUT := $(BUILD)/ci
+CI_STAGE_ldr_tile ?= 10_finish
+CI_STAGE_ldr_top ?= 6_detail_place
+CI_DEF_ldr_tile := $(BUILD)/ldr_tile/6_detail_place.def
+CI_DEF_ldr_top := $(BUILD)/ldr_top/6_detail_place.def
+SIGNOFF ?= signoff
+CI_SIGNOFF_CORES ?= 4
+
+.PHONY: ci ci-function ci-flow ci-gate ci-early ci-floorplan flow-gate-bad
+
+ci:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+	$(MAKE) ci-gate
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
+	$(MAKE) flow-gate-bad
+	@echo "CI: function, flow, gate, early sign-off and floorplan checks passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/ldr_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
+
+ci-flow:
+	$(MAKE) ldr_tile-$(subst 10_finish,gds,$(CI_STAGE_ldr_tile)) ldr_tile-views
+	$(MAKE) ldr_top-place
+
+# Flow gate: a level's last checkpoint against signoff/pending
+define gate_rules
+ci-gate-$(1):
+	@mkdir -p $(CI_OUT)
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) GATE_CHECKPOINT=$$(CI_STAGE_$(1)) \
+		$$(PNR_RUN) scripts/flow_gate.tcl > $(CI_OUT)/gate_$(1).log 2>&1 || (tail -20 $(CI_OUT)/gate_$(1).log; exit 1)
+	python3 scripts/flow_gate.py $(1) $(CI_OUT)/gate_$(1).log $(BUILD)/$(1)/reports/final_drc.rpt signoff/pending
+.PHONY: ci-gate-$(1)
+endef
+$(foreach level,ldr_tile ldr_top,$(eval $(call gate_rules,$(level))))
+
+ci-gate: ci-gate-ldr_tile ci-gate-ldr_top
+
+flow-gate-bad:
+	@if python3 scripts/flow_gate.py ldr_top tests/cases/flow_gate_bad.log tests/cases/flow_gate_bad_drc.rpt tests/cases/flow_gate_bad_pending > $(CI_OUT)/gate_bad.log 2>&1; then \
+		cat $(CI_OUT)/gate_bad.log; echo "flow gate passed a bad input"; exit 1; \
+	else grep -q "FAIL  flow_gate_ldr_top_unmatched_constraints" $(CI_OUT)/gate_bad.log && \
+		grep -q "FAIL  flow_gate_ldr_top_router_drc" $(CI_OUT)/gate_bad.log && echo "flow gate fails its bad input, as it must"; fi
+
+ci-early:
+	$(SIGNOFF) run signoff/ldr_tile.toml --early $(CI_DEF_ldr_tile) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early_ldr_tile
+	$(SIGNOFF) run signoff/ldr_top.toml --early $(CI_DEF_ldr_top) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early_ldr_top
+
+ci-floorplan: floorplan-check
