@@ -10,3 +10,6 @@ FLOW_CPUS ?= 0-7
 PIN := taskset -c $(FLOW_CPUS)
 SYNTH_RUN = $(PIN) $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PIN) $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Simulator call for the own checks: $(1) threads, $(2) top module; the file list follows.
+sim_command = $(SIM) sim --threads $(1) --build-threads $(1) -nospecify --top $(2) -f
