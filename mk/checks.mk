@@ -2,7 +2,7 @@
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_CPUS ?= 8-9
-CHECK_SIM = taskset -c $(CHECK_CPUS) $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
+CHECK_PIN = taskset -c $(CHECK_CPUS)
 CHECK_TARGETS := fourstate scan-shift-ldr_tile scan-shift-ldr_top slvt insertion flat-timing
 CHECK_TARGETS += fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
 
@@ -17,12 +17,12 @@ checks: fourstate scan-shift slvt insertion flat-timing
 
 # FOUR-STATE RESET
 fourstate:
-	@SIM_COMMAND="$(CHECK_SIM) --top ldr_fourstate -f" tclsh scripts/fourstate.tcl $(CHECKS)/fourstate
+	@SIM_COMMAND="$(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_fourstate)" tclsh scripts/fourstate.tcl $(CHECKS)/fourstate
 
 fourstate-fault:
 	@mkdir -p $(CHECKS)/faults/fourstate
 	@sed -f tests/cases/fourstate_drained_unreset.sed rtl/ldr_tile_ctrl.sv > $(CHECKS)/faults/fourstate/ldr_tile_ctrl.sv
-	@SIM_COMMAND="$(CHECK_SIM) --top ldr_fourstate -f" tclsh scripts/fourstate.tcl $(CHECKS)/faults/fourstate \
+	@SIM_COMMAND="$(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_fourstate)" tclsh scripts/fourstate.tcl $(CHECKS)/faults/fourstate \
 		$(CHECKS)/faults/fourstate/ldr_tile_ctrl.sv
 
 # SCAN SHIFT ON THE STITCHED NETLISTS
@@ -32,7 +32,7 @@ scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
 
 define scan_shift_rules
 scan-shift-$(1):
-	@SIM_COMMAND="$$(CHECK_SIM) --top ldr_scan_shift -f" PNR_COMMAND="$$(CHECK_PNR)" BUILD=$(BUILD) \
+	@SIM_COMMAND="$$(CHECK_PIN) $$(call sim_command,$(CHECK_THREADS),ldr_scan_shift)" PNR_COMMAND="$$(CHECK_PNR)" BUILD=$(BUILD) \
 		tclsh scripts/scan_shift.tcl $(1) $(CHECKS)/scan_shift/$(1)
 .PHONY: scan-shift-$(1)
 endef
@@ -40,7 +40,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_shift_rules,$(level))))
 .PHONY: scan-shift
 
 scan-shift-fault:
-	@CHECK_EDIT=tests/cases/scan_chain_skip.tcl SIM_COMMAND="$(CHECK_SIM) --top ldr_scan_shift -f" \
+	@CHECK_EDIT=tests/cases/scan_chain_skip.tcl SIM_COMMAND="$(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_scan_shift)" \
 		PNR_COMMAND="$(CHECK_PNR)" BUILD=$(BUILD) tclsh scripts/scan_shift.tcl ldr_tile $(CHECKS)/faults/scan_shift
 
 # SLVT SHARE
