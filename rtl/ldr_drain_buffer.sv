@@ -218,9 +218,7 @@ module ldr_drain_buffer (
       parity_event <= mismatch;
       if (mismatch) begin
         parity_addr <= group_addr;
-        if (parity_count != 16'hFFFF) begin
-          parity_count <= parity_count + 16'd1;
-        end
+        parity_count <= parity_count + {15'd0, ~&parity_count};
       end
     end
   end

@@ -1,7 +1,8 @@
 // Remap manager: per-port remap sequence and the drain-buffer arbiter.
 module ldr_remap_mgr (
   input  logic          clk,
-  input  logic [7:0]    rst_port_n,        // per-port copies of the synchronized reset
+  input  logic [7:0]    rst_port_n,        // per-port copies of the synchronized reset, for the sequence
+  input  logic [7:0]    rst_status_n,      // per-port copies for the input and status registers
   input  logic          rst_centre_n,      // centre copy, for the arbiter
 
   input  logic [63:0]   lane_down_q,       // tile pin registers
@@ -89,11 +90,15 @@ module ldr_remap_mgr (
     logic        deny_q;
     logic [7:0]  target_d;
     logic [7:0]  target_next;
+    logic [7:0]  target_base;
+    logic        enough_request;
+    logic        enough_base;
+    logic        enough_next;
     logic        settled;
 
     // INPUT REGISTERS
     always_ff @(posedge clk) begin
-      if (!rst_port_n[p]) begin
+      if (!rst_status_n[p]) begin
         down_q <= 8'd0;
         drained_q <= 1'b0;
         built_q <= 1'b0;
@@ -116,11 +121,17 @@ module ldr_remap_mgr (
     // A register request replaces the target, without the lanes that are down. A lane going down
     // leaves the target at once, and only a later request brings it back.
     // The first target comes from lane_down sampled after the tile has left reset. The lane count
-    // of the target is registered with it, to keep the count out of the decision.
+    // of the target is registered with it, to keep the count out of the decision, and is counted
+    // for both sources at once so that the late request flag only picks one.
     assign target_d = (request_here_q ? request_mask_q : target_q) & ~down_q;
+    assign target_base = (state_q != INIT) ? target_q : lane_request_q;
     assign target_next = (state_q != INIT) ? target_d :
                          settled ? ((request_here_q ? request_mask_q : lane_request_q) & ~down_q) :
                          target_q;
+    assign enough_request = (lane_count(request_mask_q & ~down_q) >= 4'd4);
+    assign enough_base = (lane_count(target_base & ~down_q) >= 4'd4);
+    assign enough_next = (state_q == INIT && !settled) ? enough_lanes_q :
+                         request_here_q ? enough_request : enough_base;
     assign settled = (holdoff_q == 3'd0);
 
     // SEQUENCE
@@ -160,7 +171,7 @@ module ldr_remap_mgr (
           lane_request_q <= request_mask_q;
         end
         target_q <= target_next;
-        enough_lanes_q <= (lane_count(target_next) >= 4'd4);
+        enough_lanes_q <= enough_next;
         if (state_q != INIT) begin
           target_changed_q <= (target_d != target_q);
         end
@@ -317,7 +328,7 @@ module ldr_remap_mgr (
 
     // STATUS
     always_ff @(posedge clk) begin
-      if (!rst_port_n[p]) begin
+      if (!rst_status_n[p]) begin
         status_active[8*p +: 8] <= 8'd0;
         status_lane_down[8*p +: 8] <= 8'd0;
         status_state[2*p +: 2] <= 2'd0;

@@ -42,13 +42,14 @@ module ldr_top (
 );
 
   // RESET DISTRIBUTION
-  // The synchronized reset is copied once at each port, once per port for the remap manager, and
+  // The synchronized reset is copied once at each port, twice per port for the remap manager, and
   // for the buffer and the MBIST engine at the centre, so that no synchronous reset net spans the
   // strip and no copy drives more than a few hundred flops. Every copy is one flop after the
   // synchronizer, so all of them release in the same cycle.
   logic       rst_sync_n;
   logic [7:0] rst_port_q;
   logic [7:0] rst_manager_q;
+  logic [7:0] rst_status_q;
   logic       rst_centre_q;
   logic       rst_mbist_q;
   logic [1:0] rst_transport_q;
@@ -63,6 +64,7 @@ module ldr_top (
   always_ff @(posedge clk) begin
     rst_port_q <= {8{rst_sync_n}};
     rst_manager_q <= {8{rst_sync_n}};
+    rst_status_q <= {8{rst_sync_n}};
     rst_centre_q <= rst_sync_n;
     rst_mbist_q <= rst_sync_n;
     rst_transport_q <= {2{rst_sync_n}};
@@ -280,6 +282,7 @@ module ldr_top (
   ldr_remap_mgr u_remap_mgr (
     .clk                 (clk),
     .rst_port_n          (rst_manager_q),
+    .rst_status_n        (rst_status_q),
     .rst_centre_n        (rst_centre_q),
     .lane_down_q         (lane_down_q),
     .drained             (drained),
