@@ -4,6 +4,8 @@ import klayout.lay as lay
 
 level = os.environ["LEVEL"]
 build_dir = os.environ["BUILD_DIR"]
+stage = os.environ.get("STAGE", "6_detail_place")
+def_name = "final" if stage == "10_finish" else stage
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 
 lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
@@ -15,7 +17,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
-view.load_layout(os.path.join(build_dir, "6_detail_place.def"), options, True)
+view.load_layout(os.path.join(build_dir, def_name + ".def"), options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.path.join(build_dir, "6_detail_place.png"), 1600, 1600 if level == "ldr_tile" else 400)
+view.save_image(os.path.join(build_dir, def_name + ".png"), 1600, 1600 if level == "ldr_tile" else 400)

@@ -134,3 +134,10 @@ $(1)-picture: $(BUILD)/$(1)/6_detail_place.odb
 .PHONY: $(1)-picture
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rules,$(level))))
+
+define final_picture_rules
+$(1)-picture-final: $(BUILD)/$(1)/10_finish.odb
+	STAGE=10_finish LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PIN) python3 flow/picture.py
+.PHONY: $(1)-picture-final
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call final_picture_rules,$(level))))

@@ -33,3 +33,8 @@ reason = "the flow swaps the scan flops and stitches the chains by placement; sc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches at the chain ends, so that the next partition captures on the same edge"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's port list is fixed by the interface; the tile has no test-mode logic of its own, since its reset comes from the top's synchronizer and its mux"
