@@ -87,9 +87,15 @@ set_output_delay {*}$clk_mean -min 0 [get_ports {scan_out[*]}]
 # them free, so that shift paths get hold repair, but test_mode never changes in a
 # session and scan_en changes only between shift and capture, with idle cycles
 # around the change. Their setup is therefore not chased; their hold stays.
+# The scan data ports are timed for setup only in shift, at its own period; the
+# sign-off modes time them so.
 if {![info exists test_ports_held]} {
     # Static test inputs: setup not timed in the flow, hold kept (see above).
     set_false_path -setup -from [get_ports {scan_en test_mode}]
+    # Shift data: setup not timed at the functional period in the flow, hold kept (see above).
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    # Shift data: setup not timed at the functional period in the flow, hold kept (see above).
+    set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # CLOCK CROSSINGS
@@ -121,3 +127,7 @@ set_max_delay -ignore_clock_latency $clk_tck_bound -from [get_clocks tck] -to [g
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # Asynchronous crossing from tck to clk: no hold relation.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# The SCANCFG bypass bit is written through the TAP during test set-up and holds
+# through shift and capture, so its wire to the 768 SRAM read registers is bounded
+# by half a tck period, not by the clk period.
+set_max_delay -ignore_clock_latency [expr {$tck_period / 2}] -from [get_cells {u_tap.scancfg_sram_bypass*}] -to [get_clocks clk]
