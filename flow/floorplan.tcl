@@ -78,6 +78,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Taps that fall in a macro's keep-out go, since no cell can stand beside them.
 set removed 0
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     set area [$blockage getBBox]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue

@@ -1,12 +1,15 @@
 set macro_lefs [list [file dirname $build_dir]/ldr_tile/ldr_tile.lef $platform/lef/fakeram7_256x256.lef]
-set macro_libs [list [file dirname $build_dir]/ldr_tile/ldr_tile_$corner.lib $lib_dir/fakeram7_256x256.lib]
+# CORNER in a view's name stands for the corner that a session reads.
+set macro_libs [list [file dirname $build_dir]/ldr_tile/ldr_tile_CORNER.lib $lib_dir/fakeram7_256x256.lib]
 set flow_sdc constraints/ldr_top.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL* ICGx*DC*}
+set repair_corners {SS FF}    ;# setup at the slow corner, hold at both
 
 # FLOORPLAN
 set die_height 200.0
 set west_end 72.0             ;# AHB slave, TAP and scan pin buffering
 set east_end 72.0
+set west_gap 4.0              ;# between the west-end region and tile 0's keep-out
 set core_margin 0.54
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -19,8 +22,9 @@ set tile_lift 2.0             ;# tiles above the south core edge
 set tile_channel 12.0         ;# at most; tiles snap down to the track grid
 set macro_grid_x 0.432        ;# common multiple of the site and the M5 track pitch
 set macro_grid_y 2.16         ;# SRAMs: common multiple of the row and the M4 track pitch
-set sram_lift 15.0            ;# room above the tiles for the word and lane wiring
-set sram_channel 32.0         ;# logic channel that the facing SRAM pin edges share
+set sram_lift 26.0            ;# room above the tiles for the tiles' north pins, gather and scatter
+set sram_channel 40.0         ;# logic channel in front of SRAM1's pin edge
+set sram_pin_access 10.0      ;# soft keep-out in front of each SRAM pin edge
 set row_halo_y 0.0            ;# rows run on under the tiles for the lane pin buffers
 set macro_halo 2.0           ;# keep-out around macros, for cells and taps
 
@@ -44,6 +48,7 @@ set bump_pitch 50.0
 set scan_chains 4
 set scan_clocks {clk hclk}
 set scan_max_hop 15.0
+set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
 set scan_order nearest            ;# the top's flops stand in clusters
 set scan_band_height 2.16
 set scan_excluded {u_reset_sync*}
@@ -53,4 +58,24 @@ set lockup_at_end 1
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.40            ;# the strip is about 13% full: spread the logic off the tiles' north edges
+
+# CLOCK TREE
+# The tiles' clock pins are sinks whose own insertion the tree builder reads from
+# their timing views, so the top's registers are balanced to the tiles' flops.
+set clock_wire_layer M5
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40         ;# ps, tree and routing reserve
+set clock_insertion_max 600   ;# ps at SS from the clock pin, nominal
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set clock_layers M3-M7
+set routed_setup_margin 5     ;# ps, on extracted wires
+set routed_hold_margin 8      ;# ps, on extracted wires
+set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold voltage

@@ -195,6 +195,55 @@ proc shorten_hops {order} {
         }
         if {!$moved} break
     }
+    return [move_runs $order]
+}
+
+# Where flops stand in separate clusters, a walk leaves a cluster and comes back
+# to it later. Each run between two hops over the limit is moved, either way
+# round, to the place between two neighbours where it lowers the chain's sum of
+# lengths over the limit most.
+proc move_runs {order} {
+    for {set round 0} {$round < 200} {incr round} {
+        set count [llength $order]
+        set cuts {}
+        for {set i 1} {$i < $count} {incr i} {
+            if {[hop [lindex $order [expr {$i - 1}]] [lindex $order $i]] > $::hop_limit} { lappend cuts $i }
+        }
+        if {![llength $cuts]} break
+        set starts [concat 0 $cuts]
+        set ends [concat [lmap cut $cuts { expr {$cut - 1} }] [expr {$count - 1}]]
+        set done 0
+        foreach first $starts last $ends {
+            if {$first == 0 && $last == $count - 1} continue
+            set head [lindex $order $first]
+            set tail [lindex $order $last]
+            set gain 0.0
+            if {$first > 0} { set gain [expr {$gain + [excess [lindex $order [expr {$first - 1}]] $head]}] }
+            if {$last < $count - 1} { set gain [expr {$gain + [excess $tail [lindex $order [expr {$last + 1}]]]}] }
+            if {$first > 0 && $last < $count - 1} {
+                set gain [expr {$gain - [excess [lindex $order [expr {$first - 1}]] [lindex $order [expr {$last + 1}]]]}]
+            }
+            set run [lrange $order $first $last]
+            set rest [lreplace $order $first $last]
+            set best_cost 1e18
+            foreach j [lsearch -all -not -exact [lrange $rest 0 end-1] {}] {
+                set a [lindex $rest $j]
+                set b [lindex $rest [expr {$j + 1}]]
+                set base [excess $a $b]
+                set forward [expr {[excess $a $head] + [excess $tail $b] - $base}]
+                set backward [expr {[excess $a $tail] + [excess $head $b] - $base}]
+                if {$forward < $best_cost} { set best_cost $forward; set best_at [expr {$j + 1}]; set best_turn 0 }
+                if {$backward < $best_cost} { set best_cost $backward; set best_at [expr {$j + 1}]; set best_turn 1 }
+            }
+            if {$best_cost < $gain - 0.01} {
+                if {$best_turn} { set run [lreverse $run] }
+                set order [linsert $rest $best_at {*}$run]
+                set done 1
+                break
+            }
+        }
+        if {!$done} break
+    }
     return $order
 }
 

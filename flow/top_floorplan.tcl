@@ -38,8 +38,11 @@ foreach tile $tiles {
 set tile_top [expr {$tile_y + $tile_height}]
 
 # SRAMS
-# Centred over tiles 3 and 4. SRAM0 (R0) turns its pins west to the logic over
-# tile 3; SRAM1 (MY) and SRAM2 (R0) turn theirs to a shared channel between them.
+# Centred over tiles 3 and 4, each pin edge facing a logic channel of its own.
+# SRAM0 (R0) turns its pins west to the logic over tile 3 and abuts SRAM1 (MY)
+# back to back; SRAM1 turns its pins east into the channel before SRAM2 (MY),
+# whose pins face the logic over tile 4. Two pin edges facing one channel
+# overflowed it.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
@@ -49,31 +52,70 @@ foreach inst [$block getInsts] {
 set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($unit)}]
+set sram_height [expr {[$sram_master getHeight] / double($unit)}]
 set group_width [expr {3 * $sram_width + $sram_channel}]
 set centre [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
 set sram_x0 [expr {round(($centre - $group_width / 2) / $macro_grid_x) * $macro_grid_x}]
 set sram_y [expr {ceil(($tile_top + $sram_lift) / $macro_grid_y) * $macro_grid_y}]
 set sram_places [list \
-    [list $sram_x0 R0] \
-    [list [expr {$sram_x0 + $sram_width}] MY] \
-    [list [expr {$sram_x0 + 2 * $sram_width + $sram_channel}] R0]]
+    [list $sram_x0 R0 west] \
+    [list [expr {$sram_x0 + $sram_width}] MY east] \
+    [list [expr {$sram_x0 + 2 * $sram_width + $sram_channel}] MY east]]
+set pin_edges {}
 foreach sram $srams place $sram_places {
-    lassign $place x orientation
+    lassign $place x orientation side
     set x [expr {round($x / $macro_grid_x) * $macro_grid_x}]
     place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orientation -exact
     $sram setPlacementStatus FIRM
+    lappend pin_edges [list $sram $side]
 }
 
 # PLACEMENT KEEP-OUTS
-# No cells right against the macros, but for the rows under the tiles, which
-# take the buffers of the lane pins below them.
+# No cells right against the sides of the macros. The rows above and below the
+# tiles stay open: they take the buffers of the lane pins and of the tiles' north
+# pins, and keep their taps.
 set halo [expr {int($macro_halo * $unit)}]
 foreach macro [concat $tiles $srams] {
     set box [$macro getBBox]
-    set below [expr {[lsearch -exact $tiles $macro] >= 0 ? 0 : $halo}]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $below}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    set vertical [expr {[lsearch -exact $tiles $macro] >= 0 ? 0 : $halo}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $vertical}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $vertical}]
 }
+
+# SRAM PIN ACCESS
+# A soft keep-out in front of each pin edge leaves its mouth to the wires that
+# fan out of the 525 M4 pins; global placement keeps out of it, repair buffers
+# may still go there.
+set access [expr {int($sram_pin_access * $unit)}]
+foreach edge $pin_edges {
+    lassign $edge sram side
+    set box [$sram getBBox]
+    if {$side eq "west"} {
+        set x0 [expr {[$box xMin] - $halo - $access}]
+        set x1 [expr {[$box xMin] - $halo}]
+    } else {
+        set x0 [expr {[$box xMax] + $halo}]
+        set x1 [expr {[$box xMax] + $halo + $access}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [expr {[$box yMax] + $halo}]]
+    $blockage setSoft
+}
+
+# WEST END
+# The register port, the TAP and their synchronizers on hclk and tck stay in a
+# region at the west end, beside their pins. Their clk halves are left free, so
+# that they stand by the remap manager and MBIST engine that they talk to.
+set west_region [odb::dbRegion_create $block west_end]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region [expr {int($core_margin * $unit)}] [expr {int($core_margin * $unit)}] \
+    [expr {int(($tile_x0 - $macro_halo - $west_gap) * $unit)}] [expr {int($core_top * $unit)}]
+set west_group [odb::dbGroup_create $west_region west_end]
+set west_count 0
+foreach sta_inst [all_registers -clock [get_clocks {hclk tck}] -cells] {
+    $west_group addInst [sta::sta_to_db_inst $sta_inst]
+    incr west_count
+}
+puts "west end region: $west_count registers on hclk and tck"
 
 # TOP PINS
 # North: each port's words over its tile, clock and reset between ports 3 and 4.

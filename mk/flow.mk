@@ -141,3 +141,8 @@ $(1)-picture-final: $(BUILD)/$(1)/10_finish.odb
 .PHONY: $(1)-picture-final
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_picture_rules,$(level))))
+
+# The top's bump feed points for the sign-off configuration's [power] sources
+ldr_top-power-sources: $(BUILD)/ldr_top/2_pdn.odb
+	@python3 flow/bump_sources.py $(BUILD)/ldr_top/bumps.tsv
+.PHONY: ldr_top-power-sources
