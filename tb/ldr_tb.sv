@@ -812,6 +812,36 @@ module ldr_tb;
       if (ahb_error != status[17]) fail($sformatf("race %0d: AHB %s but last run %s the TAP", i, ahb_error ? "ERROR" : "OKAY", status[17] ? "from" : "not from"));
       $display("race %0d: %s won", i, status[17] ? "TAP" : "AHB");
     end
+    // a register-port start against a lane-down that takes the buffer: exactly one owns it
+    saturate();
+    for (int i = 0; i < 5; i++) begin
+      bit start_error;
+      longint taken[PORTS];
+      fork
+        ahb.write(REG_MBIST_CTRL, 32'h1, start_error);
+        begin
+          wait_cycles(3 + i);
+          @(posedge clk);
+          lane_down <= port_down(1, 8'(1 << i));
+          stall_intake(8'h02, taken);
+        end
+      join
+      if (!start_error && taken[1] != 0) fail($sformatf("MBIST started and port 1 took %0d words during its stall", taken[1]));
+      if (start_error && taken[1] <= 0) fail("MBIST start refused but port 1 took no word during its stall");
+      $display("buffer race %0d: %s", i, start_error ? "remap won" : "MBIST won");
+      if (!start_error) begin
+        mbist_wait($sformatf("buffer race %0d", i), status);
+        if (!status[1] || status[2]) fail($sformatf("MBIST_STATUS %08h after buffer race %0d", status, i));
+      end
+      settle($sformatf("buffer race %0d", i));
+      @(posedge clk);
+      lane_down[8 +: 8] <= 0;
+      wait_cycles(4);
+      lanes_request(1, 8'hFF, error);
+      settle("port 1 rejoin");
+    end
+    flush("buffer races");
+
     tap_mbist(32'h0, captured);
     if (captured[4] || !captured[5] || captured[6]) fail($sformatf("TAP MBIST capture %08h after a good run", captured));
     check_remap_counts("mbist");
@@ -951,6 +981,16 @@ module ldr_tb;
       settle($sformatf("rst_n offset %0d", offset));
     end
 
+    // a request that meets the end of the initial build
+    for (int offset = 0; offset < 12; offset += 2) begin
+      core_reset(16);
+      wait_cycles(offset);
+      lanes_request(0, 8'hFE, error);
+      settle($sformatf("request %0d cycles after rst_n", offset));
+      if (commits[0] > 2) fail($sformatf("request %0d cycles after rst_n: %0d commits", offset, commits[0]));
+      read_check(12'h108, 32'hFFFF, 32'(commits[0]), "PORT_REMAPS 0 after an early request");
+    end
+
     flush("resets");
     check_remap_counts("resets");
     check_port_status("resets");
@@ -1016,7 +1056,7 @@ module ldr_tb;
 
   // FEWER THAN FOUR LANES, REJOIN AND RESET WITH LANES DOWN
   task automatic test_failover();
-    bit [63:0] down = {8'h00, 8'h00, 8'h00, 8'h00, 8'h07, 8'hF0, 8'h00, 8'h07};
+    bit [63:0] down = {8'h03, 8'h00, 8'h00, 8'h00, 8'h07, 8'hF0, 8'h00, 8'h07};
     bit error;
     longint start_commits;
     int waited = 0;
@@ -1080,6 +1120,40 @@ module ldr_tb;
     settle("reset with lanes down");
     wait_cycles(200);
     flush("failover end");
+
+    // a failed port commits the empty mask in one step, after a remap and during a build
+    saturate();
+    @(posedge clk);
+    lane_down <= port_down(4, 8'h01);
+    wait_cycles(200);
+    settle("port 4 lane 0");
+    lanes_request(4, 8'h0E, error);
+    wait_cycles(200);
+    settle("port 4 shut down by request");
+    @(posedge clk);
+    lane_down <= port_down(5, 8'h01);
+    wait_cycles(8);
+    lanes_request(5, 8'h0E, error);
+    wait_cycles(200);
+    settle("port 5 shut down during its build");
+    flush("shut down");
+    read_check(REG_IRQ_STATUS, 32'h30, 32'h30, "ports 4 and 5 failed");
+
+    // port 7 at k = 6 replays a single gathered word, then fails holding one
+    for (int round = 0; round < 2; round++) begin
+      mac[7].offer_permille = 1000;
+      mac[7].words_left = 1;
+      wait_cycles(8);
+      @(posedge clk);
+      lane_down <= port_down(7, round == 0 ? 8'h04 : 8'h18);
+      wait_cycles(6);
+      mac[7].words_left = 1;
+      wait_cycles(40);
+      mac[7].words_left = -1;
+      wait_cycles(300);
+      settle($sformatf("port 7 single word round %0d", round));
+      flush($sformatf("port 7 single word round %0d", round));
+    end
     check_remap_counts("failover");
     check_port_status("failover");
   endtask
@@ -1156,6 +1230,42 @@ module ldr_tb;
     read_check(REG_PARITY_COUNT, 32'hFFFF, 32'h1, "parity count");
     read_check(REG_IRQ_STATUS, 32'h1_0000, 32'h1_0000, "parity event");
     flush("inplace");
+
+    // remaps through the buffer that gather nothing must still release it
+    check_resume[1] = 0;
+    lanes_request(1, 8'hFE, error);
+    wait_cycles(200);
+    settle("port 1 remap with nothing gathered");
+    read_check(12'h110, 32'h7_0000, 32'h1_0000, "port 1 back in RUN after an empty replay");
+    read_check(REG_STATUS, 32'h2, 32'h0, "buffer free after an empty replay");
+    lanes_request(1, 8'h70, error);
+    wait_cycles(200);
+    settle("port 1 failed with nothing gathered");
+    read_check(12'h110, 32'h7_0000, 32'h3_0000, "port 1 FAILED");
+    read_check(REG_STATUS, 32'h2, 32'h0, "buffer free after an empty failure");
+    lanes_request(1, 8'hFF, error);
+    settle("port 1 back");
+    earlier = commits[1];
+    lanes_request(1, 8'hFE, error);
+    waited = 0;
+    while (commits[1] == earlier && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    lane_down <= port_down(1, 8'h10);
+    wait_cycles(200);
+    settle("port 1 join after an empty commit");
+    read_check(12'h110, 32'h7_0000, 32'h1_0000, "port 1 back in RUN after a join");
+    saturate();
+    begin
+      longint taken[PORTS];
+      @(posedge clk);
+      lane_down <= port_down(2, 8'h08);
+      stall_intake(8'h04, taken);
+      if (taken[2] <= 0) fail("port 2 did not get the buffer after the empty replays");
+    end
+    settle("port 2 after the empty replays");
+    flush("empty replays");
     check_remap_counts("inplace");
   endtask
 
