@@ -266,10 +266,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set strip [lrange $by_x $first $last]
-    set order {}
+    # The clock whose flops reach furthest west goes first, next to the scan pins.
+    set groups {}
     foreach clock $scan_clocks {
         set members [lmap flop $strip { if {[lindex $flop 3] eq $clock} { set flop } else continue }]
-        if {![llength $members]} continue
+        if {[llength $members]} { lappend groups [list [tcl::mathfunc::min {*}[lmap flop $members { lindex $flop 1 }]] $members] }
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $groups] {
+        set members [lindex $group 1]
         if {$scan_order eq "nearest"} {
             lappend order {*}[shorten_hops [nearest_order $members]]
             continue
