@@ -14,7 +14,7 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+if {$global_route_repair_design} { repair_design }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

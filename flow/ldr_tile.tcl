@@ -59,6 +59,7 @@ set hold_margin 12            ;# ps; flat timing reads hold inside a tile 4 to 6
 
 # ROUTING
 set clock_layers M3-M6
+set global_route_repair_design 1
 set routed_setup_margin 5     ;# ps, on extracted wires
 set routed_hold_margin 8      ;# ps, on extracted wires
 set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2}

@@ -75,6 +75,10 @@ set hold_margin 10
 
 # ROUTING
 set clock_layers M3-M7
+# Slew and load repair on global routes buffered 50,000 nets that detour around
+# the SRAM columns and overflowed the centre; the limits are mended on extracted
+# wires after detailed routing instead.
+set global_route_repair_design 0
 set routed_setup_margin 5     ;# ps, on extracted wires
 set routed_hold_margin 8      ;# ps, on extracted wires
 set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
