@@ -52,16 +52,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=rates +seed=1",
-   "+test=sparse +seed=1",
-   "+test=multidown +seed=1",
-   "+test=joins +seed=1",
-   "+test=mbist +seed=1",
-   "+test=resets +seed=1",
-   "+test=credits +seed=1",
-   "+test=failover +seed=1",
-   "+test=inplace +seed=1",
-   "+test=registers +seed=1"
+   "+test=rates +seed=2",
+   "+test=sparse +seed=3",
+   "+test=multidown +seed=4",
+   "+test=joins +seed=5",
+   "+test=mbist +seed=6",
+   "+test=resets +seed=7",
+   "+test=credits +seed=8",
+   "+test=failover +seed=9",
+   "+test=inplace +seed=10",
+   "+test=registers +seed=11",
+   "+test=random +seed=12"
   ],
   "instance": "dut.gen_port[0].u_tile"
  },

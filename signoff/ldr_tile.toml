@@ -38,3 +38,32 @@ reason = "DLLx1 lockup latches at the chain ends, so that the next partition cap
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's port list is fixed by the interface; the tile has no test-mode logic of its own, since its reset comes from the top's synchronizer and its mux"
+
+# Port budgets: the tile's share of each boundary path, as split in constraints/ldr_tile.sdc.
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lane_*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
