@@ -641,4 +641,7 @@ selected with ``+test=NAME``:
      - lane-downs that leave fewer than four lanes, with and without the buffer, and recovery by a register request
 
 Assertions in every run check that no lane sends at zero credit, that no counter exceeds ``LANE_CREDITS``, that no SRAM
-cycle both reads and writes, and that no word arrives at a full window.
+cycle both reads and writes, and that no word arrives at a full window. Each RTL assertion is disabled while its
+domain's reset is asserted and until that reset has been seen on two clock edges in a row, so a run from a random or
+all-ones start judges no state that the reset has not yet set. ``make bench-assert`` builds the testbench with the
+assertions on and runs the twelve runs of the sign-off list.

@@ -573,31 +573,52 @@ module ldr_ahb_regs (
   end
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_sync_n;
+    if (!rst_sync_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  logic reset_seen_hclk = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_seen_hclk <= 1'b1;
+    end
+  end
+
   property command_toggle_after_ack;
-    @(posedge hclk) disable iff (!hresetn)
+    @(posedge hclk) disable iff (!hresetn || !reset_seen_hclk)
       ($past(hresetn) && !$past(core_in_reset) && cmd_req != $past(cmd_req)) |-> $past(cmd_req == cmd_ack_hclk);
   endproperty
   assert property (command_toggle_after_ack);
 
   property status_toggle_after_ack;
-    @(posedge clk) disable iff (clk_clear)
+    @(posedge clk) disable iff (clk_clear || !reset_seen)
       ($past(!clk_clear) && status_req != $past(status_req)) |-> $past(status_req == status_ack_clk);
   endproperty
   assert property (status_toggle_after_ack);
 
   property error_second_cycle;
-    @(posedge hclk) disable iff (!hresetn) (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout);
+    @(posedge hclk) disable iff (!hresetn || !reset_seen_hclk) (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout);
   endproperty
   assert property (error_second_cycle);
 
   property error_first_cycle;
-    @(posedge hclk) disable iff (!hresetn)
+    @(posedge hclk) disable iff (!hresetn || !reset_seen_hclk)
       ($past(hresetn) && ahb_hresp && ahb_hreadyout) |-> $past(ahb_hresp && !ahb_hreadyout);
   endproperty
   assert property (error_first_cycle);
 
   property one_command_at_a_time;
-    @(posedge clk) disable iff (clk_clear) (cmd_mbist_wait && !mbist_req_done) |=> !lanes_req_valid && !parity_inject_valid;
+    @(posedge clk) disable iff (clk_clear || !reset_seen) (cmd_mbist_wait && !mbist_req_done) |=> !lanes_req_valid && !parity_inject_valid;
   endproperty
   assert property (one_command_at_a_time);
 

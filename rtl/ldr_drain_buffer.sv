@@ -234,23 +234,36 @@ module ldr_drain_buffer (
   end
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property no_read_before_writes;
-    @(posedge clk) disable iff (!rst_n) read_issue |-> writes_done && !write_valid && !write_flush;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) read_issue |-> writes_done && !write_valid && !write_flush;
   endproperty
   assert property (no_read_before_writes);
 
   property no_overflow;
-    @(posedge clk) disable iff (!rst_n) write_valid |-> count != 9'd256;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) write_valid |-> count != 9'd256;
   endproperty
   assert property (no_overflow);
 
   property writes_only_when_held;
-    @(posedge clk) disable iff (!rst_n) write_valid |-> held && !mbist_busy;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) write_valid |-> held && !mbist_busy;
   endproperty
   assert property (writes_only_when_held);
 
   property no_mbist_while_held;
-    @(posedge clk) disable iff (!rst_n) !(held && mbist_busy);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(held && mbist_busy);
   endproperty
   assert property (no_mbist_while_held);
 

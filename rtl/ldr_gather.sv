@@ -91,13 +91,26 @@ module ldr_gather (
   end
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_n[3];
+    if (!rst_n[3] && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property one_port_gathers;
-    @(posedge clk) disable iff (!rst_n[3]) $onehot0(port_valid | port_flush);
+    @(posedge clk) disable iff (!rst_n[3] || !reset_seen) $onehot0(port_valid | port_flush);
   endproperty
   assert property (one_port_gathers);
 
   property one_side_writes;
-    @(posedge clk) disable iff (!rst_n[3]) !(stage_valid[3] && stage_valid[4]);
+    @(posedge clk) disable iff (!rst_n[3] || !reset_seen) !(stage_valid[3] && stage_valid[4]);
   endproperty
   assert property (one_side_writes);
 

@@ -104,13 +104,26 @@ module ldr_ingress (
   assign in_data = data_q;
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_q;
+    if (!rst_q && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property no_load_over_held_word;
-    @(posedge clk) disable iff (!rst_q) hold_q |-> !open && !replay_load;
+    @(posedge clk) disable iff (!rst_q || !reset_seen) hold_q |-> !open && !replay_load;
   endproperty
   assert property (no_load_over_held_word);
 
   property gather_within_limit;
-    @(posedge clk) disable iff (!rst_q) count_q + {7'd0, gather_valid} <= GATHER_LIMIT;
+    @(posedge clk) disable iff (!rst_q || !reset_seen) count_q + {7'd0, gather_valid} <= GATHER_LIMIT;
   endproperty
   assert property (gather_within_limit);
 

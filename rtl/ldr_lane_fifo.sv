@@ -135,19 +135,32 @@ module ldr_lane_fifo #(
   assign lane_idle = (reserved == '0) && !out_valid && (!lane_active || credits == FULL_CREDITS);
 
   // CHECKS
-  no_send_without_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_send_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pop && credits == '0));
 
-  credits_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_within_limit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     credits <= FULL_CREDITS);
 
-  no_credit_beyond_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  no_credit_beyond_limit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(credit_q && lane_active && !pop && credits == FULL_CREDITS && !commit));
 
-  no_push_into_full_fifo: assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_into_full_fifo: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && !pop && int'(count) == FIFO_DEPTH));
 
-  no_issue_without_room: assert property (@(posedge clk) disable iff (!rst_n)
+  no_issue_without_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(issue && int'(reserved) >= FIFO_DEPTH));
 
 endmodule

@@ -266,18 +266,31 @@ module ldr_mbist (
   end
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_sync_n;
+    if (!rst_sync_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property no_access_when_idle;
-    @(posedge clk) disable iff (!rst_sync_n) (sram_ce != 3'b000) |-> busy;
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) (sram_ce != 3'b000) |-> busy;
   endproperty
   assert property (no_access_when_idle);
 
   property one_winner;
-    @(posedge clk) disable iff (!rst_sync_n) !(tap_accept && ahb_accept);
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) !(tap_accept && ahb_accept);
   endproperty
   assert property (one_winner);
 
   property check_only_reads;
-    @(posedge clk) disable iff (!rst_sync_n) (check_fail != 3'b000) |-> check_read;
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) (check_fail != 3'b000) |-> check_read;
   endproperty
   assert property (check_only_reads);
 

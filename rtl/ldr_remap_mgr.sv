@@ -346,18 +346,31 @@ module ldr_remap_mgr (
     end
 
     // ASSERTIONS
+    // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+    // once the reset has been seen on two edges in a row, when every register behind it is reset.
+    // Only the assertions read them, so synthesis removes both.
+    logic reset_low_q = 1'b0;
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      reset_low_q <= !rst_port_n[p];
+      if (!rst_port_n[p] && reset_low_q) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     property commit_only_when_drained;
-      @(posedge clk) disable iff (!rst_port_n[p]) commit[p] |-> drained_q && stall[p];
+      @(posedge clk) disable iff (!rst_port_n[p] || !reset_seen) commit[p] |-> drained_q && stall[p];
     endproperty
     assert property (commit_only_when_drained);
 
     property commit_after_build;
-      @(posedge clk) disable iff (!rst_port_n[p]) commit[p] |-> built_q;
+      @(posedge clk) disable iff (!rst_port_n[p] || !reset_seen) commit[p] |-> built_q;
     endproperty
     assert property (commit_after_build);
 
     property no_accept_during_replay;
-      @(posedge clk) disable iff (!rst_port_n[p]) has_buffer_q && !ingress_gather[p] |-> !ingress_direct[p];
+      @(posedge clk) disable iff (!rst_port_n[p] || !reset_seen) has_buffer_q && !ingress_gather[p] |-> !ingress_direct[p];
     endproperty
     assert property (no_accept_during_replay);
   end
@@ -450,18 +463,28 @@ module ldr_remap_mgr (
   assign buffer_owner = owner_q;
 
   // ASSERTIONS
+  logic reset_low_centre_q = 1'b0;
+  logic reset_seen_centre = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_centre_q <= !rst_centre_n;
+    if (!rst_centre_n && reset_low_centre_q) begin
+      reset_seen_centre <= 1'b1;
+    end
+  end
+
   property one_owner;
-    @(posedge clk) disable iff (!rst_centre_n) $onehot0(status_holds_buffer);
+    @(posedge clk) disable iff (!rst_centre_n || !reset_seen_centre) $onehot0(status_holds_buffer);
   endproperty
   assert property (one_owner);
 
   property release_when_empty;
-    @(posedge clk) disable iff (!rst_centre_n) held_q && release_centre_q[owner_q] |-> buffer_empty;
+    @(posedge clk) disable iff (!rst_centre_n || !reset_seen_centre) held_q && release_centre_q[owner_q] |-> buffer_empty;
   endproperty
   assert property (release_when_empty);
 
   property buffer_or_mbist;
-    @(posedge clk) disable iff (!rst_centre_n) !(held_q && mbist_busy);
+    @(posedge clk) disable iff (!rst_centre_n || !reset_seen_centre) !(held_q && mbist_busy);
   endproperty
   assert property (buffer_or_mbist);
 

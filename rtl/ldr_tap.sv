@@ -273,18 +273,46 @@ module ldr_tap (
   end
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_sync_n;
+    if (!rst_sync_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The tck half is cleared from the raw pin while tck may be stopped, so its flag is set
+  // asynchronously, and the checks wait one more tck edge because they look at the previous one.
+  logic reset_seen_tck = 1'b0;
+  logic past_valid_tck = 1'b0;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen_tck <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    past_valid_tck <= reset_seen_tck;
+  end
+
   property start_toggle_after_ack;
-    @(posedge tck) disable iff (!rst_n) (start_req != $past(start_req)) |-> ($past(start_req) == $past(start_ack_tck));
+    @(posedge tck) disable iff (!rst_n || !past_valid_tck) (start_req != $past(start_req)) |-> ($past(start_req) == $past(start_ack_tck));
   endproperty
   assert property (start_toggle_after_ack);
 
   property start_answered_before_next;
-    @(posedge clk) disable iff (!rst_sync_n) mbist_req_valid |=> !mbist_req_valid;
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) mbist_req_valid |=> !mbist_req_valid;
   endproperty
   assert property (start_answered_before_next);
 
   property status_toggle_after_ack;
-    @(posedge clk) disable iff (!rst_sync_n) (status_req != $past(status_req)) |-> ($past(status_req) == $past(status_ack_clk));
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) (status_req != $past(status_req)) |-> ($past(status_req) == $past(status_ack_clk));
   endproperty
   assert property (status_toggle_after_ack);
 

@@ -169,20 +169,33 @@ module ldr_tile_ctrl (
   end
 
   // CHECKS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic done_now;
 
   assign done_now = live && beat_complete(cur_use, sent, cur_from_b, a_valid, b_valid, fifo_room);
 
-  done_register_exact: assert property (@(posedge clk) disable iff (!rst_n)
+  done_register_exact: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     done == done_now);
 
-  retire_register_exact: assert property (@(posedge clk) disable iff (!rst_n)
+  retire_register_exact: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     retire == (done_now && cur_retire));
 
-  word_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  word_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     in_valid |-> $past(ready_q));
 
-  commit_only_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  commit_only_when_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     commit |-> drained);
 
 endmodule

@@ -515,15 +515,28 @@ module ldr_top (
   );
 
   // ASSERTIONS
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_centre_q;
+    if (!rst_centre_q && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Replay reads wait until no gathered word is left in the ingress registers or the gather chain.
   property no_read_with_pending_writes;
-    @(posedge clk) disable iff (!rst_centre_q)
+    @(posedge clk) disable iff (!rst_centre_q || !reset_seen)
       u_drain_buffer.read_issue |-> !(|gather_valid) && !(|u_gather.stage_valid) && !write_valid;
   endproperty
   assert property (no_read_with_pending_writes);
 
   property one_buffer_owner;
-    @(posedge clk) disable iff (!rst_centre_q) $onehot0(ingress_gather) && $onehot0(replay_load | replay_flush);
+    @(posedge clk) disable iff (!rst_centre_q || !reset_seen) $onehot0(ingress_gather) && $onehot0(replay_load | replay_flush);
   endproperty
   assert property (one_buffer_owner);
 

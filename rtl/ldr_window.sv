@@ -69,10 +69,23 @@ module ldr_window (
   end
 
   // CHECKS
-  no_word_into_full_window: assert property (@(posedge clk) disable iff (!rst_n)
+  // The flags start at 0 from their initializers, whatever the power-up state. The second is set
+  // once the reset has been seen on two edges in a row, when every register behind it is reset.
+  // Only the assertions read them, so synthesis removes both.
+  logic reset_low_q = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_word_into_full_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(in_valid && a_valid && b_valid && !retire));
 
-  no_retire_of_empty_a: assert property (@(posedge clk) disable iff (!rst_n)
+  no_retire_of_empty_a: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(retire && !a_valid));
 
 endmodule
