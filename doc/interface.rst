@@ -653,8 +653,10 @@ The captured status comes from ``clk`` through the start handshake's synchronize
 MBIST start
 ===========
 
-MBIST runs March C- on the selected SRAMs and is started through one start arbiter on ``clk``. A start is taken only
-when no run is busy, no port holds the drain buffer and the buffer is empty. Otherwise it is refused: a register start
+MBIST runs March C- on the selected SRAMs and is started through one start arbiter on ``clk``. A start that finds no run
+busy and no other start waiting is passed to the drain-buffer arbiter in the remap manager, which decides it in the same
+cycle as the ports' buffer requests. It is taken only when no port holds or asks for the buffer in that cycle and the
+buffer is empty, and is answered two ``clk`` cycles after it arrived. Otherwise it is refused: a register start
 ends with ERROR, a TAP start sets the refused bit, and ``MBIST_STATUS`` bit 16 is set in both cases. A taken start clears
 done, fail and the refused bit and records its source in ``MBIST_STATUS`` bit 17. While the run is busy the buffer counts
 as busy. At the end done is set, with fail if a compare failed, the SRAMs return to the buffer, and the buffer is

@@ -582,7 +582,9 @@ MBIST runs March C- on the selected SRAMs in parallel at 1.47 GHz over the 768-b
 down(r0,w1), down(r1,w0), up(r0). That is 10 operations an address, about 2,560 cycles (1.74 us). The compare is
 pipelined, and the first failing SRAM and address are recorded. It is started from the TAP or the register port through
 one start arbiter, and only while no remap holds the buffer and the buffer is empty. During the test the buffer counts as
-busy, so a lane-down then remaps without it (design review, R6).
+busy, so a lane-down then remaps without it (design review, R6). The buffer grant and the MBIST start are decided in
+one place, the buffer arbiter of the remap manager, in the same cycle. A remap that asks in the cycle of a start gets
+the buffer, and the start is refused.
 
 Verification
 ============

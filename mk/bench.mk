@@ -25,7 +25,7 @@ define bench_assert_run
 		--top-module ldr_tb -Mdir $(1)/obj -o ldr_tb \
 		$(2) $(BENCH_CELLS) $(call bench_files,bench) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo FAIL; exit 1; }
 	@grep -v '^\s*$$' $(BENCH_RUNS) | awk '{ print NR " " $$0 }' | \
-	xargs -P $(BENCH_THREADS) -L 1 sh -c 'number=$$0; shift; \
+	xargs -P $(BENCH_THREADS) -L 1 sh -c 'number=$$0; \
 		timeout $(BENCH_LIMIT_S) $(1)/obj/ldr_tb "$$@" +period_ns=$(BENCH_PERIOD_NS) \
 			+verilator+rand+reset+$(BENCH_START) +verilator+seed+$$(( $(BENCH_SEED) * 100 + number )) \
 			> $(1)/runs/$$number.log 2>&1; echo "exit $$?" >> $(1)/runs/$$number.log'

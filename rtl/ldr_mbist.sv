@@ -10,7 +10,9 @@ module ldr_mbist (
   input  logic [2:0]   tap_req_select,
   output logic         tap_req_done,
   output logic         tap_req_ok,
-  input  logic         buffer_free,
+  output logic         buffer_request,    // one-cycle pulse: a start waits for the buffer arbiter
+  input  logic         buffer_grant,      // one-cycle answers from the buffer arbiter
+  input  logic         buffer_deny,
   output logic         busy,
   output logic [2:0]   sram_ce,
   output logic         sram_we,
@@ -32,20 +34,30 @@ module ldr_mbist (
   localparam int GROUPS_PER_SRAM = GROUPS / 3;
 
   // START ARBITER
-  logic       tap_accept;
-  logic       ahb_accept;
+  // A start from the register port wins over one from the TAP in the same cycle. A start taken here
+  // waits one cycle for the buffer arbiter in the remap manager, which decides it together with the
+  // ports' buffer requests of the same cycle. A start that finds the engine busy or another start
+  // waiting is refused at once.
+  logic       tap_take;
+  logic       ahb_take;
+  logic       pending;
+  logic       pending_tap;
+  logic [2:0] pending_select;
   logic       start;
-  logic [2:0] start_select;
+  logic       refuse;
   logic [2:0] sram_select;                         // SRAMs under test, one bit each
 
-  // A start from the register port wins over one from the TAP in the same cycle.
-  assign ahb_accept = ahb_req_valid & ~busy & buffer_free;
-  assign tap_accept = tap_req_valid & ~busy & buffer_free & ~ahb_req_valid;
-  assign start = tap_accept | ahb_accept;
-  assign start_select = ahb_accept ? ahb_req_select : tap_req_select;
+  assign ahb_take = ahb_req_valid & ~busy & ~pending;
+  assign tap_take = tap_req_valid & ~busy & ~pending & ~ahb_req_valid;
+  assign start = pending & buffer_grant;
+  assign refuse = (ahb_req_valid & ~ahb_take) | (tap_req_valid & ~tap_take);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      pending <= 1'b0;
+      pending_tap <= 1'b0;
+      pending_select <= 3'b000;
+      buffer_request <= 1'b0;
       tap_req_done <= 1'b0;
       tap_req_ok <= 1'b0;
       ahb_req_done <= 1'b0;
@@ -54,16 +66,29 @@ module ldr_mbist (
       status_from_tap <= 1'b0;
       sram_select <= 3'b000;
     end else begin
-      tap_req_done <= tap_req_valid;
-      tap_req_ok <= tap_accept;
-      ahb_req_done <= ahb_req_valid;
-      ahb_req_ok <= ahb_accept;
-      if (tap_req_valid | ahb_req_valid) begin
-        status_refused <= (tap_req_valid & ~tap_accept) | (ahb_req_valid & ~ahb_accept);
+      buffer_request <= ahb_take | tap_take;
+      if (ahb_take | tap_take) begin
+        pending <= 1'b1;
+        pending_tap <= tap_take;
+        pending_select <= ahb_take ? ahb_req_select : tap_req_select;
+      end else if (buffer_grant | buffer_deny) begin
+        pending <= 1'b0;
+      end
+
+      tap_req_done <= (tap_req_valid & ~tap_take) | (pending & pending_tap & (buffer_grant | buffer_deny));
+      tap_req_ok <= pending & pending_tap & buffer_grant;
+      ahb_req_done <= (ahb_req_valid & ~ahb_take) | (pending & ~pending_tap & (buffer_grant | buffer_deny));
+      ahb_req_ok <= pending & ~pending_tap & buffer_grant;
+
+      // a start refused in the cycle of another's answer keeps the flag
+      if (refuse | (pending & buffer_deny)) begin
+        status_refused <= 1'b1;
+      end else if (ahb_take | tap_take) begin
+        status_refused <= 1'b0;
       end
       if (start) begin
-        status_from_tap <= tap_accept;
-        sram_select <= (start_select == 3'b000) ? 3'b111 : start_select;
+        status_from_tap <= pending_tap;
+        sram_select <= (pending_select == 3'b000) ? 3'b111 : pending_select;
       end
     end
   end
@@ -285,9 +310,14 @@ module ldr_mbist (
   assert property (no_access_when_idle);
 
   property one_winner;
-    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) !(tap_accept && ahb_accept);
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) !(tap_take && ahb_take);
   endproperty
   assert property (one_winner);
+
+  property answer_only_when_pending;
+    @(posedge clk) disable iff (!rst_sync_n || !reset_seen) (buffer_grant | buffer_deny) |-> pending;
+  endproperty
+  assert property (answer_only_when_pending);
 
   property check_only_reads;
     @(posedge clk) disable iff (!rst_sync_n || !reset_seen) (check_fail != 3'b000) |-> check_read;

@@ -23,7 +23,9 @@ module ldr_remap_mgr (
 
   input  logic          buffer_empty,
   input  logic          mbist_busy,
-  output logic          buffer_free,       // to MBIST: nobody holds or reserves the buffer and it is empty
+  input  logic          mbist_request,     // one-cycle pulse: MBIST has a start waiting for the buffer
+  output logic          mbist_grant,
+  output logic          mbist_deny,
   output logic          buffer_held,
   output logic [2:0]    buffer_owner,
   output logic          buffer_start,      // one-cycle pulse with each grant
@@ -401,17 +403,17 @@ module ldr_remap_mgr (
   assign deny_to_port = deny_far_q;
 
   // BUFFER ARBITER
-  // A free buffer is first reserved for the lowest requesting port, which takes buffer_free away
-  // from MBIST. The grant follows one cycle later unless MBIST took a start in the reserving cycle.
+  // The port requests and the MBIST start are decided here in one cycle, from registered inputs. A
+  // port that asks in the cycle of an MBIST start gets the buffer and the start is refused. The MBIST
+  // grant keeps the buffer away from the ports until MBIST's busy flag has risen.
   logic       held_q;
   logic [2:0] owner_q;
-  logic       reserved_q;
-  logic [2:0] reserved_port_q;
+  logic       empty_q;
   logic       free;
   logic [2:0] lowest;
   logic [7:0] lowest_onehot;
 
-  assign free = ~held_q & ~reserved_q & buffer_empty & ~mbist_busy;
+  assign free = ~held_q & ~mbist_grant & ~mbist_busy & empty_q;
 
   always_comb begin
     lowest = 3'd0;
@@ -428,37 +430,28 @@ module ldr_remap_mgr (
     if (!rst_centre_n) begin
       held_q <= 1'b0;
       owner_q <= 3'd0;
-      reserved_q <= 1'b0;
-      reserved_port_q <= 3'd0;
+      empty_q <= 1'b0;
       buffer_start <= 1'b0;
       grant_centre_q <= 8'd0;
       deny_centre_q <= 8'd0;
+      mbist_grant <= 1'b0;
+      mbist_deny <= 1'b0;
     end else begin
-      buffer_start <= 1'b0;
-      grant_centre_q <= 8'd0;
+      empty_q <= buffer_empty;
+      buffer_start <= free & (|request_centre_q);
+      grant_centre_q <= free ? lowest_onehot : 8'd0;
       deny_centre_q <= request_centre_q & ~(free ? lowest_onehot : 8'd0);
+      mbist_grant <= mbist_request & free & ~(|request_centre_q);
+      mbist_deny <= mbist_request & ~(free & ~(|request_centre_q));
       if (free & (|request_centre_q)) begin
-        reserved_q <= 1'b1;
-        reserved_port_q <= lowest;
-      end
-      if (reserved_q) begin
-        reserved_q <= 1'b0;
-        if (mbist_busy) begin
-          deny_centre_q[reserved_port_q] <= 1'b1;
-        end else begin
-          held_q <= 1'b1;
-          owner_q <= reserved_port_q;
-          buffer_start <= 1'b1;
-          grant_centre_q[reserved_port_q] <= 1'b1;
-        end
-      end
-      if (held_q & release_centre_q[owner_q]) begin
+        held_q <= 1'b1;
+        owner_q <= lowest;
+      end else if (held_q & release_centre_q[owner_q]) begin
         held_q <= 1'b0;
       end
     end
   end
 
-  assign buffer_free = ~held_q & ~reserved_q & buffer_empty;
   assign buffer_held = held_q;
   assign buffer_owner = owner_q;
 
@@ -482,6 +475,11 @@ module ldr_remap_mgr (
     @(posedge clk) disable iff (!rst_centre_n || !reset_seen_centre) held_q && release_centre_q[owner_q] |-> buffer_empty;
   endproperty
   assert property (release_when_empty);
+
+  property one_grant;
+    @(posedge clk) disable iff (!rst_centre_n || !reset_seen_centre) !(mbist_grant && (|grant_centre_q));
+  endproperty
+  assert property (one_grant);
 
   property buffer_or_mbist;
     @(posedge clk) disable iff (!rst_centre_n || !reset_seen_centre) !(held_q && mbist_busy);

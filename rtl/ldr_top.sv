@@ -189,7 +189,9 @@ module ldr_top (
   logic [639:0] head_data;
   logic         head_take;
   logic         buffer_empty;
-  logic         buffer_free;
+  logic         mbist_request;
+  logic         mbist_grant;
+  logic         mbist_deny;
   logic         buffer_held;
   logic [2:0]   buffer_owner;
   logic         buffer_start;
@@ -299,7 +301,9 @@ module ldr_top (
     .lanes_req_mask      (lanes_req_mask),
     .buffer_empty        (buffer_empty),
     .mbist_busy          (mbist_busy),
-    .buffer_free         (buffer_free),
+    .mbist_request       (mbist_request),
+    .mbist_grant         (mbist_grant),
+    .mbist_deny          (mbist_deny),
     .buffer_held         (buffer_held),
     .buffer_owner        (buffer_owner),
     .buffer_start        (buffer_start),
@@ -349,7 +353,9 @@ module ldr_top (
     .tap_req_select   (mbist_start_select_tap),
     .tap_req_done     (mbist_answer_done_tap),
     .tap_req_ok       (mbist_answer_ok_tap),
-    .buffer_free      (buffer_free),
+    .buffer_request   (mbist_request),
+    .buffer_grant     (mbist_grant),
+    .buffer_deny      (mbist_deny),
     .busy             (mbist_busy),
     .sram_ce          (mbist_ce),
     .sram_we          (mbist_we),
