@@ -648,7 +648,7 @@ IDCODE. Registers shift least significant bit first. The block has no boundary-s
      - 0
      -
 
-The captured status comes from ``clk`` through the start handshake's synchronizers and is held stable while it crosses.
+The captured status crosses from ``clk`` on a handshake of its own and is held stable while it crosses.
 
 MBIST start
 ===========

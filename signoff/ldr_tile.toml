@@ -48,6 +48,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "lane_down_q*"
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "lane_*"
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.460]
