@@ -53,6 +53,7 @@ module ldr_drain_buffer (
   logic         head_free;
   logic         read_issue;
   logic         marker_issue;
+  logic         start_q;           // grant pulse registered at the buffer, long before its first write
 
   // REPLAY ISSUE
   // Reads start only after the gather's end marker has been written, so every gathered word is in
@@ -66,6 +67,7 @@ module ldr_drain_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_q <= 1'b0;
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
       count <= 9'd0;
@@ -82,6 +84,7 @@ module ldr_drain_buffer (
       sequence_number <= 16'd0;
       epoch <= 5'd0;
     end else begin
+      start_q <= start;
       if (write_valid) begin
         write_pointer <= write_pointer + 8'd1;
         sequence_number <= sequence_number + 16'd1;
@@ -92,7 +95,7 @@ module ldr_drain_buffer (
       end
       count <= count + {8'd0, write_valid} - {8'd0, inflight};
 
-      if (start) begin
+      if (start_q) begin
         writes_done <= 1'b0;
         marker_sent <= 1'b0;
         sequence_number <= 16'd0;

@@ -183,6 +183,10 @@ module ldr_remap_mgr (
         if (replay_done[p]) begin
           replayed_q <= 1'b1;
         end
+        // counted from the registered commit, to keep the decision out of the counter enable
+        if (commit[p]) begin
+          remaps_q <= remaps_q + 16'd1;
+        end
         if (grant_q | deny_q) begin
           waiting_answer_q <= 1'b0;
         end
@@ -262,7 +266,6 @@ module ldr_remap_mgr (
               if (mask_q != active_q) begin
                 commit[p] <= 1'b1;
                 active_q <= mask_q;
-                remaps_q <= remaps_q + 16'd1;
                 event_remap_done[p] <= 1'b1;
               end
               started_q <= 1'b1;

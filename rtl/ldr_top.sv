@@ -52,6 +52,8 @@ module ldr_top (
   logic [7:0] rst_status_q;
   logic       rst_centre_q;
   logic       rst_mbist_q;
+  logic       rst_registers_q;
+  logic       rst_tap_q;
   logic [1:0] rst_transport_q;
 
   ldr_reset_sync u_reset_sync (
@@ -67,6 +69,8 @@ module ldr_top (
     rst_status_q <= {8{rst_sync_n}};
     rst_centre_q <= rst_sync_n;
     rst_mbist_q <= rst_sync_n;
+    rst_registers_q <= rst_sync_n;
+    rst_tap_q <= rst_sync_n;
     rst_transport_q <= {2{rst_sync_n}};
   end
 
@@ -463,7 +467,7 @@ module ldr_top (
     .ahb_hresp              (ahb_hresp),
     .ahb_irq                (ahb_irq),
     .clk                    (clk),
-    .rst_sync_n             (rst_sync_n),
+    .rst_sync_n             (rst_registers_q),
     .rst_n                  (rst_n),
     .lanes_req_valid        (ahb_lanes_valid),
     .lanes_req_port         (ahb_lanes_port),
@@ -505,7 +509,7 @@ module ldr_top (
     .tap_tdi                (tap_tdi),
     .tap_tdo                (tap_tdo),
     .clk                    (clk),
-    .rst_sync_n             (rst_sync_n),
+    .rst_sync_n             (rst_tap_q),
     .rst_n                  (rst_n),
     .mbist_req_valid        (tap_mbist_valid),
     .mbist_req_select       (tap_mbist_select),
