@@ -2,12 +2,13 @@
 
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF ?= signoff
 
 .PHONY: all help
 all: help
 
 help:
-	@echo "targets: model sim flow signoff ci-check (see README.md)"
+	@echo "targets: ci, signoff, handoff, model, checks, LEVEL-synth ... LEVEL-gds (see README.md)"
 
 include tools/tools.mk
 -include mk/*.mk

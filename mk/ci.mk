@@ -5,7 +5,6 @@ CI_STAGE_ldr_tile ?= 10_finish
 CI_STAGE_ldr_top ?= 6_detail_place
 CI_DEF_ldr_tile := $(BUILD)/ldr_tile/6_detail_place.def
 CI_DEF_ldr_top := $(BUILD)/ldr_top/6_detail_place.def
-SIGNOFF ?= signoff
 CI_SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-function ci-flow ci-gate ci-early ci-floorplan flow-gate-bad
