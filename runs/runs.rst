@@ -1,0 +1,141 @@
+Runs
+====
+
+One row per run that decided something, in the order they were made. Slack is at SS for setup and the worse of SS
+and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" rows are timed on estimated wires,
+"final" rows on extracted parasitics. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 9 8 12 8 10 25
+
+   * - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decision
+   * - tile
+     - placement
+     - -6.0
+     - -214
+     - +9.8
+     - 112% worst spot
+     - \-
+     - 5,421
+     - First placed tile (FIFO_DEPTH 8), 65.6% utilization; one scan hop of 17.3 um.
+   * - top
+     - placement
+     - -1,253.5
+     - -1,902,506
+     - +20.9
+     - 123% near SRAMs
+     - \-
+     - 14,158
+     - Scan ports and RTL long paths; see top_placement_first.rst.
+   * - tile
+     - placement
+     - -23.1
+     - -109
+     - +8.0
+     - \-
+     - \-
+     - 5,421
+     - FIFO_DEPTH 10 and tighter boundary budgets; serpentine turn fixed, worst hop 14.09 um.
+   * - tile
+     - clock tree
+     - +10.0
+     - 0
+     - +12.0
+     - \-
+     - \-
+     - 5,810
+     - Tree on M5 with LVT buffers, 207 to 228 ps nominal; kept.
+   * - tile
+     - global route
+     - +11.6
+     - 0
+     - +12.0
+     - 0
+     - \-
+     - 5,810
+     - No real overflow, so detailed routing was started.
+   * - tile
+     - final
+     - +23.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,810
+     - First routed tile; see tile_first_route.rst.
+   * - tile
+     - sign-off
+     - +35.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,891
+     - IR drop 0.88% against 0.8%; see tile_ir_drop.rst.
+   * - tile
+     - sign-off
+     - +25.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,890
+     - M7 straps at 5.4 um: drop 0.78%; open: gatesim, sdc, record.
+   * - top
+     - placement
+     - -434.8
+     - -23,591
+     - +26.3
+     - 202% at one gcell
+     - \-
+     - 14,184
+     - Relay registers and SRAM inputs registered in the RTL; west fence for hclk and tck logic.
+   * - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 5,644 edges short
+     - \-
+     - \-
+     - Stopped: repair on global routes added 60,511 buffers; see top_global_route.rst.
+   * - top
+     - global route
+     - -74.8
+     - -737
+     - -43.8
+     - 0
+     - \-
+     - \-
+     - Slew and load repair skipped on global routes; route closes.
+   * - top
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,624
+     - \-
+     - Does not close at 200 um die height; see top_detail_route.rst.
+
+Records
+-------
+
+* tile_first_route.rst: fillers of every threshold, hold on extracted wires.
+* tile_ir_drop.rst: the tile's drop share and the M7 strap pitch.
+* top_placement_first.rst: scan ports, tile in_ready to rx_ready and the RTL long paths.
+* top_global_route.rst: repair on global routes and the 60,000 buffers.
+* top_detail_route.rst: horizontal tracks beside the SRAM columns.
+* mutants_first.rst: the first mutant draw on the top.
+
+The pictures are ldr_tile_routed.png (routed tile, from the tile's final run) and ldr_top_placed.png (placed top).
+Sign-off excerpts are in ldr_tile_signoff.txt.
