@@ -6,13 +6,15 @@ set_routing_layers -signal $signal_layers
 # repair_design also builds the buffer tree of scan_en, which reaches every scan
 # flop and clock gate.
 buffer_ports
+if {$level eq "ldr_top"} { source [file join [file dirname [info script]] top_lane_buffers.tcl] }
 estimate_parasitics -placement
 repair_design
 
 # LEGALIZE
+# The lane port buffers stay where legalization put them beside their pins.
 detailed_placement
+if {$level eq "ldr_top"} { foreach buffer $lane_buffers { $buffer setPlacementStatus FIRM } }
 improve_placement
 check_placement -verbose
 
-save_checkpoint 6_detail_place
-write_def $build_dir/6_detail_place.def
+save_checkpoint 6_1_legalize

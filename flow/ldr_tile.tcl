@@ -33,6 +33,7 @@ set strap_m7 {0.544 0.256 5.4 1.0}      ;# every 5.4 um: the tile's drop share i
 set scan_chains 4
 set scan_max_hop 15.0
 set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
+set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair still move flops
 set scan_order serpentine         ;# down the west half of a strip and up the east half
 set scan_band_height 2.16     ;# rows of a serpentine band
 set scan_clocks {clk}

@@ -1,5 +1,5 @@
 FLOW_LEVELS := ldr_tile ldr_top
-PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_1_legalize 6_detail_place
 
 RTL_ldr_tile = $(addprefix rtl/,ldr_tile.sv ldr_window.sv ldr_calendar.sv ldr_xbar.sv ldr_lane_fifo.sv \
 	ldr_tile_ctrl.sv ldr_clock_gate.sv ldr_sync.sv ldr_reset_sync.sv)
@@ -42,7 +42,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) input checkpoint or netlist
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE | $(4)
-	$$(call inputs_hash,$$@,flow/session.tcl flow/pins.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
+	$$(call inputs_hash,$$@,flow/session.tcl flow/pins.tcl flow/scan_order.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) $$(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2).log; exit 1)
@@ -57,7 +57,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),2_pdn,pdn,$(BU
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),3_scan_swap,scan_swap,$(BUILD)/$(level)/2_pdn.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),4_global_place,global_place,$(BUILD)/$(level)/3_scan_swap.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),5_scan_stitch,scan_stitch,$(BUILD)/$(level)/4_global_place.odb)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),6_detail_place,detail_place,$(BUILD)/$(level)/5_scan_stitch.odb)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),6_1_legalize,detail_place,$(BUILD)/$(level)/5_scan_stitch.odb)))
+# Legalization moves flops after the stitch: their chains' long hops are ordered
+# again before the placed design is checked.
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),6_detail_place,scan_repair,$(BUILD)/$(level)/6_1_legalize.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),7_cts,cts,$(BUILD)/$(level)/6_detail_place.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),8_global_route,global_route,$(BUILD)/$(level)/7_cts.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),9_detail_route,detail_route,$(BUILD)/$(level)/8_global_route.odb)))

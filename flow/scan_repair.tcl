@@ -1,0 +1,134 @@
+source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+open_checkpoint 6_1_legalize
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2 / $::unit}]
+}
+
+# CHAINS AS STITCHED
+# Legalization moved flops after the stitch, so a hop can now exceed the limit.
+# Each run of one clock between lockup latches is ordered again from the flops'
+# legal places; the latches and the chains' lengths stay as they are.
+set chains {}
+set file [open $build_dir/scan_chains_stitch.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain position name clock
+    lassign [centre [$block findInst $name]] x y
+    dict lappend chains $chain [list $name $x $y $clock]
+}
+close $file
+
+# The input that follows a run: the next lockup latch's D, or the chain's end.
+proc run_successor {chain position} {
+    set latch [$::block findInst scan_lockup_${chain}_$position]
+    if {$latch eq "NULL"} { set latch [$::block findInst scan_lockup_${chain}_end] }
+    if {$latch eq "NULL"} { error "chain $chain has no lockup latch after position $position" }
+    return [$latch findITerm D]
+}
+
+# Repair buffers left without loads once a scan input has moved off their net.
+proc remove_idle_buffers {names} {
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set loads 0
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$loads || ![llength $driver] || ![string match BUF* [[$driver getMaster] getName]]} break
+            set upstream [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $upstream
+        }
+    }
+}
+
+set ::scan_hop_margin $scan_repair_margin
+set rewired 0
+set record {}
+dict for {chain flops} $chains {
+    set runs {}
+    set start 0
+    for {set i 1} {$i <= [llength $flops]} {incr i} {
+        if {$i == [llength $flops] || [lindex $flops $i 3] ne [lindex $flops [expr {$i - 1}] 3]} {
+            lappend runs [list $start [expr {$i - 1}]]
+            set start $i
+        }
+    }
+    set order {}
+    foreach run $runs {
+        lassign $run first last
+        set old [lrange $flops $first $last]
+        set worst 0.0
+        for {set i 1} {$i < [llength $old]} {incr i} { set worst [expr {max($worst, [hop [lindex $old [expr {$i - 1}]] [lindex $old $i]])}] }
+        if {$worst <= $scan_max_hop - $scan_repair_margin} {
+            lappend order {*}$old
+            continue
+        }
+        set new [shorten_hops $old]
+
+        # REWIRE
+        # Only a flop whose predecessor changed is moved, so that repair buffers
+        # on the unchanged hops stay.
+        set old_before {}
+        set before {}
+        foreach flop $old {
+            dict set old_before [lindex $flop 0] $before
+            set before [lindex $flop 0]
+        }
+        set source [[[$block findInst [lindex $old 0 0]] findITerm SI] getNet]
+        set freed {}
+        set before {}
+        foreach flop $new {
+            set name [lindex $flop 0]
+            if {[dict get $old_before $name] ne $before} {
+                set si [[$block findInst $name] findITerm SI]
+                set net [expr {$before eq "" ? $source : [[[$block findInst $before] findITerm QN] getNet]}]
+                lappend freed [[$si getNet] getName]
+                $si disconnect
+                $si connect $net
+                incr rewired
+            }
+            set before $name
+        }
+        if {$before ne [lindex $old end 0]} {
+            set successor [run_successor $chain [expr {$last + 1}]]
+            lappend freed [[$successor getNet] getName]
+            $successor disconnect
+            $successor connect [[[$block findInst $before] findITerm QN] getNet]
+            incr rewired
+        }
+        remove_idle_buffers $freed
+        lappend order {*}$new
+    }
+
+    set worst 0.0
+    set position 0
+    set previous {}
+    foreach flop $order {
+        set length [expr {[llength $previous] ? [hop $previous $flop] : 0.0}]
+        set worst [expr {max($worst, $length)}]
+        lassign $flop name x y clock
+        lappend record [join [list $chain $position $name $clock [format %.3f $x] [format %.3f $y] [format %.3f $length]] \t]
+        set previous $flop
+        incr position
+    }
+    puts "chain [expr {$scan_port_base + $chain}]: $position flops, worst hop [format %.2f $worst] um after legalization"
+}
+puts "scan inputs rewired: $rewired"
+
+# The chain definition follows the repaired order.
+set file [open $build_dir/scan_chains.tsv w]
+puts $file "chain\tposition\tinstance\tclock\tx_um\ty_um\thop_um"
+puts $file [join $record \n]
+close $file
+
+save_checkpoint 6_detail_place
+write_def $build_dir/6_detail_place.def
