@@ -6,7 +6,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_7
 set repair_corners {SS FF}    ;# setup at the slow corner, hold at both
 
 # FLOORPLAN
-set die_height 200.0
+set die_height 230.0         ;# the SRAM columns leave 61 um of the strip to horizontal wires
 set west_end 72.0             ;# AHB slave, TAP and scan pin buffering
 set east_end 72.0
 set west_gap 4.0              ;# between the west-end region and tile 0's keep-out
@@ -49,7 +49,9 @@ set scan_chains 4
 set scan_clocks {clk hclk}
 set scan_max_hop 15.0
 set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
-set scan_order nearest            ;# the top's flops stand in clusters
+set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair still move flops
+set scan_order clusters           ;# the top's flops stand in clusters
+set scan_cluster_bin 5.0      ;# um; flops in touching bins form one cluster
 set scan_band_height 2.16
 set scan_excluded {u_reset_sync*}
 set scan_port_base 32

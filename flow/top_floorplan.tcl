@@ -120,19 +120,30 @@ puts "west end region: $west_count registers on hclk and tck"
 # TOP PINS
 # North: each port's words over its tile, clock and reset between ports 3 and 4.
 # South: each tile's lanes under it in lane order, each with its credit and
-# lane-down inputs. West: register port, TAP, then scan.
+# lane-down inputs, in the tile's own order. West: register port, TAP, then scan.
 set edge_end 1.0
 for {set port 0} {$port < $tile_count} {incr port} {
     set x [expr {$tile_x0 + $port * $tile_pitch}]
     set ports [concat rx_valid\[$port\] rx_ready\[$port\] [port_range rx_data [expr {640 * $port}] [expr {640 * $port + 639}]]]
     place_ports_along $ports north [expr {$x + $edge_end}] [expr {$x + $tile_width - $edge_end}] $pin_layer_north_south
-    set ports {}
-    for {set lane [expr {8 * $port}]} {$lane < 8 * $port + 8} {incr lane} {
-        lappend ports {*}[port_range lane_data [expr {80 * $lane}] [expr {80 * $lane + 79}]] \
-            lane_valid\[$lane\] lane_active\[$lane\] lane_credit\[$lane\] lane_down\[$lane\]
-    }
-    place_ports_along $ports south [expr {$x + $edge_end}] [expr {$x + $tile_width - $edge_end}] $pin_layer_north_south
 }
+
+# Each lane pin stands exactly under the tile pin that it joins, so that the
+# connection is a straight wire on the pin layer with the port buffer beside it.
+set lane_pins 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^lane_(data|valid|active|credit|down)\[} [$bterm getName]]} continue
+    set tile_pin {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "ldr_tile"} { set tile_pin $iterm }
+    }
+    if {![llength $tile_pin]} { error "lane pin [$bterm getName] reaches no tile" }
+    set box [$tile_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / double($unit)}]
+    place_pin -pin_name [$bterm getName] -layer $pin_layer_north_south -location [list $x 0] -force_to_die_boundary
+    incr lane_pins
+}
+puts "lane pins under their tile pins: $lane_pins"
 set middle [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
 place_ports_along clk north $middle $middle $pin_layer_north_south
 place_ports_along rst_n north [expr {$middle + 2}] [expr {$middle + 2}] $pin_layer_north_south
