@@ -16,7 +16,7 @@ ci:
 	$(MAKE) ci-gate
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
-	$(MAKE) flow-gate-bad
+	$(MAKE) flow-gate-bad floorplan-check-bad
 	@echo "CI: function, flow, gate, early sign-off and floorplan checks passed"
 
 ci-function:
@@ -49,4 +49,15 @@ ci-early:
 	$(SIGNOFF) run signoff/ldr_tile.toml --early $(CI_DEF_ldr_tile) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early_ldr_tile
 	$(SIGNOFF) run signoff/ldr_top.toml --early $(CI_DEF_ldr_top) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early_ldr_top
 
-ci-floorplan: floorplan-check
+# Floorplan and scan targets on each placed level; a miss must be listed in signoff/pending.
+define floorplan_gate_rules
+ci-floorplan-$(1):
+	@mkdir -p $(CI_OUT)
+	-LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=1 $$(PNR_RUN) scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_$(1).log 2>&1
+	@grep -E '^[a-z_0-9]+ +|^MISS|^FLOORPLAN' $(CI_OUT)/floorplan_$(1).log || true
+	python3 scripts/floorplan_gate.py $(1) $(CI_OUT)/floorplan_$(1).log signoff/pending
+.PHONY: ci-floorplan-$(1)
+endef
+$(foreach level,ldr_tile ldr_top,$(eval $(call floorplan_gate_rules,$(level))))
+
+ci-floorplan: ci-floorplan-ldr_tile ci-floorplan-ldr_top

@@ -43,7 +43,12 @@ def main():
         raise SystemExit(f"FAIL: figures missing from {log_path}: {', '.join(missing)}")
 
     unmatched = [line for line in section(lines, "constraints") if "not found" in line]
-    setup_issues = [line for line in section(lines, "check_setup") if line.strip()]
+    bounded = {line.split()[2] for line in lines if line.startswith("GATE bounded ")}
+    listed = [line.strip() for line in section(lines, "check_setup") if line.startswith("  ")]
+    setup_issues = [pin for pin in listed if pin not in bounded]
+    other = [line for line in section(lines, "check_setup") if line.strip() and not line.startswith("  ")
+             and "unconstrained endpoint" not in line]
+    setup_issues += other
     figures["unmatched_constraints"] = len(unmatched)
     figures["unconstrained"] = len(setup_issues)
 

@@ -26,6 +26,14 @@ if {$routed} {
 puts "GATE check_setup begin"
 check_setup -verbose -unconstrained_endpoints -no_clock -loops
 puts "GATE check_setup end"
+# Endpoints that only a set_max_delay bounds (raw resets into their synchronizers)
+# count as constrained when a path with finite slack reaches them.
+foreach pin [get_pins -quiet {*first_stage*/D}] {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path ne "" && [get_property $path slack] ne "INF"} {
+        puts "GATE bounded [get_full_name $pin]"
+    }
+}
 
 # MACROS AND PLACEMENT
 set die [$block getDieArea]
