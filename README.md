@@ -32,7 +32,7 @@ Figures from the commit before this README's (the runs named in `runs/runs.rst`)
 | Tile utilization | 66% | 65.5% placed, 71.2% routed | tile final run | met at placement |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check | met |
 | Chains within 2% | | tile 2495/2496, top 4621 x 4 | own floorplan check | met |
-| Scan hop | <= 15 um | tile 14.5 um, top 109 um | own floorplan check | tile met, top open |
+| Scan hop | <= 15 um | tile 14.5 um, top 82 um | own floorplan check | tile met, top open |
 | Scan shift through every chain | pass | 36 of 36 chains, placed netlists | own scan-shift check | met on placed, not final |
 | Mutants (all modules) | >= 26 of 30 | 21 of 30 | sign-off mutants | open |
 | Router DRC | 0 | tile 0, top 2,624 (200 um die) | detailed route | top open |
