@@ -164,6 +164,23 @@ Testbench runs are named by their plusarg.
      - Fixed. ``rst_n`` clears both halves, the ``tck`` half asynchronously because ``tck`` may be stopped. ``trst_n``
        clears neither.
      - ``+test=resets``, each reset alone after odd and even numbers of TAP starts; ``+test=mbist``
+   * - L1
+     - serious
+     - The top's synthesized size is 1.8 times the first plan. On the 200 um die the SRAM columns (84 um, blocking M1
+       to M4) take 84 of the strip's 115 um and the tiles block M1 to M6 below it, so the crossing at SRAM2's east edge
+       has 2,359 horizontal tracks for 2,489 nets, and detailed routing left about 600 violations there.
+     - The die grows to 230 um (4.6:1), which leaves 61 um beside the SRAM columns in place of 31. Tile row, pin sides
+       and orders stay.
+     - Top runs on the 230 um die, global route (see the run table)
+   * - L2
+     - moderate
+     - The 672 lane pins of a tile and their port buffers share the 2 um strip under it. With pins spread evenly and
+       buffers placed by legalization, the router left about 70 violations a tile in the strip.
+     - Each lane pin stands exactly under its tile pin and its port buffer over the pin, in the three lowest rows in
+       turn (all 5,376 buffers within 1.5 um of their pins). The strip keeps its 2 um. The hold padding that the top adds
+       to the lane outputs at FF still lands in the strip and stops global routing under tile 6 (507 nets against 144
+       tracks), so the padding must move into the tile (open).
+     - Top placement and global route on the 230 um die
 
 The review also recomputed these and found them sound: the calendar's retire phases for k = 4 to 8, the round-robin
 reassembly by rank, 940.8 Gb/s at one word a cycle, the resume budget, the 768-bit buffer word, the SRAM read path

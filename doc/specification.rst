@@ -299,7 +299,9 @@ between.
    * - Item
      - Placement
    * - Die
-     - about 1000 x 200 um
+     - 1058.4 x 230 um (4.6:1). The first cut of 200 um left the strip beside the SRAM columns 31 um of its 115 um for
+       horizontal wires, because the SRAMs block M1 to M4 over 84 um and the tiles block M1 to M6 below it. The 230 um
+       die leaves 61 um (design review, L1).
    * - Tiles
      - 112 x 88 um, all R0, in a row 2 um above the south core edge, 12 um channels, pitch 124 um. The row is
        8 x 112 + 7 x 12 = 980 um wide, from x = 10 to 990 um.
@@ -330,7 +332,8 @@ between.
      - ``rx_*`` in port order west to east (642 per port), ``clk`` and ``rst_n`` between port 3 and port 4
      - 0.19 um (4 M5 tracks)
    * - South
-     - ``lane_*`` in lane order west to east under their tile (672 per tile)
+     - ``lane_*`` in lane order west to east, each exactly under the tile pin that it joins (672 per tile), with its
+       port buffer over the pin in one of the three lowest rows of the 2 um strip (design review, L2)
      - 0.17 um
    * - West
      - ``ahb_*``, ``hclk``, ``hresetn``, TAP, ``test_mode``, ``scan_*`` (175 pins)
