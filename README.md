@@ -10,8 +10,8 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 ![Placed top: eight tiles along the south edge, SRAMs in the strip above](runs/ldr_top_placed.png)
 
 **Status: not signed off.** The tile is routed to GDS and passes most of sign-off; the top is placed and globally
-routed, but its detailed routing did not close at the first die height and has not been rerun to completion at the
-new one. Open items are listed in `signoff/pending` and below.
+routed, but its detailed routing did not close at the first die height (200 um), and at the new one (230 um) the
+global route overflows under the tiles once hold repair pads the lane outputs. Open items are listed in `signoff/pending` and below.
 
 ## Targets against results
 
@@ -44,7 +44,7 @@ and self-checking testbench (12 runs, BENCH PASS); constraints by mode with earl
 to GDS with views; top floorplan, power grid, scan, placement, clock tree and global route; testability study with two
 test points in the RTL.
 
-Open: top detailed routing at the 230 um die, its GDS and its sign-off run; top timing (-75 ps at global route);
+Open: top routing at the 230 um die (hold padding of the lane outputs overflows the strip under the tiles), its GDS and its sign-off run; top timing (-75 ps at global route);
 gatesim of the tile's sign-off run (the assertion guards that fix it are in the RTL but not yet re-run through
 sign-off); `runs/signoff.csv` (no recorded run yet); mutant score on the top; top scan hops between flop clusters;
 flat timing, which needs the routed top. RTL freeze is not declared.
