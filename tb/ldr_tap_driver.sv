@@ -91,4 +91,50 @@ module ldr_tap_driver
     clock(1, 0, out);
     clock(0, 0, out);
   endtask
+
+  // the same with a stop in Pause-DR after the first bits, back to Shift-DR through Exit2-DR
+  task automatic shift_dr_paused(input int length, input int first, input int pause, input bit [63:0] data_in,
+                                 output bit [63:0] data_out);
+    bit out;
+    data_out = 0;
+    if (model.state == TAP_RESET) clock(0, 0, out);
+    clock(1, 0, out);
+    clock(0, 0, out);
+    clock(0, 0, out);
+    for (int i = 0; i < first; i++) begin
+      clock(i == first - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    repeat (pause) clock(0, 1, out);
+    clock(1, 1, out);
+    clock(0, 1, out);
+    for (int i = first; i < length; i++) begin
+      clock(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    clock(1, 0, out);
+    clock(0, 0, out);
+  endtask
+
+  // Shift-IR with a stop in Pause-IR after the first two bits
+  task automatic shift_ir_paused(input bit [3:0] ir, input int pause, output bit [3:0] captured);
+    bit out;
+    if (model.state == TAP_RESET) clock(0, 0, out);
+    clock(1, 0, out);
+    clock(1, 0, out);
+    clock(0, 0, out);
+    clock(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == 1 || i == 3, ir[i], out);
+      captured[i] = out;
+      if (i == 1) begin
+        repeat (pause) clock(0, 1, out);
+        clock(1, 1, out);
+        clock(0, 1, out);
+      end
+    end
+    clock(1, 0, out);
+    clock(0, 0, out);
+    model.ir = ir;
+  endtask
 endmodule

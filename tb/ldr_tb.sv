@@ -289,6 +289,18 @@ module ldr_tb;
 
   end
 
+  // SCAN INPUTS
+  // Functional runs drive random values on scan_in, which nothing may read while scan_en is low. A
+  // generator of its own keeps the seeded draws of the tests unchanged.
+  bit [63:0] scan_state = 64'h9E37_79B9_7F4A_7C15;
+
+  always @(negedge clk) begin : scan_side
+    scan_state = scan_state ^ (scan_state << 13);
+    scan_state = scan_state ^ (scan_state >> 7);
+    scan_state = scan_state ^ (scan_state << 17);
+    if (scan_en === 1'b0) scan_in = scan_state[35:0];
+  end
+
   // REGISTER PORT SIDE
   always @(negedge hclk) begin : register_side
     if (hresetn !== 1'b1) begin
@@ -516,6 +528,34 @@ module ldr_tb;
     foreach (start[p]) words[p] = accepted[p] - start[p];
   endtask
 
+  // the same request on every port
+  task automatic lanes_request_all(bit [7:0] mask, string tag);
+    bit error;
+    for (int p = 0; p < PORTS; p++) begin
+      lanes_request(p, mask, error);
+      if (error) fail($sformatf("%s: PORT_LANES %0d write answered ERROR", tag, p));
+    end
+    settle(tag);
+  endtask
+
+  task automatic set_period(int period);
+    foreach (adapter[n]) adapter[n].period = period;
+  endtask
+
+  // words of every port over a window against k words per 8 cycles, scaled by the adapters' pace
+  task automatic check_rates(int length, int period, string tag);
+    longint words[PORTS];
+    wait_cycles(60);
+    measure_rates(length, words);
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int k = popcount8(lane_active[8*p +: 8]);
+      automatic longint expected = longint'(length) * k / (8 * period);
+      if (words[p] < expected - 2 || words[p] > expected + 1)
+        fail($sformatf("%s: port %0d at k = %0d took %0d words in %0d cycles, expected %0d", tag, p, k, words[p],
+                       length, expected));
+    end
+  endtask
+
   // lowest port rate at k = 8 in Gb/s, one word being 640 bits at 1.47 GHz
   function automatic real gbps(longint words, int length);
     return real'(words) * 640.0 * 1.47 / real'(length);
@@ -592,6 +632,31 @@ module ldr_tb;
     for (int n = 4; n <= 8; n++) if (worst_latency_k[n] < 0) fail($sformatf("no word measured at k = %0d", n));
     check_remap_counts("rates");
     check_port_status("rates");
+
+    // k = 7, 6 and 5 on every port by request, two masks each so that every lane carries a share,
+    // and k = 4 at three places, with adapters consuming every cycle and every other cycle; then a
+    // request of three lanes fails every port and one of eight brings it back
+    begin
+      bit [7:0] masks[9] = '{8'h7F, 8'hFE, 8'h3F, 8'hFC, 8'h1F, 8'hF8, 8'h0F, 8'h3C, 8'hF0};
+      @(posedge clk);
+      lane_down <= 0;
+      wait_cycles(4);
+      foreach (masks[i]) begin
+        lanes_request_all(masks[i], $sformatf("request %02h on every port", masks[i]));
+        saturate();
+        check_rates(400, 1, $sformatf("mask %02h", masks[i]));
+        set_period(2);
+        check_rates(400, 2, $sformatf("mask %02h, credits every other cycle", masks[i]));
+        set_period(1);
+      end
+      lanes_request_all(8'h0B, "request of three lanes on every port");
+      for (int p = 0; p < PORTS; p++)
+        if (!remap.failed[p]) fail($sformatf("port %0d not failed in the model after a request of three lanes", p));
+      lanes_request_all(8'hFF, "request of eight lanes on every failed port");
+      flush("rates on every port");
+      check_remap_counts("rates on every port");
+      read_check(REG_IRQ_STATUS, 32'hFF, 32'hFF, "every port failed once");
+    end
   endtask
 
   // SPARSE TRAFFIC
@@ -733,6 +798,45 @@ module ldr_tb;
       for (int i = 0; i < 8; i++) offsets[i] = offsets[i] + 1;
     end
     flush("joins");
+
+    // every port: its own commit delay, then a join two cycles before, one cycle before and at the commit
+    saturate();
+    for (int p = 0; p < PORTS; p++) begin
+      int port_delay;
+      longint start_commits = commits[p];
+      int waited = 0;
+      @(posedge clk);
+      lane_down <= port_down(p, 8'h02);
+      wait_cycles(1);
+      while (commits[p] == start_commits && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      port_delay = int'(last_commit_cycle[p] - down_since[8*p + 1]);
+      if (port_delay < 4 || port_delay > 64) fail($sformatf("port %0d commit delay %0d cycles", p, port_delay));
+      settle($sformatf("port %0d calibration", p));
+      for (int offset = port_delay - 2; offset <= port_delay; offset++) begin
+        @(posedge clk);
+        lane_down[8*p +: 8] <= 0;
+        wait_cycles(4);
+        lanes_request(p, 8'hFF, error);
+        settle($sformatf("port %0d rejoin", p));
+        @(posedge clk);
+        lane_down <= port_down(p, 8'h10);
+        wait_cycles(offset - 1);
+        @(posedge clk);
+        lane_down <= port_down(p, 8'h40);
+        wait_cycles(250);
+        settle($sformatf("join port %0d offset %0d", p, offset));
+      end
+      @(posedge clk);
+      lane_down[8*p +: 8] <= 0;
+      wait_cycles(4);
+      lanes_request(p, 8'hFF, error);
+      settle($sformatf("port %0d rejoin", p));
+    end
+    flush("joins on every port");
+    check_remap_counts("joins on every port");
   endtask
 
   // MBIST AGAINST REMAPS AND A SECOND START
@@ -844,7 +948,49 @@ module ldr_tb;
 
     tap_mbist(32'h0, captured);
     if (captured[4] || !captured[5] || captured[6]) fail($sformatf("TAP MBIST capture %08h after a good run", captured));
+
+    // stuck-at-0 faults here, stuck-at-1 in the registers run; then selects that leave the faulty SRAM out
+    mbist_fault_sweep(0);
+    for (int sram = 0; sram < 3; sram++)
+      mbist_fault(3'(1 << ((sram + 1) % 3)) | 3'(1 << ((sram + 2) % 3)), sram, 256 - 3 * sram - 1, sram % 2, 8'(77 * sram), 0);
     check_remap_counts("mbist");
+  endtask
+
+  // A stuck bit in each 32-bit group of the word, under every select that holds its SRAM. Each
+  // group compare must see its own fault, because MBIST records only the first failure.
+  task automatic mbist_fault_sweep(bit value);
+    bit error;
+    set_traffic(0);
+    ahb.write(REG_IRQ_STATUS, 32'h6_0000, error);
+    for (int group = 0; group < 24; group++) begin
+      automatic int sram = group / 8;
+      automatic bit [2:0] selects[4] = '{3'b000, 3'(1 << sram), 3'b111, 3'(1 << sram) | 3'(1 << ((sram + 1) % 3))};
+      mbist_fault(selects[(group + 2 * value) % 4], sram, (group % 8) * 32 + (group * 7 + value * 13) % 32, value,
+                  8'(group * 37 + value * 101 + 5), 1);
+    end
+    read_check(REG_IRQ_STATUS, 32'h6_0000, 32'h6_0000, "MBIST done and failed events");
+  endtask
+
+  // one MBIST run from the register port with a stuck bit in one SRAM
+  task automatic mbist_fault(bit [2:0] select, int sram, int bit_index, bit value, bit [7:0] address, bit expect_fail);
+    bit [31:0] status;
+    bit error;
+    string tag = $sformatf("MBIST select %03b, SRAM%0d address %02h bit %0d stuck at %0d", select, sram, address,
+                           bit_index, value);
+    fakeram7_fault_pkg::sram = sram;
+    fakeram7_fault_pkg::address = address;
+    fakeram7_fault_pkg::bit_index = bit_index;
+    fakeram7_fault_pkg::stuck_value = value;
+    fakeram7_fault_pkg::enable = 1;
+    ahb.write(REG_MBIST_CTRL, {28'h0, select, 1'b1}, error);
+    if (error) fail($sformatf("%s: start answered ERROR", tag));
+    else begin
+      mbist_wait(tag, status);
+      if (!status[1] || status[2] != expect_fail) fail($sformatf("%s: MBIST_STATUS %08h", tag, status));
+      else if (expect_fail && (status[5:4] != 2'(sram) || status[15:8] != address))
+        fail($sformatf("%s: MBIST_STATUS %08h records SRAM%0d address %02h", tag, status, status[5:4], status[15:8]));
+    end
+    fakeram7_fault_pkg::enable = 0;
   endtask
 
   // RESETS
@@ -991,9 +1137,119 @@ module ldr_tb;
       read_check(12'h108, 32'hFFFF, 32'(commits[0]), "PORT_REMAPS 0 after an early request");
     end
 
+    // core writes while the core-in-reset flag is set end with ERROR, other writes and reads go on
+    settle("before a long rst_n");
+    @(posedge clk);
+    rst_n <= 0;
+    wait_cycles(40);
+    ahb.write(12'h144, 32'hEF, error);
+    if (!error) fail("PORT_LANES write in a long rst_n answered OKAY");
+    ahb.write(REG_PARITY_INJECT, 32'h103, error);
+    if (!error) fail("PARITY_INJECT arm in a long rst_n answered OKAY");
+    ahb.write(REG_MBIST_CTRL, 32'h1, error);
+    if (!error) fail("MBIST start in a long rst_n answered OKAY");
+    ahb.write(REG_PARITY_INJECT, 32'h3, error);
+    if (error) fail("PARITY_INJECT write without the arm bit in rst_n answered ERROR");
+    ahb.write(REG_IRQ_STATUS, 32'h0, error);
+    if (error) fail("IRQ_STATUS write in rst_n answered ERROR");
+    read_check(12'h144, 32'hFF, 32'hFF, "PORT_LANES in rst_n");
+    read_check(REG_STATUS, 32'h1, 32'h1, "core-in-reset flag");
+    @(posedge clk);
+    rst_n <= 1;
+    wait_cycles(1);
+    settle("after a long rst_n");
+    read_check(REG_STATUS, 32'h1, 32'h0, "core-in-reset flag after the release");
+    flush("long rst_n");
+
+    // in test mode the core reset comes straight from the pin, two synchronizer stages earlier
+    begin
+      int func_cycles;
+      int test_cycles;
+      @(posedge clk);
+      lane_down <= 0;
+      wait_cycles(4);
+      lanes_request_all(8'hFF, "every lane back before the test-mode phase");
+      reset_to_commit(func_cycles);
+      settle("functional reset");
+      saturate();
+      pin_fall_check(0);
+      wait_cycles(14);
+      @(posedge clk);
+      rst_n <= 1;
+      settle("functional reset by the pin check");
+      @(posedge clk);
+      test_mode <= 1;
+      wait_cycles(4);
+      reset_to_commit(test_cycles);
+      $display("first commit %0d cycles after the release, %0d in test mode", func_cycles, test_cycles);
+      if (func_cycles - test_cycles != 2)
+        fail($sformatf("first commit %0d cycles after the release in test mode, %0d outside it", test_cycles, func_cycles));
+      settle("test-mode reset");
+      saturate();
+      pin_fall_check(1);
+      wait_cycles(14);
+      @(posedge clk);
+      rst_n <= 1;
+      settle("test-mode reset by the pin check");
+      saturate();
+      lanes_request_all(8'hEF, "retire by request in test mode");
+      wait_cycles(100);
+      lanes_request_all(8'hFF, "rejoin by request in test mode");
+      wait_cycles(100);
+      flush("test mode");
+      check_remap_counts("test mode");
+      @(posedge clk);
+      test_mode <= 0;
+      wait_cycles(4);
+      core_reset(16);
+      settle("back from test mode");
+    end
+
     flush("resets");
     check_remap_counts("resets");
     check_port_status("resets");
+  endtask
+
+  // rst_n at minimum length; cycles from the release to the first commit of port 0
+  // The pin changes at a falling edge, away from the edges that sample it.
+  task automatic reset_to_commit(output int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(16);
+    @(negedge clk);
+    rst_n = 1;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (lane_active[7:0] === 8'h00 && cycles < 400);
+    if (cycles >= 400) fail("no first commit within 400 cycles of the release");
+  endtask
+
+  // rst_n falls in saturation. The outputs stop within four edges, two of them in test mode, where
+  // the pin bypasses the synchronizer.
+
+  task automatic pin_fall_check(bit test);
+    int high = 0;
+    int waited = 0;
+    while (high < 20 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+      high = rx_ready === 8'hFF ? high + 1 : 0;
+    end
+    if (high < 20) fail($sformatf("rx_ready %02h, not every port takes a word each cycle", rx_ready));
+    rst_n = 0;
+    // edges that have sampled the low pin: the synchronizer, the registered copy, then the outputs
+    for (int edges = 1; edges <= 5; edges++) begin
+      @(negedge clk);
+      if (edges >= (test ? 2 : 4)) begin
+        if (rx_ready !== 8'h00 || lane_valid !== 64'h0)
+          fail($sformatf("rx_ready %02h lane_valid %016h %0d edges after rst_n fell%s", rx_ready, lane_valid, edges,
+                         test ? " in test mode" : ""));
+      end
+      else if (edges <= 2 && rx_ready !== 8'hFF)
+        fail($sformatf("rx_ready %02h %0d edges after rst_n fell, the core should still run", rx_ready, edges));
+    end
   endtask
 
   // CREDITS AND THE DRAIN BUFFER
@@ -1049,6 +1305,25 @@ module ldr_tb;
       lane_down <= port_down(p, 8'(1 << p));
       wait_cycles(250);
       settle($sformatf("reuse on port %0d", p));
+    end
+    // lane l of every port consumes nothing for a while, at k = 8 and on both masks of k = 5
+    @(posedge clk);
+    lane_down <= 0;
+    wait_cycles(4);
+    begin
+      bit [7:0] masks[3] = '{8'hFF, 8'h1F, 8'hF8};
+      foreach (masks[i]) begin
+        lanes_request_all(masks[i], $sformatf("credit holds, mask %02h", masks[i]));
+        saturate();
+        for (int l = 0; l < 8; l++) begin
+          if (!masks[i][l]) continue;
+          for (int p = 0; p < PORTS; p++) adapter[8*p + l].consume_permille = 0;
+          wait_cycles(50);
+          for (int p = 0; p < PORTS; p++) adapter[8*p + l].consume_permille = 1000;
+          wait_cycles(30);
+        end
+        flush($sformatf("credit holds, mask %02h", masks[i]));
+      end
     end
     flush("credits");
     check_remap_counts("credits");
@@ -1444,6 +1719,21 @@ module ldr_tb;
     tap.shift_dr(32, 0, out);
     if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h after Test-Logic-Reset", out[31:0]));
 
+    // scans that stop in Pause-DR or Pause-IR and go on through Exit2
+    tap.shift_ir_paused(IR_IDCODE, 3, ir_capture);
+    if (ir_capture[1:0] !== 2'b01) fail($sformatf("IR capture %b through Pause-IR", ir_capture));
+    tap.shift_dr_paused(32, 13, 3, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h through Pause-DR", out[31:0]));
+    tap.shift_ir_paused(IR_SCANCFG, 1, ir_capture);
+    tap.shift_dr(8, 64'h00, out);
+    tap.shift_dr_paused(8, 3, 4, 64'h01, out);
+    if (out[7:0] !== 8'h00) fail($sformatf("SCANCFG read %02h through Pause-DR, 00 expected", out[7:0]));
+    tap.shift_dr_paused(8, 6, 1, 64'h00, out);
+    if (out[7:0] !== 8'h01) fail($sformatf("SCANCFG read %02h through Pause-DR after writing 01", out[7:0]));
+    tap.shift_dr(8, 64'h00, out);
+    if (out[7:0] !== 8'h00) fail($sformatf("SCANCFG read %02h after writing 00 through Pause-DR", out[7:0]));
+
+    mbist_fault_sweep(1);
     flush("registers");
   endtask
 

@@ -9,6 +9,8 @@ package ldr_tb_pkg;
     int lane;
     int occupancy = 0;
     int consume_permille = 1000;
+    int period = 1;                 // consumes at most one slice every period cycles
+    int tick = 0;
 
     function new(int lane);
       this.lane = lane;
@@ -22,6 +24,8 @@ package ldr_tb_pkg;
 
     // consumes one slice that was held before this cycle; returns the credit pulse
     function bit consume(int held);
+      tick++;
+      if (period > 1 && tick % period != 0) return 0;
       if (held == 0 || consume_permille == 0) return 0;
       if (consume_permille < 1000 && $urandom_range(999) >= consume_permille) return 0;
       occupancy--;
