@@ -294,6 +294,8 @@ module ldr_tap (
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen_tck <= 1'b1;
+    end else begin
+      reset_seen_tck <= reset_seen_tck;
     end
   end
 
