@@ -34,7 +34,7 @@ Figures from the commit before this README's (the runs named in `runs/runs.rst`)
 | Chains within 2% | | tile 2495/2496, top 4621 x 4 | own floorplan check | met |
 | Scan hop | <= 15 um | tile 14.5 um, top 82 um | own floorplan check | tile met, top open |
 | Scan shift through every chain | pass | 36 of 36 chains, placed netlists | own scan-shift check | met on placed, not final |
-| Mutants (all modules) | >= 26 of 30 | 21 of 30 | sign-off mutants | open |
+| Mutants (all modules) | >= 26 of 30 | 26 of 30 (survivors: FIFO room constant, a port's waiting flag, the register port's error in a core reset, the request lane count) | sign-off mutants, CI run of commit 5ca00cf | met; survivors still need better tests |
 | Router DRC | 0 | tile 0, top 2,624 (200 um die) | detailed route | top open |
 
 ## What is closed and open
@@ -46,7 +46,7 @@ test points in the RTL.
 
 Open: top routing at the 230 um die (hold padding of the lane outputs overflows the strip under the tiles), its GDS and its sign-off run; top timing (-75 ps at global route);
 gatesim of the tile's sign-off run (the assertion guards that fix it are in the RTL but not yet re-run through
-sign-off); `runs/signoff.csv` (no recorded run yet); mutant score on the top; top scan hops between flop clusters;
+sign-off); `runs/signoff.csv` (no recorded run yet); better tests for the four mutants that survive; top scan hops between flop clusters;
 flat timing, which needs the routed top. RTL freeze is not declared.
 
 ## Use
