@@ -7,7 +7,7 @@
 #                                              400 ps      400 ps        260 ps
 #   top pin (270 ps) -> lane_credit, lane_down 300 ps      300 ps        360 ps
 #   lane_valid, lane_data, lane_active -> top pin (270 ps)
-#                                              190 ps      460 ps        200 ps
+#                                               90 ps      360 ps        300 ps
 #   in_ready -> rx_ready pin (300 ps), ingress 210 ps      510 ps        150 ps
 #   drained, built, lane_down_q -> manager     450 ps      450 ps        210 ps
 #   scan_in, scan_out <-> top scan pins        100 ps      100 ps
@@ -15,10 +15,12 @@
 #
 # Shares are of 680 ps less 20 ps of setup uncertainty, counted from the mean
 # clock arrival at the registers on both sides. The lanes and in_ready leave the
-# top through its pins after a short wire, so the tile keeps only a flop at its
-# edge for them (clock to output about 70 ps at SS, then pin wiring) and leaves
-# the top room for its port buffers, the rx_ready gating and the 116 um climb
-# from the tile's north edge to the rx pins.
+# top through its pins after a short wire. The lane pins stand right under the
+# tile's pins, so the top's share of a lane output is its port buffer and the
+# clock's spread (90 ps); the tile's 300 ps hold a flop, a delay cell for the
+# top's hold check (see LANES) and the wire to the pin. in_ready leaves the top
+# room for the rx_ready gating and the 116 um climb from the tile's north edge
+# to the rx pins.
 
 if {![info exists clk_period]} { set clk_period 680 }
 
@@ -60,8 +62,13 @@ set_output_delay {*}$clk_mean -min 0 [get_ports in_ready]
 # LANES
 set_input_delay {*}$clk_mean -max 300 [get_ports {lane_credit[*] lane_down[*]}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {lane_credit[*] lane_down[*]}]
-set_output_delay {*}$clk_mean -max 460 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
-set_output_delay {*}$clk_mean -min 0 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
+set_output_delay {*}$clk_mean -max 360 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
+# The lanes leave the top through its pins after a short wire, under the tile,
+# where the top has no room for hold buffers, and the top's registers arrive
+# later than the tile's flops at the fast corner (wire-heavy tree against a
+# cell-heavy one). The tile therefore holds its lane outputs 40 ps past its own
+# clock: the top's hold check at the lane pins is then met without padding there.
+set_output_delay {*}$clk_mean -min -40 [get_ports {lane_valid[*] lane_data[*] lane_active[*]}]
 
 # SCAN AND TEST
 set_input_delay {*}$clk_mean -max 300 [get_ports {scan_en test_mode}]

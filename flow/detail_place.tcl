@@ -7,6 +7,7 @@ set_routing_layers -signal $signal_layers
 # flop and clock gate.
 buffer_ports
 if {$level eq "ldr_top"} { source [file join [file dirname [info script]] top_lane_buffers.tcl] }
+if {$level eq "ldr_tile"} { source [file join [file dirname [info script]] tile_lane_delays.tcl] }
 estimate_parasitics -placement
 repair_design
 

@@ -56,6 +56,8 @@ set clock_insertion_max 340   ;# ps at SS from the clock pin, nominal
 
 # TIMING REPAIR
 set setup_margin 10           ;# ps kept in hand for routing
+# One delay cell ahead of each lane output's port buffer (flow/tile_lane_delays.tcl)
+set lane_delay_cell HB4xp67_ASAP7_75t_R
 set hold_margin 12            ;# ps; flat timing reads hold inside a tile 4 to 6 ps worse
 
 # ROUTING

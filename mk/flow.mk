@@ -5,8 +5,9 @@ RTL_ldr_tile = $(addprefix rtl/,ldr_tile.sv ldr_window.sv ldr_calendar.sv ldr_xb
 	ldr_tile_ctrl.sv ldr_clock_gate.sv ldr_sync.sv ldr_reset_sync.sv)
 RTL_ldr_top = $(sort $(wildcard rtl/*.sv))
 
-# Scripts that only the top's stages source
+# Scripts that only one level's stages source
 SCRIPTS_ldr_top = $(wildcard flow/top_*.tcl)
+SCRIPTS_ldr_tile = $(wildcard flow/tile_*.tcl)
 
 # The top places the tile as a hardened block: its abstract and its slow and fast
 # timing views.

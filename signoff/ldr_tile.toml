@@ -56,7 +56,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "lane_*"
 input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.460]
+output_ns = [0.0, 0.360]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
