@@ -12,6 +12,8 @@ set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $reports/detail_route_drc.rpt -verbose 1
+# Kept for a look at the violations, should extraction refuse the layout.
+save_checkpoint 9_routed_unrepaired
 
 # REPAIR ON EXTRACTED WIRES
 # The routed tree is faster than its estimate, which moves the mean clock arrival

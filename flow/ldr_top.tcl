@@ -25,8 +25,12 @@ set macro_grid_y 2.16         ;# SRAMs: common multiple of the row and the M4 tr
 set sram_lift 26.0            ;# room above the tiles for the tiles' north pins, gather and scatter
 set sram_channel 40.0         ;# logic channel in front of SRAM1's pin edge
 set sram_pin_access 10.0      ;# soft keep-out in front of each SRAM pin edge
-set row_halo_y 0.0            ;# rows run on under the tiles for the lane pin buffers
 set macro_halo 2.0           ;# keep-out around macros, for cells and taps
+# No rails, straps or cells this close above and below a tile: the router reaches
+# the tiles' edge pins, two M5 tracks apart, on M5 over clear ground. Below the
+# tiles this leaves the three rows of the lane pin buffers.
+set tile_pin_clearance 1.08
+set row_halo_y 0.0            ;# rows run on under the tiles for the lane pin buffers
 
 # PINS
 set pin_layer_north_south M5

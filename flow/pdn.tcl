@@ -33,12 +33,13 @@ if {$level eq "ldr_top"} {
 
     # TILE GRID
     # The tiles' supply pins are their M7 straps; the top's M8 straps land on them.
-    define_pdn_grid -name tiles -macro -cells ldr_tile -voltage_domains CORE -halo {0 0 0 0}
+    define_pdn_grid -name tiles -macro -cells ldr_tile -voltage_domains CORE \
+        -halo [list 0 $tile_pin_clearance 0 $tile_pin_clearance]
     add_pdn_connect -grid tiles -layers {M7 M8}
 
     # SRAM GRID
     define_pdn_grid -name srams -macro -cells fakeram7_256x256 -voltage_domains CORE \
-        -halo [list $macro_halo $row_halo_y $macro_halo $row_halo_y]
+        -halo $macro_halo
     add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
     add_pdn_connect -grid srams -layers {M4 M5}
     add_pdn_connect -grid srams -layers {M5 M6}

@@ -39,8 +39,9 @@ set tile_top [expr {$tile_y + $tile_height}]
 
 # SRAMS
 # Centred over tiles 3 and 4, each pin edge facing a logic channel of its own.
-# SRAM0 (R0) turns its pins west to the logic over tile 3 and abuts SRAM1 (MY)
-# back to back; SRAM1 turns its pins east into the channel before SRAM2 (MY),
+# SRAM0 (R0) turns its pins west to the logic over tile 3 and stands back to
+# back with SRAM1 (MY), half a micron apart, since edges 14 nm apart broke the
+# spacing rule. SRAM1 turns its pins east into the channel before SRAM2 (MY),
 # whose pins face the logic over tile 4. Two pin edges facing one channel
 # overflowed it.
 set srams {}
@@ -57,10 +58,11 @@ set group_width [expr {3 * $sram_width + $sram_channel}]
 set centre [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
 set sram_x0 [expr {round(($centre - $group_width / 2) / $macro_grid_x) * $macro_grid_x}]
 set sram_y [expr {ceil(($tile_top + $sram_lift) / $macro_grid_y) * $macro_grid_y}]
+set sram_pitch [expr {(ceil($sram_width / $macro_grid_x) + 1) * $macro_grid_x}]
 set sram_places [list \
     [list $sram_x0 R0 west] \
-    [list [expr {$sram_x0 + $sram_width}] MY east] \
-    [list [expr {$sram_x0 + 2 * $sram_width + $sram_channel}] MY east]]
+    [list [expr {$sram_x0 + $sram_pitch}] MY east] \
+    [list [expr {$sram_x0 + $sram_pitch + $sram_width + $sram_channel}] MY east]]
 set pin_edges {}
 foreach sram $srams place $sram_places {
     lassign $place x orientation side
@@ -71,16 +73,66 @@ foreach sram $srams place $sram_places {
 }
 
 # PLACEMENT KEEP-OUTS
-# No cells right against the sides of the macros. The rows above and below the
-# tiles stay open: they take the buffers of the lane pins and of the tiles' north
-# pins, and keep their taps.
+# No cells right against the sides of the macros. Above and below the tiles only
+# a thin band stays clear, for the wires into their edge pins; the rows beyond it
+# take the buffers of the lane pins and of the tiles' north pins.
 set halo [expr {int($macro_halo * $unit)}]
+set pin_clearance [expr {int($tile_pin_clearance * $unit)}]
 foreach macro [concat $tiles $srams] {
     set box [$macro getBBox]
-    set vertical [expr {[lsearch -exact $tiles $macro] >= 0 ? 0 : $halo}]
+    set vertical [expr {[lsearch -exact $tiles $macro] >= 0 ? $pin_clearance : $halo}]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $vertical}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $vertical}]
 }
+
+# ROWS CLEAR OF THE MACROS
+# Rows that reach into the band above or below a tile are cut over the tile's
+# width, so that the power grid leaves the band to the wires into the pins. Rows
+# in an SRAM's keep-out go too, or their rails would touch its edges.
+set bands {}
+foreach tile $tiles {
+    set box [$tile getBBox]
+    lappend bands [list [$box xMin] [$box xMax] [expr {[$box yMin] - $pin_clearance}] [$box yMin]]
+    lappend bands [list [$box xMin] [$box xMax] [$box yMax] [expr {[$box yMax] + $pin_clearance}]]
+}
+foreach sram $srams {
+    set box [$sram getBBox]
+    lappend bands [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+}
+set cut_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set gaps {}
+    foreach band $bands {
+        lassign $band x0 x1 y0 y1
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        lappend gaps [list $x0 $x1]
+    }
+    if {![llength $gaps]} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set start [$box xMin]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach gap [lsort -integer -index 0 $gaps] {
+        lassign $gap x0 x1
+        set sites [expr {($x0 - $start) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $site_width
+            incr piece
+        }
+        set start [expr {$start + int(ceil(double($x1 - $start) / $site_width)) * $site_width}]
+    }
+    set sites [expr {($end - $start) / $site_width}]
+    if {$sites > 0} { odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $site_width }
+    incr cut_count
+}
+puts "rows cut clear of the macros: $cut_count"
 
 # SRAM PIN ACCESS
 # A soft keep-out in front of each pin edge leaves its mouth to the wires that
