@@ -1,8 +1,8 @@
-# CI: function checks, the flow at full size, its gate, early sign-off and the floorplan check
+# CI: function checks, the flow at full size to GDS, its gate, early sign-off and the routed floorplan check
 
 CI_OUT := $(BUILD)/ci
 CI_STAGE_ldr_tile ?= 10_finish
-CI_STAGE_ldr_top ?= 6_detail_place
+CI_STAGE_ldr_top ?= 10_finish
 CI_DEF_ldr_tile := $(BUILD)/ldr_tile/6_detail_place.def
 CI_DEF_ldr_top := $(BUILD)/ldr_top/6_detail_place.def
 CI_SIGNOFF_CORES ?= 4
@@ -23,8 +23,8 @@ ci-function:
 	$(SIGNOFF) run signoff/ldr_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
 
 ci-flow:
-	$(MAKE) ldr_tile-$(subst 10_finish,gds,$(CI_STAGE_ldr_tile)) ldr_tile-views
-	$(MAKE) ldr_top-place
+	$(MAKE) ldr_tile-gds ldr_tile-views
+	$(MAKE) ldr_top-gds
 
 # Flow gate: a level's last checkpoint against signoff/pending
 define gate_rules
@@ -49,11 +49,11 @@ ci-early:
 	$(SIGNOFF) run signoff/ldr_tile.toml --early $(CI_DEF_ldr_tile) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early_ldr_tile
 	$(SIGNOFF) run signoff/ldr_top.toml --early $(CI_DEF_ldr_top) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early_ldr_top
 
-# Floorplan and scan targets on each placed level; a miss must be listed in signoff/pending.
+# Floorplan and scan targets on each routed level; a miss must be listed in signoff/pending.
 define floorplan_gate_rules
 ci-floorplan-$(1):
 	@mkdir -p $(CI_OUT)
-	-LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=1 $$(PNR_RUN) scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_$(1).log 2>&1
+	-CHECK_STAGE=10_finish LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=1 $$(PNR_RUN) scripts/check_floorplan.tcl > $(CI_OUT)/floorplan_$(1).log 2>&1
 	@grep -E '^[a-z_0-9]+ +|^MISS|^FLOORPLAN' $(CI_OUT)/floorplan_$(1).log || true
 	python3 scripts/floorplan_gate.py $(1) $(CI_OUT)/floorplan_$(1).log signoff/pending
 .PHONY: ci-floorplan-$(1)

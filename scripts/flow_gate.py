@@ -45,7 +45,10 @@ def main():
     unmatched = [line for line in section(lines, "constraints") if "not found" in line]
     bounded = {line.split()[2] for line in lines if line.startswith("GATE bounded ")}
     listed = [line.strip() for line in section(lines, "check_setup") if line.startswith("  ")]
-    setup_issues = [pin for pin in listed if pin not in bounded]
+    unread = {line.split()[2] for line in lines if line.startswith("GATE unread ")}
+    setup_issues = [pin for pin in listed if pin not in bounded and pin not in unread]
+    if unread:
+        print(f"NOTE  {len(unread)} unread inputs start no path: {' '.join(sorted(unread))}")
     other = [line for line in section(lines, "check_setup") if line.strip() and not line.startswith("  ")
              and "unconstrained endpoint" not in line]
     setup_issues += other

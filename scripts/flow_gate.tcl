@@ -35,6 +35,14 @@ foreach pin [get_pins -quiet {*first_stage*/D}] {
     }
 }
 
+# Inputs that nothing reads start no path; the timer lists them as endpoints once
+# their port buffers are gone.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} { puts "GATE unread [$bterm getName]" }
+}
+
 # MACROS AND PLACEMENT
 set die [$block getDieArea]
 set illegal_macros 0
