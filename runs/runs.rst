@@ -126,6 +126,60 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 2,624
      - \-
      - Does not close at 200 um die height; see top_detail_route.rst.
+   * - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 507 nets across 144 tracks
+     - \-
+     - \-
+     - 230 um die: stopped (GRT-0232); hold repair padded the lane outputs with about 22,000 buffers in the strip under the tiles; see top_tile_edges.rst.
+   * - tile
+     - final
+     - +14.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,984
+     - One delay cell ahead of each lane port buffer, lane outputs held 40 ps past the tile clock; tile lane output share 300 ps.
+   * - top
+     - global route
+     - -27.5
+     - -84
+     - +0.8
+     - 0
+     - \-
+     - \-
+     - Lane hold met inside the tiles: 214 hold buffers under the tiles; route closes.
+   * - top
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,575
+     - \-
+     - Does not close: violations at the tiles' north and south edge pins and at two SRAM edges; see top_tile_edges.rst.
+   * - top
+     - final
+     - +10.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - \-
+     - Rows, rails and straps cut 1.08 um above and below each tile and in each SRAM keep-out; SRAM0 and SRAM1 one grid step apart; router and check_drc clean, no antenna violation.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - SIGNOFF PASS, 26 checks, figures recorded in signoff.csv; see ldr_tile_signoff.txt.
 
 Records
 -------
@@ -136,6 +190,7 @@ Records
 * top_global_route.rst: repair on global routes and the 60,000 buffers.
 * top_detail_route.rst: horizontal tracks beside the SRAM columns.
 * mutants_first.rst: the first mutant draw on the top.
+* top_tile_edges.rst: hold at the lane pins and the wires into the tiles' edge pins.
 
 The pictures are ldr_tile_routed.png (routed tile, from the tile's final run) and ldr_top_placed.png (placed top).
 Sign-off excerpts are in ldr_tile_signoff.txt.
