@@ -19,5 +19,11 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(os.path.join(build_dir, def_name + ".def"), options, True)
 view.max_hier()
+
+# On a routed top the fill hides everything: draw the upper routing layers and outlines only.
+if level == "ldr_top" and stage == "10_finish":
+    shown = ("M4", "M5", "M6", "M7", "OUTLINE")
+    for layer in view.each_layer():
+        layer.visible = layer.source_name.split(".")[0] in shown or layer.source_name.startswith("OUTLINE")
 view.zoom_fit()
-view.save_image(os.path.join(build_dir, def_name + ".png"), 1600, 1600 if level == "ldr_tile" else 400)
+view.save_image(os.path.join(build_dir, def_name + ".png"), 1600 if level == "ldr_tile" else 2400, 1600 if level == "ldr_tile" else 560)
