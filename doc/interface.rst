@@ -283,7 +283,7 @@ Tile ports
      - 1
      - flop; the shadow is complete for the last build, cleared by ``build`` and ``commit``
 
-Parameters are ``FIFO_DEPTH`` (default 8, range 2 to 10) and ``LANE_CREDITS`` (8). The tile registers ``stall`` and
+Parameters are ``FIFO_DEPTH`` (default 10, range 2 to 10) and ``LANE_CREDITS`` (8). The tile registers ``stall`` and
 ``commit`` before use. Every other input except ``lane_down`` and ``lane_credit`` comes from a register in the top.
 
 Tile control

@@ -33,7 +33,7 @@ The block is built in ASAP7 at 1.47 GHz (period 0.680 ns) as two levels:
    * - Register port, TAP
      - AHB-Lite on ``hclk`` (2.0 ns), IEEE 1149.1 on ``tck`` (20 ns), both asynchronous to ``clk``
    * - Parameters
-     - ``FIFO_DEPTH`` = 8 (range 2 to 10), ``LANE_CREDITS`` = 8
+     - ``FIFO_DEPTH`` = 10 (range 2 to 10), ``LANE_CREDITS`` = 8
    * - Drain buffer
      - 256 entries of 768 bits, one port at a time, gather stops at 246 entries
 
@@ -282,8 +282,12 @@ the total drops by about a third.
 ``FIFO_DEPTH`` is planned at 8. It is set from the first synthesis count, within 2 to 10, to the value whose tile comes
 nearest 38,000 cells. The tile limit allows 76,000 cells and the top 58,000.
 
-First synthesis. The count per tile and per top, and the ``FIFO_DEPTH`` chosen from it, are entered here when the first
-synthesis has run.
+The first synthesis gave 21,813 cells per tile at ``FIFO_DEPTH`` = 8, far under the plan's 38,000, because the
+synthesis maps the FIFO reads and the crossbar into fewer and larger cells than the estimate assumed. Even the deepest
+FIFO of the range cannot reach 38,000, so ``FIFO_DEPTH`` is set to 10, the nearest value. Nothing was added to the
+design to reach the count. The frozen RTL synthesizes to 22,685 cells per tile and 53,409 cells in the top, with the
+tiles as black boxes (plan 29,000). The top is larger than planned because the 768-bit gather and scatter buses, the
+relay registers between the manager and the tiles and the registered SRAM inputs are all flops with their muxes.
 
 Floorplan
 =========
@@ -303,16 +307,19 @@ between.
        horizontal wires, because the SRAMs block M1 to M4 over 84 um and the tiles block M1 to M6 below it. The 230 um
        die leaves 61 um (design review, L1).
    * - Tiles
-     - 112 x 88 um, all R0, in a row 2 um above the south core edge, 12 um channels, pitch 124 um. The row is
-       8 x 112 + 7 x 12 = 980 um wide, from x = 10 to 990 um.
+     - 103.896 x 82.08 um (planned 112 x 88 um for 38,000 cells; sized at 66% utilization for the cells that the
+       synthesis gives), all R0, in a row 2 um above the south core edge, 11.88 um channels, pitch 115.776 um. The row
+       runs from x = 72.576 to 986.9 um, between the west and east ends. No rails, straps or cells lie within 1.08 um
+       above and below a tile, so that the wires reach its edge pins on M5.
    * - Top strip
-     - y from about 102 to 200 um, the full width. The north band holds the ingress registers of port p under its pins,
+     - y from about 86 to 229 um, the full width. The north band holds the ingress registers of port p under its pins,
        above tile p. The strip is sized by pins and buses, not by cells.
    * - SRAMs
-     - 33.25 x 84 um, in a row centred on x = 500 um over tiles 3 and 4, on the south side of the strip. The pins lie on
-       one long edge on M4, on the west edge at R0 and the east edge at MY. From west to east: a channel,
-       SRAM0 (R0), SRAM1 (MY), a channel, SRAM2 (R0). Each pin edge faces a channel of 30 um or more that holds that
-       macro's write and read registers.
+     - 33.25 x 84 um, in a row centred over tiles 3 and 4, 26 um above the tiles. The pins lie on one long edge on M4,
+       on the west edge at R0 and the east edge at MY. From west to east: SRAM0 (R0, pins west to the logic over
+       tile 3), SRAM1 (MY) 0.45 um from it back to back, a 40 um channel that SRAM1's pins face, SRAM2 (MY, pins east
+       to the logic over tile 4). Each pin edge faces logic of its own, which holds that macro's write and read
+       registers.
    * - Centre
      - drain-buffer controller, MBIST engine, remap manager, around the SRAMs
    * - West end
@@ -650,3 +657,26 @@ cycle both reads and writes, and that no word arrives at a full window. Each RTL
 domain's reset is asserted and until that reset has been seen on two clock edges in a row, so a run from a random or
 all-ones start judges no state that the reset has not yet set. ``make bench-assert`` builds the testbench with the
 assertions on and runs the twelve runs of the sign-off list.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 5ca00cf. From there on, an RTL change needs a reason from a report, a review or a failing
+test, and its commit names it. The freeze records the design as it was then built and signed off at the tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 22,685 per tile, 53,409 in the top with the tiles as black boxes
+   * - Routed cells (fill aside)
+     - 31,920 per tile, 126,173 in the top
+   * - Tile outline
+     - 103.896 x 82.08 um, 72% of the core filled by cells once routed
+   * - Die
+     - 1058.4 x 230 um, eight tiles and three SRAMs
+   * - ``FIFO_DEPTH``, ``LANE_CREDITS``
+     - 10, 8
