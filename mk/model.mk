@@ -15,6 +15,7 @@ MODEL_VARIANTS := \
 	remap_messages:EARLY_RELEASE \
 	remap_messages:DONE_PULSE \
 	remap_messages:COMMIT_WITHOUT_BUILD \
+	remap_messages:FAIL_IGNORES_REQUEST \
 	remap_pipeline:EARLY_READ \
 	remap_pipeline:STOP_MARGIN
 

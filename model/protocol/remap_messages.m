@@ -18,6 +18,7 @@ const
   EARLY_RELEASE : false;    -- buffer released once the last read is issued
   DONE_PULSE : false;       -- replay-done is a pulse that the manager must consume in REPLAY
   COMMIT_WITHOUT_BUILD : false; -- failed port commits the empty mask without building it
+  FAIL_IGNORES_REQUEST : false; -- register request on the way to FAILED waits for FAILED
 
 type
   port_t : 0..PORTS-1;
@@ -29,7 +30,7 @@ type
   event_t : 0..EVENTS;
   fill_t : 0..WINDOW;
 
-  state_t : enum { INIT, RUN, DRAIN, BUILD, REPLAY, FAIL_REPLAY, FAIL_DRAIN, FAIL_BUILD, FAILED };
+  state_t : enum { INIT, RUN, DRAIN, BUILD, REPLAY, FAIL_REPLAY, FAIL_BUILD, FAILED };  -- FAIL_BUILD builds the empty mask
   command_kind_t : enum { STALL_ON, STALL_OFF, BUILD_CMD, COMMIT_CMD };
   command_t : record
     kind : command_kind_t;
@@ -81,6 +82,7 @@ var
   tile : array [port_t] of tile_t;
   ingress : array [port_t] of ingress_t;
   lane_down : array [port_t] of mask_t;
+  expected : array [port_t] of mask_t;  -- last request less every lane that has gone down since
   events : array [port_t] of event_t;
   done_pulse : array [port_t] of boolean;
 
@@ -227,7 +229,6 @@ begin
     manager[p].state := FAILED;
   else
     send(p, BUILD_CMD, empty_mask());
-    manager[p].target := empty_mask();
     manager[p].state := FAIL_BUILD;
   endif;
 end;
@@ -289,8 +290,8 @@ begin
     endif;
   case DRAIN:
     manager[p].target := t;
-  case BUILD:
-    if t != manager[p].target then
+  case BUILD, FAIL_BUILD:
+    if t != manager[p].target & !(FAIL_IGNORES_REQUEST & from_request & manager[p].state = FAIL_BUILD) then
       manager[p].target := t;
       decide(p);
     endif;
@@ -301,9 +302,9 @@ begin
       send(p, STALL_ON, manager[p].active);
       manager[p].state := DRAIN;
     endif;
-  case FAIL_REPLAY, FAIL_DRAIN, FAIL_BUILD:
-    -- A port on its way to FAILED finishes that path, and a request waits for FAILED.
-    if !from_request then
+  case FAIL_REPLAY:
+    -- The replay runs to its end on the old calendar, and the drain after it takes up the target.
+    if !(FAIL_IGNORES_REQUEST & from_request) then
       manager[p].target := t;
     endif;
   case FAILED:
@@ -366,6 +367,7 @@ begin
     ingress[p].accepted := 0;
     ingress[p].steered := 0;
     lane_down[p] := empty_mask();
+    expected[p] := full_mask();
     events[p] := 0;
     done_pulse[p] := false;
   endfor;
@@ -398,6 +400,7 @@ ruleset p : port_t do
     ==>
     begin
       lane_down[p][l] := true;
+      expected[p][l] := false;
       events[p] := events[p] + 1;
     end;
 
@@ -421,6 +424,7 @@ ruleset p : port_t do
       m[1] := r1;
       events[p] := events[p] + 1;
       manager[p].request := m;
+      expected[p] := without_down(m, lane_down[p]);
       new_target(p, without_down(m, lane_down[p]), true);
     end;
   endruleset;
@@ -441,7 +445,7 @@ ruleset p : port_t do
   end;
 
   rule "manager sees lane_down on a lane in use"
-    (manager[p].state = RUN | manager[p].state = DRAIN | manager[p].state = BUILD | manager[p].state = REPLAY | manager[p].state = FAIL_REPLAY | manager[p].state = FAIL_DRAIN)
+    (manager[p].state = RUN | manager[p].state = DRAIN | manager[p].state = BUILD | manager[p].state = REPLAY | manager[p].state = FAIL_REPLAY | manager[p].state = FAIL_BUILD)
     & room(p) & overlaps((manager[p].state = RUN | manager[p].state = REPLAY) ? manager[p].active : manager[p].target, lane_down[p])
   ==>
   var t : mask_t;
@@ -464,32 +468,31 @@ ruleset p : port_t do
   end;
 
   rule "manager sees drained"
-    (manager[p].state = DRAIN | manager[p].state = FAIL_DRAIN) & manager[p].drained_q & status_current(p) & room(p)
+    manager[p].state = DRAIN & manager[p].drained_q & status_current(p) & room(p)
   ==>
   begin
-    if manager[p].state = FAIL_DRAIN then
-      manager[p].holds := false;
-      start_fail_commit(p);
-    else
-      if ingress[p].mode = GATHER then
-        ingress[p].mode := STOP;
-      endif;
-      decide(p);
+    if ingress[p].mode = GATHER then
+      ingress[p].mode := STOP;
     endif;
+    decide(p);
   end;
 
   rule "manager sees built"
     (manager[p].state = BUILD | manager[p].state = FAIL_BUILD) & manager[p].built_q & status_current(p) & room(p)
   ==>
   begin
-    send(p, COMMIT_CMD, manager[p].target);
-    manager[p].active := manager[p].target;
     if manager[p].state = FAIL_BUILD then
+      send(p, COMMIT_CMD, empty_mask());
+      manager[p].active := empty_mask();
       manager[p].state := FAILED;
-    elsif manager[p].holds then
-      start_replay(p, false);
     else
-      resume_direct(p);
+      send(p, COMMIT_CMD, manager[p].target);
+      manager[p].active := manager[p].target;
+      if manager[p].holds then
+        start_replay(p, false);
+      else
+        resume_direct(p);
+      endif;
     endif;
   end;
 
@@ -505,8 +508,9 @@ ruleset p : port_t do
       ingress[p].mode := DIRECT;
       manager[p].state := RUN;
     else
+      manager[p].holds := false;
       send(p, STALL_ON, manager[p].active);
-      manager[p].state := FAIL_DRAIN;
+      manager[p].state := DRAIN;
     endif;
   end;
 
@@ -728,4 +732,9 @@ invariant "a port in RUN takes words only on the direct path"
 invariant "a failed port has no lanes"
   forall p : port_t do
     manager[p].state = FAILED & tile[p].pending = 0 -> is_empty(tile[p].active)
+  endforall;
+
+invariant "a port fails only for want of lanes"
+  forall p : port_t do
+    manager[p].state = FAILED -> popcount(expected[p]) < MIN_LANES
   endforall;
