@@ -11,4 +11,5 @@ help:
 	@echo "targets: ci, signoff, handoff, model, checks, LEVEL-synth ... LEVEL-gds (see README.md)"
 
 include tools/tools.mk
+include tools/equiv.mk
 -include mk/*.mk
