@@ -87,6 +87,15 @@ flat-timing-fault:
 		PNR_COMMAND="$(CHECK_PNR)" tclsh scripts/flat_timing.tcl $(CHECKS)/faults/flat_timing
 .PHONY: flat-timing-fault
 
+# EQUIVALENCE ON A CHANGED NETLIST
+# The routed tile with one gate changed must fail the equivalence proof.
+equiv-fault:
+	@mkdir -p $(BUILD)/equiv
+	@sed -f tests/cases/equiv_nand_as_and.sed $(BUILD)/ldr_tile/final.v > $(BUILD)/equiv/ldr_tile_fault.v
+	@if cmp -s $(BUILD)/ldr_tile/final.v $(BUILD)/equiv/ldr_tile_fault.v; then echo "equiv-fault: no gate was changed"; echo FAIL; exit 1; fi
+	@$(call equiv_command,ldr_tile,$(BUILD)/equiv/ldr_tile_fault.v,$(BUILD)/equiv/fault)
+.PHONY: equiv-fault
+
 # BAD INPUTS
 # Each check must fail on its own bad input, for the reason given, or this target fails.
 FAULT_REASON_fourstate-fault := unknown control outputs after reset
@@ -94,7 +103,8 @@ FAULT_REASON_scan-shift-fault := ^FIGURE scan_chains_failing [1-9]
 FAULT_REASON_slvt-fault := ^FIGURE slvt_pct_ldr_tile 100.00
 FAULT_REASON_insertion-fault := has no clock tree
 FAULT_REASON_flat-timing-fault := ^FIGURE flat_(setup|hold)_(SS|FF)_ps -
-CHECK_FAULTS := fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
+FAULT_REASON_equiv-fault := ^EQUIV ldr_tile: not equivalent
+CHECK_FAULTS := fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
 
 check-faults:
 	@mkdir -p $(CHECKS)
