@@ -301,6 +301,32 @@ module ldr_tb;
     if (scan_en === 1'b0) scan_in = scan_state[35:0];
   end
 
+  // PORTS UNDER THE SAME INPUTS
+  // Every port has the same tile and the same remap sequence, so ports that start from the same state
+  // and see the same offers, credits and lane-downs must drive the same outputs in every cycle. Level 2
+  // compares rx_ready, lane_valid and lane_active with port 0. Level 1 compares lane_active alone, for
+  // remaps in which one port holds the drain buffer and the others remap without it.
+  int same_level = 0;
+  string same_tag = "";
+  int same_misses = 0;
+
+  always @(negedge clk) begin : same_inputs_side
+    if (same_level > 0 && rst_n === 1'b1) begin
+      for (int p = 1; p < PORTS; p++) begin
+        automatic bit differs = lane_active[8*p +: 8] !== lane_active[7:0];
+        if (same_level > 1 && (rx_ready[p] !== rx_ready[0] || lane_valid[8*p +: 8] !== lane_valid[7:0])) differs = 1;
+        if (differs) begin
+          same_misses++;
+          if (same_misses <= 4)
+            fail($sformatf("%s: port %0d rx_ready %b lane_valid %02h lane_active %02h, port 0 %b %02h %02h", same_tag, p,
+                           rx_ready[p], lane_valid[8*p +: 8], lane_active[8*p +: 8], rx_ready[0], lane_valid[7:0],
+                           lane_active[7:0]));
+          else errors++;
+        end
+      end
+    end
+  end
+
   // REGISTER PORT SIDE
   always @(negedge hclk) begin : register_side
     if (hresetn !== 1'b1) begin
@@ -554,6 +580,36 @@ module ldr_tb;
         fail($sformatf("%s: port %0d at k = %0d took %0d words in %0d cycles, expected %0d", tag, p, k, words[p],
                        length, expected));
     end
+  endtask
+
+  // A word offered on every port in every cycle, and lane l of every port on the same credit pattern:
+  // holds of up to 16 cycles and stretches at one slice every two or three cycles, each started in a
+  // cycle with the given chance in thousandths.
+  task automatic same_traffic(int length, int hold_chance, int pace_chance, string tag);
+    int hold[8];
+    int pace[8];
+    foreach (hold[l]) begin
+      hold[l] = 0;
+      pace[l] = 1;
+    end
+    saturate();
+    same_tag = tag;
+    same_level = 2;
+    repeat (length) begin
+      @(posedge clk);
+      for (int l = 0; l < 8; l++) begin
+        if (hold[l] > 0) hold[l]--;
+        else if ($urandom_range(999) < hold_chance) hold[l] = 1 + $urandom_range(15);
+        else if ($urandom_range(999) < pace_chance) pace[l] = pace[l] == 1 ? 2 + $urandom_range(1) : 1;
+        for (int p = 0; p < PORTS; p++) begin
+          adapter[8*p + l].consume_permille = hold[l] > 0 ? 0 : 1000;
+          adapter[8*p + l].period = pace[l];
+        end
+      end
+    end
+    same_level = 0;
+    set_period(1);
+    set_consume(1000);
   endtask
 
   // lowest port rate at k = 8 in Gb/s, one word being 640 bits at 1.47 GHz
@@ -1327,6 +1383,38 @@ module ldr_tb;
     end
     flush("credits");
     check_remap_counts("credits");
+
+    // every port from the same state after a core reset under the same inputs at k = 8, then a lane-down
+    // on every port in one cycle, saturated and idle, and the same inputs again at k = 5, where the
+    // in_ready prediction leans most on the FIFO room two cycles ahead
+    set_resume_check(0);
+    same_misses = 0;
+    core_reset(16);
+    settle("same inputs after rst_n");
+    same_traffic(1500, 50, 30, "same inputs at k = 8");
+    same_tag = "lane-down on every port in saturation";
+    same_level = 1;
+    @(posedge clk);
+    lane_down <= {8{8'h40}};
+    wait_cycles(300);
+    settle(same_tag);
+    flush(same_tag);
+    same_tag = "lane-down on every idle port";
+    @(posedge clk);
+    lane_down <= {8{8'h42}};
+    wait_cycles(200);
+    settle(same_tag);
+    same_level = 0;
+    @(posedge clk);
+    lane_down <= {8{8'h07}};
+    rst_n <= 0;
+    wait_cycles(16);
+    rst_n <= 1;
+    wait_cycles(1);
+    settle("same inputs after rst_n at k = 5");
+    same_traffic(2000, 10, 100, "same inputs at k = 5");
+    flush("same inputs at k = 5");
+    check_remap_counts("same inputs");
   endtask
 
   // FEWER THAN FOUR LANES, REJOIN AND RESET WITH LANES DOWN
