@@ -365,25 +365,25 @@ module ldr_tb;
     foreach (check_resume[p]) check_resume[p] = value;
   endtask
 
-  function automatic bit all_settled();
+  function automatic bit all_settled(bit [7:0] ports);
     for (int p = 0; p < PORTS; p++)
-      if (lane_active[8*p +: 8] !== remap.settled_mask(p)) return 0;
+      if (ports[p] && lane_active[8*p +: 8] !== remap.settled_mask(p)) return 0;
     return 1;
   endfunction
 
-  // waits until every port shows its expected mask for 40 cycles
-  task automatic settle(string tag, int timeout = 3000);
+  // waits until every listed port shows its expected mask for 40 cycles
+  task automatic settle(string tag, int timeout = 3000, bit [7:0] ports = 8'hFF);
     int stable = 0;
     int waited = 0;
     while (stable < 40 && waited < timeout) begin
       @(posedge clk);
       waited++;
-      if (all_settled()) stable++;
+      if (all_settled(ports)) stable++;
       else stable = 0;
     end
     if (stable < 40)
       for (int p = 0; p < PORTS; p++)
-        if (lane_active[8*p +: 8] !== remap.settled_mask(p))
+        if (ports[p] && lane_active[8*p +: 8] !== remap.settled_mask(p))
           fail($sformatf("%s: port %0d lane_active %02h, expected %02h", tag, p, lane_active[8*p +: 8], remap.settled_mask(p)));
   endtask
 
@@ -1629,7 +1629,96 @@ module ldr_tb;
     end
     settle("port 2 after the empty replays");
     flush("empty replays");
+
+    // a lane-down in each cycle around the commit of a rejoin on port 0, with the buffer and then while
+    // port 2 holds it in a drain that its adapters block
+    restore_sweep("restore sweep with the buffer");
+    check_resume[2] = 0;
+    set_port_consume(2, 0);
+    mac[2].offer_permille = 1000;
+    wait_cycles(12);
+    mac[2].offer_permille = 0;
+    @(posedge clk);
+    lane_down <= port_down(2, 8'h20);
+    wait_cycles(30);
+    read_register(REG_STATUS, value);
+    if (!value[1] || value[4:2] != 3'd2) fail($sformatf("STATUS %08h, port 2 should hold the buffer", value));
+    restore_sweep("restore sweep without the buffer");
+    set_port_consume(2, 1000);
+    settle("port 2 after its blocked drain");
+    flush("restore sweeps");
     check_remap_counts("inplace");
+  endtask
+
+  // Port 0, idle at mask 7F, is asked for lane 7 back, and lane_down[7] rises in each cycle from the
+  // middle of the shadow build to after the commit. The port must either resume in place or commit
+  // and then remap again, and PORT_REMAPS must count exactly the lane_active changes. On an idle port
+  // the commit comes a fixed number of cycles after rx_ready falls at the stall.
+  task automatic restore_sweep(string tag);
+    bit error;
+    int delay = 0;
+    int in_place = 0;
+    int twice = 0;
+    check_resume[0] = 0;
+    lanes_request(0, 8'h7F, error);
+    settle($sformatf("%s: lane 7 retired", tag), 3000, 8'h01);
+
+    for (int offset = -1; offset <= 8; offset++) begin
+      longint start_commits = commits[0];
+      bit written = 0;
+      fork
+        begin
+          lanes_request(0, 8'hFF, error);
+          written = 1;
+        end
+        begin
+          longint fall;
+          int waited = 0;
+          @(negedge clk);
+          while (rx_ready[0] !== 1'b0 && waited < 400) begin
+            @(negedge clk);
+            waited++;
+          end
+          fall = cycle;
+          if (offset < 0) begin
+            while (lane_active[7:0] === 8'h7F && waited < 400) begin
+              @(negedge clk);
+              waited++;
+            end
+            delay = int'(cycle - fall);
+            $display("%s: commit %0d cycles after rx_ready fell", tag, delay);
+          end
+          else begin
+            wait_cycles(delay - 12 + offset);
+            if (!written) fail($sformatf("%s: lane-down before the request was answered", tag));
+            @(posedge clk);
+            lane_down[7] <= 1;
+          end
+          if (waited >= 400) fail($sformatf("%s: no stall or commit on port 0", tag));
+        end
+      join
+      wait_cycles(150);
+      settle($sformatf("%s offset %0d", tag, offset), 3000, 8'h01);
+      if (offset >= 0) begin
+        if (commits[0] == start_commits) in_place++;
+        else if (commits[0] == start_commits + 2) twice++;
+        else fail($sformatf("%s offset %0d: %0d commits", tag, offset, commits[0] - start_commits));
+        @(posedge clk);
+        lane_down[7] <= 0;
+        wait_cycles(4);
+      end
+      else begin
+        lanes_request(0, 8'h7F, error);
+        settle($sformatf("%s: lane 7 retired again", tag), 3000, 8'h01);
+      end
+    end
+    $display("%s: %0d lane-downs resumed in place, %0d followed the commit", tag, in_place, twice);
+    if (in_place == 0 || twice == 0) fail($sformatf("%s: the lane-downs missed the commit", tag));
+    lanes_request(0, 8'hFF, error);
+    settle($sformatf("%s: lane 7 back", tag), 3000, 8'h01);
+    pending_resume[0].delete();
+    check_resume[0] = 1;
+    check_remap_counts(tag);
   endtask
 
   // RANDOM SOAK
