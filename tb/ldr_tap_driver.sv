@@ -92,6 +92,19 @@ module ldr_tap_driver
     clock(0, 0, out);
   endtask
 
+  // Capture, Exit1 and Update with no Shift cycle, on the IR or the DR path
+  task automatic scan_without_shift(input bit ir_path);
+    bit out;
+    if (model.state == TAP_RESET) clock(0, 0, out);
+    clock(1, 0, out);
+    if (ir_path) clock(1, 0, out);
+    clock(0, 0, out);
+    clock(1, 0, out);
+    clock(1, 0, out);
+    clock(0, 0, out);
+    if (ir_path) model.ir = IR_IDCODE;
+  endtask
+
   // the same with a stop in Pause-DR after the first bits, back to Shift-DR through Exit2-DR
   task automatic shift_dr_paused(input int length, input int first, input int pause, input bit [63:0] data_in,
                                  output bit [63:0] data_out);

@@ -1910,6 +1910,16 @@ module ldr_tb;
     tap.shift_dr(8, 64'h00, out);
     if (out[7:0] !== 8'h00) fail($sformatf("SCANCFG read %02h after writing 00 through Pause-DR", out[7:0]));
 
+    // scans with no Shift cycle update what they captured: SCANCFG keeps its value, the IR takes 0001
+    tap.shift_dr(8, 64'h01, out);
+    tap.scan_without_shift(0);
+    tap.shift_dr(8, 64'h00, out);
+    if (out[7:0] !== 8'h01) fail($sformatf("SCANCFG read %02h after a DR scan with no shift, 01 expected", out[7:0]));
+    tap.shift_ir(IR_BYPASS, ir_capture);
+    tap.scan_without_shift(1);
+    tap.shift_dr(32, 0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h after an IR scan with no shift", out[31:0]));
+
     mbist_fault_sweep(1);
     flush("registers");
   endtask
