@@ -27,6 +27,8 @@ It checks:
 * deadlock: every state other than a settled one has a successor, and the state graph has no
   cycle, so every remap ends in RUN or FAILED with the buffer released and every accepted word
   delivered. A failed port has lane_active 0.
+* requests: a port is in FAILED only while its last register request, less every lane that has
+  gone down since, leaves fewer than four lanes, so no request is lost on the way to FAILED.
 
 Port 0 starts in INIT and gets two lane events (a lane going down, a lane recovering or a
 register request), two words and a window of one word. Port 1 starts in RUN, gets one lane event
@@ -37,8 +39,9 @@ source starts once.
 
 This size covers the joins (a second event before the stall, during the drain, during the
 build, in the cycle of the commit and during replay), the request that leaves fewer than four
-lanes, the unchanged-mask remap, FAILED and its recovery by a request, the initial build, and
-MBIST starts from both sources against a remap.
+lanes, a second request during the failure replay, the drain after it or the empty build, the
+unchanged-mask remap, FAILED and its recovery by a request, the initial build, and MBIST starts
+from both sources against a remap.
 
 Pipeline model
 --------------
@@ -64,7 +67,7 @@ left at the end of a drain, and traffic on the k = 2 calendar.
 Results
 -------
 
-Both runs use four threads.
+Both runs use four threads on three cores of a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +78,9 @@ Both runs use four threads.
      - time
      - result
    * - remap_messages
-     - 29,499,106
-     - 139,887,615
-     - 145 s
+     - 36,732,076
+     - 174,843,621
+     - 261 s
      - no error
    * - remap_pipeline
      - 2,860
@@ -89,8 +92,9 @@ Each variant below is the protocol with one rule read differently, as the contra
 allows. The checker finds a counterexample for each (``make model`` fails if it does not), and
 each counterexample is a test case in ``tests/cases/``. The first two were found before the
 protocol rule was fixed in the model, and the others were written as variants to show that the
-checks see the fault. The traces differ from run to run, because the checker runs on four
-threads.
+checks see the fault, except the request on the way to FAILED, which is the rule that the model
+held before it was brought in line with the remap manager of the design. The traces differ from
+run to run, because the checker runs on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +110,8 @@ threads.
      - a remap of port 1 and a TAP start in the same cycle both get the buffer
      - model_buffer_mbist_race
    * - buffer released once the last replay read is issued
-     - port 0 at k = 4 fails by a request, its one gathered word is read, the manager drains,
-       releases the buffer and fails with the word still in the scatter chain
+     - port 0 fails by two lane-downs while it holds the buffer, its one gathered word is read,
+       and replay done releases the buffer with the word still in the scatter chain
      - model_release_before_scatter
    * - replay-done as a one-cycle pulse given with the last read
      - port 1 fails by a request with the buffer but gathered no word, so no read and no pulse
@@ -116,6 +120,11 @@ threads.
    * - failed port commits the empty mask without building it
      - the commit meets a shadow that was never built for the empty mask
      - model_fail_commit
+   * - register request on the way to FAILED waits for FAILED
+     - port 0 remaps without the buffer (port 1 or MBIST holds it) after a request for three
+       lanes, a request for four lanes during the empty build is dropped, and the port fails
+       with four healthy lanes requested
+     - model_fail_request
    * - rx_ready held until the commit and replay reads started at the commit
      - a word still in the gather chain is written after the first replay read
      - model_replay_after_gather
@@ -144,8 +153,13 @@ The models had to fix the following points, which the specification states:
   the gather chain, so in practice the reads are not delayed.
 * A failed port builds the empty mask and then commits it, because the commit copies the shadow.
 * A lane-down in the cycle of a commit starts a new remap on the committed calendar.
-* A port on its way to FAILED finishes that path. A register request that arrives meanwhile
-  updates PORT_LANES but is acted on only by a write after FAILED.
+* A port on its way to FAILED still takes up a new target, as in any other remap. During the
+  failure replay the target is only recorded, and the replay runs to its end on the old
+  calendar. The port then releases the buffer and drains, and the decision after the drain uses
+  the target of that moment. A change of target during the build of the empty mask goes back to
+  that decision. A target of four or more lanes is built and committed instead of the empty
+  mask, a target equal to the active set resumes the port in place, and a shorter one builds
+  the empty mask again.
 * The stall is held high from reset to the first commit and in FAILED.
 * A port whose target already has fewer than four lanes takes the buffer at the stall like any
   other, replays what it gathered and then fails.
@@ -159,8 +173,10 @@ The first message-model runs with three words, three lane events, three weak lan
 two words and a full second port ran past five minutes (more than 90 million states), so they
 were cut to the sizes above. The message model therefore does not cover two ports remapping
 through the buffer one after the other with traffic on both, more than two events on one port,
-or three lanes going down. It does not model cycle timing, so the lag of every flag is
-unbounded there, which covers more orders than the design allows.
+or three lanes going down. A port that fails by lane-downs has used both of its events, so a
+request during the failure path is covered only after a failure by a request. It does not model
+cycle timing, so the lag of every flag is unbounded there, which covers more orders than the
+design allows.
 
 The pipeline model has a single port, one lane-down, no join and no MBIST. Its in_ready is the
 conservative form (room for the word on its way and one more, without counting the retires of
