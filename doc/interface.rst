@@ -562,7 +562,8 @@ A write to ``PORT_LANES`` of port p asks for the lane set written. The target is
 the ``clk`` side has recorded it, not when the remap ends.
 
 * A target equal to the active set does nothing.
-* A target of four or more lanes runs a remap (rejoin or retire by software). From FAILED it returns the port to RUN.
+* A target of four or more lanes runs a remap (rejoin or retire by software). From FAILED it returns the port to RUN,
+  and on the failure path it remaps the port instead of failing it.
 * A target of fewer than four lanes takes the port through the failure path to FAILED, so a write of 0 shuts a port down.
   In FAILED it changes nothing.
 
@@ -699,6 +700,11 @@ Requests on one resource
      - No commit. The port resumes in place on the old calendar, and no remap-done event is raised.
    * - A lane-down that leaves fewer than four lanes, during a remap
      - The failure path. Further lane-downs change nothing.
+   * - A ``PORT_LANES`` write on the failure path, before the empty commit
+     - It joins, and the target becomes the written set less the lanes that are down. During the failure replay it
+       waits for the replay to end. A target of four or more lanes is built and committed instead of the empty mask
+       (or resumes the port in place if it equals the active set), and no port-failed event is raised. With fewer
+       lanes the port fails as before.
    * - Gathered writes and replay reads of the buffer
      - Every gathered write completes before the first replay read.
    * - A ``PARITY_INJECT`` arm and a buffer write in one ``clk`` cycle
