@@ -586,7 +586,9 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001, and Test-Logic-Reset selects
-IDCODE. Registers shift least significant bit first. The block has no boundary-scan register.
+IDCODE. Registers shift least significant bit first. The block has no boundary-scan register. ``trst_n`` clears the
+TAP asynchronously, and ``tap_tms`` must be held high while it rises, so that the TAP stays in Test-Logic-Reset across
+the release.
 
 .. list-table::
    :header-rows: 1

@@ -56,6 +56,78 @@ reason = "read-data bits that are 0 in every register of the map, the ID value i
 
 # Ports that the locked port entries leave without a budget. hresetn belongs to the
 # register port (1.0 ns, as ahb_*); the scan pins are timed in shift mode only.
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cmd_req", "u_ahb_regs.cmd_ack", "u_ahb_regs.status_req", "u_ahb_regs.status_ack", "u_tap.start_req", "u_tap.start_ack", "u_tap.status_req", "u_tap.status_ack"]
+reason = "toggle handshakes of the register port's core writes and status mirror (hclk and clk) and of the TAP's MBIST start and status (tck and clk); each toggle passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cmd_kind", "u_ahb_regs.cmd_data", "u_ahb_regs.cmd_port"]
+reason = "a core write's kind, data and port are held on hclk from the request toggle until its acknowledge; clk takes them only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cmd_ok"]
+reason = "the answer to a core write is held on clk with the acknowledge toggle; hclk takes it only when the synchronized acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.status_hold", "u_ahb_regs.event_hold"]
+reason = "the status mirror and the events are held on clk from the status toggle until its acknowledge; hclk takes them only when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.status_hold"]
+reason = "the MBIST status is held on clk from the status toggle until its acknowledge; tck takes it only when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.start_select"]
+reason = "the SRAM select of a TAP start is held on tck with the start toggle; clk takes it only when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["rst_port_q*", "rst_manager_q*", "rst_status_q*", "rst_transport_q*", "rst_centre_q", "rst_mbist_q", "rst_registers_q", "rst_tap_q"]
+modes = ["capture"]
+reason = "in test mode the reset mux takes the core reset straight from its pin, as scan capture needs; the tester drives rst_n on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["rst_port_q*", "rst_manager_q*", "rst_status_q*", "rst_transport_q*", "rst_centre_q", "rst_mbist_q", "rst_registers_q", "rst_tap_q"]
+modes = ["func", "mbist"]
+reason = "test_mode is 0 in these modes, so the reset mux passes the synchronizer's output; the mapped mux keeps the consensus term of its pin and synchronizer inputs, a structural path that cannot change its output"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+to = ["u_reset_sync.first_stage", "u_ahb_regs.u_rst_sync_hclk.first_stage", "u_ahb_regs.u_hresetn_sync_clk.first_stage"]
+reason = "the core reset is synchronized on clk and, for the core-in-reset flag, on hclk; the register-port reset is synchronized on clk for the clk halves of its handshakes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tap.start_pending", "u_tap.pending_select", "u_tap.start_req", "u_tap.start_select", "u_tap.status_ack", "u_tap.mbist_status"]
+reason = "the tck half of the MBIST handshake is cleared asynchronously by the core reset, because tck may be stopped during it (design review S6); across the release its flops keep their reset values unless a TAP start is updated, or a stale status toggle arrives, in that tck cycle, and such a start is then taken or lost as one issued during the reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, asynchronous as the standard allows: the TAP stays in Test-Logic-Reset while trst_n is low and TMS is held high as it rises, so no TAP flop changes at the release"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan data enters the tiles' chains only in shift, where scan_en is 1 and the ports are timed against clk; in the other modes scan_en is 0 and the chain heads take their functional data"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scancfg_sram_bypass"]
+reason = "SCANCFG is written through the TAP before a test and held through it; the SRAM bypass acts only with test_mode at 1, and clk runs no functional traffic while it changes"
+
 [[timing.port]]
 name = "hresetn"
 input_ns = [0.0, 1.0]
