@@ -1,4 +1,5 @@
-# CI: function checks, the flow at full size to GDS, its gate, early sign-off and the routed floorplan check
+# CI: function checks, the flow at full size to GDS, its gate, the routed netlists' equivalence with the RTL, early
+# sign-off and the routed floorplan check
 
 CI_OUT := $(BUILD)/ci
 CI_STAGE_ldr_tile ?= 10_finish
@@ -14,10 +15,11 @@ ci:
 	$(MAKE) ci-function
 	$(MAKE) ci-flow
 	$(MAKE) ci-gate
+	$(MAKE) equiv
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 	$(MAKE) flow-gate-bad floorplan-check-bad
-	@echo "CI: function, flow, gate, early sign-off and floorplan checks passed"
+	@echo "CI: function, flow, gate, equivalence, early sign-off and floorplan checks passed"
 
 ci-function:
 	$(SIGNOFF) run signoff/ldr_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
