@@ -163,9 +163,12 @@ down, and commits it. Only then does the port accept words. A register request n
 ``lane_down`` is high (design review, S4).
 
 A target with fewer than four lanes is never committed. If the port holds the buffer, it first replays the buffered
-words on the active calendar (``lane_active`` is still high), then drains and releases the buffer. It then commits an
-empty mask, which drops ``lane_active``, holds ``rx_ready`` low, reports port-failed and raises ``ahb_irq`` (design
-review, S3). A failed port returns only by a register request that leaves four or more healthy lanes.
+words on the active calendar (``lane_active`` is still high), releases the buffer when the replay is done, and drains.
+It then builds and commits an empty mask, which drops ``lane_active``, holds ``rx_ready`` low, reports port-failed and
+raises ``ahb_irq`` (design review, S3). The target is looked at again when the drain ends and during the empty build,
+so a register request that arrives on the way, and leaves four or more healthy lanes, is built and committed instead
+and the port does not fail. A request during the failure replay waits for the replay to end. A failed port returns
+only by a register request that leaves four or more healthy lanes.
 
 Resume budget
 -------------
