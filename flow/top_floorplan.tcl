@@ -87,13 +87,16 @@ foreach macro [concat $tiles $srams] {
 
 # ROWS CLEAR OF THE MACROS
 # Rows that reach into the band above or below a tile are cut over the tile's
-# width, so that the power grid leaves the band to the wires into the pins. Rows
-# in an SRAM's keep-out go too, or their rails would touch its edges.
+# width and keep-out, so that the power grid leaves the band to the wires into the
+# pins, and the pieces left in the channels keep their taps. Rows in an SRAM's
+# keep-out go too, or their rails would touch its edges.
 set bands {}
 foreach tile $tiles {
     set box [$tile getBBox]
-    lappend bands [list [$box xMin] [$box xMax] [expr {[$box yMin] - $pin_clearance}] [$box yMin]]
-    lappend bands [list [$box xMin] [$box xMax] [$box yMax] [expr {[$box yMax] + $pin_clearance}]]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    lappend bands [list $x0 $x1 [expr {[$box yMin] - $pin_clearance}] [$box yMin]]
+    lappend bands [list $x0 $x1 [$box yMax] [expr {[$box yMax] + $pin_clearance}]]
 }
 foreach sram $srams {
     set box [$sram getBBox]
