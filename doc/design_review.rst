@@ -177,10 +177,11 @@ Testbench runs are named by their plusarg.
      - The 672 lane pins of a tile and their port buffers share the 2 um strip under it. With pins spread evenly and
        buffers placed by legalization, the router left about 70 violations a tile in the strip.
      - Each lane pin stands exactly under its tile pin and its port buffer over the pin, in the three lowest rows in
-       turn (all 5,376 buffers within 1.5 um of their pins). The strip keeps its 2 um. The hold padding that the top adds
-       to the lane outputs at FF still lands in the strip and stops global routing under tile 6 (507 nets against 144
-       tracks), so the padding must move into the tile (open).
-     - Top placement and global route on the 230 um die
+       turn (all 5,376 buffers within 1.5 um of their pins). The strip keeps its 2 um. The hold padding of the lane
+       outputs at FF, which had stopped global routing under tile 6 (507 nets against 144 tracks), moved into the tile:
+       one delay cell ahead of each lane port buffer, with the lane outputs held 40 ps past the tile's clock. Rows,
+       rails and straps are cut for 1.08 um above and below each tile, so that the wires reach the tiles' edge pins.
+     - Routed top, 0 router violations (see the run table)
 
 The review also recomputed these and found them sound: the calendar's retire phases for k = 4 to 8, the round-robin
 reassembly by rank, 940.8 Gb/s at one word a cycle, the resume budget, the 768-bit buffer word, the SRAM read path
