@@ -22,7 +22,7 @@ ci:
 	@echo "CI: function, flow, gate, equivalence, early sign-off and floorplan checks passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/ldr_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/ldr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
 
 ci-flow:
 	$(MAKE) ldr_tile-gds ldr_tile-views
