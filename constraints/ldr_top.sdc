@@ -119,6 +119,24 @@ if {!$scan_shift} {
     # hresetn into the clk synchronizer: no hold relation, see above.
     set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 }
+if {$scan_shift} {
+    # In shift every scan flop takes SI, so the functional crossings between clk and
+    # hclk end on D pins that capture nothing; the chain crossings, through a lockup
+    # latch onto SI, keep their checks.
+    set scan_data_pins(clk) {}
+    set scan_data_pins(hclk) {}
+    foreach domain {clk hclk} {
+        foreach cell [all_registers -clock [get_clocks $domain] -cells] {
+            if {[string match SDFH* [get_property $cell ref_name]]} {
+                lappend scan_data_pins($domain) {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+            }
+        }
+    }
+    # Functional crossing from hclk to clk in shift: not captured, no hold relation.
+    set_false_path -hold -from [get_clocks hclk] -to $scan_data_pins(clk)
+    # Functional crossing from clk to hclk in shift: not captured, no hold relation.
+    set_false_path -hold -from [get_clocks clk] -to $scan_data_pins(hclk)
+}
 # Asynchronous crossing from clk to tck, bounded as above.
 set_max_delay -ignore_clock_latency $clk_tck_bound -from [get_clocks clk] -to [get_clocks tck]
 # Asynchronous crossing from tck to clk, bounded as above.

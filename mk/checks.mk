@@ -67,8 +67,8 @@ insertion-fault:
 FLAT_TOP ?= $(BUILD)/signoff/ldr_top
 FLAT_TILE ?= $(BUILD)/signoff/ldr_tile
 FLAT_INPUTS = TOP_NETLIST=$(FLAT_TOP)/layout/final.v TILE_NETLIST=$(FLAT_TILE)/layout/final.v \
-	TOP_SPEF_SS=$(FLAT_TOP)/parasitics/slow.spef TOP_SPEF_FF=$(FLAT_TOP)/parasitics/fast.spef \
-	TILE_SPEF_SS=$(FLAT_TILE)/parasitics/slow.spef TILE_SPEF_FF=$(FLAT_TILE)/parasitics/fast.spef
+	TOP_SPEF_SS=$(FLAT_TOP)/parasitics/SS.spef TOP_SPEF_FF=$(FLAT_TOP)/parasitics/FF.spef \
+	TILE_SPEF_SS=$(FLAT_TILE)/parasitics/SS.spef TILE_SPEF_FF=$(FLAT_TILE)/parasitics/FF.spef
 
 flat-timing:
 	@$(FLAT_INPUTS) PNR_COMMAND="$(CHECK_PNR)" tclsh scripts/flat_timing.tcl $(CHECKS)/flat_timing

@@ -11,18 +11,24 @@ foreach vt {RVT LVT SLVT} {
 # The SRAM has a typical view only; the SDC derates it.
 read_liberty $lib_dir/fakeram7_256x256.lib
 
-# NETLISTS AND PARASITICS
+# NETLISTS
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(TILE_NETLIST)
 link_design ldr_top
+
+# CONSTRAINTS
+# The tree is built, so the port budgets count from the registers' mean clock
+# arrival, as in sign-off. The parasitics follow the constraints, so that the
+# port loads that these set are timed.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
 read_spef $::env(TOP_SPEF)
 for {set port 0} {$port < 8} {incr port} {
     read_spef -path gen_port\[$port\].u_tile $::env(TILE_SPEF)
 }
-
-# CONSTRAINTS
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
 
 # TIMING
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
