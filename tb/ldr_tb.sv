@@ -150,6 +150,8 @@ module ldr_tb;
   longint accepted[PORTS];
   longint failed_since[PORTS];
   longint last_commit_cycle[PORTS];
+  longint epoch_cycles[PORTS][$];
+  bit [7:0] epoch_masks[PORTS][$];
   int hreset_low = 0;
   bit hclk_started = 0;
   int offsets_race[3] = '{20, 25, 30};
@@ -236,6 +238,8 @@ module ldr_tb;
           receiver[p].new_epoch(active, cycle);
           commits[p]++;
           last_commit_cycle[p] = cycle;
+          epoch_cycles[p].push_back(cycle);
+          epoch_masks[p].push_back(active);
         end
       end
       last_active = lane_active;
@@ -306,15 +310,25 @@ module ldr_tb;
   // and see the same offers, credits and lane-downs must drive the same outputs in every cycle. Level 2
   // compares rx_ready, lane_valid and lane_active with port 0. Level 1 compares lane_active alone, for
   // remaps in which one port holds the drain buffer and the others remap without it.
+  // With same_rotate set, port p gets the credits of lane l of port 0 on its lane (l + p) mod 8. Every
+  // lane at k = 8 takes slice j of every word, so only lane_valid turns with the credits, and a fault
+  // in one lane that every tile shares shows as a port that differs.
   int same_level = 0;
+  bit same_rotate = 0;
   string same_tag = "";
   int same_misses = 0;
+
+  function automatic bit [7:0] rotate_left(bit [7:0] value, int count);
+    bit [15:0] twice = {value, value} >> (8 - count);
+    return twice[7:0];
+  endfunction
 
   always @(negedge clk) begin : same_inputs_side
     if (same_level > 0 && rst_n === 1'b1) begin
       for (int p = 1; p < PORTS; p++) begin
         automatic bit differs = lane_active[8*p +: 8] !== lane_active[7:0];
-        if (same_level > 1 && (rx_ready[p] !== rx_ready[0] || lane_valid[8*p +: 8] !== lane_valid[7:0])) differs = 1;
+        automatic bit [7:0] valid = same_rotate ? rotate_left(lane_valid[7:0], p) : lane_valid[7:0];
+        if (same_level > 1 && (rx_ready[p] !== rx_ready[0] || lane_valid[8*p +: 8] !== valid)) differs = 1;
         if (differs) begin
           same_misses++;
           if (same_misses <= 4)
@@ -584,8 +598,9 @@ module ldr_tb;
 
   // A word offered on every port in every cycle, and lane l of every port on the same credit pattern:
   // holds of up to 16 cycles and stretches at one slice every two or three cycles, each started in a
-  // cycle with the given chance in thousandths.
-  task automatic same_traffic(int length, int hold_chance, int pace_chance, string tag);
+  // cycle with the given chance in thousandths. With rotate set, port p takes the pattern of lane l on
+  // lane (l + p) mod 8.
+  task automatic same_traffic(int length, int hold_chance, int pace_chance, string tag, bit rotate = 0);
     int hold[8];
     int pace[8];
     foreach (hold[l]) begin
@@ -594,6 +609,7 @@ module ldr_tb;
     end
     saturate();
     same_tag = tag;
+    same_rotate = rotate;
     same_level = 2;
     repeat (length) begin
       @(posedge clk);
@@ -602,12 +618,14 @@ module ldr_tb;
         else if ($urandom_range(999) < hold_chance) hold[l] = 1 + $urandom_range(15);
         else if ($urandom_range(999) < pace_chance) pace[l] = pace[l] == 1 ? 2 + $urandom_range(1) : 1;
         for (int p = 0; p < PORTS; p++) begin
-          adapter[8*p + l].consume_permille = hold[l] > 0 ? 0 : 1000;
-          adapter[8*p + l].period = pace[l];
+          automatic int lane = rotate ? (l + p) % 8 : l;
+          adapter[8*p + lane].consume_permille = hold[l] > 0 ? 0 : 1000;
+          adapter[8*p + lane].period = pace[l];
         end
       end
     end
     same_level = 0;
+    same_rotate = 0;
     set_period(1);
     set_consume(1000);
   endtask
@@ -750,6 +768,13 @@ module ldr_tb;
   endtask
 
   // LANE-DOWN ON SEVERAL PORTS IN ONE CYCLE
+  // Edges from the one that samples a lane-down on an idle port to the one that changes lane_active:
+  // relay, manager input and target (3), stall (1), the manager's wait of 7 for drained and the step
+  // to DECIDE (8), build pulse, relay and mask register (3), 8 phases with built (8), built through
+  // the relay and the manager's input register (2), commit, its relay and the tile's commit register
+  // (3), lane_active (1).
+  localparam int IDLE_REMAP_CYCLES = 29;
+
   task automatic test_multidown();
     bit [63:0] down;
     longint taken[PORTS];
@@ -787,6 +812,28 @@ module ldr_tb;
     flush("multidown");
     $display("FIGURE resume_cycles %0d", worst_resume);
     if (worst_resume < 0) fail("no resume measured");
+
+    // one more lane-down on each idle port in turn, with every credit back
+    set_resume_check(0);
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int n = 8*p + (p + 1) % 8;
+      automatic longint start_commits = commits[p];
+      automatic int waited = 0;
+      @(posedge clk);
+      lane_down[n] <= 1;
+      while (commits[p] == start_commits && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("port %0d idle remap: lane_active changes %0d cycles after lane_down", p, last_commit_cycle[p] - down_since[n]);
+      if (commits[p] == start_commits) fail($sformatf("port %0d: no commit within 200 cycles of an idle lane-down", p));
+      else if (last_commit_cycle[p] - down_since[n] != IDLE_REMAP_CYCLES)
+        fail($sformatf("port %0d: idle lane-down committed after %0d cycles, expected %0d", p,
+                       last_commit_cycle[p] - down_since[n], IDLE_REMAP_CYCLES));
+      wait_cycles(100);
+    end
+    settle("idle lane-downs");
+    foreach (pending_resume[p]) pending_resume[p].delete();
     check_remap_counts("multidown");
   endtask
 
@@ -1392,6 +1439,9 @@ module ldr_tb;
     core_reset(16);
     settle("same inputs after rst_n");
     same_traffic(1500, 50, 30, "same inputs at k = 8");
+    flush("same inputs at k = 8");
+    wait_cycles(20);
+    same_traffic(1500, 50, 30, "lanes turned by port at k = 8", 1);
     same_tag = "lane-down on every port in saturation";
     same_level = 1;
     @(posedge clk);
@@ -1519,6 +1569,167 @@ module ldr_tb;
     end
     check_remap_counts("failover");
     check_port_status("failover");
+
+    fail_path_requests();
+    check_remap_counts("failover requests");
+    check_port_status("failover requests");
+  endtask
+
+  // PORT_LANES WRITES ON THE FAILURE PATH
+  // Port 2, saturated, gets a write of three lanes: it takes the buffer, gathers during the drain and
+  // replays on the old lanes before the empty build. A second write that arrives on the way decides.
+  // The adapters of port 2 hold their credits for the given cycles first, so that the replay is long.
+  task automatic start_port2_failure(bit [7:0] short_mask, int hold);
+    bit error;
+    int low = 0;
+    int waited = 0;
+    saturate();
+    epoch_cycles[2].delete();
+    epoch_masks[2].delete();
+    if (hold > 0) set_port_consume(2, 0);
+    lanes_request(2, short_mask, error);
+    if (error) fail($sformatf("PORT_LANES 2 write of %02h answered ERROR", short_mask));
+    if (hold > 0) begin
+      wait_cycles(hold);
+      set_port_consume(2, 1000);
+    end
+    while (low < 4 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      low = rx_ready[2] === 1'b0 ? low + 1 : 0;
+    end
+    if (low < 4) fail($sformatf("port 2 kept rx_ready high after a write of %02h", short_mask));
+    if (epoch_cycles[2].size() != 0) fail($sformatf("port 2 lane_active changed before its failure replay"));
+  endtask
+
+  task automatic wait_replay_end(output longint replay_end);
+    int waited = 0;
+    while (receiver[2].expected.size() != 0 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    replay_end = cycle;
+    if (receiver[2].expected.size() != 0) fail("port 2 replay did not end within 600 cycles");
+  endtask
+
+  // the second write during the replay; the port must still owe gathered words when it is answered
+  task automatic request_in_replay(bit [7:0] mask, string tag);
+    bit error;
+    read_check(12'h120, 32'h7_0000, 32'h6_0000, $sformatf("%s: PORT_STATUS 2 in the failure replay", tag));
+    lanes_request(2, mask, error);
+    if (error) fail($sformatf("%s: PORT_LANES 2 write answered ERROR", tag));
+    if (receiver[2].expected.size() < 8)
+      fail($sformatf("%s: the write was answered with %0d gathered words left, not during the replay", tag,
+                     receiver[2].expected.size()));
+  endtask
+
+  task automatic clear_port2_events();
+    bit error;
+    ahb.write(REG_IRQ_STATUS, 32'h0404, error);
+    registers.write(REG_IRQ_STATUS, 32'h0404);
+  endtask
+
+  // back to all eight lanes, events cleared
+  task automatic restore_port2(string tag);
+    bit error;
+    lanes_request(2, 8'hFF, error);
+    settle(tag);
+    flush(tag);
+    clear_port2_events();
+  endtask
+
+  task automatic check_joined(bit [7:0] old_mask, bit [7:0] mask, string tag);
+    settle(tag);
+    if (epoch_masks[2].size() != 1 || epoch_masks[2][0] != mask)
+      fail($sformatf("%s: port 2 went through %p, expected %02h -> %02h in one commit", tag, epoch_masks[2], old_mask,
+                     mask));
+    read_check(REG_IRQ_STATUS, 32'h0404, 32'h0400, $sformatf("%s: remap done and no port failed", tag));
+  endtask
+
+  task automatic fail_path_requests();
+    longint replay_end;
+    longint answered;
+    longint empty_delay;
+    bit error;
+    int joined_in_build = 0;
+    int joined_before = 0;
+    int after_commit = 0;
+    wait_cycles(20);
+    @(posedge clk);
+    lane_down <= '0;
+    core_reset(16);
+    settle("requests on the failure path");
+    clear_port2_events();
+
+    // a second write of three lanes during the replay fails the port
+    start_port2_failure(8'h07, 80);
+    request_in_replay(8'h38, "three lanes in the replay");
+    wait_replay_end(replay_end);
+    settle("three lanes in the replay");
+    if (epoch_masks[2].size() != 1 || epoch_masks[2][0] != 8'h00)
+      fail($sformatf("three lanes in the replay: port 2 went through %p, expected ff -> 00", epoch_masks[2]));
+    empty_delay = epoch_cycles[2].size() != 0 ? epoch_cycles[2][0] - replay_end : 0;
+    read_check(REG_IRQ_STATUS, 32'h04, 32'h04, "three lanes in the replay: port failed");
+    check_port_status("three lanes in the replay");
+    restore_port2("port 2 back from FAILED");
+
+    // five lanes during the replay, from 0xFF and from 0xDF with lane 5 down (0x3F leaves 0x1F)
+    start_port2_failure(8'h07, 80);
+    request_in_replay(8'h1F, "five lanes in the replay");
+    check_joined(8'hFF, 8'h1F, "five lanes in the replay");
+    restore_port2("port 2 back after five lanes");
+    saturate();
+    @(posedge clk);
+    lane_down[21] <= 1;
+    settle("port 2 lane 5 down");
+    flush("port 2 lane 5 down");
+    clear_port2_events();
+    start_port2_failure(8'h07, 80);
+    request_in_replay(8'h3F, "0x3F with lane 5 down in the replay");
+    check_joined(8'hDF, 8'h1F, "0x3F with lane 5 down in the replay");
+    @(posedge clk);
+    lane_down[21] <= 0;
+    wait_cycles(4);
+    restore_port2("port 2 back after lane 5");
+
+    // five lanes swept from the drain's end past the empty commit: up to the empty build the port builds
+    // the written set in place of the empty mask and commits when the empty mask would have been, during
+    // the build the build restarts and the commit comes later, and at or after the commit the port fails
+    // and returns from FAILED
+    for (int offset = 0; offset < 64; offset += 4) begin
+      automatic string tag = $sformatf("five lanes %0d cycles after the drain", offset);
+      start_port2_failure(8'h07, 0);
+      fork
+        wait_replay_end(replay_end);
+        begin
+          wait_cycles(offset);
+          lanes_request(2, 8'h1F, error);
+          answered = cycle;
+        end
+      join
+      if (error) fail($sformatf("%s: PORT_LANES 2 write answered ERROR", tag));
+      settle(tag);
+      if (epoch_masks[2].size() == 1 && epoch_masks[2][0] == 8'h1F) begin
+        if (epoch_cycles[2][0] - replay_end > empty_delay + 1) joined_in_build++;
+        else joined_before++;
+        read_check(REG_IRQ_STATUS, 32'h0404, 32'h0400, $sformatf("%s: remap done and no port failed", tag));
+      end
+      else if (epoch_masks[2].size() == 2 && epoch_masks[2][0] == 8'h00 && epoch_masks[2][1] == 8'h1F) begin
+        after_commit++;
+        if (answered < epoch_cycles[2][0])
+          fail($sformatf("%s: port 2 failed although the write was answered before the empty commit", tag));
+        read_check(REG_IRQ_STATUS, 32'h0404, 32'h0404, $sformatf("%s: port failed, then remap done", tag));
+      end
+      else fail($sformatf("%s: port 2 went through %p", tag, epoch_masks[2]));
+      if (verbose) $display("%s: masks %p at %p, replay end %0d, answered %0d, empty delay %0d", tag,
+                                 epoch_masks[2], epoch_cycles[2], replay_end, answered, empty_delay);
+      restore_port2(tag);
+    end
+    $display("five lanes after the drain: %0d before the empty build, %0d during it, %0d after its commit",
+             joined_before, joined_in_build, after_commit);
+    if (joined_in_build == 0) fail("no five-lane write landed during the empty build");
+    if (joined_before == 0) fail("no five-lane write landed before the empty build");
+    flush("requests on the failure path");
   endtask
 
   // RESUME IN PLACE, FULL ADAPTERS AND PARITY
