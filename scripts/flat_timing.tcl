@@ -41,7 +41,8 @@ foreach corner {SS FF} {
         set text [read $file]
         close $file
         if {![regexp -line {^SLACK setup (-?[0-9.]+) hold (-?[0-9.]+)$} $text -> setup hold]} { fail "no slack in $log" }
-        puts "$corner $mode: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+        if {![regexp -line {^PORTS setup (-?[0-9.]+) hold (-?[0-9.]+)$} $text -> port_setup port_hold]} { fail "no port slack in $log" }
+        puts "$corner $mode: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps between registers (with ports: [format %.1f $port_setup] / [format %.1f $port_hold] ps, ports judged at each level)"
         foreach {check value} [list setup $setup hold $hold] {
             set key ${check}_$corner
             if {![dict exists $worst $key] || $value < [dict get $worst $key]} { dict set worst $key $value }
