@@ -180,6 +180,33 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - 5,984
      - SIGNOFF PASS, 26 checks, figures recorded in signoff.csv; see ldr_tile_signoff.txt.
+   * - top
+     - final
+     - +8.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - \-
+     - Rows cut over each tile's keep-out too, so the channel rows keep their taps (nine cells and three n-wells had none); the layout that sign-off reads.
+   * - top
+     - sign-off (partial)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Full run stopped: structure (ignored AHB-Lite inputs, zero read bits), taps and crossings (no entries) failed; listed, fixed, and the run started again. Shift-mode hold of the clk-hclk crossings into D pins missed by 152 ps at FF; see top_signoff.rst.
+   * - both
+     - flat timing
+     - +10.8
+     - 0
+     - +8.9
+     - \-
+     - \-
+     - \-
+     - All eight tiles with their parasitics, between registers, every mode; port budgets are judged at each level.
 
 Records
 -------
@@ -191,6 +218,7 @@ Records
 * top_detail_route.rst: horizontal tracks beside the SRAM columns.
 * mutants_first.rst: the first mutant draw on the top.
 * top_tile_edges.rst: hold at the lane pins and the wires into the tiles' edge pins.
+* top_signoff.rst: the top's sign-off runs and what each one changed.
 
-The pictures are ldr_tile_routed.png (routed tile, from the tile's final run) and ldr_top_placed.png (placed top).
-Sign-off excerpts are in ldr_tile_signoff.txt.
+The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.
