@@ -22,4 +22,4 @@ scan flops, which capture nothing while scan_en is 1. The shift constraints now 
 crossings through the lockup latches onto SI keep their checks. The run was stopped and started again on the layout
 of commit 5da72b2.
 
-RESULT_OF_SECOND_RUN
+The second run had not ended when this record was written.
