@@ -26,7 +26,7 @@ bc22299, unchanged since).
 | Resume after lane-down | <= 64 cycles | 43 | bench, multidown run | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off with --record | met |
 | Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +8.3 / +8.0 ps | top final stage | met |
-| Top setup / hold, all modes and corners | >= 0 | not yet reported | top sign-off | open |
+| Top setup / hold, all modes and corners | >= 0 | -4.2 ps setup (SS, func and mbist, five rx_data inputs), +9.3 ps hold, from the five mode-corner sessions finished at the time of writing | top sign-off, second run | open (setup) |
 | Flat timing across the hierarchy | >= 0 | +10.8 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check, routed tile | met |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 604.8 ps | own insertion check, routed top | met |
@@ -56,7 +56,11 @@ Open:
 
 * The top's scan hops: its flops fall into seven groups more than 15 um apart, so four chains cannot keep every hop
   within 15 um on this placement (worst 82.6 um, 28 hops over 15 um; listed in `signoff/pending`).
-* The top's full sign-off run: not yet complete (see above).
+* The top's full sign-off run: not yet complete. Of its checks, lock, size, structure, design, bench, equivalence,
+  the RTL comparison, coverage, gate-level simulation, placement, mutants, power and DRC pass. Its timing sessions
+  show setup -4.2 ps at SS on five rx_data inputs into the ingress registers of ports 3 and 4, each behind three or
+  four hold buffers, where the flow's own extracted timing read +8.3 ps (listed in `signoff/pending`). The fix is a
+  scripted ECO on the routed top that trades those buffers for delay cells.
 * Mutants: two survivors of the top's all-modules draw and three of the tile's draws (survivors 8, 31 and 101) are
   argued in `tests/cases/bench_mutant_checks.txt` to change no output, without a formal proof. The tile's survivor 7
   (the FIFO room check two cycles ahead, one entry too cautious in lane 4 of every tile) has no test that catches it
