@@ -10,8 +10,10 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 ![Routed top: eight tiles along the south edge, three SRAMs in the strip above (M4 to M7 and outlines)](runs/ldr_top_routed.png)
 
 **Status.** The tile is signed off: its full sign-off run passes every judged check (SIGNOFF PASS, figures recorded
-in `runs/signoff.csv`). The top is routed to GDS with no router violation and meets timing in the flow; its full
-sign-off run is not yet complete: the second full run, on the layout of commit 5da72b2 with the constraints of commit bcbbf21, has passed every check it has reached so far, and its result is not yet recorded. Open items are listed in `signoff/pending` and below. The RTL is frozen at commit
+in `runs/signoff.csv`). The top is routed to GDS with no router violation and meets timing in the flow. Its second
+full sign-off run (layout of commit 5da72b2, constraints of commit bcbbf21) had not ended at the time of writing: every
+check it had finished passed, and its timing sessions showed setup -4.2 ps at SS on five rx_data inputs (listed in
+`signoff/pending`), so the top is not signed off. Open items are listed in `signoff/pending` and below. The RTL is frozen at commit
 5ca00cf (see the specification, RTL freeze).
 
 ## Targets against results
