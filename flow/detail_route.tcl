@@ -22,9 +22,7 @@ save_checkpoint 9_routed_unrepaired
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_flow_constraints
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+flow_repair_routed $routed_setup_margin $routed_hold_margin $bottom $top
 
 # FILL
 # Fillers carry only the supply rails, so they go in after the last route.

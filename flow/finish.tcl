@@ -29,7 +29,7 @@ foreach spef_corner $session_corners { read_spef -corner $spef_corner $build_dir
 report_clock_latency -clock [all_clocks] > $reports/final_latency.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/final_hold.rpt
-report_failing_paths -max_count 200 -format tsv -file $reports/final_failing.tsv
+flow_report_failing $reports/final_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
 set summary [open $reports/final_summary.txt w]
 puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"

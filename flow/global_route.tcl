@@ -25,7 +25,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/global_route_hold.rpt
-report_failing_paths -max_count 200 -format tsv -file $reports/global_route_failing.tsv
+flow_report_failing $reports/global_route_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_drv.rpt
 set summary [open $reports/global_route_summary.txt w]
 puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # TIMING AT THE SLOW CORNER
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/place_hold.rpt
-report_failing_paths -max_count 200 -format tsv -file $reports/place_failing.tsv
+flow_report_failing $reports/place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 set summary [open $reports/place_summary.txt w]
 puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"

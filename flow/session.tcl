@@ -5,6 +5,9 @@ set lib_dir $platform/lib/NLDM
 # The slow corner unless a view of another is asked for.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source [file join [file dirname [info script]] $level.tcl]
+# The steps that use the router's own commands (see the README of tools/).
+if {![info exists ::env(PNR_HOOKS)] || ![file readable $::env(PNR_HOOKS)]} { error "PNR_HOOKS names no readable file" }
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
 
 # TECHNOLOGY AND CELLS
