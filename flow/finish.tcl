@@ -1,6 +1,7 @@
 set both_corners 1
 source [file join [file dirname [info script]] session.tcl]
-open_checkpoint 9_detail_route
+# A level that has an ECO stage names its output as routed_checkpoint.
+open_checkpoint [expr {[info exists routed_checkpoint] ? $routed_checkpoint : "9_detail_route"}]
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

@@ -87,5 +87,13 @@ set clock_layers M3-M7
 set global_route_repair_design 0
 set routed_setup_margin 5     ;# ps, on extracted wires
 set routed_hold_margin 8      ;# ps, on extracted wires
+# ECO on the routed design (flow/eco.tcl): hold buffers come out of port paths until
+# the slow setup slack of the register reaches the target, keeping the fast hold slack
+# of every register they feed above the floor. Both in ps on this flow's extraction,
+# which sign-off's second full run read 8 to 15 ps short in setup at the slow corner
+# and about 12 ps short in hold at the fast corner on these paths.
+set eco_port_setup_target 25.0
+set eco_port_hold_floor 8.0
+set routed_checkpoint 9_eco
 set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold voltage

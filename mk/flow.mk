@@ -65,7 +65,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),6_detail_place
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),7_cts,cts,$(BUILD)/$(level)/6_detail_place.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),8_global_route,global_route,$(BUILD)/$(level)/7_cts.odb)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),9_detail_route,detail_route,$(BUILD)/$(level)/8_global_route.odb)))
-$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),10_finish,finish,$(BUILD)/$(level)/9_detail_route.odb)))
+# The top's routed design gets a scripted ECO on its port paths before the finish.
+ROUTED_ldr_tile := 9_detail_route
+ROUTED_ldr_top := 9_eco
+$(eval $(call stage_rules,ldr_top,9_eco,eco,$(BUILD)/ldr_top/9_detail_route.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stage_rules,$(level),10_finish,finish,$(BUILD)/$(level)/$(ROUTED_$(level)).odb)))
 
 # Placement reports and views of the placed design
 define report_rules

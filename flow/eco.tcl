@@ -1,0 +1,185 @@
+# ECO ON THE ROUTED DESIGN: PORT PATHS BEHIND IDLE HOLD BUFFERS
+#
+# Hold repair before the clock tree was routed put buffers in front of registers
+# that take input ports. On the routed tree many of them are no longer needed for
+# hold, but they cost setup at the slow corner, where the port budgets are tight.
+# This stage takes out hold buffers that stand in a single-load chain right before
+# such a register's data pin, until the register's slow-corner setup slack reaches
+# eco_port_setup_target, while its fast-corner hold slack stays above
+# eco_port_hold_floor. The touched nets are routed again in detail.
+#
+# The targets are set above zero on purpose: this session times both corners with
+# one reference register for the port budgets, which sign-off picks per corner, and
+# the extraction differs from sign-off's; the last full sign-off run put the slow
+# reference 12 ps later than this session does.
+set both_corners 1
+source [file join [file dirname [info script]] session.tcl]
+open_checkpoint 9_detail_route
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Estimated change per buffer taken out, in ps: the gain at the slow corner is the
+# buffer's delay on the endpoint's worst path; the loss at the fast corner is taken
+# as its delay on the worst early path through it and this much more, for the load
+# that moves to the driver.
+set eco_fast_cost_pad 4.0
+
+# Extracted wires for both corners, as the finish reads them.
+proc eco_timing {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build_dir/eco.spef
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+    foreach corner $::session_corners { read_spef -corner $corner $::build_dir/eco.spef }
+}
+
+# Data pins of registers that a port reaches, with the slow-corner setup slack.
+proc eco_port_endpoints {target} {
+    set found {}
+    foreach end [find_timing_paths -from [all_inputs] -path_delay max -scenes SS \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+        set pin [get_property $end endpoint]
+        dict set found [get_full_name $pin] [list $pin [get_property $end slack] $end]
+    }
+    return $found
+}
+
+# Hold buffers on the endpoint's worst path, nearest the pin first.
+proc eco_hold_buffers {end} {
+    set found {}
+    foreach point [lreverse [get_property $end points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq ""} continue
+        if {[string match hold* [get_full_name $inst]] && [string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Delay of a buffer's arc at one scene, in ps, from the worst path through it.
+proc eco_buffer_delay {inst scene side} {
+    set in [get_pins -of_objects $inst -filter "direction == input"]
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set ends [find_timing_paths -through $out -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { return "" }
+    set at_in ""
+    set at_out ""
+    foreach point [get_property [lindex $ends 0] points] {
+        set name [get_full_name [get_property $point pin]]
+        if {$name eq [get_full_name $in]} { set at_in [get_property $point arrival] }
+        if {$name eq [get_full_name $out]} { set at_out [get_property $point arrival] }
+    }
+    if {$at_in eq "" || $at_out eq ""} { return "" }
+    expr {$at_out - $at_in}
+}
+
+eco_timing
+set before_setup [sta::worst_slack -max]
+set before_hold [sta::worst_slack -min]
+
+# Each endpoint's fast hold slack is tracked as buffers come out; a buffer that
+# feeds several endpoints comes out only if every one of them keeps the floor.
+set removals {}
+set removed {}
+set hold_left {}
+set touched {}
+set planned 0
+set short 0
+set endpoints [eco_port_endpoints $eco_port_setup_target]
+set order [lsort -real -index 0 [lmap {name entry} $endpoints { list [lindex $entry 1] $name }]]
+foreach name [lmap item $order { lindex $item 1 }] {
+    lassign [dict get $endpoints $name] pin setup end
+    set arrival {}
+    foreach point [get_property $end points] { dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival] }
+    set changed 0
+    foreach inst [eco_hold_buffers $end] {
+        if {$setup >= $eco_port_setup_target} break
+        set inst_name [get_full_name $inst]
+        set in [get_full_name [get_pins -of_objects $inst -filter "direction == input"]]
+        set out [get_full_name [get_pins -of_objects $inst -filter "direction == output"]]
+        if {![dict exists $arrival $in] || ![dict exists $arrival $out]} continue
+        set slow [expr {[dict get $arrival $out] - [dict get $arrival $in]}]
+        if {[dict exists $removed $inst_name]} {
+            set setup [expr {$setup + $slow}]
+            continue
+        }
+        set fast [eco_buffer_delay $inst FF min]
+        if {$fast eq ""} continue
+        set cost [expr {$fast + $eco_fast_cost_pad}]
+        set fed [get_fanout -from [get_pins $out] -endpoints_only]
+        set ok 1
+        foreach other $fed {
+            set other_name [get_full_name $other]
+            if {![dict exists $hold_left $other_name]} {
+                set slack [get_property $other slack_min]
+                if {$slack eq "" || $slack eq "INF"} { set slack 1e9 }
+                dict set hold_left $other_name $slack
+            }
+            if {[dict get $hold_left $other_name] - $cost < $eco_port_hold_floor} { set ok 0; break }
+        }
+        if {!$ok} continue
+        foreach other $fed {
+            set other_name [get_full_name $other]
+            dict set hold_left $other_name [expr {[dict get $hold_left $other_name] - $cost}]
+        }
+        dict set removed $inst_name 1
+        lappend removals $inst_name
+        set setup [expr {$setup + $slow}]
+        set changed 1
+    }
+    if {$setup < $eco_port_setup_target} { incr short }
+    if {$changed} { incr planned }
+}
+puts "ECO: [llength $removals] hold buffers at $planned port endpoints; $short endpoints stay under $eco_port_setup_target ps"
+
+# REMOVAL AND ROUTE
+# The nets that lose a buffer are routed again from the global routes.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+if {[llength $removals]} {
+    set block [ord::get_db_block]
+    foreach name $removals {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+        }
+    }
+    global_route -start_incremental
+    remove_buffers [get_cells $removals]
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $reports/eco_route_drc.rpt -verbose 1
+}
+
+# REPORT
+eco_timing
+set summary [open $reports/eco_summary.txt w]
+puts $summary "removed_hold_buffers [llength $removals]"
+puts $summary "endpoints_changed $planned"
+puts $summary "endpoints_short $short"
+puts $summary "setup_wns_ps_before [format %.1f $before_setup]"
+puts $summary "hold_wns_ps_before [format %.1f $before_hold]"
+puts $summary "setup_wns_ps_after [format %.1f [sta::worst_slack -max]]"
+puts $summary "hold_wns_ps_after [format %.1f [sta::worst_slack -min]]"
+close $summary
+report_checks -path_delay max -from [all_inputs] -scenes SS -group_path_count 10 > $reports/eco_port_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 > $reports/eco_hold.rpt
+
+save_checkpoint 9_eco
