@@ -46,5 +46,8 @@ for cell in merged.each_cell():
 if missing:
     sys.exit("no layout for: " + " ".join(sorted(missing)[:20]))
 
-merged.write(os.path.join(build_dir, "final.gds"))
+# No timestamps, so that the same DEF always gives the same GDS.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(os.path.join(build_dir, "final.gds"), save)
 print("wrote %s with %d cells" % (os.path.join(build_dir, "final.gds"), merged.cells()))
