@@ -16,14 +16,18 @@ if level == "ldr_top":
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
+# On a routed top the supply straps would cover the strip: leave them out.
+if level == "ldr_top" and stage == "10_finish":
+    options.lefdef_config.produce_special_routing = False
 view = lay.LayoutView()
 view.load_layout(os.path.join(build_dir, def_name + ".def"), options, True)
 view.max_hier()
 
-# On a routed top the fill hides everything: draw the upper routing layers and outlines only.
+# On a routed top draw the upper signal routing only, since at this scale the lower
+# layers and the filled die outline cover the whole strip.
 if level == "ldr_top" and stage == "10_finish":
-    shown = ("M4", "M5", "M6", "M7", "OUTLINE")
+    shown = ("M4", "M5", "M6", "M7")
     for layer in view.each_layer():
-        layer.visible = layer.source_name.split(".")[0] in shown or layer.source_name.startswith("OUTLINE")
+        layer.visible = layer.source_name.split(".")[0] in shown
 view.zoom_fit()
 view.save_image(os.path.join(build_dir, def_name + ".png"), 1600 if level == "ldr_tile" else 2400, 1600 if level == "ldr_tile" else 560)
