@@ -814,22 +814,29 @@ module ldr_tb;
     if (worst_resume < 0) fail("no resume measured");
 
     // one more lane-down on each idle port in turn, with every credit back
+    // The lane-down is driven on a falling edge, so the edge that samples it is the next rising edge
+    // in every simulator; the monitor sees lane_active change in the cycle after the edge that
+    // changes it.
     set_resume_check(0);
     for (int p = 0; p < PORTS; p++) begin
       automatic int n = 8*p + (p + 1) % 8;
       automatic longint start_commits = commits[p];
       automatic int waited = 0;
-      @(posedge clk);
+      automatic longint sampled;
+      automatic longint edges;
+      @(negedge clk);
       lane_down[n] <= 1;
+      sampled = cycle;
       while (commits[p] == start_commits && waited < 200) begin
         @(posedge clk);
         waited++;
       end
-      $display("port %0d idle remap: lane_active changes %0d cycles after lane_down", p, last_commit_cycle[p] - down_since[n]);
+      edges = last_commit_cycle[p] - 1 - sampled;
+      $display("port %0d idle remap: lane_active changes %0d edges after the edge that samples lane_down", p, edges);
       if (commits[p] == start_commits) fail($sformatf("port %0d: no commit within 200 cycles of an idle lane-down", p));
-      else if (last_commit_cycle[p] - down_since[n] != IDLE_REMAP_CYCLES)
-        fail($sformatf("port %0d: idle lane-down committed after %0d cycles, expected %0d", p,
-                       last_commit_cycle[p] - down_since[n], IDLE_REMAP_CYCLES));
+      else if (edges != IDLE_REMAP_CYCLES)
+        fail($sformatf("port %0d: idle lane-down committed %0d edges after the sampling edge, expected %0d", p,
+                       edges, IDLE_REMAP_CYCLES));
       wait_cycles(100);
     end
     settle("idle lane-downs");
