@@ -198,6 +198,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - Full run stopped: structure (ignored AHB-Lite inputs, zero read bits), taps and crossings (no entries) failed; listed, fixed, and the run started again. Shift-mode hold of the clk-hclk crossings into D pins missed by 152 ps at FF; see top_signoff.rst.
+   * - top
+     - sign-off (partial)
+     - -4.2
+     - \-
+     - +9.3
+     - \-
+     - 0
+     - \-
+     - Second full run, stopped at 2 h 4 min with 17 checks passed: setup at SS missed on rx_data inputs behind hold buffers that the routed tree no longer needs; see top_signoff.rst.
    * - both
      - flat timing
      - +10.8
@@ -207,6 +216,33 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - All eight tiles with their parasitics, between registers, every mode; port budgets are judged at each level.
+   * - top
+     - final (ECO)
+     - +9.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - \-
+     - Scripted ECO after detailed routing: 1,413 hold buffers out of port paths under 25 ps of SS setup, every fed endpoint keeping 8 ps of FF hold; router clean.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - Layout unchanged, GDS now without timestamps: gatesim failed on the multidown run's idle remap count (30 for 29), a race of the bench's stimulus; see tile_gatesim_race.rst.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - SIGNOFF PASS after the bench drives that lane-down on a falling edge; see ldr_tile_signoff.txt.
 
 Records
 -------
@@ -218,7 +254,9 @@ Records
 * top_detail_route.rst: horizontal tracks beside the SRAM columns.
 * mutants_first.rst: the first mutant draw on the top.
 * top_tile_edges.rst: hold at the lane pins and the wires into the tiles' edge pins.
-* top_signoff.rst: the top's sign-off runs and what each one changed.
+* top_signoff.rst: the top's sign-off runs and what each one changed, and the ECO on the port paths.
+* tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
+* top_fourstate_gates.rst: a four-state run of the mbist test on the routed top netlist.
 
 The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

@@ -22,4 +22,34 @@ scan flops, which capture nothing while scan_en is 1. The shift constraints now 
 crossings through the lockup latches onto SI keep their checks. The run was stopped and started again on the layout
 of commit 5da72b2.
 
-The second run had not ended when this record was written.
+The second run was stopped by the end of a working session after 2 h 4 min. By then lock, size, structure,
+design, bench, equivalence, the RTL comparison, coverage, gate-level simulation, placement, mutants, power, DRC, LVS,
+grid, macros and crossings had passed, and ten of the twelve timing sessions had ended. Hold was met (+9.3 ps at FF,
+on lane_down and lane_credit into the tiles), but setup at SS missed by up to 4.2 ps in func and mbist, on rx_data
+inputs into the ingress registers of ports 3 and 4. 1,165 port endpoints had less than 15 ps.
+
+The flow had read +10.3 ps on the worst of these paths. The data path delays agreed within 0.1 ps; the difference
+was the reference register of the port budgets. The flow times SS and FF in one session, so one register serves
+both corners, while sign-off picks the register nearest the mean arrival at each corner on its own extraction; its
+SS reference arrived 12 ps later. On these paths the fast reference was about 12 ps later too, which gives hold the
+same margin. Each of the failing paths ran through three to six hold buffers (BUFx2 and BUFx4) that the repair
+after the clock tree had put in. On the routed tree the same registers had 30 to 50 ps of hold slack at FF.
+
+ECO on the routed top
+---------------------
+
+A scripted stage (``flow/eco.tcl``, stage 9_eco) now runs between detailed routing and the finish. For every port
+endpoint under 25 ps of SS setup slack, it walks the worst path from the register back to the port and takes out
+hold buffers until the register reaches 25 ps, as long as every endpoint that a buffer feeds keeps 8 ps of FF hold
+slack on the flow's extraction. The touched nets are routed again in detail. On the layout of commit e0c03b0 it took
+out 1,413 buffers at 1,413 endpoints. 19 port endpoints stay under 25 ps, the worst at +12.1 ps; 18 of them are
+port 0 rx_data inputs with long wires and no hold buffers, and one is port 5's rx_valid. The second run had timed
+those five that were checked at +10.6 to +17.0 ps. The router ended with no violation, and the finish
+reads +9.8 ps setup and +8.0 ps hold. Port 0's paths showed no reference offset in the second run, so they were
+left as they are.
+
+The third run
+-------------
+
+The third full run started on the layout of commit e0c03b0 (the repository at commit 14c0f8c), after the tile had
+passed a full run again (see ldr_tile_signoff.txt). Its outcome is recorded below when it ends.
