@@ -313,8 +313,14 @@ module ldr_tb;
   // With same_rotate set, port p gets the credits of lane l of port 0 on its lane (l + p) mod 8. Every
   // lane at k = 8 takes slice j of every word, so only lane_valid turns with the credits, and a fault
   // in one lane that every tile shares shows as a port that differs.
+  // With same_ranked set, port p runs its own mask same_masks[p], all of one size k, and takes the
+  // credits of rank r on its lane of rank r. The calendar gives a lane its slots by rank alone, so
+  // lane_valid of port p must be that of port 0 moved lane by lane from rank to rank. A lane that every
+  // tile gets wrong then plays a different rank in each port, and no role at all in a mask without it.
   int same_level = 0;
   bit same_rotate = 0;
+  bit same_ranked = 0;
+  bit [7:0] same_masks[PORTS];
   string same_tag = "";
   int same_misses = 0;
 
@@ -323,11 +329,34 @@ module ldr_tb;
     return twice[7:0];
   endfunction
 
+  // lane of the given rank in a mask, -1 beyond its size
+  function automatic int lane_of_rank(bit [7:0] mask, int rank);
+    int seen = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (!mask[l]) continue;
+      if (seen == rank) return l;
+      seen++;
+    end
+    return -1;
+  endfunction
+
+  // bits of value on the lanes of mask moved to the lanes of the same rank in target
+  function automatic bit [7:0] move_ranks(bit [7:0] value, bit [7:0] mask, bit [7:0] target);
+    bit [7:0] moved = 0;
+    for (int r = 0; r < 8; r++) begin
+      automatic int from = lane_of_rank(mask, r);
+      automatic int to = lane_of_rank(target, r);
+      if (from >= 0 && to >= 0) moved[to] = value[from];
+    end
+    return moved;
+  endfunction
+
   always @(negedge clk) begin : same_inputs_side
     if (same_level > 0 && rst_n === 1'b1) begin
       for (int p = 1; p < PORTS; p++) begin
-        automatic bit differs = lane_active[8*p +: 8] !== lane_active[7:0];
+        automatic bit differs = lane_active[8*p +: 8] !== (same_ranked ? same_masks[p] : lane_active[7:0]);
         automatic bit [7:0] valid = same_rotate ? rotate_left(lane_valid[7:0], p) : lane_valid[7:0];
+        if (same_ranked) valid = move_ranks(lane_valid[7:0], same_masks[0], same_masks[p]);
         if (same_level > 1 && (rx_ready[p] !== rx_ready[0] || lane_valid[8*p +: 8] !== valid)) differs = 1;
         if (differs) begin
           same_misses++;
@@ -599,7 +628,7 @@ module ldr_tb;
   // A word offered on every port in every cycle, and lane l of every port on the same credit pattern:
   // holds of up to 16 cycles and stretches at one slice every two or three cycles, each started in a
   // cycle with the given chance in thousandths. With rotate set, port p takes the pattern of lane l on
-  // lane (l + p) mod 8.
+  // lane (l + p) mod 8, and with same_ranked set, the pattern of rank l on its lane of rank l.
   task automatic same_traffic(int length, int hold_chance, int pace_chance, string tag, bit rotate = 0);
     int hold[8];
     int pace[8];
@@ -618,7 +647,8 @@ module ldr_tb;
         else if ($urandom_range(999) < hold_chance) hold[l] = 1 + $urandom_range(15);
         else if ($urandom_range(999) < pace_chance) pace[l] = pace[l] == 1 ? 2 + $urandom_range(1) : 1;
         for (int p = 0; p < PORTS; p++) begin
-          automatic int lane = rotate ? (l + p) % 8 : l;
+          automatic int lane = same_ranked ? lane_of_rank(same_masks[p], l) : rotate ? (l + p) % 8 : l;
+          if (lane < 0) continue;
           adapter[8*p + lane].consume_permille = hold[l] > 0 ? 0 : 1000;
           adapter[8*p + lane].period = pace[l];
         end
@@ -1472,6 +1502,29 @@ module ldr_tb;
     same_traffic(2000, 10, 100, "same inputs at k = 5");
     flush("same inputs at k = 5");
     check_remap_counts("same inputs");
+
+    // the same inputs by rank at k = 5, with lane 4 at ranks 4 to 1 on ports 0 to 3 and left out on ports
+    // 4 to 7, and every lane left out on some port
+    begin
+      bit [7:0] masks[PORTS] = '{8'h1F, 8'h3E, 8'h7C, 8'hF8, 8'h2F, 8'hE3, 8'hCB, 8'hE9};
+      bit [63:0] down = 0;
+      foreach (masks[p]) begin
+        same_masks[p] = masks[p];
+        down[8*p +: 8] = ~masks[p];
+      end
+      @(posedge clk);
+      lane_down <= down;
+      rst_n <= 0;
+      wait_cycles(16);
+      rst_n <= 1;
+      wait_cycles(1);
+      settle("same inputs by rank after rst_n");
+      same_ranked = 1;
+      same_traffic(2000, 10, 100, "same inputs by rank at k = 5");
+      same_ranked = 0;
+      flush("same inputs by rank at k = 5");
+      check_remap_counts("same inputs by rank");
+    end
   endtask
 
   // FEWER THAN FOUR LANES, REJOIN AND RESET WITH LANES DOWN
