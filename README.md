@@ -65,8 +65,9 @@ Open:
   scripted ECO on the routed top that trades those buffers for delay cells.
 * Mutants: two survivors of the top's all-modules draw and three of the tile's draws (survivors 8, 31 and 101) are
   argued in `tests/cases/bench_mutant_checks.txt` to change no output, without a formal proof. The tile's survivor 7
-  (the FIFO room check two cycles ahead, one entry too cautious in lane 4 of every tile) has no test that catches it
-  yet.
+  (the FIFO room check two cycles ahead, one entry too cautious in lane 4 of every tile) is caught by the credits
+  run's comparison of ports by rank, seen on a copy of the RTL with the change applied. The sign-off mutants check
+  has not been rerun since.
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
 * The equivalence proof runs with registers free and the reference's unknowns as don't-care (see `tools/README.rst`);
