@@ -2,13 +2,16 @@ import sys
 
 # Prints the [power] sources of the sign-off configuration from the grid stage's
 # bump list. A bump's pad covers 16 um of its M9 strap, so each bump feeds the
-# strap at five points across the pad.
+# strap at five points across the pad. A pad that would reach past the strap's
+# end does not fit on the die and is left out.
 pad_reach = 8.0
 points = {}
 with open(sys.argv[1]) as bumps:
     next(bumps)
     for line in bumps:
-        net, layer, x, y = line.split()
+        net, layer, x, y, strap_low, strap_high = line.split()
+        if float(y) - pad_reach < float(strap_low) or float(y) + pad_reach > float(strap_high):
+            continue
         for offset in (-pad_reach, -pad_reach / 2, 0.0, pad_reach / 2, pad_reach):
             points.setdefault(net, []).append('["%s", %s, %.3f]' % (layer, x, float(y) + offset))
 

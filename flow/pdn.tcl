@@ -54,14 +54,17 @@ if {$level eq "ldr_top"} {
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set bumps [open $build_dir/bumps.tsv w]
-    puts $bumps "net\tlayer\tx_um\ty_um"
+    puts $bumps "net\tlayer\tx_um\ty_um\tstrap_y_min_um\tstrap_y_max_um"
     foreach net_name {VDD VSS} first_y [list [expr {$bump_pitch / 2}] $bump_pitch] {
         foreach wire [[$block findNet $net_name] getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
                 set x [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
                 for {set y $first_y} {$y < [$box yMax] / $unit} {set y [expr {$y + $bump_pitch}]} {
-                    if {$y > [$box yMin] / $unit} { puts $bumps "$net_name\tM9\t[format %.3f $x]\t[format %.3f $y]" }
+                    if {$y > [$box yMin] / $unit} {
+                        puts $bumps [join [list $net_name M9 [format %.3f $x] [format %.3f $y] \
+                            [format %.3f [expr {[$box yMin] / $unit}]] [format %.3f [expr {[$box yMax] / $unit}]]] \t]
+                    }
                 }
             }
         }
