@@ -243,6 +243,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - 5,984
      - SIGNOFF PASS after the bench drives that lane-down on a falling edge; see ldr_tile_signoff.txt.
+   * - top
+     - sign-off
+     - +11.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - \-
+     - Third full run, on the ECO'd layout: timing met in all twelve mode-corner sessions; ir failed (VDD 24.7% in the rows under the tiles, VSS 2.5% with sources missing the top bumps); see top_signoff.rst.
 
 Records
 -------

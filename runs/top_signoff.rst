@@ -52,4 +52,28 @@ The third run
 -------------
 
 The third full run started on the layout of commit e0c03b0 (the repository at commit 14c0f8c), after the tile had
-passed a full run again (see ldr_tile_signoff.txt). Its outcome is recorded below when it ends.
+passed a full run again (see ldr_tile_signoff.txt). Timing is met in all twelve mode-corner sessions: setup +11.4 ps
+at SS and hold +9.7 ps at FF, so the ECO answered the miss with the margin that the flow had aimed for. Every other
+check that ended passed, except the static IR drop (excerpt in ldr_top_signoff.txt):
+
+* VDD: 24.7% (173 mV) at the lane output buffers under tile 0. 18,681 supply pins are over the limit, all but a few
+  dozen of them in the rows from y = 0.54 to 5.1 um, along the whole width. The three rows under the tiles run across
+  every tile, but the straps are cut for 1.08 um below each tile over its width and keep-out, so that the router
+  reaches the tiles' edge pins on M5; these rows reach the grid only along their M1 and M2 rails, from channel to
+  channel, 116 um apart. The lane output buffers there switch with the lane data.
+* VSS: 2.5% (17.4 mV) near the north edge. The sign-off configuration's VSS sources stopped at the bump at
+  y = 150 um and its VDD sources at 175 um: they had been written from the bump list of an earlier, lower die and
+  not again after the die grew to 230 um. They are now written from the current list (525 VDD and 420 VSS points).
+
+A run of the ir check alone on the same layout, with the sources written again from the whole bump list, stopped
+on a VDD source 4 um past the top of its strap (a bump at y = 225 um, whose pad would leave the die) and put the
+worst VSS drop at 2.06% in the rows under the tiles too. The bump list now gives each strap's extent and leaves out
+a pad that does not fit; the sources have 420 points on each net.
+
+When this record was written, the run's checks of routing, clocks, SDC, constraints, exceptions, levels and the
+record were still running (the exceptions audit of the top had run for over an hour); ldr_top_signoff.txt holds the
+lines printed until then.
+
+Neither needs a change to the timing. The VDD fix needs a supply path for the rows under the tiles that keeps the
+tiles' edge pins reachable, for example an M4 strap over each of their rails with vias down to M2 at the channels and
+between the pin columns, and then a new layout and a full run.
