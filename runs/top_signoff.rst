@@ -68,7 +68,9 @@ check that ended passed, except the static IR drop (excerpt in ldr_top_signoff.t
 A run of the ir check alone on the same layout, with the sources written again from the whole bump list, stopped
 on a VDD source 4 um past the top of its strap (a bump at y = 225 um, whose pad would leave the die) and put the
 worst VSS drop at 2.06% in the rows under the tiles too. The bump list now gives each strap's extent and leaves out
-a pad that does not fit; the sources have 420 points on each net.
+a pad that does not fit; the sources have 420 points on each net. With them, the ir check alone (output in
+build/so_ir, a run of its own) gives VDD 24.7% (173 mV) and VSS 2.06% (14.4 mV), both in the rows under the
+tiles, so the north edge is fed and the open item is the supply of those rows.
 
 When this record was written, the run's checks of routing, clocks, SDC, constraints, exceptions, levels and the
 record were still running (the exceptions audit of the top had run for over an hour); ldr_top_signoff.txt holds the

@@ -33,7 +33,7 @@ ECO; the tile's layout is unchanged since commit bc22299).
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check, routed tile | met |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 550.7 ps | own insertion check, routed top | met |
 | Tile static IR drop | <= 0.8% | 0.74% | tile sign-off | met |
-| Top static IR drop | <= 1.6% | VDD 24.7%, VSS 2.5% | top sign-off, third run | open |
+| Top static IR drop | <= 1.6% | VDD 24.7%, VSS 2.06% | top sign-off ir check, sources from the whole bump list | open |
 | SLVT share | <= 32% | tile 5.6%, top 8.7%, all 6.6% | own SLVT check, routed | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
@@ -61,8 +61,8 @@ Open:
   output buffers, are fed only along their M1 and M2 rails from the channels between tiles, because the straps are cut
   for 1.08 um below each tile so that the router reaches the tiles' edge pins on M5; the drop there reaches 173 mV
   (24.7%). On VSS the sign-off configuration listed no bump above y = 150 um, because its sources had been written
-  for an earlier, lower die; they are now written again from the grid stage's bump list, and a run of the ir check
-  alone on the same layout is recorded in `runs/top_signoff.rst`. The VDD fix needs a supply path for those rows under
+  for an earlier, lower die; with sources written again from the grid stage's bump list, a run of the ir check alone
+  on the same layout gives VDD 24.7% and VSS 2.06%, both in those rows (`runs/top_signoff.rst`). The VDD fix needs a supply path for those rows under
   the tiles that leaves the edge pins reachable, and then a new layout and a full run.
 * The top's scan hops: its flops stand in groups more than 15 um apart, so four chains cannot keep every hop
   within 15 um on this placement (worst 69.9 um, 28 hops over 15 um; listed in `signoff/pending`).
