@@ -90,3 +90,7 @@ max = 8
 [[goal]]
 figure = "bench_resume_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 248000.0
