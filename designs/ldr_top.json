@@ -3,6 +3,7 @@
  "files": [
   "rtl/ldr_clock_gate.sv",
   "rtl/ldr_sync.sv",
+  "rtl/ldr_sync_aclr.sv",
   "rtl/ldr_reset_sync.sv",
   "rtl/ldr_window.sv",
   "rtl/ldr_calendar.sv",

@@ -172,11 +172,11 @@ module ldr_tap (
   // Cleared by the raw core reset only, asynchronously because tck may be stopped during it.
   // trst_n leaves this half alone so that a TAP reset never repeats or invents a start.
 
-  // The tck synchronizers have no clear, because tck may be stopped in a reset. A start waits until
-  // the acknowledge it sees matches its request, so a stale value only delays it.
-  ldr_sync u_start_ack_sync (
+  // The tck synchronizers are cleared with the rest of this half, asynchronously, because tck may be
+  // stopped in a reset. Left unreset, they started a four-state gate-level run with an unknown toggle.
+  ldr_sync_aclr u_start_ack_sync (
     .clk   (tck),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (start_ack),
     .q     (start_ack_tck)
   );
@@ -255,9 +255,9 @@ module ldr_tap (
 
   // MBIST STATUS, TCK HALF
 
-  ldr_sync u_status_req_sync (
+  ldr_sync_aclr u_status_req_sync (
     .clk   (tck),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (status_req),
     .q     (status_req_tck)
   );

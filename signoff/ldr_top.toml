@@ -110,7 +110,7 @@ reason = "the core reset is synchronized on clk and, for the core-in-reset flag,
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_tap.start_pending", "u_tap.pending_select", "u_tap.start_req", "u_tap.start_select", "u_tap.status_ack", "u_tap.mbist_status"]
+to = ["u_tap.start_pending", "u_tap.pending_select", "u_tap.start_req", "u_tap.start_select", "u_tap.status_ack", "u_tap.mbist_status", "u_tap.u_start_ack_sync.first_stage", "u_tap.u_start_ack_sync.q", "u_tap.u_status_req_sync.first_stage", "u_tap.u_status_req_sync.q"]
 reason = "the tck half of the MBIST handshake is cleared asynchronously by the core reset, because tck may be stopped during it (design review S6); across the release its flops keep their reset values unless a TAP start is updated, or a stale status toggle arrives, in that tck cycle, and such a start is then taken or lost as one issued during the reset"
 
 [[crossing]]
