@@ -6,15 +6,13 @@ set_routing_layers -signal $signal_layers
 # repair_design also builds the buffer tree of scan_en, which reaches every scan
 # flop and clock gate.
 buffer_ports
-if {$level eq "ldr_top"} { source [file join [file dirname [info script]] top_lane_buffers.tcl] }
+if {$level eq "ldr_top"} { source [file join [file dirname [info script]] top_lane_ports.tcl] }
 if {$level eq "ldr_tile"} { source [file join [file dirname [info script]] tile_lane_delays.tcl] }
 estimate_parasitics -placement
 repair_design
 
 # LEGALIZE
-# The lane port buffers stay where legalization put them beside their pins.
 detailed_placement
-if {$level eq "ldr_top"} { foreach buffer $lane_buffers { $buffer setPlacementStatus FIRM } }
 improve_placement
 check_placement -verbose
 

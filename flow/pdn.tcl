@@ -23,9 +23,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 if {$level eq "ldr_top"} {
-    foreach {layer strap} [list M8 $strap_m8 M9 $strap_m9] {
-        lassign $strap width spacing pitch offset
-        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    # Each rail runs as a group of parallel straps on M8 and M9, since the rules
+    # allow 2 um at most and one strap of each left the tiles 1.9% down.
+    foreach {layer straps} [list M8 $straps_m8 M9 $straps_m9] {
+        foreach strap $straps {
+            lassign $strap width spacing pitch offset
+            add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+        }
     }
     add_pdn_connect -grid core -layers {M7 M8}
     # Cuts between M8 and M9 need a wider pitch than the default to pass the rules.
@@ -49,8 +53,9 @@ pdngen
 
 if {$level eq "ldr_top"} {
     # BUMPS
-    # Each rail has a bump on its M9 straps every 50 um; VSS sits half a pitch off
-    # VDD in both directions. The list is the drop analysis's sources.
+    # Each rail has a bump on its M9 strap group every 50 um; VSS sits half a pitch
+    # off VDD in both directions. The list gives the bump on each strap under its
+    # pad, for the drop analysis's sources.
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set bumps [open $build_dir/bumps.tsv w]

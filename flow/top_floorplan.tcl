@@ -73,29 +73,37 @@ foreach sram $srams place $sram_places {
 }
 
 # PLACEMENT KEEP-OUTS
-# No cells right against the sides of the macros. Above and below the tiles only
-# a thin band stays clear, for the wires into their edge pins; the rows beyond it
-# take the buffers of the lane pins and of the tiles' north pins.
+# No cells right against the sides of the macros. Above a tile only a thin band
+# stays clear, for the wires into its north pins. Below a tile nothing is placed
+# down to the core edge: the lane pins join the tile's own output and input
+# buffers by straight wires, and a row there would reach the grid only along its
+# rails from the channels.
 set halo [expr {int($macro_halo * $unit)}]
 set pin_clearance [expr {int($tile_pin_clearance * $unit)}]
+set core_bottom [expr {int($core_margin * $unit)}]
 foreach macro [concat $tiles $srams] {
     set box [$macro getBBox]
-    set vertical [expr {[lsearch -exact $tiles $macro] >= 0 ? $pin_clearance : $halo}]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $vertical}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $vertical}]
+    if {[lsearch -exact $tiles $macro] >= 0} {
+        set y0 $core_bottom
+        set y1 [expr {[$box yMax] + $pin_clearance}]
+    } else {
+        set y0 [expr {[$box yMin] - $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+    }
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] $y0 [expr {[$box xMax] + $halo}] $y1
 }
 
 # ROWS CLEAR OF THE MACROS
-# Rows that reach into the band above or below a tile are cut over the tile's
-# width and keep-out, so that the power grid leaves the band to the wires into the
-# pins, and the pieces left in the channels keep their taps. Rows in an SRAM's
-# keep-out go too, or their rails would touch its edges.
+# Rows in the band above a tile, or under it, are cut over the tile's width and
+# keep-out, so that the power grid leaves those bands to the wires into the pins,
+# and the pieces left in the channels keep their taps. Rows in an SRAM's keep-out
+# go too, or their rails would touch its edges.
 set bands {}
 foreach tile $tiles {
     set box [$tile getBBox]
     set x0 [expr {[$box xMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
-    lappend bands [list $x0 $x1 [expr {[$box yMin] - $pin_clearance}] [$box yMin]]
+    lappend bands [list $x0 $x1 $core_bottom [$box yMin]]
     lappend bands [list $x0 $x1 [$box yMax] [expr {[$box yMax] + $pin_clearance}]]
 }
 foreach sram $srams {
