@@ -313,7 +313,7 @@ between.
      - 103.896 x 82.08 um (planned 112 x 88 um for 38,000 cells; sized at 66% utilization for the cells that the
        synthesis gives), all R0, in a row 2 um above the south core edge, 11.88 um channels, pitch 115.776 um. The row
        runs from x = 72.576 to 986.9 um, between the west and east ends. No rails, straps or cells lie within 1.08 um
-       above and below a tile, so that the wires reach its edge pins on M5.
+       above a tile, nor anywhere between a tile and the south core edge, so that the wires reach its edge pins on M5.
    * - Top strip
      - y from about 86 to 229 um, the full width. The north band holds the ingress registers of port p under its pins,
        above tile p. The strip is sized by pins and buses, not by cells.
@@ -342,8 +342,9 @@ between.
      - ``rx_*`` in port order west to east (642 per port), ``clk`` and ``rst_n`` between port 3 and port 4
      - 0.19 um (4 M5 tracks)
    * - South
-     - ``lane_*`` in lane order west to east, each exactly under the tile pin that it joins (672 per tile), with its
-       port buffer over the pin in one of the three lowest rows of the 2 um strip (design review, L2)
+     - ``lane_*`` in lane order west to east, each exactly under the tile pin that it joins (672 per tile) and joined
+       to it by a straight M5 wire. The tile's own port buffer drives or receives the pin, so the top places no cell
+       under the tiles (design review, L2)
      - 0.17 um
    * - West
      - ``ahb_*``, ``hclk``, ``hresetn``, TAP, ``test_mode``, ``scan_*`` (175 pins)
@@ -359,7 +360,15 @@ Power grid and IR drop
 ======================
 
 The tile grid has M1 and M2 rails with straps up to M7, and its M7 straps are its supply pins. The top adds M8 and M9,
-with bumps on M9 every 50 um for each rail, which the drop analysis takes as sources.
+with bumps on M9 every 50 um for each rail, which the drop analysis takes as sources. Each rail runs on M8 as a pair of
+1.6 um straps every 20 um and on M9 as a group of three 1.6 um straps every 50 um, under a 16 um bump pad. The rules
+allow M8 and M9 straps 2 um wide at most, and with one strap a rail the top's grid alone dropped 1.9% at the tiles'
+supply pins.
+
+Every row of the top reaches the straps within its own span. The rows under the tiles, which the straps must leave clear
+for the wires into the lane pins, would reach them only along their M1 and M2 rails from the channels, 116 um apart. The
+first layout put the 5,376 lane port buffers there and dropped 24.7% at them, so those rows are gone and the lane pins
+are driven by the tiles' own port buffers.
 
 The drop limit is 3% per rail at 1.25 times peak load. Drop scales with current, so the limit is 3 / 1.25 = 2.4% at the
 workload's peak. The drops of the levels add, because the tile's current passes through the top's grid first. We share
@@ -532,8 +541,9 @@ A reset of ``rst_n`` alone:
   accepts words only after its first commit.
 * clears both halves of every ``hclk``-``clk`` handshake, the ``clk`` half through the core's synchronizer and the
   ``hclk`` half through the synchronizer of the core-in-reset flag.
-* clears both halves of the TAP's MBIST start handshake, the ``tck`` half asynchronously from the pin, because ``tck``
-  may be stopped (design review, S6).
+* clears both halves of the TAP's MBIST start and status handshakes, the ``tck`` half and its two synchronizers
+  asynchronously from the pin, because ``tck`` may be stopped (design review, S6). Both toggles return to 0, so the
+  synchronizers see no edge at the release.
 * sets the core-in-reset flag on ``hclk`` through two flops, and clears it the same way. While the flag is set, every
   register write that needs the core ends with ERROR, including one pending when it sets. Reads go on, and the status
   mirror holds its last values.
@@ -683,3 +693,18 @@ test, and its commit names it. The freeze records the design as it was then buil
      - 1058.4 x 230 um, eight tiles and three SRAMs
    * - ``FIFO_DEPTH``, ``LANE_CREDITS``
      - 10, 8
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 31141a3
+     - The TAP's ``tck``-side synchronizers of the MBIST start acknowledge and status request are cleared
+       asynchronously by ``rst_n`` (``ldr_sync_aclr``), with the rest of the ``tck`` half.
+     - A four-state gate-level run of the mbist test on the routed top started the status handshake from an unknown
+       toggle, because these two synchronizers had no reset.
