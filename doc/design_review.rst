@@ -5,7 +5,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Concrete
 cases were worked through it step by step and its budgets recomputed, and only faults that could be shown with a failing
 case were reported (R1 to R14). The plan was fixed, and a second reading of the fixed plan found six more cases
-(S1 to S6), which are fixed in the specification and the interface specification.
+(S1 to S6), which are fixed in the specification and the interface specification. The changes after the RTL freeze
+were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
+to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11, which are
+open.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -182,6 +185,155 @@ Testbench runs are named by their plusarg.
        one delay cell ahead of each lane port buffer, with the lane outputs held 40 ps past the tile's clock. Rows,
        rails and straps are cut for 1.08 um above and below each tile, so that the wires reach the tiles' edge pins.
      - Routed top, 0 router violations (see the run table)
+
+   * - S7
+     - moderate
+     - A TAP MBIST start with select 3'b110 is updated at the ``tck`` edge at which the rise of ``rst_n`` reaches the
+       ``tck`` half. ``start_pending`` and the three ``pending_select`` flops leave reset on either side of that edge,
+       so the start can be taken with select 3'b100 and run on SRAM2 alone. The MBIST status holds no select, so the
+       run reads as a pass on the set that was asked for. A start updated while ``rst_n`` is low is dropped, and the
+       status then reads 0 rather than refused. The specification states neither case.
+     - Open. Either the select is loaded one ``tck`` cycle before ``start_pending`` is set, or the interface
+       specification forbids a TAP start update within one ``tck`` period of the ``rst_n`` rise. The specification
+       must also state that a start updated during ``rst_n`` is dropped, and how the tester sees it.
+     - ``+test=resets``, a TAP start updated while ``rst_n`` is low and in the first ``tck`` cycle after it rises, with
+       the status read back; with the rule, a testbench assertion that no TAP start is updated within one ``tck``
+       period of the rise
+   * - S8
+     - minor
+     - The crossing waiver of the ``tck`` half still names a stale status toggle at the release, which the cleared
+       synchronizers now rule out, and does not give the reason that the four synchronizer flops are safe. That reason
+       is that the ``clk`` half holds ``start_ack`` and ``status_req`` at 0 from two or three ``clk`` edges after
+       ``rst_n`` falls to two or three edges after it rises, which needs at least four ``clk`` edges of reset. The
+       minimum of 16 covers it, but the ``rst_n`` row of the reset table does not mention the ``tck`` half, and "both
+       toggles return to 0" leaves open which two of the four. Recovery and removal from ``rst_n`` to the 27 ``tck``
+       flops cannot be met against a running ``tck``, and the specification does not say that they are left untimed,
+       nor why.
+     - Open. The Resets bullet, the ``rst_n`` row and the waiver reason are reworded, and the untimed release is
+       written down with its reason.
+     - sign-off clock-domain crossing check with the new reason; timing reports showing the recovery and removal
+       checks from ``rst_n`` to ``tck`` excluded with a written reason
+   * - S9
+     - minor
+     - ``rst_n`` at its minimum length lasts 10.9 ns, about half a ``tck`` period, so ``tck`` gives at most one edge
+       during it. Unreset synchronizers then stay unknown after the release, the status handshake carries the unknown
+       around its loop for good, and an MBIST status read drives an unknown ``tap_tdo``. The gate-level mbist run found
+       this, so the four-state reset simulation on the RTL either does not pulse ``rst_n`` at its minimum length with
+       ``tck`` slow or stopped, or does not read the TAP afterwards.
+     - Open. The four-state simulation pulses ``rst_n`` at its minimum length with ``tck`` stopped and with one
+       ``tck`` edge, reads the MBIST status through the TAP, and requires ``tap_tdo`` and ``mbist_req_valid`` known.
+     - four-state simulation, seen to fail on the TAP as it was at the RTL freeze
+   * - S10
+     - minor
+     - The ``tck`` half of the MBIST handshakes holds 27 flops cleared asynchronously from ``rst_n``
+       (``start_pending``, ``pending_select``, ``start_req``, ``start_select``, ``status_ack``, ``mbist_status`` and
+       the four synchronizer flops). No ASAP7 scan flop has an asynchronous clear, so they are off the chains, but the
+       Test section names only the TAP flops cleared by ``trst_n`` and the two reset-synchronizer flops. Their faults
+       are tested only by the TAP runs of MBIST, and ``start_req`` and ``start_select`` reach scan flops on ``clk`` as
+       non-scan sources.
+     - Open. The Test section lists these flops, the reason they are off the chains and what tests them.
+     - scan-chain definition (none of the 27 on a chain), ``+test=mbist`` with TAP starts on the final netlist
+   * - S11
+     - moderate
+     - After one completed TAP start, ``start_req`` and ``start_ack`` are both 1. A low pulse of 0.3 ns on ``rst_n``
+       between two ``clk`` edges clears the ``tck`` half, ``start_req`` and ``start_ack_tck`` included, but
+       ``ldr_reset_sync`` misses it. The ``clk`` half stays out of reset, sees ``start_req_seen`` at 0 against
+       ``start_ack`` at 1 and sends an MBIST start that nobody requested, which is the failing case of S6 again. The
+       pin's net runs more than 450 um from the middle of the north edge to the TAP at the west end, and now clears
+       four more flops.
+     - Open. The ``tck`` half is cleared asynchronously from the synchronized core reset instead of the pin. That
+       signal is a flop output, falls only when the ``clk`` half is also reset, and needs no ``tck`` edge. Otherwise
+       the specification requires a pin free of pulses below the minimum length, and the noise on the net is checked.
+     - ``+test=resets``, a pulse shorter than one ``clk`` period after odd and even numbers of TAP starts, with no
+       MBIST start expected
+   * - L3
+     - moderate
+     - Without the top's buffer, each tile's lane port buffer drives the die pin's load (4 fF in the constraints) and
+       the top's M5 wire, in place of one buffer input next to it, and the die pins of ``lane_credit`` and
+       ``lane_down`` reach the tile's input buffers directly. The top's buffer also added its own delay at FF to every
+       lane path, in and out, so the hold margin at the lane pins shrinks by that much. If the tile's constraints still
+       load its lane outputs with a buffer input, the tile's timing model, the size of its port buffers and its power
+       (about 0.4 mW a tile more, for 656 outputs at 5 fF, 0.63 V and 0.45 transitions a cycle at 1.47 GHz) are
+       taken at the wrong load.
+     - Open. The tile's constraints load each lane output with the die pin's load and the top's wire, and the tile's
+       own hold padding covers hold at the die pins at FF, since there is no row left to place a top cell in.
+     - flat timing of the routed top at SS and FF on all 5,376 lane pins; slew and capacitance at the pins in sign-off;
+       tile power with the die load on the lane outputs
+   * - L4
+     - moderate
+     - The lane-port step of detailed placement checks that each lane net joins only its tile pin, but repair_design
+       runs right after it and hold repair runs after the clock tree, and nothing keeps the lane nets as they are. A
+       hold miss at a lane pin at FF (L3) makes the top insert a delay cell on the net, and with no row under the
+       tiles it goes into a channel or above the tile, up to about 55 um from its pin. The routed top is not checked for the straight
+       M5 wire that the floorplan states, and the top's antenna check reaches the gates of the tiles' lane input
+       buffers only through the antenna data of the tile abstract.
+     - Open. The lane nets are marked so that no repair touches them once the buffers are removed, and the routed top
+       is checked: two terms a net, one M5 segment, the die pin and the tile pin at the same x.
+     - floorplan check in CI on the routed top, seen to fail once on a netlist with one lane buffer left; sign-off
+       antenna check with the tile abstract's gate areas
+   * - L5
+     - minor
+     - The specification cites L2 for lane pins driven by the tiles' own buffers with no cells under the tiles, but
+       L2 describes the top's buffers in the three lowest rows and a 1.08 um cut below each tile, which this change
+       removes.
+     - Open. L2 is marked as superseded, and the new scheme gets its own row with the 24.7% drop at the lane buffers
+       as its failing case.
+     - routed top and drop analysis of the new floorplan in the run table
+   * - L6
+     - minor
+     - The average pitch of 0.17 um on the south edge is taken over the tile row with its channels (5,376 pins over
+       914 um). Under a tile the 672 pins lie within 103.896 um, an average of at most 0.155 um, or 3.2 M5 tracks, and
+       that is the pitch the straight M5 wires must hold.
+     - Open. The specification gives the pitch under a tile.
+     - floorplan check in CI, every lane pin on an M5 track and no two on one track
+   * - L7
+     - moderate
+     - The specification gives 1.9% at the tiles' supply pins with one strap a rail, against the top's share of 1.6%,
+       but names no rail and no load (the workload's peak or 1.25 times it) and gives no figure for the new grid. Two
+       straps on M8 and three on M9 are not derived from the drop in each layer, so it is not shown that they meet
+       1.6%. "Every row of the top reaches the straps within its own span" is unclear.
+     - Open. The 1.9% is split by layer, the strap counts are derived from it, and the measured drop of the new grid is
+       recorded for each rail. The drop stays in the pending list until then.
+     - sign-off static IR drop on the top, each rail at most 1.6% at the workload's peak
+   * - L8
+     - moderate
+     - The first layout dropped 24.7% on VDD but 2.06% on VSS (pending list), both worst in the rows under the tiles.
+       Both rails reached those rows only along their M1 and M2 rails from the channels and carried the same current,
+       so the cause given in the specification predicts similar drops on both. Something else held VDD back, for
+       instance a VDD rail piece in a channel that does not reach its straps. The channel rows stay, and so would such
+       a fault.
+     - Open. The difference is explained from the drop maps of both rails, and every row piece in the channels is
+       checked for vias from both rails to the straps.
+     - static IR drop maps of VDD and VSS on the new top, worst instances in the channel rows
+   * - L9
+     - moderate
+     - VSS bumps sit half a pitch off VDD in both directions, so the nearest VDD and VSS bumps are 35.4 um apart. The
+       requirements give M9 bumps at a 50 um pitch, which in the usual reading is the spacing of neighbouring bumps.
+       Each rail would then have a bump every 70.7 um on the diagonal and half the bumps that the drop analysis
+       assumes. The specification reads it as 50 um for each rail without saying so. It also does not say whether the
+       16 um pad is drawn, although a 16 um shape on M9 breaks the 2 um rule that it quotes, and the analysis puts a
+       source on each of the three straps under the pad, which assumes a pad that joins them.
+     - Open. The specification states its reading of the bump pitch with the reason, and that the pad is a model of
+       the drop analysis only. If the pitch is between neighbouring bumps, the drop is analysed again with a 50 um
+       checkerboard.
+     - static IR drop on the top with the grid script's bump list, and once with a 50 um checkerboard
+   * - L10
+     - moderate
+     - The specification gives no current per bump, per M8 or M9 strap, or per M8 to M9 cut array, and no limit to
+       hold them to. Each bump feeds three 1.6 um straps through the cuts under its pad, at the wider cut pitch that the
+       rules need, and electromigration is not checked anywhere.
+     - Open. The peak current per bump is taken from the drop analysis and the current density in the straps and cuts
+       next to it is compared with a stated limit, or the check is written down as not run, with its reason.
+     - drop analysis current per source; electromigration check or a written skip
+   * - L11
+     - minor
+     - The 2 um maximum width of M8 and M9 is given without the rule's source. Straps of one rail now run 1.2 um apart
+       on both layers, with M8 to M9 cut arrays at every crossing of a pair and a group. The floorplan says no straps
+       lie between a tile and the south core edge, but the M9 straps, which run across the core, pass over that strip.
+       Only the rows, the rails and the M5 to M7 straps are kept out.
+     - Open. The rule is cited by the kit document's title and section, the spacing within a group is given, and the
+       floorplan names the layers kept clear under the tiles.
+     - DRC of the routed top, no class of error beyond a stock block's, on M8, M9 and the cuts between them
 
 The review also recomputed these and found them sound: the calendar's retire phases for k = 4 to 8, the round-robin
 reassembly by rank, 940.8 Gb/s at one word a cycle, the resume budget, the 768-bit buffer word, the SRAM read path
