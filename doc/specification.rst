@@ -295,9 +295,9 @@ relay registers between the manager and the tiles and the registered SRAM inputs
 Floorplan
 =========
 
-The outline is about 1000 x 200 um (5:1). The data flows from north to south, so the ports enter along the north edge,
-the tiles sit in a row along the south edge under their own lanes, and the top's spine, SRAMs and control fill the strip
-between.
+The data flows from north to south, so the ports enter along the north edge, the tiles sit in a row along the south
+edge under their own lanes, and the top's spine, SRAMs and control fill the strip between. The architecture gives the
+outline as about 1000 x 200 um (5:1). The die is 1058.4 x 230 um (4.6:1), derived under Outline below.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +355,98 @@ between.
 
 The tile has its data, clock, control and scan pins on its north edge and its lane pins on its south edge, in the same
 order as the die pins above and below it. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+Outline
+-------
+
+The outline was frozen with the RTL. The locked limits hold it as a goal on the die area: at most 8,700 um2 for the
+tile and 248,000 um2 for the top. Every figure below comes from the floorplan scripts and their logs, and the counts in
+the layout were made in the final DEF of the routed top (layout of commit e0c03b0).
+
+The tile's floorplan stage sizes the tile from its own netlist:
+
+* After the scan swap the cells cover 5,113.7 um2, each DFFHQN counted as the SDFH that replaces it. Placement adds
+  about 6% in buffers and sizing, which makes 5,420.5 um2.
+* The core is solved for 66% utilization with its tap cells (about 2,090, or 61 um2), which gives 8,305 um2.
+* The height over the width is 88 / 112 (0.786). This is the aspect of the first cut's tile, whose row of eight, 980 um
+  with its channels, nearly filled the architecture's 1000 um die. The tile flow has kept it since its first
+  version.
+* The core width is rounded up to an even number of sites and the height to an even number of rows, which gives
+  102.816 x 81.0 um. Two rows (0.54 um) on each side make the tile 103.896 x 82.08 um.
+
+The tile is 8,527.8 um2, 172 um2 (2.0%) under its goal. The plan's 112 x 88 um was sized for 38,000 cells, and the
+synthesis gives 22,685 (see Size).
+
+The row and the die width follow from the tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Rule
+     - Value
+   * - Tile pitch
+     - tile width plus a channel of at most 12 um, rounded down to the 0.432 um grid (site and M5 track pitch)
+     - 115.776 um
+   * - Channel
+     - pitch less tile width
+     - 11.88 um
+   * - Row of eight
+     - 7 pitches and one tile
+     - 914.328 um
+   * - West end
+     - AHB slave, TAP, scan pin buffering
+     - 72 um
+   * - East end
+     - none stated
+     - 72 um
+   * - Die width
+     - both ends and the row, rounded up to the grid
+     - 1058.4 um
+   * - Tile row
+     - from x = 72.576 um (the west end and the core margin, rounded up to the grid)
+     - to x = 986.904 um
+
+The west end holds much less than its width. West of tile 0's keep-out there are 2,689 cells (414 um2), and all but two
+of them lie between x = 60 and 70.6 um. They are the 553 registers on ``hclk`` and ``tck`` in their region, their
+logic, the buffers of the west pins (the scan pins among them) and the trees of ``hclk`` and ``tck``. At 66%
+utilization they need about 630 um2, a band about 3 um wide over the core height. The 175 west pins, at 1.1 um pitch,
+need the height of the edge and not its width. The 72 um was set in the first top floorplan, before the top's cells
+were placed, and was frozen with the outline.
+
+The die height is built up from the south edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Height
+     - y at its top
+   * - Core margin and tile lift
+     - 0.54 + 2.0 um
+     - 2.54 um
+   * - Tiles
+     - 82.08 um
+     - 84.62 um
+   * - Band above the tiles (their north pins, gather and scatter), 26 um with the SRAM row's y rounded up to the
+       2.16 um grid
+     - 27.7 um
+     - 112.32 um
+   * - SRAM row
+     - 84 um
+     - 196.32 um
+   * - Strip above the SRAMs, to the core edge
+     - 33.14 um
+     - 229.46 um
+
+The strip above the tiles is 144.84 um tall. The SRAM columns block M1 to M4 over 84 um of it, and the tiles below
+block M1 to M6, so 61 um is left to the horizontal wires beside the SRAMs. At the first cut's 200 um this was 31 um,
+and 2,489 nets needed 2,359 tracks at SRAM2's east edge (design review, L1). The 230 um die doubles that height. No
+height between 200 and 230 um was tried.
+
+The die is 1058.4 x 230 um, 243,432 um2, which is 4,568 um2 (1.8%) under the goal of 248,000 um2.
 
 Power grid and IR drop
 ======================
