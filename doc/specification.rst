@@ -399,7 +399,7 @@ The row and the die width follow from the tile:
      - AHB slave, TAP, scan pin buffering
      - 72 um
    * - East end
-     - none stated
+     - nothing (see East end)
      - 72 um
    * - Die width
      - both ends and the row, rounded up to the grid
@@ -447,6 +447,26 @@ and 2,489 nets needed 2,359 tracks at SRAM2's east edge (design review, L1). The
 height between 200 and 230 um was tried.
 
 The die is 1058.4 x 230 um, 243,432 um2, which is 4,568 um2 (1.8%) under the goal of 248,000 um2.
+
+East end
+--------
+
+The east end has no use in the layout. East of tile 7's keep-out (x > 988.904 um) the routed top holds 2,283 tap
+cells and filler and no other cell. No signal wire enters it and the east edge has no pins. The placed top of the
+current floorplan is the same. Only the M8 and M9 straps cross it, and one VDD and one VSS strap group with their
+bumps lie in it (about x = 1038 and 1013 um).
+
+It does not centre the clock either. The flow places ``clk`` at the middle of the tile row (x = 529.74 um), between
+the pins of ports 3 and 4, whatever the ends. The root buffer stands under the pin and the first branch point at
+x = 529.9 um above the row, so the tree is balanced about the row. Equal ends only put that point within 0.54 um of
+the middle of the die's north edge as well.
+
+Nor is it needed for the aspect. Trimmed to tile 7's keep-out and the core margin, the die would be 989.712 x 230 um,
+227,634 um2, which saves 15,798 um2 (6.5%). Its width would come nearer the architecture's 1000 um, and its aspect
+would fall from 4.6:1 to 4.3:1. The aspect left 5:1 when the die grew to 230 um for L1, not through the ends.
+
+The east end is therefore unused area. What its bumps give to the drop at tile 7 has not been measured. The outline
+stays as frozen, and a smaller one would be a change of the floorplan, reviewed like L1.
 
 Power grid and IR drop
 ======================
