@@ -340,15 +340,15 @@ outline as about 1000 x 200 um (5:1). The die is 1058.4 x 230 um (4.6:1), derive
      - Average pitch
    * - North
      - ``rx_*`` in port order west to east (642 per port), ``clk`` and ``rst_n`` between port 3 and port 4
-     - 0.19 um (4 M5 tracks)
+     - 0.16 um (three or four M5 tracks)
    * - South
      - ``lane_*`` in lane order west to east, each exactly under the tile pin that it joins (672 per tile) and joined
        to it by a straight M5 wire. The tile's own port buffer drives or receives the pin, so the top places no cell
        under the tiles (design review, L2)
-     - 0.17 um
+     - 0.15 um
    * - West
      - ``ahb_*``, ``hclk``, ``hresetn``, TAP, ``test_mode``, ``scan_*`` (175 pins)
-     - 1.1 um
+     - 1.25 um
    * - East
      - none
      -
@@ -411,7 +411,7 @@ The row and the die width follow from the tile:
 The west end holds much less than its width. West of tile 0's keep-out there are 2,689 cells (414 um2), and all but two
 of them lie between x = 60 and 70.6 um. They are the 553 registers on ``hclk`` and ``tck`` in their region, their
 logic, the buffers of the west pins (the scan pins among them) and the trees of ``hclk`` and ``tck``. At 66%
-utilization they need about 630 um2, a band about 3 um wide over the core height. The 175 west pins, at 1.1 um pitch,
+utilization they need about 630 um2, a band about 3 um wide over the core height. The 175 west pins, at 1.25 um pitch,
 need the height of the edge and not its width. The 72 um was set in the first top floorplan, before the top's cells
 were placed, and was frozen with the outline.
 
