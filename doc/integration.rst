@@ -1,12 +1,260 @@
+=================
 Integration notes
 =================
 
-Criccieth-LDR is delivered as one hardened block, ``ldr_top``, that holds its eight ``ldr_tile`` instances and the three
-drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. These notes list what the chip
-team needs beyond the ports and registers, which are specified in the interface document.
+Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
+drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
+the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
+block is not yet signed off (see Open items).
+
+Figures that must come from the release run are collected under Figures, with the run that they come from. Until the
+release run they are those of the latest recorded run.
+
+Outline and pins
+================
+
+The block is 1058.4 x 230 um, with its origin at the lower left. The tiles stand in a row along the south edge, each
+under its port's pins, and the strip above them holds the ingress, the drain buffer and the control. The outline is
+derived in the specification (Floorplan, Outline). The east end of the strip (x above 988.9 um) holds no logic, only
+taps, filler and the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 42 42
+
+   * - Edge
+     - Layer
+     - Pins
+     - Place
+   * - North
+     - M5
+     - ``rx_valid[p]``, ``rx_ready[p]``, ``rx_data[640p+639:640p]``
+     - over tile p, from x = 73.6 + 115.776p um to 175.5 + 115.776p um, ports in order west to east
+   * - North
+     - M5
+     - ``clk``, ``rst_n``
+     - x = 529.74 and 531.756 um, between ports 3 and 4
+   * - South
+     - M5
+     - ``lane_valid``, ``lane_active``, ``lane_data``, ``lane_credit``, ``lane_down`` of lanes 8p to 8p+7
+     - under tile p, lanes in order west to east, 672 pins a tile, each under the tile pin that it joins
+   * - West
+     - M4
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``tck``, ``trst_n``, ``tap_*``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (175 pins)
+     - from y = 225 um down to 5 um, 1.25 um apart, in the order of the interface document's port table, bit 0 first
+   * - East
+     -
+     - none
+     -
+
+Signals use M1 to M7. M8 and M9 carry the supply straps, and the abstract obstructs M1 to M9 over the whole block.
+
+Clocks
+======
+
+``clk`` (0.680 ns) drives a balanced tree from its pin to the top's registers and to each tile's clock pin, and each
+tile's own tree drives its flops. The insertion delay from the pin to any flop is at most 645 ps at SS with the 5%
+late derate, of which at most 380 ps lies inside a tile. The plan is 600 ps nominal (630 ps derated), with the top's
+registers balanced to the tiles' flops, so the ingress registers behind ``rx_*`` and the lane registers behind
+``lane_*`` are clocked at about the same time.
+
+The MAC and SerDes neighbours see the block through its port budgets, which are counted from the mean clock arrival at
+the block's port registers. A MAC register that launches ``rx_data`` and an adapter register that captures
+``lane_data`` must therefore be clocked at that arrival, which is the chip's own delay to the ``clk`` pin plus the
+block's insertion delay. A neighbour clocked earlier or later moves its share of the cycle by the difference. The
+timing views give the block's insertion delay at each corner as the min and max clock-tree-path arcs of ``clk``. With
+the neighbours balanced to it, both sides close within their budgets without a retiming stage.
+
+``hclk`` (2.0 ns) and ``tck`` (20 ns) enter at the west edge and have small trees of their own at the west end. The
+three clocks are asynchronous to each other, and the block synchronizes every crossing between them.
+
+Port timing
+===========
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and an uncertainty of 20 ps for setup and
+8 ps for hold. External delays are counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 16 32
+
+   * - Ports
+     - Clock
+     - External, max
+     - Left inside after the uncertainty
+   * - ``rx_valid``, ``rx_data`` in, ``rx_ready`` out
+     - ``clk``
+     - 300 ps
+     - 360 ps
+   * - ``lane_credit``, ``lane_down`` in, ``lane_valid``, ``lane_active``, ``lane_data`` out
+     - ``clk``
+     - 270 ps
+     - 390 ps
+   * - ``hresetn``, ``ahb_*`` in and out
+     - ``hclk``
+     - 1.0 ns
+     - 0.98 ns
+   * - ``tap_tms``, ``tap_tdi`` in
+     - ``tck``, rising
+     - 10 ns
+     - about 10 ns
+   * - ``tap_tdo`` out
+     - ``tck``, falling
+     - 10 ns
+     - about 10 ns
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+     - ``clk``, shift at 10 ns
+     - 100 ps
+     - about 9.9 ns
+
+The minimum external delay is 0 on every port. The block's outputs change no earlier than its mean clock arrival, and
+its inputs may change at that arrival, so a neighbour covers its own hold time with its own delay. Every input is
+timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded with 4 fF. A weaker driver or a heavier load
+takes its cost from the budgets above.
+
+``tap_tdo`` is launched on the falling edge of ``tck``, as IEEE 1149.1 requires, and its output delay is counted
+against that edge. ``test_mode`` is static for a whole test session and is not timed for setup. ``rst_n`` and
+``trst_n`` are asynchronous at their pins. ``rst_n`` reaches its synchronizers within two ``clk`` periods, and
+``tap_tms`` must be high while ``trst_n`` rises.
+
+Supply
+======
+
+The block's supply pins are its M9 straps, and the chip feeds them from bumps. Each rail runs on M9 as a group of
+1.6 um straps every 50 um, with the VSS groups 25 um from the VDD groups, and on M8 as 1.6 um straps every 20 um. In
+the specification's grid each M9 group has three straps and each M8 strap is a pair (see Open items).
+
+A bump with a 16 um pad sits on each M9 group every 50 um along it. VDD bumps are at y = 25, 75, 125 and 175 um, and
+VSS bumps half a pitch off in both directions, at y = 50, 100, 150 and 200 um. The VDD groups stand at about
+x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writes each bump's position to
+``bumps.tsv`` in the level's build folder.
+
+The static drop is limited to 3% of the 0.7 V supply per rail at 1.25 times peak load, which is 2.4% at peak load.
+The drops of the two levels add, because the tiles draw their current through the top's grid. The 2.4% is shared as
+0.8% in each tile and 1.6% in the top, counted from the bumps. The bumps are taken as ideal sources, so the drop in
+the package and the bumps is the chip's own and is not part of these shares.
+
+Peak load is all eight ports at line rate (0.904 words a cycle) with random data, while one port remaps through the
+drain buffer. The power at that load is an estimate, for three reasons:
+
+* The SRAMs have no power data. Each active SRAM is counted at 5 mW, and the drop rests on that figure too.
+* The switching activity comes from a simulation without cell delays, so glitch power is left out.
+* Each tile is counted at the power of a tile that is not remapping.
+
+The latest figures for power and drop are under Figures.
+
+Resets
+======
+
+Each domain has its own active-low reset. The clock of a domain must run during its reset, and each reset can be
+asserted and released alone, at any time and in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 18 36
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clocks running
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles (10.9 ns)
+     - ``clk`` and ``hclk``
+     - Clears the core and every word held in it. ``rx_ready``, ``lane_valid`` and ``lane_active`` stay low until each
+       port's first commit. ``PORT_LANES`` returns to 0xFF.
+   * - ``hresetn``
+     - ``hclk``
+     - 4 ``hclk`` cycles (8 ns)
+     - ``hclk`` and ``clk``
+     - Clears the register port. Traffic, remaps, MBIST and the TAP go on.
+   * - ``trst_n``
+     - ``tck``
+     - 1 ``tck`` period (20 ns)
+     - none
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and clears SCANCFG. A running MBIST test goes on.
+
+``rst_n`` is synchronized on both edges inside, so the core runs for two or three ``clk`` cycles after the pin falls.
+``hresetn`` acts directly on ``hclk`` and must be released on ``hclk``. The minimum lengths are derived in the
+specification (Resets), and the testbench applies every reset at its minimum length, alone and together.
+
+A power-up sequence that meets these rules:
+
+#. Hold ``rst_n``, ``hresetn`` and ``trst_n`` low, with ``tap_tms`` high, while ``clk`` and ``hclk`` run for at least
+   16 ``clk`` cycles and 4 ``hclk`` cycles, and for at least 20 ns.
+#. Release the three resets, in any order.
+#. Before writing ``PORT_LANES``, ``PARITY_INJECT`` or ``MBIST_CTRL``, wait until ``STATUS`` bit 0 reads 0. Until the
+   register port has seen the core leave reset, these writes end with ERROR.
+#. Each port accepts words once its first commit has been made, which sets its bit in ``IRQ_STATUS`` bits 15:8.
+
+After a core reset the SerDes adapters must drop, or finish crediting, the slices that they still hold from before it
+before ``lane_active`` rises again.
+
+Test
+====
+
+Every flop on ``clk`` and ``hclk`` is a scan flop, in 36 chains. Chain 4p+i runs from ``scan_in[4p+i]`` to
+``scan_out[4p+i]`` through tile p, and chains 32 to 35 run through the top. The chain definition files list each
+chain's flops in shift order. The TAP's flops and the two reset-synchronizer flops are not on the chains. Scan shift
+and capture are entered from the pins, and the TAP only holds the SRAM bypass for capture. MBIST runs in functional
+mode and is started and read through the TAP or the register port.
+
+Scan shift
+----------
+
+#. Set ``test_mode`` to 1 and ``scan_en`` to 1, with ``rst_n`` high. In test mode the core reset comes straight from
+   the pin.
+#. Drive ``clk`` and ``hclk`` from one shift clock of at most 100 MHz. The chains pass between the two domains through
+   lockup latches, which only works with both clocks in phase.
+#. Change ``scan_in`` after the falling edge. ``scan_out`` changes after the falling edge too, when the lockup latch at
+   the end of the chain opens, and is strobed before the next rising edge.
+#. A load takes as many cycles as the longest chain. The SDFH flops have only an inverting output, so a chain of odd
+   length returns its data inverted.
+
+Capture
+-------
+
+#. With the clocks stopped, set ``scan_en`` to 0 and keep ``test_mode`` at 1.
+#. Give the launch and capture pulses at speed: ``clk`` at 0.680 ns and ``hclk`` at 2.0 ns. The crossings between the
+   two clocks are only bounded in this mode, not timed, so a pattern must pulse one clock at a time or leave the
+   crossing flops unobserved.
+#. Set ``scan_en`` back to 1, with the clocks stopped, and unload.
+
+To test the logic behind the SRAMs, set SCANCFG bit 0 through the TAP before the first load. Each SRAM read register
+then captures the SRAM's registered write data instead of the macro's output. With ``trst_n`` high, shift 1001 into
+the instruction register, shift 8 bits with bit 0 set into the data register, and pass Update-DR. Keep ``trst_n`` high
+after that. ``tck`` may then stop, and SCANCFG holds through shift and capture because the TAP's flops are off the
+chains. The SRAMs themselves are tested by MBIST.
+
+Memory BIST
+-----------
+
+MBIST runs March C- on the selected SRAMs at 1.47 GHz, about 2,560 ``clk`` cycles (1.74 us). It runs in functional
+mode (``test_mode`` and ``scan_en`` at 0) with the core out of reset. A start is taken only while no port holds or asks
+for the drain buffer and the buffer is empty, which is the case after a core reset when no lane goes down.
+
+Through the TAP:
+
+#. Shift 1000 (MBIST) into the instruction register.
+#. Shift 32 bits into the data register, with bit 0 set and bits 3:1 selecting the SRAMs (bit i for SRAM i, 0 for all
+   three), and pass Update-DR. The start crosses to ``clk`` and is taken or refused there.
+#. Read the status by Capture-DR and Shift-DR with bit 0 clear, so that Update-DR starts nothing. Bit 4 is busy,
+   bit 5 done, bit 6 fail, bits 8:7 the first failing SRAM, bits 16:9 the first failing address and bit 17 a refused
+   start.
+
+Through the register port, a write to ``MBIST_CTRL`` (0x020) with bit 0 set and bits 3:1 as above starts a run. The
+write ends with ERROR if the start is refused or the core is in reset. ``MBIST_STATUS`` (0x024) shows busy, done and
+fail in bits 2:0, the first failing SRAM in bits 5:4, the first failing address in bits 15:8, a refused start in
+bit 16, and in bit 17 whether the last run was started from the TAP. Done and fail also set ``IRQ_STATUS`` bits 17
+and 18, which drive ``ahb_irq`` when enabled. A run started from either side can be read from both.
+
+A start is refused while a run is busy or the buffer is in use, and when a remap asks for the buffer in the same
+cycle. A TAP start given while ``rst_n`` is low is dropped without a flag.
 
 Views
------
+=====
 
 ``make handoff`` collects the views of the routed block in ``build/handoff``:
 
@@ -17,55 +265,90 @@ Views
    * - File
      - Contents
    * - ``ldr_top.gds``
-     - Layout, with the tile layouts merged in. The fakeram SRAMs have no layout and stay black boxes to be replaced
-       by the chip's memories.
+     - Layout, with the tile layouts merged in. The SRAMs have no layout and stay black boxes, to be replaced by the
+       chip's memories.
    * - ``ldr_top.lef``
-     - Abstract of the routed block, with its signal pins on the edges given in the interface document.
+     - Abstract of the routed block, with the pins above and its M9 supply straps.
    * - ``ldr_top_SS.lib``, ``_TT``, ``_FF``
      - Timing views, each written in a session with one corner and without input drivers.
    * - ``ldr_top.v``, ``ldr_tile.v``
-     - Routed netlists. The tile netlist is instantiated eight times by the top netlist.
+     - Routed netlists. The top netlist instantiates the tile netlist eight times.
    * - ``ldr_top.spef``, ``ldr_tile.spef``
-     - Parasitics of the routed layouts; the tile's applies to each instance.
+     - Parasitics of the routed layouts. The tile's applies to each instance.
    * - ``sdc/``
      - Constraints by mode (func, shift, capture, mbist) and their common file.
    * - ``ldr_top_scan_chains.tsv``, ``ldr_tile_scan_chains.tsv``
-     - Scan-chain definition in placement order, as the stitch wrote it.
+     - Scan-chain definition in shift order, as the stitch wrote it.
    * - ``doc/``
-     - The interface document (ports, register map, TAP) and these notes.
+     - The interface document and these notes.
 
-Figures that rest on the SRAM's typical-only model (read path, SRAM power) are estimates.
+Figures
+=======
 
-Clocks and resets
------------------
+These figures come from the latest recorded runs, as the run table names them, and are to be replaced by the release
+run's. The top's figures are those of the layout of commit e0c03b0. The top's floorplan and grid have changed since
+(no cells under the tiles, and the M8 and M9 strap groups above), and the next layout will change them.
 
-* ``clk`` (0.680 ns) enters at the middle of the north edge. The insertion delay from the pin to any flop is at most
-  645 ps at SS with the 5% late derate, so the MAC and SerDes neighbours can close their port paths against the
-  block's mean clock arrival without retiming.
-* ``hclk`` (2.0 ns) and ``tck`` (20 ns) enter at the west edge and are asynchronous to ``clk``.
-* ``rst_n`` may be asserted and released asynchronously; both edges are synchronized inside. It must stay low for at
-  least 16 ``clk`` cycles with ``clk`` and ``hclk`` running. ``hresetn`` is synchronous to ``hclk`` and must stay low
-  for at least 4 cycles. ``trst_n`` is asynchronous and must stay low for at least one ``tck`` period.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
 
-Port timing
------------
+   * - Figure
+     - Latest recorded
+     - Run
+   * - Setup and hold of the top, every mode and corner
+     - +11.4 ps (SS), +9.7 ps (FF)
+     - top sign-off, third full run, layout of commit e0c03b0 (repository at commit 14c0f8c)
+   * - Setup and hold of the tile, every mode and corner
+     - +33.1 ps, +8.9 ps
+     - tile sign-off at commit 7140b88 (layout unchanged since commit bc22299)
+   * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
+     - 550.7 ps
+     - own insertion check, routed top
+   * - Insertion delay inside a tile (SS, derated, cap 380 ps)
+     - 238.9 ps
+     - own insertion check, routed tile
+   * - Static drop in the tile (share 0.8%)
+     - 0.74%
+     - tile sign-off
+   * - Static drop in the top (share 1.6%)
+     - VDD 24.7% (173 mV), VSS 2.06% (14.4 mV), open
+     - top sign-off's ir check alone, on the layout of commit e0c03b0, with sources from the whole bump list
+   * - Power at peak load (estimate)
+     - 277 mW, of which 176.4 mW in the eight tiles and 15 mW counted for the SRAMs
+     - total of the drop analysis in the top's third full run, tile power from the tile sign-off (22.05 mW a tile)
+   * - Chain lengths
+     - 2,495 and 2,496 in each tile, 4,623 in the top
+     - own floorplan check, routed
+   * - Scan shift through every chain
+     - 36 of 36 chains
+     - own scan-shift check, routed netlists
+   * - MBIST of the three SRAMs
+     - passes
+     - testbench mbist run in the sign-off's gate-level simulation of the routed top
 
-Budgets are counted from the mean clock arrival at the block's port registers: 300 ps on ``rx_*``, 270 ps on
-``lane_*``, 1.0 ns on ``ahb_*`` and ``hresetn`` against ``hclk``, 10 ns on ``tap_*`` against ``tck`` (``tap_tdo``
-against the falling edge). The scan pins are timed at the 10 ns shift period only.
+At 100 MHz a load of 4,623 shift cycles, the top's chain length, takes 46.2 us.
 
-Power
------
+Open items
+==========
 
-The block's grid ends in M8 and M9 straps. The drop analysis assumes a VDD and a VSS bump every 50 um along each M9
-strap, fed over a 16 um pad. The block takes 1.6% of the static drop budget and each tile 0.8%, so the chip must keep
-its own share within the remainder of 3% at 1.25 times peak load.
-
-Test
-----
-
-* 36 scan chains: ``scan_in[4p+i]`` to ``scan_out[4p+i]`` run through tile p, chains 32 to 35 through the top. SDFH
-  flops have only an inverting output, so data leaves a chain of odd length inverted.
-* ``test_mode`` must be 1 in shift and capture and 0 in functional use. ``scan_en`` is 1 during shift.
-* Memory BIST (March C-) is started and read through the TAP (instruction MBIST) or the register port. The TAP's
-  SCANCFG register selects the SRAM bypass used in capture.
+* The top is not signed off. Its static drop missed on the recorded layout, in the rows of lane port buffers under the
+  tiles. The floorplan now places no cells there and gives each rail groups of M8 and M9 straps, which needs a new
+  layout and a full sign-off run.
+* In the placed top of the current floorplan the grid holds two straps in each M9 group and one M8 strap every 20 um
+  for each rail, where the specification's grid has three and two. The grid is to be checked before the next full
+  run.
+* The top's chains have hops over 15 um between its groups of flops (worst 69.9 um, 28 hops). Shift passes at
+  100 MHz on the routed netlist, but the hop target is not met.
+* The equivalence proof of the top's routed netlist has not been run again since the ECO on its port paths.
+* The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
+  path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
+* The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a
+  new layout.
+* No ATPG patterns are delivered. The testability study gives random-pattern coverage as an estimate.
+* ``scan_en`` and ``test_mode`` are not timed for setup in any mode, so no settling time after a change is stated.
+  The procedures above change them only while the clocks are stopped.
+* The common constraint file takes the mean clock arrivals from a procedure of the sign-off command
+  (``at_mean_arrival``). A chip timing run without that procedure needs the arrivals written in its place.
+* The bump list is not among the hand-off views. The M9 straps in the abstract and the pattern under Supply give the
+  positions.
