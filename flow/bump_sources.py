@@ -1,9 +1,9 @@
 import sys
 
 # Prints the [power] sources of the sign-off configuration from the grid stage's
-# bump list. A bump's pad covers 16 um of its M9 strap, so each bump feeds the
-# strap at five points across the pad. A pad that would reach past the strap's
-# end does not fit on the die and is left out.
+# bump list. A bump's pad covers 16 um of each M9 strap under it, so each bump
+# feeds each of those straps at five points across the pad. A pad that would
+# reach past the strap's end does not fit on the die and is left out.
 pad_reach = 8.0
 points = {}
 with open(sys.argv[1]) as bumps:

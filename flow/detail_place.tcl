@@ -6,7 +6,10 @@ set_routing_layers -signal $signal_layers
 # repair_design also builds the buffer tree of scan_en, which reaches every scan
 # flop and clock gate.
 buffer_ports
-if {$level eq "ldr_top"} { source [file join [file dirname [info script]] top_lane_ports.tcl] }
+if {$level eq "ldr_top"} {
+    source [file join [file dirname [info script]] top_lane_ports.tcl]
+    source [file join [file dirname [info script]] top_ready_gates.tcl]
+}
 if {$level eq "ldr_tile"} { source [file join [file dirname [info script]] tile_lane_delays.tcl] }
 estimate_parasitics -placement
 repair_design

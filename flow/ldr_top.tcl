@@ -44,8 +44,10 @@ set grid_pin_layer M9
 set strap_m5 {0.12 0.072 5.4 0.300}     ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.256 10.8 1.0}
-set straps_m8 {{1.6 8.4 20.0 2.0} {1.6 8.4 20.0 4.8}}
-set straps_m9 {{1.6 23.4 50.0 9.7} {1.6 23.4 50.0 12.5} {1.6 23.4 50.0 15.3}}   ;# VDD and VSS groups 25 um apart, each rail every 50 um
+# Straps of one rail stand 3 um apart: the grid generator drops a strap that
+# comes within 2 um of another on its layer.
+set straps_m8 {{1.6 8.4 20.0 2.0} {1.6 8.4 20.0 6.6}}
+set straps_m9 {{1.6 23.4 50.0 9.7} {1.6 23.4 50.0 14.3} {1.6 23.4 50.0 18.9}}   ;# rail groups 25 um apart, each rail every 50 um
 set bump_pitch 50.0
 
 # SCAN

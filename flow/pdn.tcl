@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 if {$level eq "ldr_top"} {
     # Each rail runs as a group of parallel straps on M8 and M9, since the rules
-    # allow 2 um at most and one strap of each left the tiles 1.9% down.
+    # allow 2 um at most and one strap of each left the tiles' supply pins 1.9%
+    # down.
     foreach {layer straps} [list M8 $straps_m8 M9 $straps_m9] {
         foreach strap $straps {
             lassign $strap width spacing pitch offset
