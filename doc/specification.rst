@@ -473,7 +473,8 @@ Power grid and IR drop
 
 The tile grid has M1 and M2 rails with straps up to M7, and its M7 straps are its supply pins. The top adds M8 and M9,
 with bumps on M9 every 50 um for each rail, which the drop analysis takes as sources. Each rail runs on M8 as a pair of
-1.6 um straps every 20 um and on M9 as a group of three 1.6 um straps every 50 um, under a 16 um bump pad. The rules
+1.6 um straps every 20 um and on M9 as a group of three 1.6 um straps every 50 um, under a 16 um bump pad. The straps
+of a group stand 3 um apart, because the grid generator drops a strap within 2 um of another on its layer. The rules
 allow M8 and M9 straps 2 um wide at most, and with one strap a rail the top's grid alone dropped 1.9% at the tiles'
 supply pins.
 

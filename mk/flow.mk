@@ -126,12 +126,17 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call check_final_rules,$(level))))
 
 floorplan-check: $(addsuffix -check,$(FLOW_LEVELS))
 
-# The check must fail on a tile with misplaced pins.
-floorplan-check-bad: $(BUILD)/ldr_tile/6_detail_place.odb
+# The check must fail on a tile with misplaced pins, and on a routed top with a
+# buffer on a lane output.
+floorplan-check-bad: $(BUILD)/ldr_tile/6_detail_place.odb $(BUILD)/ldr_top/10_finish.odb
 	@if CHECK_EDIT=tests/cases/floorplan_misplaced_pins.tcl LEVEL=ldr_tile BUILD_DIR=$(BUILD)/ldr_tile THREADS=1 \
 		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/ldr_tile/check_floorplan_bad.log 2>&1; then \
 		echo "floorplan check passed a misplaced tile"; exit 1; fi
 	@grep -E '^MISS|^FLOORPLAN' $(BUILD)/ldr_tile/check_floorplan_bad.log
+	@if CHECK_EDIT=tests/cases/floorplan_lane_buffer.tcl CHECK_STAGE=10_finish LEVEL=ldr_top BUILD_DIR=$(BUILD)/ldr_top THREADS=1 \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/ldr_top/check_floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed a buffered lane output"; exit 1; fi
+	@grep -E '^MISS lane|rror' $(BUILD)/ldr_top/check_floorplan_bad.log || { echo "floorplan check did not name the buffered lane output"; exit 1; }
 
 .PHONY: floorplan-check floorplan-check-bad
 

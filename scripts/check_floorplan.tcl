@@ -148,6 +148,25 @@ if {$level eq "ldr_tile"} {
     }
     expect port_and_lane_pins_in_order $ordered $ordered
     expect port_and_lane_pins_over_their_tile $over_tile $over_tile
+
+    # Lane outputs leave through the tiles' own port buffers, so each such net joins
+    # its pin to one tile pin and nothing else. Lane inputs may carry hold buffers,
+    # which can only stand in the channels.
+    set lane_outputs 0
+    set lane_outputs_with_cells 0
+    set lane_inputs_with_cells 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^lane_(data|valid|active|credit|down)\[} [$bterm getName]]} continue
+        set masters [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr lane_outputs
+            if {$masters ne "ldr_tile"} { incr lane_outputs_with_cells }
+        } elseif {$masters ne "ldr_tile"} {
+            incr lane_inputs_with_cells
+        }
+    }
+    expect lane_outputs_with_cells $lane_outputs_with_cells [expr {$lane_outputs == 5248 && $lane_outputs_with_cells == 0}]
+    figure lane_inputs_with_hold_buffers $lane_inputs_with_cells
     set west 1
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
