@@ -5,6 +5,7 @@ CHECK_CPUS ?= 8-9
 CHECK_PIN = taskset -c $(CHECK_CPUS)
 CHECK_TARGETS := fourstate scan-shift-ldr_tile scan-shift-ldr_top slvt insertion flat-timing
 CHECK_TARGETS += fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
+CHECK_TARGETS += fourstate-gates-ldr_tile fourstate-gates-ldr_top fourstate-gates-fault
 
 # The router runs as the flow runs it, on the checks' own threads and cores.
 $(CHECK_TARGETS): FLOW_THREADS := $(CHECK_THREADS)
@@ -13,7 +14,7 @@ CHECK_PNR = $(PNR_RUN)
 
 .PHONY: checks fourstate fourstate-fault scan-shift-fault
 
-checks: fourstate scan-shift slvt insertion flat-timing
+checks: fourstate fourstate-gates scan-shift slvt insertion flat-timing
 
 # FOUR-STATE RESET
 fourstate:
@@ -24,6 +25,37 @@ fourstate-fault:
 	@sed -f tests/cases/fourstate_drained_unreset.sed rtl/ldr_tile_ctrl.sv > $(CHECKS)/faults/fourstate/ldr_tile_ctrl.sv
 	@SIM_COMMAND="$(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_fourstate)" tclsh scripts/fourstate.tcl $(CHECKS)/faults/fourstate \
 		$(CHECKS)/faults/fourstate/ldr_tile_ctrl.sv
+
+# FOUR-STATE RESET ON THE ROUTED NETLISTS
+# The top runs with its tiles as the routed tile netlist.
+GATES_TILE ?= $(BUILD)/ldr_tile/final.v
+GATES_TOP ?= $(BUILD)/ldr_top/final.v
+GATES_SIM = $(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_fourstate_gates)
+
+fourstate-gates: fourstate-gates-ldr_tile fourstate-gates-ldr_top
+
+fourstate-gates-ldr_tile:
+	@SIM_COMMAND="$(GATES_SIM)" TILE_NETLIST=$(GATES_TILE) \
+		tclsh scripts/fourstate_gates.tcl ldr_tile $(CHECKS)/fourstate_gates/ldr_tile
+
+fourstate-gates-ldr_top:
+	@SIM_COMMAND="$(GATES_SIM)" TILE_NETLIST=$(GATES_TILE) TOP_NETLIST=$(GATES_TOP) \
+		tclsh scripts/fourstate_gates.tcl ldr_top $(CHECKS)/fourstate_gates/ldr_top
+
+# The routed top with the flops of the TAP's status request synchronizer swapped for flops
+# without a clear, as they were before the synchronizer got its reset.
+GATES_FAULT := $(CHECKS)/faults/fourstate_gates
+
+fourstate-gates-fault:
+	@mkdir -p $(GATES_FAULT)
+	@test -r $(GATES_TOP) || { echo "missing netlist $(GATES_TOP)"; echo FAIL; exit 1; }
+	@sed -f tests/cases/fourstate_gates_status_sync_unreset.sed $(GATES_TOP) > $(GATES_FAULT)/ldr_top_fault.v
+	@if cmp -s $(GATES_TOP) $(GATES_FAULT)/ldr_top_fault.v; then echo "fourstate-gates-fault: no flop was swapped"; echo FAIL; exit 1; fi
+	@swapped=$$(grep -c '^ *DFFHQNx1_ASAP7_75t_[A-Z]* \\u_tap\.u_status_req_sync\.' $(GATES_FAULT)/ldr_top_fault.v); \
+		if [ "$$swapped" != 2 ]; then echo "fourstate-gates-fault: $$swapped synchronizer flops without clear, expected 2"; echo FAIL; exit 1; fi
+	@SIM_COMMAND="$(GATES_SIM)" TILE_NETLIST=$(GATES_TILE) TOP_NETLIST=$(GATES_FAULT)/ldr_top_fault.v \
+		tclsh scripts/fourstate_gates.tcl ldr_top $(GATES_FAULT)
+.PHONY: fourstate-gates fourstate-gates-ldr_tile fourstate-gates-ldr_top fourstate-gates-fault
 
 # SCAN SHIFT ON THE STITCHED NETLISTS
 CHECK_LEVELS := ldr_tile ldr_top
@@ -99,12 +131,13 @@ equiv-fault:
 # BAD INPUTS
 # Each check must fail on its own bad input, for the reason given, or this target fails.
 FAULT_REASON_fourstate-fault := unknown control outputs after reset
+FAULT_REASON_fourstate-gates-fault := ^FIGURE fourstate_gates_unknown_ldr_top [1-9]
 FAULT_REASON_scan-shift-fault := ^FIGURE scan_chains_failing [1-9]
 FAULT_REASON_slvt-fault := ^FIGURE slvt_pct_ldr_tile 100.00
 FAULT_REASON_insertion-fault := has no clock tree
 FAULT_REASON_flat-timing-fault := ^FIGURE flat_(setup|hold)_(SS|FF)_ps -
 FAULT_REASON_equiv-fault := ^EQUIV ldr_tile: not equivalent
-CHECK_FAULTS := fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
+CHECK_FAULTS := fourstate-fault fourstate-gates-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
 
 check-faults:
 	@mkdir -p $(CHECKS)
