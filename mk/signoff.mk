@@ -3,6 +3,8 @@
 # and the project's own checks.
 
 SIGNOFF_CORES ?= 4
+# --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-layouts signoff-tile signoff-top
 
@@ -11,10 +13,10 @@ signoff-layouts:
 	$(MAKE) ldr_top-gds
 
 signoff-tile:
-	$(SIGNOFF) run signoff/ldr_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ldr_tile
+	$(SIGNOFF) run signoff/ldr_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ldr_tile
 
 signoff-top:
-	$(SIGNOFF) run signoff/ldr_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ldr_top
+	$(SIGNOFF) run signoff/ldr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ldr_top
 
 # Every step runs, so that one run lists every miss; the target fails if any did.
 signoff: signoff-layouts

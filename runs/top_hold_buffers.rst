@@ -36,7 +36,7 @@ to the pins it feeds (scripts/hold_buffers.tcl, run in a router session on each 
    * - total
      - 29,105
      - 28,553
-     - 2,399.2
+     - 2,399.3
 
 About half of them stand on the rx inputs. The port budgets are counted from the clock arrival of one reference
 register near the mean (sign-off's rule). At the fast corner an input path such as ``rx_data[2020]`` into
