@@ -383,74 +383,87 @@ Register map
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 12 14 44
+   :widths: 13 15 8 18 24 22
 
    * - Offset
      - Name
      - Access
      - Reset
      - Write response
+     - Side effects
    * - 0x000
      - ``ID``
      - RO
      - 0x4C445231
      - OKAY
+     - none
    * - 0x004
      - ``STATUS``
      - RO
-     - 0x00000000
+     - 0x00000000, bit 0 is 1 in core reset
      - OKAY
+     - none
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
      - 0x00000000
      - OKAY
+     - a 1 clears its bit, unless an event of that bit arrives in the same cycle
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
      - 0x00000000
      - OKAY
+     - none beyond ``ahb_irq``
    * - 0x010
      - ``PARITY_INJECT``
      - WO
      - reads 0
      - core when bit 8 is 1; ERROR only in core reset
+     - bit 8 at 1 arms one parity injection (see Parity injection)
    * - 0x014
      - ``PARITY_COUNT``
      - RO
      - 0x00000000
      - OKAY
+     - none
    * - 0x020
      - ``MBIST_CTRL``
      - WO
      - reads 0
      - core when bit 0 is 1; ERROR when refused or in core reset
+     - bit 0 at 1 asks for an MBIST run (see MBIST start)
    * - 0x024
      - ``MBIST_STATUS``
      - RO
      - 0x00000000
      - OKAY
+     - none
    * - 0x100 + 0x10p
      - ``PORT_STATUS``
      - RO
      - 0, bits 15:8 follow ``lane_down``
      - OKAY
+     - none
    * - 0x104 + 0x10p
      - ``PORT_LANES``
      - RW
      - 0x000000FF
      - core; ERROR only in core reset
+     - asks for the written lane set of port p (see Lane requests)
    * - 0x108 + 0x10p
      - ``PORT_REMAPS``
      - RO
      - 0x00000000
      - OKAY
+     - none
 
 Registers on ``hclk`` (``IRQ_STATUS``, ``IRQ_ENABLE``, ``PORT_LANES``) are reset by ``hresetn``. ``PORT_LANES`` also
 returns to 0xFF while the core-in-reset flag is set, since the core's own request set returns to 0xFF then. The status
 values (``STATUS`` bits other than bit 0, ``PARITY_COUNT``, ``MBIST_STATUS``, ``PORT_STATUS``, ``PORT_REMAPS``) belong to
 the core, are reset by ``rst_n`` and reach ``hclk`` through a held, handshaked mirror. A value read is at most 12 ``hclk``
-cycles old. The mirror holds its last values while the core is in reset. Undefined bits read 0.
+cycles old. The mirror holds its last values while the core is in reset. Undefined bits read 0, and no register
+changes on a read.
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +622,7 @@ the release.
    * - 1001
      - SCANCFG
      - 8
-     - bit 0: SRAM bypass in test mode; other bits 0. Capture loads the current value, Update sets it. Reset 0 by
-       ``trst_n``
+     - see below
    * - 1111 and all others
      - BYPASS
      - 1
@@ -652,6 +664,20 @@ the release.
      -
 
 The captured status crosses from ``clk`` on a handshake of its own and is held stable while it crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - SCANCFG DR bits
+     - Capture
+     - Update
+   * - 0
+     - SRAM bypass
+     - SRAM bypass in test mode, held until the next update and reset to 0 by ``trst_n``
+   * - 7:1
+     - 0
+     -
 
 MBIST start
 ===========
