@@ -146,7 +146,7 @@ def main():
     scancfg_length = scancfg[0][2]
     lines = [
         "# Scan chains of ldr_top, written by scripts/scan_chains.py from the chain records of ldr_tile and ldr_top",
-        "# and their routed netlists. The format is described in the integration notes, section Scan chains.",
+        "# and their routed netlists. The format is described in the integration notes, section Scan-chain file.",
         "format ldr_scan_chains 1",
         "design ldr_top",
         f"hierarchy_separator {SEPARATOR}",
@@ -156,11 +156,11 @@ def main():
         "# TEST SET-UP",
         "tap reset trst_n 0 tap_tms 1",
         f"tap instruction SCANCFG {scancfg[0][1]}",
-        f"tap data SCANCFG {scancfg_length} bypass_bit 0",
-        "tap idle run_test_idle trst_n 1",
+        f"tap data SCANCFG length {scancfg_length} bypass_bit 0",
+        "tap state run_test_idle trst_n 1",
         "hold test_mode 1",
-        f"mode shift scan_en 1 clocks clk,hclk period_ns {shift_ns:.3f} edge rise",
-        f"mode capture scan_en 0 clocks clk period_ns {capture_ns:.3f} hclk period_ns {capture_hclk_ns:.3f} edge rise",
+        f"mode shift scan_en 1 clk_period_ns {shift_ns:.3f} hclk_period_ns {shift_hclk_ns:.3f} shift_clock clk,hclk edge rise",
+        f"mode capture scan_en 0 clk_period_ns {capture_ns:.3f} hclk_period_ns {capture_hclk_ns:.3f} edge rise",
         "",
     ]
     for index, partition, items in chains:
