@@ -89,8 +89,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
 `signoff/pending`. It took about 40 minutes on this machine. Other targets: `make signoff` (both levels to GDS, the
-sign-off command at each level and the own checks), `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, chain
-definitions), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks and their
+sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
+power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
+`doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks and their
 bad inputs), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
 
@@ -108,7 +109,7 @@ synthesis, place-and-route, simulation and equivalence tools described in `tools
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts and settings, one script per stage |
 | `tools/` | tool variables, synthesis script, tool versions |
-| `scripts/` | own checks (floorplan, scan shift, four-state, insertion, SLVT, flat timing, testability, CI gates) |
+| `scripts/` | own checks (floorplan, scan shift, four-state, insertion, SLVT, flat timing, testability, CI gates), hand-off generators and read-back |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, protocol models, testability |
 | `runs/` | run table, run records, pictures, report excerpts |
