@@ -37,7 +37,7 @@ missing or older than the layout. ``SHA256SUMS`` lists every file.
        the three files of a level hold the same values. The tile's file applies to each tile instance.
    * - ``sdc/ldr_top.MODE.sdc``
      - Constraints of the modes func, shift, capture and mbist, written by the timer from the routed block, so that
-       each port budget names its reference register and the file reads without the sign-off helper.
+       each port budget names its reference register and the file reads without sign-off's SDC procedures.
        ``sdc/source/`` holds the constraints as the project writes them.
    * - ``ldr_top_scan_chains.txt``
      - The 36 scan chains and the test set-up (see Scan-chain file).

@@ -26,8 +26,8 @@ What the first build lacked
   lockup latch to the tile's ``scan_out`` buffer, named ``scan_out[3]_chain`` with bare brackets, which the reader
   takes for a bus bit. The hand-off escapes such names (4 in the tile's files, 36 in the top's). The project's own
   flat-timing check reads sign-off's files as they are, so these 32 nets have no parasitics there.
-* The constraints source sign-off's helper for the mean clock arrival, which the chip does not have. Each mode's
-  constraints are now also written by the timer from the routed block, with the reference register named.
+* The constraints source sign-off's SDC procedures for the mean clock arrival, which the chip does not have. Each
+  mode's constraints are now also written by the timer from the routed block, with the reference register named.
 
 .. list-table:: The read-back of the same layout before and after
    :header-rows: 1
