@@ -50,12 +50,12 @@ missing or older than the layout. ``SHA256SUMS`` lists every file.
 Abstract
 --------
 
-The signal pins are 0.024 um wide and reach 0.084 um in from the die edge: the port words (``rx_*``), ``clk`` and ``rst_n`` on the north edge on
-M5 (5,138 pins), the lanes (``lane_*``) on the south edge on M5 (5,376) and the register port, TAP, test and scan pins
-on the west edge on M4 (175). The east edge has no pin. M8 and M9 carry power only, so the abstract has no obstruction
-there. The chip's M9 grid must land on the block's M9 straps, which run north to south, 1.6 um wide, a VDD and a VSS
-strap every 50 um with the VSS straps 25 um from the VDD straps. The M8 straps run east to west under them, 1.6 um
-wide, one of each rail every 20 um.
+The signal pins are 0.024 um wide and reach 0.084 um in from the die edge: the port words (``rx_*``), ``clk`` and
+``rst_n`` on the north edge on M5 (5,138 pins), the lanes (``lane_*``) on the south edge on M5 (5,376) and the register
+port, TAP, test and scan pins on the west edge on M4 (175). The east edge has no pin. M8 and M9 carry power only, so the
+abstract has no obstruction there. The chip's M9 grid must land on the block's M9 straps, which run north to south, 1.6
+um wide, a VDD and a VSS strap every 50 um with the VSS straps 25 um from the VDD straps. The M8 straps run east to west
+under them, 1.6 um wide, one of each rail every 20 um.
 
 The router writes the abstract with every layer in use obstructed and the supply pins on M9 only. ``make handoff``
 rewrites both with ``flow/handoff_views.py``: the supply pins take every M8 and M9 shape of ``VDD`` and ``VSS`` from
@@ -122,9 +122,9 @@ is put on ``clk``, half on each edge, and ``hclk`` and ``tck`` carry none. These
 Netlists, parasitics and constraints
 ------------------------------------
 
-For flat timing, read both netlists, link ``ldr_top``, read a mode's constraints, then the top's SPEF and the tile's SPEF
-once for each instance (``read_spef -path gen_port[p].u_tile``). The router's SPEF writer leaves bare the brackets of
-names such as ``scan_out[3]_chain``, and a timer that reads the tile's file under an instance then finds no such net.
+For flat timing, read both netlists, link ``ldr_top``, read a mode's constraints, then the top's SPEF and the tile's
+SPEF once for each instance (``read_spef -path gen_port[p].u_tile``). The router's SPEF writer leaves bare the brackets
+of names such as ``scan_out[3]_chain``, and a timer that reads the tile's file under an instance then finds no such net.
 ``make handoff`` escapes them (4 names in the tile's files, 36 in the top's). Every driver with a load then has
 parasitics. The 487 drivers without them have no load: outputs that synthesis left open and the unread AHB-Lite inputs.
 

@@ -2,12 +2,13 @@ Hand-off: first build and read-back
 ===================================
 
 We built the hand-off set from the layouts that the third full sign-off run of the top read: the top of commit e0c03b0
-(after the port-path ECO) with the tile of commit bc22299, and the netlists and parasitics that this run and the
-tile's last full run wrote. The build folder's own top views dated from an earlier layout, so the abstract, the three
-timing views and the mode constraints were written again from the routed database. Make would have rebuilt the top from synthesis, because the
-floorplan scripts have changed since that layout, so ``make handoff`` and ``make handoff-readback`` ran with ``-o`` on
-both levels' ``10_finish.odb`` and ``final.gds``, on one core. The view, constraint and hand-off steps ran as make runs
-them: the views in 2 min 15 s, the hand-off in 50 s, the read-back in 4 min.
+(after the port-path ECO) with the tile of commit bc22299, and the netlists and parasitics that this run and the tile's
+last full run wrote. The build folder's own top views dated from an earlier layout, so the abstract, the three timing
+views and the mode constraints were written again from the routed database. Make would have rebuilt the top from
+synthesis, because the floorplan scripts have changed since that layout, so ``make handoff`` and ``make
+handoff-readback`` ran with ``-o`` on both levels' ``10_finish.odb`` and ``final.gds``, on one core. The view,
+constraint and hand-off steps ran as make runs them: the views in 2 min 15 s, the hand-off in 50 s, the read-back in 4
+min.
 
 The real hand-off comes from the top layout that is being built now, after ``make signoff`` on it. Until then every
 figure below belongs to the layout of commit e0c03b0.
