@@ -252,6 +252,60 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Third full run, on the ECO'd layout: timing met in all twelve mode-corner sessions; ir failed (VDD 24.7% in the rows under the tiles, VSS 2.5% with sources missing the top bumps); see top_signoff.rst.
+   * - top
+     - sign-off (ir only)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Same layout, sources from the whole bump list: VDD 24.7%, VSS 2.06%, both in the rows of lane port buffers under the tiles.
+   * - top
+     - final
+     - -15.1
+     - -15
+     - +10.5
+     - 0
+     - 0
+     - \-
+     - No rows under the tiles, lane port buffers out, grouped M8 and M9 straps (f367de7 without the gate move): rx_ready[7] missed, its gate placed 130 um west of both its pins; see top_ir_drop.rst.
+   * - top
+     - final
+     - +7.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - \-
+     - rx_ready gates above the tiles' in_ready pins (f367de7); the ECO took out 2,828 hold buffers.
+   * - top
+     - final (ECO trial)
+     - +7.3
+     - 0
+     - -7.4
+     - 0
+     - \-
+     - \-
+     - The port ECO with every port endpoint a candidate: 5,884 buffers out, hold lost; rejected, see top_hold_buffers.rst.
+   * - top
+     - sign-off (ir only)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Layout of f367de7: VDD 1.12%, VSS 1.00% against 1.6% (the run's FAIL was only the stale pending row); see top_ir_drop.rst.
+   * - top
+     - sign-off (electrical only)
+     - +6.9
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - \-
+     - Layout of f367de7: the twelve timing sessions ran (worst setup SS tile lane_down_q to relay, hold FF on a shift path); the run was stopped by the machine's memory limit before its verdict, with a layout run beside it.
 
 Records
 -------
@@ -266,6 +320,9 @@ Records
 * top_signoff.rst: the top's sign-off runs and what each one changed, and the ECO on the port paths.
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
 * top_fourstate_gates.rst: a four-state run of the mbist test on the routed top netlist.
+* top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
+* top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
+* handoff_readback.rst: the hand-off views read back as an integrator would.
 
 The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.
