@@ -7,8 +7,8 @@ cases were worked through it step by step and its budgets recomputed, and only f
 case were reported (R1 to R14). The plan was fixed, and a second reading of the fixed plan found six more cases
 (S1 to S6), which are fixed in the specification and the interface specification. The changes after the RTL freeze
 were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
-to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11, which are
-open.
+to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. L8 is
+explained, L4 and L7 are partly fixed, and the others are open.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -267,8 +267,11 @@ Testbench runs are named by their plusarg.
        tiles it goes into a channel or above the tile, up to about 55 um from its pin. The routed top is not checked for the straight
        M5 wire that the floorplan states, and the top's antenna check reaches the gates of the tiles' lane input
        buffers only through the antenna data of the tile abstract.
-     - Open. The lane nets are marked so that no repair touches them once the buffers are removed, and the routed top
-       is checked: two terms a net, one M5 segment, the die pin and the tile pin at the same x.
+     - Partly fixed. The floorplan check on the routed top now fails if any lane output net joins a cell, with a bad
+       input (a buffer put back on ``lane_data[0]``) that it fails, and it counts the lane inputs that carry hold
+       buffers, which can stand only in the channels (127 on the layout of a1465d5, none on an output). The one-segment
+       M5 wire and the antenna data of the tile abstract are not checked. A trial layout with another scan order put
+       buffers on 189 lane outputs, which this check caught (runs, top scan hops).
      - floorplan check in CI on the routed top, seen to fail once on a netlist with one lane buffer left; sign-off
        antenna check with the tile abstract's gate areas
    * - L5
@@ -276,8 +279,8 @@ Testbench runs are named by their plusarg.
      - The specification cites L2 for lane pins driven by the tiles' own buffers with no cells under the tiles, but
        L2 describes the top's buffers in the three lowest rows and a 1.08 um cut below each tile, which this change
        removes.
-     - Open. L2 is marked as superseded, and the new scheme gets its own row with the 24.7% drop at the lane buffers
-       as its failing case.
+     - Open. The specification's citation stands until L2 is marked as superseded. The failing case, 24.7% at the lane
+       buffers, and the new scheme are recorded in the runs (top static IR drop).
      - routed top and drop analysis of the new floorplan in the run table
    * - L6
      - minor
@@ -292,8 +295,9 @@ Testbench runs are named by their plusarg.
        but names no rail and no load (the workload's peak or 1.25 times it) and gives no figure for the new grid. Two
        straps on M8 and three on M9 are not derived from the drop in each layer, so it is not shown that they meet
        1.6%. "Every row of the top reaches the straps within its own span" is unclear.
-     - Open. The 1.9% is split by layer, the strap counts are derived from it, and the measured drop of the new grid is
-       recorded for each rail. The drop stays in the pending list until then.
+     - Partly fixed. The measured drop of the new grid is recorded for each rail: an ir-only sign-off run on the layout
+       of f367de7 gives VDD 1.12% and VSS 1.00% at the workload's peak, with the worst VDD point at a tile's supply pins
+       (runs, top static IR drop). The pending row is gone. The strap counts are not derived layer by layer.
      - sign-off static IR drop on the top, each rail at most 1.6% at the workload's peak
    * - L8
      - moderate
@@ -302,8 +306,11 @@ Testbench runs are named by their plusarg.
        so the cause given in the specification predicts similar drops on both. Something else held VDD back, for
        instance a VDD rail piece in a channel that does not reach its straps. The channel rows stay, and so would such
        a fault.
-     - Open. The difference is explained from the drop maps of both rails, and every row piece in the channels is
-       checked for vias from both rails to the straps.
+     - Explained. The first grid left one full-width M6 strap of VSS (y 0.91 to 1.20 um) under the tiles, joined to the
+       rails there through short M5 and M7 pieces, while VDD had only short pieces under each tile. The VSS rows were
+       therefore fed along that strap and the VDD rows along their rails. With the rows under the tiles gone, the drop
+       maps of both rails show no hot row in the channels (worst in the channels and at the tiles' pins: VDD 1.12%,
+       VSS 0.25%). The vias of each channel row piece were not checked one by one.
      - static IR drop maps of VDD and VSS on the new top, worst instances in the channel rows
    * - L9
      - moderate
@@ -327,7 +334,8 @@ Testbench runs are named by their plusarg.
      - drop analysis current per source; electromigration check or a written skip
    * - L11
      - minor
-     - The 2 um maximum width of M8 and M9 is given without the rule's source. Straps of one rail now run 1.2 um apart
+     - The 2 um maximum width of M8 and M9 is given without the rule's source. Straps of one rail run 1.2 um apart (3 um
+       in the layout, since the grid generator dropped the closer ones)
        on both layers, with M8 to M9 cut arrays at every crossing of a pair and a group. The floorplan says no straps
        lie between a tile and the south core edge, but the M9 straps, which run across the core, pass over that strip.
        Only the rows, the rails and the M5 to M7 straps are kept out.
