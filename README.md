@@ -9,75 +9,76 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Routed top: eight tiles along the south edge, three SRAMs in the strip above (signal routing on M4 to M7)](runs/ldr_top_routed.png)
 
-**Status.** The tile is signed off: its full sign-off run at commit 7140b88 passes every judged check (SIGNOFF PASS,
-figures recorded in `runs/signoff.csv`). The top is routed to GDS with no router violation. Its third full sign-off
-run (layout of commit e0c03b0, repository at commit 14c0f8c) meets timing in every mode and corner (+11.4 ps setup at
-SS, +9.7 ps hold at FF) and passes every check but one: the static IR drop, which misses by far on VDD in the three
-rows of lane output buffers under the tiles (24.7% against 1.6%). The top is therefore not signed off. Open items are
-listed in `signoff/pending` and below. The RTL is frozen at commit 5ca00cf (see the specification, RTL freeze).
+**Status.** The tile is signed off: a full sign-off run in `make signoff`, from a clean checkout of commit a1465d5 with
+an empty build folder, ends in SIGNOFF PASS (27 checks passed; `runs/ldr_tile_signoff.txt`). The top's full sign-off
+run from the same checkout was still running when this was written; its result is not yet recorded here. On the same
+layout the top's static drop, which failed before, passes in a run of the ir check alone (VDD 1.12%, VSS 1.00% against
+1.6%), and a run of the electrical check alone met timing in the twelve mode-corner sessions (+6.9 ps setup at SS, +9.9
+ps hold at FF) before it was stopped by the machine's memory limit. The top is therefore not yet signed off. Open items
+are in `signoff/pending` and below. The RTL froze at commit 5ca00cf; one change since then is listed in the
+specification (RTL freeze).
 
 ## Targets against results
 
-Figures from the runs named in `runs/runs.rst`, on the layouts built from commit e0c03b0 (the top after its port-path
-ECO; the tile's layout is unchanged since commit bc22299).
+Figures from the layouts of commit a1465d5, which a clean checkout rebuilds bit for bit (same top DEF and tile GDS as
+the working build), and from the runs named in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Port throughput | >= 940 Gb/s | 940.8 Gb/s | bench, workload and rates runs | met |
+| Port throughput | >= 940 Gb/s | 940.8 Gb/s | bench, workload and rates runs (tile sign-off) | met |
 | Accept to last lane_valid | <= 8 cycles | 8 | bench, rates run (k = 4 and 5) | met |
 | Resume after lane-down | <= 64 cycles | 43 | bench, multidown run | met |
-| Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off with --record | met |
-| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +9.8 / +8.0 ps | top final stage, after the ECO | met |
-| Top setup / hold, all modes and corners | >= 0 | +11.4 ps setup (SS), +9.7 ps hold (FF) | top sign-off, third run | met |
-| Flat timing across the hierarchy | >= 0 | +10.9 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the third run's parasitics | met |
+| Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off, a1465d5 | met |
+| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +7.3 / +10.0 ps | top final stage, a1465d5 | met |
+| Top setup / hold, all modes and corners | >= 0 | +6.9 ps (SS), +9.9 ps (FF) | sign-off electrical-only run, twelve sessions, stopped before its verdict | met, full run pending |
+| Tile static IR drop | <= 0.8% | 0.74% | tile sign-off, a1465d5 | met |
+| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | sign-off ir-only run, layout of a1465d5 | met, full run pending |
+| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 578.0 ps | own insertion check, routed top | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check, routed tile | met |
-| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 550.7 ps | own insertion check, routed top | met |
-| Tile static IR drop | <= 0.8% | 0.74% | tile sign-off | met |
-| Top static IR drop | <= 1.6% | VDD 24.7%, VSS 2.06% | top sign-off ir check, sources from the whole bump list | open |
-| SLVT share | <= 32% | tile 5.6%, top 8.7%, all 6.6% | own SLVT check, routed | met |
+| SLVT share | <= 32% | tile 5.55%, top 4.48%, all 5.21% | own SLVT check, routed | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
+| Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | tile sign-off goals; top from the outline | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
 | Chains within 2% | | tile 2495/2496, top 4623 x 4 | own floorplan check, routed | met |
-| Scan hop | <= 15 um | tile 13.0 um, top 69.9 um | own floorplan check, routed | tile met, top open |
+| Scan hop | <= 15 um | tile 13.0 um, top 108.57 um | own floorplan check, routed | tile met, top open |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
-| Mutants, all modules / control | >= 26 of 30 / 14 of 20 | top 28 / 20, tile 28 / 19 | sign-off mutants (top third run; tile check after the credits run's comparison by rank) | met |
-| Coverage, lines and branches | >= 90% | 99.5% / 99.2% (top bench) | sign-off coverage | met |
+| No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
+| Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off, a1465d5 | met |
+| Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off, a1465d5 | met |
 | Router DRC | 0 | tile 0, top 0 | final stage and check_drc | met |
-| Routed netlist equal to RTL | proved | tile; top not yet rerun after the ECO | equivalence targets (`make equiv`) | tile met, top open |
+| Routed netlist equal to RTL | proved | tile; top (26 s, `make equiv-ldr_top`) | own equivalence targets | met |
 
 ## What is closed and open
 
 Closed: specification, interface and review documents; remap protocol models; full RTL of every unit, frozen;
 reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views and
-signed off; the top to GDS with scan, clock tree and no router violation, and its timing met in sign-off at every mode
-and corner after a scripted ECO on its port paths (`flow/eco.tcl`, see `runs/top_signoff.rst`); scan shift through all
-36 chains and MBIST of all three SRAMs on the routed netlists (MBIST through the bench's mbist run in sign-off's
-gate-level simulation); the clock-domain crossings of the top, listed and checked; testability study with two test
-points in the RTL; coverage in CI.
+signed off; the top to GDS with scan, clock tree and no router violation; the top's static drop, after the lane pins
+lost the top's port buffers and the rows under the tiles went, and each rail got groups of M8 and M9 straps
+(`runs/top_ir_drop.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; the
+TAP's tck-side synchronizers reset with the rest of their half, and a four-state check of both routed netlists in
+`make signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings of the top, listed and checked; the
+hand-off views and their read-back (`runs/handoff_readback.rst`); testability study with two test points in the RTL;
+coverage in CI.
 
 Open:
 
-* The top's static IR drop (listed in `signoff/pending`). On VDD, the three rows under the tiles, which hold the lane
-  output buffers, are fed only along their M1 and M2 rails from the channels between tiles, because the straps are cut
-  for 1.08 um below each tile so that the router reaches the tiles' edge pins on M5; the drop there reaches 173 mV
-  (24.7%). On VSS the sign-off configuration listed no bump above y = 150 um, because its sources had been written
-  for an earlier, lower die; with sources written again from the grid stage's bump list, a run of the ir check alone
-  on the same layout gives VDD 24.7% and VSS 2.06%, both in those rows (`runs/top_signoff.rst`). The VDD fix needs a supply path for those rows under
-  the tiles that leaves the edge pins reachable, and then a new layout and a full run.
-* The top's scan hops: its flops stand in groups more than 15 um apart, so four chains cannot keep every hop
-  within 15 um on this placement (worst 69.9 um, 28 hops over 15 um; listed in `signoff/pending`).
-* The equivalence proof of the top's routed netlist has not been run again since the ECO took out hold buffers; CI
-  runs it on every full build.
-* Mutants: two survivors of the top's all-modules draw and three of the tile's (survivors 8, 31 and 101) are argued
-  in `tests/cases/bench_mutant_checks.txt` to change no output, without a formal proof.
+* The top's full sign-off run on the layout of a1465d5 (see Status).
+* The top's scan hops: worst 108.57 um, 34 hops over 15 um (listed in `signoff/pending`). A chain order that walks each
+  clock's flops as one spanning forest, with groups drawn together and single flops moved to their chain neighbours,
+  meets the rule at placement (13.93 um) but gave 21.65 um once routed, and put buffers on 189 lane outputs; it is kept
+  as a patch beside `runs/top_scan_hops.rst` and is not in the flow.
+* The top carries 28,553 hold buffers, about half on the rx inputs, from the derate spread between the port reference
+  register and the ingress registers at the fast corner (`runs/top_hold_buffers.rst`). A tree that gives them more
+  common path is not built.
+* Design review rows S7 to S11 and L3 to L11 on the changes after the freeze are open or partly fixed
+  (`doc/design_review.rst`), among them a TAP start updated in the tck cycle of the core reset's release (S7) and a
+  reset pulse shorter than a clk period reaching the tck half only (S11).
+* Mutants: survivors 8, 31 and 101 of the tile's draw and 10 and 28 of the top's rest on written arguments.
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
 * The equivalence proof runs with registers free and the reference's unknowns as don't-care (see `tools/README.rst`);
   sign-off's own equivalence and RTL checks pair the registers and pass.
-* The top carries 29,105 hold buffers (final netlist of commit e0c03b0), most on the rx inputs and on shift paths.
-* A four-state gate-level run of the mbist test on the routed top fails from unknown register contents, through the
-  unreset synchronizer of the TAP's status handshake; with that synchronizer started at either value it passes, so it
-  is pessimism of four-state simulation (`runs/top_fourstate_gates.rst`). The own four-state check runs on the RTL only.
+* Release 1.0 (hand-off from one clean build at a release commit) is not made yet.
 
 ## Use
 
