@@ -48,7 +48,8 @@ taps, filler and the power grid.
      - none
      -
 
-Signals use M1 to M7. M8 and M9 carry the supply straps, and the abstract obstructs M1 to M7 over the whole block and gives the M8 and M9 straps as supply pins.
+Signals use M1 to M7. M8 and M9 carry the supply straps. The abstract obstructs M1 to M7 over the whole block and
+gives the M8 and M9 straps as supply pins.
 
 Clocks
 ======
@@ -504,15 +505,10 @@ At 100 MHz a load of 4,623 shift cycles, the top's chain length, takes 46.2 us.
 Open items
 ==========
 
-* The top is not signed off. Its static drop missed on the recorded layout, in the rows of lane port buffers under the
-  tiles. The floorplan now places no cells there and gives each rail groups of M8 and M9 straps, which needs a new
-  layout and a full sign-off run.
-* In the placed top of the current floorplan the grid holds two straps in each M9 group and one M8 strap every 20 um
-  for each rail, where the specification's grid has three and two. The grid is to be checked before the next full
-  run.
-* The top's chains have hops over 15 um between its groups of flops (worst 69.9 um, 28 hops). Shift passes at
+* The top's full sign-off run on the layout of commit a1465d5 is recorded in the README. On that layout the static
+  drop passes in a run of the ir check alone (VDD 1.12%, VSS 1.00%).
+* The top's chains have hops over 15 um between its groups of flops (worst 108.57 um, 34 hops). Shift passes at
   100 MHz on the routed netlist, but the hop target is not met.
-* The equivalence proof of the top's routed netlist has not been run again since the ECO on its port paths.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a
