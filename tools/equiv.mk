@@ -28,3 +28,13 @@ $(foreach level,ldr_tile ldr_top,$(eval $(call equiv_rules,$(level))))
 
 equiv: equiv-ldr_tile equiv-ldr_top
 .PHONY: equiv
+
+# EQUIVALENCE OF A MUTANT WITH ITS RTL
+# $(1) name, $(2) top, $(3) sources, $(4) file to change, $(5) sed script, $(6) clocks,
+# $(7) resets as port=level, $(8) reset cycles, $(9) held inputs as port=value, $(10) output folder,
+# $(11) dont_care where the reference's unknowns may take any value
+mutant_equiv_command = MUTANT_SOURCES="$(3)" MUTANT_FILE="$(4)" MUTANT_EDIT="$(5)" MUTANT_CLOCKS="$(6)" \
+	MUTANT_RESET="$(7)" MUTANT_CYCLES="$(8)" MUTANT_CONSTANTS="$(9)" MUTANT_GOLDEN_X="$(11)" \
+	$(EQUIV_RUN_MUTANT) $(1) $(2) $(10)
+EQUIV_RUN_MUTANT = SYNTH_COMMAND="$(EQUIV_PIN) $(SYNTH)" CHECK_COMMAND="$(EQUIV_PIN) $(EQUIV)" \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh tools/equiv_mutant.tcl
