@@ -266,6 +266,7 @@ Records
 * top_signoff.rst: the top's sign-off runs and what each one changed, and the ECO on the port paths.
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
 * top_fourstate_gates.rst: a four-state run of the mbist test on the routed top netlist.
+* mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
 
 The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

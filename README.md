@@ -68,8 +68,10 @@ Open:
   within 15 um on this placement (worst 69.9 um, 28 hops over 15 um; listed in `signoff/pending`).
 * The equivalence proof of the top's routed netlist has not been run again since the ECO took out hold buffers; CI
   runs it on every full build.
-* Mutants: two survivors of the top's all-modules draw and three of the tile's (survivors 8, 31 and 101) are argued
-  in `tests/cases/bench_mutant_checks.txt` to change no output, without a formal proof.
+* Mutants: the two survivors of the top's all-modules draw (10 and 28) are proved equal to the RTL
+  (`make survivors-equiv`). The tile's three (survivors 8, 31 and 101) are argued in
+  `tests/cases/bench_mutant_checks.txt` to change no output of the top, and their equivalence proofs, in wrappers that
+  drive the tile as the remap manager does, end without an answer (`runs/mutant_survivors.rst`).
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
 * The equivalence proof runs with registers free and the reference's unknowns as don't-care (see `tools/README.rst`);
