@@ -323,6 +323,7 @@ Records
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
 * top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
+* mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
 
 The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

@@ -73,7 +73,10 @@ Open:
 * Design review rows S7 to S11 and L3 to L11 on the changes after the freeze are open or partly fixed
   (`doc/design_review.rst`), among them a TAP start updated in the tck cycle of the core reset's release (S7) and a
   reset pulse shorter than a clk period reaching the tck half only (S11).
-* Mutants: survivors 8, 31 and 101 of the tile's draw and 10 and 28 of the top's rest on written arguments.
+* Mutants: the two survivors of the top's all-modules draw (10 and 28) are proved equal to the RTL
+  (`make survivors-equiv`). The tile's three (survivors 8, 31 and 101) are argued in
+  `tests/cases/bench_mutant_checks.txt` to change no output of the top, and their equivalence proofs, in wrappers that
+  drive the tile as the remap manager does, end without an answer (`runs/mutant_survivors.rst`).
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
 * The equivalence proof runs with registers free and the reference's unknowns as don't-care (see `tools/README.rst`);
