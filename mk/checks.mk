@@ -14,7 +14,7 @@ CHECK_PNR = $(PNR_RUN)
 
 .PHONY: checks fourstate fourstate-fault scan-shift-fault
 
-checks: fourstate fourstate-gates scan-shift slvt insertion flat-timing
+checks: fourstate fourstate-gates scan-shift slvt insertion flat-timing port-buffers
 
 # FOUR-STATE RESET
 fourstate:
@@ -137,7 +137,9 @@ FAULT_REASON_slvt-fault := ^FIGURE slvt_pct_ldr_tile 100.00
 FAULT_REASON_insertion-fault := has no clock tree
 FAULT_REASON_flat-timing-fault := ^FIGURE flat_(setup|hold)_(SS|FF)_ps -
 FAULT_REASON_equiv-fault := ^EQUIV ldr_tile: not equivalent
+FAULT_REASON_port-buffers-fault := ^FIGURE top_ports_without_buffer [1-9]
 CHECK_FAULTS := fourstate-fault fourstate-gates-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
+CHECK_FAULTS += port-buffers-fault
 
 check-faults:
 	@mkdir -p $(CHECKS)
@@ -153,3 +155,24 @@ check-faults:
 	if [ $$missed = 1 ]; then echo FAIL; exit 1; fi; \
 	echo PASS
 .PHONY: check-faults
+
+# PORT BUFFERS ACROSS THE TILE BOUNDARY
+# A top port that meets a tile pin counts as buffered when the tile has its own
+# buffer at that pin. The bad input swaps one of those buffers for an inverter.
+PORT_BUFFERS := $(CHECKS)/port_buffers
+port_buffers_run = CHECK_DB=$(BUILD)/$(1)/10_finish.odb LEVEL=$(1) TILE_PINS=$(2) $(CHECK_PIN) $(PNR) -no_init -no_splash -threads 1 -exit scripts/port_buffers.tcl
+
+port-buffers: $(BUILD)/ldr_tile/10_finish.odb $(BUILD)/ldr_top/10_finish.odb
+	@mkdir -p $(PORT_BUFFERS)
+	@$(call port_buffers_run,ldr_tile,$(PORT_BUFFERS)/tile_pins.txt) > $(PORT_BUFFERS)/ldr_tile.log 2>&1 || { tail -5 $(PORT_BUFFERS)/ldr_tile.log; echo FAIL; exit 1; }
+	@grep '^FIGURE' $(PORT_BUFFERS)/ldr_tile.log
+	@$(call port_buffers_run,ldr_top,$(PORT_BUFFERS)/tile_pins.txt) > $(PORT_BUFFERS)/ldr_top.log 2>&1; status=$$?; \
+		grep -E '^FIGURE|^without|^PASS|^FAIL' $(PORT_BUFFERS)/ldr_top.log; exit $$status
+
+port-buffers-fault: $(BUILD)/ldr_tile/10_finish.odb $(BUILD)/ldr_top/10_finish.odb
+	@mkdir -p $(PORT_BUFFERS)/fault
+	@CHECK_EDIT=tests/cases/port_buffer_swapped.tcl $(call port_buffers_run,ldr_tile,$(PORT_BUFFERS)/fault/tile_pins.txt) > $(PORT_BUFFERS)/fault/ldr_tile.log 2>&1 || { tail -5 $(PORT_BUFFERS)/fault/ldr_tile.log; echo FAIL; exit 1; }
+	@grep -q '^swapped' $(PORT_BUFFERS)/fault/ldr_tile.log || { echo "port-buffers-fault: no buffer was swapped"; echo FAIL; exit 1; }
+	@$(call port_buffers_run,ldr_top,$(PORT_BUFFERS)/fault/tile_pins.txt) > $(PORT_BUFFERS)/fault/ldr_top.log 2>&1; status=$$?; \
+		grep -E '^FIGURE|^without|^PASS|^FAIL' $(PORT_BUFFERS)/fault/ldr_top.log; exit $$status
+.PHONY: port-buffers port-buffers-fault
