@@ -319,7 +319,7 @@ Records
 * top_tile_edges.rst: hold at the lane pins and the wires into the tiles' edge pins.
 * top_signoff.rst: the top's sign-off runs and what each one changed, and the ECO on the port paths.
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
-* top_fourstate_gates.rst: a four-state run of the mbist test on the routed top netlist.
+* top_fourstate_gates.rst: the TAP synchronizers' reset and the four-state check of both routed netlists.
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
 * top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
