@@ -79,3 +79,23 @@ lines printed until then.
 Neither needs a change to the timing. The VDD fix needs a supply path for the rows under the tiles that keeps the
 tiles' edge pins reachable, for example an M4 strap over each of their rails with vias down to M2 at the channels and
 between the pin columns, and then a new layout and a full run.
+
+The fourth run
+--------------
+
+The drop fix and the rx_ready gate placement (runs/top_ir_drop.rst) gave a new layout at commit a1465d5. We ran
+``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` once from a clean checkout of that commit with an empty build
+folder. Both layouts came out bit for bit as in the working build (same top DEF and tile GDS hashes). The tile passed
+its whole run (SIGNOFF PASS). On the top, every check that had ended when this was written passed but one:
+
+* ir: VDD and VSS within 1.6% (the figures of the ir-only run, VDD 1.12% and VSS 1.00%).
+* slack and corners: all twelve mode-corner sessions met, +6.9 ps setup at SS (the tile's ``lane_down_q`` into the
+  relay register of port 4) and +9.9 ps hold at FF (a chain hop).
+* electrical failed one item, port_buffers: 5,249 ports meet logic with no buffer or pad between. These are the
+  5,248 lane outputs and one lane input that the floorplan joins straight to their tile pins, where the tile's own
+  port buffer drives or receives them (its own sign-off passes the same item at each of those pins). The check takes
+  the hardened block's pin as logic. The item is listed in signoff/pending as a tool row, and the own check
+  ``make port-buffers`` stands in for it. If a buffer of the top's own is wanted at each lane pin, the rows under the
+  tiles need a supply path of their own first.
+
+The exceptions audit ran one mode at a time; shift alone took about 35 minutes.

@@ -9,14 +9,15 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Routed top: eight tiles along the south edge, three SRAMs in the strip above (signal routing on M4 to M7)](runs/ldr_top_routed.png)
 
-**Status.** The tile is signed off: a full sign-off run in `make signoff`, from a clean checkout of commit a1465d5 with
-an empty build folder, ends in SIGNOFF PASS (27 checks passed; `runs/ldr_tile_signoff.txt`). The top's full sign-off
-run from the same checkout was still running when this was written; its result is not yet recorded here. On the same
-layout the top's static drop, which failed before, passes in a run of the ir check alone (VDD 1.12%, VSS 1.00% against
-1.6%), and a run of the electrical check alone met timing in the twelve mode-corner sessions (+6.9 ps setup at SS, +9.9
-ps hold at FF) before it was stopped by the machine's memory limit. The top is therefore not yet signed off. Open items
-are in `signoff/pending` and below. The RTL froze at commit 5ca00cf; one change since then is listed in the
-specification (RTL freeze).
+**Status.** Both levels were built and judged by `make signoff` from one clean checkout of commit a1465d5 with an
+empty build folder. The tile is signed off (SIGNOFF PASS, 27 checks; `runs/ldr_tile_signoff.txt`). The top is not:
+its run passed every check that had ended when this was written, the static drop (VDD 1.12%, VSS 1.00%) and timing
+in all twelve mode-corner sessions among them, but its electrical check fails one item. Sign-off takes each pin of the
+hardened tile as logic, so the 5,249 top ports that join a tile pin straight (the lane pins, which the tile buffers
+itself) count as having no buffer. That item is listed in `signoff/pending` as a tool row, and the own check
+`make port-buffers` stands in for it. The top's exceptions audit and the checks after it were still running
+(`runs/ldr_top_signoff.txt`). Other open items are in `signoff/pending` and below. The RTL froze at commit 5ca00cf;
+one change since then is listed in the specification (RTL freeze).
 
 ## Targets against results
 
@@ -30,9 +31,10 @@ the working build), and from the runs named in `runs/runs.rst`.
 | Resume after lane-down | <= 64 cycles | 43 | bench, multidown run | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off, a1465d5 | met |
 | Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +7.3 / +10.0 ps | top final stage, a1465d5 | met |
-| Top setup / hold, all modes and corners | >= 0 | +6.9 ps (SS), +9.9 ps (FF) | sign-off electrical-only run, twelve sessions, stopped before its verdict | met, full run pending |
+| Top setup / hold, all modes and corners | >= 0 | +6.9 ps (SS), +9.9 ps (FF) | top sign-off, a1465d5 (slack, twelve sessions) | met |
 | Tile static IR drop | <= 0.8% | 0.74% | tile sign-off, a1465d5 | met |
-| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | sign-off ir-only run, layout of a1465d5 | met, full run pending |
+| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | top sign-off, a1465d5 (ir) and the ir-only run | met |
+| Port buffers | at each port | top: 5,414 in the top, 5,249 at the tile's own buffer, none without | own port-buffers check; sign-off's item is a tool row | met by the own check |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 578.0 ps | own insertion check, routed top | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check, routed tile | met |
 | SLVT share | <= 32% | tile 5.55%, top 4.48%, all 5.21% | own SLVT check, routed | met |
@@ -62,7 +64,8 @@ coverage in CI.
 
 Open:
 
-* The top's full sign-off run on the layout of a1465d5 (see Status).
+* The top is not signed off: sign-off's port-buffer item (a tool row, see Status), and the top's exceptions audit,
+  clocks, constraints, routing, levels, goals and record checks, which had not ended when this was written.
 * The top's scan hops: worst 108.57 um, 34 hops over 15 um (listed in `signoff/pending`). A chain order that walks each
   clock's flops as one spanning forest, with groups drawn together and single flops moved to their chain neighbours,
   meets the rule at placement (13.93 um) but gave 21.65 um once routed, and put buffers on 189 lane outputs; it is kept
