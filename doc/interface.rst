@@ -614,7 +614,7 @@ the release.
    * - 0001
      - IDCODE
      - 32
-     - 0x14C44001: version 1, part 0x4C44, manufacturer 0 (set by the chip integrator), bit 0 = 1
+     - 0x14C44001: version 1, part 0x4C44, manufacturer 0 (a constant of the TAP's RTL, so another value needs an RTL change), bit 0 = 1
    * - 1000
      - MBIST
      - 32
