@@ -34,5 +34,6 @@ five. Not tried: running the tile's sign-off and the top's layout side by side (
 read the tile's finished run, so the top's sign-off must wait for it), and splitting the top's run by
 ``--only`` across two sessions.
 
-The own checks that ``make signoff`` runs after the sign-off (four-state, scan shift, SLVT, insertion, flat timing,
-floorplan) take minutes; they ran on the working build of the same layouts.
+The own checks that ``make signoff`` runs after the sign-off take minutes: four-state, scan shift, SLVT, insertion,
+port buffers and the floorplan checks ran on the working build of the same layouts, and flat timing (3 min) on the
+fourth run's netlists and parasitics.

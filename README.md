@@ -35,6 +35,7 @@ the working build), and from the runs named in `runs/runs.rst`.
 | Tile static IR drop | <= 0.8% | 0.74% | tile sign-off, a1465d5 | met |
 | Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | top sign-off, a1465d5 (ir) and the ir-only run | met |
 | Port buffers | at each port | top: 5,414 in the top, 5,249 at the tile's own buffer, none without | own port-buffers check; sign-off's item is a tool row | met by the own check |
+| Flat timing across the hierarchy | >= 0 | +14.1 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the fourth run's netlists and parasitics (a1465d5) | met |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 578.0 ps | own insertion check, routed top | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check, routed tile | met |
 | SLVT share | <= 32% | tile 5.55%, top 4.48%, all 5.21% | own SLVT check, routed | met |
