@@ -99,8 +99,9 @@ RTL, early sign-off on both placed levels and the floorplan checks on both route
 `signoff/pending`. It took about 40 minutes on this machine. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
-`doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks and their
-bad inputs), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
+`doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
+both routed netlists and the port buffers across the tile boundary, and their bad inputs), `make survivors-equiv`
+(equivalence of the argued mutant survivors), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
