@@ -24,13 +24,13 @@ commit a1465d5 with an empty build folder, on this machine (15 cores, 47 GB), be
      - 2 h 27 min
      - slack, corners, electrical, ir, drc, lvs and the rest
    * - top exceptions audit
-     - about 1 h for shift alone
-     - the modes run one after another; func, capture and mbist had not ended at this stop
+     - over 68 min for shift alone
+     - the modes run one after another; shift had not ended at this stop, func and capture had not started
 
 The layouts and the tile take half an hour. The top's run holds a 25 GB process for its whole length and runs its
 timing sessions (14 GB each) one at a time, so it does not go faster with more cores on this machine. With the
-exceptions audit at about an hour a mode, the top alone needs about six hours, and ``make signoff`` does not fit in
-five. Not tried: running the tile's sign-off and the top's layout side by side (the top's levels and power checks
+exceptions audit at over an hour a mode, the top alone needs more than six hours, and ``make signoff`` does not fit
+in five. Not tried: running the tile's sign-off and the top's layout side by side (the top's levels and power checks
 read the tile's finished run, so the top's sign-off must wait for it), and splitting the top's run by
 ``--only`` across two sessions.
 

@@ -98,4 +98,6 @@ its whole run (SIGNOFF PASS). On the top, every check that had ended when this w
   ``make port-buffers`` stands in for it. If a buffer of the top's own is wanted at each lane pin, the rows under the
   tiles need a supply path of their own first.
 
-The exceptions audit ran one mode at a time; shift alone took about 35 minutes.
+The exceptions audit runs one mode at a time after the timing sessions. At this stop the audit of shift had run for
+68 minutes and not ended, and those of func and capture waited behind it, so the checks exceptions, clocks, sdc,
+constrained, routing, levels, goals and record have no result for this run. The run was ended by the stop.

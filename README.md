@@ -15,8 +15,9 @@ its run passed every check that had ended when this was written, the static drop
 in all twelve mode-corner sessions among them, but its electrical check fails one item. Sign-off takes each pin of the
 hardened tile as logic, so the 5,249 top ports that join a tile pin straight (the lane pins, which the tile buffers
 itself) count as having no buffer. That item is listed in `signoff/pending` as a tool row, and the own check
-`make port-buffers` stands in for it. The top's exceptions audit and the checks after it were still running
-(`runs/ldr_top_signoff.txt`). Other open items are in `signoff/pending` and below. The RTL froze at commit 5ca00cf;
+`make port-buffers` stands in for it. The top's exceptions audit, which runs one mode at a time and had spent 68
+minutes on shift alone, and the checks after it had not ended when the run was stopped (`runs/ldr_top_signoff.txt`,
+`runs/signoff_wall_time.rst`). Other open items are in `signoff/pending` and below. The RTL froze at commit 5ca00cf;
 one change since then is listed in the specification (RTL freeze).
 
 ## Targets against results
