@@ -306,6 +306,24 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - Layout of f367de7: the twelve timing sessions ran (worst setup SS tile lane_down_q to relay, hold FF on a shift path); the run was stopped by the machine's memory limit before its verdict, with a layout run beside it.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - make signoff from a clean checkout of a1465d5: SIGNOFF PASS, figures unchanged; see ldr_tile_signoff.txt.
+   * - top
+     - sign-off
+     - +6.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - \-
+     - Fourth full run, same checkout: ir met (VDD 1.12%, VSS 1.00%), timing met in all twelve sessions, electrical failed only port_buffers (tile pins taken as logic, now a tool row); ended by the stop in the exceptions audit; see top_signoff.rst.
 
 Records
 -------
@@ -323,6 +341,7 @@ Records
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
 * top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
+* signoff_wall_time.rst: the wall time of make signoff from a clean checkout.
 * mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
 
 The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
