@@ -305,7 +305,7 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - \-
-     - Layout of f367de7: the twelve timing sessions ran (worst setup SS tile lane_down_q to relay, hold FF on a shift path); the run was stopped by the machine's memory limit before its verdict, with a layout run beside it.
+     - Layout of f367de7: the twelve timing sessions ran (worst setup SS tile lane_down_q to relay, hold FF on a shift path); the run was stopped by hand in its last session, before its verdict, to keep memory for the full run.
    * - tile
      - sign-off
      - +33.1
