@@ -98,4 +98,10 @@ set eco_port_setup_target 25.0
 set eco_port_hold_floor 8.0
 set routed_checkpoint 9_eco
 set layer_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
-set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold voltage
+# Fill, widest first, in every threshold voltage. The decoupling cells carry the rails
+# like the fillers and add supply capacitance; with the one- and two-site fillers alone
+# the top's open rows took 4.9 million fill cells, which made the final DEF and GDS
+# about 590 MB each and every reader of the layout slow. Their M1 obstructions are
+# checked against the routing by the finish's check_drc.
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

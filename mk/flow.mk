@@ -165,3 +165,9 @@ ldr_top-scan-picture: $(BUILD)/ldr_top/6_detail_place.odb
 ldr_top-power-sources: $(BUILD)/ldr_top/2_pdn.odb
 	@python3 flow/bump_sources.py $(BUILD)/ldr_top/bumps.tsv
 .PHONY: ldr_top-power-sources
+
+# Floorplan picture of the routed top for the README: tiles, SRAMs, the top's
+# registers by unit and the pins by edge (scripts/floorplan_picture.py).
+ldr_top-floorplan-picture: $(BUILD)/ldr_top/final.def $(BUILD)/ldr_tile/ldr_tile.lef
+	BUILD_DIR=$(BUILD)/ldr_top QT_QPA_PLATFORM=offscreen $(PIN) python3 scripts/floorplan_picture.py $(BUILD)/ldr_top/floorplan.png
+.PHONY: ldr_top-floorplan-picture
