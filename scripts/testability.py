@@ -164,7 +164,9 @@ class Cell:
         self.outputs = {}         # pin -> function text or None
         self.clock_pins = set()
         self.flop = None          # (clocked_on, next_state, state vars, async)
+        self.latch = None         # data_in, enable, state vars
         self.gate_enables = []    # ICG pins that open the clock
+        self.gate_tests = []      # of those, the scan enable
         self.gate_clock = None
         self.gate_out = None
 
@@ -196,6 +198,8 @@ def make_cell(group, bus_types, path):
             raise ParseError(f"{path}: pin {name} of {cell.name} has direction {direction}")
         if pin.attrs.get("clock_gate_enable_pin") == "true" or pin.attrs.get("clock_gate_test_pin") == "true":
             cell.gate_enables.append(name)
+        if pin.attrs.get("clock_gate_test_pin") == "true":
+            cell.gate_tests.append(name)
         if pin.attrs.get("clock_gate_clock_pin") == "true":
             cell.gate_clock = name
         if pin.attrs.get("clock_gate_out_pin") == "true":
@@ -214,8 +218,16 @@ def make_cell(group, bus_types, path):
             "async": "clear" in ff.attrs or "preset" in ff.attrs,
         }
         cell.kind = "flop"
-    elif group.find("latch") or group.find("statetable"):
-        raise ParseError(f"{path}: latch {cell.name} is not handled")
+    elif group.find("latch"):
+        latch = group.find("latch")[0]
+        if "data_in" not in latch.attrs or "enable" not in latch.attrs:
+            raise ParseError(f"{path}: latch {cell.name} without data_in and enable")
+        enable = latch.attrs["enable"].strip()
+        cell.clock_pins.update(re.findall(r"\w+", enable))
+        cell.latch = {"vars": latch.args, "data_in": latch.attrs["data_in"], "enable": enable}
+        cell.kind = "latch"
+    elif group.find("statetable"):
+        raise ParseError(f"{path}: state table of {cell.name} is not handled")
     elif group.find("memory"):
         cell.kind = "memory"
     elif any(function is None for function in cell.outputs.values()):
@@ -421,10 +433,24 @@ class Module:
         self.wires = set()
 
 
-def read_verilog(path):
+def read_verilog(path, skip=()):
+    # A routed netlist has millions of fill and tap instances, one line each; dropping those lines
+    # before the tokens are made keeps the memory to what the logic needs. Line numbers are kept.
+    single = re.compile(r"\s*([A-Za-z_]\w*)\s+\S+\s*\(\s*\)\s*;\s*$")
+    kept = []
+    skipped = collections.Counter()
     with open(path) as handle:
-        text = handle.read()
+        for text_line in handle:
+            match = single.match(text_line)
+            if match and any(fnmatch.fnmatchcase(match.group(1), p) for p in skip):
+                skipped[match.group(1)] += 1
+                kept.append("\n")
+            else:
+                kept.append(text_line)
+    text = "".join(kept)
+    del kept
     tokens = verilog_tokens(text, path)
+    del text
     modules = {}
     index = 0
 
@@ -571,12 +597,19 @@ def read_verilog(path):
                     expect(")")
                 index += 1
                 expect(";")
+                if any(fnmatch.fnmatchcase(cell_type, p) for p in skip):
+                    if any(bits for bits in pins.values()):
+                        raise ParseError(f"{path}:{line}: skipped cell {name} ({cell_type}) has connected pins")
+                    skipped[cell_type] += 1
+                    continue
                 module.instances.append((cell_type, name, pins, line))
             else:
                 raise ParseError(f"{path}:{line}: unexpected {token!r}")
         modules[module.name] = module
     if not modules:
         raise ParseError(f"{path}: no module")
+    for module in modules.values():
+        module.skipped = skipped
     return modules
 
 
@@ -598,6 +631,9 @@ class Design:
         self.source_cc = {}       # net -> (cc0, cc1)
         self.source_kind = {}     # net -> pi, state, x, const0, const1, boundary
         self.source_label = {}    # net -> (label, unit)
+        self.pin_site = {}        # (instance, pin) -> (node, input position)
+        self.capture_node = {}    # flop -> its observe node
+        self.scan_sites = set()   # (node, input position) of SI, SE, lockup latches and scan ports
 
     def net(self, name):
         if name not in self.net_index:
@@ -652,7 +688,7 @@ def unit_of(instance, level):
 
 
 def build(args, cases_hold):
-    modules = read_verilog(args.netlist)
+    modules = read_verilog(args.netlist, args.skip_cell)
     if args.top not in modules:
         raise ParseError(f"{args.netlist}: no module {args.top}")
     module = modules[args.top]
@@ -785,7 +821,7 @@ def build(args, cases_hold):
             flops.append((position, root, chain))
         else:
             for pin in cell.clock_pins:
-                if pin in connections and cell.kind in ("icg", "memory", "blackbox"):
+                if pin in connections and cell.kind in ("icg", "memory", "blackbox", "latch"):
                     if cell.kind != "icg":
                         trace_clock(connections[pin])
 
@@ -795,6 +831,11 @@ def build(args, cases_hold):
         if name not in unit_cache:
             unit_cache[name] = unit_of(name, args.top)
         return unit_cache[name]
+
+    # Buffers that placement, repair and routing add carry no hierarchy in their names (hold, rebuffer,
+    # input, output): such a gate takes its unit from its loads, as the gates that synthesis names do.
+    def gate_unit(name):
+        return unit(name) if len(split_path(name)) > 1 else None
 
     boundary = {}
     for item in args.boundary:
@@ -820,8 +861,10 @@ def build(args, cases_hold):
                 design.source_kind[connections[pin]] = f"const{tree_eval(tree, {})}"
                 continue
             function = function_of(text, variables)
-            design.add_node("gate", function, [connections[v] for v in variables], connections[pin],
-                            f"{name}/{pin}", None if name.startswith("_") else unit(name))
+            node = design.add_node("gate", function, [connections[v] for v in variables], connections[pin],
+                                   f"{name}/{pin}", gate_unit(name))
+            for bit, variable in enumerate(variables):
+                design.pin_site[(name, variable)] = (node, bit)
 
     # clock gate enables: the clock passes when ENA | SE
     enable_net = {}
@@ -831,8 +874,12 @@ def build(args, cases_hold):
         pins = [p for p in cell.gate_enables if p in connections]
         text = " + ".join(pins)
         enable = design.net(f"{name}/open")
-        design.add_node("gate", function_of(text, pins), [connections[p] for p in pins], enable,
-                        f"{name}/open", unit(name))
+        node = design.add_node("gate", function_of(text, pins), [connections[p] for p in pins], enable,
+                               f"{name}/open", unit(name))
+        for bit, pin in enumerate(pins):
+            design.pin_site[(name, pin)] = (node, bit)
+            if pin in cell.gate_tests:
+                design.scan_sites.add((node, bit))
         enable_net[position] = enable
 
     design.flops = []
@@ -871,8 +918,13 @@ def build(args, cases_hold):
             variables = data_pins
             ins = [connections[p] for p in data_pins]
         capture = design.net(f"{name}/capture")
-        design.add_node("gate", function_of(text, variables), ins, capture, f"{name}/D", unit(name))
-        design.add_node("observe" if scan else "dead", None, [capture], -1, f"{name}/capture", unit(name))
+        node = design.add_node("gate", function_of(text, variables), ins, capture, f"{name}/D", unit(name))
+        for bit, pin in enumerate(data_pins):
+            design.pin_site[(name, pin)] = (node, bit)
+            if pin in args.scan_pin:
+                design.scan_sites.add((node, bit))
+        design.capture_node[name] = design.add_node("observe" if scan else "dead", None, [capture], -1,
+                                                    f"{name}/capture", unit(name))
         held = None
         for pattern, value in cases_hold.items():
             if register == pattern or fnmatch.fnmatchcase(register, pattern):
@@ -883,6 +935,36 @@ def build(args, cases_hold):
         design.source_kind[state] = "state" if scan else (f"const{held}" if held is not None else "x")
         design.source_label[state] = (f"{name}/{driven[0]}", unit(name))
         design.flops.append((name, root, scan, state, [instances[p][1] for p in chain]))
+
+    # Latches: the scan lockup latches are open while the clock is low, which is where the clock rests
+    # when the outputs are measured in capture. Such a latch is modelled as a buffer. A latch that
+    # is open while the clock is high would hold its shifted value and is refused.
+    design.latches = []
+    for position, (cell, name, connections) in enumerate(instances):
+        if cell.kind != "latch":
+            continue
+        enable = re.sub(r"[\s()]", "", cell.latch["enable"])
+        pins = [p for p in cell.clock_pins if p in connections]
+        if len(pins) != 1 or enable != f"!{pins[0]}":
+            raise ParseError(f"latch {name} ({cell.name}) is open on {cell.latch['enable']}, not while its clock is low")
+        trace_clock(connections[pins[0]])
+        iq, iqn = (cell.latch["vars"] + ["", ""])[:2]
+        data_text = cell.latch["data_in"]
+        for pin, out_text in cell.outputs.items():
+            if pin not in connections:
+                continue
+            out_text = re.sub(rf"\b{re.escape(iqn)}\b", f"!({data_text})", out_text) if iqn else out_text
+            out_text = re.sub(rf"\b{re.escape(iq)}\b", f"({data_text})", out_text)
+            variables = tree_vars(parse_function(out_text), [])
+            for variable in variables:
+                if variable not in connections:
+                    raise ParseError(f"latch {name}: data pin {variable} is open")
+            node = design.add_node("gate", function_of(out_text, variables), [connections[v] for v in variables],
+                                   connections[pin], f"{name}/{pin}", gate_unit(name))
+            for bit, variable in enumerate(variables):
+                design.pin_site[(name, variable)] = (node, bit)
+                design.scan_sites.add((node, bit))
+        design.latches.append(name)
 
     # memories and black boxes
     for position, (cell, name, connections) in enumerate(instances):
@@ -895,7 +977,9 @@ def build(args, cases_hold):
                     design.add_node("dead", None, [connections[pin]], -1, f"{name}/{pin}", unit(name))
                 else:
                     co = ports.get(pin, {}).get("co", 0)
-                    design.add_node("observe", None, [connections[pin]], -1, f"{name}/{pin}", unit(name), co)
+                    node = design.add_node("observe", None, [connections[pin]], -1, f"{name}/{pin}", unit(name), co)
+                    if any(fnmatch.fnmatchcase(pin, p) for p in args.scan_port):
+                        design.scan_sites.add((node, 0))
         for pin in cell.outputs:
             if pin in connections:
                 n = connections[pin]
@@ -908,7 +992,9 @@ def build(args, cases_hold):
                 design.source_label[n] = (f"{name}/{pin}", unit(name))
 
     for port, bit in outputs:
-        design.add_node("observe", None, [net(bit)], -1, f"port {bit}", "ports")
+        node = design.add_node("observe", None, [net(bit)], -1, f"port {bit}", "ports")
+        if any(fnmatch.fnmatchcase(port, p) for p in args.scan_port):
+            design.scan_sites.add((node, 0))
 
     # nets with sinks and no driver
     for n in range(len(design.net_names)):
@@ -921,6 +1007,8 @@ def build(args, cases_hold):
     design.port_inputs = [(bit, net(bit)) for port, bit in inputs if port not in clock_ports]
     design.port_outputs = [(bit, net(bit)) for port, bit in outputs]
     design.instances = instances
+    design.skipped = dict(module.skipped)
+    design.clock_cell_count = len(clock_cells)
     levelize(design)
     assign_units(design)
     return design
@@ -1005,8 +1093,63 @@ def net_by_spec(design, spec):
     raise ParseError(f"test point: no instance {instance}")
 
 
+def scan_path(design):
+    # A net is on the scan path when every load is an SI or SE pin, a lockup latch, a scan port,
+    # or a gate whose output is on the scan path (hold buffers of the chains, the scan enable tree).
+    scan = [False] * len(design.net_names)
+
+    def only_scan(n):
+        if not design.sinks[n]:
+            return False
+        for node, pin in design.sinks[n]:
+            if (node, pin) in design.scan_sites:
+                continue
+            out = design.node_output[node]
+            if design.node_kind[node] == "gate" and out >= 0 and scan[out]:
+                continue
+            return False
+        return True
+
+    for node in reversed(design.order):
+        out = design.node_output[node]
+        if out >= 0:
+            scan[out] = only_scan(out)
+    for n in range(len(design.net_names)):
+        if design.driver[n] < 0:
+            scan[n] = only_scan(n)
+    return scan
+
+
+def buffered(design, n):
+    node = design.driver[n]
+    if node < 0 or design.node_kind[node] != "gate" or len(design.node_inputs[node]) != 1:
+        return False
+    return design.node_function[node].ones == [((0, 1),)]
+
+
 def add_test_points(design, points):
     for kind, spec in points:
+        if kind == "unobserve":
+            # the flop stays on the chain, but nothing reads what it captures
+            if spec not in design.capture_node:
+                raise ParseError(f"test point: no flop {spec}")
+            design.node_kind[design.capture_node[spec]] = "dead"
+            continue
+        if kind in ("tie0", "tie1"):
+            # One pin, not the whole net, is forced. The old net still reaches the forcing gate, as
+            # it reached an OR with a held input before (an enable with "| bypass").
+            instance, pin = spec.rsplit("/", 1)
+            if (instance, pin) not in design.pin_site:
+                raise ParseError(f"test point: no modelled pin {spec}")
+            node, position = design.pin_site[(instance, pin)]
+            old = design.node_inputs[node][position]
+            forced = design.net(f"tp/{spec}")
+            text = "A + 1" if kind == "tie1" else "A * 0"
+            design.sinks[old].remove((node, position))
+            design.add_node("gate", function_of(text, ["A"]), [old], forced, f"test point {spec}", design.node_unit[node])
+            design.node_inputs[node][position] = forced
+            design.sinks[forced].append((node, position))
+            continue
         n = net_by_spec(design, spec)
         unit = net_unit(design, n)
         if kind == "observe":
@@ -1258,6 +1401,14 @@ def analyse(args, case_name, hold, log):
     log(f"{case_name}: {len(design.net_names)} nets, {design.node_kind.count('gate')} gates, "
         f"{sum(1 for f in design.flops if f[2])} scan flops, {sum(1 for f in design.flops if not f[2])} non-scan "
         f"({time.time() - started:.1f} s)")
+    cells = collections.Counter(cell.kind for cell, _, _ in design.instances)
+    design.census = {"cells": len(design.instances), "skipped": sum(design.skipped.values()),
+                     "scan_flops": sum(1 for f in design.flops if f[2]),
+                     "non_scan_flops": sum(1 for f in design.flops if not f[2]),
+                     "clock_gates": cells["icg"], "latches": len(design.latches),
+                     "clock_buffers": design.clock_cell_count}
+
+    scan = scan_path(design)
 
     # net table: data nets with a driver or a source
     nets = []
@@ -1272,7 +1423,7 @@ def analyse(args, case_name, hold, log):
         else:
             label = design.source_label.get(n, (design.source_kind.get(n, "?"), None))[0]
         nets.append({"net": design.net_names[n], "index": n, "driver": label, "unit": net_unit(design, n),
-                     "cc0": cc0[n], "cc1": cc1[n], "co": co[n]})
+                     "cc0": cc0[n], "cc1": cc1[n], "co": co[n], "scan": scan[n], "buffered": buffered(design, n)})
 
     # easiest observation path of each net, followed to the register or pin that sees it
     best_sink = {}
@@ -1298,6 +1449,22 @@ def analyse(args, case_name, hold, log):
     log(f"{case_name}: {len(faults)} stuck-at faults, {args.batches} batches of {WIDTH} patterns")
     detected, checkpoints = simulate(design, faults, args.batches, args.seed, log)
 
+    # Chain test: the faults that capture leaves are simulated once more with the scan enable at 1,
+    # where every scan flop loads its SI and every clock gate is open. A difference there shows in
+    # the shifted data.
+    shifted = [0] * len(faults)
+    if args.shift_enable:
+        saved = dict(design.source_kind)
+        for bit, n in design.port_inputs:
+            if bit.split("[")[0] in args.shift_enable:
+                design.source_kind[n] = "const1"
+        left = [index for index in range(len(faults)) if not detected[index]]
+        log(f"{case_name}: chain test on {len(left)} faults, {args.shift_batches} batches")
+        found, _ = simulate(design, [faults[i] for i in left], args.shift_batches, args.seed + 1, log)
+        for position, index in enumerate(left):
+            shifted[index] = found[position]
+        design.source_kind = saved
+
     # fault classes by unit
     units = collections.defaultdict(lambda: collections.Counter())
     fault_rows = []
@@ -1312,6 +1479,8 @@ def analyse(args, case_name, hold, log):
             owner = design.node_unit[node] if design.node_unit[node] != "ports" else net_unit(design, n)
         if detected[index]:
             klass = "detected"
+        elif shifted[index]:
+            klass = "chain"
         elif node >= 0 and locally_redundant(design, node, pin, value):
             klass = "redundant"
         elif control >= INF:
@@ -1322,7 +1491,12 @@ def analyse(args, case_name, hold, log):
             klass = "undetected"
         units[owner][klass] += 1
         units[owner]["faults"] += 1
-        fault_rows.append((where, owner, value, control, observe, klass, detected[index]))
+        on_scan = scan[n] if node < 0 else ((node, pin) in design.scan_sites or
+                                            (design.node_output[node] >= 0 and scan[design.node_output[node]]))
+        if on_scan:
+            units[owner]["scan_faults"] += 1
+            units[owner]["scan_found"] += klass in ("detected", "chain")
+        fault_rows.append((where, owner, value, control, observe, klass, detected[index] or shifted[index], on_scan))
 
     # detection against testability T = CC of the opposite value + CO
     bins = [(0, 10), (10, 20), (20, 40), (40, 80), (80, 160), (160, 320), (320, INF)]
@@ -1333,12 +1507,17 @@ def analyse(args, case_name, hold, log):
         binned.append({"low": low, "high": high, "faults": len(members), "detected": hits})
 
     threshold = {"cc": args.cc_threshold, "co": args.co_threshold}
-    flagged = [r for r in nets if max(r["cc0"], r["cc1"]) > args.cc_threshold or r["co"] > args.co_threshold]
+    flagged = [r for r in nets if not r["scan"] and
+               (max(r["cc0"], r["cc1"]) > args.cc_threshold or r["co"] > args.co_threshold)]
+    # A net that a buffer drives is counted with the net before the buffer, so that the hold and
+    # repair buffers of a routed netlist don't multiply the count.
+    buffered_flags = [r for r in flagged if r["buffered"]]
+    flagged = [r for r in flagged if not r["buffered"]]
     flagged_ids = {r["index"] for r in flagged}
 
     by_unit = {}
     for unit_name in sorted({r["unit"] for r in nets} | set(units)):
-        members = [r for r in nets if r["unit"] == unit_name]
+        members = [r for r in nets if r["unit"] == unit_name and not r["scan"]]
         finite_cc = [max(r["cc0"], r["cc1"]) for r in members if max(r["cc0"], r["cc1"]) < INF]
         finite_co = [r["co"] for r in members if r["co"] < INF]
         counts = units[unit_name]
@@ -1351,7 +1530,10 @@ def analyse(args, case_name, hold, log):
             "cc_inf": sum(1 for r in members if max(r["cc0"], r["cc1"]) >= INF),
             "co_inf": sum(1 for r in members if r["co"] >= INF),
             "flagged": sum(1 for r in members if r["index"] in flagged_ids),
-            "faults": counts["faults"], "detected": counts["detected"],
+            "flagged_buffered": sum(1 for r in buffered_flags if r["unit"] == unit_name),
+            "scan_nets": sum(1 for r in nets if r["unit"] == unit_name and r["scan"]),
+            "scan_faults": counts["scan_faults"], "scan_found": counts["scan_found"],
+            "faults": counts["faults"], "detected": counts["detected"], "chain": counts["chain"],
             "redundant": counts["redundant"],
             "uncontrollable": counts["uncontrollable"], "unobservable": counts["unobservable"],
             "undetected": counts["undetected"],
@@ -1379,6 +1561,7 @@ def analyse(args, case_name, hold, log):
         totals.update(counts)
     return {
         "case": case_name, "hold": hold, "design": design, "nets": nets, "flagged": flagged,
+        "flagged_buffered": buffered_flags,
         "by_unit": by_unit, "gates": gates, "totals": dict(totals), "checkpoints": checkpoints,
         "binned": binned, "threshold": threshold, "fault_rows": fault_rows,
         "cc0": cc0, "cc1": cc1, "co": co,
@@ -1398,12 +1581,24 @@ def write_reports(args, results, origin):
         totals = result["totals"]
         coverage = 100.0 * totals.get("detected", 0) / max(1, totals.get("faults", 0))
         lines.append(f"== CASE {result['case']} " + " ".join(f"{k}={v}" for k, v in result["hold"].items()))
+        census = design.census
+        lines.append(f"cells {census['cells']} ({census['skipped']} fill, tap and decap cells left out), "
+                     f"scan flops {census['scan_flops']}, non-scan flops {census['non_scan_flops']}, "
+                     f"clock gates {census['clock_gates']}, latches {census['latches']}, "
+                     f"clock tree buffers and inverters {census['clock_buffers']}")
         testable = totals.get("faults", 0) - totals.get("redundant", 0) - totals.get("uncontrollable", 0) \
             - totals.get("unobservable", 0)
+        found = totals.get("detected", 0) + totals.get("chain", 0)
         lines.append(f"faults {totals.get('faults', 0)} detected {totals.get('detected', 0)} ({coverage:.2f}%) "
+                     f"chain test {totals.get('chain', 0)} (with it {100.0 * found / max(1, totals.get('faults', 0)):.2f}%) "
                      f"redundant {totals.get('redundant', 0)} uncontrollable {totals.get('uncontrollable', 0)} "
                      f"unobservable {totals.get('unobservable', 0)} undetected {totals.get('undetected', 0)}, "
-                     f"test coverage {100.0 * totals.get('detected', 0) / max(1, testable):.2f}% of {testable} testable")
+                     f"test coverage {100.0 * found / max(1, testable):.2f}% of {testable} testable")
+        scan_nets = sum(r["scan_nets"] for r in result["by_unit"].values())
+        scan_faults = sum(r["scan_faults"] for r in result["by_unit"].values())
+        scan_found = sum(r["scan_found"] for r in result["by_unit"].values())
+        lines.append(f"scan path (SI and SE pins, their buffers, lockup latches, scan ports): {scan_nets} nets, "
+                     f"not flagged, {scan_faults} faults, {scan_found} detected in capture or by the chain test")
         lines.append("coverage by pattern count: " + ", ".join(
             f"{p}: {100.0 * c / max(1, totals.get('faults', 0)):.2f}%" for p, c in sorted(result["checkpoints"].items())
             if p in (64, 256, 1024, 2048, 4096) or p == max(result["checkpoints"])))
@@ -1414,24 +1609,27 @@ def write_reports(args, results, origin):
             lines.append(f"  T {row['low']:>4} to {show(row['high']):>4}: {row['faults']:>7} faults, {share:6.2f}% detected")
         lines.append("")
         header = (f"{'unit':<28}{'nets':>7}{'CC med':>7}{'CC p99':>7}{'CC max':>7}{'CC inf':>7}{'CO med':>7}"
-                  f"{'CO p99':>7}{'CO max':>7}{'CO inf':>7}{'flag':>6}{'faults':>8}{'cov %':>8}{'test %':>8}{'redun':>7}"
-                  f"{'unctl':>7}{'unobs':>7}{'undet':>7}")
+                  f"{'CO p99':>7}{'CO max':>7}{'CO inf':>7}{'flag':>6}{'f.buf':>6}{'faults':>8}{'cov %':>8}{'chain':>7}{'+chain':>8}"
+                  f"{'test %':>8}{'redun':>7}{'unctl':>7}{'unobs':>7}{'undet':>7}")
         lines.append(header)
         for unit_name, row in sorted(result["by_unit"].items()):
             cov = 100.0 * row["detected"] / row["faults"] if row["faults"] else 0.0
             testable = row["faults"] - row["redundant"] - row["uncontrollable"] - row["unobservable"]
-            test = 100.0 * row["detected"] / testable if testable else 0.0
+            found = row["detected"] + row["chain"]
+            test = 100.0 * found / testable if testable else 0.0
+            both = 100.0 * found / row["faults"] if row["faults"] else 0.0
             lines.append(f"{unit_name:<28}{row['nets']:>7}{row['cc_median']:>7}{row['cc_p99']:>7}{row['cc_max']:>7}"
                          f"{row['cc_inf']:>7}{row['co_median']:>7}{row['co_p99']:>7}{row['co_max']:>7}{row['co_inf']:>7}"
-                         f"{row['flagged']:>6}{row['faults']:>8}{cov:>8.2f}{test:>8.2f}{row['redundant']:>7}{row['uncontrollable']:>7}"
-                         f"{row['unobservable']:>7}{row['undetected']:>7}")
+                         f"{row['flagged']:>6}{row['flagged_buffered']:>6}{row['faults']:>8}{cov:>8.2f}{row['chain']:>7}{both:>8.2f}{test:>8.2f}"
+                         f"{row['redundant']:>7}{row['uncontrollable']:>7}{row['unobservable']:>7}{row['undetected']:>7}")
         lines.append("")
         lines.append("clock gates: enable seen by the gate (ENA | SE), faults on the ENA pin")
         for gate in result["gates"]:
             lines.append(f"  {gate['gate']:<52} CC0 {show(gate['cc0']):>4} CC1 {show(gate['cc1']):>4} "
                          f"CO {show(gate['co']):>4} flops {gate['flops']:>5} sa0 {gate['sa0']:<14} sa1 {gate['sa1']}")
         lines.append("")
-        lines.append(f"worst nets per unit (by max CC + CO), {len(result['flagged'])} nets over the thresholds")
+        lines.append(f"worst nets per unit (by max CC + CO), {len(result['flagged'])} nets over the thresholds "
+                     f"and {len(result['flagged_buffered'])} more behind buffers")
         per_unit = collections.defaultdict(list)
         for row in result["nets"]:
             per_unit[row["unit"]].append(row)
@@ -1451,10 +1649,11 @@ def write_reports(args, results, origin):
                 handle.write(f"{row['net']}\t{row['unit']}\t{show(row['cc0'])}\t{show(row['cc1'])}\t"
                              f"{show(row['co'])}\t{row['driver']}\n")
         with open(stem + ".faults.tsv", "w") as handle:
-            handle.write("site\tunit\tstuck_at\tcontrol\tobserve\tclass\tbatch\n")
+            handle.write("site\tunit\tstuck_at\tcontrol\tobserve\tclass\tbatch\tscan_path\n")
             for row in result["fault_rows"]:
                 if row[5] != "detected":
-                    handle.write(f"{row[0]}\t{row[1]}\t{row[2]}\t{show(row[3])}\t{show(row[4])}\t{row[5]}\t{row[6]}\n")
+                    handle.write(f"{row[0]}\t{row[1]}\t{row[2]}\t{show(row[3])}\t{show(row[4])}\t{row[5]}\t{row[6]}\t"
+                                 f"{int(row[7])}\n")
         with open(stem + ".flagged.tsv", "w") as handle:
             handle.write("net\tunit\tcc0\tcc1\tco\tdriver\tobserved_at\n")
             for row in sorted(result["flagged"], key=lambda r: (r["unit"], r["net"])):
@@ -1463,7 +1662,8 @@ def write_reports(args, results, origin):
         summary["cases"][result["case"]] = {
             "hold": result["hold"], "totals": result["totals"], "checkpoints": result["checkpoints"],
             "binned": result["binned"], "by_unit": result["by_unit"], "gates": result["gates"],
-            "flagged": len(result["flagged"]),
+            "flagged": len(result["flagged"]), "flagged_buffered": len(result["flagged_buffered"]),
+            "census": design.census,
         }
         # port measures, for the level that places this one as a black box
         ports = {}
@@ -1497,7 +1697,17 @@ def main():
                         help="NAME or NAME:REGISTER=VALUE,... holding non-scan registers")
     parser.add_argument("--test-point", action="append", default=[],
                         type=lambda s: tuple(s.split(":", 1)),
-                        help="observe:INSTANCE/PIN, control0:... or control1:... (net:NAME also)")
+                        help="observe:INSTANCE/PIN, control0:... or control1:... (net:NAME also), "
+                        "tie0:INSTANCE/PIN or tie1:..., unobserve:FLOP")
+    parser.add_argument("--shift-enable", action="append", default=[],
+                        help="scan enable port: the faults left by capture are simulated again with it at 1")
+    parser.add_argument("--shift-batches", type=int, default=4)
+    parser.add_argument("--scan-pin", action="append", default=None,
+                        help="flop pin that only the scan path uses (default SI, SE)")
+    parser.add_argument("--scan-port", action="append", default=None,
+                        help="port or black-box pin pattern of the scan path (default scan_in*, scan_out*, scan_en)")
+    parser.add_argument("--skip-cell", action="append", default=None,
+                        help="cell pattern left out, without connections (default FILLER*, TAPCELL*, DECAP*)")
     parser.add_argument("--batches", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cc-threshold", type=int, default=30)
@@ -1506,8 +1716,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    if args.skip_cell is None:
+        args.skip_cell = ["FILLER*", "TAPCELL*", "DECAP*"]
+    if args.scan_pin is None:
+        args.scan_pin = ["SI", "SE"]
+    if args.scan_port is None:
+        args.scan_port = ["scan_in*", "scan_out*", "scan_en"]
     for kind, _ in args.test_point:
-        if kind not in ("observe", "control0", "control1"):
+        if kind not in ("observe", "control0", "control1", "tie0", "tie1", "unobserve"):
             parser.error(f"unknown test point kind {kind}")
     if args.kit_liberty:
         if "FLOW_HOME" not in os.environ:
