@@ -1496,6 +1496,7 @@ def analyse(args, case_name, hold, log):
         if on_scan:
             units[owner]["scan_faults"] += 1
             units[owner]["scan_found"] += klass in ("detected", "chain")
+            units[owner]["scan_capture"] += klass == "detected"
         fault_rows.append((where, owner, value, control, observe, klass, detected[index] or shifted[index], on_scan))
 
     # detection against testability T = CC of the opposite value + CO
@@ -1533,6 +1534,7 @@ def analyse(args, case_name, hold, log):
             "flagged_buffered": sum(1 for r in buffered_flags if r["unit"] == unit_name),
             "scan_nets": sum(1 for r in nets if r["unit"] == unit_name and r["scan"]),
             "scan_faults": counts["scan_faults"], "scan_found": counts["scan_found"],
+            "scan_capture": counts["scan_capture"],
             "faults": counts["faults"], "detected": counts["detected"], "chain": counts["chain"],
             "redundant": counts["redundant"],
             "uncontrollable": counts["uncontrollable"], "unobservable": counts["unobservable"],
@@ -1597,8 +1599,13 @@ def write_reports(args, results, origin):
         scan_nets = sum(r["scan_nets"] for r in result["by_unit"].values())
         scan_faults = sum(r["scan_faults"] for r in result["by_unit"].values())
         scan_found = sum(r["scan_found"] for r in result["by_unit"].values())
+        scan_capture = sum(r["scan_capture"] for r in result["by_unit"].values())
         lines.append(f"scan path (SI and SE pins, their buffers, lockup latches, scan ports): {scan_nets} nets, "
                      f"not flagged, {scan_faults} faults, {scan_found} detected in capture or by the chain test")
+        functional = totals.get("faults", 0) - scan_faults
+        lines.append(f"functional faults (off the scan path) {functional}, detected in capture "
+                     f"{totals.get('detected', 0) - scan_capture} "
+                     f"({100.0 * (totals.get('detected', 0) - scan_capture) / max(1, functional):.2f}%)")
         lines.append("coverage by pattern count: " + ", ".join(
             f"{p}: {100.0 * c / max(1, totals.get('faults', 0)):.2f}%" for p, c in sorted(result["checkpoints"].items())
             if p in (64, 256, 1024, 2048, 4096) or p == max(result["checkpoints"])))
@@ -1610,6 +1617,7 @@ def write_reports(args, results, origin):
         lines.append("")
         header = (f"{'unit':<28}{'nets':>7}{'CC med':>7}{'CC p99':>7}{'CC max':>7}{'CC inf':>7}{'CO med':>7}"
                   f"{'CO p99':>7}{'CO max':>7}{'CO inf':>7}{'flag':>6}{'f.buf':>6}{'faults':>8}{'cov %':>8}{'chain':>7}{'+chain':>8}"
+                  f"{'scan':>7}{'func %':>8}"
                   f"{'test %':>8}{'redun':>7}{'unctl':>7}{'unobs':>7}{'undet':>7}")
         lines.append(header)
         for unit_name, row in sorted(result["by_unit"].items()):
@@ -1618,9 +1626,12 @@ def write_reports(args, results, origin):
             found = row["detected"] + row["chain"]
             test = 100.0 * found / testable if testable else 0.0
             both = 100.0 * found / row["faults"] if row["faults"] else 0.0
+            functional = row["faults"] - row["scan_faults"]
+            func = 100.0 * (row["detected"] - row["scan_capture"]) / functional if functional else 0.0
             lines.append(f"{unit_name:<28}{row['nets']:>7}{row['cc_median']:>7}{row['cc_p99']:>7}{row['cc_max']:>7}"
                          f"{row['cc_inf']:>7}{row['co_median']:>7}{row['co_p99']:>7}{row['co_max']:>7}{row['co_inf']:>7}"
-                         f"{row['flagged']:>6}{row['flagged_buffered']:>6}{row['faults']:>8}{cov:>8.2f}{row['chain']:>7}{both:>8.2f}{test:>8.2f}"
+                         f"{row['flagged']:>6}{row['flagged_buffered']:>6}{row['faults']:>8}{cov:>8.2f}{row['chain']:>7}{both:>8.2f}"
+                         f"{row['scan_faults']:>7}{func:>8.2f}{test:>8.2f}"
                          f"{row['redundant']:>7}{row['uncontrollable']:>7}{row['unobservable']:>7}{row['undetected']:>7}")
         lines.append("")
         lines.append("clock gates: enable seen by the gate (ENA | SE), faults on the ENA pin")
