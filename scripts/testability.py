@@ -1184,6 +1184,23 @@ def source_cc(design, n):
     return INF, INF
 
 
+def held_values(design):
+    # values that the held inputs and registers force, with every other source unknown
+    count = len(design.net_names)
+    one = [0] * count
+    zero = [0] * count
+    for n, kind in design.source_kind.items():
+        if kind == "const1":
+            one[n] = 1
+        elif kind == "const0":
+            zero[n] = 1
+    for node in design.order:
+        if design.node_kind[node] == "gate":
+            out = design.node_output[node]
+            one[out], zero[out] = design.node_function[node].evaluate(one, zero, design.node_inputs[node])
+    return one, zero
+
+
 def measures(design):
     count = len(design.net_names)
     cc0 = [INF] * count
@@ -1191,12 +1208,18 @@ def measures(design):
     for n in range(count):
         if design.driver[n] < 0:
             cc0[n], cc1[n] = source_cc(design, n)
+    # A net that the test mode holds costs what the held input costs, however many buffers lie
+    # between (the scan enable of the routed top reaches some SE pins through 24 buffers).
+    held_one, held_zero = held_values(design)
     for node in design.order:
         if design.node_kind[node] != "gate":
             continue
         function = design.node_function[node]
         ins = design.node_inputs[node]
         out = design.node_output[node]
+        if held_one[out] or held_zero[out]:
+            cc0[out], cc1[out] = (INF, 1) if held_one[out] else (1, INF)
+            continue
         for cubes, target in ((function.zeros, cc0), (function.ones, cc1)):
             best = INF
             for cube in cubes:
@@ -1647,7 +1670,7 @@ def write_reports(args, results, origin):
         for unit_name in sorted(per_unit):
             finite = [r for r in per_unit[unit_name] if max(r["cc0"], r["cc1"], r["co"]) < INF]
             ranked = sorted(finite, key=lambda r: -(max(r["cc0"], r["cc1"]) + r["co"]))
-            held = sum(1 for r in per_unit[unit_name] if r not in finite)
+            held = len(per_unit[unit_name]) - len(finite)
             lines.append(f"  {unit_name} ({held} nets with an infinite measure not listed)")
             for row in ranked[:args.worst]:
                 lines.append(f"    {row['net']:<14} CC0 {show(row['cc0']):>4} CC1 {show(row['cc1']):>4} "
