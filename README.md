@@ -61,7 +61,8 @@ lost the top's port buffers and the rows under the tiles went, and each rail got
 (`runs/top_ir_drop.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; the
 TAP's tck-side synchronizers reset with the rest of their half, and a four-state check of both routed netlists in
 `make signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings of the top, listed and checked; the
-hand-off views and their read-back (`runs/handoff_readback.rst`); testability study with two test points in the RTL;
+hand-off views and their read-back (`runs/handoff_readback.rst`); testability study on the routed netlists of a1465d5
+with two test points in the RTL (`doc/testability.rst`);
 coverage in CI.
 
 Open:
@@ -102,7 +103,8 @@ sign-off command at each level and the own checks), `make handoff` (after `make 
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
 both routed netlists and the port buffers across the tile boundary, and their bad inputs), `make survivors-equiv`
-(equivalence of the argued mutant survivors), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
+(equivalence of the argued mutant survivors), `make testability` and `make testability-points` (the testability
+study on both routed netlists, and with each RTL test point taken out), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
