@@ -451,10 +451,11 @@ The die is 1058.4 x 230 um, 243,432 um2, which is 4,568 um2 (1.8%) under the goa
 East end
 --------
 
-The east end has no use in the layout. East of tile 7's keep-out (x > 988.904 um) the routed top holds 2,283 tap
-cells and filler and no other cell. No signal wire enters it and the east edge has no pins. The placed top of the
-current floorplan is the same. Only the M8 and M9 straps cross it, and one VDD and one VSS strap group with their
-bumps lie in it (about x = 1038 and 1013 um).
+The east end has no use in the layout. East of tile 7's keep-out (x > 988.904 um) the routed top holds 2,282 tap
+cells, fill and 22 hold buffers. The buffers belong to tile 7's lane inputs and stand in the two bottom rows within
+1.4 um of the keep-out (x up to 990.3 um), so no signal wire goes further east, and the east edge has no pins. Only
+the M8 and M9 straps cross it, and one VDD and one VSS strap group with their bumps lie in it (about x = 1038 and 1013
+um).
 
 It does not centre the clock either. The flow places ``clk`` at the middle of the tile row (x = 529.74 um), between
 the pins of ports 3 and 4, whatever the ends. The root buffer stands under the pin and the first branch point at
