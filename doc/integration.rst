@@ -5,10 +5,9 @@ Integration notes
 Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
 drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
 the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
-block is not yet signed off (see Open items).
+block is released as 1.0 without sign-off of the top (see Open items).
 
-Figures that must come from the release run are collected under Figures, with the run that they come from. Until the
-release run they are those of the latest recorded run.
+The figures of release 1.0 are collected under Figures, with the run that each comes from.
 
 Outline and pins
 ================
@@ -16,7 +15,7 @@ Outline and pins
 The block is 1058.4 x 230 um, with its origin at the lower left. The tiles stand in a row along the south edge, each
 under its port's pins, and the strip above them holds the ingress, the drain buffer and the control. The outline is
 derived in the specification (Floorplan, Outline). The east end of the strip (x above 988.9 um) holds no logic, only
-taps, filler and the power grid.
+taps, fill, 22 hold buffers of tile 7's lane inputs beside its keep-out, and the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +136,14 @@ The drops of the two levels add, because the tiles draw their current through th
 the package and the bumps is the chip's own and is not part of these shares.
 
 Peak load is all eight ports at line rate (0.904 words a cycle) with random data, while one port remaps through the
-drain buffer. The power at that load is an estimate, for three reasons:
+drain buffer. The power at that load is an estimate, for four reasons:
 
 * The SRAMs have no power data. Each active SRAM is counted at 5 mW, and the drop rests on that figure too.
 * The switching activity comes from a simulation without cell delays, so glitch power is left out.
 * Each tile is counted at the power of a tile that is not remapping.
+* The top's decoupling cells have no Liberty view in the kit, so their leakage is not counted.
 
-The latest figures for power and drop are under Figures.
+The release figures for power and drop are under Figures.
 
 Resets
 ======
@@ -458,38 +458,40 @@ parasitics with their bare brackets.
 Figures
 =======
 
-These figures come from the latest recorded runs, as the run table names them, and are to be replaced by the release
-run's. The top's figures are those of the layout of commit e0c03b0. The top's floorplan and grid have changed since
-(no cells under the tiles, and the M8 and M9 strap groups above), and the next layout will change them.
+These figures come from the release run of release 1.0 (commit df0caa7, runs/release_1.0.rst): ``make signoff`` and
+``make handoff`` once from a clean checkout with an empty build folder.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 30 38
 
    * - Figure
-     - Latest recorded
+     - Release 1.0
      - Run
    * - Setup and hold of the top, every mode and corner
-     - +11.4 ps (SS), +9.7 ps (FF)
-     - top sign-off, third full run, layout of commit e0c03b0 (repository at commit 14c0f8c)
+     - +6.9 ps (SS), +9.9 ps (FF)
+     - top sign-off (slack)
    * - Setup and hold of the tile, every mode and corner
      - +33.1 ps, +8.9 ps
-     - tile sign-off at commit 7140b88 (layout unchanged since commit bc22299)
+     - tile sign-off (slack)
+   * - Setup and hold between registers across the hierarchy (flat)
+     - +14.1 ps (SS), +8.9 ps (FF)
+     - own flat-timing check on the sign-off's netlists and parasitics
    * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
-     - 550.7 ps
+     - 578.0 ps
      - own insertion check, routed top
    * - Insertion delay inside a tile (SS, derated, cap 380 ps)
      - 238.9 ps
      - own insertion check, routed tile
    * - Static drop in the tile (share 0.8%)
-     - 0.74%
-     - tile sign-off
+     - VDD 0.74%, VSS 0.74%
+     - tile sign-off (ir)
    * - Static drop in the top (share 1.6%)
-     - VDD 24.7% (173 mV), VSS 2.06% (14.4 mV), open
-     - top sign-off's ir check alone, on the layout of commit e0c03b0, with sources from the whole bump list
+     - VDD 1.12%, VSS 1.00%
+     - top sign-off (ir), bump sources as under Supply
    * - Power at peak load (estimate)
-     - 277 mW, of which 176.4 mW in the eight tiles and 15 mW counted for the SRAMs
-     - total of the drop analysis in the top's third full run, tile power from the tile sign-off (22.05 mW a tile)
+     - 270.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
+     - top sign-off (power), tile power from the tile sign-off (22.05 mW a tile)
    * - Chain lengths
      - 2,495 and 2,496 in each tile, 4,623 in the top
      - own floorplan check, routed
@@ -505,8 +507,9 @@ At 100 MHz a load of 4,623 shift cycles, the top's chain length, takes 46.2 us.
 Open items
 ==========
 
-* The top's full sign-off run on the layout of commit a1465d5 is recorded in the README. On that layout the static
-  drop passes in a run of the ir check alone (VDD 1.12%, VSS 1.00%).
+* The top is not signed off. Its sign-off run ends SIGNOFF FAIL on the clock slew at TT (79.9 ps against 60 ps on the
+  leaf that carries SRAM 0's clock pin) and OPEN on the port buffers, which sign-off reads at the tile's pins and which
+  the project's own check covers (README). The tile is signed off.
 * The top's chains have hops over 15 um between its groups of flops (worst 108.57 um, 34 hops). Shift passes at
   100 MHz on the routed netlist, but the hop target is not met.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read

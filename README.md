@@ -7,75 +7,86 @@ calendar on the remaining lanes (down to four) and resumes without losing, dupli
 words accepted during the stall wait in a shared drain buffer of three fakeram7_256x256 SRAMs in the top (`ldr_top`),
 which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed top: eight tiles along the south edge, three SRAMs in the strip above (signal routing on M4 to M7)](runs/ldr_top_routed.png)
+![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Status.** Both levels were built and judged by `make signoff` from one clean checkout of commit a1465d5 with an
-empty build folder. The tile is signed off (SIGNOFF PASS, 27 checks; `runs/ldr_tile_signoff.txt`). The top is not:
-its run passed every check that had ended when this was written, the static drop (VDD 1.12%, VSS 1.00%) and timing
-in all twelve mode-corner sessions among them, but its electrical check fails one item. Sign-off takes each pin of the
-hardened tile as logic, so the 5,249 top ports that join a tile pin straight (the lane pins, which the tile buffers
-itself) count as having no buffer. That item is listed in `signoff/pending` as a tool row, and the own check
-`make port-buffers` stands in for it. The top's exceptions audit, which runs one mode at a time and had spent 68
-minutes on shift alone, and the checks after it had not ended when the run was stopped (`runs/ldr_top_signoff.txt`,
-`runs/signoff_wall_time.rst`). Other open items are in `signoff/pending` and below. The RTL froze at commit 5ca00cf;
-one change since then is listed in the specification (RTL freeze).
+**Release 1.0** is commit df0caa7. It was built once from a clean checkout with an empty build folder, by `make
+signoff` and then `make handoff`, and the figures below come from that release run unless a row names another
+(`runs/release_1.0.rst`). The tile is signed off: SIGNOFF PASS, and PASS again under sign-off's release bar. The top
+is not signed off. Its run ends SIGNOFF FAIL on one item of the clocks check and OPEN on one of electrical, with the
+other 27 checks passed:
+
+* Clock slew at TT is 79.9 ps against 60 ps on the nine clock pins of one leaf net, which carries SRAM 0's clock pin
+  and eight registers behind a BUFx4f. The flow hangs the SRAM clock pins on their leaves after the tree and does
+  not resize the leaf's buffer. The layout before the release has the same miss. It is now listed in
+  `signoff/pending`, and the fix is not built.
+* Sign-off's port-buffer item takes each pin of the hardened tile as logic, so the 5,249 lane ports that join a tile
+  pin straight count as unbuffered, although the tile buffers each of those pins itself. That item is a tool row in
+  `signoff/pending`, and the own check `make port-buffers` stands in for it.
+
+The top also misses the project's own scan-hop rule (worst hop 108.57 um, listed in `signoff/pending`). The release
+goes out with these three items open. The RTL froze at commit 5ca00cf; one change since then is listed in the
+specification (RTL freeze). The tools behind each step are in `tools/README.rst`.
 
 ## Targets against results
 
-Figures from the layouts of commit a1465d5, which a clean checkout rebuilds bit for bit (same top DEF and tile GDS as
-the working build), and from the runs named in `runs/runs.rst`.
+Figures from the release run at commit df0caa7 (`runs/release_1.0.rst`), whose layouts equal those of the working
+build bit for bit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Port throughput | >= 940 Gb/s | 940.8 Gb/s | bench, workload and rates runs (tile sign-off) | met |
-| Accept to last lane_valid | <= 8 cycles | 8 | bench, rates run (k = 4 and 5) | met |
-| Resume after lane-down | <= 64 cycles | 43 | bench, multidown run | met |
-| Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off, a1465d5 | met |
-| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +7.3 / +10.0 ps | top final stage, a1465d5 | met |
-| Top setup / hold, all modes and corners | >= 0 | +6.9 ps (SS), +9.9 ps (FF) | top sign-off, a1465d5 (slack, twelve sessions) | met |
-| Tile static IR drop | <= 0.8% | 0.74% | tile sign-off, a1465d5 | met |
-| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | top sign-off, a1465d5 (ir) and the ir-only run | met |
+| Port throughput | >= 940 Gb/s | 940.8 Gb/s | tile sign-off, bench (workload and rates runs) | met |
+| Accept to last lane_valid | <= 8 cycles | 8 | tile sign-off, bench (rates run, k = 4 and 5) | met |
+| Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
+| Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
+| Top setup / hold, all modes and corners | >= 0 | +6.9 ps (SS), +9.9 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +3.0 / +10.0 ps | top finish stage | met |
+| Flat timing across the hierarchy | >= 0 | +14.1 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
+| Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
+| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | top sign-off (ir) | met |
 | Port buffers | at each port | top: 5,414 in the top, 5,249 at the tile's own buffer, none without | own port-buffers check; sign-off's item is a tool row | met by the own check |
-| Flat timing across the hierarchy | >= 0 | +14.1 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the fourth run's netlists and parasitics (a1465d5) | met |
-| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 578.0 ps | own insertion check, routed top | met |
-| Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check, routed tile | met |
-| SLVT share | <= 32% | tile 5.55%, top 4.48%, all 5.21% | own SLVT check, routed | met |
+| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 578.0 ps | own insertion check | met |
+| Clock slew at clock pins, TT | <= 60 ps | tile met; top 79.9 ps on 9 pins of one leaf (SRAM 0) | sign-off clocks | top open |
+| Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check | met |
+| SLVT share | <= 32% | tile 5.55%, top 4.48%, all 5.21% | own SLVT check | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
-| Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | tile sign-off goals; top from the outline | met |
+| Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | sign-off goals at both levels | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
 | Chains within 2% | | tile 2495/2496, top 4623 x 4 | own floorplan check, routed | met |
 | Scan hop | <= 15 um | tile 13.0 um, top 108.57 um | own floorplan check, routed | tile met, top open |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
 | No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
-| Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off, a1465d5 | met |
-| Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off, a1465d5 | met |
-| Router DRC | 0 | tile 0, top 0 | final stage and check_drc | met |
-| Routed netlist equal to RTL | proved | tile; top (26 s, `make equiv-ldr_top`) | own equivalence targets | met |
+| Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
+| Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
+| Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
+| Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks; own equivalence targets | met |
 
 ## What is closed and open
 
 Closed: specification, interface and review documents; remap protocol models; full RTL of every unit, frozen;
-reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views and
-signed off; the top to GDS with scan, clock tree and no router violation; the top's static drop, after the lane pins
-lost the top's port buffers and the rows under the tiles went, and each rail got groups of M8 and M9 straps
-(`runs/top_ir_drop.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; the
-TAP's tck-side synchronizers reset with the rest of their half, and a four-state check of both routed netlists in
-`make signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings of the top, listed and checked; the
-hand-off views and their read-back (`runs/handoff_readback.rst`); testability study on the routed netlists of a1465d5
-with two test points in the RTL (`doc/testability.rst`);
-coverage in CI.
+reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views,
+signed off; the top to GDS with scan, clock tree, static drop within its share, timing met in every mode and corner,
+its exceptions, constraints and crossings passed, and no router violation; the top's fill, which now puts decoupling cells first, cutting the fill from 4.9 million to
+0.57 million cells and the top's sign-off from over six hours to 3 h 40 min (`runs/top_fill.rst`); scan shift through all
+36 chains and MBIST of all three SRAMs on the routed netlists; a four-state check of both routed netlists in `make
+signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings of the top, listed and checked; the hand-off
+views and their read-back (`runs/handoff_readback.rst`); the testability study on the routed netlists, with the
+effect of both RTL test points measured there (`doc/testability.rst`); coverage in CI.
 
 Open:
 
-* The top is not signed off: sign-off's port-buffer item (a tool row, see Status), and the top's exceptions audit,
-  clocks, constraints, routing, levels, goals and record checks, which had not ended when this was written.
+* The top is not signed off: the clock slew on SRAM 0's leaf, sign-off's port-buffer item (a tool row) and the scan
+  hops below.
+* The release bar (`signoff run --release`) passed at the tile. At the top it was started beside the release run, was
+  stopped by the machine's memory limit before its verdict, and was not repeated, so the top has no release-bar
+  result.
 * The top's scan hops: worst 108.57 um, 34 hops over 15 um (listed in `signoff/pending`). A chain order that walks each
   clock's flops as one spanning forest, with groups drawn together and single flops moved to their chain neighbours,
   meets the rule at placement (13.93 um) but gave 21.65 um once routed, and put buffers on 189 lane outputs; it is kept
   as a patch beside `runs/top_scan_hops.rst` and is not in the flow.
-* The top carries 28,553 hold buffers, about half on the rx inputs, from the derate spread between the port reference
-  register and the ingress registers at the fast corner (`runs/top_hold_buffers.rst`). A tree that gives them more
-  common path is not built.
+* The top carries about 28,500 hold buffers, about half on the rx inputs, from the derate spread between the port
+  reference register and the ingress registers at the fast corner (`runs/top_hold_buffers.rst`). A tree that gives
+  them more common path is not built.
+* The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
 * Design review rows S7 to S11 and L3 to L11 on the changes after the freeze are open or partly fixed
   (`doc/design_review.rst`), among them a TAP start updated in the tck cycle of the core reset's release (S7) and a
   reset pulse shorter than a clk period reaching the tck half only (S11).
@@ -87,7 +98,8 @@ Open:
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
 * The equivalence proof runs with registers free and the reference's unknowns as don't-care (see `tools/README.rst`);
   sign-off's own equivalence and RTL checks pair the registers and pass.
-* Release 1.0 (hand-off from one clean build at a release commit) is not made yet.
+* The SRAMs are black boxes with a typical-only timing view; the SRAM paths, the power and the drop rest on them and
+  are estimates (the drop on the 5 mW SRAM figure).
 
 ## Use
 
@@ -104,7 +116,7 @@ power, netlists, SPEF and constraints of every mode, the scan-chain file, regist
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
 both routed netlists and the port buffers across the tile boundary, and their bad inputs), `make survivors-equiv`
 (equivalence of the argued mutant survivors), `make testability` and `make testability-points` (the testability
-study on both routed netlists, and with each RTL test point taken out), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
+study on both routed netlists, and with each RTL test point taken out), `make ldr_top-floorplan-picture` (the floorplan picture above, from the routed top), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
