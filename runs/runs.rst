@@ -325,6 +325,34 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - Fourth full run, same checkout: ir met (VDD 1.12%, VSS 1.00%), timing met in all twelve sessions, electrical failed only port_buffers (tile pins taken as logic, now a tool row); ended by the stop in the exceptions audit; see top_signoff.rst.
 
+   * - top
+     - final
+     - +3.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - \-
+     - df0caa7: fill with decoupling cells first, 574,361 fill cells (4,892,669), DEF 220 MB (594); worst path the same, 4.2 ps slower; see top_fill.rst.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - Release run, clean checkout of df0caa7: SIGNOFF PASS; under --release SIGNOFF PASS with record passing; see ldr_tile_signoff.txt and release_1.0.rst.
+   * - top
+     - sign-off
+     - +6.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - \-
+     - Release run, same checkout, 3 h 40 min: every check reported; SIGNOFF FAIL on clock slew at TT (79.9 ps on SRAM 0's leaf, now pending), port buffers open as the tool row; see top_signoff.rst and release_1.0.rst.
+
 Records
 -------
 
@@ -343,6 +371,8 @@ Records
 * handoff_readback.rst: the hand-off views read back as an integrator would.
 * signoff_wall_time.rst: the wall time of make signoff from a clean checkout.
 * mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
+* top_fill.rst: the top's fill with decoupling cells first, and what it did to the sign-off's run time.
+* release_1.0.rst: the release run, its verdicts, own checks and hand-off files.
 
-The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the release layout, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

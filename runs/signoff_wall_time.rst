@@ -37,3 +37,46 @@ read the tile's finished run, so the top's sign-off must wait for it), and split
 The own checks that ``make signoff`` runs after the sign-off take minutes: four-state, scan shift, SLVT, insertion,
 port buffers and the floorplan checks ran on the working build of the same layouts, and flat timing (3 min) on the
 fourth run's netlists and parasitics.
+
+Release run
+-----------
+
+The same command ran once more for release 1.0, from a clean checkout of commit df0caa7, after the top's fill was
+changed to decoupling cells first (runs/top_fill.rst). With an eighth of the fill cells, the top's timing sessions
+took about 2.5 GB each instead of 14 GB, and the exceptions audit ran three modes side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Step
+     - Wall time
+     - Note
+   * - tile and top: synthesis, layout to GDS, views
+     - 10 min
+     - 8 threads, 11:25 to 11:36; both layouts equal the working build's
+   * - tile sign-off, every check
+     - 22 min
+     - SIGNOFF PASS
+   * - top sign-off to the end of the timing sessions
+     - 32 min
+     - slack, corners and electrical done at 1,922 s
+   * - top exceptions audit, func, capture and shift side by side
+     - about 92 min
+     - 12:36 to 14:08
+   * - top exceptions audit, mbist
+     - about 90 min
+     - 14:08 to 15:37, alone
+   * - top sign-off, whole
+     - 3 h 40 min
+     - 11:58 to 15:38, SIGNOFF FAIL (clocks) with electrical open
+   * - own checks and the routed floorplan checks
+     - 4 min
+     - 15:38 to 15:42
+   * - make signoff, whole
+     - 4 h 16 min
+     - 11:25 to 15:42
+
+So make signoff now fits in about four and a quarter hours. Most of it is the exceptions audit, which goes through
+the top's 5,361 ports in each mode, and whose fourth mode waited for the other three. The tile's run with the release bar ran on
+four more cores beside the top's, in 37 minutes.

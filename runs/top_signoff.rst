@@ -101,3 +101,22 @@ its whole run (SIGNOFF PASS). On the top, every check that had ended when this w
 The exceptions audit runs one mode at a time after the timing sessions. At this stop the audit of shift had run for
 68 minutes and not ended, and those of func and capture waited behind it, so the checks exceptions, clocks, sdc,
 constrained, routing, levels, goals and record have no result for this run. The run was ended by the stop.
+
+The release run
+---------------
+
+Release 1.0 (commit df0caa7) changed only the top's fill (runs/top_fill.rst), and its run from a clean checkout was
+the first to end with every check reported, after 3 h 40 min. Twenty-seven checks passed, among them slack (+6.9 ps
+setup at SS on the same path as before, +9.9 ps hold at FF on a chain hop), ir (VDD 1.12%, VSS 1.00%), exceptions,
+constrained, sdc, routing, levels and goals. Two did not:
+
+* clocks failed its slew item at TT in every mode: 79.9 ps against 60 ps on the nine pins of leaf net
+  ``clknet_leaf_154_clk``, a BUFx4f that drives SRAM 0's clock pin and eight registers. The flow hangs each SRAM's
+  clock pin on the leaf of its read-issue register after the tree, and no step resizes that leaf's buffer for the
+  SRAM pin's load. A session of our own at TT reads the same on the layout of a1465d5 (80.9 ps at ``we_q``), so the
+  miss predates the fill change; the fourth run never reached this check. It is listed in signoff/pending and is not
+  fixed: a stronger buffer on the leaf, or a leaf of its own for each SRAM clock pin, needs a new layout and run.
+* electrical stays open on the port-buffer tool row, as in the fourth run, with the same 5,249 ports.
+
+The verdict is ``SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: clocks; open: electrical``
+(ldr_top_signoff.txt).
