@@ -10,8 +10,8 @@ handoff-readback`` ran with ``-o`` on both levels' ``10_finish.odb`` and ``final
 constraint and hand-off steps ran as make runs them: the views in 2 min 15 s, the hand-off in 50 s, the read-back in 4
 min.
 
-The real hand-off comes from the top layout that is being built now, after ``make signoff`` on it. Until then every
-figure below belongs to the layout of commit e0c03b0.
+Every figure below belongs to the layout of commit e0c03b0. The hand-off of release 1.0 and its read-back are in
+release_1.0.rst.
 
 What the first build lacked
 ---------------------------

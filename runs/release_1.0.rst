@@ -208,6 +208,9 @@ once written flat, because both modes hold ``test_mode`` and ``scan_en`` at 0.
      - 234,938,684
      - ``78e7221549cd9ef56055cd874484e2b81cf33802b615f8408921b169bad8232c``
 
+The integration notes and interface document in the set are those of df0caa7. The release figures went into
+doc/integration.rst after the run (commit cbb7678), so a hand-off built from that or a later commit carries them.
+
 Read-back
 ---------
 
