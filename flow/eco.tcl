@@ -6,7 +6,8 @@
 # This stage takes out hold buffers that stand in a single-load chain right before
 # such a register's data pin, until the register's slow-corner setup slack reaches
 # eco_port_setup_target, while its fast-corner hold slack stays above
-# eco_port_hold_floor. The touched nets are routed again in detail.
+# eco_port_hold_floor. Each SRAM clock pin also gets a leaf of its own here. The
+# touched nets are routed again in detail.
 #
 # The targets are set above zero on purpose: this session times both corners with
 # one reference register for the port budgets, which sign-off picks per corner, and
@@ -138,35 +139,88 @@ foreach name [lmap item $order { lindex $item 1 }] {
 }
 puts "ECO: [llength $removals] hold buffers at $planned port endpoints; $short endpoints stay under $eco_port_setup_target ps"
 
-# REMOVAL AND ROUTE
-# The nets that lose a buffer are routed again from the global routes.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set bottom [lindex [split $signal_layers -] 0]
-set top [lindex [split $signal_layers -] 1]
-if {[llength $removals]} {
+# SRAM CLOCK LEAVES
+# The clock step hangs each SRAM's clock pin on its read-issue register's leaf
+# once the tree is built, and that leaf's buffer was sized without the pin's
+# 25 fF. Each pin gets a leaf buffer of its own, beside the pin and fed from the
+# net that feeds the old leaf, so that it keeps about the old leaf's arrival.
+proc eco_sram_leaves {} {
     set block [ord::get_db_block]
-    foreach name $removals {
-        set inst [$block findInst $name]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
-        }
+    set master [[ord::get_db] findMaster $::sram_leaf_buffer]
+    if {$master eq "NULL"} { error "no cell $::sram_leaf_buffer" }
+    set halo [expr {int($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set nets {}
+    set index 0
+    foreach sram [$block getInsts] {
+        if {[[$sram getMaster] getName] ne "fakeram7_256x256"} continue
+        set pin [$sram findITerm clk]
+        set leaf [$pin getNet]
+        set leaf_driver ""
+        foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] } }
+        if {$leaf_driver eq ""} { error "leaf [$leaf getName] has no driver" }
+        set feed [[$leaf_driver findITerm A] getNet]
+
+        set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+
+        set box [$sram getBBox]
+        set pin_box [$pin getBBox]
+        set x [expr {min(max([$pin_box xMin], [$box xMin]), [$box xMax] - [$master getWidth])}]
+        $buffer setLocation $x [expr {[$box yMax] + $halo}]
+        $buffer setPlacementStatus PLACED
+        puts "SRAM [$sram getName]: own leaf [$net getName] by [$buffer getName], fed from [$feed getName], off [$leaf getName]"
+        lappend nets [$feed getName] [$leaf getName] [$net getName]
+        incr index
     }
-    global_route -start_incremental
-    remove_buffers [get_cells $removals]
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    filler_placement $filler_cells
-    global_connect
-    check_placement
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -output_drc $reports/eco_route_drc.rpt -verbose 1
+    return $nets
 }
+
+# REMOVAL, SRAM LEAVES AND ROUTE
+# The nets that lose a buffer or an SRAM pin, or gain a pin, are routed again from
+# the global routes. Only the new buffers move in legalization.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+foreach name $removals {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+}
+global_route -start_incremental
+remove_fillers
+if {[llength $removals]} { remove_buffers [get_cells $removals] }
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+foreach name [eco_sram_leaves] { dict set touched $name 1 }
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_sram_* [$inst getName]]} { puts "[$inst getName] placed at [$inst getLocation]" }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement
 
 # REPORT
 eco_timing

@@ -74,6 +74,7 @@ set place_density 0.40            ;# the strip is about 13% full: spread the log
 set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_leaf_buffer BUFx12f_ASAP7_75t_L   ;# own leaf of each SRAM clock pin (25 fF)
 set clock_max_skew 40         ;# ps, tree and routing reserve
 set clock_insertion_max 600   ;# ps at SS from the clock pin, nominal
 
