@@ -155,6 +155,12 @@ $(1)-picture-final: $(BUILD)/$(1)/10_finish.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_picture_rules,$(level))))
 
+# The top's scan chains over the placed design, hops over 15 um in red and
+# numbered as in the list beside the picture
+ldr_top-scan-picture: $(BUILD)/ldr_top/6_detail_place.odb
+	BUILD_DIR=$(BUILD)/ldr_top $(PIN) python3 scripts/scan_picture.py $(BUILD)/ldr_top/scan_chains.png > $(BUILD)/ldr_top/long_hops.tsv
+.PHONY: ldr_top-scan-picture
+
 # The top's bump feed points for the sign-off configuration's [power] sources
 ldr_top-power-sources: $(BUILD)/ldr_top/2_pdn.odb
 	@python3 flow/bump_sources.py $(BUILD)/ldr_top/bumps.tsv
