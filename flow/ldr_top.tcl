@@ -56,9 +56,10 @@ set scan_clocks {clk hclk}
 set scan_max_hop 15.0
 set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
 set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair still move flops
-set scan_order clusters           ;# the top's flops stand in clusters
-set scan_cluster_bin 5.0      ;# um; flops in touching bins form one cluster
-set scan_band_height 2.16
+set scan_order forest
+set scan_forest_radii {3.0 6.0 13.0}   ;# um; pairs joined in the walk's trees
+set scan_forest_grid 20.0     ;# um; cells of the search for the nearest flop of the walk
+set scan_cut_slack 22         ;# flops; two cuts moved apart by this much still keep 2%
 set scan_excluded {u_reset_sync*}
 set scan_port_base 32
 set lockup_cell DLLx1_ASAP7_75t_R

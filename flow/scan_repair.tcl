@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+if {$scan_order eq "forest"} { source [file join [file dirname [info script]] top_scan_walk.tcl] }
 open_checkpoint 6_1_legalize
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -73,6 +74,7 @@ dict for {chain flops} $chains {
             continue
         }
         set new [shorten_hops $old]
+        if {$scan_order eq "forest"} { set new [untangle $new [expr {$scan_max_hop - $scan_repair_margin}]] }
 
         # REWIRE
         # Only a flop whose predecessor changed is moved, so that repair buffers

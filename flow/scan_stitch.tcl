@@ -76,17 +76,64 @@ set count [llength $flops]
 puts "scan flops: $count"
 
 # CHAINS BY LOCATION
-# The flops are cut into equal vertical strips, one a chain. In the tile each
+# In the tile the flops are cut into equal vertical strips, one a chain, and each
 # strip is walked down its west half and back up its east half, in serpentine
 # bands, so that the chain starts and ends near the scan pins on the north edge.
-# The top's flops stand in clusters along the strip, which are walked one after
-# another from west to east. Flops of one clock are walked together, so a chain
-# changes clock as seldom as it can.
+# The top's flops stand in groups with gaps between them, which a strip would
+# cross wherever its edges fall. There the flops of each clock are walked as one,
+# from the west end, and the walk is cut into the chains, so that the gaps are
+# crossed only where the groups face each other. Flops of one clock are walked
+# together, so a chain changes clock as seldom as it can.
 source [file join [file dirname [info script]] scan_order.tcl]
+if {$scan_order eq "forest"} { source [file join [file dirname [info script]] top_scan_walk.tcl] }
 
 set by_x [lsort -real -index 1 $flops]
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+if {$scan_order eq "forest"} {
+    set groups {}
+    foreach clock $scan_clocks {
+        set members [lmap flop $flops { if {[lindex $flop 3] eq $clock} { set flop } else continue }]
+        if {[llength $members]} { lappend groups [list [lindex [lsort -real -index 1 $members] 0] $members] }
+    }
+    set walk {}
+    foreach group [lsort -real -index {0 1} $groups] {
+        lassign $group start members
+        if {[llength $walk]} { set start [lindex $walk end] }
+        lappend walk {*}[forest_order $members $start $scan_forest_radii]
+    }
+    # A cut goes on the longest hop over the limit within scan_cut_slack flops of
+    # its even place, so that the hop is not one; that keeps the chains within 2%.
+    set limit [expr {$scan_max_hop - $scan_hop_margin}]
+    set cuts {}
+    for {set chain 1} {$chain < $scan_chains} {incr chain} {
+        set even [expr {$chain * $count / $scan_chains}]
+        set cut $even
+        set longest $limit
+        for {set i [expr {$even - $scan_cut_slack}]} {$i <= $even + $scan_cut_slack} {incr i} {
+            set length [hop [lindex $walk [expr {$i - 1}]] [lindex $walk $i]]
+            if {$length > $longest} { set longest $length; set cut $i }
+        }
+        lappend cuts $cut
+    }
+    lappend cuts $count
+    set first 0
+    foreach cut $cuts {
+        set piece [lrange $walk $first [expr {$cut - 1}]]
+        set first $cut
+        set order {}
+        set run {}
+        foreach flop $piece {
+            if {[llength $run] && [lindex $run end 3] ne [lindex $flop 3]} {
+                lappend order {*}[shorten_hops $run]
+                set run {}
+            }
+            lappend run $flop
+        }
+        lappend order {*}[shorten_hops $run]
+        lappend chains [untangle $order [expr {$scan_max_hop - $scan_hop_margin}]]
+    }
+}
+for {set chain 0} {$chain < $scan_chains && $scan_order ne "forest"} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set strip [lrange $by_x $first $last]
