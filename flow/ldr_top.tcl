@@ -59,6 +59,13 @@ set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair 
 set scan_order forest
 set scan_forest_radii {3.0 6.0 13.0}   ;# um; pairs joined in the walk's trees
 set scan_forest_grid 20.0     ;# um; cells of the search for the nearest flop of the walk
+# Register groups apart by more than the last radius are drawn together before
+# the walk (flow/scan_stitch.tcl).
+set scan_gap_reach 30.0       ;# um; groups farther apart are left where they are
+set scan_gap_target 4.0       ;# um
+set scan_gap_small 30         ;# flops; a tree this small moves as a whole
+set scan_gap_spread 60.0      ;# um; flops this far from the facing pair stay
+set scan_gap_rounds 3
 set scan_cut_slack 22         ;# flops; two cuts moved apart by this much still keep 2%
 set scan_excluded {u_reset_sync*}
 set scan_port_base 32

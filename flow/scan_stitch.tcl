@@ -98,6 +98,17 @@ if {$scan_order eq "forest"} {
     set walk {}
     foreach group [lsort -real -index {0 1} $groups] {
         lassign $group start members
+        # The flops go to their new places before legalization, so that the
+        # chains are stitched on the placement that the flow keeps.
+        if {$scan_gap_reach > 0} {
+            for {set round 0} {$round < $scan_gap_rounds} {incr round} { set members [close_gaps $members $scan_forest_radii] }
+            foreach flop $members {
+                lassign $flop name x y
+                set inst [$block findInst $name]
+                set box [$inst getBBox]
+                $inst setLocation [expr {round($x * $unit - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($y * $unit - ([$box yMax] - [$box yMin]) / 2.0)}]
+            }
+        }
         if {[llength $walk]} { set start [lindex $walk end] }
         lappend walk {*}[forest_order $members $start $scan_forest_radii]
     }

@@ -246,3 +246,108 @@ proc untangle {order limit} {
     }
     return $order
 }
+
+# Register groups that global placement left apart are drawn together before the
+# walk. Trees join the largest one, nearest first. Where a tree's nearest flop
+# stands more than the last radius but at most scan_gap_reach from the flops
+# already joined, a small tree moves as a whole to within scan_gap_target of
+# them. A large one and the flops that it faces meet halfway, each flop moving
+# less the farther it stands from the facing pair, so that no hop inside a group
+# grows by much. A tree that moves is joined to the walk by ordinary hops instead
+# of two across the gap.
+proc close_gaps {flops radii} {
+    set count [llength $flops]
+    for {set i 0} {$i < $count} {incr i} {
+        set x($i) [lindex $flops $i 1]
+        set y($i) [lindex $flops $i 2]
+    }
+    spanning_forest $flops $radii
+    set trees {}
+    for {set i 0} {$i < $count} {incr i} { dict lappend trees [find_root $i] $i }
+    set joined {}
+    dict for {tree members} $trees {
+        if {[llength $members] > [llength $joined]} { set joined $members; set largest $tree }
+    }
+    dict unset trees $largest
+
+    set size $::scan_forest_grid
+    set moved {}
+    while {[dict size $trees]} {
+        array unset grid
+        foreach j $joined { lappend grid([expr {int(floor($x($j) / $size))}],[expr {int(floor($y($j) / $size))}]) $j }
+        set gap 1e18
+        dict for {tree members} $trees {
+            foreach i $members {
+                set gx [expr {int(floor($x($i) / $size))}]
+                set gy [expr {int(floor($y($i) / $size))}]
+                foreach {dx dy} {0 0 -1 -1 -1 0 -1 1 0 -1 0 1 1 -1 1 0 1 1} {
+                    if {![info exists grid([expr {$gx + $dx}],[expr {$gy + $dy}])]} continue
+                    foreach j $grid([expr {$gx + $dx}],[expr {$gy + $dy}]) {
+                        set length [expr {abs($x($i) - $x($j)) + abs($y($i) - $y($j))}]
+                        if {$length < $gap} { set gap $length; set next $tree; set a $i; set b $j }
+                    }
+                }
+            }
+        }
+        if {$gap > $::scan_gap_reach} break
+        set members [dict get $trees $next]
+        # A small tree is drawn to a flop with close neighbours, so that the walk
+        # can enter and leave it at two places.
+        if {[llength $members] <= $::scan_gap_small} {
+            set gx [expr {int(floor($x($a) / $size))}]
+            set gy [expr {int(floor($y($a) / $size))}]
+            set anchor 1e18
+            foreach {dx dy} {0 0 -1 -1 -1 0 -1 1 0 -1 0 1 1 -1 1 0 1 1} {
+                if {![info exists grid([expr {$gx + $dx}],[expr {$gy + $dy}])]} continue
+                foreach j $grid([expr {$gx + $dx}],[expr {$gy + $dy}]) {
+                    set length [expr {abs($x($a) - $x($j)) + abs($y($a) - $y($j))}]
+                    if {$length >= $anchor} continue
+                    set close 0
+                    foreach k $grid([expr {int(floor($x($j) / $size))}],[expr {int(floor($y($j) / $size))}]) {
+                        if {$k != $j && abs($x($k) - $x($j)) + abs($y($k) - $y($j)) <= $::scan_gap_target / 2} { incr close }
+                    }
+                    if {$close >= 2} { set anchor $length; set b $j }
+                }
+            }
+            if {$anchor < 1e18} { set gap $anchor }
+        }
+        set shift [expr {$gap - $::scan_gap_target}]
+        if {$shift > 0} {
+            set ux [expr {($x($b) - $x($a)) / $gap}]
+            set uy [expr {($y($b) - $y($a)) / $gap}]
+            set ax $x($a)
+            set ay $y($a)
+            set bx $x($b)
+            set by $y($b)
+            if {[llength $members] <= $::scan_gap_small} {
+                foreach i $members {
+                    set x($i) [expr {$x($i) + $shift * $ux}]
+                    set y($i) [expr {$y($i) + $shift * $uy}]
+                    dict set moved $i 1
+                }
+            } else {
+                foreach i $members {
+                    set weight [expr {1.0 - (abs($x($i) - $ax) + abs($y($i) - $ay)) / $::scan_gap_spread}]
+                    if {$weight <= 0} continue
+                    set x($i) [expr {$x($i) + 0.5 * $shift * $weight * $ux}]
+                    set y($i) [expr {$y($i) + 0.5 * $shift * $weight * $uy}]
+                    dict set moved $i 1
+                }
+                foreach j $joined {
+                    set weight [expr {1.0 - (abs($x($j) - $bx) + abs($y($j) - $by)) / $::scan_gap_spread}]
+                    if {$weight <= 0} continue
+                    set x($j) [expr {$x($j) - 0.5 * $shift * $weight * $ux}]
+                    set y($j) [expr {$y($j) - 0.5 * $shift * $weight * $uy}]
+                    dict set moved $j 1
+                }
+            }
+            puts "scan gap of [format %.1f $gap] um closed at ([format %.1f $ax], [format %.1f $ay]), [llength $members] flops"
+        }
+        lappend joined {*}$members
+        dict unset trees $next
+    }
+    puts "scan flops moved to close gaps: [dict size $moved]"
+    set result {}
+    for {set i 0} {$i < $count} {incr i} { lappend result [lreplace [lindex $flops $i] 1 2 $x($i) $y($i)] }
+    return $result
+}
