@@ -56,6 +56,9 @@ set scan_clocks {clk hclk}
 set scan_max_hop 15.0
 set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
 set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair still move flops
+set scan_nudge_rounds 3
+set scan_nudge_run 4          ;# flops
+set scan_nudge_slack 50.0     ;# ps
 set scan_order forest
 set scan_forest_radii {3.0 6.0 13.0}   ;# um; pairs joined in the walk's trees
 set scan_forest_grid 20.0     ;# um; cells of the search for the nearest flop of the walk

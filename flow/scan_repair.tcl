@@ -54,6 +54,7 @@ proc remove_idle_buffers {names} {
 set ::scan_hop_margin $scan_repair_margin
 set rewired 0
 set record {}
+set orders {}
 dict for {chain flops} $chains {
     set runs {}
     set start 0
@@ -111,10 +112,82 @@ dict for {chain flops} $chains {
         lappend order {*}$new
     }
 
+    dict set orders $chain $order
+}
+puts "scan inputs rewired: $rewired"
+
+# FLOPS MOVED TO THEIR CHAIN NEIGHBOURS
+# Where a hop is still over the limit, one of its flops moves to halfway between
+# its two chain neighbours, if that brings both of its hops within the limit,
+# and the design is legalized again. The order stays as it is. A flop moves only
+# with scan_nudge_slack of setup slack at its input and output, on placement
+# wires, so that paths near failing are left where they are.
+set limit [expr {$scan_max_hop - $scan_repair_margin}]
+set rounds [expr {[info exists scan_nudge_rounds] ? $scan_nudge_rounds : 0}]
+if {$rounds} {
+    set_routing_layers -signal $signal_layers
+    estimate_parasitics -placement
+}
+proc movable {name} {
+    set cell [string map {\\ {}} $name]
+    foreach pin {D QN} {
+        set slack [get_property [get_pins $cell/$pin] slack_max]
+        if {$slack ne "" && $slack < $::scan_nudge_slack} { return 0 }
+    }
+    return 1
+}
+for {set round 0} {$round < $rounds} {incr round} {
+    set targets {}
+    dict for {chain order} $orders {
+        set order [lmap flop $order { lreplace $flop 1 2 {*}[centre [$block findInst [lindex $flop 0]]] }]
+        dict set orders $chain $order
+        set count [llength $order]
+        for {set i 1} {$i < $count} {incr i} {
+            if {[hop [lindex $order [expr {$i - 1}]] [lindex $order $i]] <= $limit} continue
+            set done 0
+            foreach moved [list $i [expr {$i - 1}]] {
+                if {$moved == 0 || $moved == $count - 1} continue
+                set before [lindex $order [expr {$moved - 1}]]
+                set after [lindex $order [expr {$moved + 1}]]
+                if {[hop $before $after] > 2 * ($limit - 1.0) || ![movable [lindex $order $moved 0]]} continue
+                dict set targets [lindex $order $moved 0] [list [expr {([lindex $before 1] + [lindex $after 1]) / 2}] [expr {([lindex $before 2] + [lindex $after 2]) / 2}]]
+                set done 1
+                break
+            }
+            # A short run of flops that stands apart from both of its chain
+            # neighbours moves as a whole to between them.
+            if {$done} continue
+            for {set last $i} {$last < $count - 1 && $last - $i < $scan_nudge_run} {incr last} {
+                if {[hop [lindex $order $last] [lindex $order [expr {$last + 1}]]] > $limit} break
+            }
+            if {$last == $count - 1 || $last - $i >= $scan_nudge_run} continue
+            set before [lindex $order [expr {$i - 1}]]
+            set after [lindex $order [expr {$last + 1}]]
+            if {[hop $before $after] > 2 * ($limit - 1.0)} continue
+            set run [lrange $order $i $last]
+            if {[llength [lmap flop $run { if {[movable [lindex $flop 0]]} continue; set flop }]]} continue
+            set dx [expr {([lindex $before 1] + [lindex $after 1]) / 2 - ([lindex $run 0 1] + [lindex $run end 1]) / 2}]
+            set dy [expr {([lindex $before 2] + [lindex $after 2]) / 2 - ([lindex $run 0 2] + [lindex $run end 2]) / 2}]
+            foreach flop $run { dict set targets [lindex $flop 0] [list [expr {[lindex $flop 1] + $dx}] [expr {[lindex $flop 2] + $dy}]] }
+        }
+    }
+    if {![dict size $targets]} break
+    dict for {name target} $targets {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        lassign $target x y
+        $inst setLocation [expr {round($x * $unit - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($y * $unit - ([$box yMax] - [$box yMin]) / 2.0)}]
+    }
+    detailed_placement
+    puts "scan flops moved to their chain neighbours: [dict size $targets]"
+}
+
+dict for {chain order} $orders {
     set worst 0.0
     set position 0
     set previous {}
     foreach flop $order {
+        set flop [lreplace $flop 1 2 {*}[centre [$block findInst [lindex $flop 0]]]]
         set length [expr {[llength $previous] ? [hop $previous $flop] : 0.0}]
         set worst [expr {max($worst, $length)}]
         lassign $flop name x y clock
@@ -124,7 +197,6 @@ dict for {chain flops} $chains {
     }
     puts "chain [expr {$scan_port_base + $chain}]: $position flops, worst hop [format %.2f $worst] um after legalization"
 }
-puts "scan inputs rewired: $rewired"
 
 # The chain definition follows the repaired order.
 set file [open $build_dir/scan_chains.tsv w]
