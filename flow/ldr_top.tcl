@@ -56,6 +56,7 @@ set scan_clocks {clk hclk}
 set scan_max_hop 15.0
 set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
 set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair still move flops
+set scan_cross_run 4          ;# flops
 set scan_nudge_rounds 3
 set scan_nudge_run 4          ;# flops
 set scan_nudge_slack 50.0     ;# ps

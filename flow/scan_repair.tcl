@@ -116,6 +116,103 @@ dict for {chain flops} $chains {
 }
 puts "scan inputs rewired: $rewired"
 
+# FLOPS MOVED TO ANOTHER CHAIN
+# A run of up to scan_cross_run flops that stands apart from both of its chain
+# neighbours, with those two within the limit of each other, moves into another
+# chain between two flops of its clock that it meets within the limit. Chain
+# lengths change by a few flops, far inside the 2% that they may differ by.
+proc relink {from to} {
+    set si [[$::block findInst $to] findITerm SI]
+    set net [[[$::block findInst $from] findITerm QN] getNet]
+    if {[$si getNet] eq $net} return
+    lappend ::freed [[$si getNet] getName]
+    $si disconnect
+    $si connect $net
+    incr ::rewired
+}
+proc permutations {items} {
+    if {[llength $items] <= 1} { return [list $items] }
+    set result {}
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        foreach rest [permutations [lreplace $items $i $i]] { lappend result [concat [list [lindex $items $i]] $rest] }
+    }
+    return $result
+}
+set limit [expr {$scan_max_hop - $scan_repair_margin}]
+set cross_run [expr {[info exists scan_cross_run] ? $scan_cross_run : 0}]
+set crossed 0
+for {set pass 0} {$pass < 3 && $cross_run > 0} {incr pass} {
+    set moves 0
+    foreach chain [dict keys $orders] {
+        set order [dict get $orders $chain]
+        set count [llength $order]
+        for {set i 1} {$i < $count - 1} {incr i} {
+            if {[hop [lindex $order [expr {$i - 1}]] [lindex $order $i]] <= $limit} continue
+            set before [lindex $order [expr {$i - 1}]]
+            set last -1
+            for {set j $i} {$j < $count - 1 && $j - $i < $cross_run} {incr j} {
+                if {[hop [lindex $order $j] [lindex $order [expr {$j + 1}]]] > $limit && [hop $before [lindex $order [expr {$j + 1}]]] <= $limit} {
+                    set last $j
+                    break
+                }
+            }
+            if {$last < 0} continue
+            set after [lindex $order [expr {$last + 1}]]
+            set clock [lindex $before 3]
+            if {[lindex $after 3] ne $clock} continue
+            if {[llength [lsearch -all -not -index 3 -exact [lrange $order $i $last] $clock]]} continue
+            # The run's own order with the shortest longest hop.
+            set run {}
+            set run_worst 1e18
+            foreach candidate [permutations [lrange $order $i $last]] {
+                set worst 0.0
+                for {set k 1} {$k < [llength $candidate]} {incr k} { set worst [expr {max($worst, [hop [lindex $candidate [expr {$k - 1}]] [lindex $candidate $k]])}] }
+                if {$worst < $run_worst} { set run_worst $worst; set run $candidate }
+            }
+            if {$run_worst > $limit} continue
+            set head [lindex $run 0]
+            set tail [lindex $run end]
+            set best 1e18
+            foreach other [dict keys $orders] {
+                if {$other == $chain} continue
+                set target [dict get $orders $other]
+                for {set k 0} {$k < [llength $target] - 1} {incr k} {
+                    set a [lindex $target $k]
+                    set b [lindex $target [expr {$k + 1}]]
+                    if {[lindex $a 3] ne $clock || [lindex $b 3] ne $clock} continue
+                    foreach {first second turn} [list $head $tail 0 $tail $head 1] {
+                        set cost [expr {max([hop $a $first], [hop $second $b])}]
+                        if {$cost < $best} { set best $cost; set best_chain $other; set best_at $k; set best_turn $turn }
+                    }
+                }
+            }
+            if {$best > $limit} continue
+
+            # REWIRE
+            set ::freed {}
+            set target [dict get $orders $best_chain]
+            if {$best_turn} { set run [lreverse $run] }
+            relink [lindex $before 0] [lindex $after 0]
+            relink [lindex $target $best_at 0] [lindex $run 0 0]
+            for {set k 1} {$k < [llength $run]} {incr k} { relink [lindex $run [expr {$k - 1}] 0] [lindex $run $k 0] }
+            relink [lindex $run end 0] [lindex $target [expr {$best_at + 1}] 0]
+            remove_idle_buffers $::freed
+            dict set orders $best_chain [linsert $target [expr {$best_at + 1}] {*}$run]
+            set order [lreplace $order $i $last]
+            dict set orders $chain $order
+            set count [llength $order]
+            incr moves
+            incr crossed [llength $run]
+        }
+    }
+    if {!$moves} break
+}
+puts "scan flops moved to another chain: $crossed"
+set lengths [lmap {chain order} $orders { llength $order }]
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * [tcl::mathfunc::max {*}$lengths]} {
+    error "chain lengths $lengths differ by more than 2%"
+}
+
 # FLOPS MOVED TO THEIR CHAIN NEIGHBOURS
 # Where a hop is still over the limit, one of its flops moves to halfway between
 # its two chain neighbours, if that brings both of its hops within the limit,
