@@ -261,8 +261,8 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - 13,576
      - Scan hops: the chains walked as one spanning forest and cut in four, register groups drawn together across
-       their gaps and flops moved to their chain neighbours; 34 hops over 15 um down to 3 (worst 108.43 to 46.98 um),
-       all at one reset relay with negative slack; see top_scan_hops.rst.
+       their gaps, stray runs moved to another chain and flops to their chain neighbours; 34 hops over 15 um down to
+       none (worst 108.43 to 13.93 um); see top_scan_hops.rst.
 
 Records
 -------
@@ -277,7 +277,7 @@ Records
 * top_signoff.rst: the top's sign-off runs and what each one changed, and the ECO on the port paths.
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
 * top_fourstate_gates.rst: a four-state run of the mbist test on the routed top netlist.
-* top_scan_hops.rst: the top's long scan hops by class, the chain order and flop moves against them, and the hops left.
+* top_scan_hops.rst: the top's long scan hops by class, and the chain order and flop moves that remove them.
 
 The pictures are ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

@@ -88,14 +88,18 @@ a chain can enter and leave it at two places. A larger group and the flops that 
 moving less the farther it stands from the facing pair, down to nothing at 60 um. The flops go to these places before
 legalization. On the current placement six groups move: the north band over tile 5 (13.8 um gap), over tiles 0 to 3
 (18.7 um) and over tiles 6 and 7 (21.2 um), the drain-buffer write pointers, three SRAM2 write registers and one
-gather valid register. After legalization 6 hops are over 15 um. The scan repair after legalization then moves a flop,
-or a run of up to four, at each remaining long hop to between its chain neighbours, where both hops then meet the
-limit, and legalizes again. It moves only flops with 50 ps of setup slack at input and output. That leaves 3 hops,
-all at one run of reset relay and drain-buffer registers (``rst_mbist_q``, ``rst_centre_q``, ``check_addr[0]``) that
-stands 37 um east of the MBIST registers and 18 um above the scatter band. ``rst_centre_q`` has negative slack at
-placement (-60 ps into ``sequence_number``), so the repair leaves it. Moving it anyway cleared the last hops but took
-the setup TNS from -4,082 to -6,206 ps (the paths from ``rst_centre_q`` into ``sequence_number`` alone from -484 to
--1,372 ps).
+gather valid register. After legalization 6 hops are over 15 um, because the legalization stage (design repair,
+legalization and placement improvement) moves some flops again: a run of reset relay and drain-buffer registers (``rst_mbist_q``,
+``rst_centre_q``, ``check_addr[0]``) stood among the MBIST registers at the stitch and 40 to 55 um east of them after
+legalization.
+
+The scan repair after legalization therefore does two more things. A run of up to four flops that stands apart from
+both of its chain neighbours, where those two meet the limit, moves into another chain between two flops that it
+meets within the limit, in its own best order. Chain lengths then differ by a few flops. After that, a flop or a run
+at a remaining long hop moves to between its chain neighbours and the design is legalized again, but only flops with
+50 ps of setup slack at input and output. ``rst_centre_q`` has -60 ps at placement (into ``sequence_number``), and
+moving it anyway took the setup TNS from -4,082 to -6,206 ps, so the chain goes to it instead. With both steps no hop
+is over 15 um.
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +145,17 @@ the setup TNS from -4,082 to -6,206 ps (the paths from ``rst_centre_q`` into ``s
      - -222.8
      - -4,005
      - +24.5
-   * - 3: stitch and repair
-     - 46.98
-     - 3
-     - 4,623 x 4
+   * - 3: stitch, repair
+     - 13.93
+     - 0
+     - 4,620 to 4,626
      - 0
      - -222.8
      - -4,005
      - +24.5
 
-The same runs on the earlier grid, before the repair step existed:
+The same runs on the earlier grid, before the repair steps existed (with them the earlier grid's placement also has
+no hop over 15 um, worst 13.99 um):
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +203,8 @@ The same runs on the earlier grid, before the repair step existed:
      - +24.6
 
 Every run has five lockup latches (the hclk to clk change in chain 32 and one at each chain's end). The hop at the
-clock change is now 3.3 um. The scan wiring, summed over the hops, grows from 30,200 um to 34,100 um. The worst setup
+clock change is now 3.3 um. The chains are 4,626, 4,623, 4,623 and 4,620 flops, 0.13% apart. The scan wiring, summed
+over the hops, grows from 30,200 um to 34,100 um. The worst setup
 path is the same in every run but attempt 1, through the gather-open register of port 6 (from ``rx_valid[6]`` on
 the current grid, to ``rx_ready[6]`` on the earlier one). On the current grid, 421 flops end more than 5 um from where attempt 2 leaves them (19 more than 10 um). 56 of
 them lose more than 10 ps of setup slack, the drain-buffer write pointers about 60 ps each while keeping +85 ps or
@@ -213,13 +219,12 @@ more, and 56 gain as much. Three of the 421 have negative slack, both before and
 Margin
 ------
 
-The result depends on where global placement puts a few single registers. On the earlier grid, targets of 5 to 8 um
-and spreads of 25 to 80 um left one to five hops of 15.3 to 19.4 um at the stitch alone. As a check on other
-placements of the same netlist we ran the final scripts after global placement at density 0.35, 0.45 and 0.50 (earlier
-grid): 0, 4 and 0 hops over 15 um remained (worst 13.8, 32.9 and 13.7 um), against 18, 22 and 13 with attempt 2 alone,
-at setup WNS within 15 ps of it.
-Groups more than 30 um from the rest are left where they are. The floorplan check has to be read again on every new
-placement.
+The result depends on where global placement and legalization put a few single registers. As a check on other
+placements of the same netlist we ran the final scripts after global placement at density 0.35, 0.45 and 0.50 on the
+earlier grid: 0, 4 and 0 hops over 15 um remained (worst 13.8, 32.9 and 13.7 um), against 18, 22 and 13 with
+attempt 2 alone, at setup WNS within 15 ps of it. The four left at 0.45 belong to groups more than 30 um from the
+rest, which are left where they are (a reach of 40 um did worse elsewhere). The floorplan check has to be read again
+on every new placement.
 
 Not run
 -------
