@@ -56,13 +56,10 @@ set scan_clocks {clk hclk}
 set scan_max_hop 15.0
 set scan_hop_margin 2.0       ;# legalization moves flops after the stitch
 set scan_repair_margin 1.0    ;# after legalization; the tree and timing repair still move flops
-set scan_cross_run 4          ;# flops
-set scan_nudge_rounds 3
-set scan_nudge_run 4          ;# flops
-set scan_nudge_slack 50.0     ;# ps
 set scan_order forest
 set scan_forest_radii {3.0 6.0 13.0}   ;# um; pairs joined in the walk's trees
 set scan_forest_grid 20.0     ;# um; cells of the search for the nearest flop of the walk
+set scan_cut_slack 22         ;# flops; two cuts moved apart by this much still keep 2%
 # Register groups apart by more than the last radius are drawn together before
 # the walk (flow/scan_stitch.tcl).
 set scan_gap_reach 30.0       ;# um; groups farther apart are left where they are
@@ -70,7 +67,12 @@ set scan_gap_target 4.0       ;# um
 set scan_gap_small 30         ;# flops; a tree this small moves as a whole
 set scan_gap_spread 60.0      ;# um; flops this far from the facing pair stay
 set scan_gap_rounds 3
-set scan_cut_slack 22         ;# flops; two cuts moved apart by this much still keep 2%
+# Runs that legalization leaves apart move to another chain or to their chain
+# neighbours (flow/scan_repair.tcl).
+set scan_cross_run 4          ;# flops
+set scan_nudge_rounds 3
+set scan_nudge_run 4          ;# flops
+set scan_nudge_slack 50.0     ;# ps
 set scan_excluded {u_reset_sync*}
 set scan_port_base 32
 set lockup_cell DLLx1_ASAP7_75t_R

@@ -141,7 +141,7 @@ if {$scan_order eq "forest"} {
             lappend run $flop
         }
         lappend order {*}[shorten_hops $run]
-        lappend chains [untangle $order [expr {$scan_max_hop - $scan_hop_margin}]]
+        lappend chains [untangle $order $limit]
     }
 }
 for {set chain 0} {$chain < $scan_chains && $scan_order ne "forest"} {incr chain} {
