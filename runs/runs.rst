@@ -306,6 +306,17 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - Layout of f367de7: the twelve timing sessions ran (worst setup SS tile lane_down_q to relay, hold FF on a shift path); the run was stopped by hand in its last session, before its verdict, to keep memory for the full run.
+   * - top
+     - placement
+     - -222.8
+     - -4,005
+     - +24.5
+     - \-
+     - \-
+     - 13,576
+     - Scan hops: the chains walked as one spanning forest and cut in four, register groups drawn together across
+       their gaps, stray runs moved to another chain and flops to their chain neighbours; 34 hops over 15 um down to
+       none (worst 108.43 to 13.93 um); see top_scan_hops.rst.
    * - tile
      - sign-off
      - +33.1
@@ -368,6 +379,7 @@ Records
 * top_fourstate_gates.rst: the TAP synchronizers' reset and the four-state check of both routed netlists.
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
 * top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
+* top_scan_hops.rst: the top's long scan hops by class, and the chain order and flop moves that remove them.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
 * signoff_wall_time.rst: the wall time of make signoff from a clean checkout.
 * mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
