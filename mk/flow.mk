@@ -43,7 +43,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) input checkpoint or netlist
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE | $(4)
-	$$(call inputs_hash,$$@,flow/session.tcl tools/pnr_hooks.tcl flow/pins.tcl flow/scan_order.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
+	$$(call inputs_hash,$$@,flow/session.tcl tools/pnr_hooks.tcl flow/pins.tcl flow/scan_order.tcl flow/scan_rechain.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) $$(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2).log; exit 1)
