@@ -19,6 +19,19 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
+
+# SCAN CHAINS AFTER REPAIR
+# On the top, timing repair behind the clock tree moves flops along late paths, some
+# by nearly 20 um, which stretches their scan hops past the limit. No later stage
+# moves a flop by more than a fraction of a micron, so the runs with a long hop are
+# ordered again here, and the chain record follows. The new scan hops get their
+# hold repair on extracted wires after detailed routing.
+if {$level eq "ldr_top"} {
+    set chain_source $build_dir/scan_chains_place.tsv
+    set chain_record $build_dir/scan_chains.tsv
+    set nudge_rounds 0
+    source [file join [file dirname [info script]] scan_rechain.tcl]
+}
 global_route -end_incremental
 
 # REPORTS

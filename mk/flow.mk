@@ -156,9 +156,10 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_picture_rules,$(level))))
 
 # The top's scan chains over the placed design, hops over 15 um in red and
-# numbered as in the list beside the picture
+# numbered as in the list beside the picture. The global route stage orders the
+# top's chains again, so the placed order has a record of its own.
 ldr_top-scan-picture: $(BUILD)/ldr_top/6_detail_place.odb
-	BUILD_DIR=$(BUILD)/ldr_top $(PIN) python3 scripts/scan_picture.py $(BUILD)/ldr_top/scan_chains.png > $(BUILD)/ldr_top/long_hops.tsv
+	CHAINS=$(BUILD)/ldr_top/scan_chains_place.tsv BUILD_DIR=$(BUILD)/ldr_top $(PIN) python3 scripts/scan_picture.py $(BUILD)/ldr_top/scan_chains.png > $(BUILD)/ldr_top/long_hops.tsv
 .PHONY: ldr_top-scan-picture
 
 # The top's bump feed points for the sign-off configuration's [power] sources
