@@ -23,3 +23,17 @@ foreach bterm [$block getBTerms] {
     incr unbuffered
 }
 puts "lane ports joined straight to their tile pins: $unbuffered"
+
+# LANE OUTPUTS KEPT FROM REPAIR
+# A lane output meets its hold inside the tile, behind the tile's delay cell, and
+# its net must stay a bare wire from tile pin to die pin. Its hold slack at FF
+# rests on which top register the port budget takes as its reference, so a new
+# clock tree can leave it a few ps over the hold margin, and hold repair then
+# buffers it to keep more in hand. The nets are therefore kept from every repair.
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^lane_(data|valid|active)\[} [$bterm getName]]} continue
+    [$bterm getNet] setDoNotTouch 1
+    incr kept
+}
+puts "lane output nets kept from repair: $kept"

@@ -136,7 +136,7 @@ floorplan-check-bad: $(BUILD)/ldr_tile/6_detail_place.odb $(BUILD)/ldr_top/10_fi
 	@if CHECK_EDIT=tests/cases/floorplan_lane_buffer.tcl CHECK_STAGE=10_finish LEVEL=ldr_top BUILD_DIR=$(BUILD)/ldr_top THREADS=1 \
 		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/ldr_top/check_floorplan_bad.log 2>&1; then \
 		echo "floorplan check passed a buffered lane output"; exit 1; fi
-	@grep -E '^MISS lane|rror' $(BUILD)/ldr_top/check_floorplan_bad.log || { echo "floorplan check did not name the buffered lane output"; exit 1; }
+	@grep -E '^MISS lane_outputs_with_cells' $(BUILD)/ldr_top/check_floorplan_bad.log || { echo "floorplan check did not name the buffered lane output"; exit 1; }
 
 .PHONY: floorplan-check floorplan-check-bad
 
