@@ -3,9 +3,10 @@ Top: scan hops
 
 The top's four chains (32 to 35, 4,623 flops each) must keep every hop within 15 um, since none of them leaves the
 partition. The routed top of the earlier floorplan had 28 hops over 15 um, the worst 69.93 um. On the current
-floorplan and grid the placed top has 34, the worst 108.43 um. All figures below are at placement (6_detail_place),
-from the floorplan check and from the chain definition that the flow writes. Timing is on estimated wires
-(estimate_parasitics -placement) at SS, before the clock tree and timing repair.
+floorplan and grid the placed top has 34, the worst 108.43 um. The figures of the three attempts are at placement
+(6_detail_place), from the floorplan check and from the chain definition that the flow writes. Their timing is on
+estimated wires (estimate_parasitics -placement) at SS, before the clock tree and timing repair. The routed figures
+are in the last two sections.
 
 The pictures are drawn by ``make ldr_top-scan-picture`` (scripts/scan_picture.py), which also lists the long hops in
 the numbering of the picture. Chains 32 to 35 are blue, green, purple and orange, hops over 15 um are red, lockup
@@ -229,8 +230,8 @@ on every new placement.
 Routed trial
 ------------
 
-The flow change of attempt 3 is kept in runs/top_scan_hops_trial.patch (against the flow of commit a1465d5). It is not
-in the signed-off flow. We routed it once, from synthesis, with eight threads:
+The trial ran the flow change of attempt 3 from runs/top_scan_hops_trial.patch (against the flow of commit a1465d5),
+once from synthesis with eight threads:
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +256,151 @@ in the signed-off flow. We routed it once, from synthesis, with eight threads:
      - 0
      - 189
 
-The clock tree and the repairs after placement move flops again, and one hop or more grew past 15 um. The trial also
-put buffers on 189 lane output nets, which the floorplan check now fails: repair after routing took hold buffers onto
-lane outputs whose hold was short in this layout, and these can only stand in the channels. Both need looking at before
-the change goes into the flow. Sign-off and the scan-shift simulation were not run on the trial.
+The clock tree and the repairs after placement moved flops again, and one hop or more grew past 15 um. The trial also
+put hold buffers on 189 lane output nets, which the floorplan check fails, since they can only stand in the channels.
+Sign-off and the scan-shift simulation were not run on the trial.
+
+Routed layout
+-------------
+
+We merged the three attempts into the current flow (commit 646ebb9, with its new fill) and laid out the top from its
+synthesized netlist with four threads, with the tile's views from the main build. The first run gave the trial's
+figures again (worst hop 21.65 um, 189 lane outputs with a cell). We then read the floorplan check and the flops'
+places at every checkpoint from 6_detail_place to 10_finish.
+
+**What moved the flops.** Timing repair behind the clock tree (7_cts) moves cells along late paths, flops included.
+It moved nine registers of port 7's lane-down relay and ingress by 5.7 to 18.7 um, where that stage's worst setup
+paths end (``relay_down_q[6]``, ``gather_open_q``), and 180 scan flops by more than 1 um. Two of them,
+``gen_port[7].relay_down_q[2]`` and ``relay_down_q[5]``, made four of the five long hops, between the gather's write
+data registers in chain 35. The repair on global routes moved one flop by 1.4 um, and detailed routing with its repair
+moved none by more than 0.16 um. The ECO and the finish move no flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Checkpoint
+     - Hops over 15 um
+     - Worst hop (um)
+     - Flops moved over 1 um since 6_detail_place
+   * - 6_detail_place
+     - 0
+     - 13.93
+     - 0
+   * - 7_cts
+     - 5
+     - 21.49
+     - 180
+   * - 8_global_route
+     - 5
+     - 21.65
+     - 182
+   * - 9_detail_route to 10_finish
+     - 5
+     - 21.65
+     - 183
+
+The repair's moves serve the worst setup paths, so we kept them. The chains are ordered again after the last stage
+that moves flops before routing instead: after the repair on global routes, each of the top's runs with a hop over 14 um
+(the limit less the repair margin) goes through the scan repair's routine again, now in flow/scan_rechain.tcl, and the
+chain record follows. The placed order stays in scan_chains_place.tsv. On this layout 17 scan inputs were rewired and
+no flop changed chain. The new hops get no hold buffer before the repair on extracted wires, so the global route stage
+reports -6.8 ps of hold on them (into the scan input of ``gen_port[7].u_ingress.replay_done``), which that repair
+closes.
+
+**Why the lane outputs got buffers.** A lane output is timed against the port budgets' reference register, the top
+register nearest the mean clock arrival (``set_output_delay -min 0``, 8 ps hold uncertainty), and the flow repairs
+hold to 10 ps on global routes. With the new flop places the tree is different. The global route stage took
+``u_drain_buffer.gen_sram[0].u_sram.rdata[101]`` as its reference, which arrives 11.7 ps later at FF on global routes
+than main's (``gen_sram[2].u_sram.wdata_q[11]``), and tile 5's clock pin came 5.3 ps earlier. The worst lane output
+at FF, before the stage's repair:
+
+::
+
+   main's layout:  lane_data[3223] arrival 393.17, required 368.02 + 8.00 - 13.28 = 362.74, slack +30.43 ps
+   merged flow:    lane_data[3223] arrival 387.89, required 379.67 + 8.00 - 12.53 = 375.14, slack +12.75 ps
+
+Every lane output still met the 10 ps margin, but 232 of them stood under 20 ps, and hold repair, which keeps more
+in hand than the margin, put one buffer on 189 of them, whose slack lay between +12.8 and +25.8 ps (tiles 0, 1, 2, 5,
+6 and 7). On main's layout the least is +30.4 ps, so the repair leaves them alone. None is needed. A lane output meets
+its hold inside the tile, and on extracted wires the routed lane outputs of the merged flow keep +29.8 ps at FF
+without a buffer (+42.6 ps on main's layout).
+
+The detailed placement stage now marks each lane output net do-not-touch where the lane port buffers come out
+(flow/top_lane_ports.tcl), so that no repair changes it. Lane inputs stay open to hold repair. The floorplan check's
+bad input releases ``lane_data[0]`` before it puts its buffer back, and the target that runs it wants the lane miss
+itself.
+
+The routed figures, against main's routed layout of the same commit (final_summary.txt and the floorplan check on the
+final checkpoint):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Main's layout (646ebb9)
+     - Merged flow, before the fixes
+     - Merged flow, with the fixes
+   * - floorplan check, routed
+     - 1 miss (scan hop)
+     - 2 misses
+     - passed
+   * - worst hop, hops over 15 um
+     - 108.35 um, 36
+     - 21.65 um, 5
+     - 13.93 um, 0
+   * - chain lengths
+     - 4,623 x 4
+     - 4,626, 4,623, 4,623, 4,620
+     - 4,626, 4,623, 4,623, 4,620
+   * - lockup latches, missing
+     - 5, 0
+     - 5, 0
+     - 5, 0
+   * - setup / hold in the flow (SS / FF, extracted)
+     - -2.6 / +9.6 ps
+     - +6.4 / +10.6 ps
+     - +2.3 / +10.2 ps
+   * - router violations (detailed route, ECO route, check_drc)
+     - 0
+     - 0
+     - 0
+   * - hold buffers (cells named hold*)
+     - 27,313
+     - 26,814
+     - 27,634
+   * - lane output nets with a cell
+     - 0
+     - 189
+     - 0
+   * - lane inputs with a hold buffer
+     - 126
+     - 112
+     - 111
+   * - standard cells, without fill and taps
+     - 116,733
+     - not counted
+     - 117,639
+   * - scan-shift simulation, routed netlists
+     - not run on this layout
+     - not run
+     - PASS, 36 chains, 9,268 cycles
+
+Main's layout misses setup by 2.6 ps in the flow's own report. With the fixes the worst setup path is
+``rx_data[5081]`` into port 7's ingress register at +2.3 ps, where the run before the fixes had an SRAM 2 read into
+the scatter at +6.4 ps.
 
 Not run
 -------
 
-We did not build the clock tree, route, run the scan-shift simulation on the new chains, or run sign-off. The tile's
-chains were stitched again from the main tile's global placement with these scripts and came out identical. The flow
-was run with three threads from 1_floorplan on the current scripts and synthesized netlist. Its placement matched the
-main build's, and attempts 2 and 3 were run from 5_scan_stitch on it.
+We did not run sign-off on the routed layout. Its netlist is proved equal to the RTL with ``scan_en`` at 0
+(``make equiv-ldr_top``), and the chain record that the global route stage writes follows the routed netlist cell for
+cell. The scan-shift simulation ran on the routed netlists of both levels (``make scan-shift-ldr_top``), with the tile's
+netlist from the main build, and the floorplan check still fails on both bad inputs of ``make floorplan-check-bad``. The
+tile was not laid out again. Its scan repair with the routine in its new file, run on the main tile's legalized design,
+gave the same chains and the same placed DEF, and the tile's global route stage does not order its chains again. The
+pictures above are of placement, and the routed chains were read with the floorplan check and from the flops' places in
+each checkpoint, not drawn. For the three attempts, the flow was run with three threads from 1_floorplan on the scripts
+and synthesized netlist of that time. Its placement matched the main build's, and attempts 2 and 3 were run from
+5_scan_stitch on it.
