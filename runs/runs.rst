@@ -363,6 +363,24 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Release run, same checkout, 3 h 40 min: every check reported; SIGNOFF FAIL on clock slew at TT (79.9 ps on SRAM 0's leaf, now pending), port buffers open as the tool row; see top_signoff.rst and release_1.0.rst.
+   * - top
+     - final
+     - +6.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - \-
+     - Scan hops merged into the flow of 646ebb9: the routed trial again, worst hop 21.65 um (timing repair behind the tree moved port 7's relay registers) and hold buffers on 189 lane outputs; see top_scan_hops.rst.
+   * - top
+     - final
+     - +2.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - \-
+     - Chains ordered again after the repair on global routes, lane output nets kept from repair: the routed top passes the floorplan check (worst hop 13.93 um, no lane output with a cell) and the scan-shift simulation; see top_scan_hops.rst.
 
 Records
 -------
