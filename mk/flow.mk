@@ -43,7 +43,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) input checkpoint or netlist
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE | $(4)
-	$$(call inputs_hash,$$@,flow/session.tcl tools/pnr_hooks.tcl flow/pins.tcl flow/scan_order.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
+	$$(call inputs_hash,$$@,flow/session.tcl tools/pnr_hooks.tcl flow/pins.tcl flow/scan_order.tcl flow/scan_rechain.tcl flow/$(1).tcl flow/$(3).tcl constraints/$(1).sdc $(4) $$(SCRIPTS_$(1)) $$(VIEWS_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) $$(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2).log; exit 1)
@@ -136,7 +136,7 @@ floorplan-check-bad: $(BUILD)/ldr_tile/6_detail_place.odb $(BUILD)/ldr_top/10_fi
 	@if CHECK_EDIT=tests/cases/floorplan_lane_buffer.tcl CHECK_STAGE=10_finish LEVEL=ldr_top BUILD_DIR=$(BUILD)/ldr_top THREADS=1 \
 		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/ldr_top/check_floorplan_bad.log 2>&1; then \
 		echo "floorplan check passed a buffered lane output"; exit 1; fi
-	@grep -E '^MISS lane|rror' $(BUILD)/ldr_top/check_floorplan_bad.log || { echo "floorplan check did not name the buffered lane output"; exit 1; }
+	@grep -E '^MISS lane_outputs_with_cells' $(BUILD)/ldr_top/check_floorplan_bad.log || { echo "floorplan check did not name the buffered lane output"; exit 1; }
 
 .PHONY: floorplan-check floorplan-check-bad
 
@@ -156,9 +156,10 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_picture_rules,$(level))))
 
 # The top's scan chains over the placed design, hops over 15 um in red and
-# numbered as in the list beside the picture
+# numbered as in the list beside the picture. The global route stage orders the
+# top's chains again, so the placed order has a record of its own.
 ldr_top-scan-picture: $(BUILD)/ldr_top/6_detail_place.odb
-	BUILD_DIR=$(BUILD)/ldr_top $(PIN) python3 scripts/scan_picture.py $(BUILD)/ldr_top/scan_chains.png > $(BUILD)/ldr_top/long_hops.tsv
+	CHAINS=$(BUILD)/ldr_top/scan_chains_place.tsv BUILD_DIR=$(BUILD)/ldr_top $(PIN) python3 scripts/scan_picture.py $(BUILD)/ldr_top/scan_chains.png > $(BUILD)/ldr_top/long_hops.tsv
 .PHONY: ldr_top-scan-picture
 
 # The top's bump feed points for the sign-off configuration's [power] sources

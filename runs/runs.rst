@@ -306,6 +306,17 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - Layout of f367de7: the twelve timing sessions ran (worst setup SS tile lane_down_q to relay, hold FF on a shift path); the run was stopped by hand in its last session, before its verdict, to keep memory for the full run.
+   * - top
+     - placement
+     - -222.8
+     - -4,005
+     - +24.5
+     - \-
+     - \-
+     - 13,576
+     - Scan hops: the chains walked as one spanning forest and cut in four, register groups drawn together across
+       their gaps, stray runs moved to another chain and flops to their chain neighbours; 34 hops over 15 um down to
+       none (worst 108.43 to 13.93 um); see top_scan_hops.rst.
    * - tile
      - sign-off
      - +33.1
@@ -352,6 +363,24 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Release run, same checkout, 3 h 40 min: every check reported; SIGNOFF FAIL on clock slew at TT (79.9 ps on SRAM 0's leaf, now pending), port buffers open as the tool row; see top_signoff.rst and release_1.0.rst.
+   * - top
+     - final
+     - +6.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - \-
+     - Scan hops merged into the flow of 646ebb9: the routed trial again, worst hop 21.65 um (timing repair behind the tree moved port 7's relay registers) and hold buffers on 189 lane outputs; see top_scan_hops.rst.
+   * - top
+     - final
+     - +2.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - \-
+     - Chains ordered again after the repair on global routes, lane output nets kept from repair: the routed top passes the floorplan check (worst hop 13.93 um, no lane output with a cell) and the scan-shift simulation; see top_scan_hops.rst.
 
 Records
 -------
@@ -368,6 +397,7 @@ Records
 * top_fourstate_gates.rst: the TAP synchronizers' reset and the four-state check of both routed netlists.
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
 * top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
+* top_scan_hops.rst: the top's long scan hops by class, and the chain order and flop moves that remove them.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
 * signoff_wall_time.rst: the wall time of make signoff from a clean checkout.
 * mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
