@@ -271,7 +271,8 @@ Testbench runs are named by their plusarg.
        input (a buffer put back on ``lane_data[0]``) that it fails, and it counts the lane inputs that carry hold
        buffers, which can stand only in the channels (127 on the layout of a1465d5, none on an output). The one-segment
        M5 wire and the antenna data of the tile abstract are not checked. A trial layout with another scan order put
-       buffers on 189 lane outputs, which this check caught (runs, top scan hops).
+       buffers on 189 lane outputs, which this check caught (runs, top scan hops); since then the flow keeps the lane
+       output nets from every repair (do-not-touch), and the routed top has none.
      - floorplan check in CI on the routed top, seen to fail once on a netlist with one lane buffer left; sign-off
        antenna check with the tile abstract's gate areas
    * - L5

@@ -431,7 +431,7 @@ The test set-up is:
 #. ``test_mode`` at 1 for the whole test. ``scan_en`` at 1 for shift at 100 MHz on ``clk`` and ``hclk`` together,
    and at 0 for at-speed capture on ``clk`` at 1.47 GHz. ``rst_n`` and ``hresetn`` are pattern inputs in test mode.
 
-A load takes as many shift cycles as the longest chain, 4,623 (the top's chains), which is 46.2 us at 100 MHz. The
+A load takes as many shift cycles as the longest chain, 4,626 (one of the top's chains), which is 46.3 us at 100 MHz. The
 tiles' chains hold 2,495 or 2,496 flops.
 
 Read-back
@@ -493,7 +493,7 @@ These figures come from the release run of release 1.0 (commit df0caa7, runs/rel
      - 270.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
      - top sign-off (power), tile power from the tile sign-off (22.05 mW a tile)
    * - Chain lengths
-     - 2,495 and 2,496 in each tile, 4,623 in the top
+     - 2,495 and 2,496 in each tile, 4,620 to 4,626 in the top
      - own floorplan check, routed
    * - Scan shift through every chain
      - 36 of 36 chains
@@ -502,16 +502,15 @@ These figures come from the release run of release 1.0 (commit df0caa7, runs/rel
      - passes
      - testbench mbist run in the sign-off's gate-level simulation of the routed top
 
-At 100 MHz a load of 4,623 shift cycles, the top's chain length, takes 46.2 us.
+At 100 MHz a load of 4,626 shift cycles, the top's longest chain, takes 46.3 us.
 
 Open items
 ==========
 
-* The top is not signed off. Its sign-off run ends SIGNOFF FAIL on the clock slew at TT (79.9 ps against 60 ps on the
-  leaf that carries SRAM 0's clock pin) and OPEN on the port buffers, which sign-off reads at the tile's pins and which
-  the project's own check covers (README). The tile is signed off.
-* The top's chains have hops over 15 um between its groups of flops (worst 108.57 um, 34 hops). Shift passes at
-  100 MHz on the routed netlist, but the hop target is not met.
+* The top is not signed off. Its port-buffer item stays open: sign-off reads it at the tile's pins, and the project's
+  own check covers it (README). At release 1.0 the top's run also failed on the clock slew at TT (79.9 ps against
+  60 ps on the leaf that carried SRAM 0's clock pin); each SRAM clock pin now has a leaf buffer of its own. The
+  README and the release record give the verdicts of this layout's run. The tile is signed off.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a

@@ -699,8 +699,8 @@ Test
 Every flop on ``clk`` and ``hclk`` is a scan flop (SDFH, which has only QN, so the chains invert). There are 36 chains,
 four in each tile (tile p owns chains 4p to 4p+3) and four in the top (32 to 35). Each tile has about 2,150 flops per
 chain, balanced within 2% and ordered by placement, with no hop over 15 um except where a chain leaves its partition.
-At 100 MHz one load of the tiles' chains takes about 21.5 us; the top's four chains hold 4,623 flops each, so a
-load of all 36 chains takes 4,623 cycles, 46.2 us. A lockup latch (DLLx1) goes where a chain changes clock or partition clock
+At 100 MHz one load of the tiles' chains takes about 21.5 us; the top's four chains hold 4,620 to 4,626 flops, so a
+load of all 36 chains takes 4,626 cycles, 46.3 us. A lockup latch (DLLx1) goes where a chain changes clock or partition clock
 root.
 
 Two groups of flops stay off the chains:
