@@ -381,6 +381,51 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Chains ordered again after the repair on global routes, lane output nets kept from repair: the routed top passes the floorplan check (worst hop 13.93 um, no lane output with a cell) and the scan-shift simulation; see top_scan_hops.rst.
+   * - top
+     - sign-off (electrical only)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Layout of df0caa7 with signoff 1.6d: port_buffers names the same 5,249 ports; the tool row stays.
+   * - top
+     - final
+     - +8.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - \-
+     - Clock step with each SRAM leaf's buffer made BUFx12f: SRAM 2's pin still at 63.1 ps at TT; rejected, see top_sram_clock.rst.
+   * - top
+     - final
+     - -2.6
+     - -2.6
+     - +9.6
+     - 0
+     - 0
+     - \-
+     - Clock step with a leaf buffer of its own for each SRAM pin: 31.4 ps at TT, but the new tree cost ``rx_valid[6]`` its setup; rejected.
+   * - top
+     - final
+     - +3.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - \-
+     - The same leaves by ECO on the routed release layout: 32.0 ps at TT, two shift hops under the 8 ps routed margin, which neither hold repair could mend; kept.
+   * - top
+     - final
+     - +2.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - \-
+     - 8556856: scan-hop flow and SRAM leaf ECO together; floorplan check passed (worst hop 13.93 um), 31.0 ps at TT, 27,634 hold buffers (28,516); the layout of release 1.1.
 
 Records
 -------
@@ -403,6 +448,7 @@ Records
 * mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
 * top_fill.rst: the top's fill with decoupling cells first, and what it did to the sign-off's run time.
 * release_1.0.rst: the release run, its verdicts, own checks and hand-off files.
+* top_sram_clock.rst: the SRAM clock leaves, three ways to mend the clock slew, and the port budgets' reference.
 
 The pictures are ldr_top_floorplan.png (floorplan of the release layout, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.
