@@ -77,10 +77,16 @@ What was run
 batches of 64 patterns (2,048) with seed 1, in bit-parallel three-valued simulation, then the chain test on what is
 left. It only measures. It has no pass or fail, and its exit status is 0 once the reports are written.
 
-The figures below come from the routed netlists of commit a1465d5, from the clean-checkout build that was signed off
-for the tile: ``ldr_tile/final.v`` (sha256 bb4a769e4078) and ``ldr_top/final.v`` (sha256 ca1d0422db56). The layout now
-being built differs from that top in fill cells only. The netlists were read in place, and the outputs went to our
-own build folder:
+The tile's figures come from the routed netlist of commit a1465d5, from the clean-checkout build that was signed off
+for the tile: ``ldr_tile/final.v`` (sha256 bb4a769e4078). Commit 8556856 keeps that netlist unchanged, and the study
+run again on it gives the same tile results. The top's figures come from the routed netlist of commit 8556856,
+``ldr_top/final.v`` (sha256 839f623de182), which is the layout of release 1.1. Since a1465d5 the top's scan
+chains have been ordered again, each SRAM clock pin has a leaf buffer of its own, and the top holds 27,634 hold
+buffers against 28,516.
+
+The run on 8556856 is ``make testability testability-points`` without overrides, on the build of that commit. Its
+summaries name commit a002f1c, which differs from 8556856 in run records only. The runs on a1465d5 read the netlists
+in place, and the outputs went to our own build folder:
 
 .. code-block:: sh
 
@@ -91,7 +97,7 @@ own build folder:
 
 Without the overrides, ``make testability`` runs the study on ``$(BUILD)/ldr_tile/final.v`` and
 ``$(BUILD)/ldr_top/final.v`` with the output in ``$(BUILD)/testability``, and ``make testability-points`` adds the two
-runs of the test points. The four runs took 6 minutes, with at most 1.0 GB each. They are:
+runs of the test points. The four runs on a1465d5 took 6 minutes, with at most 1.0 GB each. They are:
 
 .. code-block:: sh
 
@@ -110,7 +116,7 @@ runs of the test points. The four runs took 6 minutes, with at most 1.0 GB each.
 'unobserve:u_drain_buffer.parity_observe$_DFF_P_'``, and ``ldr_top_read_gate_bypass`` the top's ``bypass`` case with
 ``--test-point 'tie1:u_drain_buffer.gen_sram[N].u_sram.u_read_gate.u_icg/ENA'`` for N = 0, 1 and 2 (see Test points).
 For the comparison with the synthesized netlists we ran the same script on ``ldr_tile/synth.v`` and
-``ldr_top/synth.v`` of the same build (sha256 4fc60a25bc23 and 4597d9ed5153), with the options of the earlier study,
+``ldr_top/synth.v`` of the a1465d5 build (sha256 4fc60a25bc23 and 4597d9ed5153), with the options of the earlier study,
 the second run once more with ``--test-point 'unobserve:u_drain_buffer.parity_observe$_DFF_P_'``:
 
 .. code-block:: sh
@@ -232,11 +238,11 @@ stuck-at-0 on either pin undetectable.
 Top
 ---
 
-117,925 cells (4,921,379 fill, tap and decap cells left out), 18,492 scan flops, 75 flops off the chains (TAP and reset
-synchronizer), 27 clock gates, five lockup latches, 995 clock-tree cells and 639,096 faults, of which 97,370 are on the
-scan path. The measures are those of the ``bypass`` case.
+117,653 cells (593,448 fill, tap and decap cells left out), 18,492 scan flops, 75 flops off the chains (TAP and reset
+synchronizer), 27 clock gates, five lockup latches, 1,062 clock-tree cells and 638,474 faults, of which 98,172 are on
+the scan path. The measures are those of the ``bypass`` case.
 
-.. list-table:: ``ldr_top`` by unit, routed netlist, 2,048 random patterns
+.. list-table:: ``ldr_top`` by unit, routed netlist of 8556856, 2,048 random patterns
    :header-rows: 1
 
    * - Unit
@@ -249,112 +255,120 @@ scan path. The measures are those of the ``bypass`` case.
      - Capture coverage, bypass
      - Test coverage, bypass
    * - ``gen_port[*].u_ingress``
-     - 47,922
-     - 18 / 23
-     - 31 / 55
+     - 48,961
+     - 19 / 24
+     - 34 / 54
      - 0
-     - 218,830 (27,968)
+     - 221,098 (28,242)
+     - 94.36%
      - 94.37%
-     - 94.38%
-     - 99.89%
+     - 99.83%
    * - ``u_gather``
-     - 23,549
+     - 23,990
      - 12 / 14
-     - 20 / 23
+     - 20 / 24
      - 0
-     - 149,262 (23,356)
-     - 94.32%
-     - 94.32%
-     - 99.97%
+     - 150,560 (23,646)
+     - 94.29%
+     - 94.29%
+     - 99.96%
    * - ``u_scatter``
-     - 8,372
-     - 9 / 23
-     - 21 / 36
+     - 7,874
+     - 9 / 24
+     - 23 / 35
      - 0
-     - 69,892 (21,846)
+     - 68,798 (21,750)
      - 99.96%
      - 99.96%
      - 99.99%
    * - ``u_drain_buffer``
-     - 12,649
-     - 27 / 1,528
-     - 181 / 1,536
-     - 1,443
-     - 72,486 (8,938)
-     - 52.42%
-     - 68.93%
+     - 11,063
+     - 29 / 1,520
+     - 183 / 1,528
+     - 1,438
+     - 69,374 (8,984)
+     - 54.45%
+     - 70.38%
      - 96.72%
    * - ``u_remap_mgr``
-     - 4,779
+     - 4,796
      - 34 / 66
      - 72 / 106
-     - 290
-     - 34,870 (4,668)
-     - 86.68%
-     - 86.68%
-     - 90.08%
+     - 289
+     - 35,048 (4,804)
+     - 86.69%
+     - 86.69%
+     - 90.14%
    * - ``u_ahb_regs``
-     - 3,449
-     - 23 / 61
-     - 44 / 58
+     - 3,456
+     - 23 / 62
+     - 44 / 60
      - 23
-     - 24,958 (3,936)
+     - 24,984 (3,932)
      - 92.72%
      - 92.72%
-     - 98.30%
+     - 98.31%
    * - ``u_mbist``
-     - 1,078
-     - 51 / 70
-     - 73 / 78
-     - 76
-     - 8,044 (832)
-     - 43.18%
-     - 43.18%
-     - 49.92%
+     - 1,095
+     - 50 / 73
+     - 77 / 77
+     - 80
+     - 8,172 (854)
+     - 43.35%
+     - 43.35%
+     - 50.49%
    * - ``u_tap``
      - 353
      - 19 / 19
-     - 27 / 27
+     - 26 / 27
      - 255
      - 2,330 (112)
      - 21.64%
      - 21.64%
      - 99.66%
    * - ``u_reset_sync``
-     - 4
-     - 24 / 24
-     - 46 / 46
      - 3
-     - 14 (0)
+     - inf / inf
+     - 30 / 30
+     - 3
+     - 12 (0)
      - 0.00%
      - 0.00%
      - 0.00%
    * - top level (pipeline and reset registers)
-     - 15,852
+     - 15,670
      - 12 / 48
-     - 28 / 52
-     - 32
-     - 58,410 (5,714)
-     - 98.83%
-     - 98.83%
+     - 28 / 45
+     - 31
+     - 58,098 (5,848)
+     - 98.80%
+     - 98.80%
      - 99.99%
    * - total
      -
      -
      -
-     - 2,122
-     - 639,096 (97,370)
-     - 88.89%
-     - 90.83%
-     - 98.36%
+     - 2,119
+     - 638,474 (98,172)
+     - 89.32%
+     - 91.10%
+     - 98.34%
 
-The bypass adds 1.94 points to the top's capture coverage. 3,137 more flagged nets sit behind buffers and are not
-counted, and the ``macro`` case flags 3,667 nets (1,545 more in ``u_drain_buffer``, behind the unknown macro outputs).
-In ``macro`` 21,889 faults are unobservable, in ``bypass`` 11,560. 20,634 faults are redundant, most of them on tied
-``AO32x1`` inputs in the ingress and gather multiplexers. The fault coverage is 80.51% by capture alone and 92.24% with
-the chain test in ``bypass`` (78.75% and 90.49% in ``macro``). Of the scan path's faults, all are detected in
-``bypass``. In ``macro`` 1,571 stay out, nearly all on the ``SE`` pins of the 768 read registers, whose other input is
-the unknown macro output in capture and in shift alike.
+The bypass adds 1.78 points to the top's capture coverage. 2,246 more flagged nets sit behind buffers and are not
+counted, and the ``macro`` case flags 3,664 nets (1,545 more in ``u_drain_buffer``, behind the unknown macro outputs).
+In ``macro`` 19,081 faults are unobservable, in ``bypass`` 9,811. 20,688 faults are redundant, most of them on tied
+``AO32x1`` inputs in the ingress and gather multiplexers. The fault coverage is 80.61% by capture alone and 92.49% with
+the chain test in ``bypass`` (78.98% and 90.89% in ``macro``). By pattern count it was 78.49% at 64, 80.14% at 256,
+80.47% at 1,024 and 80.61% at 2,048 in ``bypass`` (all faults, capture only). Of the scan path's faults, all are
+detected in ``bypass``. In ``macro`` 1,551 stay out, nearly all on the ``SE`` pins of the 768 read registers, whose
+other input is the unknown macro output in capture and in shift alike. All three nets of ``u_reset_sync`` have an
+infinite CC, because its flops are off the chains.
+
+On the routed top of a1465d5 the capture coverage was 88.89% in ``macro`` and 90.83% in ``bypass``, over 639,096
+faults. Most of the change is in the drain buffer, where the hold buffers (counted with the unit of their loads) fell
+from 4,247 to 2,741. It has 69,374 faults against 72,486, and in ``bypass`` 9,074 of them are unobservable against
+10,908. Capture there misses 1,856 fewer faults in ``bypass`` (1,576 fewer in the whole top), and its capture coverage
+rose from 68.93% to 70.38% at an unchanged test coverage of 96.72%.
 
 Comparison with the synthesized netlists
 ----------------------------------------
@@ -392,12 +406,19 @@ followed. They are kept here for the comparison only.
      - 90.83%
      - 68.93%
      - 149 / 2,122
+   * - routed, 8556856
+     - 93.00%
+     - 89.32%
+     - 91.10%
+     - 70.38%
+     - 149 / 2,119
 
 From the synthesized to the routed netlist of one commit the capture coverage moves by less than 1.2 points, except in
 the drain buffer. There the hold buffers at the macro pins add faults that no capture can see (10,908 unobservable
 against 4,844), so its capture coverage falls by 4.91 points while its test coverage rises from 95.91% to 96.72%. The
 flagged count rises because every buffer adds one level to CC and CO. The remap manager, with the repair buffers on its
-long wires, goes from 79 to 290 flagged nets at an unchanged coverage (86.22% and 86.68%).
+long wires, goes from 79 to 290 flagged nets at an unchanged coverage (86.22% and 86.68%). The routed top of 8556856
+differs from that of a1465d5 mainly in the drain buffer's hold buffers (see Top).
 
 Threshold
 ---------
@@ -405,7 +426,7 @@ Threshold
 We flag a net whose CC0 or CC1 is over 30 or whose CO is over 60. The fault simulation shows where random patterns stop
 finding faults, by testability T:
 
-.. list-table:: Detected share of capture-testable faults by T, routed netlists, 2,048 patterns
+.. list-table:: Detected share of capture-testable faults by T, routed netlists of 8556856, 2,048 patterns
    :header-rows: 1
 
    * - T
@@ -416,35 +437,35 @@ finding faults, by testability T:
    * - 0 to 19
      - 119,942
      - 100.00%
-     - 280,416
-     - 99.54%
+     - 287,948
+     - 99.49%
    * - 20 to 39
      - 54,039
      - 99.98%
-     - 225,544
-     - 99.26%
+     - 218,005
+     - 99.24%
    * - 40 to 79
      - 53,610
      - 98.77%
-     - 12,517
-     - 48.95%
+     - 12,930
+     - 50.47%
    * - 80 to 159
      - 717
      - 49.09%
-     - 1,255
-     - 62.87%
+     - 1,072
+     - 63.62%
    * - 160 and over
      - 245
      - 20.41%
-     - 3,992
-     - 99.55%
+     - 3,997
+     - 99.52%
 
 A flagged net has one fault with T over 60, where detection falls to about half, so the flag still marks the nets that
-need deterministic patterns or a test point. In the top, the band of 40 to 79 is mostly the MBIST compare (3,731
-undetected faults) and the remap manager (2,069), wide AND and OR terms that random patterns rarely complete. The band
+need deterministic patterns or a test point. In the top, the band of 40 to 79 is mostly the MBIST compare (3,808
+undetected faults) and the remap manager (2,064), wide AND and OR terms that random patterns rarely complete. The band
 of 160 and over is the parity check: the symbol parities, their path to the group flags and the XOR tree of the
 parity observe flop. SCOAP adds the controllability of every input of an XOR tree, while random patterns set an XOR
-with probability one half, so these faults are detected (76.78% of the band from 160 to 319 without the observe flop)
+with probability one half, so these faults are detected (76.85% of the band from 160 to 319 without the observe flop)
 although they are flagged. The lowest bands stay under 100% because of the read-data multiplexers beside the unknown
 macro outputs, where the unknown value masks the fault in simulation. T measures the work of a deterministic search,
 not the chance of a random hit, so the coverage is read next to the measures and not in place of them.
@@ -456,7 +477,7 @@ Clock-gate enables
 ------------------
 
 The enables are not a poor spot. Each of the 134 clock gates (107 in the tile, 27 in the top) has an enable with CC0
-and CC1 of at most 18 and an observability of at most 16, and both stuck-at faults of its ``ENA`` pin are detected, but
+and CC1 of at most 21 and an observability of at most 16, and both stuck-at faults of its ``ENA`` pin are detected, but
 for the three SRAM read gates in the ``macro`` case (below). The lane crossbar enables
 (``u_xbar.gen_lane[*].u_gate``, from ``issue``) have CC1 of 11 to 14. On the synthesized netlist of b6aa723, forcing
 them open with a control point raised the tile's coverage from 92.67% to 92.79% only, because the faults left in the
@@ -465,20 +486,20 @@ crossbar are the redundant tied pins. That trial was not repeated on the routed 
 SRAM boundary
 -------------
 
-In the ``macro`` case the read registers capture unknown data, so 21,235 faults of ``u_drain_buffer`` are
-unobservable and its capture coverage is 52.42%. With the bypass it is 68.93%. Since the SRAM inputs are registered at
+In the ``macro`` case the read registers capture unknown data, so 18,342 faults of ``u_drain_buffer`` are
+unobservable and its capture coverage is 54.45%. With the bypass it is 70.38%. Since the SRAM inputs are registered at
 the macro, the logic in front of the macro is observed by those registers in both cases. What stays out:
 
 * the macro inputs and the hold buffers in front of them. MBIST covers them with the macro.
 * in the ``macro`` case, the read gates' enables, because the registers behind them only capture unknown data. With
   the bypass both faults of each read-gate ``ENA`` are detected.
-* most of the 1,789 undetected faults of the drain buffer in ``bypass``. They lie on inputs of 640 ``OA222`` cells,
-  523 of which drive a read register: the read-data multiplexers, where the unknown macro output meets the bypass
-  data.
+* most of the 1,750 undetected faults of the drain buffer in ``bypass``. 1,280 of them lie on inputs of 640
+  ``OA222`` cells, 524 of which drive a read register: the read-data multiplexers, where the unknown macro output
+  meets the bypass data.
 
 The parity check is now split: the 64 symbol parities go into eight registered group flags (an OR of eight each), and
-the parity observe flop takes their XOR. The symbol parities reach the group flags with CO up to 183, against 1,347
-through the 64-input OR before the split, and 532 nets of the drain buffer are flagged for that path. With the observe
+the parity observe flop takes their XOR. The symbol parities reach the group flags with CO up to 184, against 1,347
+through the 64-input OR before the split, and 524 nets of the drain buffer are flagged for that path. With the observe
 flop nearly all their faults are detected (see Threshold and Test points).
 
 Remap control
@@ -490,15 +511,15 @@ and a test coverage of 71.81%. ``done`` and ``retire`` need every used lane of a
 ``beat_complete`` terms only through those. Of the flagged nets 46 are seen at ``done``, 43 at ``ready_q`` and 37 at
 ``drained``, with CC up to 122 and CO up to 197. The calendar is well testable.
 
-In the top the remap manager reaches 90.08% test coverage with 290 flagged nets. 159 of them are seen at the per-port
+In the top the remap manager reaches 90.14% test coverage with 289 flagged nets. 159 of them are seen at the per-port
 ``enough_lanes_q`` (the lane count of the target) and 86 at ``target_changed_q``. The same paths gave 79 flagged nets on
-the synthesized netlist, and the repair buffers lift their CO just over 60.
+the synthesized netlist of a1465d5, and the repair buffers lift their CO just over 60.
 
 Others
 ------
 
-* ``u_mbist`` (43.18%): the pipelined compare of the 768-bit word (``group_any_zero``) is easy for a deterministic
-  search (CC at most 70, CO at most 78) but random patterns almost never make a group equal. MBIST runs exercise it.
+* ``u_mbist`` (43.35%): the pipelined compare of the 768-bit word (``group_any_zero``) is easy for a deterministic
+  search (CC at most 73, CO at most 77) but random patterns almost never make a group equal. MBIST runs exercise it.
 * ``u_tap`` and ``u_reset_sync`` are off the chains by design. The TAP is tested through its own pins.
 
 Test points
@@ -506,12 +527,12 @@ Test points
 
 The two test points that the earlier study recommended are in the RTL. ``ldr_drain_buffer`` captures the XOR of ``read_parity_error`` into
 ``parity_observe`` while ``test_mode`` is 1, a scan flop that only the chain reads and that is kept by attribute.
-``ldr_sram`` enables its read gate with ``read_q`` alone. We measured each on the routed top by taking it out in the
-model and comparing with the run above:
+``ldr_sram`` enables its read gate with ``read_q`` alone. We measured each on the routed top of 8556856 by taking it
+out in the model and comparing with the run above:
 
 * Parity observe: the flop is left on its chain but unread (``unobserve:``), as if its ``D`` were never captured. The
-  model keeps the XOR cells, whose 276 faults then count as unobservable in ``bypass``. A netlist without the point
-  would not have them, so the drain buffer's figure without it is low by 0.29 points.
+  model keeps the XOR cells, whose 278 faults then count as unobservable in ``bypass``. A netlist without the point
+  would not have them, so the drain buffer's figure without it is low by 0.32 points.
 * Read-gate enable: the enable used to be ``read_q | bypass``. In the ``bypass`` case that is 1, so each read gate's
   ``ENA`` is forced to 1 by an OR with a constant (``tie1:``), which keeps ``read_q`` as a load, as the old OR did. In
   the ``macro`` case the two enables are the same, so there is nothing to measure.
@@ -527,26 +548,27 @@ model and comparing with the run above:
      - Flagged nets without / with
    * - parity observe flop
      - bypass
-     - 67.14% / 68.93%
-     - 90.62% / 90.83%
-     - 1,146
-     - 2,122 / 2,122
+     - 68.51% / 70.38%
+     - 90.89% / 91.10%
+     - 1,144
+     - 2,119 / 2,119
    * - parity observe flop
      - macro
-     - 50.63% / 52.42%
-     - 88.68% / 88.89%
-     - 1,146
-     - 3,667 / 3,667
+     - 52.59% / 54.45%
+     - 89.11% / 89.32%
+     - 1,144
+     - 3,664 / 3,664
    * - read-gate enable on ``read_q``
      - bypass
-     - 65.06% / 68.93%
-     - 90.38% / 90.83%
-     - 2,459
-     - 2,198 / 2,122
+     - 66.31% / 70.38%
+     - 90.64% / 91.10%
+     - 2,455
+     - 2,195 / 2,119
 
-With the parity observe flop the drain buffer's test coverage goes from 95.15% to 96.72% in ``bypass`` and its
-undetected faults from 2,636 to 1,789. The flagged count does not move, because SCOAP flags the XOR tree with or without
-a reader (CO 1,536 with the flop, infinite without). With the read-gate enable on ``read_q`` both faults of every
+With the parity observe flop the drain buffer detects 1,126 more of its 60,390 faults off the scan path in ``bypass``
+(1.86 points), its test coverage goes from 95.11% to 96.72% and its undetected faults from 2,593 to 1,750. The flagged
+count does not move, because SCOAP flags the XOR tree with or without a reader (CO 1,528 with the flop, infinite
+without). With the read-gate enable on ``read_q`` both faults of every
 read-gate ``ENA`` are detected in ``bypass``, where they were unobservable, and the bypassed read register loads only
 when ``read_q`` is 1. The shift is unaffected because ``SE`` opens the gate.
 
@@ -561,8 +583,8 @@ coverage went from 55.75% (b6aa723) to 72.16% (a1465d5) and the top's from 88.40
 CO from 1,347 to 157, and its flagged nets from 1,447 to 1,425. The same commit also registered the SRAM inputs,
 decoded the parity inject and added an MBIST compare stage, so the 16.41 points are not the split's alone. The split
 was not measured by itself: that needs a netlist of the present RTL without it, which we did not make. Adding the observe point to
-the synthesized netlist of a1465d5 gives 1.68 points in the drain buffer (72.16% to 73.84%), against 1.79 on the
-routed netlist and 10.04 before the split.
+the synthesized netlist of a1465d5 gives 1.68 points in the drain buffer (72.16% to 73.84%), against 1.86 on the
+routed netlist of 8556856 (1.79 on that of a1465d5) and 10.04 before the split.
 
 What the study does not show:
 
@@ -570,7 +592,7 @@ What the study does not show:
   scan shift check, not of a capture measure.
 * the effect of either point on deterministic patterns or on a tester. No ATPG was run, and the coverages are those of
   random patterns in a model of one capture.
-* the netlist of a1465d5 with the old read-gate enable. The ``tie1:`` model is exact for the ``bypass`` case's logic
+* a netlist of 8556856 with the old read-gate enable. The ``tie1:`` model is exact for the ``bypass`` case's logic
   but carries no layout of the old gate.
 
 The third test point of the earlier study (five observe flops on the ``drained`` term of ``ldr_tile_ctrl``, which
