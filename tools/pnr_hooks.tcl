@@ -15,3 +15,13 @@ proc flow_repair_routed {setup_margin hold_margin bottom top} {
         -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# Library cells that only hold repair may choose; other steps neither pick nor resize them.
+proc flow_hold_cells {cells} {
+    set_hold_only [get_lib_cells $cells]
+}
+
+# Ends that reservation, so that the cells can be barred like any other.
+proc flow_release_hold_cells {cells} {
+    unset_hold_only [get_lib_cells $cells]
+}
