@@ -20,6 +20,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {[info exists hold_cells] && [sta::worst_slack -min] < $hold_margin} {
+    without_hold_cells { repair_timing -hold -hold_margin $hold_margin }
+}
 detailed_placement
 check_placement -verbose
 

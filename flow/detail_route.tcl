@@ -23,6 +23,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_flow_constraints
 set_propagated_clock [all_clocks]
 flow_repair_routed $routed_setup_margin $routed_hold_margin $bottom $top
+if {[info exists hold_cells]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    if {[sta::worst_slack -min] < $routed_hold_margin} {
+        without_hold_cells { flow_repair_routed $routed_setup_margin $routed_hold_margin $bottom $top }
+    }
+}
 
 # FILL
 # Fillers carry only the supply rails, so they go in after the last route.

@@ -56,7 +56,7 @@ proc eco_hold_buffers {end} {
         if {[get_property $pin direction] ne "output"} continue
         set inst [get_cells -quiet -of_objects $pin]
         if {$inst eq ""} continue
-        if {[string match hold* [get_full_name $inst]] && [string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+        if {[string match hold* [get_full_name $inst]] && [regexp {^(BUF|HB)} [get_property [get_lib_cells -of_objects $inst] name]]} {
             lappend found $inst
         }
     }

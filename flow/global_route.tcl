@@ -16,6 +16,9 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 if {$global_route_repair_design} { repair_design }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {[info exists hold_cells] && [sta::worst_slack -min] < $hold_margin} {
+    without_hold_cells { repair_timing -hold -hold_margin $hold_margin }
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

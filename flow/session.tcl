@@ -43,6 +43,19 @@ proc read_flow_constraints {} {
     read_sdc $::flow_sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
+    if {[info exists ::hold_cells]} {
+        unset_dont_use $::hold_cells
+        flow_hold_cells $::hold_cells
+    }
+}
+
+# Runs a repair with the hold cells barred, so that hold repair takes plain buffers.
+proc without_hold_cells {body} {
+    flow_release_hold_cells $::hold_cells
+    set_dont_use $::hold_cells
+    uplevel 1 $body
+    unset_dont_use $::hold_cells
+    flow_hold_cells $::hold_cells
 }
 
 proc save_checkpoint {name} {

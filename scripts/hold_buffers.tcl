@@ -2,7 +2,7 @@
 read_db $env(ODB)
 set block [ord::get_db_block]
 
-proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
 proc output_net {inst} { foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }; return "" }
 proc input_net {inst} { foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return [$iterm getNet] } }; return "" }
 proc driver {net} { foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }; return "" }
