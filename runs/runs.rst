@@ -426,6 +426,42 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - 8556856: scan-hop flow and SRAM leaf ECO together; floorplan check passed (worst hop 13.93 um), 31.0 ps at TT, 27,634 hold buffers (28,516); the layout of release 1.1.
+   * - top
+     - final
+     - +4.7
+     - 0
+     - -6.2
+     - \-
+     - 2
+     - \-
+     - Hold repair with the kit's delay cells (HB1xp67 to HB4xp67, all thresholds): 22,467 hold cells (27,634), but some lane inputs under the tiles got none and missed hold, and two M1 corner-spacing faults stayed; rejected, see top_hold_buffers.rst.
+   * - top
+     - final
+     - +6.1
+     - 0
+     - +10.4
+     - \-
+     - 1
+     - \-
+     - The same with a second hold pass of plain buffers in each repair stage: hold met, one M1 fault at an HB4xp67 input pin; rejected.
+   * - top
+     - final
+     - +2.4
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - \-
+     - The same without HB4xp67: clean, 23,347 hold cells, but leakage at TT up 3.4% from SLVT delay cells; rejected.
+   * - top
+     - final
+     - +4.0
+     - 0
+     - +8.7
+     - \-
+     - 0
+     - \-
+     - fb830ec: HB1xp67 to HB3xp67 in RVT alone: 21,029 hold cells (1,402.6 um2 against 2,255.8), leakage at TT 0.568 mW (0.585), floorplan check passed; kept, sign-off not run.
 
 Records
 -------
@@ -441,7 +477,7 @@ Records
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
 * top_fourstate_gates.rst: the TAP synchronizers' reset and the four-state check of both routed netlists.
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
-* top_hold_buffers.rst: the top's hold buffers by path class and the ECO trial.
+* top_hold_buffers.rst: the top's hold buffers by path class, the ECO trial and the kit's delay cells in hold repair.
 * top_scan_hops.rst: the top's long scan hops by class, and the chain order and flop moves that remove them.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
 * signoff_wall_time.rst: the wall time of make signoff from a clean checkout.

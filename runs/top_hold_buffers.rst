@@ -58,3 +58,159 @@ What we tried on the layout of f367de7:
 Not done: a tree that gives the port registers and chain neighbours more common path, or a shallower tree for the
 top's own registers, which would remove the cause. Peak power was not measured with and without the buffers. The
 buffers stay listed as a weakness in the README.
+
+Delay cells in hold repair
+--------------------------
+
+The dont-use list bars every cell with ``xp`` in its name, and with it the kit's delay cells HB1xp67 to HB4xp67, so
+hold repair could only pad with plain buffers (BUFx2 to BUFx5). We gave hold repair the delay cells and kept them from
+every other step. The flow takes them off the dont-use list and has the router reserve them for hold repair
+(flow/ldr_top.tcl, flow/session.tcl and the hooks in tools/). Each trial ran the top from the clock tree to GDS on the
+placement of 8556856, with four threads on four cores. The placement stages do no hold repair and were not run again.
+The unchanged flow, laid out the same way from the synthesized netlist of 8556856, gave a final DEF with the same
+sha256 as the main layout, which is the baseline below. Trial 4 ran twice, the second time from its commit, and gave
+the same final DEF both times.
+
+We made four trials:
+
+1. HB1xp67 to HB4xp67 in all three thresholds. Hold repair put no delay cell on some lane inputs under the tiles
+   (``lane_credit[4]``, ``lane_credit[5]`` and ``lane_down[4]`` of each tile), which a BUFx2 in the row below the
+   tile mends in a session of our own. The routed top missed hold by 6.2 ps on ``lane_credit[36]`` into port 4's
+   tile and kept two M1 corner-spacing faults. Rejected.
+2. As 1, with a second hold pass in each repair stage that bars the delay cells, so that plain buffers mend what they
+   left. Hold met, but one M1 corner-spacing fault stayed. It and the two faults of this trial's first route sit at the
+   same corner of an HB4xp67 input pin, whose lower bar leaves a 27 nm notch where the smaller delay cells leave
+   45 nm. The faults of trial 1 lie at the same height in their rows, but that database was overwritten before we
+   looked up their cells. Rejected.
+3. As 2 without HB4xp67. The route was clean, but leakage at TT rose by 3.4%, because repair took mostly SLVT delay
+   cells (7,648 of its 21,372 were HB1xp67 in SLVT). Rejected.
+4. As 3 with the RVT cells alone. Kept (fb830ec).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 14 14 14
+
+   * - Routed top
+     - Baseline (8556856)
+     - Trial 1
+     - Trial 2
+     - Trial 3
+     - Trial 4 (kept)
+   * - Hold cells
+     - 27,634
+     - 22,467
+     - 21,564
+     - 23,347
+     - 21,029
+   * - of these plain buffers
+     - 27,634
+     - 0
+     - 1,821
+     - 1,975
+     - 1,556
+   * - Hold cell area (um2)
+     - 2,255.8
+     - 1,498.3
+     - 1,476.8
+     - 1,570.2
+     - 1,402.6
+   * - Logic cells
+     - 117,642
+     - 112,393
+     - 111,503
+     - 113,228
+     - 110,967
+   * - Setup WNS (ps)
+     - +2.3
+     - +4.7
+     - +6.1
+     - +2.4
+     - +4.0
+   * - Hold WNS (ps)
+     - +10.2
+     - -6.2
+     - +10.4
+     - +9.2
+     - +8.7
+   * - Router violations
+     - 0
+     - 2
+     - 1
+     - 0
+     - 0
+   * - Leakage at TT (mW)
+     - 0.585
+     - \-
+     - \-
+     - 0.605
+     - 0.568
+   * - Total power at TT (mW)
+     - 151.80
+     - \-
+     - \-
+     - 144.10
+     - 142.48
+   * - Floorplan check
+     - passed
+     - passed
+     - not run
+     - passed
+     - passed
+   * - Lane inputs with a hold cell
+     - 111
+     - 51
+     - \-
+     - 110
+     - 109
+
+Hold cells are the instances named ``hold*`` in the final netlist, and logic cells leave out macros, taps, fillers and
+decaps. Setup and hold are the finish's figures. Router violations are the finish's DRC count. No lane output net
+carries a cell in any trial. Power was read in a session of our own at TT on the finish database, with the flow's
+constraints and final.spef. As for the hand-off's power figures, the rx words toggle at 0.5 per cycle, resets stay
+released, test pins stay still and the other inputs keep the timer's default activity. The tiles' timing views carry
+no power, so the figures cover the top's cells, its clock tree and the SRAMs.
+
+Trial 4 by class, counted through delay cells as well as buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Baseline
+     - Trial 4
+   * - rx inputs, straight to an ingress register
+     - 5,227 (428.3 um2)
+     - 3,468 (252.2 um2)
+   * - rx inputs, behind the ingress load mux
+     - 9,656 (775.8 um2)
+     - 5,049 (351.2 um2)
+   * - chain hops and lockup latches
+     - 9,024 (752.9 um2)
+     - 8,479 (539.1 um2)
+   * - gather, scatter and drain-buffer paths
+     - 3,553 (285.0 um2)
+     - 3,680 (237.6 um2)
+   * - other internal paths
+     - 174 (13.8 um2)
+     - 353 (22.4 um2)
+
+The rx inputs, which need the most delay, gain most. The chain hops need little delay each, so the count there
+hardly falls. Besides the new cells, hold repair resized 540 existing buffers into delay cells (133 port buffers and
+407 of the repair's own). They keep their names, so the census above leaves them out. At the clock tree their number
+equals the cells that hold repair reports as resized, and we did not trace them further. The worst hold path moved to
+the gather stages (``gen_stage[4]`` into ``gen_stage[3]``, +8.7 ps), above the 8 ps routed margin but 1.5 ps under the
+baseline.
+
+Not checked:
+
+* Sign-off was not run on the trial layout. In an earlier run it read hold at FF about 12 ps under the flow on port
+  paths, so the 1.5 ps given up and the delay cells' own delays need a sign-off timing run before the change is used.
+* The routed stage's second pass with the delay cells barred did not run in trials 2 to 4, because hold met the
+  routed margin after the first pass. We ran it once, by hand, on the global route of trial 4 with the hold margin of
+  the test and of the second pass raised to 12 ps. It ran to the end, took hold from +8.7 to +14.8 ps and added 1,667
+  hold buffers. That layout was not finished.
+* The tile was not laid out again. Its stages take in the session script and the hooks, so the next full build runs
+  them again. Its flow names no hold cells, and we did not confirm that its layout repeats.
+* No equivalence proof, scan-shift or gate-level simulation, IR drop or peak power on the trial layout.
+* Why hold repair puts no delay cell on those lane inputs was not found.
