@@ -461,7 +461,7 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - 0
      - \-
-     - fb830ec: HB1xp67 to HB3xp67 in RVT alone: 21,029 hold cells (1,402.6 um2 against 2,255.8), leakage at TT 0.568 mW (0.585), floorplan check passed; kept, sign-off not run.
+     - HB1xp67 to HB3xp67 in RVT alone: 21,029 hold cells (1,402.6 um2 against 2,255.8), leakage at TT 0.568 mW (0.585), floorplan check passed; kept, sign-off not run.
 
 Records
 -------

@@ -84,7 +84,7 @@ We made four trials:
    looked up their cells. Rejected.
 3. As 2 without HB4xp67. The route was clean, but leakage at TT rose by 3.4%, because repair took mostly SLVT delay
    cells (7,648 of its 21,372 were HB1xp67 in SLVT). Rejected.
-4. As 3 with the RVT cells alone. Kept (fb830ec).
+4. As 3 with the RVT cells alone. Kept.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,19 @@ Not checked:
   routed margin after the first pass. We ran it once, by hand, on the global route of trial 4 with the hold margin of
   the test and of the second pass raised to 12 ps. It ran to the end, took hold from +8.7 to +14.8 ps and added 1,667
   hold buffers. That layout was not finished.
-* The tile was not laid out again. Its stages take in the session script and the hooks, so the next full build runs
-  them again. Its flow names no hold cells, and we did not confirm that its layout repeats.
+* The tile names no hold cells. With the mechanism merged and no hold cells named at either level, both levels were
+  laid out again with eight threads and came out bit for bit as in the release build of 8556856 (top DEF, GDS and
+  netlist, tile GDS and its three timing views).
 * No equivalence proof, scan-shift or gate-level simulation, IR drop or peak power on the trial layout.
 * Why hold repair puts no delay cell on those lane inputs was not found.
+
+The mechanism is in the flow (flow/session.tcl, the repair stages and the hooks in tools/). It acts only when
+flow/ldr_top.tcl names the cells, and release 1.1 names none, so that its layout stays the signed one. Trial 4 is
+this line in the top's settings, after the dont-use list:
+
+.. code-block:: tcl
+
+   set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+
+It goes in with a sign-off run of its own. HB4xp67 stays out because the 27 nm notch in its input pin left M1
+corner-spacing faults that the router could not clear, and SLVT and LVT stay out because repair took mostly SLVT.
