@@ -462,6 +462,33 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - HB1xp67 to HB3xp67 in RVT alone: 21,029 hold cells (1,402.6 um2 against 2,255.8), leakage at TT 0.568 mW (0.585), floorplan check passed; kept, sign-off not run.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - Release run, clean checkout of 8556856: SIGNOFF PASS, and PASS under --release; see ldr_tile_signoff.txt and release_1.1.rst.
+   * - top
+     - sign-off
+     - +19.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - \-
+     - Release run, same checkout, under --release, 3 h 15 min: clock slew 30.2 ps, drop 1.15% / 0.80%, 273.4 mW; SIGNOFF FAIL on one V0.M1.AUX.3 marker (now listed) and the port-buffer tool row; see release_1.1.rst and top_drc_v0.rst.
+   * - top
+     - final
+     - +14.5
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - \-
+     - Trial with signals from M2: the deck passes in the release run's windows (no V0.M1.AUX.3), but the worst scan hop is 24.41 um and hold is under the routed margin; see top_drc_v0.rst.
 
 Records
 -------
@@ -484,7 +511,9 @@ Records
 * mutant_survivors.rst: equivalence proofs of the argued mutant survivors, two proved and three open.
 * top_fill.rst: the top's fill with decoupling cells first, and what it did to the sign-off's run time.
 * release_1.0.rst: the release run, its verdicts, own checks and hand-off files.
+* release_1.1.rst: the release run of 8556856, its verdicts, own checks and hand-off files.
+* top_drc_v0.rst: the V0.M1.AUX.3 marker of release 1.1 and the trial that routes signals from M2.
 * top_sram_clock.rst: the SRAM clock leaves, three ways to mend the clock slew, and the port budgets' reference.
 
-The pictures are ldr_top_floorplan.png (floorplan of the release layout, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the layout of release 1.1, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

@@ -80,3 +80,8 @@ took about 2.5 GB each instead of 14 GB, and the exceptions audit ran three mode
 So make signoff now fits in about four and a quarter hours. Most of it is the exceptions audit, which goes through
 the top's 5,361 ports in each mode, and whose fourth mode waited for the other three. The tile's run with the release bar ran on
 four more cores beside the top's, in 37 minutes.
+
+Release 1.1 ran the same steps by hand from a clean checkout of commit 8556856, the top's sign-off under the release
+bar, with the tile's run under the release bar and the top's hand-off views beside the top's sign-off
+(release_1.1.rst): layouts 7 min, tile sign-off 15 min, top sign-off 3 h 15 min, own and floorplan checks 3 min 25 s,
+3 h 40 min in all to the end of the checks. The hand-off then took 23 s and its read-back 1 min 16 s.

@@ -119,4 +119,14 @@ constrained, sdc, routing, levels and goals. Two did not:
 * electrical stays open on the port-buffer tool row, as in the fourth run, with the same 5,249 ports.
 
 The verdict is ``SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: clocks; open: electrical``
-(ldr_top_signoff.txt).
+(the release 1.0 excerpt, now replaced by release 1.1's in ldr_top_signoff.txt).
+
+Release 1.1
+-----------
+
+The release run of commit 8556856 ran the top under the release bar (release_1.1.rst). The clock slew of release 1.0
+is gone (30.2 ps at TT, no pin over 60) since each SRAM clock pin has a leaf of its own (top_sram_clock.rst), and the
+scan order of top_scan_hops.rst is in. Setup is +19.5 ps at SS and hold +5.2 ps at FF, the drop 1.15% and 0.80%, and
+power 273.4 mW at TT. The verdict is ``SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: drc, electrical``
+(ldr_top_signoff.txt): one V0.M1.AUX.3 marker of the deck, which was not listed when the run began
+(top_drc_v0.rst), and the port-buffer tool row, now naming 5,265 ports.
