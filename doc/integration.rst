@@ -5,9 +5,9 @@ Integration notes
 Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
 drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
 the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
-block is released as 1.0 without sign-off of the top (see Open items).
+block is released as 1.1 without sign-off of the top (see Open items).
 
-The figures of release 1.0 are collected under Figures, with the run that each comes from.
+The figures of release 1.1 are collected under Figures, with the run that each comes from.
 
 Outline and pins
 ================
@@ -319,7 +319,8 @@ scan data pins have no setup arc, so scan timing must be taken from the shift mo
 Paths through the SRAMs rest on the typical-only model of ``fakeram7_256x256``, derated by 10%, so they are estimates
 at SS and FF. Five bits of ``ahb_hrdata`` (24, 25, 28, 29 and 31) are 0 in every register and have no arc.
 
-The insertion delay inside the block at each clock pin, rising edge, with an ideal slew at the pin:
+The insertion delay inside the block at each clock pin, rising edge, with an ideal slew at the pin, as the views of
+release 1.0 gave it (release 1.1's views were not read out for this table):
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +343,8 @@ The insertion delay inside the block at each clock pin, rising edge, with an ide
      - 81.1 to 85.8
      - 67.1 to 71.0
 
-The power figures come from the timer at each corner on the routed layout, the top and one tile each, with the tiles'
-figures counted eight times. The port words toggle on half of the ``clk`` cycles (random data at full rate), the test
+The power figures of release 1.1's Liberty come from the timer at each corner on the routed layout, the top and one
+tile each, with the tiles' figures counted eight times. The port words toggle on half of the ``clk`` cycles (random data at full rate), the test
 pins are still, the resets are released and other inputs keep the timer's default activity. The whole dynamic energy
 is put on ``clk``, half on each edge, and ``hclk`` and ``tck`` carry none. These are estimates, not a measured workload.
 
@@ -356,17 +357,17 @@ is put on ``clk``, half on each edge, and ``hclk`` and ``tck`` carry none. These
      - Energy of a ``clk`` cycle (pJ)
      - At 1.47 GHz (mW)
    * - SS
-     - 4.515
-     - 238.2
-     - 350.3
+     - 4.173
+     - 231.6
+     - 340.5
    * - TT
-     - 0.938
-     - 293.7
-     - 431.9
+     - 0.894
+     - 284.5
+     - 418.4
    * - FF
-     - 0.730
-     - 376.8
-     - 554.1
+     - 0.705
+     - 365.1
+     - 536.9
 
 Netlists, parasitics and constraints
 ------------------------------------
@@ -458,27 +459,28 @@ parasitics with their bare brackets.
 Figures
 =======
 
-These figures come from the release run of release 1.0 (commit df0caa7, runs/release_1.0.rst): ``make signoff`` and
-``make handoff`` once from a clean checkout with an empty build folder.
+These figures come from the release run of release 1.1 (commit 8556856, runs/release_1.1.rst): the steps of
+``make signoff`` and ``make handoff`` once from a clean checkout with an empty build folder, the top's sign-off
+under the release bar.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 30 38
 
    * - Figure
-     - Release 1.0
+     - Release 1.1
      - Run
    * - Setup and hold of the top, every mode and corner
-     - +6.9 ps (SS), +9.9 ps (FF)
+     - +19.5 ps (SS), +5.2 ps (FF)
      - top sign-off (slack)
    * - Setup and hold of the tile, every mode and corner
      - +33.1 ps, +8.9 ps
      - tile sign-off (slack)
    * - Setup and hold between registers across the hierarchy (flat)
-     - +14.1 ps (SS), +8.9 ps (FF)
+     - +19.4 ps (SS), +8.9 ps (FF)
      - own flat-timing check on the sign-off's netlists and parasitics
    * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
-     - 578.0 ps
+     - 565.0 ps
      - own insertion check, routed top
    * - Insertion delay inside a tile (SS, derated, cap 380 ps)
      - 238.9 ps
@@ -487,10 +489,10 @@ These figures come from the release run of release 1.0 (commit df0caa7, runs/rel
      - VDD 0.74%, VSS 0.74%
      - tile sign-off (ir)
    * - Static drop in the top (share 1.6%)
-     - VDD 1.12%, VSS 1.00%
+     - VDD 1.15%, VSS 0.80%
      - top sign-off (ir), bump sources as under Supply
    * - Power at peak load (estimate)
-     - 270.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
+     - 273.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
      - top sign-off (power), tile power from the tile sign-off (22.05 mW a tile)
    * - Chain lengths
      - 2,495 and 2,496 in each tile, 4,620 to 4,626 in the top
@@ -507,10 +509,10 @@ At 100 MHz a load of 4,626 shift cycles, the top's longest chain, takes 46.3 us.
 Open items
 ==========
 
-* The top is not signed off. Its port-buffer item stays open: sign-off reads it at the tile's pins, and the project's
-  own check covers it (README). At release 1.0 the top's run also failed on the clock slew at TT (79.9 ps against
-  60 ps on the leaf that carried SRAM 0's clock pin); each SRAM clock pin now has a leaf buffer of its own. The
-  README and the release record give the verdicts of this layout's run. The tile is signed off.
+* The top is not signed off. Its run under the release bar fails on two listed items. The kit's deck found one
+  V0.M1.AUX.3 marker at the west end, where the routing's M1 widens a cell's M1 strip over a V0; the deck ran on 488
+  of the top's 2,438 windows, so the rest of the GDS may hold more. The port-buffer item is read at the tile's pins,
+  and the project's own check covers it (README). The tile is signed off.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a

@@ -9,27 +9,30 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Release 1.0** is commit df0caa7. It was built once from a clean checkout with an empty build folder, by `make
-signoff` and then `make handoff`, and the figures below come from that release run unless a row names another
-(`runs/release_1.0.rst`). The tile is signed off: SIGNOFF PASS, and PASS again under sign-off's release bar. The top
-is not signed off. Its run ends SIGNOFF FAIL on one item of the clocks check and OPEN on one of electrical, with the
-other 27 checks passed:
+**Release 1.1** is commit 8556856. It was built once from a clean checkout with an empty build folder, stage by stage
+as `make signoff` runs them, and the hand-off was made from that build (`runs/release_1.1.rst`). The figures below come
+from that release run unless a row names another. Since release 1.0 each SRAM clock pin has a leaf buffer of its own
+(`runs/top_sram_clock.rst`), and the top's scan chains meet the 15 um hop limit (`runs/top_scan_hops.rst`).
 
-* Clock slew at TT is 79.9 ps against 60 ps on the nine clock pins of one leaf net, which carries SRAM 0's clock pin
-  and eight registers behind a BUFx4f. The flow hangs the SRAM clock pins on their leaves after the tree and does
-  not resize the leaf's buffer. The layout before the release has the same miss. It is now listed in
-  `signoff/pending`, and the fix is not built.
-* Sign-off's port-buffer item takes each pin of the hardened tile as logic, so the 5,249 lane ports that join a tile
+The tile is signed off: SIGNOFF PASS, and PASS again under sign-off's release bar. The top is not signed off. It ran
+under the release bar, and its run ends `SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: drc, electrical`, both on items now listed as open:
+
+* Sign-off's deck found one V0.M1.AUX.3 marker at the west end, in the 488 of 2,438 windows that it runs on. The
+  routing's M1 widens a cell's M1 strip where the strip carries a V0. The top routes signals from M1, and a trial
+  that routes them from M2, as the kit's stock blocks do, passes the deck in the same windows but misses the scan-hop
+  limit and the hold margin in the flow (`runs/top_drc_v0.rst`). The marker is listed in `signoff/pending`.
+* Sign-off's port-buffer item takes each pin of the hardened tile as logic, so the 5,265 lane ports that join a tile
   pin straight count as unbuffered, although the tile buffers each of those pins itself. That item is a tool row in
   `signoff/pending`, and the own check `make port-buffers` stands in for it.
 
-The top also misses the project's own scan-hop rule (worst hop 108.57 um, listed in `signoff/pending`). The release
-goes out with these three items open. The RTL froze at commit 5ca00cf; one change since then is listed in the
-specification (RTL freeze). The tools behind each step are in `tools/README.rst`.
+Under the release bar a listed item still fails, so the top's verdict is FAIL. The release goes out with these two
+items open. The RTL froze at commit 5ca00cf; one change since then is listed in the specification (RTL freeze). The
+tools behind each step are in `tools/README.rst`. Commits after 8556856 change records and documents, and add the
+hold-cell mechanism of `runs/top_hold_buffers.rst`, which names no cells yet and leaves both layouts as released.
 
 ## Targets against results
 
-Figures from the release run at commit df0caa7 (`runs/release_1.0.rst`), whose layouts equal those of the working
+Figures from the release run at commit 8556856 (`runs/release_1.1.rst`), whose layouts equal those of the working
 build bit for bit.
 
 | Target | Limit | Measured | Run | State |
@@ -38,54 +41,56 @@ build bit for bit.
 | Accept to last lane_valid | <= 8 cycles | 8 | tile sign-off, bench (rates run, k = 4 and 5) | met |
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
-| Top setup / hold, all modes and corners | >= 0 | +6.9 ps (SS), +9.9 ps (FF) | top sign-off (slack, twelve sessions) | met |
-| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +3.0 / +10.0 ps | top finish stage | met |
-| Flat timing across the hierarchy | >= 0 | +14.1 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
+| Top setup / hold, all modes and corners | >= 0 | +19.5 ps (SS), +5.2 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +2.3 / +10.2 ps | top finish stage | met |
+| Flat timing across the hierarchy | >= 0 | +19.4 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
-| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 1.00% | top sign-off (ir) | met |
-| Port buffers | at each port | top: 5,414 in the top, 5,249 at the tile's own buffer, none without | own port-buffers check; sign-off's item is a tool row | met by the own check |
-| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 578.0 ps | own insertion check | met |
-| Clock slew at clock pins, TT | <= 60 ps | tile met; top 79.9 ps on 9 pins of one leaf (SRAM 0) | sign-off clocks | top open |
+| Top static IR drop | <= 1.6% | VDD 1.15%, VSS 0.80% | top sign-off (ir) | met |
+| Port buffers | at each port | top: 5,398 in the top, 5,265 at the tile's own buffer, none without | own port-buffers check; sign-off's item is a tool row | met by the own check |
+| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 565.0 ps | own insertion check | met |
+| Clock slew at clock pins, TT | <= 60 ps | tile met; top 30.2 ps, none over | sign-off clocks | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check | met |
-| SLVT share | <= 32% | tile 5.55%, top 4.48%, all 5.21% | own SLVT check | met |
+| SLVT share | <= 32% | tile 5.55%, top 10.31%, all 7.05% | own SLVT check | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
 | Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | sign-off goals at both levels | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
-| Chains within 2% | | tile 2495/2496, top 4623 x 4 | own floorplan check, routed | met |
-| Scan hop | <= 15 um | tile 13.0 um, top 108.57 um | own floorplan check, routed | tile met, top open |
+| Chains within 2% | | tile 2495/2496, top 4620 to 4626 | own floorplan check, routed | met |
+| Scan hop | <= 15 um | tile 13.0 um, top 13.93 um | own floorplan check, routed | met |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
 | No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 1 (V0.M1.AUX.3) in 488 of 2,438 windows | sign-off drc | top open |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks; own equivalence targets | met |
 
 ## What is closed and open
 
 Closed: specification, interface and review documents; remap protocol models; full RTL of every unit, frozen;
 reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views,
-signed off; the top to GDS with scan, clock tree, static drop within its share, timing met in every mode and corner,
-its exceptions, constraints and crossings passed, and no router violation; the top's fill, which now puts decoupling cells first, cutting the fill from 4.9 million to
-0.57 million cells and the top's sign-off from over six hours to 3 h 40 min (`runs/top_fill.rst`); scan shift through all
-36 chains and MBIST of all three SRAMs on the routed netlists; a four-state check of both routed netlists in `make
+signed off, also under the release bar; the top to GDS with scan, clock tree, static drop within its share, timing met
+in every mode and corner, its clock slews within 60 ps since each SRAM clock pin has a leaf of its own, its exceptions,
+constraints and crossings passed, and no router violation; the top's scan chains within the 15 um hop limit
+(`runs/top_scan_hops.rst`); the top's fill with decoupling cells first (`runs/top_fill.rst`); scan shift through all 36
+chains and MBIST of all three SRAMs on the routed netlists; a four-state check of both routed netlists in `make
 signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings of the top, listed and checked; the hand-off
-views and their read-back (`runs/handoff_readback.rst`); the testability study on the routed netlists, with the
-effect of both RTL test points measured there (`doc/testability.rst`); coverage in CI.
+views and their read-back (`runs/handoff_readback.rst`); the testability study on the routed netlists of this release,
+with the effect of both RTL test points measured there (`doc/testability.rst`); coverage in CI.
 
 Open:
 
-* The top is not signed off: the clock slew on SRAM 0's leaf, sign-off's port-buffer item (a tool row) and the scan
-  hops below.
-* The release bar (`signoff run --release`) passed at the tile. At the top it was started beside the release run, was
-  stopped by the machine's memory limit before its verdict, and was not repeated, so the top has no release-bar
-  result.
-* The top's scan hops: worst 108.57 um, 34 hops over 15 um (listed in `signoff/pending`). A chain order that walks each
-  clock's flops as one spanning forest, with groups drawn together and single flops moved to their chain neighbours,
-  meets the rule at placement (13.93 um) but gave 21.65 um once routed, and put buffers on 189 lane outputs; it is kept
-  as a patch beside `runs/top_scan_hops.rst` and is not in the flow.
-* The top carries about 28,500 hold buffers, about half on the rx inputs, from the derate spread between the port
-  reference register and the ingress registers at the fast corner (`runs/top_hold_buffers.rst`). A tree that gives
-  them more common path is not built.
+* The top is not signed off: one DRC marker (V0.M1.AUX.3) and sign-off's port-buffer item (a tool row), both listed in
+  `signoff/pending`. The deck ran on about a fifth of the die, so the rest of the layout may hold more such markers.
+* Routing signals from M2 clears the marker in the same windows, but that trial's scan chains grow to 24.41 um in the
+  clock-tree stage, and its hold at the finish is +1.5 ps against the flow's 8 ps routed margin
+  (`runs/top_drc_v0.rst`).
+* The top carries 27,634 hold buffers, about half on the rx inputs, from the derate spread between the port reference
+  register and the ingress registers at the fast corner (`runs/top_hold_buffers.rst`). With the kit's delay cells in
+  hold repair a trial needed 21,029 cells (1,402.6 um2 against 2,255.8) at +4.0 ps setup and +8.7 ps hold in the
+  flow; the flow has the mechanism, but the top's settings name no cells until a sign-off run has read that layout.
+* The flow's port-path slack moves by a few ps with the reference register that the constraints pick when they are
+  read; the finish and our own sessions differ by up to 4.5 ps of setup and 4.5 ps of hold on the release layout
+  (`runs/top_sram_clock.rst`). Sign-off picks its own per corner.
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
 * Design review rows S7 to S11 and L3 to L11 on the changes after the freeze are open or partly fixed
   (`doc/design_review.rst`), among them a TAP start updated in the tck cycle of the core reset's release (S7) and a
