@@ -54,7 +54,7 @@ The deck passes, but the trial misses two other targets. Its worst scan hop grow
 at placement, 27.86 um after the tree's repair), and the chain order at global route leaves chain 32 at 24.41 um and
 chain 35 at 20.90 um. Its hold at the finish is +1.5 ps, under the flow's 8 ps routed margin, on a scan-in pin of port
 1's ingress. The trial with the delay cells of top_hold_buffers.rst as well gave +3.5 / +8.9 ps, no router violation
-and a worst hop of 24.54 um; its deck run is not part of this record.
+and a worst hop of 24.54 um, and its deck run (drc alone) passed in the same windows too.
 
 Open: the marker stands in the release layout, and the deck has not been run on the other 1,950 windows of it. The
 change to M2 goes in once its scan hops and hold are mended, with a full sign-off run.
