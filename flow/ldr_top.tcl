@@ -3,6 +3,13 @@ set macro_lefs [list [file dirname $build_dir]/ldr_tile/ldr_tile.lef $platform/l
 set macro_libs [list [file dirname $build_dir]/ldr_tile/ldr_tile_CORNER.lib $lib_dir/fakeram7_256x256.lib]
 set flow_sdc constraints/ldr_top.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL* ICGx*DC*}
+# Hold repair alone may take the kit's delay cells, which the list above bars from
+# every other step. Without them it strings BUFx2 along the rx inputs and chain hops.
+# Repair places none on some lane inputs under the tiles, so each repair stage mends
+# what they leave with plain buffers in a second pass. HB4xp67 stays barred because
+# the 27 nm notch in its input pin left M1 corner-spacing faults that the router could
+# not clear, and only RVT is given because repair otherwise took mostly SLVT.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set repair_corners {SS FF}    ;# setup at the slow corner, hold at both
 
 # FLOORPLAN
