@@ -44,7 +44,9 @@ set pin_layer_north_south M5
 set pin_layer_east_west M4
 
 # ROUTING LAYERS
-set signal_layers M1-M7
+# Signals start on M2, as the kit's stock blocks do. Router wires on M1 widen the cells'
+# M1 strips where they carry a V0, which the kit's deck rejects (V0.M1.AUX.3).
+set signal_layers M2-M7
 
 # POWER GRID
 set grid_pin_layer M9
