@@ -7,6 +7,7 @@ file mkdir $reports
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer
+hold_scan_flops
 if {$level eq "ldr_top"} { source [file join [file dirname [info script]] top_clock.tcl] }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 if {$level eq "ldr_top"} { hang_sram_clocks }
@@ -24,6 +25,7 @@ if {[info exists hold_cells] && [sta::worst_slack -min] < $hold_margin} {
     without_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 }
 detailed_placement
+release_scan_flops
 check_placement -verbose
 
 # REPORTS

@@ -14,20 +14,23 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+hold_scan_flops
 if {$global_route_repair_design} { repair_design }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 if {[info exists hold_cells] && [sta::worst_slack -min] < $hold_margin} {
     without_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 }
 detailed_placement
+release_scan_flops
 check_placement -verbose
 global_route -start_incremental
 
 # SCAN CHAINS AFTER REPAIR
-# On the top, timing repair behind the clock tree moves flops along late paths, some
-# by nearly 20 um, which stretches their scan hops past the limit. No later stage
-# moves a flop by more than a fraction of a micron, so the runs with a long hop are
-# ordered again here, and the chain record follows. The new scan hops get their
+# On the top, timing repair behind the clock tree moved single flops and groups
+# along late paths, some by over 20 um, which stretched their scan hops past the
+# limit; with scan_flops_stay set they are held in place through repair
+# (flow/session.tcl). The chains are still measured here, and any run with a long
+# hop is ordered again, with the chain record following. New scan hops get their
 # hold repair on extracted wires after detailed routing.
 if {$level eq "ldr_top"} {
     set chain_source $build_dir/scan_chains_place.tsv

@@ -58,6 +58,35 @@ proc without_hold_cells {body} {
     flow_hold_cells $::hold_cells
 }
 
+# Timing repair moves cells along late paths and off the supply rails that sag
+# most, and legalization makes room for its buffers; on the top that took single
+# scan flops 15 to 26 um away from their chain neighbours. Where the level's
+# settings ask for it (scan_flops_stay), the flops of the chain record stay
+# where the placement stage left them, LOCKED, from the clock tree to the
+# legalization after repair, and are set PLACED again after it.
+proc hold_scan_flops {} {
+    set ::held_flops {}
+    if {![info exists ::scan_flops_stay] || !$::scan_flops_stay} return
+    set block [ord::get_db_block]
+    set file [open $::build_dir/scan_chains_place.tsv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        set name [lindex [split $line \t] 2]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { close $file; error "no instance $name of the chain record" }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::held_flops $inst
+        }
+    }
+    close $file
+    puts "scan flops held in place: [llength $::held_flops]"
+}
+proc release_scan_flops {} {
+    foreach inst $::held_flops { $inst setPlacementStatus PLACED }
+    set ::held_flops {}
+}
+
 proc save_checkpoint {name} {
     write_db $::build_dir/$name.odb
 }
