@@ -58,3 +58,11 @@ and a worst hop of 24.54 um, and its deck run (drc alone) passed in the same win
 
 Open: the marker stands in the release layout, and the deck has not been run on the other 1,950 windows of it. The
 change to M2 goes in once its scan hops and hold are mended, with a full sign-off run.
+
+In the flow
+-----------
+
+The change went in at commit 6cfb930, after the delay cells of ``runs/top_hold_buffers.rst`` (61225f9), and the scan
+hops were mended by holding the scan flops in place through repair (5ecae79, ``runs/top_scan_hops.rst``): worst hop
+13.93 um, setup +3.9 ps and hold +10.5 ps at the finish, no router violations. The pending row of the marker was taken
+out at cc032dd, whose full sign-off run decides it (``runs/top_signoff.rst``).

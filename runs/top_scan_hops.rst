@@ -404,3 +404,54 @@ pictures above are of placement, and the routed chains were read with the floorp
 each checkpoint, not drawn. For the three attempts, the flow was run with three threads from 1_floorplan on the scripts
 and synthesized netlist of that time. Its placement matched the main build's, and attempts 2 and 3 were run from
 5_scan_stitch on it.
+
+Signals from M2: scan flops held through repair
+-----------------------------------------------
+
+The top now routes signals from M2 (``runs/top_drc_v0.rst``). In the trial of that change, laid out with the delay
+cells in hold repair (commit 79e6480 of the trial branch), the floorplan check missed again: 24.54 um on chain 32 and
+20.90 um on chain 35 after global route, with 13.93 um at placement. We compared each flop's place in the chain
+record of placement (``scan_chains_place.tsv``) with the record that global route writes: 85 flops had moved by more
+than 2 um, all in the repair behind the clock tree. The longest moves:
+
+* ``u_gather.write_valid`` by 26.1 um, from (356.16, 134.06) to (334.96, 138.92), into a spot with no other scan flop
+  within 16 um, so that no order of its run could take it in;
+* ``u_drain_buffer.gen_sram[1].u_sram.ce_q`` by 13.8 um, from (370.85, 187.79) to (369.23, 175.64), again with no
+  scan flop within 16 um;
+* port 6's relay registers (``relay_down_q``, ``relay_built_q``, ``relay_drained_q``) as a group, 10 to 15.5 um east.
+
+The repair moves cells along late paths and off the supply rails that sag most, and legalizes around the buffers it
+adds. The chain order at global route (``flow/scan_rechain.tcl``) re-orders runs and moves short runs into other
+chains, but it cannot place a flop that stands alone.
+
+1. Nudge at global route: the rechain's rounds that move a flop back to between its chain neighbours, which
+   placement already uses, turned on at global route as well (a flop moves only with 50 ps of setup slack at its
+   input and output). Chain 35 came to 12.96 um; chain 32 stayed at 24.54 um, since ``write_valid`` was not moved,
+   and the global route stage ended at -2.7 ps setup and -4.0 ps hold. Stopped after global route, not kept.
+2. Scan flops held in place: the clock-tree and global-route stages set every flop of the placement's chain record
+   LOCKED before the tree and the repair, and PLACED again after the repair's legalization (``scan_flops_stay`` in
+   ``flow/ldr_top.tcl``, procedures in ``flow/session.tcl``). All 18,492 flops stayed. Kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Top from M2, delay cells in hold repair
+     - Trial (79e6480)
+     - Flops held (cc032dd)
+   * - worst hop at global route, chains 32 to 35
+     - 24.54, 13.64, 13.09, 20.90 um
+     - 13.93, 13.18, 13.07, 12.47 um
+   * - floorplan check on the routed top
+     - miss (24.54 um)
+     - passed (13.93 um, chains 4,623, 4,623, 4,622, 4,624)
+   * - setup / hold at the finish (SS / FF, extracted)
+     - +3.5 / +8.9 ps
+     - +3.9 / +10.5 ps
+   * - router violations (finish)
+     - 0
+     - 0
+
+Both were laid out from the synthesized netlist on. The flops-held layout was made twice with eight threads, in a trial build and from
+a clean checkout of cc032dd for its sign-off run, and gave the same GDS (same MD5) both times; the tile repeats
+release 1.1 bit for bit.
