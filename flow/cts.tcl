@@ -24,6 +24,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 if {[info exists hold_cells] && [sta::worst_slack -min] < $hold_margin} {
     without_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 }
+return_scan_flops
 detailed_placement
 release_scan_flops
 check_placement -verbose

@@ -20,6 +20,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 if {[info exists hold_cells] && [sta::worst_slack -min] < $hold_margin} {
     without_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 }
+return_scan_flops
 detailed_placement
 release_scan_flops
 check_placement -verbose
@@ -28,10 +29,12 @@ global_route -start_incremental
 # SCAN CHAINS AFTER REPAIR
 # On the top, timing repair behind the clock tree moved single flops and groups
 # along late paths, some by over 20 um, which stretched their scan hops past the
-# limit; with scan_flops_stay set they are held in place through repair
-# (flow/session.tcl). The chains are still measured here, and any run with a long
-# hop is ordered again, with the chain record following. New scan hops get their
-# hold repair on extracted wires after detailed routing.
+# limit. The settings either hold every scan flop in place through repair
+# (scan_flops_stay) or send back to its placed spot each flop that repair moved
+# into a long hop (scan_flops_return), both in flow/session.tcl. The chains are
+# still measured here, and any run with a long hop is ordered again, with the chain
+# record following. New scan hops get their hold repair on extracted wires after
+# detailed routing.
 if {$level eq "ldr_top"} {
     set chain_source $build_dir/scan_chains_place.tsv
     set chain_record $build_dir/scan_chains.tsv

@@ -82,6 +82,48 @@ proc hold_scan_flops {} {
     close $file
     puts "scan flops held in place: [llength $::held_flops]"
 }
+# Where the level's settings ask for it (scan_flops_return), a flop that repair has
+# moved into a scan hop over the limit goes back to its placed spot: of the two
+# flops of each long hop, the one that moved farther, if by over a micron. The
+# caller legalizes after it.
+proc return_scan_flops {} {
+    if {![info exists ::scan_flops_return] || !$::scan_flops_return} return
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set limit [expr {$::scan_max_hop - $::scan_repair_margin}]
+    set chains {}
+    set file [open $::build_dir/scan_chains_place.tsv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] chain position name clock x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { close $file; error "no instance $name of the chain record" }
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]
+        dict lappend chains $chain [list $inst $cx $cy $x $y]
+    }
+    close $file
+    set returned {}
+    dict for {chain flops} $chains {
+        for {set i 1} {$i < [llength $flops]} {incr i} {
+            lassign [lindex $flops [expr {$i - 1}]] a ax ay apx apy
+            lassign [lindex $flops $i] b bx by bpx bpy
+            if {abs($ax - $bx) + abs($ay - $by) <= $limit} continue
+            set amove [expr {abs($ax - $apx) + abs($ay - $apy)}]
+            set bmove [expr {abs($bx - $bpx) + abs($by - $bpy)}]
+            set pick [expr {$amove >= $bmove ? [list $a $apx $apy $amove] : [list $b $bpx $bpy $bmove]}]
+            lassign $pick inst px py moved
+            if {$moved <= 1.0 || [dict exists $returned [$inst getName]]} continue
+            set box [$inst getBBox]
+            $inst setLocation [expr {round($px * $unit - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($py * $unit - ([$box yMax] - [$box yMin]) / 2.0)}]
+            dict set returned [$inst getName] [format %.2f $moved]
+        }
+    }
+    puts "scan flops returned to their placed spots: [dict size $returned]"
+    dict for {name moved} $returned { puts "  $name $moved um" }
+}
+
 proc release_scan_flops {} {
     foreach inst $::held_flops { $inst setPlacementStatus PLACED }
     set ::held_flops {}
