@@ -62,7 +62,8 @@ change to M2 goes in once its scan hops and hold are mended, with a full sign-of
 In the flow
 -----------
 
-The change went in at commit 6cfb930, after the delay cells of ``runs/top_hold_buffers.rst`` (61225f9), and the scan
-hops were mended by holding the scan flops in place through repair (5ecae79, ``runs/top_scan_hops.rst``): worst hop
-13.93 um, setup +3.9 ps and hold +10.5 ps at the finish, no router violations. The pending row of the marker was taken
-out at cc032dd, whose full sign-off run decides it (``runs/top_signoff.rst``).
+The change went in at commit 6cfb930, after the delay cells of ``runs/top_hold_buffers.rst`` (61225f9). The scan hops
+were then mended by holding every scan flop in place through repair (5ecae79), and at b1890a0 by sending back only the
+flops that repair moved into a long hop (``runs/top_scan_hops.rst``): worst hop 13.96 um, setup +5.8 ps and hold
++9.6 ps at the finish, no router violations. The pending row of the marker was taken out at cc032dd; the full
+sign-off run of b1890a0 decides it (``runs/top_signoff.rst``).

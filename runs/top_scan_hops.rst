@@ -430,28 +430,52 @@ chains, but it cannot place a flop that stands alone.
    and the global route stage ended at -2.7 ps setup and -4.0 ps hold. Stopped after global route, not kept.
 2. Scan flops held in place: the clock-tree and global-route stages set every flop of the placement's chain record
    LOCKED before the tree and the repair, and PLACED again after the repair's legalization (``scan_flops_stay`` in
-   ``flow/ldr_top.tcl``, procedures in ``flow/session.tcl``). All 18,492 flops stayed. Kept.
+   ``flow/ldr_top.tcl``, procedures in ``flow/session.tcl``). All 18,492 flops stayed, but hold repair then needed
+   28,582 cells against 23,508 with the flops free (``runs/top_hold_buffers.rst``): the flops that repair moves along
+   late paths are those whose moves also spare hold cells. A first sign-off run of this layout was started and then
+   stopped for attempt 3. Holding the flops at the clock tree only, and not at global route, gave 13.93 um and 26,727
+   hold cells (four threads). Not kept; the setting stays, off.
+3. Flops sent back: after the repair of the clock-tree and the global-route stages, and before their legalization,
+   each hop over the limit is looked at, and of its two flops the one that moved farther since placement, if by over
+   a micron, goes back to its placed spot (``scan_flops_return``, ``return_scan_flops`` in ``flow/session.tcl``).
+   Four flops went back at the clock tree (``write_valid`` 25.92 um, the SRAM 1 ``ce_q`` 13.80 um, port 6's
+   ``relay_down_q[4]`` 15.44 um and ``relay_down_q[0]`` 9.94 um) and one at global route (port 6's
+   ``relay_built_q``, 12.20 um). Kept, from commit b1890a0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - Top from M2, delay cells in hold repair
      - Trial (79e6480)
-     - Flops held (cc032dd)
+     - All flops held (cc032dd)
+     - Flops sent back (b1890a0)
    * - worst hop at global route, chains 32 to 35
      - 24.54, 13.64, 13.09, 20.90 um
      - 13.93, 13.18, 13.07, 12.47 um
+     - 13.96, 13.61, 13.09, 12.82 um
    * - floorplan check on the routed top
      - miss (24.54 um)
-     - passed (13.93 um, chains 4,623, 4,623, 4,622, 4,624)
+     - passed (13.93 um)
+     - passed (13.96 um)
+   * - chain lengths
+     - 4,623, 4,623, 4,622, 4,624
+     - 4,623, 4,623, 4,622, 4,624
+     - 4,623, 4,623, 4,622, 4,624
    * - setup / hold at the finish (SS / FF, extracted)
      - +3.5 / +8.9 ps
      - +3.9 / +10.5 ps
+     - +5.8 / +9.6 ps
+   * - hold cells (instances named ``hold*``)
+     - 23,508
+     - 28,582
+     - 23,330
    * - router violations (finish)
      - 0
      - 0
+     - 0
 
-Both were laid out from the synthesized netlist on. The flops-held layout was made twice with eight threads, in a trial build and from
-a clean checkout of cc032dd for its sign-off run, and gave the same GDS (same MD5) both times; the tile repeats
-release 1.1 bit for bit.
+All three were laid out from the synthesized netlist on, with the tile of release 1.1. The trial was laid out again
+with four threads for the hold-cell count and gave its recorded slacks and hops. The layouts of cc032dd and b1890a0
+were each made twice, in a trial build (four threads for b1890a0) and from a clean checkout with eight threads, and
+gave the same GDS (same MD5) both times; the tile repeats release 1.1 bit for bit.
