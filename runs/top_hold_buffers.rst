@@ -226,3 +226,69 @@ this line in the top's settings, after the dont-use list:
 
 It goes in with a sign-off run of its own. HB4xp67 stays out because the 27 nm notch in its input pin left M1
 corner-spacing faults that the router could not clear, and SLVT and LVT stay out because repair took mostly SLVT.
+
+In the flow, with signals from M2
+---------------------------------
+
+The delay cells went into the flow at commit 61225f9, and the top routes signals from M2 since 6cfb930
+(``runs/top_drc_v0.rst``). How the scan flops are kept near their chain neighbours changed the hold cells more than
+anything else here (``runs/top_scan_hops.rst``). Census of each routed top with scripts/hold_buffers.tcl:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class (cells, um2)
+     - Flops free (79e6480)
+     - All flops held (cc032dd)
+     - Held at the tree only
+     - Flops sent back (b1890a0)
+   * - rx inputs, straight to an ingress register
+     - 3,070 (212.0)
+     - 3,382 (235.9)
+     - 3,274 (230.2)
+     - 2,954 (205.7)
+   * - rx inputs, behind the ingress load mux
+     - 7,516 (501.9)
+     - 8,707 (579.1)
+     - 7,885 (541.5)
+     - 7,907 (529.1)
+   * - chain hops and lockup latches
+     - 8,869 (560.1)
+     - 9,602 (622.9)
+     - 9,113 (606.2)
+     - 8,589 (542.1)
+   * - gather, scatter and drain-buffer paths
+     - 3,678 (250.2)
+     - 6,354 (416.0)
+     - 5,831 (389.0)
+     - 3,552 (240.3)
+   * - other internal paths
+     - 375 (26.3)
+     - 537 (36.1)
+     - 624 (43.0)
+     - 328 (23.3)
+   * - total
+     - 23,508 (1,550.5)
+     - 28,582 (1,890.0)
+     - 26,727 (1,809.9)
+     - 23,330 (1,540.5)
+   * - hold buffers inserted at tree, global route, detailed route; removed by the port ECO
+     - 12,627, 9,811, 2,531; 1,464
+     - 13,539, 13,375, 4,500; 2,823
+     - 13,539, 12,490, 6,840; 2,233
+     - 12,627, 8,664, 2,934; 901
+   * - setup / hold at the finish (ps)
+     - +3.5 / +8.9
+     - +3.9 / +10.5
+     - +6.0 / +9.2
+     - +5.8 / +9.6
+
+The trial with the flops free misses the scan-hop limit (24.54 um). Holding every flop in place costs about 5,000
+hold cells, most at global route and on the drain-buffer paths: repair's moves of flops along late paths also spare
+hold padding there. Sending back only the five flops that repair moved into a long hop keeps the count of the free
+trial. The first and third columns were laid out with four threads, the second and fourth with eight; the fourth gave
+the same GDS with four and eight threads. The release 1.1 layout (signals from M1, no delay cells) had 27,634 hold
+cells and 2,255.8 um2, trial 4 above (signals from M1, delay cells) 21,029 and 1,402.6 um2. Against release 1.1, the
+layout of b1890a0 has 4,304 fewer hold cells and 715.3 um2 (32%) less hold-cell area. The cause of the rx-input
+class, the derate spread on a tree as deep as the tiles' insertion, is not removed.
