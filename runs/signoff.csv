@@ -19,7 +19,7 @@ ldr_top,bench_cycles,1721
 ldr_top,bench_latency_cycles,8
 ldr_top,bench_port_gbps,940.8
 ldr_top,bench_resume_cycles,43
-ldr_top,cell_area_um2,15714.4
+ldr_top,cell_area_um2,14819.1
 ldr_top,core_area_um2,241799
 ldr_top,die_area_um2,243432
 ldr_top,excepted_endpoints,9004
