@@ -25,13 +25,17 @@ proc signal_ports {block} {
     }
 }
 
+# A buffer is one of the kit's buffers or delay cells (BUF*, HB*), which hold
+# repair may put on a port's net in place of a buffer.
+proc is_buffer {master} { expr {[string match BUF* $master] || [string match HB* $master]} }
+
 if {$::env(LEVEL) eq "ldr_tile"} {
     set buffered {}
     set unbuffered 0
     foreach bterm [signal_ports $block] {
         set cells [port_cells $bterm]
         set ok [expr {[llength $cells] > 0}]
-        foreach cell $cells { if {![string match BUF* [lindex $cell 0]]} { set ok 0 } }
+        foreach cell $cells { if {![is_buffer [lindex $cell 0]]} { set ok 0 } }
         if {$ok} { lappend buffered [$bterm getName] } else { incr unbuffered }
     }
     set out [open $list_file w]
@@ -58,10 +62,10 @@ foreach bterm [signal_ports $block] {
     set tile_buffer 1
     foreach cell $cells {
         lassign $cell master pin
-        if {[string match BUF* $master]} { set top_buffer 1 }
+        if {[is_buffer $master]} { set top_buffer 1 }
         if {$master eq "ldr_tile"} {
             if {![dict exists $tile_buffered $pin]} { set tile_buffer 0 }
-        } elseif {![string match BUF* $master]} {
+        } elseif {![is_buffer $master]} {
             set tile_buffer 0
         }
     }
