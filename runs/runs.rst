@@ -490,6 +490,25 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - Trial with signals from M2: the deck passes in the release run's windows (no V0.M1.AUX.3), but the worst scan hop is 24.41 um and hold is under the routed margin; see top_drc_v0.rst.
 
+   * - top
+     - final
+     - +3.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - \-
+     - Signals from M2, delay cells, every scan flop held through repair (cc032dd): worst hop 13.93 um, but 28,582 hold cells; its sign-off run was stopped for the next; see top_scan_hops.rst.
+   * - top
+     - final
+     - +5.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - \-
+     - Flops sent back to their placed spots (b1890a0): worst hop 13.96 um, 23,330 hold cells (1,540.5 um2). Sign-off: SIGNOFF FAIL on the record's cell area alone (renewed), electrical open on the tool row; setup +11.0 ps, hold +2.0 ps, drc passed at three seeds; see top_signoff.rst.
+
 Records
 -------
 
@@ -514,6 +533,7 @@ Records
 * release_1.1.rst: the release run of 8556856, its verdicts, own checks and hand-off files.
 * top_drc_v0.rst: the V0.M1.AUX.3 marker of release 1.1 and the trial that routes signals from M2.
 * top_sram_clock.rst: the SRAM clock leaves, three ways to mend the clock slew, and the port budgets' reference.
+* ldr_top_signoff_b1890a0.txt and ldr_tile_signoff_b1890a0.txt: the sign-off excerpts of the run of b1890a0.
 
-The pictures are ldr_top_floorplan.png (floorplan of the layout of release 1.1, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the layout of b1890a0, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

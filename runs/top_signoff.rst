@@ -130,3 +130,43 @@ scan order of top_scan_hops.rst is in. Setup is +19.5 ps at SS and hold +5.2 ps 
 power 273.4 mW at TT. The verdict is ``SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: drc, electrical``
 (ldr_top_signoff.txt): one V0.M1.AUX.3 marker of the deck, which was not listed when the run began
 (top_drc_v0.rst), and the port-buffer tool row, now naming 5,265 ports.
+
+Signals from M2 (b1890a0)
+-------------------------
+
+Commit b1890a0 routes the top's signals from M2 (top_drc_v0.rst), gives hold repair the kit's delay cells
+(top_hold_buffers.rst), and sends back to its placed spot each scan flop that repair moved into a long hop
+(top_scan_hops.rst). It was laid out from a clean checkout with an empty build folder and eight threads (8 min 30 s
+for both levels from synthesis), and the tile came out file for file as in release 1.1. The top ran without the
+release bar, with eight jobs, in 3 h 18 min; the tile's sign-off ran beside it at the same commit.
+
+The verdict is ``SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: record; open: electrical``
+(ldr_top_signoff_b1890a0.txt). The tile's is ``SIGNOFF PASS`` (ldr_tile_signoff_b1890a0.txt).
+
+* drc passed: no judged marker in the 488 windows of the run. We ran the deck twice more on the same GDS with other
+  seeds (``signoff run --only drc --seed 2`` and ``--seed 3``, each with its own output folder), and both passed.
+  The three draws overlap; the windows they covered are counted in the README.
+* record failed on one figure: the cell area, 14,819 um2 against 15,714 recorded at release 1.0 (within 314), because
+  the delay cells are smaller than the buffers that they replace. The file was renewed for that figure with
+  ``signoff run --only placement --record`` on the same layout; the other figures stayed within their bands (setup
+  +11.0 against +6.9 ps, hold +2.0 against +9.9 ps, power 267.4 against 270.4 mW).
+* electrical is open on the port-buffer tool row, now naming 5,270 ports (5,248 lane outputs and 22 lane inputs that
+  meet their tile pin with no cell of the top).
+
+Figures: setup +11.0 ps at SS (every mode but shift), hold +2.0 ps at FF on ``lane_credit[33]`` into tile 4's pin,
+clock slew 30.6 ps at TT (none over 60), port skew 20.7 ps (at most 34), drop VDD 1.12% and VSS 0.69%, power 267.4 mW,
+placed cells 112,421, router violations 0.
+
+Hold at sign-off fell from +5.2 ps (release 1.1) to +2.0 ps, on the same kind of path: a lane input into a tile pin,
+timed against the tile's FF view. The flow's own hold on extracted wires was +9.6 ps. Sign-off read hold 5 ps under
+the flow at release 1.1 (+5.2 against +10.2) and 7.6 ps under it here, so the flow's 8 ps routed margin does not carry
+over to these port paths in full; this is not mended.
+
+The own checks ran after it in the same build (make checks, the routed floorplan checks): all passed but the
+port-buffer check, which counted only BUF cells as buffers and so failed on 635 lane ports whose only cell is a delay
+cell. With delay cells counted (a later commit) it passes on the same databases: 5,393 ports buffered in the top, 5,270
+at the tile's own buffer, none without. Flat timing: +10.7 ps setup at SS, +8.9 ps hold at FF between registers.
+Scan shift passed through all 36 chains; the worst routed scan hop is 13.96 um. make handoff was not run on this
+build: the tile's sign-off folder that the top's levels check read had been copied from the identical tile of the
+run of cc032dd (stopped in favour of this one), and its file dates failed the hand-off's freshness test. The hand-off
+of release 1.1 stands.
