@@ -145,7 +145,9 @@ The verdict is ``SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: recor
 
 * drc passed: no judged marker in the 488 windows of the run. We ran the deck twice more on the same GDS with other
   seeds (``signoff run --only drc --seed 2`` and ``--seed 3``, each with its own output folder), and both passed.
-  The three draws overlap; the windows they covered are counted in the README.
+  The three draws overlap: placed by the bounding box of each window file's active layer (rounded to 1 um), they
+  cover about 820 distinct windows of the die's 2,438 (483, 484 and 482 distinct places per draw; a few windows of a
+  draw share a rounded place, so the count is approximate). The other windows were not checked.
 * record failed on one figure: the cell area, 14,819 um2 against 15,714 recorded at release 1.0 (within 314), because
   the delay cells are smaller than the buffers that they replace. The file was renewed for that figure with
   ``signoff run --only placement --record`` on the same layout; the other figures stayed within their bands (setup

@@ -9,31 +9,33 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Release 1.1** is commit 8556856. It was built once from a clean checkout with an empty build folder, stage by stage
-as `make signoff` runs them, and the hand-off was made from that build (`runs/release_1.1.rst`). The figures below come
-from that release run unless a row names another. Since release 1.0 each SRAM clock pin has a leaf buffer of its own
-(`runs/top_sram_clock.rst`), and the top's scan chains meet the 15 um hop limit (`runs/top_scan_hops.rst`).
+**Release 1.1** is commit 8556856 (`runs/release_1.1.rst`); its hand-off is the latest. Since then the top routes
+signals from M2, which removes the one deck marker of release 1.1 (`runs/top_drc_v0.rst`); hold repair takes the kit's
+delay cells (`runs/top_hold_buffers.rst`); and repair's moves of scan flops into long hops are undone
+(`runs/top_scan_hops.rst`). The figures below come from the sign-off run of commit b1890a0, from a clean checkout with an
+empty build folder (`runs/top_signoff.rst`), unless a row names another run. Commits after b1890a0 change records,
+documents, the sign-off record file and the own port-buffer check, not the layouts.
 
-The tile is signed off: SIGNOFF PASS, and PASS again under sign-off's release bar. The top is not signed off. It ran
-under the release bar, and its run ends `SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: drc, electrical`, both on items now listed as open:
+The tile is signed off: SIGNOFF PASS at b1890a0, and PASS under sign-off's release bar on the same tile layout (run of
+cc032dd, file for file the same tile). The top is not signed off. Its run of b1890a0 ends
+`SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: record; open: electrical`:
 
-* Sign-off's deck found one V0.M1.AUX.3 marker at the west end, in the 488 of 2,438 windows that it runs on. The
-  routing's M1 widens a cell's M1 strip where the strip carries a V0. The top routes signals from M1, and a trial
-  that routes them from M2, as the kit's stock blocks do, passes the deck in the same windows but misses the scan-hop
-  limit and the hold margin in the flow (`runs/top_drc_v0.rst`). The marker is listed in `signoff/pending`.
-* Sign-off's port-buffer item takes each pin of the hardened tile as logic, so the 5,265 lane ports that join a tile
-  pin straight count as unbuffered, although the tile buffers each of those pins itself. That item is a tool row in
-  `signoff/pending`, and the own check `make port-buffers` stands in for it.
+* record: the top's cell area, 14,819 um2, lay outside 2% of the 15,714 um2 in `runs/signoff.csv`, because the delay
+  cells are smaller than the buffers they replace. The figure was renewed from that layout (`signoff run --only
+  placement --record`); a full run with the renewed file has not been made, so no run yet shows the verdict that
+  follows.
+* electrical: sign-off's port-buffer item takes each pin of the hardened tile as logic, so the 5,270 lane ports that
+  join a tile pin straight count as unbuffered, although the tile buffers each of those pins itself. That item is a
+  tool row in `signoff/pending`, and the own check `make port-buffers` stands in for it.
 
-Under the release bar a listed item still fails, so the top's verdict is FAIL. The release goes out with these two
-items open. The RTL froze at commit 5ca00cf; one change since then is listed in the specification (RTL freeze). The
-tools behind each step are in `tools/README.rst`. Commits after 8556856 change records and documents, and add the
-hold-cell mechanism of `runs/top_hold_buffers.rst`, which names no cells yet and leaves both layouts as released.
+Every other check passed, the deck among them (no judged marker in three draws of windows). The RTL froze at commit
+5ca00cf; one change since then is listed in the specification (RTL freeze). The tools behind each step are in
+`tools/README.rst`.
 
 ## Targets against results
 
-Figures from the release run at commit 8556856 (`runs/release_1.1.rst`), whose layouts equal those of the working
-build bit for bit.
+Figures from the sign-off run of commit b1890a0 (`runs/top_signoff.rst`, `runs/ldr_top_signoff_b1890a0.txt`,
+`runs/ldr_tile_signoff_b1890a0.txt`) and the own checks run after it in the same build, unless the row says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -41,56 +43,60 @@ build bit for bit.
 | Accept to last lane_valid | <= 8 cycles | 8 | tile sign-off, bench (rates run, k = 4 and 5) | met |
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
-| Top setup / hold, all modes and corners | >= 0 | +19.5 ps (SS), +5.2 ps (FF) | top sign-off (slack, twelve sessions) | met |
-| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +2.3 / +10.2 ps | top finish stage | met |
-| Flat timing across the hierarchy | >= 0 | +19.4 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
+| Top setup / hold, all modes and corners | >= 0 | +11.0 ps (SS), +2.0 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +5.8 / +9.6 ps | top finish stage | met |
+| Flat timing across the hierarchy | >= 0 | +10.7 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
-| Top static IR drop | <= 1.6% | VDD 1.15%, VSS 0.80% | top sign-off (ir) | met |
-| Port buffers | at each port | top: 5,398 in the top, 5,265 at the tile's own buffer, none without | own port-buffers check; sign-off's item is a tool row | met by the own check |
-| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 565.0 ps | own insertion check | met |
-| Clock slew at clock pins, TT | <= 60 ps | tile met; top 30.2 ps, none over | sign-off clocks | met |
+| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 0.69% | top sign-off (ir) | met |
+| Port buffers | at each port | top: 5,393 in the top, 5,270 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
+| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 577.4 ps | own insertion check | met |
+| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 30.6 ps, none over | sign-off clocks | met |
+| Port skew, clk | <= 34 ps | 20.7 ps (FF) | top sign-off clocks | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check | met |
-| SLVT share | <= 32% | tile 5.55%, top 10.31%, all 7.05% | own SLVT check | met |
+| SLVT share | <= 32% | tile 5.55%, top 7.37%, all 6.11% | own SLVT check | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
 | Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | sign-off goals at both levels | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
-| Chains within 2% | | tile 2495/2496, top 4620 to 4626 | own floorplan check, routed | met |
-| Scan hop | <= 15 um | tile 13.0 um, top 13.93 um | own floorplan check, routed | met |
+| Chains within 2% | | tile 2495/2496, top 4622 to 4624 | own floorplan check, routed | met |
+| Scan hop | <= 15 um | tile 13.01 um, top 13.96 um | own floorplan check, routed | met |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
 | No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
-| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 1 (V0.M1.AUX.3) in 488 of 2,438 windows | sign-off drc | top open |
-| Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks; own equivalence targets | met |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in two more draws (about 820 distinct windows of 2,438 in all) | sign-off drc, and drc alone with --seed 2 and 3 | met where run |
+| Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
+| Hold cells of the top | (no limit) | 23,330 cells, 1,540.5 um2 (release 1.1: 27,634, 2,255.8 um2) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`) | reduced |
 
 ## What is closed and open
 
 Closed: specification, interface and review documents; remap protocol models; full RTL of every unit, frozen;
 reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views,
 signed off, also under the release bar; the top to GDS with scan, clock tree, static drop within its share, timing met
-in every mode and corner, its clock slews within 60 ps since each SRAM clock pin has a leaf of its own, its exceptions,
-constraints and crossings passed, and no router violation; the top's scan chains within the 15 um hop limit
-(`runs/top_scan_hops.rst`); the top's fill with decoupling cells first (`runs/top_fill.rst`); scan shift through all 36
-chains and MBIST of all three SRAMs on the routed netlists; a four-state check of both routed netlists in `make
-signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings of the top, listed and checked; the hand-off
-views and their read-back (`runs/handoff_readback.rst`); the testability study on the routed netlists of this release,
-with the effect of both RTL test points measured there (`doc/testability.rst`); coverage in CI.
+in every mode and corner, clock slews within 60 ps, its exceptions, constraints and crossings passed, no router
+violation, and no judged deck marker in the windows drawn (signals routed from M2 since b1890a0's line of commits); the
+top's scan chains within the 15 um hop limit (`runs/top_scan_hops.rst`); the top's fill with decoupling cells first
+(`runs/top_fill.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; a
+four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings
+of the top, listed and checked; the hand-off views of release 1.1 and their read-back (`runs/handoff_readback.rst`);
+the testability study on the routed netlists of release 1.1 (`doc/testability.rst`); coverage in CI.
 
 Open:
 
-* The top is not signed off: one DRC marker (V0.M1.AUX.3) and sign-off's port-buffer item (a tool row), both listed in
-  `signoff/pending`. The deck ran on about a fifth of the die, so the rest of the layout may hold more such markers.
-* Routing signals from M2 clears the marker in the same windows, but that trial's scan chains grow to 24.41 um in the
-  clock-tree stage, and its hold at the finish is +1.5 ps against the flow's 8 ps routed margin
-  (`runs/top_drc_v0.rst`).
-* The top carries 27,634 hold buffers, about half on the rx inputs, from the derate spread between the port reference
-  register and the ingress registers at the fast corner (`runs/top_hold_buffers.rst`). With the kit's delay cells in
-  hold repair a trial needed 21,029 cells (1,402.6 um2 against 2,255.8) at +4.0 ps setup and +8.7 ps hold in the
-  flow; the flow has the mechanism, but the top's settings name no cells until a sign-off run has read that layout.
+* The top is not signed off. Its run of b1890a0 failed the record check on the cell area alone (renewed since, not yet
+  confirmed by a full run), and its port-buffer item is a tool row in `signoff/pending`.
+* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 820 distinct windows over the three draws
+  run on b1890a0. The rest of the die was not checked.
+* Hold at sign-off is +2.0 ps at FF, on a lane input into tile 4's pin, against +9.6 ps in the flow; sign-off reads
+  these port paths 5 to 8 ps below the flow, and the flow's margin does not cover that in full.
+* The top carries 23,330 hold cells (1,540.5 um2), most on the rx inputs and the chain hops. The rx-input class comes
+  from the derate spread between the port reference register and the ingress registers on a tree as deep as the
+  tiles' insertion; that cause is not removed (`runs/top_hold_buffers.rst`).
+* The hand-off has not been rebuilt from b1890a0: `make handoff` stopped on the tile's sign-off folder, which was a
+  copy from the identical tile of the stopped run of cc032dd, so the hand-off, `doc/integration.rst` and
+  `doc/testability.rst` still give release 1.1's layout.
 * The flow's port-path slack moves by a few ps with the reference register that the constraints pick when they are
-  read; the finish and our own sessions differ by up to 4.5 ps of setup and 4.5 ps of hold on the release layout
-  (`runs/top_sram_clock.rst`). Sign-off picks its own per corner.
+  read (`runs/top_sram_clock.rst`). Sign-off picks its own per corner.
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
 * Design review rows S7 to S11 and L3 to L11 on the changes after the freeze are open or partly fixed
   (`doc/design_review.rst`), among them a TAP start updated in the tck cycle of the core reset's release (S7) and a
@@ -101,8 +107,8 @@ Open:
   drive the tile as the remap manager does, end without an answer (`runs/mutant_survivors.rst`).
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
-* The equivalence proof runs with registers free and the reference's unknowns as don't-care (see `tools/README.rst`);
-  sign-off's own equivalence and RTL checks pair the registers and pass.
+* The equivalence proof of the own targets runs with registers free and the reference's unknowns as don't-care (see
+  `tools/README.rst`); sign-off's own equivalence and RTL checks pair the registers and pass.
 * The SRAMs are black boxes with a typical-only timing view; the SRAM paths, the power and the drop rest on them and
   are estimates (the drop on the 5 mW SRAM figure).
 
