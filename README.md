@@ -74,7 +74,7 @@ Closed: specification, interface and review documents; remap protocol models; fu
 reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views,
 signed off, also under the release bar; the top to GDS with scan, clock tree, static drop within its share, timing met
 in every mode and corner, clock slews within 60 ps, its exceptions, constraints and crossings passed, no router
-violation, and no judged deck marker in the windows drawn (signals routed from M2 since b1890a0's line of commits); the
+violation, and no judged deck marker in the windows drawn (signals routed from M2 since commit 6cfb930); the
 top's scan chains within the 15 um hop limit (`runs/top_scan_hops.rst`); the top's fill with decoupling cells first
 (`runs/top_fill.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; a
 four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings
