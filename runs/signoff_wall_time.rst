@@ -85,3 +85,10 @@ Release 1.1 ran the same steps by hand from a clean checkout of commit 8556856, 
 bar, with the tile's run under the release bar and the top's hand-off views beside the top's sign-off
 (release_1.1.rst): layouts 7 min, tile sign-off 15 min, top sign-off 3 h 15 min, own and floorplan checks 3 min 25 s,
 3 h 40 min in all to the end of the checks. The hand-off then took 23 s and its read-back 1 min 16 s.
+
+The sign-off run of commit b1890a0 (top_signoff.rst) ran from a clean checkout with an empty build folder: layouts
+8 min 30 s (23:25 to 23:33), the top's sign-off with eight jobs 3 h 18 min (23:39 to 02:58; the mbist audit alone ran
+from 01:33), the tile's sign-off with four jobs beside it 26 min, the top's hand-off views beside it 12 min, and the
+own and floorplan checks 3 min 23 s. The tile's sign-off did not run ahead of the top's this time, since the top's
+levels check read a copy of the identical tile's pass from the run of cc032dd; without that copy, the tile's 15 minutes
+come first, and make signoff takes about 3 h 45 min.
