@@ -354,7 +354,7 @@ outline as about 1000 x 200 um (5:1). The die is 1058.4 x 230 um (4.6:1), derive
      -
 
 The tile has its data, clock, control and scan pins on its north edge and its lane pins on its south edge, in the same
-order as the die pins above and below it. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+order as the die pins above and below it. Tiles route on M1 to M6 and the top on M2 to M7, since wires of the router on M1 broke the kit's V0.M1.AUX.3 rule at the top (the cells keep their own M1). M8 and M9 carry power only.
 
 Outline
 -------
