@@ -25,15 +25,19 @@ testability: $(TESTABILITY)/ldr_tile/summary.json $(TESTABILITY)/ldr_top/summary
 testability-points: $(TESTABILITY)/ldr_top_no_parity_observe/summary.json $(TESTABILITY)/ldr_top_read_gate_bypass/summary.json
 
 $(TESTABILITY)/ldr_tile/summary.json: $(TESTABILITY_TILE)
+	@mkdir -p $(@D)
 	$(TESTABILITY_RUN) $(TESTABILITY_TILE) --top ldr_tile --clock clk --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; exit 1)
 
 $(TESTABILITY)/ldr_top/summary.json: $(TESTABILITY_TOP) $(TESTABILITY)/ldr_tile/summary.json
+	@mkdir -p $(@D)
 	$(TESTABILITY_TOP_RUN) $(TESTABILITY_CASES) --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; exit 1)
 
 $(TESTABILITY)/ldr_top_no_parity_observe/summary.json: $(TESTABILITY_TOP) $(TESTABILITY)/ldr_tile/summary.json
+	@mkdir -p $(@D)
 	$(TESTABILITY_TOP_RUN) $(TESTABILITY_CASES) --test-point 'unobserve:u_drain_buffer.parity_observe$$_DFF_P_' \
 		--out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; exit 1)
 
 $(TESTABILITY)/ldr_top_read_gate_bypass/summary.json: $(TESTABILITY_TOP) $(TESTABILITY)/ldr_tile/summary.json
+	@mkdir -p $(@D)
 	$(TESTABILITY_TOP_RUN) --case bypass:u_tap.scancfg_sram_bypass=1 $(TESTABILITY_READ_GATES) \
 		--out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; exit 1)
