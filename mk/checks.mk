@@ -14,7 +14,7 @@ CHECK_PNR = $(PNR_RUN)
 
 .PHONY: checks fourstate fourstate-fault scan-shift-fault
 
-checks: fourstate fourstate-gates scan-shift slvt insertion flat-timing port-buffers
+checks: fourstate fourstate-gates scan-shift slvt insertion flat-timing port-buffers lane-pin-tracks
 
 # FOUR-STATE RESET
 fourstate:
@@ -138,8 +138,9 @@ FAULT_REASON_insertion-fault := has no clock tree
 FAULT_REASON_flat-timing-fault := ^FIGURE flat_(setup|hold)_(SS|FF)_ps -
 FAULT_REASON_equiv-fault := ^EQUIV ldr_tile: not equivalent
 FAULT_REASON_port-buffers-fault := ^FIGURE top_ports_without_buffer [1-9]
+FAULT_REASON_lane-pin-tracks-fault := ^FIGURE lane_pins_sharing_a_track [1-9]
 CHECK_FAULTS := fourstate-fault fourstate-gates-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
-CHECK_FAULTS += port-buffers-fault
+CHECK_FAULTS += port-buffers-fault lane-pin-tracks-fault
 
 check-faults:
 	@mkdir -p $(CHECKS)
@@ -176,3 +177,24 @@ port-buffers-fault: $(BUILD)/ldr_tile/10_finish.odb $(BUILD)/ldr_top/10_finish.o
 	@$(call port_buffers_run,ldr_top,$(PORT_BUFFERS)/fault/tile_pins.txt) > $(PORT_BUFFERS)/fault/ldr_top.log 2>&1; status=$$?; \
 		grep -E '^FIGURE|^without|^PASS|^FAIL' $(PORT_BUFFERS)/fault/ldr_top.log; exit $$status
 .PHONY: port-buffers port-buffers-fault
+
+# LANE PINS ON M5 TRACKS
+# Every lane pin of the routed top on an M5 track of its own, under its tile. The
+# bad input moves two lane pins onto one track.
+LANE_PIN_DEF ?= $(BUILD)/ldr_top/final.def
+LANE_PIN_LEF ?= $(BUILD)/ldr_tile/ldr_tile.lef
+LANE_PINS := $(CHECKS)/lane_pins
+
+lane-pin-tracks:
+	@mkdir -p $(LANE_PINS)
+	@$(CHECK_PIN) python3 scripts/lane_pin_tracks.py $(LANE_PIN_DEF) $(LANE_PIN_LEF) > $(LANE_PINS)/lane_pin_tracks.log 2>&1; status=$$?; \
+		cat $(LANE_PINS)/lane_pin_tracks.log; exit $$status
+
+lane-pin-tracks-fault:
+	@mkdir -p $(LANE_PINS)/fault
+	@test -r $(LANE_PIN_DEF) || { echo "missing layout $(LANE_PIN_DEF)"; echo FAIL; exit 1; }
+	@sed -f tests/cases/lane_pins_one_track.sed $(LANE_PIN_DEF) > $(LANE_PINS)/fault/final.def
+	@if cmp -s $(LANE_PIN_DEF) $(LANE_PINS)/fault/final.def; then echo "lane-pin-tracks-fault: no pin was moved"; echo FAIL; exit 1; fi
+	@$(CHECK_PIN) python3 scripts/lane_pin_tracks.py $(LANE_PINS)/fault/final.def $(LANE_PIN_LEF) > $(LANE_PINS)/fault/lane_pin_tracks.log 2>&1; status=$$?; \
+		grep -E '^FIGURE|^MISS|^PASS|^FAIL' $(LANE_PINS)/fault/lane_pin_tracks.log; exit $$status
+.PHONY: lane-pin-tracks lane-pin-tracks-fault
