@@ -198,3 +198,13 @@ lane-pin-tracks-fault:
 	@$(CHECK_PIN) python3 scripts/lane_pin_tracks.py $(LANE_PINS)/fault/final.def $(LANE_PIN_LEF) > $(LANE_PINS)/fault/lane_pin_tracks.log 2>&1; status=$$?; \
 		grep -E '^FIGURE|^MISS|^PASS|^FAIL' $(LANE_PINS)/fault/lane_pin_tracks.log; exit $$status
 .PHONY: lane-pin-tracks lane-pin-tracks-fault
+
+# CURRENT PER BUMP
+# Taken from the top's sign-off drop analysis; the kit gives no current limit to hold it to.
+BUMP_IR ?= $(BUILD)/signoff/ldr_top/ir
+
+bump-current:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_PIN) python3 scripts/bump_current.py $(BUMP_IR) signoff/ldr_top.toml > $(CHECKS)/bump_current.log 2>&1; status=$$?; \
+		cat $(CHECKS)/bump_current.log; exit $$status
+.PHONY: bump-current
