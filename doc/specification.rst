@@ -312,8 +312,9 @@ outline as about 1000 x 200 um (5:1). The die is 1058.4 x 230 um (4.6:1), derive
    * - Tiles
      - 103.896 x 82.08 um (planned 112 x 88 um for 38,000 cells; sized at 66% utilization for the cells that the
        synthesis gives), all R0, in a row 2 um above the south core edge, 11.88 um channels, pitch 115.776 um. The row
-       runs from x = 72.576 to 986.9 um, between the west and east ends. No rails, straps or cells lie within 1.08 um
-       above a tile, nor anywhere between a tile and the south core edge, so that the wires reach its edge pins on M5.
+       runs from x = 72.576 to 986.9 um, between the west and east ends. Within 1.08 um above a tile and in the strip
+       between a tile and the south core edge there are no rows or cells, and no rail or strap on M1 to M5, so that the
+       wires reach the tile's edge pins on M5 (see Power grid and IR drop for the layers that pass over the strip).
    * - Top strip
      - y from about 86 to 229 um, the full width. The north band holds the ingress registers of port p under its pins,
        above tile p. The strip is sized by pins and buses, not by cells.
@@ -344,8 +345,9 @@ outline as about 1000 x 200 um (5:1). The die is 1058.4 x 230 um (4.6:1), derive
    * - South
      - ``lane_*`` in lane order west to east, each exactly under the tile pin that it joins (672 per tile) and joined
        to it by a straight M5 wire. The tile's own port buffer drives or receives the pin, so the top places no cell
-       under the tiles (design review, L2)
-     - 0.15 um
+       under the tiles (design review, L5). This replaced the top's buffers of L2, whose rows under the tiles dropped
+       24.7% (runs, top static IR drop)
+     - 0.152 um under a tile (3 or 4 M5 tracks)
    * - West
      - ``ahb_*``, ``hclk``, ``hresetn``, TAP, ``test_mode``, ``scan_*`` (175 pins)
      - 1.25 um
@@ -354,7 +356,15 @@ outline as about 1000 x 200 um (5:1). The die is 1058.4 x 230 um (4.6:1), derive
      -
 
 The tile has its data, clock, control and scan pins on its north edge and its lane pins on its south edge, in the same
-order as the die pins above and below it. Tiles route on M1 to M6 and the top on M2 to M7, since wires of the router on M1 broke the kit's V0.M1.AUX.3 rule at the top (the cells keep their own M1). M8 and M9 carry power only.
+order as the die pins above and below it. Tiles route on M1 to M6 and the top on M2 to M7, since wires of the router on
+M1 broke the kit's V0.M1.AUX.3 rule at the top (the cells keep their own M1). M8 and M9 carry power only.
+
+The lane pins must be counted under a tile, not over the row. The 5,376 lane pins over the 914 um of the row with its
+channels average 0.17 um, but the 672 pins of one tile lie within its 103.896 um, at most 0.155 um or 3.2 M5 tracks
+(0.048 um) on average, and each needs a track of its own for its straight wire (design review, L6). In the routed top
+of b1890a0 every lane pin stands on an M5 track and no two share one. A tile's 672 pins span 101.856 um from 1.02 um
+inside its west edge, at an average pitch of 0.152 um, with neighbours 3 or 4 tracks (0.144 or 0.192 um) apart. Our own
+lane pin check measures this on the routed top, and fails when a pin leaves its track or two pins share one.
 
 Outline
 -------
@@ -472,17 +482,88 @@ stays as frozen, and a smaller one would be a change of the floorplan, reviewed 
 Power grid and IR drop
 ======================
 
-The tile grid has M1 and M2 rails with straps up to M7, and its M7 straps are its supply pins. The top adds M8 and M9,
-with bumps on M9 every 50 um for each rail, which the drop analysis takes as sources. Each rail runs on M8 as a pair of
-1.6 um straps every 20 um and on M9 as a group of three 1.6 um straps every 50 um, under a 16 um bump pad. The straps
-of a group stand 3 um apart, because the grid generator drops a strap within 2 um of another on its layer. The rules
-allow M8 and M9 straps 2 um wide at most, and with one strap a rail the top's grid alone dropped 1.9% at the tiles'
-supply pins.
+The tile grid has M1 and M2 rails with straps up to M7, and its M7 straps are its supply pins. The top adds M8 and M9.
+Each rail runs on M8 as a pair of 1.6 um straps every 20 um (VSS at y = 2.54 and 7.14 um, VDD at 12.54 and 17.14 um,
+and so on up the core) and on M9 as a group of three 1.6 um straps every 50 um, each VDD group 25 um from the VSS
+groups beside it. As drawn, the straps of a pair or a group stand 4.6 um apart centre to centre, which leaves 3.0 um
+between their edges, because the grid generator drops a strap that comes within 2 um of another on its layer. M8 to M9
+cut arrays stand at every crossing of an M8 strap with an M9 strap of its rail. The kit allows M8 and M9 2 um wide at
+most (ASAP7 design rule manual, PDK release 1p7, section 3.18, M8-M9 design rules, rule M8.W.5, which the section
+applies to M9 as well), so a rail takes several straps in place of one wide one. The 3.0 um between the straps of a
+group meets the 1 um that the same section asks beside an edge of 1 um or more (rule M8.S.8). With one strap a rail
+the top's grid alone dropped 1.9% at the tiles' supply pins.
 
-Every row of the top reaches the straps within its own span. The rows under the tiles, which the straps must leave clear
-for the wires into the lane pins, would reach them only along their M1 and M2 rails from the channels, 116 um apart. The
-first layout put the 5,376 lane port buffers there and dropped 24.7% at them, so those rows are gone and the lane pins
-are driven by the tiles' own port buffers.
+Every row of the top reaches the straps within its own span. The rows under the tiles would reach them only along
+their M1 and M2 rails from the channels, 116 um apart. The first layout put the 5,376 lane port buffers there and
+dropped 24.7% at them, so those rows are gone and the lane pins are driven by the tiles' own port buffers.
+
+Under the tiles the grid keeps M1 to M5 clear, so that the lane wires run straight on M5 from the die pins to the tile
+pins. What lies between the tiles and the south core edge is on M6 and above:
+
+* the first VSS strap of the core grid on M6 (y = 0.91 to 1.20 um), which runs under the whole row, with short M7
+  pieces and cuts up to M8 where the M7 straps stand,
+* two 40 nm wires on M8 along the row (VDD at y = 0.58 to 0.62 um, VSS at y = 0.66 to 0.70 um),
+* the M9 straps, which run across the core from y = 0.53 um to its north edge, with cut arrays onto those M8 wires.
+
+Within 1.08 um above a tile only the M9 straps pass.
+
+Bumps
+-----
+
+The requirements feed the grid from M9 bumps at a 50 um pitch. A bump pitch is the distance between neighbouring
+bumps of the array, whatever their rail, so we read it as a 50 um array in which VDD and VSS bumps alternate. Each rail
+then has a bump every 70.7 um along the diagonals and every 100 um along a row or a column.
+
+The grid and its drop analysis were built on another reading, 50 um for each rail. VDD bumps stand on a 50 um square
+grid, at y = 25, 75, 125 and 175 um on the VDD groups, and VSS bumps half a pitch off in both directions, at y = 50,
+100, 150 and 200 um on the VSS groups, 84 of each. Neighbouring bumps are then 35.4 um apart, closer than the
+requirements allow, and each rail has twice the bumps that a 50 um checkerboard gives it. The drops measured so far
+rest on these bumps, and the analysis is to be run again with a 50 um checkerboard (design review, L9).
+
+The 16 um bump pad is a model of the drop analysis only. No pad is drawn: the layout holds the 1.6 um M9 straps and
+no shape on the pad layer, since a 16 um shape on M9 would break the 2 um rule. The analysis feeds each bump at five
+points 4 um apart on each of the three straps of its group, which assumes a pad that joins the three straps.
+
+Current per bump
+----------------
+
+In the drop analysis of the sign-off run of b1890a0 (runs, top sign-off runs, signals from M2), at the workload's peak
+of 267.4 mW, each rail carries 382.0 mA through its 84 bumps, 4.55 mA a bump on average. The figures come from the
+analysis's current files, through our own bump current measurement, which adds the current that leaves each bump's
+source points and fails unless the bumps of a rail add up to the analysed power over the supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off run of b1890a0
+     - VDD
+     - VSS
+   * - Busiest bump, at the workload's peak
+     - 10.59 mA
+     - 17.09 mA
+   * - Its place (x, y)
+     - 239.84, 25 um (over tile 1)
+     - 564.84, 50 um (over tile 4)
+   * - Busiest bump at 1.25 times peak load
+     - 13.2 mA
+     - 21.4 mA
+   * - Mean over 84 bumps
+     - 4.55 mA
+     - 4.55 mA
+   * - Largest current in one element of the grid
+     - 1.94 mA
+     - 3.39 mA
+
+With a 50 um checkerboard each bump would carry about twice as much (an estimate, not analysed).
+
+Electromigration is not checked. The kit states no current-density limit: its technology LEF gives no DC current
+density for any layer, and its design rule manual holds geometry rules only (section 2, layer information, and
+section 3, design rules). The bumps, the straps and the cut arrays are therefore held to no limit here, and a limit of
+the chip's own process must be applied at integration.
+
+Drop limit
+----------
 
 The drop limit is 3% per rail at 1.25 times peak load. Drop scales with current, so the limit is 3 / 1.25 = 2.4% at the
 workload's peak. The drops of the levels add, because the tile's current passes through the top's grid first. We share
