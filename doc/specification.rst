@@ -703,7 +703,9 @@ with an asynchronous reset, so every flop on a chain is reset synchronously.
      - The core is in reset within four ``clk`` edges (two synchronizer stages, the registered copy, the edge that resets
        each flop), and one edge clears every pipeline. The rest covers the ``hclk`` side, which must see the pulse
        through its own two-flop synchronizer and clear its halves of the handshakes. 10.9 ns is five ``hclk`` periods,
-       one to catch the edge, two for the synchronizer, one to set the flag and clear, and one to spare.
+       one to catch the edge, two for the synchronizer, one to set the flag and clear, and one to spare. The ``tck``
+       half of the TAP's MBIST handshakes needs at least five ``clk`` edges, so that the ``clk`` half holds
+       ``start_ack`` and ``status_req`` at 0 before the release (see Core reset).
    * - ``hresetn``
      - ``hclk``
      - 4 ``hclk`` cycles (8 ns)
@@ -736,14 +738,30 @@ A reset of ``rst_n`` alone:
   accepts words only after its first commit.
 * clears both halves of every ``hclk``-``clk`` handshake, the ``clk`` half through the core's synchronizer and the
   ``hclk`` half through the synchronizer of the core-in-reset flag.
-* clears both halves of the TAP's MBIST start and status handshakes, the ``tck`` half and its two synchronizers
-  asynchronously from the pin, because ``tck`` may be stopped (design review, S6). Both toggles return to 0, so the
-  synchronizers see no edge at the release.
+* clears both halves of the TAP's MBIST start and status handshakes (design review, S6). The ``tck`` half, with
+  ``start_req``, ``status_ack`` and the synchronizers of ``start_ack`` and ``status_req``, is cleared asynchronously
+  from the pin as it falls, because ``tck`` may be stopped. The ``clk`` half is reset through the core's synchronizer
+  and its registered copy, and holds ``start_ack`` and ``status_req`` at 0 from the fourth ``clk`` edge after the fall
+  to the fourth after the rise (the fifth when the first synchronizer stage resolves late). A reset of at least five
+  ``clk`` edges, which the minimum of 16 covers, therefore has all four toggles at 0 before the release, and both
+  synchronizers on ``tck`` see a steady 0 across it. Every flop of the ``tck`` half then keeps its reset value at the
+  release, unless a TAP start is updated in that ``tck`` cycle, which the interface specification forbids (TAP).
 * sets the core-in-reset flag on ``hclk`` through two flops, and clears it the same way. While the flag is set, every
   register write that needs the core ends with ERROR, including one pending when it sets. Reads go on, and the status
   mirror holds its last values.
 * returns ``PORT_LANES`` to 0xFF, the core's own request after reset, and leaves the other registers of the register
   port and the TAP as they are.
+
+Recovery and removal from ``rst_n`` to the 27 flops of the ``tck`` half are left untimed against ``tck``. The pin has
+no relation to ``tck``, which may be stopped or run at any phase, so no timing check could hold the release away from
+a ``tck`` edge. The release is safe for the reasons above instead: the next state of each of those flops equals its
+reset value at the release, and the start update that would change one is excluded by the interface specification.
+
+In the top's constraints, the core reset's ``set_max_delay`` from ``rst_n`` (two ``clk`` periods, 1.36 ns, clock
+latency ignored) takes the place of the recovery check, so sign-off reports the 27 clear pins as recovery endpoints
+bounded by 1.36 ns from the pin, with 0.96 ns of slack at SS in func, capture and mbist in the sign-off run of
+b1890a0. The ``set_false_path -hold`` from ``rst_n`` removes their removal check, and no removal endpoint appears in
+that run's reports.
 
 Register-port reset
 -------------------
@@ -784,12 +802,20 @@ At 100 MHz one load of the tiles' chains takes about 21.5 us; the top's four cha
 load of all 36 chains takes 4,626 cycles, 46.3 us. A lockup latch (DLLx1) goes where a chain changes clock or partition clock
 root.
 
-Two groups of flops stay off the chains:
+Three groups of flops stay off the chains:
 
 * The TAP's flops hold the test set-up (SCANCFG and the instruction), which shifting would destroy. They are reset
   asynchronously from ``trst_n``, which no ASAP7 scan flop offers.
 * The two reset-synchronizer flops are not used in test mode, where the mux takes the reset from the pin. A scan mux on a
   synchronizer stage would also shorten the time it has to settle.
+* The 27 flops of the ``tck`` half of the MBIST handshakes (``start_pending``, ``pending_select`` (3), ``start_req``,
+  ``start_select`` (3), ``status_ack``, ``mbist_status`` (14) and the two flops of each of the ``start_ack`` and
+  ``status_req`` synchronizers) are cleared asynchronously from ``rst_n``, which no ASAP7 scan flop offers, and they
+  run on ``tck``, which has no scan clock. Scan does not test them. They are exercised by the TAP runs of MBIST,
+  which start a run through the TAP and read its status back on ``tap_tdo``, on the RTL and on the final netlist
+  (``+test=mbist`` and ``+test=resets``), and on the tester by an MBIST start from the TAP. No fault coverage is
+  measured for them. ``start_req`` and ``start_select`` feed scan flops on ``clk`` (the first stage of the request
+  synchronizer and ``mbist_req_select``), where scan sees them only as sources that it cannot set.
 
 Clock gates are ``ldr_clock_gate`` instances of ICGx1 with SE driven by ``scan_en``. In test mode, with SCANCFG bit 0
 set, each SRAM read register loads the SRAM's registered write data instead of the macro output, so that the logic
