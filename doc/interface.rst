@@ -665,6 +665,26 @@ the release.
 
 The captured status crosses from ``clk`` on a handshake of its own and is held stable while it crosses.
 
+MBIST starts and the core reset
+-------------------------------
+
+The ``tck`` half of the MBIST start and status handshakes is cleared asynchronously by ``rst_n``, not by ``trst_n``,
+because ``tck`` may be stopped during a core reset.
+
+* A start updated while ``rst_n`` is low is dropped, and so is a start updated before ``rst_n`` fell that the ``clk``
+  side had not yet answered. No refusal is flagged. While ``rst_n`` is low the MBIST DR captures 0, and after the
+  release the status that crosses from ``clk`` is the core's status after reset, which is 0 as well. Busy, done, fail
+  and refused (bits 4, 5, 6 and 17) therefore all read 0.
+* A start that is taken reads busy, or done once its run has ended, and a refused start reads bit 17, in every capture
+  from the twelfth ``tck`` cycle after its update. A tester that captures busy, done and refused all at 0 by then
+  knows that its start was dropped, and updates it again.
+* No MBIST start (Update-DR with the MBIST instruction and bit 0 at 1) may be updated at a rising ``tck`` edge within
+  one ``tck`` period (20 ns) of the rise of ``rst_n``, before or after it. The ``tck`` half leaves reset
+  asynchronously at that rise, and at an update edge close to it the start flag and its three select flops can leave
+  reset on either side of the edge. The start can then be taken with part of its select, for instance 3'b100 in place
+  of 3'b110, and run on SRAM2 alone. The status holds no select, so that run would read as a pass of the SRAMs that
+  were asked for (design review, S7).
+
 .. list-table::
    :header-rows: 1
    :widths: 14 16 70
@@ -689,8 +709,8 @@ buffer is empty, and is answered two ``clk`` cycles after it arrived. Otherwise 
 ends with ERROR, a TAP start sets the refused bit, and ``MBIST_STATUS`` bit 16 is set in both cases. A taken start clears
 done, fail and the refused bit and records its source in ``MBIST_STATUS`` bit 17. While the run is busy the buffer counts
 as busy. At the end done is set, with fail if a compare failed, the SRAMs return to the buffer, and the buffer is
-empty. A start from the register port needs the core out of reset. A TAP start issued while ``rst_n`` is low is dropped
-without a flag, because the handshake that carries it is held clear.
+empty. A start from the register port needs the core out of reset. A TAP start near a core reset follows the rules
+under TAP (MBIST starts and the core reset).
 
 Requests on one resource
 ========================
