@@ -7,8 +7,9 @@ cases were worked through it step by step and its budgets recomputed, and only f
 case were reported (R1 to R14). The plan was fixed, and a second reading of the fixed plan found six more cases
 (S1 to S6), which are fixed in the specification and the interface specification. The changes after the RTL freeze
 were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
-to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. L8 is
-explained, L4 and L7 are partly fixed, and the others are open.
+to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. S8, S10,
+L5, L6 and L11 are fixed in the documents, L8 is explained, S7, L4, L7, L9 and L10 are partly fixed, and S9, S11 and
+L3 are open.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -184,6 +185,8 @@ Testbench runs are named by their plusarg.
        outputs at FF, which had stopped global routing under tile 6 (507 nets against 144 tracks), moved into the tile:
        one delay cell ahead of each lane port buffer, with the lane outputs held 40 ps past the tile's clock. Rows,
        rails and straps are cut for 1.08 um above and below each tile, so that the wires reach the tiles' edge pins.
+       Superseded by the tiles' own port buffers (L5), after the rows under the tiles dropped 24.7% (runs, top static
+       IR drop).
      - Routed top, 0 router violations (see the run table)
 
    * - S7
@@ -193,9 +196,12 @@ Testbench runs are named by their plusarg.
        so the start can be taken with select 3'b100 and run on SRAM2 alone. The MBIST status holds no select, so the
        run reads as a pass on the set that was asked for. A start updated while ``rst_n`` is low is dropped, and the
        status then reads 0 rather than refused. The specification states neither case.
-     - Open. Either the select is loaded one ``tck`` cycle before ``start_pending`` is set, or the interface
-       specification forbids a TAP start update within one ``tck`` period of the ``rst_n`` rise. The specification
-       must also state that a start updated during ``rst_n`` is dropped, and how the tester sees it.
+     - Partly fixed. The interface specification (TAP, MBIST starts and the core reset) forbids a TAP start update
+       within one ``tck`` period of the ``rst_n`` rise, before or after it. It states that a start updated while
+       ``rst_n`` is low, or unanswered when it falls, is dropped with no refusal. The MBIST DR then reads 0 during the
+       reset and after it, so a tester that captures busy, done and refused at 0 twelve ``tck`` cycles after its
+       update knows the start was dropped. Open: the testbench assertion of the rule, and the ``+test=resets`` cases
+       with the status read back.
      - ``+test=resets``, a TAP start updated while ``rst_n`` is low and in the first ``tck`` cycle after it rises, with
        the status read back; with the rule, a testbench assertion that no TAP start is updated within one ``tck``
        period of the rise
@@ -209,8 +215,14 @@ Testbench runs are named by their plusarg.
        toggles return to 0" leaves open which two of the four. Recovery and removal from ``rst_n`` to the 27 ``tck``
        flops cannot be met against a running ``tck``, and the specification does not say that they are left untimed,
        nor why.
-     - Open. The Resets bullet, the ``rst_n`` row and the waiver reason are reworded, and the untimed release is
-       written down with its reason.
+     - Fixed in the documents. The Resets bullet, the ``rst_n`` row and the waiver reason give the reason. The RTL
+       counts one edge more than the failing case, because the ``clk`` half of the TAP is reset from the registered
+       copy ``rst_tap_q``: ``start_ack`` and ``status_req`` are held at 0 from the fourth ``clk`` edge after the fall
+       to the fourth after the rise (the fifth with a late first stage), so five ``clk`` edges of reset are needed
+       and 16 cover them. The specification writes down the untimed release and its reason. The core reset's
+       ``set_max_delay`` from ``rst_n`` stands in for the recovery check (27 endpoints bounded by 1.36 ns from the
+       pin, 0.96 ns of slack at SS in the sign-off run of b1890a0), and its ``set_false_path -hold`` removes the
+       removal check (no removal endpoint in that run). The crossing check has not yet run with the new reason.
      - sign-off clock-domain crossing check with the new reason; timing reports showing the recovery and removal
        checks from ``rst_n`` to ``tck`` excluded with a written reason
    * - S9
@@ -231,7 +243,10 @@ Testbench runs are named by their plusarg.
        Test section names only the TAP flops cleared by ``trst_n`` and the two reset-synchronizer flops. Their faults
        are tested only by the TAP runs of MBIST, and ``start_req`` and ``start_select`` reach scan flops on ``clk`` as
        non-scan sources.
-     - Open. The Test section lists these flops, the reason they are off the chains and what tests them.
+     - Fixed in the documents. The Test section lists the 27 flops, gives the reasons they are off the chains (a clear
+       from ``rst_n`` that no ASAP7 scan flop has, and ``tck``, which has no scan clock) and names what exercises
+       them (the TAP runs of ``+test=mbist`` and ``+test=resets`` on the RTL and the final netlist). No fault
+       coverage is measured for them.
      - scan-chain definition (none of the 27 on a chain), ``+test=mbist`` with TAP starts on the final netlist
    * - S11
      - moderate
@@ -280,16 +295,20 @@ Testbench runs are named by their plusarg.
      - The specification cites L2 for lane pins driven by the tiles' own buffers with no cells under the tiles, but
        L2 describes the top's buffers in the three lowest rows and a 1.08 um cut below each tile, which this change
        removes.
-     - Open. The specification's citation stands until L2 is marked as superseded. The failing case, 24.7% at the lane
-       buffers, and the new scheme are recorded in the runs (top static IR drop).
+     - Fixed. The specification cites L5 for the lane pins and names L2's scheme as the one it replaced, with the 24.7%
+       drop that ended it, and L2 is marked as superseded. The failing case and the new scheme are recorded in the
+       runs (top static IR drop).
      - routed top and drop analysis of the new floorplan in the run table
    * - L6
      - minor
      - The average pitch of 0.17 um on the south edge is taken over the tile row with its channels (5,376 pins over
        914 um). Under a tile the 672 pins lie within 103.896 um, an average of at most 0.155 um, or 3.2 M5 tracks, and
        that is the pitch the straight M5 wires must hold.
-     - Open. The specification gives the pitch under a tile.
-     - floorplan check in CI, every lane pin on an M5 track and no two on one track
+     - Fixed. The specification gives the pitch under a tile, at most 0.155 um on average. In the routed top of b1890a0
+       (the final DEF of its sign-off run) every one of the 5,376 lane pins stands on an M5 track (0.048 um) and no
+       two share one. A tile's 672 pins span 101.856 um at 0.152 um on average, neighbours 3 or 4 tracks apart.
+     - own lane pin check on the routed top (``make lane-pin-tracks``, in ``make checks``, not in CI), seen to fail on
+       a DEF with two lane pins moved onto one track
    * - L7
      - moderate
      - The specification gives 1.9% at the tiles' supply pins with one strap a rail, against the top's share of 1.6%,
@@ -321,18 +340,25 @@ Testbench runs are named by their plusarg.
        assumes. The specification reads it as 50 um for each rail without saying so. It also does not say whether the
        16 um pad is drawn, although a 16 um shape on M9 breaks the 2 um rule that it quotes, and the analysis puts a
        source on each of the three straps under the pad, which assumes a pad that joins them.
-     - Open. The specification states its reading of the bump pitch with the reason, and that the pad is a model of
-       the drop analysis only. If the pitch is between neighbouring bumps, the drop is analysed again with a 50 um
-       checkerboard.
+     - Partly fixed. The specification reads the requirements' 50 um bump pitch as the spacing of neighbouring bumps,
+       which is what a bump pitch means, so each rail may have a bump only every 70.7 um on the diagonals. It says
+       plainly that the grid's 50 um per rail has twice those bumps, with neighbours 35.4 um apart, and that the
+       16 um pad is a model of the drop analysis only (no pad shape is drawn). Open: the drop analysed again with a
+       50 um checkerboard, and the grid changed if the top then misses 1.6%.
      - static IR drop on the top with the grid script's bump list, and once with a 50 um checkerboard
    * - L10
      - moderate
      - The specification gives no current per bump, per M8 or M9 strap, or per M8 to M9 cut array, and no limit to
        hold them to. Each bump feeds three 1.6 um straps through the cuts under its pad, at the wider cut pitch that the
        rules need, and electromigration is not checked anywhere.
-     - Open. The peak current per bump is taken from the drop analysis and the current density in the straps and cuts
-       next to it is compared with a stated limit, or the check is written down as not run, with its reason.
-     - drop analysis current per source; electromigration check or a written skip
+     - Partly fixed. The specification gives the current per bump from the drop analysis of the sign-off run of
+       b1890a0: 382.0 mA a rail over 84 bumps, the busiest 10.59 mA on VDD and 17.09 mA on VSS at the workload's
+       peak (13.2 and 21.4 mA at 1.25 times), and 1.94 and 3.39 mA in the busiest element of each grid.
+       Electromigration is written down as not checked, because the kit states no limit: its technology LEF has no
+       DC current density and its design rule manual no current rule. Open: the current per strap and per cut
+       array, and the figures on the 50 um checkerboard of L9, where each bump carries about twice as much.
+     - own bump current measurement from the drop analysis (``make bump-current``), seen to fail when the bumps do
+       not add up to the analysed power; electromigration written down as not checked
    * - L11
      - minor
      - The 2 um maximum width of M8 and M9 is given without the rule's source. Straps of one rail run 1.2 um apart (3 um
@@ -340,8 +366,12 @@ Testbench runs are named by their plusarg.
        on both layers, with M8 to M9 cut arrays at every crossing of a pair and a group. The floorplan says no straps
        lie between a tile and the south core edge, but the M9 straps, which run across the core, pass over that strip.
        Only the rows, the rails and the M5 to M7 straps are kept out.
-     - Open. The rule is cited by the kit document's title and section, the spacing within a group is given, and the
-       floorplan names the layers kept clear under the tiles.
+     - Fixed in the documents. The specification cites the ASAP7 design rule manual, section 3.18 (rule M8.W.5,
+       which the section applies to M9), and gives the spacing as drawn: 4.6 um centre to centre and 3.0 um between
+       edges, in the M8 pairs and the M9 groups. It names the layers under the tiles from the routed top of b1890a0.
+       M1 to M5 are clear, but more than M8 and M9 lies there: the core grid's first VSS strap on M6 (y 0.91 to
+       1.20 um) runs under the whole row with short M7 pieces and cuts up to M8, two 40 nm M8 wires run along the
+       row, and the M9 straps cross it. The floorplan table no longer says that no straps lie there.
      - DRC of the routed top, no class of error beyond a stock block's, on M8, M9 and the cuts between them
 
 The review also recomputed these and found them sound: the calendar's retire phases for k = 4 to 8, the round-robin
