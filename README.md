@@ -125,7 +125,8 @@ RTL, early sign-off on both placed levels and the floorplan checks on both route
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
-both routed netlists and the port buffers across the tile boundary, and their bad inputs), `make survivors-equiv`
+both routed netlists, the port buffers across the tile boundary and the lane pins on their M5 tracks, and their bad
+inputs), `make bump-current` (current per bump from the top's drop analysis), `make survivors-equiv`
 (equivalence of the argued mutant survivors), `make testability` and `make testability-points` (the testability
 study on both routed netlists, and with each RTL test point taken out), `make ldr_top-floorplan-picture` (the floorplan picture above, from the routed top), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
