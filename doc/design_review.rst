@@ -217,7 +217,7 @@ Testbench runs are named by their plusarg.
        nor why.
      - Fixed in the documents. The Resets bullet, the ``rst_n`` row and the waiver reason give the reason. The RTL
        counts one edge more than the failing case, because the ``clk`` half of the TAP is reset from the registered
-       copy ``rst_tap_q``: ``start_ack`` and ``status_req`` are held at 0 from the fourth ``clk`` edge after the fall
+       copy ``rst_tap_q``. ``start_ack`` and ``status_req`` are held at 0 from the fourth ``clk`` edge after the fall
        to the fourth after the rise (the fifth with a late first stage), so five ``clk`` edges of reset are needed
        and 16 cover them. The specification writes down the untimed release and its reason. The core reset's
        ``set_max_delay`` from ``rst_n`` stands in for the recovery check (27 endpoints bounded by 1.36 ns from the
@@ -352,10 +352,10 @@ Testbench runs are named by their plusarg.
        hold them to. Each bump feeds three 1.6 um straps through the cuts under its pad, at the wider cut pitch that the
        rules need, and electromigration is not checked anywhere.
      - Partly fixed. The specification gives the current per bump from the drop analysis of the sign-off run of
-       b1890a0: 382.0 mA a rail over 84 bumps, the busiest 10.59 mA on VDD and 17.09 mA on VSS at the workload's
+       b1890a0, 382.0 mA a rail over 84 bumps, the busiest 10.59 mA on VDD and 17.09 mA on VSS at the workload's
        peak (13.2 and 21.4 mA at 1.25 times), and 1.94 and 3.39 mA in the busiest element of each grid.
-       Electromigration is written down as not checked, because the kit states no limit: its technology LEF has no
-       DC current density and its design rule manual no current rule. Open: the current per strap and per cut
+       Electromigration is written down as not checked, because the kit states no limit. Its technology LEF has no
+       DC current density, and its design rule manual has no current rule. Open: the current per strap and per cut
        array, and the figures on the 50 um checkerboard of L9, where each bump carries about twice as much.
      - own bump current measurement from the drop analysis (``make bump-current``), seen to fail when the bumps do
        not add up to the analysed power; electromigration written down as not checked
@@ -367,9 +367,9 @@ Testbench runs are named by their plusarg.
        lie between a tile and the south core edge, but the M9 straps, which run across the core, pass over that strip.
        Only the rows, the rails and the M5 to M7 straps are kept out.
      - Fixed in the documents. The specification cites the ASAP7 design rule manual, section 3.18 (rule M8.W.5,
-       which the section applies to M9), and gives the spacing as drawn: 4.6 um centre to centre and 3.0 um between
-       edges, in the M8 pairs and the M9 groups. It names the layers under the tiles from the routed top of b1890a0.
-       M1 to M5 are clear, but more than M8 and M9 lies there: the core grid's first VSS strap on M6 (y 0.91 to
+       which the section applies to M9), and gives the spacing as drawn, 4.6 um centre to centre and 3.0 um between
+       edges in the M8 pairs and the M9 groups. It names the layers under the tiles from the routed top of b1890a0.
+       M1 to M5 are clear, but more than M8 and M9 lies there. The core grid's first VSS strap on M6 (y 0.91 to
        1.20 um) runs under the whole row with short M7 pieces and cuts up to M8, two 40 nm M8 wires run along the
        row, and the M9 straps cross it. The floorplan table no longer says that no straps lie there.
      - DRC of the routed top, no class of error beyond a stock block's, on M8, M9 and the cuts between them

@@ -520,7 +520,7 @@ grid, at y = 25, 75, 125 and 175 um on the VDD groups, and VSS bumps half a pitc
 requirements allow, and each rail has twice the bumps that a 50 um checkerboard gives it. The drops measured so far
 rest on these bumps, and the analysis is to be run again with a 50 um checkerboard (design review, L9).
 
-The 16 um bump pad is a model of the drop analysis only. No pad is drawn: the layout holds the 1.6 um M9 straps and
+The 16 um bump pad is a model of the drop analysis only. No pad is drawn. The layout holds the 1.6 um M9 straps and
 no shape on the pad layer, since a 16 um shape on M9 would break the 2 um rule. The analysis feeds each bump at five
 points 4 um apart on each of the three straps of its group, which assumes a pad that joins the three straps.
 
@@ -557,8 +557,8 @@ source points and fails unless the bumps of a rail add up to the analysed power 
 
 With a 50 um checkerboard each bump would carry about twice as much (an estimate, not analysed).
 
-Electromigration is not checked. The kit states no current-density limit: its technology LEF gives no DC current
-density for any layer, and its design rule manual holds geometry rules only (section 2, layer information, and
+Electromigration is not checked, because the kit states no current-density limit. Its technology LEF gives no DC
+current density for any layer, and its design rule manual holds geometry rules only (section 2, layer information, and
 section 3, design rules). The bumps, the straps and the cut arrays are therefore held to no limit here, and a limit of
 the chip's own process must be applied at integration.
 
@@ -754,7 +754,7 @@ A reset of ``rst_n`` alone:
 
 Recovery and removal from ``rst_n`` to the 27 flops of the ``tck`` half are left untimed against ``tck``. The pin has
 no relation to ``tck``, which may be stopped or run at any phase, so no timing check could hold the release away from
-a ``tck`` edge. The release is safe for the reasons above instead: the next state of each of those flops equals its
+a ``tck`` edge. The release is safe for the reasons above instead. The next state of each of those flops equals its
 reset value at the release, and the start update that would change one is excluded by the interface specification.
 
 In the top's constraints, the core reset's ``set_max_delay`` from ``rst_n`` (two ``clk`` periods, 1.36 ns, clock
