@@ -14,6 +14,7 @@
 # the extraction differs from sign-off's; the last full sign-off run put the slow
 # reference 12 ps later than this session does.
 set both_corners 1
+set repair_stage 1
 source [file join [file dirname [info script]] session.tcl]
 open_checkpoint 9_detail_route
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 set both_corners 1
+set repair_stage 1
 source [file join [file dirname [info script]] session.tcl]
 open_checkpoint 7_cts
 set ::clock_tree_built 1

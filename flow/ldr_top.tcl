@@ -115,6 +115,14 @@ set clock_layers M3-M7
 set global_route_repair_design 0
 set routed_setup_margin 5     ;# ps, on extracted wires
 set routed_hold_margin 8      ;# ps, on extracted wires
+# The lane inputs join a tile pin, whose hold comes from the tile's fast view.
+# Sign-off read these paths 7.6 ps below the flow on the layout of b1890a0 (5.0 ps at
+# release 1.1): its extraction and timer put the tile's clock pin 5.4 ps later, and its
+# own choice of reference register at the fast corner moved the launch 2.1 ps earlier.
+# The stages that repair therefore time their hold against an input that arrives this
+# much earlier than the constraints say, in ps; their slow-corner setup slack is 78 ps
+# or more. Reports and views keep the constraints as they are.
+set lane_input_hold_pad 8
 # ECO on the routed design (flow/eco.tcl): hold buffers come out of port paths until
 # the slow setup slack of the register reaches the target, keeping the fast hold slack
 # of every register they feed above the floor. Both in ps on this flow's extraction,

@@ -41,6 +41,9 @@ proc open_checkpoint {name} {
 
 proc read_flow_constraints {} {
     read_sdc $::flow_sdc
+    if {[info exists ::repair_stage] && [info exists ::lane_input_hold_pad]} {
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::lane_input_hold_pad}] [get_ports {lane_credit[*] lane_down[*]}]
+    }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
     if {[info exists ::hold_cells]} {
