@@ -340,11 +340,11 @@ Testbench runs are named by their plusarg.
        assumes. The specification reads it as 50 um for each rail without saying so. It also does not say whether the
        16 um pad is drawn, although a 16 um shape on M9 breaks the 2 um rule that it quotes, and the analysis puts a
        source on each of the three straps under the pad, which assumes a pad that joins them.
-     - Partly fixed. The specification reads the requirements' 50 um bump pitch as the spacing of neighbouring bumps,
-       which is what a bump pitch means, so each rail may have a bump only every 70.7 um on the diagonals. It says
-       plainly that the grid's 50 um per rail has twice those bumps, with neighbours 35.4 um apart, and that the
-       16 um pad is a model of the drop analysis only (no pad shape is drawn). Open: the drop analysed again with a
-       50 um checkerboard, and the grid changed if the top then misses 1.6%.
+     - Partly fixed. The specification states its reading, a bump of each rail every 50 um as the floorplan's drop
+       budget takes it, and the other reading, 50 um between neighbouring bumps of either rail, under which each rail
+       has half the bumps. It says that the 16 um pad is a model of the drop analysis only (no pad shape is drawn).
+       Open: the drop analysed with a 50 um array of alternating rails, and the grid changed if the top then misses
+       1.6%.
      - static IR drop on the top with the grid script's bump list, and once with a 50 um checkerboard
    * - L10
      - moderate

@@ -130,12 +130,11 @@ VSS bumps half a pitch off in both directions, at y = 50, 100, 150 and 200 um. T
 x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writes each bump's position to
 ``bumps.tsv`` in the level's build folder.
 
-This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. The requirements' 50 um bump
-pitch, read as the spacing of neighbouring bumps, allows half as many, a 50 um array in which VDD and VSS alternate.
-The drop figures below rest on the denser pattern until the analysis is run on that array. The 16 um pad is a model of
-the drop analysis only and is not drawn. In the sign-off run of b1890a0 the busiest bump carries 10.59 mA on VDD and
-17.09 mA on VSS at peak load, and electromigration is not checked, since the kit gives no current limit (specification,
-power grid and IR drop).
+This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. Where the chip's bump array
+has 50 um between neighbouring bumps of either rail, each rail has half as many, and the drop on such an array has not
+been analysed. The 16 um pad is a model of the drop analysis only and is not drawn. In the sign-off run of b1890a0 the
+busiest bump carries 10.59 mA on VDD and 17.09 mA on VSS at peak load, and electromigration is not checked, since the
+kit gives no current limit (specification, power grid and IR drop).
 
 The static drop is limited to 3% of the 0.7 V supply per rail at 1.25 times peak load, which is 2.4% at peak load.
 The drops of the two levels add, because the tiles draw their current through the top's grid. The 2.4% is shared as

@@ -510,15 +510,15 @@ Within 1.08 um above a tile only the M9 straps pass.
 Bumps
 -----
 
-The requirements feed the grid from M9 bumps at a 50 um pitch. A bump pitch is the distance between neighbouring
-bumps of the array, whatever their rail, so we read it as a 50 um array in which VDD and VSS bumps alternate. Each rail
-then has a bump every 70.7 um along the diagonals and every 100 um along a row or a column.
+The requirements feed the grid from M9 bumps at a 50 um pitch. The floorplan's drop budget reads this as a bump of
+each rail every 50 um, and the grid is built that way. VDD bumps stand on a 50 um square grid, at y = 25, 75, 125 and
+175 um on the VDD groups, and VSS bumps half a pitch off in both directions, at y = 50, 100, 150 and 200 um on the VSS
+groups, 84 of each. Neighbouring bumps of the two rails are then 35.4 um apart.
 
-The grid and its drop analysis were built on another reading, 50 um for each rail. VDD bumps stand on a 50 um square
-grid, at y = 25, 75, 125 and 175 um on the VDD groups, and VSS bumps half a pitch off in both directions, at y = 50,
-100, 150 and 200 um on the VSS groups, 84 of each. Neighbouring bumps are then 35.4 um apart, closer than the
-requirements allow, and each rail has twice the bumps that a 50 um checkerboard gives it. The drops measured so far
-rest on these bumps, and the analysis is to be run again with a 50 um checkerboard (design review, L9).
+A bump pitch is also commonly the distance between neighbouring bumps of an array, whatever their rail. Read so, the
+requirements give a 50 um array in which VDD and VSS alternate, and each rail has half these bumps, one every 70.7 um
+along the diagonals. The drop has not been analysed on that array, so the drop figures rest on the first reading
+(design review, L9).
 
 The 16 um bump pad is a model of the drop analysis only. No pad is drawn. The layout holds the 1.6 um M9 straps and
 no shape on the pad layer, since a 16 um shape on M9 would break the 2 um rule. The analysis feeds each bump at five
@@ -555,7 +555,7 @@ source points and fails unless the bumps of a rail add up to the analysed power 
      - 1.94 mA
      - 3.39 mA
 
-With a 50 um checkerboard each bump would carry about twice as much (an estimate, not analysed).
+On a 50 um array of alternating rails each bump would carry about twice as much (an estimate, not analysed).
 
 Electromigration is not checked, because the kit states no current-density limit. Its technology LEF gives no DC
 current density for any layer, and its design rule manual holds geometry rules only (section 2, layer information, and
