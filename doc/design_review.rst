@@ -8,8 +8,8 @@ case were reported (R1 to R14). The plan was fixed, and a second reading of the 
 (S1 to S6), which are fixed in the specification and the interface specification. The changes after the RTL freeze
 were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
 to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. S8, S10,
-L5, L6 and L11 are fixed in the documents, L8 is explained, S7, L4, L7, L9 and L10 are partly fixed, and S9, S11 and
-L3 are open.
+L5, L6, L11 and S11 are fixed in the documents, L8 is explained, S7, L4, L7, L9 and L10 are partly fixed, and S9
+and L3 are open.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -256,9 +256,14 @@ Testbench runs are named by their plusarg.
        ``start_ack`` at 1 and sends an MBIST start that nobody requested, which is the failing case of S6 again. The
        pin's net runs more than 450 um from the middle of the north edge to the TAP at the west end, and now clears
        four more flops.
-     - Open. The ``tck`` half is cleared asynchronously from the synchronized core reset instead of the pin. That
-       signal is a flop output, falls only when the ``clk`` half is also reset, and needs no ``tck`` edge. Otherwise
-       the specification requires a pin free of pulses below the minimum length, and the noise on the net is checked.
+     - Fixed in the documents. The first fix, clearing the ``tck`` half from the synchronized core reset, was read
+       against the requirements and the changed specification alone. That reading showed the ``hclk`` flag and the
+       ``clk`` half of the register port's handshakes parting on a pulse that one clock catches and the other misses
+       (an unrequested or repeated command, serious), a pulse caught by one ``clk`` edge racing the release of the
+       ``tck`` half against the reset of ``start_ack``, and that release left unconstrained against ``tck``. It would
+       need a pulse stretcher and a reset synchronizer on ``tck`` as well. The specification and the interface
+       specification therefore require ``rst_n`` free of pulses shorter than its minimum length, and the RTL stays as
+       it is. Open: the noise on the net is not analysed, because the flow has no crosstalk analysis.
      - ``+test=resets``, a pulse shorter than one ``clk`` period after odd and even numbers of TAP starts, with no
        MBIST start expected
    * - L3

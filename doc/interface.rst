@@ -35,7 +35,8 @@ Lane n of port p is n = 8p + l. Widths are in bits. Reset values hold while the 
      - ``clk``
      - N
      -
-     - core reset, active low, asynchronous at the pin, synchronized on both edges inside
+     - core reset, active low, asynchronous at the pin, synchronized on both edges inside; no low pulse shorter than
+       16 ``clk`` cycles
    * - ``rx_valid``
      - in
      - 8

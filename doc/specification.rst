@@ -752,6 +752,16 @@ A reset of ``rst_n`` alone:
 * returns ``PORT_LANES`` to 0xFF, the core's own request after reset, and leaves the other registers of the register
   port and the TAP as they are.
 
+``rst_n`` must carry no low pulse shorter than its minimum length. The chip's reset source must filter such pulses,
+as it must for any reset pin of the chip. A shorter pulse can clear the ``tck`` half, which takes the pin
+asynchronously, while the core's synchronizer misses it, and after a completed TAP start the ``clk`` half then sees a
+new request and starts an MBIST run that nobody asked for (design review, S11). The ``hclk`` flag and the ``clk`` half of
+the register port's handshakes can part in the same way. Clearing the ``tck`` half from the synchronized reset instead
+was read against the requirements and left as it is: it moves the split to the ``hclk`` side, races the release of
+the ``tck`` half against the ``start_ack`` reset on a pulse caught by one ``clk`` edge, and would need a pulse
+stretcher and a reset synchronizer on ``tck`` as well. Noise on the ``rst_n`` net, which runs about 450 um from the
+north edge to the TAP, is not analysed, because the flow has no crosstalk analysis.
+
 Recovery and removal from ``rst_n`` to the 27 flops of the ``tck`` half are left untimed against ``tck``. The pin has
 no relation to ``tck``, which may be stopped or run at any phase, so no timing check could hold the release away from
 a ``tck`` edge. The release is safe for the reasons above instead. The next state of each of those flops equals its
