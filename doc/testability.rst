@@ -50,9 +50,10 @@ The routed netlists add cells that the synthesized ones did not have. They are m
 * The lockup latches at the chain ends (``DLLx*``, open while their clock is low) are modelled as buffers. Outputs
   are measured while every clock rests low, before the capture pulse, so the latch passes the last flop of its chain
   to ``scan_out``. A latch that is open while its clock is high is refused.
-* Clock-tree buffers and inverters belong to the clock. Hold, repair and port buffers (``hold*``, ``rebuffer*``,
-  ``input*``, ``output*`` and others without hierarchy in their names) are data cells and take the unit of their
-  loads.
+* Clock-tree buffers and inverters belong to the clock. Hold cells, repair and port buffers (``hold*``,
+  ``rebuffer*``, ``input*``, ``output*`` and others without hierarchy in their names) are data cells and take the unit
+  of their loads. The hold cells are now mostly the kit's delay cells (``HB1xp67`` to ``HB3xp67``), which the model
+  reads from the Liberty as buffers.
 * Clock gates open on ``ENA | SE``, as before.
 
 The faults that capture leaves are simulated once more with ``scan_en`` at 1 (four batches), where every scan flop
@@ -77,16 +78,33 @@ What was run
 batches of 64 patterns (2,048) with seed 1, in bit-parallel three-valued simulation, then the chain test on what is
 left. It only measures. It has no pass or fail, and its exit status is 0 once the reports are written.
 
-The tile's figures come from the routed netlist of commit a1465d5, from the clean-checkout build that was signed off
-for the tile: ``ldr_tile/final.v`` (sha256 bb4a769e4078). Commit 8556856 keeps that netlist unchanged, and the study
-run again on it gives the same tile results. The top's figures come from the routed netlist of commit 8556856,
-``ldr_top/final.v`` (sha256 839f623de182), which is the layout of release 1.1. Since a1465d5 the top's scan
-chains have been ordered again, each SRAM clock pin has a leaf buffer of its own, and the top holds 27,634 hold
-buffers against 28,516.
+The figures come from the routed netlists of commit d6dbf98, the layout that the flow now builds, in a clean-checkout
+build of that commit: ``ldr_top/final.v`` (sha256 b47da68bd043) and ``ldr_tile/final.v`` (sha256 bb4a769e4078). The
+tile's netlist is the one signed off at a1465d5. The tile netlists of the builds of 8556856, d630baf and d6dbf98 all
+hash to bb4a769e4078, and the study gives the same tile report on each. We ran the study on d630baf as well, the layout
+of b1890a0 (top ``ldr_top/final.v``, sha256 be4cbc80a655). Where a figure below is older, the commit is named with it.
 
-The run on 8556856 is ``make testability testability-points`` without overrides, on the build of that commit. Its
-summaries name commit a002f1c, which differs from 8556856 in run records only. The runs on a1465d5 read the netlists
-in place, and the outputs went to our own build folder:
+The top of d6dbf98 differs from that of release 1.1 (commit 8556856, ``ldr_top/final.v``, sha256 839f623de182) in
+these ways:
+
+* Hold repair takes the kit's delay cells. The top holds 23,657 hold cells (21,725 delay cells and 1,932 buffers)
+  against 27,634 buffers at release 1.1. The layout of b1890a0 (d630baf) holds 23,330, and the lane-input hold pad
+  of d6dbf98 adds 327.
+* The top routes signals from M2, where release 1.1 routed them from M1.
+* The chains are stitched by the same rule, but from a new placement, so the chain list of d6dbf98 differs from that
+  of release 1.1 at every position. Scan flops that repair moved into a hop over the limit go back to their placed
+  spots after repair. The chain lists of d630baf and d6dbf98 are the same.
+
+In all, the top has 112,884 cells against 117,653, and 628,642 faults against 638,474.
+
+The runs on d630baf and d6dbf98 are ``make testability testability-points`` on the build of each commit, with
+``TESTABILITY_CPUS`` as their only override (``-j3`` on CPUs 12 to 14 for d630baf, ``-j2`` on CPUs 13 and 14 for
+d6dbf98). The four output folders were made by hand first in both builds. The rule that makes them came with a576757,
+after d630baf. Their summaries name the commit of each build and no change to the RTL. We did not record their time or
+memory. The run on 8556856 was the same make command without overrides, on the build of that commit. Its summaries name
+commit a002f1c, which differs from 8556856 in run records only. Its outputs are gone, so its figures below are those of
+the earlier version of this note. The runs on a1465d5 read the netlists in place, and the outputs went to our own build
+folder:
 
 .. code-block:: sh
 
@@ -97,16 +115,17 @@ in place, and the outputs went to our own build folder:
 
 Without the overrides, ``make testability`` runs the study on ``$(BUILD)/ldr_tile/final.v`` and
 ``$(BUILD)/ldr_top/final.v`` with the output in ``$(BUILD)/testability``, and ``make testability-points`` adds the two
-runs of the test points. The four runs on a1465d5 took 6 minutes, with at most 1.0 GB each. They are:
+runs of the test points. The four runs on a1465d5 took 6 minutes, with at most 1.0 GB each. On d6dbf98 the first two
+are:
 
 .. code-block:: sh
 
    python3 scripts/testability.py --kit-liberty --batches 32 --constant test_mode=1 \
        --constant scan_en=0 --shift-enable scan_en --scan-clock clk --non-scan 'u_reset_sync*' \
-       $R/ldr_tile/final.v --top ldr_tile --clock clk --out build/testability/ldr_tile
+       build/ldr_tile/final.v --top ldr_tile --clock clk --out build/testability/ldr_tile
    python3 scripts/testability.py --kit-liberty --batches 32 --constant test_mode=1 \
        --constant scan_en=0 --shift-enable scan_en --scan-clock clk --non-scan 'u_reset_sync*' \
-       $R/ldr_top/final.v --top ldr_top --liberty $R/ldr_tile/ldr_tile_SS.lib \
+       build/ldr_top/final.v --top ldr_top --liberty build/ldr_tile/ldr_tile_SS.lib \
        --boundary ldr_tile=build/testability/ldr_tile/base.ports.json --constant trst_n=1 \
        --clock clk --clock hclk --clock tck --scan-clock hclk \
        --case macro:u_tap.scancfg_sram_bypass=0 --case bypass:u_tap.scancfg_sram_bypass=1 \
@@ -133,6 +152,9 @@ the second run once more with ``--test-point 'unobserve:u_drain_buffer.parity_ob
        --case macro:u_tap.scancfg_sram_bypass=0 --case bypass:u_tap.scancfg_sram_bypass=1 \
        --out build/testability/synth/ldr_top_base
 
+The builds of d630baf and d6dbf98 have the same two synthesized netlists, byte for byte, so the synthesized figures
+also stand for the present RTL. Those runs were not repeated.
+
 Other test points can be tried with ``--test-point observe:...``, ``control1:...`` or ``control0:...``, which add an
 observed scan flop or a forcing gate driven by a free scan input at a pin or net. ``tie0:`` and ``tie1:`` force one
 pin, and ``unobserve:`` leaves a scan flop on its chain but unread.
@@ -151,9 +173,10 @@ Tile
 
 31,920 cells (84,212 fill, tap and decap cells left out), 9,982 scan flops, 107 clock gates, four lockup latches, 718
 clock-tree cells and 281,212 faults, of which 48,788 are on the scan path. Nets are counted off the scan path. Nets
-behind a buffer are counted with the net that drives the buffer (five more in the tile).
+behind a buffer are counted with the net that drives the buffer (five more in the tile). These figures come from the
+run on d6dbf98, and the runs on a1465d5, 8556856 and d630baf gave the same.
 
-.. list-table:: ``ldr_tile`` by unit, routed netlist, 2,048 random patterns
+.. list-table:: ``ldr_tile`` by unit, routed netlist of d6dbf98 (unchanged since a1465d5), 2,048 random patterns
    :header-rows: 1
 
    * - Unit
@@ -238,11 +261,12 @@ stuck-at-0 on either pin undetectable.
 Top
 ---
 
-117,653 cells (593,448 fill, tap and decap cells left out), 18,492 scan flops, 75 flops off the chains (TAP and reset
-synchronizer), 27 clock gates, five lockup latches, 1,062 clock-tree cells and 638,474 faults, of which 98,172 are on
-the scan path. The measures are those of the ``bypass`` case.
+112,884 cells (589,728 fill, tap and decap cells left out), 18,492 scan flops, 75 flops off the chains (TAP and reset
+synchronizer), 27 clock gates, five lockup latches, 1,096 clock-tree cells and 628,642 faults, of which 98,088 are on
+the scan path. The measures are those of the ``bypass`` case. At release 1.1 the top had 117,653 cells, 1,062
+clock-tree cells and 638,474 faults, 98,172 of them on the scan path. The last coverage column is that of 8556856.
 
-.. list-table:: ``ldr_top`` by unit, routed netlist of 8556856, 2,048 random patterns
+.. list-table:: ``ldr_top`` by unit, routed netlist of d6dbf98, 2,048 random patterns
    :header-rows: 1
 
    * - Unit
@@ -253,122 +277,142 @@ the scan path. The measures are those of the ``bypass`` case.
      - Faults (scan path)
      - Capture coverage, macro
      - Capture coverage, bypass
+     - Capture coverage, bypass, 8556856
      - Test coverage, bypass
    * - ``gen_port[*].u_ingress``
-     - 48,961
-     - 19 / 24
-     - 34 / 54
+     - 44,352
+     - 17 / 25
+     - 30 / 56
      - 0
-     - 221,098 (28,242)
-     - 94.36%
+     - 212,124 (28,622)
+     - 94.13%
+     - 94.13%
      - 94.37%
-     - 99.83%
+     - 99.87%
    * - ``u_gather``
-     - 23,990
-     - 12 / 14
-     - 20 / 24
+     - 23,995
+     - 12 / 16
+     - 21 / 80
      - 0
-     - 150,560 (23,646)
+     - 150,524 (23,542)
+     - 94.29%
      - 94.29%
      - 94.29%
      - 99.96%
    * - ``u_scatter``
-     - 7,874
-     - 9 / 24
-     - 23 / 35
+     - 7,983
+     - 9 / 23
+     - 21 / 29
      - 0
-     - 68,798 (21,750)
+     - 69,216 (21,952)
+     - 99.96%
      - 99.96%
      - 99.96%
      - 99.99%
    * - ``u_drain_buffer``
-     - 11,063
-     - 29 / 1,520
-     - 183 / 1,528
-     - 1,438
-     - 69,374 (8,984)
-     - 54.45%
+     - 10,807
+     - 30 / 1,481
+     - 181 / 1,489
+     - 1,436
+     - 68,338 (8,690)
+     - 54.74%
+     - 72.24%
      - 70.38%
-     - 96.72%
+     - 96.77%
    * - ``u_remap_mgr``
-     - 4,796
+     - 4,767
      - 34 / 66
-     - 72 / 106
-     - 289
-     - 35,048 (4,804)
+     - 71 / 105
+     - 292
+     - 34,904 (4,720)
+     - 86.65%
+     - 86.65%
      - 86.69%
-     - 86.69%
-     - 90.14%
+     - 90.09%
    * - ``u_ahb_regs``
-     - 3,456
-     - 23 / 62
-     - 44 / 60
-     - 23
-     - 24,984 (3,932)
+     - 3,580
+     - 34 / 60
+     - 44 / 57
+     - 35
+     - 26,204 (3,890)
+     - 92.09%
+     - 92.09%
      - 92.72%
-     - 92.72%
-     - 98.31%
+     - 98.37%
    * - ``u_mbist``
-     - 1,095
-     - 50 / 73
-     - 77 / 77
-     - 80
-     - 8,172 (854)
+     - 1,096
+     - 48 / 75
+     - 80 / 80
+     - 73
+     - 8,118 (834)
+     - 43.31%
+     - 43.31%
      - 43.35%
-     - 43.35%
-     - 50.49%
+     - 50.09%
    * - ``u_tap``
-     - 353
-     - 19 / 19
+     - 354
+     - 17 / 17
      - 26 / 27
      - 255
-     - 2,330 (112)
+     - 2,332 (108)
+     - 21.94%
+     - 21.94%
      - 21.64%
-     - 21.64%
-     - 99.66%
+     - 99.67%
    * - ``u_reset_sync``
      - 3
      - inf / inf
-     - 30 / 30
+     - 19 / 19
      - 3
      - 12 (0)
      - 0.00%
      - 0.00%
      - 0.00%
+     - 0.00%
    * - top level (pipeline and reset registers)
-     - 15,670
-     - 12 / 48
-     - 28 / 45
-     - 31
-     - 58,098 (5,848)
+     - 15,555
+     - 10 / 33
+     - 25 / 45
+     - 9
+     - 56,870 (5,730)
+     - 99.10%
+     - 99.10%
      - 98.80%
-     - 98.80%
-     - 99.99%
+     - 100.00%
    * - total
      -
      -
      -
-     - 2,119
-     - 638,474 (98,172)
-     - 89.32%
+     - 2,103
+     - 628,642 (98,088)
+     - 89.22%
+     - 91.19%
      - 91.10%
      - 98.34%
 
-The bypass adds 1.78 points to the top's capture coverage. 2,246 more flagged nets sit behind buffers and are not
-counted, and the ``macro`` case flags 3,664 nets (1,545 more in ``u_drain_buffer``, behind the unknown macro outputs).
-In ``macro`` 19,081 faults are unobservable, in ``bypass`` 9,811. 20,688 faults are redundant, most of them on tied
-``AO32x1`` inputs in the ingress and gather multiplexers. The fault coverage is 80.61% by capture alone and 92.49% with
-the chain test in ``bypass`` (78.98% and 90.89% in ``macro``). By pattern count it was 78.49% at 64, 80.14% at 256,
-80.47% at 1,024 and 80.61% at 2,048 in ``bypass`` (all faults, capture only). Of the scan path's faults, all are
-detected in ``bypass``. In ``macro`` 1,551 stay out, nearly all on the ``SE`` pins of the 768 read registers, whose
+The bypass adds 1.97 points to the top's capture coverage. 1,588 more flagged nets sit behind buffers and are not
+counted, and the ``macro`` case flags 3,648 nets (1,545 more in ``u_drain_buffer``, behind the unknown macro outputs).
+In ``macro`` 19,051 faults are unobservable, in ``bypass`` 8,569. 20,688 faults are redundant, 17,330 of them on tied
+``AO32`` inputs in the ingress and gather multiplexers. The fault coverage is 80.54% by capture alone and 92.58% with
+the chain test in ``bypass`` (78.75% and 90.79% in ``macro``). By pattern count it was 78.40% at 64, 80.06% at 256,
+80.40% at 1,024 and 80.54% at 2,048 in ``bypass`` (all faults, capture only). Of the scan path's faults, all are
+detected in ``bypass``. In ``macro`` 1,583 stay out, 1,536 of them on the ``SE`` pins of the 768 read registers, whose
 other input is the unknown macro output in capture and in shift alike. All three nets of ``u_reset_sync`` have an
 infinite CC, because its flops are off the chains.
 
+Against release 1.1 the top's capture coverage moves from 89.32% to 89.22% in ``macro`` and from 91.10% to 91.19% in
+``bypass``, and its test coverage stays at 98.34%. The drain buffer gains most. It has 68,338 faults against 69,374,
+and in ``bypass`` 7,764 of them are unobservable against 9,074. 2,336 hold cells (counted with the unit of their
+loads) drive its nets, against 2,741 hold buffers at release 1.1. Its capture coverage rises from 70.38% to 72.24% in
+``bypass`` and from 54.45% to 54.74% in ``macro``, and its test coverage from 96.72% to 96.77%. The register port
+loses most, 0.63 points to 92.09%, and the ingress 0.24 points. The flagged count goes from 2,119 to 2,103.
+
+The results on the top of d630baf differ from these by at most 0.06 points of capture coverage in any unit and 0.02
+in the total (91.17% in ``bypass``, 89.20% in ``macro``), with the same flagged counts and 900 fewer faults.
+
 On the routed top of a1465d5 the capture coverage was 88.89% in ``macro`` and 90.83% in ``bypass``, over 639,096
-faults. Most of the change is in the drain buffer, where the hold buffers (counted with the unit of their loads) fell
-from 4,247 to 2,741. It has 69,374 faults against 72,486, and in ``bypass`` 9,074 of them are unobservable against
-10,908. Capture there misses 1,856 fewer faults in ``bypass`` (1,576 fewer in the whole top), and its capture coverage
-rose from 68.93% to 70.38% at an unchanged test coverage of 96.72%.
+faults. From there to release 1.1 the drain buffer's hold buffers fell from 4,247 to 2,741 and its capture coverage
+in ``bypass`` rose from 68.93% to 70.38%.
 
 Comparison with the synthesized netlists
 ----------------------------------------
@@ -394,7 +438,7 @@ followed. They are kept here for the comparison only.
      - 88.40%
      - 55.75%
      - 114 / 1,913
-   * - synthesized, a1465d5
+   * - synthesized, a1465d5 (the same files in d6dbf98)
      - 92.80%
      - 88.01%
      - 89.71%
@@ -406,19 +450,35 @@ followed. They are kept here for the comparison only.
      - 90.83%
      - 68.93%
      - 149 / 2,122
-   * - routed, 8556856
+   * - routed, 8556856 (release 1.1)
      - 93.00%
      - 89.32%
      - 91.10%
      - 70.38%
      - 149 / 2,119
+   * - routed, d630baf
+     - 93.00%
+     - 89.20%
+     - 91.17%
+     - 72.18%
+     - 149 / 2,103
+   * - routed, d6dbf98
+     - 93.00%
+     - 89.22%
+     - 91.19%
+     - 72.24%
+     - 149 / 2,103
 
-From the synthesized to the routed netlist of one commit the capture coverage moves by less than 1.2 points, except in
+From the synthesized to the routed netlist of a1465d5 the capture coverage moves by less than 1.2 points, except in
 the drain buffer. There the hold buffers at the macro pins add faults that no capture can see (10,908 unobservable
 against 4,844), so its capture coverage falls by 4.91 points while its test coverage rises from 95.91% to 96.72%. The
 flagged count rises because every buffer adds one level to CC and CO. The remap manager, with the repair buffers on its
-long wires, goes from 79 to 290 flagged nets at an unchanged coverage (86.22% and 86.68%). The routed top of 8556856
-differs from that of a1465d5 mainly in the drain buffer's hold buffers (see Top).
+long wires, goes from 79 to 290 flagged nets at an unchanged coverage (86.22% and 86.68%).
+
+The synthesized netlists have not changed since, so the routed netlist of d6dbf98 compares with the same row. Its top
+is 1.21 points higher in ``macro`` and 1.48 in ``bypass``. Its drain buffer is 1.60 points lower (7,764 unobservable
+faults against 4,844), where that of a1465d5 was 4.91 lower, and its remap manager has 292 flagged nets at 86.65%.
+Since release 1.1 the routed top has moved mainly in the drain buffer, with fewer hold cells on its nets (see Top).
 
 Threshold
 ---------
@@ -426,7 +486,7 @@ Threshold
 We flag a net whose CC0 or CC1 is over 30 or whose CO is over 60. The fault simulation shows where random patterns stop
 finding faults, by testability T:
 
-.. list-table:: Detected share of capture-testable faults by T, routed netlists of 8556856, 2,048 patterns
+.. list-table:: Detected share of capture-testable faults by T, routed netlists of d6dbf98, 2,048 patterns
    :header-rows: 1
 
    * - T
@@ -437,38 +497,43 @@ finding faults, by testability T:
    * - 0 to 19
      - 119,942
      - 100.00%
-     - 287,948
-     - 99.49%
+     - 282,805
+     - 99.55%
    * - 20 to 39
      - 54,039
      - 99.98%
-     - 218,005
-     - 99.24%
+     - 214,286
+     - 99.19%
    * - 40 to 79
      - 53,610
      - 98.77%
-     - 12,930
-     - 50.47%
+     - 13,305
+     - 51.88%
    * - 80 to 159
      - 717
      - 49.09%
-     - 1,072
-     - 63.62%
+     - 1,132
+     - 63.69%
    * - 160 and over
      - 245
      - 20.41%
-     - 3,997
+     - 3,937
      - 99.52%
 
+The tile's columns are unchanged since a1465d5. At release 1.1 the top's bands held 287,948, 218,005, 12,930, 1,072
+and 3,997 faults, detected at 99.49%, 99.24%, 50.47%, 63.62% and 99.52%.
+
 A flagged net has one fault with T over 60, where detection falls to about half, so the flag still marks the nets that
-need deterministic patterns or a test point. In the top, the band of 40 to 79 is mostly the MBIST compare (3,808
-undetected faults) and the remap manager (2,064), wide AND and OR terms that random patterns rarely complete. The band
-of 160 and over is the parity check: the symbol parities, their path to the group flags and the XOR tree of the
-parity observe flop. SCOAP adds the controllability of every input of an XOR tree, while random patterns set an XOR
-with probability one half, so these faults are detected (76.85% of the band from 160 to 319 without the observe flop)
-although they are flagged. The lowest bands stay under 100% because of the read-data multiplexers beside the unknown
-macro outputs, where the unknown value masks the fault in simulation. T measures the work of a deterministic search,
-not the chance of a random hit, so the coverage is read next to the measures and not in place of them.
+need deterministic patterns or a test point. In the top, the band of 40 to 79 is mostly the MBIST compare (3,812
+undetected faults) and the remap manager (2,059), wide AND and OR terms that random patterns rarely complete. The band
+of 160 and over is the parity check, all in the drain buffer: the symbol parities, their path to the group flags and the
+XOR tree of the parity observe flop. SCOAP adds the controllability of every input of an XOR tree, while random patterns
+set an XOR with probability one half, so these faults are detected (76.55% of the band from 160 to 319 without the
+observe flop) although they are flagged. The lowest band stays under 100% mostly because of the read-data multiplexers
+beside the unknown macro outputs (986 of its 1,285 undetected faults), where the unknown value masks the fault in
+simulation. In the band of 20 to 39 they hold 294 of 1,733, and most of the rest lie in the remap manager. T measures
+the work of a deterministic search, not the chance of a random hit, so the coverage is read next to the measures and not
+in place of them.
 
 Poor spots
 ==========
@@ -477,7 +542,7 @@ Clock-gate enables
 ------------------
 
 The enables are not a poor spot. Each of the 134 clock gates (107 in the tile, 27 in the top) has an enable with CC0
-and CC1 of at most 21 and an observability of at most 16, and both stuck-at faults of its ``ENA`` pin are detected, but
+and CC1 of at most 18 and an observability of at most 16, and both stuck-at faults of its ``ENA`` pin are detected, but
 for the three SRAM read gates in the ``macro`` case (below). The lane crossbar enables
 (``u_xbar.gen_lane[*].u_gate``, from ``issue``) have CC1 of 11 to 14. On the synthesized netlist of b6aa723, forcing
 them open with a control point raised the tile's coverage from 92.67% to 92.79% only, because the faults left in the
@@ -486,21 +551,21 @@ crossbar are the redundant tied pins. That trial was not repeated on the routed 
 SRAM boundary
 -------------
 
-In the ``macro`` case the read registers capture unknown data, so 18,342 faults of ``u_drain_buffer`` are
-unobservable and its capture coverage is 54.45%. With the bypass it is 70.38%. Since the SRAM inputs are registered at
+In the ``macro`` case the read registers capture unknown data, so 18,246 faults of ``u_drain_buffer`` are
+unobservable and its capture coverage is 54.74%. With the bypass it is 72.24%. Since the SRAM inputs are registered at
 the macro, the logic in front of the macro is observed by those registers in both cases. What stays out:
 
-* the macro inputs and the hold buffers in front of them. MBIST covers them with the macro.
+* the macro inputs and the buffers and hold cells in front of them. MBIST covers them with the macro.
 * in the ``macro`` case, the read gates' enables, because the registers behind them only capture unknown data. With
   the bypass both faults of each read-gate ``ENA`` are detected.
-* most of the 1,750 undetected faults of the drain buffer in ``bypass``. 1,280 of them lie on inputs of 640
-  ``OA222`` cells, 524 of which drive a read register: the read-data multiplexers, where the unknown macro output
-  meets the bypass data.
+* most of the 1,728 undetected faults of the drain buffer in ``bypass``. 1,280 of them lie on inputs of 640
+  ``OA222`` cells, the read-data multiplexers, where the unknown macro output meets the bypass data. 639 of them
+  drive a read register directly and one through a delay cell. At release 1.1, 524 of the 640 drove one directly.
 
 The parity check is now split: the 64 symbol parities go into eight registered group flags (an OR of eight each), and
 the parity observe flop takes their XOR. The symbol parities reach the group flags with CO up to 184, against 1,347
-through the 64-input OR before the split, and 524 nets of the drain buffer are flagged for that path. With the observe
-flop nearly all their faults are detected (see Threshold and Test points).
+through the 64-input OR before the split, and 546 of the drain buffer's flagged nets are seen at the group flags. With
+the observe flop nearly all their faults are detected (see Threshold and Test points).
 
 Remap control
 -------------
@@ -511,33 +576,33 @@ and a test coverage of 71.81%. ``done`` and ``retire`` need every used lane of a
 ``beat_complete`` terms only through those. Of the flagged nets 46 are seen at ``done``, 43 at ``ready_q`` and 37 at
 ``drained``, with CC up to 122 and CO up to 197. The calendar is well testable.
 
-In the top the remap manager reaches 90.14% test coverage with 289 flagged nets. 159 of them are seen at the per-port
-``enough_lanes_q`` (the lane count of the target) and 86 at ``target_changed_q``. The same paths gave 79 flagged nets on
-the synthesized netlist of a1465d5, and the repair buffers lift their CO just over 60.
+In the top the remap manager reaches 90.09% test coverage with 292 flagged nets (90.14% and 289 at release 1.1). 162 of
+them are seen at the per-port ``enough_lanes_q`` (the lane count of the target) and 85 at ``target_changed_q``. The same
+paths gave 79 flagged nets on the synthesized netlist of a1465d5, and the repair buffers lift their CO just over 60.
 
 Others
 ------
 
-* ``u_mbist`` (43.35%): the pipelined compare of the 768-bit word (``group_any_zero``) is easy for a deterministic
-  search (CC at most 73, CO at most 77) but random patterns almost never make a group equal. MBIST runs exercise it.
+* ``u_mbist`` (43.31%): the pipelined compare of the 768-bit word (``group_any_zero``) is easy for a deterministic
+  search (CC at most 75, CO at most 80) but random patterns almost never make a group equal. MBIST runs exercise it.
 * ``u_tap`` and ``u_reset_sync`` are off the chains by design. The TAP is tested through its own pins.
 
 Test points
 ===========
 
-The two test points that the earlier study recommended are in the RTL. ``ldr_drain_buffer`` captures the XOR of ``read_parity_error`` into
-``parity_observe`` while ``test_mode`` is 1, a scan flop that only the chain reads and that is kept by attribute.
-``ldr_sram`` enables its read gate with ``read_q`` alone. We measured each on the routed top of 8556856 by taking it
-out in the model and comparing with the run above:
+The two test points that the earlier study recommended are in the RTL. ``ldr_drain_buffer`` captures the XOR of
+``read_parity_error`` into ``parity_observe`` while ``test_mode`` is 1, a scan flop that only the chain reads and that
+is kept by attribute. ``ldr_sram`` enables its read gate with ``read_q`` alone. We measured each on the routed top of
+d6dbf98 by taking it out in the model and comparing with the run above:
 
 * Parity observe: the flop is left on its chain but unread (``unobserve:``), as if its ``D`` were never captured. The
-  model keeps the XOR cells, whose 278 faults then count as unobservable in ``bypass``. A netlist without the point
-  would not have them, so the drain buffer's figure without it is low by 0.32 points.
+  model keeps the XOR cells, whose 276 faults then count as unobservable in ``bypass``. A netlist without the point
+  would not have them, so the drain buffer's figure without it is low by 0.33 points.
 * Read-gate enable: the enable used to be ``read_q | bypass``. In the ``bypass`` case that is 1, so each read gate's
   ``ENA`` is forced to 1 by an OR with a constant (``tie1:``), which keeps ``read_q`` as a load, as the old OR did. In
   the ``macro`` case the two enables are the same, so there is nothing to measure.
 
-.. list-table:: Test points on the routed top, 2,048 random patterns, capture coverage
+.. list-table:: Test points on the routed top of d6dbf98, 2,048 random patterns, capture coverage
    :header-rows: 1
 
    * - Test point
@@ -548,29 +613,34 @@ out in the model and comparing with the run above:
      - Flagged nets without / with
    * - parity observe flop
      - bypass
-     - 68.51% / 70.38%
-     - 90.89% / 91.10%
-     - 1,144
-     - 2,119 / 2,119
+     - 70.36% / 72.24%
+     - 90.98% / 91.19%
+     - 1,136
+     - 2,103 / 2,103
    * - parity observe flop
      - macro
-     - 52.59% / 54.45%
-     - 89.11% / 89.32%
-     - 1,144
-     - 3,664 / 3,664
+     - 52.86% / 54.74%
+     - 89.01% / 89.22%
+     - 1,136
+     - 3,648 / 3,648
    * - read-gate enable on ``read_q``
      - bypass
-     - 66.31% / 70.38%
-     - 90.64% / 91.10%
+     - 68.12% / 72.24%
+     - 90.73% / 91.19%
      - 2,455
-     - 2,195 / 2,119
+     - 2,179 / 2,103
 
-With the parity observe flop the drain buffer detects 1,126 more of its 60,390 faults off the scan path in ``bypass``
-(1.86 points), its test coverage goes from 95.11% to 96.72% and its undetected faults from 2,593 to 1,750. The flagged
-count does not move, because SCOAP flags the XOR tree with or without a reader (CO 1,528 with the flop, infinite
-without). With the read-gate enable on ``read_q`` both faults of every
-read-gate ``ENA`` are detected in ``bypass``, where they were unobservable, and the bypassed read register loads only
-when ``read_q`` is 1. The shift is unaffected because ``SE`` opens the gate.
+On the routed top of 8556856 (release 1.1) the three rows read 68.51% / 70.38%, 52.59% / 54.45% and 66.31% / 70.38%
+in the drain buffer, with 1,144, 1,144 and 2,455 faults detected more. The runs on d630baf detect the same number
+more as those on d6dbf98 in each row, and their coverages lie within 0.06 points of them.
+
+With the parity observe flop the drain buffer detects 1,117 more of its 59,648 faults off the scan path in ``bypass``
+(1.87 points), its test coverage goes from 95.18% to 96.77% and its undetected faults from 2,570 to 1,728. At release
+1.1 it was 1,126 of 60,390 (1.86 points), 95.11% to 96.72% and 2,593 to 1,750. The flagged count does not move, because
+SCOAP flags the XOR tree with or without a reader (CO 1,489 with the flop, infinite without). The read-gate enable on
+``read_q`` is worth 4.11 points in the drain buffer (2,452 of its faults), against 4.07 at release 1.1. With it both
+faults of every read-gate ``ENA`` are detected in ``bypass``, where they were unobservable, and the bypassed read
+register loads only when ``read_q`` is 1. The shift is unaffected because ``SE`` opens the gate.
 
 Earlier, on the synthesized netlists of b6aa723 and before the parity split, the same two points measured as follows
 (kept for comparison): parity observe, ``u_drain_buffer`` from 55.75% to 65.79% and the top from 88.40% to 89.34%,
@@ -579,12 +649,12 @@ to 62.33% and the top from 88.40% to 89.03%, measured with the enable tied to ``
 
 The parity observe point is now worth far less, because the two-cycle split of the parity check already observes each
 symbol parity through its group flag. On the synthesized netlists with the point unread, the drain buffer's bypass
-coverage went from 55.75% (b6aa723) to 72.16% (a1465d5) and the top's from 88.40% to 89.51%, the drain buffer's worst
-CO from 1,347 to 157, and its flagged nets from 1,447 to 1,425. The same commit also registered the SRAM inputs,
-decoded the parity inject and added an MBIST compare stage, so the 16.41 points are not the split's alone. The split
-was not measured by itself: that needs a netlist of the present RTL without it, which we did not make. Adding the observe point to
-the synthesized netlist of a1465d5 gives 1.68 points in the drain buffer (72.16% to 73.84%), against 1.86 on the
-routed netlist of 8556856 (1.79 on that of a1465d5) and 10.04 before the split.
+coverage went from 55.75% (b6aa723) to 72.16% (a1465d5) and the top's from 88.40% to 89.51%, the drain buffer's worst CO
+from 1,347 to 157, and its flagged nets from 1,447 to 1,425. The same commit also registered the SRAM inputs, decoded
+the parity inject and added an MBIST compare stage, so the 16.41 points are not the split's alone. The split was not
+measured by itself: that needs a netlist of the present RTL without it, which we did not make. Adding the observe point
+to the synthesized netlist of a1465d5 gives 1.68 points in the drain buffer (72.16% to 73.84%), against 1.87 on the
+routed netlist of d6dbf98 (1.86 on that of 8556856, 1.79 on that of a1465d5) and 10.04 before the split.
 
 What the study does not show:
 
@@ -592,7 +662,7 @@ What the study does not show:
   scan shift check, not of a capture measure.
 * the effect of either point on deterministic patterns or on a tester. No ATPG was run, and the coverages are those of
   random patterns in a model of one capture.
-* a netlist of 8556856 with the old read-gate enable. The ``tie1:`` model is exact for the ``bypass`` case's logic
+* a netlist of d6dbf98 with the old read-gate enable. The ``tie1:`` model is exact for the ``bypass`` case's logic
   but carries no layout of the old gate.
 
 The third test point of the earlier study (five observe flops on the ``drained`` term of ``ldr_tile_ctrl``, which
