@@ -208,3 +208,13 @@ bump-current:
 	@$(CHECK_PIN) python3 scripts/bump_current.py $(BUMP_IR) signoff/ldr_top.toml > $(CHECKS)/bump_current.log 2>&1; status=$$?; \
 		cat $(CHECKS)/bump_current.log; exit $$status
 .PHONY: bump-current
+
+# LANE-INPUT SLACK
+# A measurement, not a check: slow setup and fast hold of each lane input of the routed
+# top on the finish's extraction, with the constraints as sign-off reads them.
+lane-input-slack: $(BUILD)/ldr_top/10_finish.odb
+	@mkdir -p $(CHECKS)
+	LEVEL=ldr_top BUILD_DIR=$(BUILD)/ldr_top THREADS=$(FLOW_THREADS) OUT=$(CHECKS)/lane_input_slack.tsv $(PNR_RUN) \
+		scripts/lane_input_slack.tcl > $(CHECKS)/lane_input_slack.log 2>&1 || (tail -20 $(CHECKS)/lane_input_slack.log; exit 1)
+	@sort -t '	' -k3 -g $(CHECKS)/lane_input_slack.tsv | head -6
+.PHONY: lane-input-slack
