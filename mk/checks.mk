@@ -4,7 +4,7 @@ CHECK_THREADS := 2
 CHECK_CPUS ?= 8-9
 CHECK_PIN = taskset -c $(CHECK_CPUS)
 CHECK_TARGETS := fourstate scan-shift-ldr_tile scan-shift-ldr_top slvt insertion flat-timing
-CHECK_TARGETS += fourstate-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
+CHECK_TARGETS += fourstate-fault fourstate-tap-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault
 CHECK_TARGETS += fourstate-gates-ldr_tile fourstate-gates-ldr_top fourstate-gates-fault
 
 # The router runs as the flow runs it, on the checks' own threads and cores.
@@ -12,7 +12,7 @@ $(CHECK_TARGETS): FLOW_THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS): PIN := taskset -c $(CHECK_CPUS)
 CHECK_PNR = $(PNR_RUN)
 
-.PHONY: checks fourstate fourstate-fault scan-shift-fault
+.PHONY: checks fourstate fourstate-fault fourstate-tap-fault scan-shift-fault
 
 checks: fourstate fourstate-gates scan-shift slvt insertion flat-timing port-buffers
 
@@ -25,6 +25,15 @@ fourstate-fault:
 	@sed -f tests/cases/fourstate_drained_unreset.sed rtl/ldr_tile_ctrl.sv > $(CHECKS)/faults/fourstate/ldr_tile_ctrl.sv
 	@SIM_COMMAND="$(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_fourstate)" tclsh scripts/fourstate.tcl $(CHECKS)/faults/fourstate \
 		$(CHECKS)/faults/fourstate/ldr_tile_ctrl.sv
+
+# The TAP's status request synchronizer without its clear, as at the RTL freeze. Only the
+# handshake figure shows it in RTL, since tap_tdo stays known.
+fourstate-tap-fault:
+	@mkdir -p $(CHECKS)/faults/fourstate_tap
+	@sed -f tests/cases/fourstate_status_sync_unreset.sed rtl/ldr_tap.sv > $(CHECKS)/faults/fourstate_tap/ldr_tap.sv
+	@if ! grep -q "^  ldr_sync u_status_req_sync" $(CHECKS)/faults/fourstate_tap/ldr_tap.sv; then echo "fourstate-tap-fault: the synchronizer was not changed"; echo FAIL; exit 1; fi
+	@SIM_COMMAND="$(CHECK_PIN) $(call sim_command,$(CHECK_THREADS),ldr_fourstate)" tclsh scripts/fourstate.tcl $(CHECKS)/faults/fourstate_tap \
+		$(CHECKS)/faults/fourstate_tap/ldr_tap.sv
 
 # FOUR-STATE RESET ON THE ROUTED NETLISTS
 # The top runs with its tiles as the routed tile netlist.
@@ -131,6 +140,7 @@ equiv-fault:
 # BAD INPUTS
 # Each check must fail on its own bad input, for the reason given, or this target fails.
 FAULT_REASON_fourstate-fault := unknown control outputs after reset
+FAULT_REASON_fourstate-tap-fault := ^FIGURE fourstate_unknown_tap_handshake [1-9]
 FAULT_REASON_fourstate-gates-fault := ^FIGURE fourstate_gates_unknown_ldr_top [1-9]
 FAULT_REASON_scan-shift-fault := ^FIGURE scan_chains_failing [1-9]
 FAULT_REASON_slvt-fault := ^FIGURE slvt_pct_ldr_tile 100.00
@@ -138,7 +148,7 @@ FAULT_REASON_insertion-fault := has no clock tree
 FAULT_REASON_flat-timing-fault := ^FIGURE flat_(setup|hold)_(SS|FF)_ps -
 FAULT_REASON_equiv-fault := ^EQUIV ldr_tile: not equivalent
 FAULT_REASON_port-buffers-fault := ^FIGURE top_ports_without_buffer [1-9]
-CHECK_FAULTS := fourstate-fault fourstate-gates-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
+CHECK_FAULTS := fourstate-fault fourstate-tap-fault fourstate-gates-fault scan-shift-fault slvt-fault insertion-fault flat-timing-fault equiv-fault
 CHECK_FAULTS += port-buffers-fault
 
 check-faults:

@@ -41,9 +41,12 @@ module ldr_fourstate;
   logic [35:0]   scan_in = '0;
   logic [35:0]   scan_out;
 
+  // tck can be stopped low, and resumes on its own grid.
+  bit tck_stopped;
+
   always #CLK_HALF clk = ~clk;
   always #HCLK_HALF hclk = ~hclk;
-  always #TCK_HALF tck = ~tck;
+  always #TCK_HALF if (!tck_stopped || tck) tck = ~tck;
 
   ldr_top dut (.*);
 
@@ -57,13 +60,28 @@ module ldr_fourstate;
     assign built[p] = dut.gen_port[p].u_tile.built;
   end
 
+  // MBIST START REQUESTS
+  logic [1:0] mbist_req_valid;
+  assign mbist_req_valid = {dut.tap_mbist_valid, dut.ahb_mbist_valid};
+
+  // TCK HALF OF THE TAP'S MBIST HANDSHAKES
+  // Its comparisons take an unknown toggle as false, so in RTL an unreset synchronizer never reaches
+  // tap_tdo, while in a netlist the load mux carries it round the loop. It is judged here directly.
+  logic [26:0] tap_handshake;
+  assign tap_handshake = {dut.u_tap.start_pending, dut.u_tap.pending_select, dut.u_tap.start_req,
+                          dut.u_tap.start_select, dut.u_tap.start_ack_tck, dut.u_tap.u_start_ack_sync.first_stage,
+                          dut.u_tap.status_req_tck, dut.u_tap.u_status_req_sync.first_stage,
+                          dut.u_tap.status_ack, dut.u_tap.mbist_status};
+
   // Each domain is checked from the first edge after its reset has acted until the end.
   bit core_armed;
   bit bus_armed;
   bit tap_armed;
+  bit handshake_armed;
   int core_unknown;
   int bus_unknown;
   int tap_unknown;
+  int handshake_unknown;
   int samples;
 
   task automatic report_unknown(string name, logic [63:0] value);
@@ -75,7 +93,7 @@ module ldr_fourstate;
   always @(negedge clk) begin
     if (core_armed) begin
       samples++;
-      if ($isunknown({rx_ready, lane_valid, lane_active, in_ready, drained, built})) begin
+      if ($isunknown({rx_ready, lane_valid, lane_active, in_ready, drained, built, mbist_req_valid})) begin
         core_unknown++;
         if (core_unknown <= 8) begin
           report_unknown("rx_ready", 64'(rx_ready));
@@ -84,6 +102,7 @@ module ldr_fourstate;
           report_unknown("tile in_ready", 64'(in_ready));
           report_unknown("tile drained", 64'(drained));
           report_unknown("tile built", 64'(built));
+          report_unknown("mbist_req_valid (TAP, register port)", 64'(mbist_req_valid));
         end
       end
     end
@@ -107,10 +126,68 @@ module ldr_fourstate;
     end
   end
 
+  task automatic check_handshake();
+    if ($isunknown(tap_handshake)) begin
+      handshake_unknown++;
+      if (handshake_unknown <= 8) begin
+        $display("UNKNOWN tap handshake %b at %0t ps", tap_handshake, $time);
+      end
+    end
+  endtask
+
+  always @(posedge tck) begin
+    if (handshake_armed) check_handshake();
+  end
+
+  // Edges of tck while rst_n is low, against the case asked for
+  int reset_tck_edges;
+
+  always @(tck) begin
+    if (rst_n === 1'b0) reset_tck_edges++;
+  end
+
+  // TAP STEPS
+  task automatic tap_step(logic tms, logic tdi);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+  endtask
+
+  task automatic tap_scan_ir(logic [3:0] instruction);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, instruction[i]);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  task automatic tap_scan_dr(int length, logic [31:0] data, output logic [31:0] captured);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i]);
+      captured[i] = tap_tdo;
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
   // RESET SEQUENCE
   // Each reset at the specification's minimum length, the domains one after another,
-  // so that each output is judged only on its own reset.
+  // so that each output is judged only on its own reset. With +tck_edges=0 tck is stopped
+  // through the whole rst_n pulse, and with +tck_edges=1 exactly one rising edge falls inside it.
+  int tck_edges = 0;
+  logic [31:0] status_idle;
+  logic [31:0] status_start;
+  logic [31:0] status_busy;
+
   initial begin
+    void'($value$plusargs("tck_edges=%d", tck_edges));
+
     // Assertions see only X before the resets, so they start once every reset has acted.
     $assertoff;
     repeat (2) @(posedge tck);
@@ -128,6 +205,11 @@ module ldr_fourstate;
     hresetn = 1'b1;
     bus_armed = 1'b1;
 
+    // rst_n falls 4.3 to 5 ns before a rising tck edge and lasts 10.9 ns, so that edge is the
+    // only one inside the pulse. With tck stopped it stays low until 100 clk cycles after the release.
+    @(negedge tck);
+    if (tck_edges == 0) tck_stopped = 1'b1;
+    #(TCK_HALF - 5000);
     @(posedge clk);
     #1;
     rst_n = 1'b0;
@@ -138,17 +220,34 @@ module ldr_fourstate;
     $asserton;
     #1;
     rst_n = 1'b1;
+    check_handshake();
+    handshake_armed = 1'b1;
+    repeat (100) @(posedge clk);
+    tck_stopped = 1'b0;
 
     // Idle traffic after release: the initial commits of the remap manager run here.
-    repeat (400) @(posedge clk);
-    tap_tms = 1'b0;
-    repeat (8) @(posedge tck);
+    repeat (300) @(posedge clk);
 
+    // MBIST status after the reset, then a TAP start of every SRAM and the status while it runs.
+    // The busy bit read as 1 shows that the status came through the handshake.
+    tap_step(1'b0, 1'b0);
+    tap_scan_ir(4'b1000);
+    tap_scan_dr(32, 32'h00000000, status_idle);
+    tap_scan_dr(32, 32'h00000001, status_start);
+    repeat (8) tap_step(1'b0, 1'b0);
+    tap_scan_dr(32, 32'h00000000, status_busy);
+    repeat (4) tap_step(1'b0, 1'b0);
+
+    $display("MBIST status after the reset %h, at the start %h, in the run %h", status_idle, status_start, status_busy);
+    $display("FIGURE fourstate_reset_tck_edges %0d", reset_tck_edges);
     $display("FIGURE fourstate_core_samples %0d", samples);
+    $display("FIGURE fourstate_mbist_busy_read %b", status_busy[4]);
     $display("FIGURE fourstate_unknown_core %0d", core_unknown);
     $display("FIGURE fourstate_unknown_bus %0d", bus_unknown);
     $display("FIGURE fourstate_unknown_tap %0d", tap_unknown);
-    if (core_unknown == 0 && bus_unknown == 0 && tap_unknown == 0 && samples > 400) begin
+    $display("FIGURE fourstate_unknown_tap_handshake %0d", handshake_unknown);
+    if (core_unknown == 0 && bus_unknown == 0 && tap_unknown == 0 && handshake_unknown == 0 && samples > 400
+        && status_busy[4] === 1'b1 && reset_tck_edges == tck_edges) begin
       $display("PASS");
     end else begin
       $display("FAIL");

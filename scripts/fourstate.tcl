@@ -36,30 +36,44 @@ puts $list [join $files \n]
 close $list
 
 # SIMULATION
-set log_path $out_dir/fourstate.log
-set status [catch {exec {*}$::env(SIM_COMMAND) $out_dir/files.f >& $log_path} result]
-set log [open $log_path]
-set lines [split [string trimright [read $log]] \n]
-close $log
+# One run with tck stopped through the rst_n pulse and one with a single tck edge inside it
+set failed 0
+foreach tck_edges {0 1} {
+    set log_path $out_dir/fourstate_tck_edges_$tck_edges.log
+    set status [catch {exec {*}$::env(SIM_COMMAND) $out_dir/files.f +tck_edges=$tck_edges >& $log_path} result]
+    set log [open $log_path]
+    set lines [split [string trimright [read $log]] \n]
+    close $log
 
-# JUDGEMENT
-set figures {}
-foreach line $lines {
-    if {[regexp {^UNKNOWN } $line]} { puts $line }
-    if {[regexp {^FIGURE (\S+) (\S+)$} $line -> name value]} {
-        dict set figures $name $value
-        puts $line
+    # JUDGEMENT
+    puts "run with $tck_edges tck edges in the rst_n pulse"
+    set figures {}
+    foreach line $lines {
+        if {[regexp {^(UNKNOWN|MBIST status) } $line]} { puts $line }
+        if {[regexp {^FIGURE (\S+) (\S+)$} $line -> name value]} {
+            dict set figures $name $value
+            puts $line
+        }
     }
-}
-foreach name {fourstate_core_samples fourstate_unknown_core fourstate_unknown_bus fourstate_unknown_tap} {
-    if {![dict exists $figures $name] || ![string is integer -strict [dict get $figures $name]]} {
+    foreach name {fourstate_reset_tck_edges fourstate_core_samples fourstate_mbist_busy_read fourstate_unknown_core
+                  fourstate_unknown_bus fourstate_unknown_tap fourstate_unknown_tap_handshake} {
+        if {![dict exists $figures $name]} {
+            puts [join [lrange $lines end-15 end] \n]
+            fail "no figure $name in $log_path"
+        }
+    }
+    if {$status} {
         puts [join [lrange $lines end-15 end] \n]
-        fail "no figure $name in $log_path"
+        fail "the simulator ended with an error (see $log_path)"
     }
+    dict for {name value} $figures {
+        if {$name ne "fourstate_mbist_busy_read" && ![string is integer -strict $value]} { fail "figure $name is $value" }
+    }
+    if {[dict get $figures fourstate_reset_tck_edges] != $tck_edges} {
+        fail "[dict get $figures fourstate_reset_tck_edges] tck edges in the rst_n pulse, $tck_edges intended"
+    }
+    if {[dict get $figures fourstate_mbist_busy_read] ne "1"} { fail "the MBIST status read during the TAP's run did not show busy" }
+    if {[lindex $lines end] ne "PASS"} { set failed 1 }
 }
-if {$status} {
-    puts [join [lrange $lines end-15 end] \n]
-    fail "the simulator ended with an error (see $log_path)"
-}
-if {[lindex $lines end] ne "PASS"} { fail "unknown control outputs after reset" }
+if {$failed} { fail "unknown control outputs after reset" }
 puts PASS
