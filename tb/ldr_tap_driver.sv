@@ -4,6 +4,7 @@ module ldr_tap_driver
   import ldr_ref_pkg::*;
 (
   input  logic tck,
+  input  logic rst_n,
   output logic trst_n,
   output logic tms,
   output logic tdi,
@@ -27,6 +28,43 @@ module ldr_tap_driver
     $display("ERROR %0t ns tap: %s", $realtime, text);
   endfunction
 
+  // MBIST START UPDATES AGAINST THE RST_N RISE
+  // No start may be updated within one tck period of a rise of rst_n, before or after it. The data
+  // register is followed bit by bit. Its captured status bits count as ones, so that a short shift
+  // that leaves one of them in bit 0 counts as a start.
+  bit [31:0] mbist_dr = '0;
+  realtime tck_period = 0;
+  realtime last_posedge = -1;
+  realtime last_start_update = -1;
+  realtime last_rst_rise = -1;
+
+  always @(posedge tck) begin
+    if (last_posedge >= 0) tck_period = $realtime - last_posedge;
+    last_posedge = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    last_rst_rise = $realtime;
+    if (last_start_update >= 0 && $realtime - last_start_update < tck_period)
+      fail($sformatf("rst_n rose %.3f ns after an MBIST start update", $realtime - last_start_update));
+  end
+
+  function automatic void follow_mbist_dr(bit tdi_bit);
+    if (model.ir != IR_MBIST) return;
+    case (model.state)
+      TAP_CAPTURE_DR: mbist_dr = {14'h0, 14'h3FFF, 4'h0};
+      TAP_SHIFT_DR: mbist_dr = {tdi_bit, mbist_dr[31:1]};
+      TAP_UPDATE_DR: begin
+        if (mbist_dr[0]) begin
+          last_start_update = $realtime;
+          if (last_rst_rise >= 0 && $realtime - last_rst_rise < tck_period)
+            fail($sformatf("MBIST start updated %.3f ns after rst_n rose", $realtime - last_rst_rise));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
   // one tck cycle; returns tap_tdo as sampled on the rising edge
   task automatic clock(input bit tms_bit, input bit tdi_bit, output bit tdo_bit);
     @(negedge tck);
@@ -36,7 +74,9 @@ module ldr_tap_driver
     tdo_bit = tdo;
     if (check_tdo && !model.shifting() && tdo !== 1'b0) fail($sformatf("tap_tdo %b in state %s", tdo, model.state.name()));
     if (check_tdo && model.shifting() && $isunknown(tdo)) fail("tap_tdo unknown while shifting");
+    follow_mbist_dr(tdi_bit);
     model.step(tms_bit);
+    if (model.state == TAP_RESET) model.ir = IR_IDCODE;
     if (model.state == TAP_UPDATE_DR) -> update_dr;
     if (model.state == TAP_EXIT1_DR) -> exit1_dr;
   endtask

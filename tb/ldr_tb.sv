@@ -115,6 +115,7 @@ module ldr_tb;
 
   ldr_tap_driver tap (
     .tck(tck),
+    .rst_n(rst_n),
     .trst_n(trst_n),
     .tms(tap_tms),
     .tdi(tap_tdi),
@@ -1136,6 +1137,7 @@ module ldr_tb;
   // RESETS
   task automatic test_resets();
     bit error;
+    realtime dropped_fall;
     bit [31:0] value;
     bit [31:0] captured;
     bit [63:0] out;
@@ -1227,6 +1229,40 @@ module ldr_tb;
       end
       settle("TAP starts");
     end
+
+    // A TAP start updated while rst_n is low is dropped without the refused flag, and the status reads
+    // its reset value. A start in a pulse of minimum length would fall within one tck period of the
+    // rise, which the TAP driver reports as an error, so this pulse lasts 110 clk cycles with the
+    // update near its middle. The run before it leaves done and the TAP source set, and the select
+    // is 3'b110.
+    tap_mbist(32'h1, captured);
+    mbist_wait("TAP start before the dropped one", value);
+    if (value[17:16] !== 2'b10 || value[2:0] !== 3'b010)
+      fail($sformatf("MBIST_STATUS %08h after a good TAP run", value));
+    fork
+      tap_mbist(32'hD, captured);
+      begin
+        @(tap.exit1_dr);
+        @(posedge clk);
+        rst_n <= 0;
+        dropped_fall = $realtime;
+        wait_cycles(110);
+        rst_n <= 1;
+      end
+    join
+    for (int i = 0; i < 30; i++) begin
+      wait_cycles(100);
+      read_register(REG_MBIST_STATUS, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("MBIST_STATUS %08h %0d cycles after a start dropped in rst_n, 0 expected", value, 100 * (i + 1)));
+        break;
+      end
+    end
+    tap_mbist(32'h0, captured);
+    if (captured !== 32'h0) fail($sformatf("TAP MBIST capture %08h after a start dropped in rst_n, 0 expected", captured));
+    $display("TAP start updated at %.3f ns, rst_n low from %.3f to %.3f ns: TAP MBIST capture %08h afterwards",
+             tap.last_start_update, dropped_fall, tap.last_rst_rise, captured);
+    settle("TAP start dropped in rst_n");
 
     // hresetn in each hclk cycle of a core write
     for (int offset = 0; offset < 8; offset++) begin
