@@ -142,7 +142,7 @@ module ldr_fourstate;
   // Edges of tck while rst_n is low, against the case asked for
   int reset_tck_edges;
 
-  always @(tck) begin
+  always @(posedge tck or negedge tck) begin
     if (rst_n === 1'b0) reset_tck_edges++;
   end
 
