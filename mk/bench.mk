@@ -62,3 +62,13 @@ bench-assert-fault:
 		$(BENCH_FAULT)/make.log; then \
 		grep -m3 'Assertion failed' $(BENCH_FAULT)/runs/*.log; echo "failed as expected"; echo PASS; \
 	else tail -5 $(BENCH_FAULT)/make.log; echo "failed for another reason"; echo FAIL; exit 1; fi
+
+# SHORT RST_N PULSE
+# A pulse on rst_n shorter than one clk cycle after odd and even numbers of TAP MBIST starts. It is
+# kept out of the sign-off list while the RTL fails it, and is listed in signoff/pending.
+BENCH_GLITCH := $(BUILD)/bench_reset_glitch
+
+.PHONY: bench-reset-glitch
+bench-reset-glitch: BENCH_RUNS := tests/cases/bench_reset_glitch_runs.txt
+bench-reset-glitch:
+	$(call bench_assert_run,$(BENCH_GLITCH),$(call bench_files,))

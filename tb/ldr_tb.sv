@@ -1386,6 +1386,64 @@ module ldr_tb;
     check_port_status("resets");
   endtask
 
+  // A LOW PULSE ON RST_N SHORTER THAN ONE CLK CYCLE
+  // After one and after two TAP starts, each counted from a core reset of minimum length, rst_n falls
+  // 0.05 ns after a rising clk edge and rises 0.25 ns later, before the falling edge. The pulse lies
+  // at least 0.15 ns from every hclk edge and 0.5 ns from every tck edge, so that only the
+  // asynchronous clears see it. No MBIST run may follow, and the status must stay as the last TAP
+  // run left it.
+  realtime last_hclk_edge = 0;
+  realtime last_tck_edge = 0;
+
+  always @(posedge hclk or negedge hclk) last_hclk_edge = $realtime;
+  always @(posedge tck or negedge tck) last_tck_edge = $realtime;
+
+  task automatic test_reset_glitch();
+    bit [31:0] value;
+    bit [31:0] captured;
+    reset_all('0);
+    set_traffic(904);
+    set_consume(1000);
+    for (int count = 1; count <= 2; count++) begin
+      core_reset(16);
+      settle($sformatf("core reset before %0d TAP starts", count));
+      for (int i = 0; i < count; i++) begin
+        tap_mbist(32'h1, captured);
+        mbist_wait($sformatf("TAP start %0d of %0d", i + 1, count), value);
+      end
+      if (value[17:16] !== 2'b10 || value[2:0] !== 3'b010)
+        fail($sformatf("MBIST_STATUS %08h after %0d good TAP runs", value, count));
+
+      do @(posedge clk);
+      while ($realtime - last_hclk_edge < 0.1 || $realtime - last_hclk_edge > 0.45 || $realtime - last_tck_edge < 0.5
+             || $realtime - last_tck_edge > 9.0);
+      #0.05;
+      rst_n = 0;
+      #0.25;
+      rst_n = 1;
+      $display("cycle %0d: rst_n low for 0.25 ns at %.3f ns after %0d TAP starts", cycle, $realtime - 0.25, count);
+
+      for (int i = 0; i < 30; i++) begin
+        wait_cycles(100);
+        read_register(REG_MBIST_STATUS, value);
+        if (value[0]) begin
+          fail($sformatf("MBIST busy %0d cycles after a short rst_n pulse that followed %0d TAP starts (MBIST_STATUS %08h)",
+                         100 * (i + 1), count, value));
+          break;
+        end
+      end
+      mbist_wait("after a short rst_n pulse", value);
+      if (value[17:16] !== 2'b10 || value[2:0] !== 3'b010)
+        fail($sformatf("MBIST_STATUS %08h after a short rst_n pulse that followed %0d TAP starts", value, count));
+      tap_mbist(32'h0, captured);
+      if (captured[17:4] !== 14'h0002)
+        fail($sformatf("TAP MBIST capture %08h after a short rst_n pulse that followed %0d TAP starts", captured, count));
+      settle($sformatf("short rst_n pulse after %0d TAP starts", count));
+    end
+    flush("reset glitch");
+    check_remap_counts("reset glitch");
+  endtask
+
   // rst_n at minimum length; cycles from the release to the first commit of port 0
   // The pin changes at a falling edge, away from the edges that sample it.
   task automatic reset_to_commit(output int cycles);
@@ -2273,6 +2331,7 @@ module ldr_tb;
       "joins": test_joins();
       "mbist": test_mbist();
       "resets": test_resets();
+      "reset_glitch": test_reset_glitch();
       "credits": test_credits();
       "failover": test_failover();
       "inplace": test_inplace();
