@@ -115,6 +115,7 @@ module ldr_tb;
 
   ldr_tap_driver tap (
     .tck(tck),
+    .rst_n(rst_n),
     .trst_n(trst_n),
     .tms(tap_tms),
     .tdi(tap_tdi),
@@ -1136,6 +1137,7 @@ module ldr_tb;
   // RESETS
   task automatic test_resets();
     bit error;
+    realtime dropped_fall;
     bit [31:0] value;
     bit [31:0] captured;
     bit [63:0] out;
@@ -1227,6 +1229,40 @@ module ldr_tb;
       end
       settle("TAP starts");
     end
+
+    // A TAP start updated while rst_n is low is dropped without the refused flag, and the status reads
+    // its reset value. A start in a pulse of minimum length would fall within one tck period of the
+    // rise, which the TAP driver reports as an error, so this pulse lasts 110 clk cycles with the
+    // update near its middle. The run before it leaves done and the TAP source set, and the select
+    // is 3'b110.
+    tap_mbist(32'h1, captured);
+    mbist_wait("TAP start before the dropped one", value);
+    if (value[17:16] !== 2'b10 || value[2:0] !== 3'b010)
+      fail($sformatf("MBIST_STATUS %08h after a good TAP run", value));
+    fork
+      tap_mbist(32'hD, captured);
+      begin
+        @(tap.exit1_dr);
+        @(posedge clk);
+        rst_n <= 0;
+        dropped_fall = $realtime;
+        wait_cycles(110);
+        rst_n <= 1;
+      end
+    join
+    for (int i = 0; i < 30; i++) begin
+      wait_cycles(100);
+      read_register(REG_MBIST_STATUS, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("MBIST_STATUS %08h %0d cycles after a start dropped in rst_n, 0 expected", value, 100 * (i + 1)));
+        break;
+      end
+    end
+    tap_mbist(32'h0, captured);
+    if (captured !== 32'h0) fail($sformatf("TAP MBIST capture %08h after a start dropped in rst_n, 0 expected", captured));
+    $display("TAP start updated at %.3f ns, rst_n low from %.3f to %.3f ns: TAP MBIST capture %08h afterwards",
+             tap.last_start_update, dropped_fall, tap.last_rst_rise, captured);
+    settle("TAP start dropped in rst_n");
 
     // hresetn in each hclk cycle of a core write
     for (int offset = 0; offset < 8; offset++) begin
@@ -1348,6 +1384,64 @@ module ldr_tb;
     flush("resets");
     check_remap_counts("resets");
     check_port_status("resets");
+  endtask
+
+  // A LOW PULSE ON RST_N SHORTER THAN ONE CLK CYCLE
+  // After one and after two TAP starts, each counted from a core reset of minimum length, rst_n falls
+  // 0.05 ns after a rising clk edge and rises 0.25 ns later, before the falling edge. The pulse lies
+  // at least 0.15 ns from every hclk edge and 0.5 ns from every tck edge, so that only the
+  // asynchronous clears see it. No MBIST run may follow, and the status must stay as the last TAP
+  // run left it.
+  realtime last_hclk_edge = 0;
+  realtime last_tck_edge = 0;
+
+  always @(posedge hclk or negedge hclk) last_hclk_edge = $realtime;
+  always @(posedge tck or negedge tck) last_tck_edge = $realtime;
+
+  task automatic test_reset_glitch();
+    bit [31:0] value;
+    bit [31:0] captured;
+    reset_all('0);
+    set_traffic(904);
+    set_consume(1000);
+    for (int count = 1; count <= 2; count++) begin
+      core_reset(16);
+      settle($sformatf("core reset before %0d TAP starts", count));
+      for (int i = 0; i < count; i++) begin
+        tap_mbist(32'h1, captured);
+        mbist_wait($sformatf("TAP start %0d of %0d", i + 1, count), value);
+      end
+      if (value[17:16] !== 2'b10 || value[2:0] !== 3'b010)
+        fail($sformatf("MBIST_STATUS %08h after %0d good TAP runs", value, count));
+
+      do @(posedge clk);
+      while ($realtime - last_hclk_edge < 0.1 || $realtime - last_hclk_edge > 0.45 || $realtime - last_tck_edge < 0.5
+             || $realtime - last_tck_edge > 9.0);
+      #0.05;
+      rst_n = 0;
+      #0.25;
+      rst_n = 1;
+      $display("cycle %0d: rst_n low for 0.25 ns at %.3f ns after %0d TAP starts", cycle, $realtime - 0.25, count);
+
+      for (int i = 0; i < 30; i++) begin
+        wait_cycles(100);
+        read_register(REG_MBIST_STATUS, value);
+        if (value[0]) begin
+          fail($sformatf("MBIST busy %0d cycles after a short rst_n pulse that followed %0d TAP starts (MBIST_STATUS %08h)",
+                         100 * (i + 1), count, value));
+          break;
+        end
+      end
+      mbist_wait("after a short rst_n pulse", value);
+      if (value[17:16] !== 2'b10 || value[2:0] !== 3'b010)
+        fail($sformatf("MBIST_STATUS %08h after a short rst_n pulse that followed %0d TAP starts", value, count));
+      tap_mbist(32'h0, captured);
+      if (captured[17:4] !== 14'h0002)
+        fail($sformatf("TAP MBIST capture %08h after a short rst_n pulse that followed %0d TAP starts", captured, count));
+      settle($sformatf("short rst_n pulse after %0d TAP starts", count));
+    end
+    flush("reset glitch");
+    check_remap_counts("reset glitch");
   endtask
 
   // rst_n at minimum length; cycles from the release to the first commit of port 0
@@ -2237,6 +2331,7 @@ module ldr_tb;
       "joins": test_joins();
       "mbist": test_mbist();
       "resets": test_resets();
+      "reset_glitch": test_reset_glitch();
       "credits": test_credits();
       "failover": test_failover();
       "inplace": test_inplace();
