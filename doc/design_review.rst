@@ -8,8 +8,8 @@ case were reported (R1 to R14). The plan was fixed, and a second reading of the 
 (S1 to S6), which are fixed in the specification and the interface specification. The changes after the RTL freeze
 were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
 to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. S8, S10,
-L5, L6, L11 and S11 are fixed in the documents, L8 is explained, S7, L4, L7, L9 and L10 are partly fixed, and S9
-and L3 are open.
+L5, L6, L11 and S11 are fixed in the documents, S7 and S9 in the documents and the testbench, L8 is explained, L4, L7,
+L9 and L10 are partly fixed, and L3 is open.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -196,12 +196,14 @@ Testbench runs are named by their plusarg.
        so the start can be taken with select 3'b100 and run on SRAM2 alone. The MBIST status holds no select, so the
        run reads as a pass on the set that was asked for. A start updated while ``rst_n`` is low is dropped, and the
        status then reads 0 rather than refused. The specification states neither case.
-     - Partly fixed. The interface specification (TAP, MBIST starts and the core reset) forbids a TAP start update
+     - Fixed in the documents and the testbench. The interface specification (TAP, MBIST starts and the core reset) forbids a TAP start update
        within one ``tck`` period of the ``rst_n`` rise, before or after it. It states that a start updated while
        ``rst_n`` is low, or unanswered when it falls, is dropped with no refusal. The MBIST DR then reads 0 during the
        reset and after it, so a tester that captures busy, done and refused at 0 twelve ``tck`` cycles after its
-       update knows the start was dropped. Open: the testbench assertion of the rule, and the ``+test=resets`` cases
-       with the status read back.
+       update knows the start was dropped. The ``+test=resets`` run now updates a TAP start while ``rst_n`` is low and
+       reads the status back (0, no run follows), and the TAP driver fails the run if a start update falls within
+       one ``tck`` period of an ``rst_n`` rise on either side; a reset pulse cut short enough to break the rule was
+       seen to fail it. The race itself stays in the RTL and is excluded by the rule.
      - ``+test=resets``, a TAP start updated while ``rst_n`` is low and in the first ``tck`` cycle after it rises, with
        the status read back; with the rule, a testbench assertion that no TAP start is updated within one ``tck``
        period of the rise
@@ -232,9 +234,14 @@ Testbench runs are named by their plusarg.
        around its loop for good, and an MBIST status read drives an unknown ``tap_tdo``. The gate-level mbist run found
        this, so the four-state reset simulation on the RTL either does not pulse ``rst_n`` at its minimum length with
        ``tck`` slow or stopped, or does not read the TAP afterwards.
-     - Open. The four-state simulation pulses ``rst_n`` at its minimum length with ``tck`` stopped and with one
-       ``tck`` edge, reads the MBIST status through the TAP, and requires ``tap_tdo`` and ``mbist_req_valid`` known.
-     - four-state simulation, seen to fail on the TAP as it was at the RTL freeze
+     - Fixed in the testbench. The own four-state check (``make fourstate``) runs twice, with ``tck`` stopped through
+       the 16-cycle pulse and with exactly one ``tck`` edge in it, reads the MBIST status through the TAP, starts a
+       TAP run and reads busy, and requires ``tap_tdo``, both MBIST start requests and the other control outputs
+       known. With outputs alone it did not fail on the status synchronizer as it was at the freeze, because the
+       RTL simulator takes an unknown toggle as false. It also checks the 27 flops of the ``tck`` half at the
+       release and at every ``tck`` edge after it, and that part fails on the bad input
+       (``make fourstate-tap-fault``, 3 unknown flops with ``tck`` stopped, 2 with one edge).
+     - four-state simulation, seen to fail on the TAP's status synchronizer as it was at the RTL freeze
    * - S10
      - minor
      - The ``tck`` half of the MBIST handshakes holds 27 flops cleared asynchronously from ``rst_n``
@@ -264,8 +271,9 @@ Testbench runs are named by their plusarg.
        need a pulse stretcher and a reset synchronizer on ``tck`` as well. The specification and the interface
        specification therefore require ``rst_n`` free of pulses shorter than its minimum length, and the RTL stays as
        it is. Open: the noise on the net is not analysed, because the flow has no crosstalk analysis.
-     - ``+test=resets``, a pulse shorter than one ``clk`` period after odd and even numbers of TAP starts, with no
-       MBIST start expected
+     - ``+test=reset_glitch`` (``make bench-reset-glitch``, not in the sign-off runs): a 0.25 ns pulse after one
+       and after two TAP runs. It fails after one run (an MBIST run starts from the TAP 100 cycles later) and passes
+       after two, and stays listed in the pending list as the record of a pulse that the specification now forbids
    * - L3
      - moderate
      - Without the top's buffer, each tile's lane port buffer drives the die pin's load (4 fF in the constraints) and
