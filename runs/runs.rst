@@ -508,6 +508,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Flops sent back to their placed spots (b1890a0): worst hop 13.96 um, 23,330 hold cells (1,540.5 um2). Sign-off: SIGNOFF FAIL on the record's cell area alone (renewed), electrical open on the tool row; setup +11.0 ps, hold +2.0 ps, drc passed at three seeds; see top_signoff.rst.
+   * - top
+     - final
+     - +4.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - \-
+     - Lane-input hold pad of 8 ps in the repair stages (d6dbf98): worst lane-input hold in the flow +21.5 ps, 23,657 hold cells (1,559.7 um2). Sign-off of slack, clocks and electrical only: setup +11.0 ps, hold +6.0 ps (an rx input, was +2.0 on a lane input); the full run was stopped for memory beside the release run; see top_signoff.rst.
 
 Records
 -------

@@ -172,3 +172,85 @@ Scan shift passed through all 36 chains; the worst routed scan hop is 13.96 um. 
 build: the tile's sign-off folder that the top's levels check read had been copied from the identical tile of the
 run of cc032dd (stopped in favour of this one), and its file dates failed the hand-off's freshness test. The hand-off
 of release 1.1 stands.
+
+Lane-input hold pad (d6dbf98)
+-----------------------------
+
+In the run of b1890a0 sign-off read hold at FF as +2.0 ps on ``lane_credit[33]`` into tile 4's pin, where the flow's
+finish read +9.6 ps on the same path. We set the two reports side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``lane_credit[33]`` into ``gen_port[4].u_tile``, FF
+     - Flow finish
+     - Sign-off
+     - Difference
+   * - Reference register's clock arrival (launch)
+     - 294.9 ps (``wdata_q[10]`` of SRAM 0's write register)
+     - 292.8 ps (``u_gather`` stage 5, ``data_q[333]``)
+     - 2.1 ps
+   * - Tile clock pin, late
+     - 213.8 ps
+     - 219.2 ps
+     - 5.4 ps
+   * - Tile's hold time at the pin (FF view)
+     - 65.1 ps
+     - 65.1 ps
+     - 0
+   * - Slack
+     - +9.6 ps
+     - +2.0 ps
+     - 7.6 ps
+
+Two causes add up. The constraints take as reference the register nearest the mean clock arrival at every corner
+loaded; the flow's repair sessions load SS and FF together and so pick one register for both, while sign-off picks
+one per corner. And the clock reaches the tile's pin 5.4 ps later in sign-off, spread over the nine buffers of the
+path (2.7 ps at one of them). The flow extracts and times with the router's own engines, sign-off with OpenROAD's on a
+database read from the DEF. Over the die sign-off's net capacitance is 8% lower than the flow's, yet its clock arrives
+later here, so the gap lies in delay calculation and the split of the wires into segments rather than in one setting
+that we could align. Release 1.1 showed the same gap (5.0 ps) on the same kind of path.
+
+Setup on these paths is not tight: every lane input has 78 ps or more at SS in the flow. Commit d6dbf98 therefore
+makes the top's repair stages (tree, global route, detailed route and the port ECO) time the hold of
+``lane_credit`` and ``lane_down`` against an input that arrives 8 ps earlier than the constraints say
+(``lane_input_hold_pad`` in flow/ldr_top.tcl). Reports, views and the flow gate keep the constraints as they are. The
+tile is untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Top
+     - b1890a0 (release run of d630baf)
+     - d6dbf98
+   * - Worst lane-input hold, flow finish (``make lane-input-slack``)
+     - +9.6 ps
+     - +21.5 ps (``lane_credit[40]``)
+   * - Lane inputs with a cell of the top
+     - 106 of 128
+     - 122 of 128
+   * - Hold cells (all classes), area
+     - 23,330, 1,540.5 um2
+     - 23,657, 1,559.7 um2
+   * - Finish setup / hold
+     - +5.8 / +9.6 ps
+     - +4.6 / +10.3 ps
+   * - Worst scan hop, chains
+     - 13.96 um, 4623/4623/4622/4624
+     - 13.96 um, 4623/4623/4622/4624
+   * - Sign-off setup, SS, every mode but shift
+     - +11.0 ps
+     - +11.0 ps
+   * - Sign-off hold, FF, worst path
+     - +2.0 ps (``lane_credit[33]``)
+     - +6.0 ps (``rx_data[3184]`` into port 4's ingress)
+
+The d6dbf98 layout came out the same with four threads (a trial build) and six (a clean checkout). Its sign-off
+figures come from ``signoff run --only slack,clocks,electrical`` on that clean checkout's build. Slack passed in all
+84 items, and electrical is open on the port-buffer tool row alone (5,254 ports, six of them lane inputs without a
+cell of the top). The full sign-off of this layout was started beside the release run of d630baf and was stopped by
+the kernel for memory within three minutes, with the release run kept, so its deck, LVS, drop and the rest have not
+run on it. The worst hold path is now an rx input, the class that holds most hold cells. The flow's finish reads no path
+below +10.3 ps, so sign-off reads this one at least 4.3 ps lower, and no pad is set for the rx inputs.
