@@ -91,3 +91,70 @@ survivors-equiv-fault:
 
 CHECK_FAULTS += survivors-equiv-fault
 FAULT_REASON_survivors-equiv-fault := ^EQUIV top-28: not equivalent
+
+# OPEN-TOOL PROOFS OF THE TILE'S SURVIVORS
+# The same mutants, wrappers, reset and held inputs, proved with Yosys and ABC's PDR on a miter of
+# the two designs (scripts/survivor_pdr.py). lane_data is compared at bit 0 of each slice, after a
+# check that in_data steers nothing.
+SURVIVOR_PDR_NAMES := tile-8 tile-31 tile-101
+SURVIVOR_PDR_WALL_S ?= 2400
+SURVIVOR_PDR_DEPTH ?= 30
+SURVIVOR_DATA_tile-8 := lane_data:in_data:80
+SURVIVOR_DATA_tile-31 := lane_data:in_data:80
+SURVIVOR_DATA_tile-101 := lane_data:in_data:80
+
+# Survivors 31 and 101 are proved by induction over four cycles, with the lemmas of their argument
+# and every register equal in both designs but the ones that their mutant changes.
+SURVIVOR_PDR_OPTIONS_tile-31 := --lemmas tests/survivors/tile_31.lemmas --induction 4 \
+	--equal-except 'u_calendar\.(mask|gen_shadow\[[0-7]\]\.row|active\[0\])$$'
+SURVIVOR_PDR_OPTIONS_tile-101 := --lemmas tests/survivors/tile_101.lemmas --induction 4 \
+	--equal-except 'u_calendar\.next_use_q$$'
+
+# $(1) name, $(2) sed script, $(3) output folder, $(4) sources, $(5) held inputs, $(6) extra options
+survivor_pdr_command = taskset -c $(SURVIVOR_CPUS) python3 scripts/survivor_pdr.py $(1) $(SURVIVOR_TOP_$(1)) $(3) \
+	--sources "$(4)" --file $(SURVIVOR_FILE_$(1)) --edit $(2) --clock $(SURVIVOR_CLOCKS_$(1)) \
+	--reset "$(SURVIVOR_RESET_$(1))" --cycles $(SURVIVOR_CYCLES_$(1)) --hold "$(5)" \
+	--data "$(SURVIVOR_DATA_$(1))" --wall $(SURVIVOR_PDR_WALL_S) $(6)
+
+define survivor_pdr_rules
+survivors-pdr-$(1):
+	@$$(call survivor_pdr_command,$(1),tests/survivors/$(subst -,_,$(1)).sed,$(SURVIVORS)/pdr/$(1),$$(SURVIVOR_SOURCES_$(1)),$$(SURVIVOR_HOLD_$(1)),$$(SURVIVOR_PDR_OPTIONS_$(1)))
+.PHONY: survivors-pdr-$(1)
+endef
+$(foreach name,$(SURVIVOR_PDR_NAMES),$(eval $(call survivor_pdr_rules,$(name))))
+
+survivors-pdr:
+	@mkdir -p $(SURVIVORS)/pdr
+	@failed=0; \
+	$(foreach name,$(SURVIVOR_PDR_NAMES),\
+	$(MAKE) --no-print-directory survivors-pdr-$(name) > $(SURVIVORS)/pdr/$(name).log 2>&1 || failed=1; \
+	grep '^PDR ' $(SURVIVORS)/pdr/$(name).log || echo "PDR $(name): no result line (see $(SURVIVORS)/pdr/$(name).log)"; ) \
+	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; \
+	echo PASS
+.PHONY: survivors-pdr
+
+# BAD INPUT
+# Survivor 8 behind its drain wrapper without the built condition, with scan_en free, so a commit
+# may copy a calendar that no build completed. The bounded run must find drained apart.
+SURVIVOR_PDR_FAULT := $(SURVIVORS)/pdr/fault
+survivors-pdr-fault:
+	@mkdir -p $(SURVIVOR_PDR_FAULT)/wrapper
+	@sed -f tests/cases/survivor_8_unbuilt.sed tests/survivors/ldr_tile_drain_env.sv > $(SURVIVOR_PDR_FAULT)/wrapper/ldr_tile_drain_env.sv
+	@if cmp -s tests/survivors/ldr_tile_drain_env.sv $(SURVIVOR_PDR_FAULT)/wrapper/ldr_tile_drain_env.sv; then \
+		echo "survivors-pdr-fault: the wrapper was not changed"; echo FAIL; exit 1; fi
+	@$(call survivor_pdr_command,tile-8,tests/survivors/tile_8.sed,$(SURVIVOR_PDR_FAULT)/run,\
+		$(SURVIVOR_TILE_FILES) $(SURVIVOR_PDR_FAULT)/wrapper/ldr_tile_drain_env.sv,,--depth $(SURVIVOR_PDR_DEPTH))
+.PHONY: survivors-pdr-fault
+
+CHECK_FAULTS += survivors-pdr-fault
+FAULT_REASON_survivors-pdr-fault := ^PDR tile-8: not equal
+
+# Survivor 101 with its use bits shifted by one lane, which changes in_ready. Its lemmas no longer
+# hold, so the induction must not end in a proof.
+survivors-pdr-fault-lemmas:
+	@$(call survivor_pdr_command,tile-101,tests/cases/survivor_101_shifted.sed,$(SURVIVOR_PDR_FAULT)/lemmas,\
+		$(SURVIVOR_SOURCES_tile-101),$(SURVIVOR_HOLD_tile-101),$(SURVIVOR_PDR_OPTIONS_tile-101))
+.PHONY: survivors-pdr-fault-lemmas
+
+CHECK_FAULTS += survivors-pdr-fault-lemmas
+FAULT_REASON_survivors-pdr-fault-lemmas := ^PDR tile-101: (no answer|not equal|a lemma fails)
