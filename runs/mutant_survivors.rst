@@ -122,3 +122,146 @@ Survivors 8, 31 and 101 are neither proved nor caught, and stay listed with thei
 if the arguments hold, so what they need is a proof with the relation written out, or a shorter path for the tool:
 the calendar with its build and commit protocol for 31 and 101, and the tile's drain logic for 8. The conditions in the
 wrappers are the manager's behaviour as the arguments state it; they are not proved on the top.
+
+Open-tool proofs of the tile's survivors
+----------------------------------------
+
+Because the equivalence tool gave no answer on the tile's three survivors, we proved them again with the open tools.
+``make survivors-pdr`` runs ``scripts/survivor_pdr.py`` on each. The script reads the unchanged and the mutated design
+with Yosys (``read_slang``), in the same wrapper and with the same sed edit as ``make survivors-equiv``. It joins the
+two copies in a miter and hands an AIGER of it to ABC (``yosys-abc``). The conditions are those of the make target:
+
+* ``rst_n`` low for the first three cycles, then free, so a later reset is covered too
+* ``scan_en`` held at 0 for survivors 8 and 101 and free for survivor 31
+* every other input free and shared by both copies
+* both copies start from one power-up state, so each register of the mutant starts as its namesake in the unchanged
+  copy. Registers that the reset does not reach (the window, the lane FIFOs, the shadow and active rows) start equal
+  but arbitrary.
+* every output compared in every cycle, the reset cycles included
+
+Four points of the set-up differ from the tool's job, and none of them makes a proof easier:
+
+* The kit's clock gate is read from a cycle model (``tests/survivors/clock_gate_cell.sv``, the latch and AND of the
+  kit's cell), and each gated register becomes a register that loads when ``ENA`` or ``SE`` is high.
+* The unknowns of the RTL are read as 0 in both copies. These are the lane FIFO's read past its tenth entry, the
+  crossbar's slice select and unused branches in the calendar, in unchanged code at the same places in both copies.
+  Only a power-up state before the reset reaches the first two. The tool took the reference's unknowns as don't-care,
+  and 0 is one of the values that this allows.
+* ``lane_data`` is compared at bit 0 of each 80-bit slice. The script first checks that ``in_data`` reaches no
+  output but ``lane_data``, so the data steers nothing. Each bit of a slice then moves through the window, the crossbar,
+  the FIFO and the output register by the same logic, so a difference at any bit would also show at bit 0. This
+  leaves 2,270 of the miter's 19,966 registers in the proof.
+* Survivors 31 and 101 are proved by induction over four cycles. The base case is a bounded run of five cycles from
+  the reset, and the step holds from any state. Each run carries its argument as lemmas
+  (``tests/survivors/tile_31.lemmas``, ``tile_101.lemmas``), written over registers of both copies. It also asserts
+  that every register is equal in both copies, except those that the mutant may change. Lemmas are asserted and proved
+  with the outputs' equality, never assumed.
+
+The lemmas say what the arguments say. For survivor 101, while a calendar is live its eight active rows hold one use
+vector, and ``next_use_q`` holds it in both copies. A built shadow has its mask's use bits in every row, and a build
+in progress has them in every row that it has passed. For survivor 31, the masks differ only between a reset and the
+next build, with nothing building, built or live. With equal masks, the shadow rows are equal outside a build and
+behind the build's phase. A commit on its way to the calendar and a live calendar both find equal rows, and a build
+in progress is never built.
+
+Plain PDR (ABC's ``pdr`` after signal correspondence) on the same miters did not finish within 2400 s on survivors 31
+and 101 (frame 22 and frame 25). The lemmas and induction then gave proofs in under a minute. The first induction
+step for survivor 31 stayed undecided until the lemmas covered a commit that reaches the calendar in the cycle after a
+build pulse, and ``!(building && built)``. The step also failed after signal correspondence had merged the
+miter, so the induction runs on the miter as written.
+
+Survivor 8 is not proved. PDR found a run in 19 s in which ``drained`` differs at cycle 21, inside the manager's
+window. A build of mask 0x00 completes, and the wrapper passes a commit at cycle 13 while ``built`` is high. In the
+same cycle a build pulse loads mask 0x40. The tile's commit register brings the commit to the calendar one cycle
+later, so ``lane_active`` and ``live`` take the new mask while the active rows are the mask-0 rows. Beats then use no
+lane and never retire, words fill the window, and after four cycles of ``stall`` every lane is idle with A and B held.
+The unchanged tile keeps ``drained`` low, and the mutant raises it. The manager never does this: it raises ``build``
+only in DECIDE, which it reaches through RUN and DRAIN after a commit. So the wrapper's condition is too loose for
+the argument, which assumes every active calendar comes from one build. The wrapper would also have to hold back a
+build in the cycle of a commit and in the cycle after it. We did not change the wrapper in the repository. On a scratch
+copy with that condition, PDR gave no answer within its 720 s budget.
+
+Results of the open-tool proofs
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 22 14 12
+
+   * - Survivor
+     - Method
+     - Result
+     - Run time (ABC)
+     - All steps
+   * - tile 8
+     - PDR after signal correspondence, ``ldr_tile_drain_env``, ``scan_en`` at 0
+     - still open: counterexample at cycle 21 (``drained``), outside the manager's behaviour
+     - 19 s
+     - 30 s
+   * - tile 31
+     - induction over four cycles with 27 lemmas and 209 equal registers, ``ldr_tile_commit_env``, ``scan_en``
+       free
+     - proved
+     - 21 s
+     - 32 s
+   * - tile 101
+     - induction over four cycles with 25 lemmas and 218 equal registers, ``ldr_tile_commit_env``, ``scan_en`` at 0
+     - proved
+     - 33 s
+     - 46 s
+   * - tile 8
+     - PDR as above, scratch wrapper that also holds back a build in a commit's cycle and the next
+     - no answer
+     - 720 s
+     - 733 s
+   * - tile 31
+     - PDR after signal correspondence, no lemmas
+     - no answer (frame 22)
+     - 2400 s
+     - 2425 s
+   * - tile 101
+     - PDR after signal correspondence, no lemmas
+     - no answer (frame 25)
+     - 2400 s
+     - 2432 s
+
+Each run used one core (cores 13 and 14). "All steps" includes reading both designs and writing the miter. The
+proved rows are the make targets' runs; earlier runs of the same proofs took 50 s and 25 s in ABC. The PDR
+runs of survivors 31 and 101 used an earlier version of the script, whose reading of ABC's log took "Counter-example
+is not available" for a difference. ABC's own log of survivor 31 ends in "Reached timeout (2400 seconds) in frame
+22" and "Property UNDECIDED", so the table gives no answer. The parse now looks only for an asserted output.
+
+As a check that the set-up can pass and fail at all, we also ran it on the top's survivor 28, which the tool proves. It
+was proved by signal correspondence alone in 9 s. The bounded run of survivor 28 moved to bit 2 found the designs
+apart at cycle 11.
+
+Bad inputs
+~~~~~~~~~~
+
+``make survivors-pdr-fault`` runs survivor 8 in a copy of its wrapper without the built condition, with ``scan_en``
+free, as in the first wrapper that the tool found apart. A bounded run of 30 cycles finds ``drained`` apart at cycle 9.
+In that run a commit of a calendar that no build completed loads garbage rows with a retire flag. A retire from an
+empty window then leaves A and B held::
+
+    pdr tile-8: trace in .../build/survivors/pdr/fault/run/trace.txt
+    PDR tile-8: not equal at cycle 9 (drained), bmc 1 s, all steps 19 s, ldr_tile_drain_env
+    FAIL
+
+``make survivors-pdr-fault-lemmas`` runs survivor 101's lemmas and induction on a mutant whose use bits are shifted
+by one lane (``tests/cases/survivor_101_shifted.sed``). The step does not close::
+
+    PDR tile-101: no answer, induction 9 s, all steps 20 s, ldr_tile_commit_env
+    FAIL
+
+A bounded run of that shifted mutant without lemmas found ``in_ready`` apart at cycle 17. Both fault targets are
+listed in ``CHECK_FAULTS``. ``make check-faults`` was not run in full here, only the two targets alone.
+
+Open after the open-tool proofs
+-------------------------------
+
+* Survivor 8 stays open. Its wrapper lets a build coincide with a commit, which the manager never does. With the
+  wrapper narrowed to the manager's behaviour, PDR gave no answer in 720 s, and lemmas for the drain argument are
+  not written yet. We wrote no directed test, because the only difference found needs that build, which the manager
+  does not send.
+* ``make survivors-pdr`` fails as long as survivor 8 is not proved.
+* The wrappers' conditions are the manager's behaviour as the arguments state it. They are not proved on the top.

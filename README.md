@@ -104,7 +104,10 @@ Open:
 * Mutants: the two survivors of the top's all-modules draw (10 and 28) are proved equal to the RTL
   (`make survivors-equiv`). The tile's three (survivors 8, 31 and 101) are argued in
   `tests/cases/bench_mutant_checks.txt` to change no output of the top, and their equivalence proofs, in wrappers that
-  drive the tile as the remap manager does, end without an answer (`runs/mutant_survivors.rst`).
+  drive the tile as the remap manager does, end without an answer. With the open tools (`make survivors-pdr`),
+  survivors 31 and 101 are proved by induction with the lemmas of their arguments. Survivor 8 stays open: its wrapper
+  lets a build pulse meet a commit, which the manager never does, and that run tells the designs apart
+  (`runs/mutant_survivors.rst`).
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
 * The equivalence proof of the own targets runs with registers free and the reference's unknowns as don't-care (see
@@ -126,7 +129,7 @@ sign-off command at each level and the own checks), `make handoff` (after `make 
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
 both routed netlists and the port buffers across the tile boundary, and their bad inputs), `make survivors-equiv`
-(equivalence of the argued mutant survivors), `make testability` and `make testability-points` (the testability
+(equivalence of the argued mutant survivors), `make survivors-pdr` (the tile's survivors proved with Yosys and ABC), `make testability` and `make testability-points` (the testability
 study on both routed netlists, and with each RTL test point taken out), `make ldr_top-floorplan-picture` (the floorplan picture above, from the routed top), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
 
