@@ -8,8 +8,8 @@ case were reported (R1 to R14). The plan was fixed, and a second reading of the 
 (S1 to S6), which are fixed in the specification and the interface specification. The changes after the RTL freeze
 were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
 to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. S8, S10,
-L5, L6, L11 and S11 are fixed in the documents, S7 and S9 in the documents and the testbench, L8 is explained, L4, L7,
-L9 and L10 are partly fixed, and L3 is open.
+L5, L6, L11 and S11 are fixed in the documents, S7 and S9 in the documents and the testbench, L9 by a drop analysis
+on half the bumps, L8 is explained, L4, L7 and L10 are partly fixed, and L3 is open.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -353,11 +353,12 @@ Testbench runs are named by their plusarg.
        assumes. The specification reads it as 50 um for each rail without saying so. It also does not say whether the
        16 um pad is drawn, although a 16 um shape on M9 breaks the 2 um rule that it quotes, and the analysis puts a
        source on each of the three straps under the pad, which assumes a pad that joins them.
-     - Partly fixed. The specification states its reading, a bump of each rail every 50 um as the floorplan's drop
+     - Fixed. The specification states its reading, a bump of each rail every 50 um as the floorplan's drop
        budget takes it, and the other reading, 50 um between neighbouring bumps of either rail, under which each rail
        has half the bumps. It says that the 16 um pad is a model of the drop analysis only (no pad shape is drawn).
-       Open: the drop analysed with a 50 um array of alternating rails, and the grid changed if the top then misses
-       1.6%.
+       With every other bump of each rail kept (42 a rail), sign-off's drop analysis of the layout of b1890a0 gave
+       VDD 1.56% and VSS 0.94%, within 1.6%, so the grid is kept. The bumps stay sources of the analysis, not pads
+       of the layout.
      - static IR drop on the top with the grid script's bump list, and once with a 50 um checkerboard
    * - L10
      - moderate

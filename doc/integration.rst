@@ -131,8 +131,9 @@ x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writ
 ``bumps.tsv`` in the level's build folder.
 
 This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. Where the chip's bump array
-has 50 um between neighbouring bumps of either rail, each rail has half as many, and the drop on such an array has not
-been analysed. The 16 um pad is a model of the drop analysis only and is not drawn. In the sign-off run of b1890a0 the
+has 50 um between neighbouring bumps of either rail, each rail has half as many. With every other bump of each rail,
+sign-off's drop analysis of the layout of b1890a0 gave VDD 1.56% and VSS 0.94% at peak load, within the top's 1.6%,
+and the busiest bump then carries 18.44 mA on VDD and 30.38 mA on VSS. The 16 um pad is a model of the drop analysis only and is not drawn. In the sign-off run of b1890a0 the
 busiest bump carries 10.59 mA on VDD and 17.09 mA on VSS at peak load, and electromigration is not checked, since the
 kit gives no current limit (specification, power grid and IR drop).
 

@@ -517,8 +517,10 @@ groups, 84 of each. Neighbouring bumps of the two rails are then 35.4 um apart.
 
 A bump pitch is also commonly the distance between neighbouring bumps of an array, whatever their rail. Read so, the
 requirements give a 50 um array in which VDD and VSS alternate, and each rail has half these bumps, one every 70.7 um
-along the diagonals. The drop has not been analysed on that array, so the drop figures rest on the first reading
-(design review, L9).
+along the diagonals. Sign-off's drop analysis with every other bump of each rail kept, 42 a rail, gave VDD 1.56% and
+VSS 0.94% on the layout of b1890a0 (runs, top static IR drop, half the bumps), within the top's 1.6%, and 2.9% on VDD
+at 1.25 times peak load with the tile's share. The grid therefore meets its share under either reading, with
+0.04 points to spare under the second (design review, L9).
 
 The 16 um bump pad is a model of the drop analysis only. No pad is drawn. The layout holds the 1.6 um M9 straps and
 no shape on the pad layer, since a 16 um shape on M9 would break the 2 um rule. The analysis feeds each bump at five
@@ -555,7 +557,7 @@ source points and fails unless the bumps of a rail add up to the analysed power 
      - 1.94 mA
      - 3.39 mA
 
-On a 50 um array of alternating rails each bump would carry about twice as much (an estimate, not analysed).
+With every other bump of each rail, the busiest bump carries 18.44 mA on VDD and 30.38 mA on VSS, and the mean is 9.09 mA.
 
 Electromigration is not checked, because the kit states no current-density limit. Its technology LEF gives no DC
 current density for any layer, and its design rule manual holds geometry rules only (section 2, layer information, and

@@ -26,3 +26,14 @@ signoff: signoff-layouts
 	$(MAKE) checks || status=1; \
 	$(MAKE) ldr_tile-check-final ldr_top-check-final || status=1; \
 	exit $$status
+
+# DROP ON HALF THE BUMPS
+# The top's drop analysis again with every other bump of each rail, as on an array with
+# 50 um between neighbouring bumps of either rail (design review L9).
+IR_CHECKERBOARD := $(BUILD)/signoff/ldr_top_ir_checkerboard
+
+ir-checkerboard:
+	@mkdir -p $(BUILD)/signoff
+	python3 scripts/bump_checkerboard.py signoff/ldr_top.toml > $(BUILD)/signoff/ldr_top_checkerboard.toml
+	$(SIGNOFF) run $(BUILD)/signoff/ldr_top_checkerboard.toml -j $(SIGNOFF_CORES) --only ir --out $(IR_CHECKERBOARD)
+.PHONY: ir-checkerboard

@@ -85,3 +85,45 @@ power of the workload, in which each active SRAM counts as 5 mW, so it is an est
 levels add to 1.25 x (0.74% + 1.12%) = 2.3% on VDD, within the 3% of the requirements.
 
 Not checked: current density in the straps and vias (sign-off does not judge it, and ASAP7's LEF has no limits).
+
+Half the bumps (b1890a0)
+------------------------
+
+The requirements feed the grid from M9 bumps at a 50 um pitch. The grid has a bump of each rail every 50 um, so
+neighbouring VDD and VSS bumps are 35.4 um apart. Read as 50 um between neighbouring bumps of either rail, the pitch
+gives each rail half as many bumps (design review, L9). We ran sign-off's drop analysis once more on the layout of
+b1890a0 (the release layout of d630baf, file for file), with every other bump of each rail kept as on a checkerboard,
+42 a rail, so that each rail's bumps stand 70.7 um apart on the diagonals (``make ir-checkerboard``, which writes the
+configuration with scripts/bump_checkerboard.py and runs ``signoff run --only ir``). The power is the same workload's
+267 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Top, 267 mW
+     - 84 bumps a rail (as built)
+     - 42 bumps a rail
+     - Limit
+   * - VDD drop, worst place
+     - 1.12% (tile 4's pins)
+     - 1.56%, 10.9 mV (tile 2's pins)
+     - 1.6%
+   * - VSS drop, worst place
+     - 0.69%
+     - 0.94%, 6.58 mV (SRAM 0)
+     - 1.6%
+   * - Busiest bump, VDD / VSS
+     - 10.59 / 17.09 mA
+     - 18.44 / 30.38 mA
+     - none stated
+   * - Mean current a bump
+     - 4.55 mA
+     - 9.09 mA
+     - none stated
+
+Both rails stay within the top's 1.6% on half the bumps, VDD with 0.04 points to spare. At 1.25 times peak load the
+levels then add to 1.25 x (0.74% + 1.56%) = 2.9% on VDD, inside the 3% of the requirements by 0.1 point. The figures
+rest on the 5 mW SRAM figure like the others. This run judged the drop only: the bumps are sources of the analysis,
+no pad is drawn, and the grid is unchanged. The currents come from our bump current measurement on the run's current
+files (make bump-current with that run's folder and configuration).
