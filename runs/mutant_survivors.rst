@@ -266,3 +266,75 @@ Open after the open-tool proofs
   does not send.
 * ``make survivors-pdr`` fails as long as survivor 8 is not proved.
 * The wrappers' conditions are the manager's behaviour as the arguments state it. They are not proved on the top.
+
+The top's survivor 18
+---------------------
+
+The sign-off run of b1890a0 leaves survivor 18 of the top's draw over all modules (seed 1) alive. It inverts the first
+stage of ``u_tap.u_status_req_sync`` on its way to the output, so the TAP's ``tck`` half sees ``status_req`` two
+``tck`` edges late and inverted. The synchronizer of ``start_ack`` is the same module but keeps the RTL. The record
+keeps the mutant's mbist run at seed 6, which ends in ``BENCH PASS`` with 0 errors, and the check's own proof of it
+stopped at its CPU limit without an answer.
+
+We expected the status handshake to stall. It does not while ``clk`` runs. The ``clk`` half answers each new
+``status_ack`` within three ``clk`` cycles, so before every ``tck`` edge ``status_req`` is the inverse of
+``status_ack``. The ``tck`` half then copies ``status_hold`` whenever its late, inverted view equals ``status_ack``,
+which happens at two of every three ``tck`` edges, where the RTL copies at one in three. The TAP's copy follows the
+core's status at twice the rate, and every TAP read of the bench comes long after the status settled, so each one
+matches. The mutant changes only the ``tck`` edge at which a capture first shows a new status, a few cycles earlier
+or later than the RTL, within the twelve ``tck`` cycles that the interface specification allows after a TAP start
+(TAP, MBIST starts and the core reset). It stops only when the ``clk`` half stands still for about two ``tck`` cycles
+while the ``tck`` half is out of reset, and the interface gives no such input. We added no test and listed the
+argument with the survivors that change no output that the interface defines. It is not proved.
+
+We applied the mutant to that one instance through copies of the synchronizer and the TAP in the build folder, and
+ran the TAP alone in a scratch bench that changes the core's status twelve times, 157 ns apart, as well as the whole
+bench. Both ran in the simulator of our own checks (four states).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run
+     - RTL
+     - Survivor 18
+   * - TAP alone, ``clk`` 0.680 ns, ``tck`` 20 ns, reset released at 40 ``tck`` phases 0.5 ns apart
+     - copy follows at all 40
+     - copy follows at all 40
+   * - same, first copy of a status change at 187 ns
+     - 253.1 ns
+     - 233.1 ns
+   * - same, ``tck`` 100 ns, 400 ns after the last change
+     - 10 of 12 changes shown
+     - 12 of 12
+   * - ``clk`` stopped for 20 ns
+     - follows
+     - follows
+   * - ``clk`` stopped for 35, 45 or 60 ns
+     - follows
+     - copy stays at change 4
+   * - ``clk`` period 5, 10, 15, 20, 40 or 60 ns
+     - follows
+     - follows
+   * - ``clk`` period 25 ns
+     - follows
+     - copy stays at change 1
+   * - whole bench, the twelve sign-off runs at their seeds
+     - 12 pass
+     - 12 pass
+   * - whole bench, mbist at seed 6, ``status_ack`` toggles by the first TAP capture (2.532 us)
+     - 42
+     - 84
+
+A monitor bound into the scratch copy of the bench prints each MBIST capture beside the core's status. In the mbist
+run all four captures equal it with either design, here the survivor's first and last::
+
+    2532000 monitor: MBIST capture 2002, core status 2002, 84 status_ack toggles so far
+    13212000 monitor: MBIST capture 0002, core status 0002, 440 status_ack toggles so far
+
+The stopped and slowed ``clk`` lie outside the interface, which gives ``clk`` at 0.680 ns and stops it only in the
+test-mode procedures, where scan loads every ``clk`` flop and a core reset clears the mutant's rest state. If the
+interface ever allowed ``clk`` to stop while ``tck`` runs, a TAP status read after such a stop, compared with
+``MBIST_STATUS``, would catch the mutant. The whole-bench runs used the current testbench, not that of b1890a0, and
+were not repeated in the simulator that sign-off uses. No equivalence proof was attempted, because the capture timing
+differs.
