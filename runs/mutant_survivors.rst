@@ -273,8 +273,8 @@ The top's survivor 18
 The sign-off run of b1890a0 leaves survivor 18 of the top's draw over all modules (seed 1) alive. It inverts the first
 stage of ``u_tap.u_status_req_sync`` on its way to the output, so the TAP's ``tck`` half sees ``status_req`` two
 ``tck`` edges late and inverted. The synchronizer of ``start_ack`` is the same module but keeps the RTL. The record
-keeps the mutant's mbist run at seed 6, which ends in ``BENCH PASS`` with 0 errors, and the check's own proof of it
-stopped at its CPU limit without an answer.
+keeps the mutant's mbist run at seed 6, which ends in ``BENCH PASS`` with 0 errors, and the mutants check's own
+proof of it stopped at its CPU limit without an answer.
 
 We expected the status handshake to stall. It does not while ``clk`` runs. The ``clk`` half answers each new
 ``status_ack`` within three ``clk`` cycles, so before every ``tck`` edge ``status_req`` is the inverse of
@@ -283,13 +283,14 @@ which happens at two of every three ``tck`` edges, where the RTL copies at one i
 core's status at twice the rate, and every TAP read of the bench comes long after the status settled, so each one
 matches. The mutant changes only the ``tck`` edge at which a capture first shows a new status, a few cycles earlier
 or later than the RTL, within the twelve ``tck`` cycles that the interface specification allows after a TAP start
-(TAP, MBIST starts and the core reset). It stops only when the ``clk`` half stands still for about two ``tck`` cycles
-while the ``tck`` half is out of reset, and the interface gives no such input. We added no test and listed the
-argument with the survivors that change no output that the interface defines. It is not proved.
+(TAP, MBIST starts and the core reset). Its copy stops only when the ``clk`` half stands still for about two ``tck``
+cycles while the ``tck`` half is out of reset, and the interface gives no such input. We added no test and wrote the
+argument into the mutant list. It is not proved.
 
 We applied the mutant to that one instance through copies of the synchronizer and the TAP in the build folder, and
-ran the TAP alone in a scratch bench that changes the core's status twelve times, 157 ns apart, as well as the whole
-bench. Both ran in the simulator of our own checks (four states).
+ran the TAP alone in two scratch benches, one that changes the core's status twelve times, 157 ns apart, and one with
+random ``tck`` timing, resets and status changes, as well as the whole bench. All ran in the simulator of our own
+checks (four states). The scratch benches are not in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +320,14 @@ bench. Both ran in the simulator of our own checks (four states).
    * - ``clk`` period 25 ns
      - follows
      - copy stays at change 1
+   * - TAP alone, random: ``tck`` half periods of 10 to 60 ns with stops of up to 2 us, core resets of 16 to 200
+       ``clk`` cycles, status changes 50 ns to 5 us apart, 10 seeds of 4 ms, copy compared from the twelfth ``tck``
+       edge after each change or reset
+     - 0 wrong in 259,345 compares, 3,350 resets
+     - 0 wrong in 259,345
+   * - same, seeds 2 to 4, ``clk`` also stopped for 100 ns now and then
+     - 0 wrong
+     - 841, 1,005 and 1,452 wrong
    * - whole bench, the twelve sign-off runs at their seeds
      - 12 pass
      - 12 pass
