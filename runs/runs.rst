@@ -509,6 +509,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - Flops sent back to their placed spots (b1890a0): worst hop 13.96 um, 23,330 hold cells (1,540.5 um2). Sign-off: SIGNOFF FAIL on the record's cell area alone (renewed), electrical open on the tool row; setup +11.0 ps, hold +2.0 ps, drc passed at three seeds; see top_signoff.rst.
    * - top
+     - sign-off
+     - +11.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 14,819
+     - Release 1.2 (d630baf, the layout of b1890a0 file for file) under the release bar: SIGNOFF FAIL on electrical alone, the listed port-buffer tool row; record passed; tile PASS, also under the bar; hand-off read back; see release_1.2.rst.
+   * - top
      - final
      - +4.6
      - 0
@@ -540,9 +549,11 @@ Records
 * top_fill.rst: the top's fill with decoupling cells first, and what it did to the sign-off's run time.
 * release_1.0.rst: the release run, its verdicts, own checks and hand-off files.
 * release_1.1.rst: the release run of 8556856, its verdicts, own checks and hand-off files.
+* release_1.2.rst: the release run of d630baf, its verdicts, own checks and hand-off files.
 * top_drc_v0.rst: the V0.M1.AUX.3 marker of release 1.1 and the trial that routes signals from M2.
 * top_sram_clock.rst: the SRAM clock leaves, three ways to mend the clock slew, and the port budgets' reference.
 * ldr_top_signoff_b1890a0.txt and ldr_tile_signoff_b1890a0.txt: the sign-off excerpts of the run of b1890a0.
+* ldr_top_signoff_release_1.2.txt and ldr_tile_signoff_release_1.2.txt: the sign-off excerpts of release 1.2.
 
 The pictures are ldr_top_floorplan.png (floorplan of the layout of b1890a0, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.
