@@ -9,33 +9,41 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Release 1.1** is commit 8556856 (`runs/release_1.1.rst`); its hand-off is the latest. Since then the top routes
-signals from M2, which removes the one deck marker of release 1.1 (`runs/top_drc_v0.rst`); hold repair takes the kit's
-delay cells (`runs/top_hold_buffers.rst`); and repair's moves of scan flops into long hops are undone
-(`runs/top_scan_hops.rst`). The figures below come from the sign-off run of commit b1890a0, from a clean checkout with an
-empty build folder (`runs/top_signoff.rst`), unless a row names another run. Commits after b1890a0 change records,
-documents, the sign-off record file and the own port-buffer check, not the layouts.
+**Release 1.2** is commit d630baf (`runs/release_1.2.rst`); its hand-off is the latest. It was built from a clean
+checkout with an empty build folder, and its layouts equal those of b1890a0 file for file. Against release 1.1 the top
+routes signals from M2, which removes release 1.1's one deck marker (`runs/top_drc_v0.rst`); hold repair takes the
+kit's delay cells (`runs/top_hold_buffers.rst`); and repair's moves of scan flops into long hops are undone
+(`runs/top_scan_hops.rst`).
 
-The tile is signed off: SIGNOFF PASS at b1890a0, and PASS under sign-off's release bar on the same tile layout (run of
-cc032dd, file for file the same tile). The top is not signed off. Its run of b1890a0 ends
-`SIGNOFF FAIL ldr_top (not signed off): 28 passed; failed: record; open: electrical`:
+The tile is signed off: SIGNOFF PASS, also under sign-off's release bar. The top is not signed off, on one item that
+the sign-off command cannot judge for this design. Its run under the release bar ends
+`SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical`, where the release bar fails listed items too.
+The one failed item is the port-buffer item: it takes each pin of the hardened tile as logic, so the 5,270 lane ports
+that join a tile pin straight count as unbuffered, although the tile buffers each of those pins itself. It is a tool
+row in `signoff/pending`, and the own check `make port-buffers` stands in for it and passes. Every other check passed,
+record and the deck among them.
 
-* record: the top's cell area, 14,819 um2, lay outside 2% of the 15,714 um2 in `runs/signoff.csv`, because the delay
-  cells are smaller than the buffers they replace. The figure was renewed from that layout (`signoff run --only
-  placement --record`); a full run with the renewed file has not been made, so no run yet shows the verdict that
-  follows.
-* electrical: sign-off's port-buffer item takes each pin of the hardened tile as logic, so the 5,270 lane ports that
-  join a tile pin straight count as unbuffered, although the tile buffers each of those pins itself. That item is a
-  tool row in `signoff/pending`, and the own check `make port-buffers` stands in for it.
+Main has moved on since release 1.2 in one layout change and in documents and tests:
 
-Every other check passed, the deck among them (no judged marker in three draws of windows). The RTL froze at commit
-5ca00cf; one change since then is listed in the specification (RTL freeze). The tools behind each step are in
+* Commit d6dbf98 makes the top's repair stages time the lane inputs' hold 8 ps early, because sign-off read those
+  paths 7.6 ps below the flow (`runs/top_signoff.rst`, lane-input hold pad). On that layout sign-off's slack and electrical
+  checks give hold +6.0 ps (was +2.0) and setup +11.0 ps, and the deck found no judged marker in its 488 windows;
+  a full sign-off run of it has not been made.
+* The open rows of the design review are closed in the documents and the testbench, but for L3 and parts of L4, L7 and
+  L10 (`doc/design_review.rst`), among them a rule that `rst_n` carries no pulse shorter than its minimum length (S11)
+  and a drop analysis on half the bumps (L9: VDD 1.56%, VSS 0.94%).
+* The tile's mutant survivors 31 and 101 are proved with the open tools, and the top's survivor 18 is argued
+  (`runs/mutant_survivors.rst`); the testability note gives the routed netlists of d6dbf98 (`doc/testability.rst`).
+
+The figures below come from the release run of d630baf unless a row names another run. The RTL froze at commit 5ca00cf;
+one change since then is listed in the specification (RTL freeze). The tools behind each step are in
 `tools/README.rst`.
 
 ## Targets against results
 
-Figures from the sign-off run of commit b1890a0 (`runs/top_signoff.rst`, `runs/ldr_top_signoff_b1890a0.txt`,
-`runs/ldr_tile_signoff_b1890a0.txt`) and the own checks run after it in the same build, unless the row says otherwise.
+Figures from the release run of d630baf (`runs/release_1.2.rst`, `runs/ldr_top_signoff_release_1.2.txt`,
+`runs/ldr_tile_signoff_release_1.2.txt`) and the own checks run after it in the same build, unless the row says
+otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,10 +52,12 @@ Figures from the sign-off run of commit b1890a0 (`runs/top_signoff.rst`, `runs/l
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
 | Top setup / hold, all modes and corners | >= 0 | +11.0 ps (SS), +2.0 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold on main's layout (d6dbf98) | >= 0 | +11.0 ps (SS), +6.0 ps (FF) | sign-off of slack and electrical only on that layout (`runs/top_signoff.rst`) | met, not a full run |
 | Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +5.8 / +9.6 ps | top finish stage | met |
 | Flat timing across the hierarchy | >= 0 | +10.7 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
 | Top static IR drop | <= 1.6% | VDD 1.12%, VSS 0.69% | top sign-off (ir) | met |
+| Top static IR drop on half the bumps (design review L9) | <= 1.6% | VDD 1.56%, VSS 0.94% | `make ir-checkerboard` on the layout of b1890a0 (`runs/top_ir_drop.rst`) | met |
 | Port buffers | at each port | top: 5,393 in the top, 5,270 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 577.4 ps | own insertion check | met |
 | Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 30.6 ps, none over | sign-off clocks | met |
@@ -64,50 +74,51 @@ Figures from the sign-off run of commit b1890a0 (`runs/top_signoff.rst`, `runs/l
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
-| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in two more draws (about 820 distinct windows of 2,438 in all) | sign-off drc, and drc alone with --seed 2 and 3 | met where run |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in two more draws on the same GDS (about 820 distinct windows of 2,438 in all); d6dbf98: 0 in 488 | sign-off drc; drc alone with --seed 2 and 3 (run of b1890a0) and on d6dbf98 | met where run |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
-| Hold cells of the top | (no limit) | 23,330 cells, 1,540.5 um2 (release 1.1: 27,634, 2,255.8 um2) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`) | reduced |
+| Hold cells of the top | (no limit) | 23,330 cells, 1,540.5 um2 (release 1.1: 27,634, 2,255.8 um2; d6dbf98: 23,657, 1,559.7 um2) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`, `runs/top_signoff.rst`) | reduced |
 
 ## What is closed and open
 
 Closed: specification, interface and review documents; remap protocol models; full RTL of every unit, frozen;
 reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views,
-signed off, also under the release bar; the top to GDS with scan, clock tree, static drop within its share, timing met
-in every mode and corner, clock slews within 60 ps, its exceptions, constraints and crossings passed, no router
-violation, and no judged deck marker in the windows drawn (signals routed from M2 since commit 6cfb930); the
-top's scan chains within the 15 um hop limit (`runs/top_scan_hops.rst`); the top's fill with decoupling cells first
+signed off, also under the release bar; the top to GDS with scan, clock tree, static drop within its share (also on
+half the bumps), timing met in every mode and corner, clock slews within 60 ps, its exceptions, constraints,
+crossings and record passed, no router violation, and no judged deck marker in the windows drawn; the top's scan
+chains within the 15 um hop limit (`runs/top_scan_hops.rst`); the top's fill with decoupling cells first
 (`runs/top_fill.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; a
-four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_gates.rst`); the clock-domain crossings
-of the top, listed and checked; the hand-off views of release 1.1 and their read-back (`runs/handoff_readback.rst`);
-the testability study on the routed netlists of release 1.1 (`doc/testability.rst`); coverage in CI.
+four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_gates.rst`), and on the RTL with
+`rst_n` at its minimum length and `tck` stopped or with one edge (since 1ebc6ee); the clock-domain crossings of the
+top, listed and checked; the hand-off views of release 1.2 and their read-back (`runs/release_1.2.rst`); the
+testability study on the routed netlists of d6dbf98 (`doc/testability.rst`); coverage in CI.
 
 Open:
 
-* The top is not signed off. Its run of b1890a0 failed the record check on the cell area alone (renewed since, not yet
-  confirmed by a full run), and its port-buffer item is a tool row in `signoff/pending`.
-* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 820 distinct windows over the three draws
-  run on b1890a0. The rest of the die was not checked.
-* Hold at sign-off is +2.0 ps at FF, on a lane input into tile 4's pin, against +9.6 ps in the flow; sign-off reads
-  these port paths 5 to 8 ps below the flow, and the flow's margin does not cover that in full.
-* The top carries 23,330 hold cells (1,540.5 um2), most on the rx inputs and the chain hops. The rx-input class comes
-  from the derate spread between the port reference register and the ingress registers on a tree as deep as the
+* The top is not signed off: sign-off's port-buffer item cannot see the tile's own pin buffers, so it stays a tool
+  row in `signoff/pending`, with the own check standing in. Every other item of release 1.2 passed.
+* Main's layout (d6dbf98, the lane-input hold pad) has had sign-off's slack, electrical and deck checks, not a full
+  run; its LVS, drop, routing and the rest have not run on it, so main is one full run from its own verdict.
+* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 820 distinct windows over the three
+  draws run on the layout of release 1.2, and one draw on d6dbf98. The rest of the die was not checked.
+* Hold at sign-off is +2.0 ps at FF in release 1.2 and +6.0 ps on d6dbf98, where the worst path is now an rx input.
+  Sign-off reads port paths 4 to 8 ps below the flow, because its extraction and timer differ from the flow's and it
+  picks its reference register per corner (`runs/top_signoff.rst`); the flow pads only the lane inputs for that.
+* The top carries 23,330 hold cells (23,657 on d6dbf98), most on the rx inputs and the chain hops. The rx-input class
+  comes from the derate spread between the port reference register and the ingress registers on a tree as deep as the
   tiles' insertion; that cause is not removed (`runs/top_hold_buffers.rst`).
-* The hand-off has not been rebuilt from b1890a0: `make handoff` stopped on the tile's sign-off folder, which was a
-  copy from the identical tile of the stopped run of cc032dd, so the hand-off, `doc/integration.rst` and
-  `doc/testability.rst` still give release 1.1's layout.
-* The flow's port-path slack moves by a few ps with the reference register that the constraints pick when they are
-  read (`runs/top_sram_clock.rst`). Sign-off picks its own per corner.
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
-* Design review rows S7 to S11 and L3 to L11 on the changes after the freeze are open or partly fixed
-  (`doc/design_review.rst`), among them a TAP start updated in the tck cycle of the core reset's release (S7) and a
-  reset pulse shorter than a clk period reaching the tck half only (S11).
-* Mutants: the two survivors of the top's all-modules draw (10 and 28) are proved equal to the RTL
-  (`make survivors-equiv`). The tile's three (survivors 8, 31 and 101) are argued in
-  `tests/cases/bench_mutant_checks.txt` to change no output of the top, and their equivalence proofs, in wrappers that
-  drive the tile as the remap manager does, end without an answer. With the open tools (`make survivors-pdr`),
-  survivors 31 and 101 are proved by induction with the lemmas of their arguments, on a data path cut to one bit a
-  lane slice and with the RTL's unknowns read as 0, both argued rather than proved. Survivor 8 stays open: its wrapper
-  lets a build pulse meet a commit, which the manager never does, and that run tells the designs apart
+* Design review: L3 (the tile's constraints and views with its lane outputs loaded by the die pin and the top's wire
+  rather than a buffer input) is open, and L4, L7 and L10 are
+  partly fixed (`doc/design_review.rst`). The specification forbids pulses on `rst_n` shorter than its minimum length
+  (S11), since such a pulse starts an MBIST run that nobody asked for: `make bench-reset-glitch` shows it and stays
+  listed in `signoff/pending`, and noise on that net is not analysed. Electromigration is not checked, since the kit
+  gives no current limit.
+* Mutants: the top's survivors 10 and 29 are proved equal to the RTL (`make survivors-equiv`), and survivor 18 (the
+  TAP's status request seen inverted) is argued to change no output while `clk` runs, not proved. Of the tile's
+  survivors, the equivalence tool gives no answer on 8, 31 and 101. With the open tools (`make survivors-pdr`),
+  31 and 101 are proved by induction with the lemmas of their arguments, on a data path cut to one bit a lane slice and
+  with the RTL's unknowns read as 0, both argued rather than proved. Survivor 8 stays open: its wrapper lets a build
+  pulse meet a commit, which the manager never does, and that run tells the designs apart
   (`runs/mutant_survivors.rst`).
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
@@ -125,7 +136,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size (both levels to
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
-`signoff/pending`. It took about 40 minutes on this machine. Other targets: `make signoff` (both levels to GDS, the
+`signoff/pending`. It took 32 minutes on this machine at commit 8e00e4d, beside other runs. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
