@@ -92,3 +92,10 @@ from 01:33), the tile's sign-off with four jobs beside it 26 min, the top's hand
 own and floorplan checks 3 min 23 s. The tile's sign-off did not run ahead of the top's this time, since the top's
 levels check read a copy of the identical tile's pass from the run of cc032dd; without that copy, the tile's 15 minutes
 come first, and make signoff takes about 3 h 45 min.
+
+Release 1.2 ran the same steps from a clean checkout of commit d630baf (release_1.2.rst): layouts 5 min 10 s, tile
+sign-off 15 min 33 s, top sign-off under the release bar 3 h 36 min, own and floorplan checks 3 min 5 s, hand-off and
+read-back 1 min 42 s, 4 h 2 min in all. The machine carried a second layout and partial sign-off runs beside it, which
+took up to seven cores; the top's run was 18 minutes longer than that of b1890a0 on the same layout. A full sign-off of
+a second top beside it does not fit in 47 GB: the kernel stopped the second run three minutes in, while the first
+kept running.
