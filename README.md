@@ -141,7 +141,8 @@ sign-off command at each level and the own checks), `make handoff` (after `make 
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
 both routed netlists, the port buffers across the tile boundary and the lane pins on their M5 tracks, and their bad
-inputs), `make bump-current` (current per bump from the top's drop analysis), `make lane-input-slack` (setup and hold
+inputs), `make bump-current` (current per bump from the top's drop analysis), `make ir-checkerboard` (the top's drop
+analysis on every other bump of each rail), `make lane-input-slack` (setup and hold
 of each lane input of the routed top), `make survivors-equiv` (equivalence of the argued mutant survivors), `make
 survivors-pdr` (the tile's survivors proved with Yosys and ABC), `make bench-reset-glitch` (the short reset pulse of
 design review S11, a listed miss), `make testability` and `make testability-points` (the testability
