@@ -5,9 +5,9 @@ Integration notes
 Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
 drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
 the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
-block is released as 1.1 without sign-off of the top (see Open items).
+block is released as 1.2 (commit d630baf) without sign-off of the top (see Open items).
 
-The figures of release 1.1 are collected under Figures, with the run that each comes from.
+The figures of release 1.2 are collected under Figures, with the run that each comes from.
 
 Outline and pins
 ================
@@ -47,8 +47,8 @@ taps, fill, 22 hold buffers of tile 7's lane inputs beside its keep-out, and the
      - none
      -
 
-Signals use M1 to M7. M8 and M9 carry the supply straps. The abstract obstructs M1 to M7 over the whole block and
-gives the M8 and M9 straps as supply pins.
+Signals use M1 to M7. The tiles route on M1 to M6 and the top on M2 to M7. M8 and M9 carry the supply straps. The
+abstract obstructs M1 to M7 over the whole block and gives the M8 and M9 straps as supply pins.
 
 Clocks
 ======
@@ -133,9 +133,12 @@ x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writ
 This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. Where the chip's bump array
 has 50 um between neighbouring bumps of either rail, each rail has half as many. With every other bump of each rail,
 sign-off's drop analysis of the layout of b1890a0 gave VDD 1.56% and VSS 0.94% at peak load, within the top's 1.6%,
-and the busiest bump then carries 18.44 mA on VDD and 30.38 mA on VSS. The 16 um pad is a model of the drop analysis only and is not drawn. In the sign-off run of b1890a0 the
-busiest bump carries 10.59 mA on VDD and 17.09 mA on VSS at peak load, and electromigration is not checked, since the
-kit gives no current limit (specification, power grid and IR drop).
+and the busiest bump then carries 18.44 mA on VDD and 30.38 mA on VSS. Release 1.2 has that layout file for file,
+and this analysis was not run again on it. The 16 um pad is a model of the drop analysis only and is not drawn.
+
+With every bump in place, the drop analysis of the release run gives the busiest bump 10.59 mA on VDD and 17.09 mA on
+VSS at peak load, as in the sign-off run of b1890a0. Electromigration is not checked, since the kit gives no current
+limit (specification, power grid and IR drop).
 
 The static drop is limited to 3% of the 0.7 V supply per rail at 1.25 times peak load, which is 2.4% at peak load.
 The drops of the two levels add, because the tiles draw their current through the top's grid. The 2.4% is shared as
@@ -326,8 +329,8 @@ scan data pins have no setup arc, so scan timing must be taken from the shift mo
 Paths through the SRAMs rest on the typical-only model of ``fakeram7_256x256``, derated by 10%, so they are estimates
 at SS and FF. Five bits of ``ahb_hrdata`` (24, 25, 28, 29 and 31) are 0 in every register and have no arc.
 
-The insertion delay inside the block at each clock pin, rising edge, with an ideal slew at the pin, as the views of
-release 1.0 gave it (release 1.1's views were not read out for this table):
+The insertion delay inside the block at each clock pin is given by the min and max clock-tree-path arcs of the pin.
+The table reads them from the views of release 1.2 for a rising edge at the pin with an ideal (0 ps) slew:
 
 .. list-table::
    :header-rows: 1
@@ -338,22 +341,28 @@ release 1.0 gave it (release 1.1's views were not read out for this table):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 379.8 to 489.2
-     - 294.3 to 372.6
-     - 246.2 to 307.4
+     - 453.29 to 521.28
+     - 342.58 to 394.53
+     - 278.21 to 327.95
    * - ``hclk``
-     - 119.8 to 132.8
-     - 92.2 to 102.9
-     - 76.9 to 86.3
+     - 130.95 to 149.54
+     - 101.60 to 115.88
+     - 85.10 to 96.84
    * - ``tck``
-     - 107.3 to 113.1
-     - 81.1 to 85.8
-     - 67.1 to 71.0
+     - 123.38 to 130.62
+     - 95.42 to 101.43
+     - 79.38 to 84.54
 
-The power figures of release 1.1's Liberty come from the timer at each corner on the routed layout, the top and one
-tile each, with the tiles' figures counted eight times. The port words toggle on half of the ``clk`` cycles (random data at full rate), the test
-pins are still, the resets are released and other inputs keep the timer's default activity. The whole dynamic energy
-is put on ``clk``, half on each edge, and ``hclk`` and ``tck`` carry none. These are estimates, not a measured workload.
+``tck`` has a second pair of arcs, for the flops clocked on its falling edge. From a falling edge at the pin they give
+132.30 to 136.94 ps at SS, 97.66 to 101.24 ps at TT and 79.00 to 81.89 ps at FF. A timer that reads the view may
+merge the two pairs, and the read-back's timer reports ``tck`` at SS as 132.30 ps early and 136.94 ps late. For
+``clk`` and ``hclk`` it reports the figures of the table.
+
+The power figures of release 1.2's Liberty come from the timer at each corner on the routed layout, the top and one
+tile each, with the tiles' figures counted eight times. The SRAMs add nothing to these figures. The port words toggle
+on half of the ``clk`` cycles (random data at full rate), the test pins are still, the resets are released and other
+inputs keep the timer's default activity. The whole dynamic energy is put on ``clk``, half on each edge, and ``hclk``
+and ``tck`` carry none. These are estimates, not a measured workload.
 
 .. list-table::
    :header-rows: 1
@@ -364,17 +373,17 @@ is put on ``clk``, half on each edge, and ``hclk`` and ``tck`` carry none. These
      - Energy of a ``clk`` cycle (pJ)
      - At 1.47 GHz (mW)
    * - SS
-     - 4.173
-     - 231.6
-     - 340.5
+     - 3.782
+     - 225.6
+     - 331.7
    * - TT
-     - 0.894
-     - 284.5
-     - 418.4
+     - 0.835
+     - 277.4
+     - 407.9
    * - FF
-     - 0.705
-     - 365.1
-     - 536.9
+     - 0.668
+     - 355.5
+     - 522.7
 
 Netlists, parasitics and constraints
 ------------------------------------
@@ -383,7 +392,8 @@ For flat timing, read both netlists, link ``ldr_top``, read a mode's constraints
 SPEF once for each instance (``read_spef -path gen_port[p].u_tile``). The router's SPEF writer leaves bare the brackets
 of names such as ``scan_out[3]_chain``, and a timer that reads the tile's file under an instance then finds no such net.
 ``make handoff`` escapes them (4 names in the tile's files, 36 in the top's). Every driver with a load then has
-parasitics. The 487 drivers without them have no load: outputs that synthesis left open and the unread AHB-Lite inputs.
+parasitics. The 525 drivers without them in the read-back of release 1.2 have no load: outputs that synthesis left
+open and the unread AHB-Lite inputs.
 
 The written constraints hold the derates, uncertainties, port budgets and exceptions of each mode. Note that the
 budgets count from the reference register that the block's own run found nearest the mean clock arrival.
@@ -439,8 +449,8 @@ The test set-up is:
 #. ``test_mode`` at 1 for the whole test. ``scan_en`` at 1 for shift at 100 MHz on ``clk`` and ``hclk`` together,
    and at 0 for at-speed capture on ``clk`` at 1.47 GHz. ``rst_n`` and ``hresetn`` are pattern inputs in test mode.
 
-A load takes as many shift cycles as the longest chain, 4,626 (one of the top's chains), which is 46.3 us at 100 MHz. The
-tiles' chains hold 2,495 or 2,496 flops.
+A load takes as many shift cycles as the longest chain, 4,624 (one of the top's chains), which is 46.2 us at 100 MHz.
+The tiles' chains hold 2,495 or 2,496 flops.
 
 Read-back
 ---------
@@ -466,28 +476,31 @@ parasitics with their bare brackets.
 Figures
 =======
 
-These figures come from the release run of release 1.1 (commit 8556856, runs/release_1.1.rst): the steps of
-``make signoff`` and ``make handoff`` once from a clean checkout with an empty build folder, the top's sign-off
-under the release bar.
+These figures come from the release run of release 1.2 (commit d630baf). It ran the steps of ``make signoff`` and
+``make handoff`` once from a clean checkout with an empty build folder, with the top's sign-off under the release bar
+and the tile's sign-off under the release bar beside it. The tile's runs end ``SIGNOFF PASS ldr_tile`` with and
+without the release bar. The top's run ends ``SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical``
+(see Open items), with record passing in 19 of 19 items. ``make handoff-readback`` passed, and its three bad inputs
+failed as they must.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 30 38
 
    * - Figure
-     - Release 1.1
+     - Release 1.2
      - Run
    * - Setup and hold of the top, every mode and corner
-     - +19.5 ps (SS), +5.2 ps (FF)
+     - +11.0 ps (SS), +2.0 ps (FF)
      - top sign-off (slack)
    * - Setup and hold of the tile, every mode and corner
      - +33.1 ps, +8.9 ps
      - tile sign-off (slack)
    * - Setup and hold between registers across the hierarchy (flat)
-     - +19.4 ps (SS), +8.9 ps (FF)
+     - +10.7 ps (SS), +8.9 ps (FF)
      - own flat-timing check on the sign-off's netlists and parasitics
    * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
-     - 565.0 ps
+     - 577.4 ps
      - own insertion check, routed top
    * - Insertion delay inside a tile (SS, derated, cap 380 ps)
      - 238.9 ps
@@ -496,13 +509,13 @@ under the release bar.
      - VDD 0.74%, VSS 0.74%
      - tile sign-off (ir)
    * - Static drop in the top (share 1.6%)
-     - VDD 1.15%, VSS 0.80%
+     - VDD 1.12%, VSS 0.69%
      - top sign-off (ir), bump sources as under Supply
    * - Power at peak load (estimate)
-     - 273.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
+     - 267.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
      - top sign-off (power), tile power from the tile sign-off (22.05 mW a tile)
    * - Chain lengths
-     - 2,495 and 2,496 in each tile, 4,620 to 4,626 in the top
+     - 2,495 and 2,496 in each tile, 4,622 to 4,624 in the top
      - own floorplan check, routed
    * - Scan shift through every chain
      - 36 of 36 chains
@@ -511,17 +524,29 @@ under the release bar.
      - passes
      - testbench mbist run in the sign-off's gate-level simulation of the routed top
 
-At 100 MHz a load of 4,626 shift cycles, the top's longest chain, takes 46.3 us.
+At 100 MHz a load of 4,624 shift cycles, the top's longest chain, takes 46.2 us.
+
+The flat check leaves the port paths to each level's own sign-off, whose slack items all pass (84 in the top, 45 in
+the tile). Read flat with the top's port budgets, the worst setup is -3.8 ps at SS and the worst hold is +1.2 ps
+at FF.
+
+Since d630baf the repository's main has gained a hold pad on the lane inputs in the top's repair stages (commit
+d6dbf98), so the next hand-off's netlists and parasitics will differ slightly from these, and a run of the slack,
+clocks and electrical checks alone, which is not a sign-off, reads its hold as +6.0 ps against +2.0 ps.
 
 Open items
 ==========
 
-* The top is not signed off. Its run under the release bar fails on two listed items. The kit's deck found one
-  V0.M1.AUX.3 marker at the west end, where the routing's M1 widens a cell's M1 strip over a V0; the deck ran on 488
-  of the top's 2,438 windows, so the rest of the GDS may hold more. The port-buffer item is read at the tile's pins,
-  and the project's own check covers it (README). The tile is signed off.
+* The top is not signed off. Its run under the release bar fails only in electrical, on the port-buffer item, which
+  names 5,270 lane ports that join a tile pin straight (5,248 lane outputs and 22 lane inputs without a hold cell of
+  the top). This is the tool row listed in signoff/pending, since the check takes each pin of the hardened tile as
+  logic and does not see the tile's own buffer behind it. The project's own port-buffer check stands in and passes
+  (5,393 ports meet a buffer of the top and 5,270 a tile pin with the tile's buffer, none without). The tile is signed
+  off.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
+* The kit's DRC deck ran on 488 of the top's 2,438 windows, as sign-off draws them for each run, and on 36 of the
+  tile's 99. The other windows of the release GDS were not checked.
 * The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a
   new layout.
 * No ATPG patterns are delivered. The testability study gives random-pattern coverage as an estimate.
