@@ -525,7 +525,7 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - 0
      - \-
-     - Lane-input hold pad of 8 ps in the repair stages (d6dbf98): worst lane-input hold in the flow +21.5 ps, 23,657 hold cells (1,559.7 um2). Sign-off of slack, clocks and electrical only: setup +11.0 ps, hold +6.0 ps (an rx input, was +2.0 on a lane input); the full run was stopped for memory beside the release run; see top_signoff.rst.
+     - Lane-input hold pad of 8 ps in the repair stages (d6dbf98): worst lane-input hold in the flow +21.5 ps, 23,657 hold cells (1,559.7 um2). Sign-off of slack, clocks and electrical only: setup +11.0 ps, hold +6.0 ps (an rx input, was +2.0 on a lane input), clock slew 30.3 ps; deck clean in its 488 windows; the full run was stopped for memory beside the release run; see top_signoff.rst.
 
 Records
 -------

@@ -248,9 +248,10 @@ tile is untouched.
      - +6.0 ps (``rx_data[3184]`` into port 4's ingress)
 
 The d6dbf98 layout came out the same with four threads (a trial build) and six (a clean checkout). Its sign-off
-figures come from ``signoff run --only slack,clocks,electrical`` on that clean checkout's build. Slack passed in all
-84 items, and electrical is open on the port-buffer tool row alone (5,254 ports, six of them lane inputs without a
-cell of the top). The deck ran on it alone (``signoff run --only drc``, the default draw of 488 windows) and found no
+figures come from ``signoff run --only slack,clocks,electrical`` on that clean checkout's build
+(ldr_top_signoff_d6dbf98_partial.txt). Slack passed in all 84 items, clocks in all 44 (clock slew 30.3 ps at TT, port
+skew 21.5 ps at SS), and electrical is open on the port-buffer tool row alone (5,254 ports, six of them lane inputs
+without a cell of the top). The deck ran on it alone (``signoff run --only drc``, the default draw of 488 windows) and found no
 judged marker. The full sign-off of this layout was started beside the release run of d630baf and was stopped by the
 kernel for memory within three minutes, with the release run kept, so its LVS, drop, routing and the rest have not run
 on it. The worst hold path is now an rx input, the class that holds most hold cells. The flow's finish reads no path

@@ -26,8 +26,8 @@ record and the deck among them.
 Main has moved on since release 1.2 in one layout change and in documents and tests:
 
 * Commit d6dbf98 makes the top's repair stages time the lane inputs' hold 8 ps early, because sign-off read those
-  paths 7.6 ps below the flow (`runs/top_signoff.rst`, lane-input hold pad). On that layout sign-off's slack and electrical
-  checks give hold +6.0 ps (was +2.0) and setup +11.0 ps, and the deck found no judged marker in its 488 windows;
+  paths 7.6 ps below the flow (`runs/top_signoff.rst`, lane-input hold pad). On that layout sign-off's slack, clocks and
+  electrical checks give hold +6.0 ps (was +2.0) and setup +11.0 ps, and the deck found no judged marker in its 488 windows;
   a full sign-off run of it has not been made.
 * The open rows of the design review are closed in the documents and the testbench, but for L3 and parts of L4, L7 and
   L10 (`doc/design_review.rst`), among them a rule that `rst_n` carries no pulse shorter than its minimum length (S11)
@@ -52,7 +52,7 @@ otherwise.
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
 | Top setup / hold, all modes and corners | >= 0 | +11.0 ps (SS), +2.0 ps (FF) | top sign-off (slack, twelve sessions) | met |
-| Top setup / hold on main's layout (d6dbf98) | >= 0 | +11.0 ps (SS), +6.0 ps (FF) | sign-off of slack and electrical only on that layout (`runs/top_signoff.rst`) | met, not a full run |
+| Top setup / hold on main's layout (d6dbf98) | >= 0 | +11.0 ps (SS), +6.0 ps (FF) | sign-off of slack, clocks and electrical only on that layout (`runs/top_signoff.rst`) | met, not a full run |
 | Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +5.8 / +9.6 ps | top finish stage | met |
 | Flat timing across the hierarchy | >= 0 | +10.7 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
@@ -96,8 +96,8 @@ Open:
 
 * The top is not signed off: sign-off's port-buffer item cannot see the tile's own pin buffers, so it stays a tool
   row in `signoff/pending`, with the own check standing in. Every other item of release 1.2 passed.
-* Main's layout (d6dbf98, the lane-input hold pad) has had sign-off's slack, electrical and deck checks, not a full
-  run; its LVS, drop, routing and the rest have not run on it, so main is one full run from its own verdict.
+* Main's layout (d6dbf98, the lane-input hold pad) has had sign-off's slack, clocks, electrical and deck checks, not a
+  full run; its LVS, drop, routing and the rest have not run on it, so main is one full run from its own verdict.
 * The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 820 distinct windows over the three
   draws run on the layout of release 1.2, and one draw on d6dbf98. The rest of the die was not checked.
 * Hold at sign-off is +2.0 ps at FF in release 1.2 and +6.0 ps on d6dbf98, where the worst path is now an rx input.
