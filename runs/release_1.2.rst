@@ -112,9 +112,11 @@ after b1890a0 among them.
      - 13.93 um
      - 13.96 um
 
-The deck ran on 488 of the die's 2,438 windows, as in every run. On the same GDS (the layout of b1890a0) two more
-draws, seeds 2 and 3, also passed, about 820 distinct windows over the three (top_signoff.rst). The rest was not
-checked.
+The deck ran on 488 of the die's 2,438 windows, as in every run. On the same GDS (the layout of b1890a0) four more
+draws passed: seeds 2 and 3 on the build of b1890a0 (top_signoff.rst), and seeds 4 and 5 on this build after the
+release run (``signoff run --only drc --seed 4`` and ``--seed 5``, each with its own output folder, 84 minutes each
+with three jobs). Placed by the bounding box of each window file's active layer, rounded to 1 um, the five draws cover
+about 1,026 distinct windows of 2,438 (42%). The rest was not checked.
 
 Own checks
 ----------

@@ -74,7 +74,7 @@ otherwise.
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
-| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in two more draws on the same GDS (about 820 distinct windows of 2,438 in all); d6dbf98: 0 in 488 | sign-off drc; drc alone with --seed 2 and 3 (run of b1890a0) and on d6dbf98 | met where run |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in four more draws on the same GDS (about 1,026 distinct windows of 2,438 in all); d6dbf98: 0 in 488 | sign-off drc; drc alone with --seed 2 to 5 (`runs/release_1.2.rst`) and on d6dbf98 | met where run |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
 | Hold cells of the top | (no limit) | 23,330 cells, 1,540.5 um2 (release 1.1: 27,634, 2,255.8 um2; d6dbf98: 23,657, 1,559.7 um2) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`, `runs/top_signoff.rst`) | reduced |
 
@@ -98,8 +98,8 @@ Open:
   row in `signoff/pending`, with the own check standing in. Every other item of release 1.2 passed.
 * Main's layout (d6dbf98, the lane-input hold pad) has had sign-off's slack, clocks, electrical and deck checks, not a
   full run; its LVS, drop, routing and the rest have not run on it, so main is one full run from its own verdict.
-* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 820 distinct windows over the three
-  draws run on the layout of release 1.2, and one draw on d6dbf98. The rest of the die was not checked.
+* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 1,026 distinct windows (42%) over the
+  five draws run on the layout of release 1.2, and one draw on d6dbf98. The rest of the die was not checked.
 * Hold at sign-off is +2.0 ps at FF in release 1.2 and +6.0 ps on d6dbf98, where the worst path is now an rx input.
   Sign-off reads port paths 4 to 8 ps below the flow, because its extraction and timer differ from the flow's and it
   picks its reference register per corner (`runs/top_signoff.rst`); the flow pads only the lane inputs for that.
