@@ -1,2 +1,2 @@
 # The drain wrapper without its built condition, so a commit may copy a calendar that no build completed.
-s/^    \.commit      (commit \&\& built),$/    .commit      (commit),/
+s/^  assign tile_commit = commit \&\& built;$/  assign tile_commit = commit;/

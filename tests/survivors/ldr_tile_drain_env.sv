@@ -34,6 +34,22 @@ module ldr_tile_drain_env (
 
   assign tile_in_valid = in_valid && ready_q;
 
+  // COMMIT ONLY WHILE BUILT, NO BUILD JUST AFTER IT
+  // The manager raises build only from DECIDE. After a commit its shortest way there is through
+  // FAILED, so its build comes two cycles after the commit at the earliest, and both cross the
+  // same relay register to the tile.
+  logic tile_commit;
+  logic tile_build;
+  logic last_commit_q;
+
+  assign tile_commit = commit && built;
+
+  always_ff @(posedge clk) begin
+    last_commit_q <= tile_commit;
+  end
+
+  assign tile_build = build && !tile_commit && !last_commit_q;
+
   // SAMPLING WINDOW
   // The manager reads drained only in DRAIN, from the seventh cycle after it raised stall, which is
   // four cycles after the stall input rose here. DRAIN ends before any commit of that stall.
@@ -46,7 +62,7 @@ module ldr_tile_drain_env (
       committed_q <= 1'b0;
     end else begin
       stall_run_q <= {stall_run_q[2:0], stall};
-      committed_q <= stall && (committed_q || commit);
+      committed_q <= stall && (committed_q || tile_commit);
     end
   end
 
@@ -69,9 +85,9 @@ module ldr_tile_drain_env (
     .lane_down   (lane_down),
     .lane_down_q (lane_down_q),
     .stall       (stall),
-    .build       (build),
+    .build       (tile_build),
     .build_mask  (build_mask),
-    .commit      (commit && built),
+    .commit      (tile_commit),
     .drained     (tile_drained),
     .built       (built)
   );
