@@ -103,8 +103,10 @@ SURVIVOR_DATA_tile-8 := lane_data:in_data:80
 SURVIVOR_DATA_tile-31 := lane_data:in_data:80
 SURVIVOR_DATA_tile-101 := lane_data:in_data:80
 
-# Survivors 31 and 101 are proved by induction over four cycles, with the lemmas of their argument
+# Survivors 8, 31 and 101 are proved by induction over four cycles, with the lemmas of their argument
 # and every register equal in both designs but the ones that their mutant changes.
+SURVIVOR_PDR_OPTIONS_tile-8 := --lemmas tests/survivors/tile_8.lemmas --induction 4 \
+	--equal-except 'u_ctrl\.drained$$'
 SURVIVOR_PDR_OPTIONS_tile-31 := --lemmas tests/survivors/tile_31.lemmas --induction 4 \
 	--equal-except 'u_calendar\.(mask|gen_shadow\[[0-7]\]\.row|active\[0\])$$'
 SURVIVOR_PDR_OPTIONS_tile-101 := --lemmas tests/survivors/tile_101.lemmas --induction 4 \
@@ -158,3 +160,18 @@ survivors-pdr-fault-lemmas:
 
 CHECK_FAULTS += survivors-pdr-fault-lemmas
 FAULT_REASON_survivors-pdr-fault-lemmas := ^PDR tile-101: (no answer|not equal|a lemma fails)
+
+# Survivor 8 with its lemmas behind the drain wrapper without its hold on build, so a build may meet
+# a commit and lane_active may name lanes that the active rows do not use. The induction must not
+# end in a proof.
+survivors-pdr-fault-build:
+	@mkdir -p $(SURVIVOR_PDR_FAULT)/build_wrapper
+	@sed -f tests/cases/survivor_8_build_at_commit.sed tests/survivors/ldr_tile_drain_env.sv > $(SURVIVOR_PDR_FAULT)/build_wrapper/ldr_tile_drain_env.sv
+	@if cmp -s tests/survivors/ldr_tile_drain_env.sv $(SURVIVOR_PDR_FAULT)/build_wrapper/ldr_tile_drain_env.sv; then \
+		echo "survivors-pdr-fault-build: the wrapper was not changed"; echo FAIL; exit 1; fi
+	@$(call survivor_pdr_command,tile-8,tests/survivors/tile_8.sed,$(SURVIVOR_PDR_FAULT)/build,\
+		$(SURVIVOR_TILE_FILES) $(SURVIVOR_PDR_FAULT)/build_wrapper/ldr_tile_drain_env.sv,$(SURVIVOR_HOLD_tile-8),$(SURVIVOR_PDR_OPTIONS_tile-8))
+.PHONY: survivors-pdr-fault-build
+
+CHECK_FAULTS += survivors-pdr-fault-build
+FAULT_REASON_survivors-pdr-fault-build := ^PDR tile-8: (no answer|not equal|a lemma fails)
