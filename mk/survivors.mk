@@ -131,6 +131,8 @@ survivors-pdr:
 	$(foreach name,$(SURVIVOR_PDR_NAMES),\
 	$(MAKE) --no-print-directory survivors-pdr-$(name) > $(SURVIVORS)/pdr/$(name).log 2>&1 || failed=1; \
 	grep '^PDR ' $(SURVIVORS)/pdr/$(name).log || echo "PDR $(name): no result line (see $(SURVIVORS)/pdr/$(name).log)"; ) \
+	$(MAKE) --no-print-directory survivors-build-hold > $(SURVIVORS)/pdr/build_hold.log 2>&1 || failed=1; \
+	grep '^HOLD ' $(SURVIVORS)/pdr/build_hold.log || echo "HOLD: no result line (see $(SURVIVORS)/pdr/build_hold.log)"; \
 	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; \
 	echo PASS
 .PHONY: survivors-pdr
@@ -175,3 +177,46 @@ survivors-pdr-fault-build:
 
 CHECK_FAULTS += survivors-pdr-fault-build
 FAULT_REASON_survivors-pdr-fault-build := ^PDR tile-8: (no answer|not equal|a lemma fails)
+
+# HOLD ON BUILD AT THE MANAGER
+# The drain wrapper of survivor 8 holds back a build in the cycle of a commit and the next. This
+# proves with SymbiYosys and ABC's PDR that the manager alone never sends one, from a reset in the
+# first two cycles on, with every later input free, its resets included. make survivors-pdr runs it
+# after the tile's proofs.
+SURVIVOR_HOLD := $(SURVIVORS)/build_hold
+
+# $(1) manager source, $(2) output folder
+define survivor_hold_command
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' '[options]' 'mode prove' '[engines]' 'abc pdr' '[script]' \
+		'read_slang --ignore-assertions ldr_remap_mgr.sv' \
+		'read_verilog -formal -sv ldr_remap_mgr_build_env.sv' 'prep -top ldr_remap_mgr_build_env' \
+		'[files]' $(abspath $(1)) $(abspath tests/survivors/ldr_remap_mgr_build_env.sv) > $(2)/build_hold.sby
+	@cd $(2) && taskset -c $(SURVIVOR_CPUS) timeout $(SURVIVOR_PDR_WALL_S) sby -f build_hold.sby > build_hold.log 2>&1; \
+	status=$$?; \
+	grep -E 'summary: +(engine_0|failed assertion)' build_hold.log; \
+	if [ $$status = 0 ] && grep -q 'DONE (PASS' build_hold.log; then \
+		echo "HOLD build after commit: proved"; echo PASS; \
+	elif grep -q 'DONE (FAIL' build_hold.log; then \
+		echo "HOLD build after commit: counterexample (see $(2)/build_hold/engine_0/trace.vcd)"; echo FAIL; exit 1; \
+	else \
+		echo "HOLD build after commit: no answer (exit $$status, see $(2)/build_hold.log)"; echo FAIL; exit 1; \
+	fi
+endef
+
+survivors-build-hold:
+	$(call survivor_hold_command,rtl/ldr_remap_mgr.sv,$(SURVIVOR_HOLD))
+.PHONY: survivors-build-hold
+
+# BAD INPUT
+# A manager that raises build together with its commit must fail the check.
+survivors-build-hold-fault:
+	@mkdir -p $(SURVIVOR_HOLD)_fault/rtl
+	@sed -f tests/cases/manager_build_with_commit.sed rtl/ldr_remap_mgr.sv > $(SURVIVOR_HOLD)_fault/rtl/ldr_remap_mgr.sv
+	@if cmp -s rtl/ldr_remap_mgr.sv $(SURVIVOR_HOLD)_fault/rtl/ldr_remap_mgr.sv; then \
+		echo "survivors-build-hold-fault: the manager was not changed"; echo FAIL; exit 1; fi
+	$(call survivor_hold_command,$(SURVIVOR_HOLD)_fault/rtl/ldr_remap_mgr.sv,$(SURVIVOR_HOLD)_fault/run)
+.PHONY: survivors-build-hold-fault
+
+CHECK_FAULTS += survivors-build-hold-fault
+FAULT_REASON_survivors-build-hold-fault := ^HOLD build after commit: counterexample
