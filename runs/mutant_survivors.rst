@@ -34,7 +34,8 @@ them:
 * ``ldr_tile_drain_env`` does the same, passes a word only in the cycle after ``in_ready`` (the ingress register
   does so), and shows ``drained`` only after four cycles of ``stall`` with no commit since it rose. The manager reads
   ``drained`` only in DRAIN from the seventh cycle after it raised ``stall``, and DRAIN ends before the commit of that
-  stall.
+  stall. It now also holds back a build in the cycle of a commit and the next, which the proof of survivor 8 below
+  needs. The table gives the equivalence runs of survivor 8 before and after that change.
 
 Survivors 8 and 101 also hold ``scan_en`` at 0, which the interface does outside scan shift. The argument of survivor
 31 covers ``scan_en`` high as well, so its proof leaves it free.
@@ -90,6 +91,12 @@ Results
      - equivalence, ``ldr_tile_drain_env``
      - no answer, open
      - 1443 s
+   * - tile 8
+     - as above
+     - as above, and no build in the cycle of a commit or the next
+     - equivalence, ``ldr_tile_drain_env``
+     - no answer, open
+     - 764 s of 900 s
    * - tile 31
      - ``ldr_calendar.sv:57``, bit 0 of the reset value of ``mask`` inverted (0x01)
      - reset for three cycles, commit only while built
@@ -104,6 +111,7 @@ Results
      - 1426 s
 
 Run times are the proof's wall time on one thread of core 9 (core 8 for survivor 101), two threads for the top's.
+The second run of survivor 8 used two threads of cores 10 and 11 with a budget of 900 s, and peaked at 3.3 GB.
 
 The proof fails on a bad input: ``make survivors-equiv-fault`` moves survivor 28 to bit 2 of the count, which ``>= 4``
 does read, and the tool finds the difference at ``build[4]`` 22 cycles after the reset::
@@ -122,6 +130,8 @@ Survivors 8, 31 and 101 are neither proved nor caught, and stay listed with thei
 if the arguments hold, so what they need is a proof with the relation written out, or a shorter path for the tool:
 the calendar with its build and commit protocol for 31 and 101, and the tile's drain logic for 8. The conditions in the
 wrappers are the manager's behaviour as the arguments state it; they are not proved on the top.
+
+The open-tool proofs below give that relation as lemmas and prove all three.
 
 Open-tool proofs of the tile's survivors
 ----------------------------------------
@@ -152,11 +162,11 @@ hold for the full design only with the arguments given there:
   output but ``lane_data``, so the data steers nothing. Each bit of a slice then moves through the window, the crossbar,
   the FIFO and the output register by the same logic, so a difference at any bit would also show at bit 0. That step
   is argued from the RTL, not proved. It leaves 2,270 of the miter's 19,966 registers in the proof.
-* Survivors 31 and 101 are proved by induction over four cycles. The base case is a bounded run of five cycles from
-  the reset, and the step holds from any state. Each run carries its argument as lemmas
-  (``tests/survivors/tile_31.lemmas``, ``tile_101.lemmas``), written over registers of both copies. It also asserts
-  that every register is equal in both copies, except those that the mutant may change. Lemmas are asserted and proved
-  with the outputs' equality, never assumed.
+* Survivors 8, 31 and 101 are proved by induction over four cycles. The base case is a bounded run of five cycles
+  from the reset, and the step holds from any state. Each run carries its argument as lemmas
+  (``tests/survivors/tile_8.lemmas``, ``tile_31.lemmas``, ``tile_101.lemmas``), written over registers of both
+  copies. It also asserts that every register is equal in both copies, except those that the mutant may change.
+  Lemmas are asserted and proved with the outputs' equality, never assumed.
 
 The lemmas say what the arguments say. For survivor 101, while a calendar is live its eight active rows hold one use
 vector, and ``next_use_q`` holds it in both copies. A built shadow has its mask's use bits in every row, and a build
@@ -171,16 +181,74 @@ step for survivor 31 stayed undecided until the lemmas covered a commit that rea
 build pulse, and ``!(building && built)``. The step also failed after signal correspondence had merged the
 miter, so the induction runs on the miter as written.
 
-Survivor 8 is not proved. PDR found a run in 19 s in which ``drained`` differs at cycle 21, inside the manager's
-window. A build of mask 0x00 completes, and the wrapper passes a commit at cycle 13 while ``built`` is high. In the
-same cycle a build pulse loads mask 0x40. The tile's commit register brings the commit to the calendar one cycle
-later, so ``lane_active`` and ``live`` take the new mask while the active rows are the mask-0 rows. Beats then use no
-lane and never retire, words fill the window, and after four cycles of ``stall`` every lane is idle with A and B held.
-The unchanged tile keeps ``drained`` low, and the mutant raises it. The manager never does this: it raises ``build``
-only in DECIDE, which it reaches through RUN and DRAIN after a commit. So the wrapper's condition is too loose for
-the argument, which assumes every active calendar comes from one build. The wrapper would also have to hold back a
-build in the cycle of a commit and in the cycle after it. We did not change the wrapper in the repository. On a scratch
-copy with that condition, PDR gave no answer within its 720 s budget.
+Survivor 8 was not proved at first. PDR found a run in 19 s in which ``drained`` differs at cycle 21, inside the
+manager's window. A build of mask 0x00 completes, and the wrapper passes a commit at cycle 13 while ``built`` is
+high. In the same cycle a build pulse loads mask 0x40. The tile's commit register brings the commit to the calendar
+one cycle later, so ``lane_active`` and ``live`` take the new mask while the active rows are the mask-0 rows. Beats
+then use no lane and never retire, words fill the window, and after four cycles of ``stall`` every lane is idle with A
+and B held. The unchanged tile keeps ``drained`` low, and the mutant raises it. The manager never does this, since
+it raises ``build`` only in DECIDE, which it reaches two cycles after a commit at the earliest. So the wrapper's
+condition was too loose for the argument, which assumes every active calendar comes from one build. On a scratch copy
+that also held back a build in the cycle of a commit and the next, plain PDR gave no answer within its 720 s budget.
+
+Survivor 8 under the manager's build and commit sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the port sequence of ``ldr_remap_mgr`` for every order in which it can send ``build`` and ``commit`` to one
+tile. Both are one-cycle pulses, and both cross one relay register on their way (``ldr_top``, tile relay), so their
+spacing at the tile's pins is their spacing at the manager.
+
+* ``build`` rises only when DECIDE moves to BUILD. Every way into DECIDE (INIT, DRAIN, BUILD, FAILED) keeps or raises
+  ``stall``, so a build always comes during a stall.
+* ``commit`` rises only when BUILD ends on ``settled`` and ``built_q``, so at least eight cycles after the build. The
+  assertion ``commit_after_build`` checks ``built_q`` with it, and BUILD raises no build, so ``built`` is still high
+  at the tile when the commit arrives. The assertion ``commit_only_when_drained`` checks that ``stall`` is high.
+* After a commit the sequence is in RESUME or, for the commit of mask 0, in FAILED. From RESUME it passes RUN or
+  REPLAY and then DRAIN with its holdoff of seven cycles before DECIDE. From FAILED it can reach DECIDE in the next
+  cycle, when a register request brings four lanes, and build in the cycle after that. A build therefore comes two
+  cycles after a commit at the earliest.
+* Two builds without a commit between them come two cycles apart at the earliest (BUILD back to DECIDE on a change of
+  target). The second restarts the shadow build.
+
+``ldr_tile_drain_env`` now holds exactly this on ``build`` and ``commit``: a commit passes only while ``built`` is
+high, and a build is held back in the cycle of a passed commit and in the next. The rest stays free and wider than
+the manager, namely ``stall`` in any pattern, commits without a stall or two in a row, builds while ``stall`` is low,
+any ``build_mask``, and credits and lane-down inputs that no adapter sends. The first condition rests on
+``commit_after_build``, which the bench's assertion runs check. The hold on ``build`` is backed by no assertion in
+the RTL or in the bench, so we proved it on the manager alone. ``make survivors-build-hold`` runs SymbiYosys with
+ABC's PDR on ``ldr_remap_mgr`` behind ``tests/survivors/ldr_remap_mgr_build_env.sv``, which resets it in the first
+two cycles and leaves every later input free, its three resets included. It checks that no port raises ``build``
+in the cycle of its ``commit`` or the next, and it is proved in 2 s. On a scratch copy with the check widened to a
+third cycle, PDR found a run of 70 cycles in which port 0 commits mask 0, passes FAILED and DECIDE and builds two
+cycles after the commit, so two cycles is the manager's real minimum. ``make survivors-pdr`` runs this check after
+the tile's three proofs.
+
+The lemmas in ``tests/survivors/tile_8.lemmas`` are the drain argument, over registers of the unchanged copy, and
+every register but ``drained`` is asserted equal in both copies:
+
+* Every calendar in use comes from one complete build. A built shadow has its mask's use bits in every row, a build
+  in progress has them in every row that it has passed, and so does a commit on its way to the calendar. The active
+  rows, ``cur_use``, ``next_use``, ``peek_use`` and ``lane_active`` then agree, ``live`` means a lane in use, and the
+  phase is one-hot.
+* ``done`` and ``retire`` are the current beat's completion, as the tile's assertions ``done_register_exact`` and
+  ``retire_register_exact`` state. The sent mask lies within the beat's use bits, and a live beat always has an
+  unsent lane, so a beat completes only in a cycle in which a lane issues.
+* B is held only behind A. Without a live calendar ``ready_q`` and B are low, and no word is offered behind A.
+* In each lane FIFO the reserved count is the entry count plus the crossbar register and at most ``FIFO_DEPTH``
+  (10), ``has_data`` follows the entry count, and ``fifo_room`` is high exactly below ``FIFO_DEPTH``.
+
+From these the step follows over one cycle. In the manager's window no word arrives and no commit is pending. If
+every lane is idle while the window is not clear, the current beat has an unsent slice in the window. In the cycle
+before, either a beat completed, so a lane issued and is not idle yet, or the beat and its words were the same and the
+slice's lane had no room, so it still holds nine or more slices. The first induction with these 54 lemmas closed. The
+proof keeps the cuts of survivors 31 and 101: ``lane_data`` compared at bit 0 of each slice, which leaves 2,282
+registers in the miter, and the RTL's unknowns read as 0.
+
+Three scratch runs show what the proof rests on. With a build held back only in the commit's own cycle, the same
+lemmas prove it too, so the second cycle of the hold is not used. Without any hold the induction gives no answer, and
+a bounded run finds ``drained`` apart at cycle 20 in a run like the one above, with a build and a commit together at
+cycle 13. A bounded run on the narrowed wrapper without lemmas found no difference in its first 34 cycles and was
+stopped by the script's limit after 1020 s.
 
 Results of the open-tool proofs
 -------------------------------
@@ -195,10 +263,16 @@ Results of the open-tool proofs
      - Run time (ABC)
      - All steps
    * - tile 8
-     - PDR after signal correspondence, ``ldr_tile_drain_env``, ``scan_en`` at 0
-     - still open: counterexample at cycle 21 (``drained``), outside the manager's behaviour
+     - PDR after signal correspondence, ``ldr_tile_drain_env`` before its hold on build, ``scan_en`` at 0
+     - counterexample at cycle 21 (``drained``), outside the manager's behaviour
      - 19 s
      - 30 s
+   * - tile 8
+     - induction over four cycles with 54 lemmas and 221 equal registers, ``ldr_tile_drain_env`` with its hold on
+       build, ``scan_en`` at 0
+     - proved
+     - 15 s
+     - 26 s
    * - tile 31
      - induction over four cycles with 27 lemmas and 209 equal registers, ``ldr_tile_commit_env``, ``scan_en``
        free
@@ -215,6 +289,26 @@ Results of the open-tool proofs
      - no answer
      - 720 s
      - 733 s
+   * - tile 8
+     - bounded run of 40 cycles, wrapper with its hold on build, no lemmas
+     - equal for 34 cycles, stopped in the 35th
+     - 1020 s
+     - 1030 s
+   * - tile 8
+     - induction as proved, scratch wrapper that holds back a build only in the commit's cycle
+     - proved
+     - 15 s
+     - 24 s
+   * - tile 8
+     - induction as proved, scratch wrapper without the hold on build
+     - no answer
+     - 11 s
+     - 21 s
+   * - tile 8
+     - bounded run of 24 cycles, scratch wrapper without the hold on build
+     - not equal at cycle 20 (``drained``)
+     - 1 s
+     - 9 s
    * - tile 31
      - PDR after signal correspondence, no lemmas
      - no answer (frame 22)
@@ -226,7 +320,8 @@ Results of the open-tool proofs
      - 2400 s
      - 2432 s
 
-Each run used one core (cores 13 and 14). "All steps" includes reading both designs and writing the miter. The
+Each run used one core (cores 13 and 14). The rows of survivor 8 that name its hold on build ran on cores 10 and 11,
+with ABC on one thread. "All steps" includes reading both designs and writing the miter. The
 proved rows are the make targets' runs; earlier runs of the same proofs took 50 s and 25 s in ABC. The PDR
 runs of survivors 31 and 101 used an earlier version of the script, whose reading of ABC's log took "Counter-example
 is not available" for a difference. ABC's own log of survivor 31 ends in "Reached timeout (2400 seconds) in frame
@@ -240,12 +335,15 @@ Bad inputs
 ~~~~~~~~~~
 
 ``make survivors-pdr-fault`` runs survivor 8 in a copy of its wrapper without the built condition, with ``scan_en``
-free, as in the first wrapper that the tool found apart. A bounded run of 30 cycles finds ``drained`` apart at cycle 9.
-In that run a commit of a calendar that no build completed loads garbage rows with a retire flag. A retire from an
-empty window then leaves A and B held::
+free, as in the first wrapper that the tool found apart. A bounded run of 30 cycles found ``drained`` apart at cycle 9
+before the wrapper held back builds. In that run a commit of a calendar that no build completed loads garbage rows
+with a retire flag, and a retire from an empty window then leaves A and B held. With the hold on build it finds the
+difference at cycle 15. A commit one cycle after a build makes the calendar live on rows that the build has not
+written, whose beats use no lane and complete at once, and at cycle 14 every lane is idle while A is held and a beat
+completes::
 
     pdr tile-8: trace in .../build/survivors/pdr/fault/run/trace.txt
-    PDR tile-8: not equal at cycle 9 (drained), bmc 1 s, all steps 19 s, ldr_tile_drain_env
+    PDR tile-8: not equal at cycle 15 (drained), bmc 0 s, all steps 11 s, ldr_tile_drain_env
     FAIL
 
 ``make survivors-pdr-fault-lemmas`` runs survivor 101's lemmas and induction on a mutant whose use bits are shifted
@@ -254,18 +352,34 @@ by one lane (``tests/cases/survivor_101_shifted.sed``). The step does not close:
     PDR tile-101: no answer, induction 9 s, all steps 20 s, ldr_tile_commit_env
     FAIL
 
-A bounded run of that shifted mutant without lemmas found ``in_ready`` apart at cycle 17. Both fault targets are
-listed in ``CHECK_FAULTS``. ``make check-faults`` was not run in full here, only the two targets alone.
+A bounded run of that shifted mutant without lemmas found ``in_ready`` apart at cycle 17.
+
+``make survivors-pdr-fault-build`` runs survivor 8's lemmas and induction behind a copy of its wrapper without the
+hold on build (``tests/cases/survivor_8_build_at_commit.sed``), in which a build may meet a commit as in the first PDR
+run. The step does not close::
+
+    PDR tile-8: no answer, induction 8 s, all steps 18 s, ldr_tile_drain_env
+    FAIL
+
+``make survivors-build-hold-fault`` runs the manager's check on a copy of ``ldr_remap_mgr`` that raises ``build``
+together with ``commit`` (``tests/cases/manager_build_with_commit.sed``). PDR finds the assertion false at step 25.
+
+The four fault targets are listed in ``CHECK_FAULTS``. ``make check-faults`` was not run in full here. Run with
+``CHECK_FAULTS`` set to the four survivor targets alone, it reported each as failed as expected and passed.
 
 Open after the open-tool proofs
 -------------------------------
 
-* Survivor 8 stays open. Its wrapper lets a build coincide with a commit, which the manager never does. With the
-  wrapper narrowed to the manager's behaviour, PDR gave no answer in 720 s, and lemmas for the drain argument are
-  not written yet. We wrote no directed test, because the only difference found needs that build, which the manager
-  does not send.
-* ``make survivors-pdr`` fails as long as survivor 8 is not proved.
-* The wrappers' conditions are the manager's behaviour as the arguments state it. They are not proved on the top.
+* Survivor 8 is proved with the wrapper narrowed to the manager's build and commit sequence. ``make survivors-pdr``
+  now passes on all three tile survivors and on the manager's hold on build (93 s in all on cores 10 and 11). We wrote
+  no directed test, because the only difference found needs a build in a commit's cycle, which the manager does not
+  send.
+* The hold on build is proved on the manager alone, not on the top, where the relay between them is read from
+  ``ldr_top`` as one register each way. The other conditions of the wrappers are the manager's behaviour as the
+  arguments state it, and none of them is proved on the top.
+* The equivalence tool still gives no answer on survivor 8 with the narrowed wrapper (764 s), so
+  ``make survivors-equiv`` still fails on it.
+* The three proofs rest on the data cut to bit 0 of each slice and on the RTL's unknowns read as 0, both argued.
 
 The top's survivor 18
 ---------------------

@@ -32,7 +32,7 @@ Main has moved on since release 1.2 in one layout change and in documents and te
 * The open rows of the design review are closed in the documents and the testbench, but for L3 and parts of L4, L7 and
   L10 (`doc/design_review.rst`), among them a rule that `rst_n` carries no pulse shorter than its minimum length (S11)
   and a drop analysis on half the bumps (L9: VDD 1.56%, VSS 0.94%).
-* The tile's mutant survivors 31 and 101 are proved with the open tools, and the top's survivor 18 is argued
+* The tile's mutant survivors 8, 31 and 101 are proved with the open tools, and the top's survivor 18 is argued
   (`runs/mutant_survivors.rst`); the testability note gives the routed netlists of d6dbf98 (`doc/testability.rst`).
 
 The figures below come from the release run of d630baf unless a row names another run. The RTL froze at commit 5ca00cf;
@@ -116,9 +116,9 @@ Open:
 * Mutants: the top's survivors 10 and 29 are proved equal to the RTL (`make survivors-equiv`), and survivor 18 (the
   TAP's status request seen inverted) is argued to change no output while `clk` runs, not proved. Of the tile's
   survivors, the equivalence tool gives no answer on 8, 31 and 101. With the open tools (`make survivors-pdr`),
-  31 and 101 are proved by induction with the lemmas of their arguments, on a data path cut to one bit a lane slice and
-  with the RTL's unknowns read as 0, both argued rather than proved. Survivor 8 stays open: its wrapper lets a build
-  pulse meet a commit, which the manager never does, and that run tells the designs apart
+  all three are proved by induction with the lemmas of their arguments, on a data path cut to one bit a lane slice and
+  with the RTL's unknowns read as 0, both argued rather than proved. Survivor 8's proof also takes no build at a tile in
+  the cycle of a commit or the next, which `make survivors-build-hold` proves on the remap manager alone
   (`runs/mutant_survivors.rst`).
 * Six crossings are accepted on their written reason and not verified structurally by sign-off: the test-mode reset
   mux, the asynchronous clears of the TAP and of the MBIST handshake's tck half, `scan_in` and the SRAM bypass.
@@ -144,7 +144,8 @@ both routed netlists, the port buffers across the tile boundary and the lane pin
 inputs), `make bump-current` (current per bump from the top's drop analysis), `make ir-checkerboard` (the top's drop
 analysis on every other bump of each rail), `make lane-input-slack` (setup and hold
 of each lane input of the routed top), `make survivors-equiv` (equivalence of the argued mutant survivors), `make
-survivors-pdr` (the tile's survivors proved with Yosys and ABC), `make bench-reset-glitch` (the short reset pulse of
+survivors-pdr` (the tile's survivors proved with Yosys and ABC, and the manager's hold on build that survivor 8 needs,
+also alone as `make survivors-build-hold`), `make bench-reset-glitch` (the short reset pulse of
 design review S11, a listed miss), `make testability` and `make testability-points` (the testability
 study on both routed netlists, and with each RTL test point taken out), `make ldr_top-floorplan-picture` (the floorplan picture above, from the routed top), `make equiv`, and `make LEVEL-synth` through `make LEVEL-gds` (one stage at a time, rerun when an input's
 content changes).
