@@ -103,8 +103,10 @@ SURVIVOR_DATA_tile-8 := lane_data:in_data:80
 SURVIVOR_DATA_tile-31 := lane_data:in_data:80
 SURVIVOR_DATA_tile-101 := lane_data:in_data:80
 
-# Survivors 31 and 101 are proved by induction over four cycles, with the lemmas of their argument
+# Survivors 8, 31 and 101 are proved by induction over four cycles, with the lemmas of their argument
 # and every register equal in both designs but the ones that their mutant changes.
+SURVIVOR_PDR_OPTIONS_tile-8 := --lemmas tests/survivors/tile_8.lemmas --induction 4 \
+	--equal-except 'u_ctrl\.drained$$'
 SURVIVOR_PDR_OPTIONS_tile-31 := --lemmas tests/survivors/tile_31.lemmas --induction 4 \
 	--equal-except 'u_calendar\.(mask|gen_shadow\[[0-7]\]\.row|active\[0\])$$'
 SURVIVOR_PDR_OPTIONS_tile-101 := --lemmas tests/survivors/tile_101.lemmas --induction 4 \
@@ -129,6 +131,8 @@ survivors-pdr:
 	$(foreach name,$(SURVIVOR_PDR_NAMES),\
 	$(MAKE) --no-print-directory survivors-pdr-$(name) > $(SURVIVORS)/pdr/$(name).log 2>&1 || failed=1; \
 	grep '^PDR ' $(SURVIVORS)/pdr/$(name).log || echo "PDR $(name): no result line (see $(SURVIVORS)/pdr/$(name).log)"; ) \
+	$(MAKE) --no-print-directory survivors-build-hold > $(SURVIVORS)/pdr/build_hold.log 2>&1 || failed=1; \
+	grep '^HOLD ' $(SURVIVORS)/pdr/build_hold.log || echo "HOLD: no result line (see $(SURVIVORS)/pdr/build_hold.log)"; \
 	if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; \
 	echo PASS
 .PHONY: survivors-pdr
@@ -158,3 +162,61 @@ survivors-pdr-fault-lemmas:
 
 CHECK_FAULTS += survivors-pdr-fault-lemmas
 FAULT_REASON_survivors-pdr-fault-lemmas := ^PDR tile-101: (no answer|not equal|a lemma fails)
+
+# Survivor 8 with its lemmas behind the drain wrapper without its hold on build, so a build may meet
+# a commit and lane_active may name lanes that the active rows do not use. The induction must not
+# end in a proof.
+survivors-pdr-fault-build:
+	@mkdir -p $(SURVIVOR_PDR_FAULT)/build_wrapper
+	@sed -f tests/cases/survivor_8_build_at_commit.sed tests/survivors/ldr_tile_drain_env.sv > $(SURVIVOR_PDR_FAULT)/build_wrapper/ldr_tile_drain_env.sv
+	@if cmp -s tests/survivors/ldr_tile_drain_env.sv $(SURVIVOR_PDR_FAULT)/build_wrapper/ldr_tile_drain_env.sv; then \
+		echo "survivors-pdr-fault-build: the wrapper was not changed"; echo FAIL; exit 1; fi
+	@$(call survivor_pdr_command,tile-8,tests/survivors/tile_8.sed,$(SURVIVOR_PDR_FAULT)/build,\
+		$(SURVIVOR_TILE_FILES) $(SURVIVOR_PDR_FAULT)/build_wrapper/ldr_tile_drain_env.sv,$(SURVIVOR_HOLD_tile-8),$(SURVIVOR_PDR_OPTIONS_tile-8))
+.PHONY: survivors-pdr-fault-build
+
+CHECK_FAULTS += survivors-pdr-fault-build
+FAULT_REASON_survivors-pdr-fault-build := ^PDR tile-8: (no answer|not equal|a lemma fails)
+
+# HOLD ON BUILD AT THE MANAGER
+# The drain wrapper of survivor 8 holds back a build in the cycle of a commit and the next. This
+# proves with SymbiYosys and ABC's PDR that the manager alone never sends one, from a reset in the
+# first two cycles on, with every later input free, its resets included. make survivors-pdr runs it
+# after the tile's proofs.
+SURVIVOR_HOLD := $(SURVIVORS)/build_hold
+
+# $(1) manager source, $(2) output folder
+define survivor_hold_command
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' '[options]' 'mode prove' '[engines]' 'abc pdr' '[script]' \
+		'read_slang --ignore-assertions ldr_remap_mgr.sv' \
+		'read_verilog -formal -sv ldr_remap_mgr_build_env.sv' 'prep -top ldr_remap_mgr_build_env' \
+		'[files]' $(abspath $(1)) $(abspath tests/survivors/ldr_remap_mgr_build_env.sv) > $(2)/build_hold.sby
+	@cd $(2) && taskset -c $(SURVIVOR_CPUS) timeout $(SURVIVOR_PDR_WALL_S) sby -f build_hold.sby > build_hold.log 2>&1; \
+	status=$$?; \
+	grep -E 'summary: +(engine_0|failed assertion)' build_hold.log; \
+	if [ $$status = 0 ] && grep -q 'DONE (PASS' build_hold.log; then \
+		echo "HOLD build after commit: proved"; echo PASS; \
+	elif grep -q 'DONE (FAIL' build_hold.log; then \
+		echo "HOLD build after commit: counterexample (see $(2)/build_hold/engine_0/trace.vcd)"; echo FAIL; exit 1; \
+	else \
+		echo "HOLD build after commit: no answer (exit $$status, see $(2)/build_hold.log)"; echo FAIL; exit 1; \
+	fi
+endef
+
+survivors-build-hold:
+	$(call survivor_hold_command,rtl/ldr_remap_mgr.sv,$(SURVIVOR_HOLD))
+.PHONY: survivors-build-hold
+
+# BAD INPUT
+# A manager that raises build together with its commit must fail the check.
+survivors-build-hold-fault:
+	@mkdir -p $(SURVIVOR_HOLD)_fault/rtl
+	@sed -f tests/cases/manager_build_with_commit.sed rtl/ldr_remap_mgr.sv > $(SURVIVOR_HOLD)_fault/rtl/ldr_remap_mgr.sv
+	@if cmp -s rtl/ldr_remap_mgr.sv $(SURVIVOR_HOLD)_fault/rtl/ldr_remap_mgr.sv; then \
+		echo "survivors-build-hold-fault: the manager was not changed"; echo FAIL; exit 1; fi
+	$(call survivor_hold_command,$(SURVIVOR_HOLD)_fault/rtl/ldr_remap_mgr.sv,$(SURVIVOR_HOLD)_fault/run)
+.PHONY: survivors-build-hold-fault
+
+CHECK_FAULTS += survivors-build-hold-fault
+FAULT_REASON_survivors-build-hold-fault := ^HOLD build after commit: counterexample
