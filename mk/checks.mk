@@ -228,3 +228,49 @@ lane-input-slack: $(BUILD)/ldr_top/10_finish.odb
 		scripts/lane_input_slack.tcl > $(CHECKS)/lane_input_slack.log 2>&1 || (tail -20 $(CHECKS)/lane_input_slack.log; exit 1)
 	@sort -t '	' -k3 -g $(CHECKS)/lane_input_slack.tsv | head -6
 .PHONY: lane-input-slack
+
+# LANE OUTPUT LOAD
+# Each tile lane pin of the routed top drives the die pin and the top's wire directly.
+# The check fails where that load, at either corner, exceeds the one that the tile's
+# constraints put on the pin. LANE_LOAD_BUILD may name another build's layouts. The bad
+# input is the tile's constraints with the die pin's load alone on the lane outputs.
+LANE_LOAD_BUILD ?= $(BUILD)
+LANE_LOAD := $(CHECKS)/lane_output_load
+lane_load_run = LEVEL=$(1) BUILD_DIR=$(LANE_LOAD_BUILD)/$(1) THREADS=$(CHECK_THREADS) ASSUMED=$(2)/assumed.tsv \
+	OUT=$(2)/outputs.tsv OUT_INPUTS=$(2)/inputs.tsv $(CHECK_PIN) $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/lane_output_load.tcl
+
+lane-output-load:
+	@mkdir -p $(LANE_LOAD)
+	@$(call lane_load_run,ldr_tile,$(LANE_LOAD)) > $(LANE_LOAD)/ldr_tile.log 2>&1 || { tail -5 $(LANE_LOAD)/ldr_tile.log; echo FAIL; exit 1; }
+	@grep '^FIGURE' $(LANE_LOAD)/ldr_tile.log
+	@$(call lane_load_run,ldr_top,$(LANE_LOAD)) > $(LANE_LOAD)/ldr_top.log 2>&1; status=$$?; \
+		sed -n '/^lane outputs/,$$p' $(LANE_LOAD)/ldr_top.log; \
+		grep -qE '^(PASS|FAIL)$$' $(LANE_LOAD)/ldr_top.log || { tail -5 $(LANE_LOAD)/ldr_top.log; echo FAIL; }; exit $$status
+
+lane-output-load-fault:
+	@mkdir -p $(LANE_LOAD)/fault
+	@sed -f tests/cases/lane_load_die_pin_only.sed constraints/ldr_tile.sdc > $(LANE_LOAD)/fault/ldr_tile.sdc
+	@if cmp -s constraints/ldr_tile.sdc $(LANE_LOAD)/fault/ldr_tile.sdc; then echo "lane-output-load-fault: the lane load was not changed"; echo FAIL; exit 1; fi
+	@TILE_SDC=$(LANE_LOAD)/fault/ldr_tile.sdc $(call lane_load_run,ldr_tile,$(LANE_LOAD)/fault) > $(LANE_LOAD)/fault/ldr_tile.log 2>&1 || { tail -5 $(LANE_LOAD)/fault/ldr_tile.log; echo FAIL; exit 1; }
+	@grep '^FIGURE' $(LANE_LOAD)/fault/ldr_tile.log
+	@$(call lane_load_run,ldr_top,$(LANE_LOAD)/fault) > $(LANE_LOAD)/fault/ldr_top.log 2>&1; status=$$?; \
+		grep -E '^FIGURE|^over|^PASS|^FAIL' $(LANE_LOAD)/fault/ldr_top.log; \
+		grep -qE '^(PASS|FAIL)$$' $(LANE_LOAD)/fault/ldr_top.log || { tail -5 $(LANE_LOAD)/fault/ldr_top.log; echo FAIL; }; exit $$status
+.PHONY: lane-output-load lane-output-load-fault
+
+# LANE OUTPUT LOAD ON THE TILE
+# A measurement, not a check: lane output slack against the tile's budgets, slew at
+# the lane pins and power of the routed tile at each corner, with its lane outputs
+# loaded as its constraints say and then at each load of LANE_LOADS (fF).
+LANE_LOADS ?=
+tile-lane-load:
+	@mkdir -p $(LANE_LOAD)
+	@printf 'corner\tload_fF\tsetup_ps\thold_ps\tslew_ps\tswitching_mW\ttotal_mW\n' > $(LANE_LOAD)/tile.tsv
+	@for corner in SS TT FF; do \
+		LEVEL=ldr_tile BUILD_DIR=$(LANE_LOAD_BUILD)/ldr_tile THREADS=$(FLOW_THREADS) CORNER=$$corner LOADS="$(LANE_LOADS)" \
+			OUT=$(LANE_LOAD)/tile.tsv $(PNR_RUN) scripts/tile_lane_load.tcl > $(LANE_LOAD)/tile_$$corner.log 2>&1 \
+			|| { tail -20 $(LANE_LOAD)/tile_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^lane port drivers' $(LANE_LOAD)/tile_SS.log
+	@column -t $(LANE_LOAD)/tile.tsv
+.PHONY: tile-lane-load
