@@ -265,7 +265,7 @@ lane-output-load-fault:
 LANE_LOADS ?=
 tile-lane-load:
 	@mkdir -p $(LANE_LOAD)
-	@printf 'corner\tload_fF\tsetup_ps\thold_ps\tslew_ps\tswitching_mW\ttotal_mW\n' > $(LANE_LOAD)/tile.tsv
+	@printf 'corner\tload_fF\tsetup_worst_ps\tsetup_mean_ps\thold_worst_ps\thold_mean_ps\tslew_ps\tswitching_mW\ttotal_mW\n' > $(LANE_LOAD)/tile.tsv
 	@for corner in SS TT FF; do \
 		LEVEL=ldr_tile BUILD_DIR=$(LANE_LOAD_BUILD)/ldr_tile THREADS=$(FLOW_THREADS) CORNER=$$corner LOADS="$(LANE_LOADS)" \
 			OUT=$(LANE_LOAD)/tile.tsv $(PNR_RUN) scripts/tile_lane_load.tcl > $(LANE_LOAD)/tile_$$corner.log 2>&1 \

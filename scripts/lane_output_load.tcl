@@ -76,11 +76,12 @@ foreach tile $tiles {
 close $out
 
 # INPUTS
-# The net that reaches each tile lane input, driven by the die pin or by a hold buffer
-# of the top in a channel.
+# The net that reaches each tile lane input, driven by the die pin or by a buffer of
+# the top in a channel, and the slew at the tile pin (the worse corner).
 set out [open $::env(OUT_INPUTS) w]
-puts $out "tile\tpin\tnet\tdriver\tcorner\twire_fF\tpins_fF\tload_fF"
+puts $out "tile\tpin\tnet\tdriver\tcorner\twire_fF\tpins_fF\tload_fF\tslew_ps"
 set drivers {}
+set input_slews {}
 foreach tile $tiles {
     foreach pin [get_pins [lmap pattern $lane_inputs { string cat $tile/ $pattern }]] {
         set name [$pin port_name]
@@ -90,13 +91,15 @@ foreach tile $tiles {
             if {[$other is_driver]} { set driver [get_property [get_cells -of_objects $other] ref_name] }
         }
         dict incr drivers $driver
+        set slew [get_property $pin slew_max]
+        lappend input_slews $slew
         foreach corner $session_corners {
             set scene [sta::find_scene $corner]
             set wire [$net wire_capacitance $scene max]
             set pins [$net pin_capacitance $scene max]
             if {$wire <= 0} { incr bare }
             lappend input_load($corner,$tile) [expr {($wire + $pins) * 1e15}]
-            puts $out [join [list $tile $name [get_full_name $net] $driver $corner [femto $wire] [femto $pins] [femto [expr {$wire + $pins}]]] \t]
+            puts $out [join [list $tile $name [get_full_name $net] $driver $corner [femto $wire] [femto $pins] [femto [expr {$wire + $pins}]] [format %.2f $slew]] \t]
         }
     }
 }
@@ -125,6 +128,7 @@ puts "FIGURE lane_input_nets [expr {[llength $all_inputs] / [llength $session_co
 puts "FIGURE lane_output_load_max_fF [format %.3f [tcl::mathfunc::max {*}$all_outputs]]"
 puts "FIGURE lane_output_assumed_min_fF [format %.3f [tcl::mathfunc::min {*}[dict values $assumed]]]"
 puts "FIGURE lane_input_load_max_fF [format %.3f [tcl::mathfunc::max {*}$all_inputs]]"
+puts "FIGURE lane_input_slew_max_ps [format %.2f [tcl::mathfunc::max {*}$input_slews]]"
 puts "FIGURE lane_nets_without_parasitics $bare"
 puts "FIGURE lane_outputs_over_assumed [dict size $over]"
 if {[dict size $over]} { puts "over the tile's load: [lrange [dict keys $over] 0 4]" }

@@ -39,9 +39,12 @@ foreach load [concat constraints $::env(LOADS)] {
     if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_report -> internal switching leakage total]} {
         error "no total in the power report"
     }
-    set row [list $corner $assumed [format %.2f [tcl::mathfunc::min {*}$setup]] [format %.2f [tcl::mathfunc::min {*}$hold]] \
+    set count [llength $lane_ports]
+    set row [list $corner $assumed \
+        [format %.2f [tcl::mathfunc::min {*}$setup]] [format %.2f [expr {[tcl::mathop::+ {*}$setup] / $count}]] \
+        [format %.2f [tcl::mathfunc::min {*}$hold]] [format %.2f [expr {[tcl::mathop::+ {*}$hold] / $count}]] \
         [format %.2f [tcl::mathfunc::max {*}$slew]] [format %.4f [expr {$switching * 1e3}]] [format %.4f [expr {$total * 1e3}]]]
-    puts "corner load_fF setup_ps hold_ps slew_ps switching_mW total_mW: $row"
+    puts "corner load_fF setup_worst_ps setup_mean_ps hold_worst_ps hold_mean_ps slew_ps switching_mW total_mW: $row"
     puts $out [join $row \t]
 }
 close $out
