@@ -83,7 +83,7 @@ set scan_nudge_rounds 3
 set scan_nudge_run 4          ;# flops
 set scan_nudge_slack 50.0     ;# ps
 set scan_flops_stay 0          ;# all scan flops keep their placed spots through repair: more hold cells (flow/session.tcl)
-set scan_flops_return 1        ;# flops moved by repair into a long hop go back (flow/session.tcl)
+set scan_flops_return 1        ;# flops moved into a long hop by placement improvement or repair go back (flow/session.tcl)
 set scan_excluded {u_reset_sync*}
 set scan_port_base 32
 set lockup_cell DLLx1_ASAP7_75t_R

@@ -85,26 +85,37 @@ proc hold_scan_flops {} {
     close $file
     puts "scan flops held in place: [llength $::held_flops]"
 }
-# Where the level's settings ask for it (scan_flops_return), a flop that repair has
-# moved into a scan hop over the limit goes back to its placed spot: of the two
-# flops of each long hop, the one that moved farther, if by over a micron. The
-# caller legalizes after it.
-proc return_scan_flops {} {
-    if {![info exists ::scan_flops_return] || !$::scan_flops_return} return
+# Where the level's settings ask for it (scan_flops_return), a flop that a step has
+# moved into a scan hop over the limit goes back to its spot in a chain record: of
+# the two flops of each long hop, the one that moved farther, if by over a micron.
+# The chains are taken in the order of the record in the build folder named by
+# order, and the spots from the one named by places, the same by default. The
+# caller legalizes after it. Returns the number of flops sent back.
+proc return_scan_flops {{order scan_chains_place.tsv} {places {}}} {
+    if {![info exists ::scan_flops_return] || !$::scan_flops_return} { return 0 }
+    if {$places eq {}} { set places $order }
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set limit [expr {$::scan_max_hop - $::scan_repair_margin}]
-    set chains {}
-    set file [open $::build_dir/scan_chains_place.tsv]
+    set spots {}
+    set file [open $::build_dir/$places]
     gets $file
     while {[gets $file line] >= 0} {
         lassign [split $line \t] chain position name clock x y
+        dict set spots $name [list $x $y]
+    }
+    close $file
+    set chains {}
+    set file [open $::build_dir/$order]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] chain position name
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} { close $file; error "no instance $name of the chain record" }
+        if {$inst eq "NULL" || ![dict exists $spots $name]} { close $file; error "no instance $name of both chain records" }
         set box [$inst getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]
-        dict lappend chains $chain [list $inst $cx $cy $x $y]
+        dict lappend chains $chain [list $inst $cx $cy {*}[dict get $spots $name]]
     }
     close $file
     set returned {}
@@ -123,8 +134,9 @@ proc return_scan_flops {} {
             dict set returned [$inst getName] [format %.2f $moved]
         }
     }
-    puts "scan flops returned to their placed spots: [dict size $returned]"
+    puts "scan flops returned to their spots in $places: [dict size $returned]"
     dict for {name moved} $returned { puts "  $name $moved um" }
+    return [dict size $returned]
 }
 
 proc release_scan_flops {} {
