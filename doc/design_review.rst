@@ -9,7 +9,7 @@ case were reported (R1 to R14). The plan was fixed, and a second reading of the 
 were read in the same way: the asynchronous clear of the TAP's ``tck``-side synchronizers, the lane pins joined straight
 to the tiles' own port buffers, and the M8 and M9 strap groups. That reading found S7 to S11 and L3 to L11. S8, S10,
 L5, L6, L11 and S11 are fixed in the documents, S7 and S9 in the documents and the testbench, L9 by a drop analysis
-on half the bumps, L8 is explained, L4, L7 and L10 are partly fixed, and L3 is open.
+on half the bumps, L8 is explained, L4, L7 and L10 are partly fixed, and L3 is open with its load measured.
 
 Severity is serious where words are lost, duplicated or reordered, a port or test can hang, or a hard target is missed.
 It is moderate where a bound or a check fails without loss, and minor where only the testbench would hide a fault.
@@ -283,8 +283,14 @@ Testbench runs are named by their plusarg.
        load its lane outputs with a buffer input, the tile's timing model, the size of its port buffers and its power
        (about 0.4 mW a tile more, for 656 outputs at 5 fF, 0.63 V and 0.45 transitions a cycle at 1.47 GHz) are
        taken at the wrong load.
-     - Open. The tile's constraints load each lane output with the die pin's load and the top's wire, and the tile's
-       own hold padding covers hold at the die pins at FF, since there is no row left to place a top cell in.
+     - Open, measured. The tile's constraints load each output with 4 fF, the die pin's load alone. On the routed top
+       of d6dbf98 each lane output drives 4.251 to 4.316 fF, the pin and 0.25 to 0.32 fF of the top's wire, with no
+       cell of the top on the net (``make lane-output-load``, which fails there and is listed in the pending list).
+       Timed at 4.316 fF the routed tile loses 0.74 ps of lane output setup, its pin slew rises by 2.4 ps and its
+       power by 0.08 mW, all within its budgets. The tile's own hold padding covers hold at the die pins at FF. A
+       trial with the lane outputs at 4.35 fF in the tile's constraints passed the check, but its top came out with
+       4,039 more hold cells, which the load does not explain, so main keeps 4 fF until that is understood (runs,
+       tile lane output load). The lane inputs are still timed in the tile as driven by a BUFx2 with no top wire.
      - flat timing of the routed top at SS and FF on all 5,376 lane pins; slew and capacitance at the pins in sign-off;
        tile power with the die load on the lane outputs
    * - L4

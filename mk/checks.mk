@@ -232,8 +232,8 @@ lane-input-slack: $(BUILD)/ldr_top/10_finish.odb
 # LANE OUTPUT LOAD
 # Each tile lane pin of the routed top drives the die pin and the top's wire directly.
 # The check fails where that load, at either corner, exceeds the one that the tile's
-# constraints put on the pin. LANE_LOAD_BUILD may name another build's layouts. The bad
-# input is the tile's constraints with the die pin's load alone on the lane outputs.
+# constraints put on the pin. LANE_LOAD_BUILD may name another build's layouts. It is
+# not in make checks: with the tile's lane outputs at 4 fF it fails (pending list).
 LANE_LOAD_BUILD ?= $(BUILD)
 LANE_LOAD := $(CHECKS)/lane_output_load
 lane_load_run = LEVEL=$(1) BUILD_DIR=$(LANE_LOAD_BUILD)/$(1) THREADS=$(CHECK_THREADS) ASSUMED=$(2)/assumed.tsv \
@@ -247,16 +247,7 @@ lane-output-load:
 		sed -n '/^lane outputs/,$$p' $(LANE_LOAD)/ldr_top.log; \
 		grep -qE '^(PASS|FAIL)$$' $(LANE_LOAD)/ldr_top.log || { tail -5 $(LANE_LOAD)/ldr_top.log; echo FAIL; }; exit $$status
 
-lane-output-load-fault:
-	@mkdir -p $(LANE_LOAD)/fault
-	@sed -f tests/cases/lane_load_die_pin_only.sed constraints/ldr_tile.sdc > $(LANE_LOAD)/fault/ldr_tile.sdc
-	@if cmp -s constraints/ldr_tile.sdc $(LANE_LOAD)/fault/ldr_tile.sdc; then echo "lane-output-load-fault: the lane load was not changed"; echo FAIL; exit 1; fi
-	@TILE_SDC=$(LANE_LOAD)/fault/ldr_tile.sdc $(call lane_load_run,ldr_tile,$(LANE_LOAD)/fault) > $(LANE_LOAD)/fault/ldr_tile.log 2>&1 || { tail -5 $(LANE_LOAD)/fault/ldr_tile.log; echo FAIL; exit 1; }
-	@grep '^FIGURE' $(LANE_LOAD)/fault/ldr_tile.log
-	@$(call lane_load_run,ldr_top,$(LANE_LOAD)/fault) > $(LANE_LOAD)/fault/ldr_top.log 2>&1; status=$$?; \
-		grep -E '^FIGURE|^over|^PASS|^FAIL' $(LANE_LOAD)/fault/ldr_top.log; \
-		grep -qE '^(PASS|FAIL)$$' $(LANE_LOAD)/fault/ldr_top.log || { tail -5 $(LANE_LOAD)/fault/ldr_top.log; echo FAIL; }; exit $$status
-.PHONY: lane-output-load lane-output-load-fault
+.PHONY: lane-output-load
 
 # LANE OUTPUT LOAD ON THE TILE
 # A measurement, not a check: lane output slack against the tile's budgets, slew at

@@ -526,6 +526,33 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Lane-input hold pad of 8 ps in the repair stages (d6dbf98): worst lane-input hold in the flow +21.5 ps, 23,657 hold cells (1,559.7 um2). Sign-off of slack, clocks and electrical only: setup +11.0 ps, hold +6.0 ps (an rx input, was +2.0 on a lane input), clock slew 30.3 ps; deck clean in its 488 windows; the full run was stopped for memory beside the release run; see top_signoff.rst.
+   * - tile
+     - final
+     - +7.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,054
+     - Lane outputs loaded with 4.35 fF, the die pin and the top's measured wire (design review L3): 640 BUFx2, 12 BUFx3 and 4 BUFx4 port buffers, 32,398 cells; worst lane output setup 6.4 ps at SS on one output behind a hold buffer (12.4 ps at 4 fF on d6dbf98); see tile_lane_load.rst.
+   * - top
+     - final
+     - +10.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - \-
+     - Top on that tile: 117,466 cells (24,806 hold cells), lane output loads 4.25 to 4.32 fF, lane load check passed; floorplan check failed on one scan hop of 26.92 um in the centre control band; sign-off not run; see tile_lane_load.rst.
+   * - top
+     - final
+     - +4.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - \-
+     - Same top with the scan repair sending back a flop that placement improvement moved into a long hop (SRAM 0's ce_q, 23.5 um): worst hop 13.85 um, floorplan check passed, chains 4,623 x 4, 118,398 cells (27,696 hold cells); main's layout with the same flow has the MD5 sums of its own build; sign-off not run; see Top: scan hops, lane output load.
 
 Records
 -------
@@ -552,6 +579,7 @@ Records
 * release_1.2.rst: the release run of d630baf, its verdicts, own checks and hand-off files.
 * top_drc_v0.rst: the V0.M1.AUX.3 marker of release 1.1 and the trial that routes signals from M2.
 * top_sram_clock.rst: the SRAM clock leaves, three ways to mend the clock slew, and the port budgets' reference.
+* tile_lane_load.rst: the load on the tile's lane outputs in the routed top, its effect on the tile, and the layout built with it.
 * ldr_top_signoff_b1890a0.txt and ldr_tile_signoff_b1890a0.txt: the sign-off excerpts of the run of b1890a0.
 * ldr_top_signoff_release_1.2.txt and ldr_tile_signoff_release_1.2.txt: the sign-off excerpts of release 1.2.
 * ldr_top_signoff_d6dbf98_partial.txt: the slack, clocks and electrical run on the layout of d6dbf98.

@@ -479,3 +479,162 @@ All three were laid out from the synthesized netlist on, with the tile of releas
 with four threads for the hold-cell count and gave its recorded slacks and hops. The layouts of cc032dd and b1890a0
 were each made twice, in a trial build (four threads for b1890a0) and from a clean checkout with eight threads, and
 gave the same GDS (same MD5) both times; the tile repeats release 1.1 bit for bit.
+
+Lane output load: a flop taken off its chain by placement improvement
+---------------------------------------------------------------------
+
+With the tile's lane outputs loaded with 4.35 fF (runs, tile lane output load) the top's synthesis changed, and the
+routed top missed the floorplan check on one hop: chain 32, 26.92 um from ``u_mbist.issue_expect`` to SRAM 0's
+``ce_q`` in the control band west of SRAM 0. We read the flops' places in each checkpoint and ran the legalization
+stage again step by step on its input.
+
+**Where the flops stood.** The stitch did not cross a gap. It chained ``head_flush``, SRAM 2's ``ce_q``, SRAM 0's
+``ce_q`` and ``u_mbist.sram_ce[0]`` in a row, at hops of 8.75, 1.60 and 6.07 um, with ``issue_expect`` two places
+further on. Design repair and legalization moved these flops by under 0.2 um. Placement improvement, the wire length
+pass after legalization, then moved three of them east toward the cells that they drive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Flop
+     - At the stitch (um)
+     - After improvement (um)
+     - Moved (um)
+   * - ``u_mbist.issue_expect``
+     - 389.80, 126.90
+     - 392.99, 127.04
+     - 3.32
+   * - SRAM 0 ``ce_q``
+     - 395.22, 125.56
+     - 418.58, 125.69
+     - 23.49
+   * - SRAM 2 ``ce_q``
+     - 395.23, 123.97
+     - 417.99, 118.67
+     - 28.06
+   * - ``u_drain_buffer.head_flush``
+     - 399.12, 119.11
+     - 407.51, 118.67
+     - 8.84
+
+The scan hops held them back little. Both hops of SRAM 0's ``ce_q`` lie on nets that also run east to functional
+loads: its output reaches a buffer at x = 423.9 um, and its scan input comes from SRAM 2's ``ce_q``, whose output
+runs to x = 493.2 um. Anywhere between x = 395 and 424 um the hops add no wire length.
+
+**Why the scan repair left it.** The repair ordered the run again (``issue_expect``, SRAM 0's ``ce_q``, SRAM 2's
+``ce_q``, ``head_flush``), but SRAM 0's ``ce_q`` now stood 7.6 um from SRAM 2's ``ce_q`` and at least 13.4 um from
+every other scan flop, and the order found no place for the pair within 14 um. Neither the move into another chain
+(which wants a run apart from both of its chain neighbours) nor the move to between the chain neighbours (which wants
+them within 26 um of each other, here 33.4 um) applied. The placed chain kept 26.95 um, and the flops sent back after
+the tree and the repair on global routes are judged against that placed record, so nothing moved it later.
+
+On main's layout of d6dbf98 the legalization stage moves flops into 16 hops over 14 um of the stitched order (SRAM 1's
+``ce_q`` by 20.75 um among them), and the repair's new order closes every one. On the new top it closes all but this
+one.
+
+**Fix.** The scan repair now ends with the step that the clock-tree and global-route stages already use. Where a hop
+is still over 14 um after the order, the move into another chain and the nudge, the flop of it that moved farther
+since the stitch, if by over 1 um, goes back to its stitched spot. The design is legalized and the runs are ordered
+again, for up to three rounds. The procedure (``return_scan_flops`` in ``flow/session.tcl``) now takes the record of
+the order and the record of the spots. The step acts only where the earlier steps leave a long hop. Run on the
+legalized design of main's d6dbf98 build, the new scan repair wrote the same placed DEF, byte for byte.
+
+On the new top one round sent SRAM 0's ``ce_q`` back by 23.49 um and the new order rewired 24 scan inputs. The flop
+now enters its run from an ingress register of port 2 at 13.10 um and leaves to ``issue_expect`` at 3.59 um, and SRAM
+2's ``ce_q`` stays east, chained at 7.53 um. No flop went back at the clock tree or at global route (14 and 1 before),
+and the order at global route rewired nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Top with the 4.35 fF tile (3 threads)
+     - Before (0cc75a2)
+     - Flops sent back at placement
+   * - worst hop at placement (scan repair)
+     - 26.95 um
+     - 13.72 um
+   * - worst hop on the routed top, chains 32 to 35
+     - 26.92, 13.04, 12.91, 13.72 um
+     - 13.85, 13.04, 12.91, 13.72 um
+   * - floorplan check on the routed top
+     - miss (26.92 um)
+     - passed
+   * - chain lengths
+     - 4,623 x 4
+     - 4,623 x 4
+   * - lockup latches, missing
+     - 5, 0
+     - 5, 0
+   * - setup / hold at the finish (SS / FF, extracted)
+     - +10.1 / +10.5 ps
+     - +4.7 / +10.4 ps
+   * - hold cells (instances named ``hold*``)
+     - 24,806
+     - 27,696
+   * - logic cells, SLVT share
+     - 117,466, 10.1%
+     - 118,398, 4.9%
+   * - lane inputs with a hold buffer
+     - 109
+     - 104
+   * - router violations (finish)
+     - 0
+     - 0
+
+The one flop's move gave a different clock tree and different repairs after it. The clk pair of largest skew at the
+clock tree stage is now a register at 564.7 ps and tile 5's clock pin at 281.5 ps (590.6 and 308.2 ps before). The
+hold repair on global routes found 3,804 endpoints under the margin against 2,219, and its stage ended at -6.4 ps hold
+on ``rx_data`` inputs of port 3, which the repair on extracted wires closed. The routed top has 2,890 more hold cells
+and 5.4 ps less setup slack in the flow. We did not separate the returned flop's share of this from the tree's, and no
+second layout of the fix was made. The new worst hop, 13.85 um, is between ``u_scatter.own_q[3][4]``, which placement
+improvement moved about 17 um west, and an ingress register of port 2, so the margin to 15 um rests on where that pass
+puts single flops.
+
+Main's layout with the fix
+--------------------------
+
+We built main (fc40471, whose flow is that of d6dbf98) with this flow change alone in a build folder of its own, from
+synthesis on, with six threads on three cores, as main's build of d6dbf98 was made with six threads. The new step
+sent no flop back there, and both levels' final GDS and DEF have the MD5 sums of main's build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - File
+     - Main's build of d6dbf98
+     - Main with the fix
+   * - top final GDS
+     - 22544044df87ed90d2ae9ab929c1ffec
+     - 22544044df87ed90d2ae9ab929c1ffec
+   * - top final DEF
+     - 26aeee03303bfae494fed8f95adb6760
+     - 26aeee03303bfae494fed8f95adb6760
+   * - tile final GDS
+     - 66a379d6c662d5d3985a7848162698ab
+     - 66a379d6c662d5d3985a7848162698ab
+   * - tile final DEF
+     - 9264111c96f063917e9ecf0f26123314
+     - 9264111c96f063917e9ecf0f26123314
+
+Main's layout therefore keeps its worst hop of 13.96 um and its flow slack of +4.6 / +10.3 ps.
+
+Main took this change together with the ``rx_ready`` gate step that walks through an inverter (runs, tile lane output
+load). Main with both, built again from synthesis (six threads on three cores), gave the same top GDS and DEF and
+tile GDS as above.
+
+What ran and what did not
+-------------------------
+
+* The legalization stage step by step on the stitched top, and the scan repair with the fix on the legalized designs
+  of the new top and of main's d6dbf98 build, outside the build folders.
+* ``make ldr_top-gds`` with the fix (3 threads), which reran both levels from their floorplan because the session
+  script changed. The tile's final GDS and DEF are the same as before the fix.
+* On the new layouts ``make ldr_top-check-final ldr_tile-check-final ci-gate-ldr_top port-buffers lane-output-load
+  insertion slvt``: all passed (top insertion 572.0 ps, tile 232.4 ps, lane output load at most 4.332 fF against
+  4.350 fF, top ports without a buffer 0).
+* Main's flow with the fix from synthesis to GDS in a separate build folder, compared by MD5 only.
+* ``make scan-shift-ldr_top`` on the new routed netlists: PASS, 36 chains with no mismatch, 9,262 cycles.
+* Not run on the new layout: sign-off, the four-state simulation, flat timing and the equivalence proofs.

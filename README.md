@@ -107,9 +107,12 @@ Open:
   comes from the derate spread between the port reference register and the ingress registers on a tree as deep as the
   tiles' insertion; that cause is not removed (`runs/top_hold_buffers.rst`).
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
-* Design review: L3 (the tile's constraints and views with its lane outputs loaded by the die pin and the top's wire
-  rather than a buffer input) is open, and L4, L7 and L10 are
-  partly fixed (`doc/design_review.rst`). The specification forbids pulses on `rst_n` shorter than its minimum length
+* Design review: L3 is open. The tile's constraints load its lane outputs with 4 fF, and on the routed top each
+  drives 4.25 to 4.32 fF (`make lane-output-load`, a listed miss in `signoff/pending`). Timed at that load the tile
+  stays within its budgets (0.74 ps less lane output setup, 2.4 ps more pin slew, 0.08 mW). A trial layout with the
+  measured load in the tile's constraints came out with 4,039 more hold cells in the top, which the load does not
+  explain, so it is not adopted (`runs/tile_lane_load.rst`). L4, L7 and L10 are partly fixed
+  (`doc/design_review.rst`). The specification forbids pulses on `rst_n` shorter than its minimum length
   (S11), since such a pulse starts an MBIST run that nobody asked for: `make bench-reset-glitch` shows it and stays
   listed in `signoff/pending`, and noise on that net is not analysed. Electromigration is not checked, since the kit
   gives no current limit.
@@ -143,7 +146,8 @@ power, netlists, SPEF and constraints of every mode, the scan-chain file, regist
 both routed netlists, the port buffers across the tile boundary and the lane pins on their M5 tracks, and their bad
 inputs), `make bump-current` (current per bump from the top's drop analysis), `make ir-checkerboard` (the top's drop
 analysis on every other bump of each rail), `make lane-input-slack` (setup and hold
-of each lane input of the routed top), `make survivors-equiv` (equivalence of the argued mutant survivors), `make
+of each lane input of the routed top), `make lane-output-load` (the load on each tile lane output in the routed top
+against the tile's constraints) and `make tile-lane-load` (the routed tile's lane outputs at a given load), `make survivors-equiv` (equivalence of the argued mutant survivors), `make
 survivors-pdr` (the tile's survivors proved with Yosys and ABC, and the manager's hold on build that survivor 8 needs,
 also alone as `make survivors-build-hold`), `make bench-reset-glitch` (the short reset pulse of
 design review S11, a listed miss), `make testability` and `make testability-points` (the testability
