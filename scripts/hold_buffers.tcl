@@ -9,6 +9,8 @@ proc driver {net} { foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]
 
 array set count {}
 array set area {}
+array set port_count {}
+array set part_count {}
 set total 0
 foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} continue
@@ -16,11 +18,12 @@ foreach inst [$block getInsts] {
 
     # SOURCE: the first cell or port before the buffer chain
     set source ""
+    set source_port ""
     set current $inst
     for {set step 0} {$step < 200} {incr step} {
         set net [input_net $current]
         if {$net eq ""} break
-        if {[llength [$net getBTerms]]} { set source port; break }
+        if {[llength [$net getBTerms]]} { set source port; set source_port [[lindex [$net getBTerms] 0] getName]; break }
         set up [driver $net]
         if {$up eq ""} break
         if {[is_buffer $up]} { set current $up; continue }
@@ -59,8 +62,35 @@ foreach inst [$block getInsts] {
     if {$source eq "port" && $class eq "other"} { set class port_input }
     if {[string match DLL* $source]} { set class chain }
     incr count($class)
+
+    # PORT of an rx input buffer, from its pin or else the ingress register that it feeds
+    if {$class in {port_input ingress_mux}} {
+        set port -
+        foreach sink $sinks { if {[regexp {^gen_port\\?\[(\d+)\\?\]\.u_ingress} [lindex $sink 0] -> port]} break }
+        if {[regexp {^rx_data\[(\d+)\]} $source_port -> bit]} { set port [expr {$bit / 640}] }
+        regexp {^(lane|scan|ahb|tap)_} $source_port -> port
+        incr port_count($class,$port)
+    }
+
+    # PART of the drain-buffer paths, from the first register or SRAM pin of theirs that the buffer feeds
+    if {$class eq "sram_paths"} {
+        set part -
+        foreach sink $sinks {
+            lassign $sink name master pin
+            if {![regexp {^(u_gather|u_scatter|u_drain_buffer)} $name]} continue
+            set part [regsub {\[\d+\]$} [regsub {\$.*} [string map {\\ {}} $name] {}] {}]
+            if {[string match fakeram* $master]} { append part /[regsub {\[\d+\]$} $pin {}] }
+            break
+        }
+        incr part_count($part)
+    }
     set master [$inst getMaster]
     set area($class) [expr {([info exists area($class)] ? $area($class) : 0) + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 puts "hold_buffers $total"
 foreach class [lsort [array names count]] { puts [format "%-12s %6d %8.1f um2" $class $count($class) $area($class)] }
+foreach key [lsort [array names port_count]] {
+    lassign [split $key ,] class port
+    puts [format "%-12s port %s %6d" $class $port $port_count($key)]
+}
+foreach part [lsort [array names part_count]] { puts [format "sram_paths   part %s %6d" $part $part_count($part)] }
