@@ -292,3 +292,312 @@ the same GDS with four and eight threads. The release 1.1 layout (signals from M
 cells and 2,255.8 um2, trial 4 above (signals from M1, delay cells) 21,029 and 1,402.6 um2. Against release 1.1, the
 layout of b1890a0 has 4,304 fewer hold cells and 715.3 um2 (32%) less hold-cell area. The cause of the rx-input
 class, the derate spread on a tree as deep as the tiles' insertion, is not removed.
+
+Why the count swings between layouts
+------------------------------------
+
+The trial of "Tile: lane output load" (the tile's lane outputs at 4.35 fF, one scan flop sent back at the scan
+repair) came out with 27,696 hold cells against 23,657 on main's layout of d6dbf98, with the same flow slacks. We
+compared the two routed tops that exist. The trial before its flop went back was overwritten, so the flop's share
+cannot be told from that of the new tile view, which also changed the top's synthesis (53,351 cells against 53,261).
+No layout was run for this section.
+
+We ran the census on each checkpoint of both tops, so that the change of each class shows at the stage that made it.
+Counts at the finish, and the trial's difference from main at each stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Class
+     - Main
+     - Trial
+     - At the tree
+     - At global route
+     - At detailed route
+     - In the port ECO
+   * - rx inputs, straight (lane inputs included)
+     - 2,990
+     - 4,667
+     - -18
+     - +1,964
+     - +21
+     - -290
+   * - rx inputs, behind the ingress load mux
+     - 7,986
+     - 6,652
+     - -921
+     - +662
+     - -249
+     - -826
+   * - chain hops and lockup latches
+     - 8,772
+     - 9,922
+     - +1,104
+     - +241
+     - -195
+     - 0
+   * - gather, scatter and drain-buffer paths
+     - 3,596
+     - 5,929
+     - +337
+     - +2,203
+     - -207
+     - 0
+   * - other internal paths
+     - 313
+     - 526
+     - +121
+     - +84
+     - +11
+     - -3
+   * - total
+     - 23,657
+     - 27,696
+     - +623
+     - +5,154
+     - -619
+     - -1,119
+
+The repair on global routes made the whole difference and more. The rx inputs together end only 343 cells apart,
+because the routed repair and the port ECO took back most of what global route had added to them. The drain-buffer
+paths (+2,333) and the chain hops (+1,150) keep their growth, since nothing after global route removes cells there.
+
+**The rx inputs and the reference register.** The port budgets count from the register that the constraints pick
+nearest the mean clock arrival. Every stage that repairs, and the finish, reads the constraints before the session
+holds any wire parasitics, so the register is ranked on cell delays alone (a mean of 164 to 168 ps at FF, against 297
+to 371 ps with wires). Where it then lands among the wired arrivals depends on the tree. It is SRAM 0's ``wdata_q[10]``
+in main and SRAM 2's ``rdata[139]`` in the trial, at every stage that we looked at. Where the stage reports show an
+input path, they name the same registers at early arrivals within 0.4 ps of ours. The offset below is the
+reference's midpoint at FF less the mean midpoint, positive where the reference is later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 12 24 12
+
+   * - Stage and wires
+     - Main, FF early / late (ps)
+     - Offset (ps)
+     - Trial, FF early / late (ps)
+     - Offset (ps)
+   * - clock tree, placement estimate
+     - 318.4 / 365.7
+     - +0.2
+     - 318.6 / 364.4
+     - -4.8
+   * - global route, its estimate
+     - 355.1 / 407.0
+     - +10.6
+     - 317.5 / 363.1
+     - -8.5
+   * - finish, extracted
+     - 296.6 / 340.4
+     - +6.8
+     - 272.9 / 312.1
+     - -4.3
+
+An rx input is launched at the reference's early arrival and captured at the ingress register's late arrival, with no
+reconvergence credit across the reference. Both sit 13 to 16 cells down the tree, and most ingress registers of every
+port share only the first two buffers of the tree with it. The gap between the two arrivals per port, with the cells
+that global route added to the port's rx inputs (straight and behind the mux) and the port's cells at the finish:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Port
+     - Main gap, tree / global route (ps)
+     - Main cells added at global route
+     - Main cells at the finish
+     - Trial gap, tree / global route (ps)
+     - Trial cells added at global route
+     - Trial cells at the finish
+   * - 0
+     - 45.4 / 43.7
+     - 787
+     - 1,164
+     - 56.4 / 61.8
+     - 762
+     - 993
+   * - 1
+     - 51.5 / 44.4
+     - 466
+     - 1,409
+     - 56.6 / 56.6
+     - 603
+     - 1,446
+   * - 2
+     - 50.7 / 43.0
+     - 496
+     - 1,475
+     - 52.5 / 59.8
+     - 628
+     - 1,254
+   * - 3
+     - 49.5 / 54.3
+     - 729
+     - 1,314
+     - 62.0 / 77.9
+     - 748
+     - 1,501
+   * - 4
+     - 49.1 / 52.6
+     - 567
+     - 1,414
+     - 55.7 / 64.2
+     - 675
+     - 1,378
+   * - 5
+     - 45.9 / 30.6
+     - 95
+     - 1,473
+     - 52.1 / 40.0
+     - 747
+     - 1,645
+   * - 6
+     - 45.5 / 30.1
+     - 172
+     - 1,476
+     - 44.6 / 47.1
+     - 810
+     - 1,562
+   * - 7
+     - 45.3 / 24.1
+     - 80
+     - 1,069
+     - 42.4 / 44.9
+     - 940
+     - 1,363
+
+At global route the trial's gaps are 9 to 24 ps wider (mean 56.5 against 40.4 ps), and it added 5,913 cells to the rx
+inputs against 3,392. Over the 16 ports, the cells added at global route follow the change of the gap from the tree
+to global route (correlation 0.76). The counts at the finish do not follow the gaps at the finish (correlation -0.05),
+because they were set by the gaps at the stage that padded. Ranked on the wired arrivals, the reference would have
+been ``gen_stage[5].data_q[543]`` in main (early 345.6 ps) and ``gen_stage[4].data_q[505]`` in the trial (324.5 ps),
+and the mean rx gap at global route would have been 49.9 ps in main and 49.5 ps in the trial. The two layouts would
+agree within 1.2 ps at every stage, against 4.9, 16.1 and 8.8 ps apart as the flow picks it.
+
+**The drain-buffer paths and the chain hops.** These paths get a reconvergence credit for the clock path that launch
+and capture share, so their gap depends on where the tree builder parts the two. A credit of 30 ps at FF means that
+they share the tree down to their clock gates, and one of 7 ps that they part below the root. The groups whose count
+moved most, with the launching group of the capture's most paths, at global route and with the finish's hold-cell
+delay on the worst path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Launch to capture
+     - Credit, main / trial (ps)
+     - Gap, main / trial (ps)
+     - Hold-cell delay, main / trial (ps)
+     - Cells at the capture, main / trial
+     - Endpoints
+   * - gather stage 4 to write register
+     - 35.8 / 7.7
+     - 14.6 / 52.5
+     - 0.9 / 36.4
+     - 185 / 794
+     - 157 / 430
+   * - ingress port 5 to gather stage 5
+     - 26.7 / 19.2
+     - 27.4 / 45.3
+     - 5.4 / 24.5
+     - 273 / 1,187
+     - 636 / 632
+   * - write register to SRAM 1 ``wdata_q``
+     - 35.8 / 7.7
+     - 11.4 / 24.1
+     - 0.0 / 10.2
+     - 0 / 191
+     - 256
+   * - ingress port 1 to gather stage 1
+     - 33.2 / 16.8
+     - 10.1 / 29.7
+     - 0.0 / 4.2
+     - 3 / 199
+     - 461 / 629
+   * - SRAM 2 ``wdata_q`` to ``rdata``
+     - 37.6 / 7.7
+     - 12.9 / 33.5
+     - 20.5 / 23.6
+     - 0 / 123
+     - 256
+   * - ingress port 7 to gather stage 6
+     - 14.6 / 27.2
+     - 39.3 / 19.3
+     - 9.2 / 0.0
+     - 203 / 0
+     - 410 / 148
+
+Where a layout gives a pair less common tree it gets the cells, in both directions. The scatter node 6 (597 against
+961 cells) is the exception, with the same credit in both (14.6 and 16.6 ps) and a gap at global route of 23.7 against
+38.2 ps. The chain hops follow the same rule at the clock tree stage, where the trial added 1,104 more cells. There
+1,181 hops of main and 1,592 of the trial had less than 20 ps of credit, each padded with 31 to 43 ps of hold cells,
+while the other hops carried 2 to 3 ps on average. The trial's tree has 976 clock buffers (647 at the leaves) against
+main's 1,052 (743).
+
+Lines from the gap report at global route (main, then the trial)::
+
+   UNWIRED FF midpoint mean 168.3, reference 168.6
+   REFERENCE u_drain_buffer.gen_sram[0].u_sram.wdata_q[10]$_DFF_P_/CLK group sram_0_write FF 355.1/407.0 SS 546.489/628.730 depth 15
+   MEAN FF midpoint 370.5 (from 343.7 to 407.0), reference 381.1
+   PAIR rx_3 ingress_3 640 54.3 47.0 61.5 23.0 -0.0 45.2 443
+   PAIR gather_4 gather_write 157 14.6 4.0 31.5 41.9 35.8 0.9 10
+
+   UNWIRED FF midpoint mean 163.8, reference 163.5
+   REFERENCE u_drain_buffer.gen_sram[2].u_sram.rdata[139]$_DFF_P_/CLK group sram_2_read FF 317.5/363.1 SS 493.696/565.992 depth 14
+   MEAN FF midpoint 348.8 (from 327.7 to 379.0), reference 340.3
+   PAIR rx_3 ingress_3 640 77.9 72.5 85.1 9.2 -0.0 54.4 42
+   PAIR gather_4 gather_write 430 52.5 41.9 63.0 49.7 7.7 32.2 358
+
+**Mechanism.** A small change upstream, here a new tile view and one flop sent back, gives the tree builder other
+clusters, and so another tree of the same depth whose branches part elsewhere. Two things then move the hold cells by thousands. First, the port
+budgets' reference is one register picked on arrivals without wires, and on the wired tree it sat 10.6 ps late in
+main and 8.5 ps early in the trial at global route. That one register moves the launch of all 5,120 rx inputs, so the
+trial's rx inputs looked 16 ps worse there and took 2,521 more cells. Second, pairs of register groups that the new
+tree parts near the root lose 20 to 30 ps of reconvergence credit and take the cells, as the gather stages, the write
+register, the SRAM registers and about 400 more chain hops did in the trial. Both effects are largest at global route,
+whose estimate put main's whole tree 29 ps later than placement did and the trial's only 3 ps later, while the routed
+trees came out 59 and 52 ps earlier than those estimates. Hold repair there pads against arrivals that neither the
+placed nor the routed tree has, with the full 10 ps margin.
+
+What leaves the count so sensitive:
+
+* the reference register, ranked on arrivals without wires, which moves every rx input at once by up to 10 ps either
+  way;
+* the tree builder's clustering, which decides which register groups share their clock down to the gate and which
+  part at the root, worth 20 to 30 ps of credit for a pair;
+* the derate spread on a tree 13 to 16 cells deep, 42 to 51 ps at FF between the early and late arrival of a register,
+  which the rx inputs pay in full and every other pair pays below its parting point;
+* hold repair on global routes at the 10 ps margin, on clock arrivals that move by up to 29 ps between the estimates.
+
+**Proposal.** The data support a fix at the reference first. The repair stages and the finish should read the
+constraints once more after the stage's wires are in the session (after the placement or global-route estimate,
+after the SPEF is read), so that the port budgets count from the register nearest the mean of the arrivals that the
+stage actually times. The flow's own comments ask for this, and sign-off picks its own reference per corner, which
+earlier runs put 2 to 12 ps away from the flow's. The change would make the rx gaps of both layouts agree
+within about 1 ps at every stage. It may cost main some rx cells, since main's reference happened to sit late. It
+would be judged by this report's reference offset, within 1 ps of the mean at every stage, by the census of the
+rx classes on main and on the trial laid out again, and by sign-off's port hold against the flow's.
+
+The second cause is the tree's clustering of register groups that talk to each other. The flow already hangs each
+SRAM clock pin on the leaf of its read-issue register. The same kind of step could hang the clock gate of each gather
+and scatter stage, and of the write and SRAM registers, on the branch of the gate that launches into it. It would be
+judged by a credit of at least 20 ps on every pair in the table above in both layouts, the drain-buffer class of the
+census, and the insertion and clock slew checks. A lower hold margin at global route would act on every path alike
+and was not examined here, so we do not propose it first.
+
+What ran, and what did not:
+
+* The census on the 7_cts, 8_global_route, 9_detail_route, 9_eco and 10_finish checkpoints of both tops, and the gap
+  report (scripts/hold_clock_gaps.tcl) on 7_cts with the placement estimate, 8_global_route with its estimate and
+  10_finish with final.spef, in router sessions on two cores. A session that reads the finish in the same order gave
+  the flow's +4.6 / +10.3 ps for main.
+* The gap report times the checkpoint that each stage saved, after its own repair. The arrivals of the tree are those
+  that the repair saw, but the state before the repair on global routes was not rebuilt, since that needs a global
+  route. The gaps are at FF. At global route the median hold slack of the write register, gather stage 5, port 3's
+  ingress and scatter node 6 was 58 to 102 ps higher at SS than at FF in both tops, so FF binds.
+* The detailed-route stage's reference was not looked up. It reads the constraints after its extraction, which we
+  did not check.
+* The flop's share of the swing against the new tile view's is not separated, and neither proposal was laid out.
