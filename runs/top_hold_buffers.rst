@@ -552,22 +552,23 @@ Lines from the gap report at global route (main, then the trial)::
    PAIR gather_4 gather_write 430 52.5 41.9 63.0 49.7 7.7 32.2 358
 
 **Mechanism.** A small change upstream, here a new tile view and one flop sent back, gives the tree builder other
-clusters, and so another tree of the same depth whose branches part elsewhere. Two things then move the hold cells by thousands. First, the port
-budgets' reference is one register picked on arrivals without wires, and on the wired tree it sat 10.6 ps late in
-main and 8.5 ps early in the trial at global route. That one register moves the launch of all 5,120 rx inputs, so the
-trial's rx inputs looked 16 ps worse there and took 2,521 more cells. Second, pairs of register groups that the new
-tree parts near the root lose 20 to 30 ps of reconvergence credit and take the cells, as the gather stages, the write
-register, the SRAM registers and about 400 more chain hops did in the trial. Both effects are largest at global route,
-whose estimate put main's whole tree 29 ps later than placement did and the trial's only 3 ps later, while the routed
-trees came out 59 and 52 ps earlier than those estimates. Hold repair there pads against arrivals that neither the
-placed nor the routed tree has, with the full 10 ps margin.
+clusters, and so another tree of the same depth whose branches part elsewhere. Two things then move the hold cells by
+thousands. First, the port budgets' reference is one register picked on arrivals without wires, and on the wired tree
+it sat 10.6 ps late in main and 8.5 ps early in the trial at global route. That one register moves the launch of all
+5,120 rx inputs, so the trial's rx inputs looked 16 ps worse there and took 2,521 more cells. Second, pairs of
+register groups that the new tree parts near the root lose 7 to 30 ps of reconvergence credit and take the cells, as
+the gather stages, the write register, the SRAM registers and about 400 more chain hops did in the trial. The chain
+hops took theirs at the clock tree stage, the rx inputs and the drain-buffer paths at global route, whose estimate put
+main's whole tree 29 ps later than placement did and the trial's only 3 ps later, while the routed trees came out 59
+and 52 ps earlier than those estimates. Hold repair there pads against arrivals that neither the placed nor the routed
+tree has, with the full 10 ps margin.
 
 What leaves the count so sensitive:
 
 * the reference register, ranked on arrivals without wires, which moves every rx input at once by up to 10 ps either
   way;
 * the tree builder's clustering, which decides which register groups share their clock down to the gate and which
-  part at the root, worth 20 to 30 ps of credit for a pair;
+  part at the root, worth up to 30 ps of credit for a pair;
 * the derate spread on a tree 13 to 16 cells deep, 42 to 51 ps at FF between the early and late arrival of a register,
   which the rx inputs pay in full and every other pair pays below its parting point;
 * hold repair on global routes at the 10 ps margin, on clock arrivals that move by up to 29 ps between the estimates.
