@@ -553,6 +553,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Same top with the scan repair sending back a flop that placement improvement moved into a long hop (SRAM 0's ce_q, 23.5 um): worst hop 13.85 um, floorplan check passed, chains 4,623 x 4, 118,398 cells (27,696 hold cells); main's layout with the same flow has the MD5 sums of its own build; sign-off not run; see Top: scan hops, lane output load.
+   * - top
+     - final (analysis)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Hold cells of main's layout of d6dbf98 (23,657) against the trial with the 4.35 fF tile and the flop sent back (27,696), by class and stage: +5,154 at global route, where the port budgets' reference, ranked without wires, sat 8.5 ps early in the trial and 10.6 ps late in main, and where the new tree parts gather, write and SRAM registers near the root; rank the reference on the stage's wires proposed, not laid out; see Top: hold buffers by path class, why the count swings between layouts.
 
 Records
 -------
@@ -568,7 +577,7 @@ Records
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
 * top_fourstate_gates.rst: the TAP synchronizers' reset and the four-state check of both routed netlists.
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
-* top_hold_buffers.rst: the top's hold buffers by path class, the ECO trial and the kit's delay cells in hold repair.
+* top_hold_buffers.rst: the top's hold buffers by path class, the ECO trial, the kit's delay cells in hold repair and why the count swings between layouts.
 * top_scan_hops.rst: the top's long scan hops by class, and the chain order and flop moves that remove them.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
 * signoff_wall_time.rst: the wall time of make signoff from a clean checkout.
