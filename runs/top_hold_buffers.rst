@@ -364,12 +364,13 @@ because the routed repair and the port ECO took back most of what global route h
 paths (+2,333) and the chain hops (+1,150) keep their growth, since nothing after global route removes cells there.
 
 **The rx inputs and the reference register.** The port budgets count from the register that the constraints pick
-nearest the mean clock arrival. Every stage that repairs, and the finish, reads the constraints before the session
-holds any wire parasitics, so the register is ranked on cell delays alone (a mean of 164 to 168 ps at FF, against 297
-to 371 ps with wires). Where it then lands among the wired arrivals depends on the tree. It is SRAM 0's ``wdata_q[10]``
-in main and SRAM 2's ``rdata[139]`` in the trial, at every stage that we looked at. Where the stage reports show an
-input path, they name the same registers at early arrivals within 0.4 ps of ours. The offset below is the
-reference's midpoint at FF less the mean midpoint, positive where the reference is later:
+nearest the mean clock arrival. The clock tree and global route stages and the finish read the constraints before the
+session holds any wire parasitics (the port ECO reads them in the same order), so the register is ranked on arrivals
+without wires (a mean of 164 to 168 ps at FF, against 297 to 371 ps with wires). Where it then lands among the wired
+arrivals depends on the tree. It is SRAM 0's ``wdata_q[10]`` in main and SRAM 2's ``rdata[139]`` in the trial, at
+every stage that we looked at. Where the stage reports show an input path, they name the same registers at early
+arrivals within 0.4 ps of ours. The offset below is the reference's midpoint at FF less the mean midpoint, positive
+where the reference is later:
 
 .. list-table::
    :header-rows: 1
