@@ -213,8 +213,8 @@ Main keeps the tile's constraint at 4 fF for now, and L3 stays open. The tile's 
 within its budgets (0.74 ps less setup on the lane outputs, 2.4 ps more slew, under 0.1 mW), and the top already
 times the lane pins through the tile's view at the load that it really puts on them. The trial layout, on the other
 hand, added 4,039 hold cells (17%) that the load does not explain: one scan flop sent back moved the top from 24,806
-to 27,696 hold cells through a different clock tree. That change is not understood, no sign-off has run on it, and it
-works against the top's hold-cell recovery. The constraint change goes into the next layout that is followed by a
+to 27,696 hold cells through a different clock tree. Its mechanism is analysed in runs, top hold buffers (why the count swings between layouts),
+no sign-off has run on it, and it works against the top's hold-cell recovery. The constraint change goes into the next layout that is followed by a
 full sign-off run, together with the cause of that swing.
 
 Main takes from the trial the two flow changes that its layout does not notice: the ``rx_ready`` gate step walks
@@ -244,5 +244,7 @@ Not fixed and not run
   budgets and the top's hold at the lane pins were seen only in the flow.
 * Flat timing, the four-state simulation, the equivalence proofs and the testbench were not run on the trial's
   netlists. The scan shift passed on its routed top (36 chains).
-* The rise of 4,039 hold cells in the trial top was not traced to its cause.
+* The rise of 4,039 hold cells in the trial top is analysed in runs, top hold buffers (why the count swings between
+  layouts): the port reference register chosen on arrivals without wires and register pairs that the new tree splits
+  near its root. Neither fix proposed there has been laid out.
 * The tile's inputs are still taken as driven by a BUFx2 with no wire of the top (see above).
