@@ -90,8 +90,10 @@ proc padding {end} {
 }
 
 # CONSTRAINTS AND WIRES
-# The constraints are read before the wires, as the repair stages and the finish read them, so
-# that the port budgets' reference is the register that they chose.
+# The constraints are read before the wires and, where the level's settings ask for it
+# (reference_on_wires), again after them, as the repair stages and the finish read them, so that
+# the port budgets' reference is the register that they chose. REFERENCE_ON_WIRES (0 or 1)
+# overrides the setting for a layout that was made in the other order.
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -102,6 +104,11 @@ switch $::env(WIRES) {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
     default { foreach spef_corner $session_corners { read_spef -corner $spef_corner $build_dir/$::env(WIRES) } }
+}
+if {[info exists ::env(REFERENCE_ON_WIRES)]} { set ::reference_on_wires $::env(REFERENCE_ON_WIRES) }
+if {[info exists ::reference_on_wires] && $::reference_on_wires} {
+    read_constraints_on_wires
+    set reference [lindex [at_mean_arrival clk] 3]
 }
 
 # REFERENCE
