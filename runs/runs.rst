@@ -562,6 +562,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - Hold cells of main's layout of d6dbf98 (23,657) against the trial with the 4.35 fF tile and the flop sent back (27,696), by class and stage: +5,154 at global route, where the port budgets' reference, ranked without wires, sat 8.5 ps early in the trial and 10.6 ps late in main, and where the new tree parts gather, write and SRAM registers near the root; rank the reference on the stage's wires proposed, not laid out; see Top: hold buffers by path class, why the count swings between layouts.
+   * - top
+     - global route
+     - -19.2
+     - -63
+     - +4.7
+     - 0
+     - \-
+     - \-
+     - Main's top with the port budgets' reference ranked on each stage's wires (798920f): the reference within 0.2 ps of the mean at the tree, global route and detailed route (main +0.2, +10.6, +6.9 ps), but 23,543 hold cells at global route against main's 21,472 (rx inputs +1,298, port 7's ingress into gather stage 6 +452) and setup -19.2 ps at rx_ready[7] against -6.0 ps; stopped before the detailed-route repair; main's finish timed with the reference on wires reads -25.1 ps at rx_ready[4] and +3.7 ps rx hold; sign-off not run; see Top: hold buffers by path class, trial: the reference chosen on the stage's wires.
 
 Records
 -------

@@ -603,3 +603,134 @@ What ran, and what did not:
 * The detailed-route stage's reference was not looked up. It reads the constraints after its extraction, which we
   did not check.
 * The flop's share of the swing against the new tile view's is not separated, and neither proposal was laid out.
+
+Trial: the reference chosen on the stage's wires
+------------------------------------------------
+
+We laid out main's top with the first proposal above (commit 798920f on the trial branch refwires, not merged). With ``reference_on_wires`` in the top's
+settings, the clock tree and global route stages read the constraints again after their estimate, and the
+detailed-route stage, the port ECO and the finish read them again once the extraction is in the timer. The
+detailed-route stage writes its extraction to a SPEF and reads it back first, because the timer sees an extraction
+only through a SPEF. The hold margins, the lane-input hold pad and the uncertainties are as before, and the tile's
+stages do not change. Before the run we checked on main's checkpoints that a second read keeps the wires in the timer
+(the reference's arrivals stay wired), that it takes about 3 s, and that reading the SPEF once more after it changes no
+slack.
+
+The top's netlist and the tile's views came from main's build. The top's placement came out with the same DEF as
+main's (sha256 4360733...) with three threads against main's six, and the tree is main's (1,052 buffers, 743 at the
+leaves), because it is built before the first changed line. The two layouts therefore part at the repair behind the
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Top
+     - Main
+     - Trial
+   * - Reference at the clock tree, offset at FF
+     - SRAM 0 ``wdata_q[10]``, +0.2 ps
+     - SRAM 2 ``wdata_q[140]``, 0.0 ps
+   * - Reference at global route, offset at FF
+     - SRAM 0 ``wdata_q[10]``, +10.6 ps
+     - scatter node 1 ``data_q[383]``, -0.2 ps
+   * - Reference at detailed route (before its repair), offset at FF
+     - SRAM 0 ``wdata_q[10]``, +6.9 ps
+     - gather stage 2 ``data_q[111]``, +0.1 ps
+   * - Mean rx gap at global route (FF)
+     - 40.4 ps
+     - 49.4 ps
+   * - Hold cells at the clock tree (rx straight and behind the mux)
+     - 12,662 (6,970)
+     - 12,668 (6,929)
+   * - Hold cells at global route
+     - 21,472 (1,440.9 um2)
+     - 23,543 (1,571.8 um2)
+   * - of these rx inputs, straight
+     - 3,085
+     - 5,105
+   * - rx inputs, behind the ingress load mux
+     - 7,287
+     - 6,565
+   * - chain hops and lockup latches
+     - 7,658
+     - 7,731
+   * - gather, scatter and drain-buffer paths
+     - 3,137
+     - 3,790
+   * - other internal paths
+     - 305
+     - 352
+   * - Setup / hold, clock tree stage report
+     - -47.5 / +4.8 ps
+     - -56.9 / +4.9 ps
+   * - Setup / hold, global route stage report
+     - -6.0 / -2.9 ps
+     - -19.2 / +4.7 ps
+   * - Global route checkpoint with the reference ranked again on it: setup / worst rx hold
+     - -6.4 / -3.6 ps
+     - -10.9 / +4.6 ps
+
+The offsets are the reference's midpoint at FF less the mean midpoint of the clk registers, as in the section above.
+The trial's global-route reference is the one that the stage's hold report launches ``rx_data[2479]`` from, timed on
+the saved checkpoint. Its clock-tree reference was ranked on the saved checkpoint, after the stage's repair, because
+that stage's reports show no port path. Both detailed-route figures were ranked on the unrepaired route's extraction,
+main's in a session of our own, since main's stage ranked it without wires.
+
+The reference now lands at the mean at every stage that ran. Hold cells came out the same at the tree, where main's
+reference also sat near the mean, and 2,071 higher at global route. Of these, 1,298 are on the rx inputs, most on
+ports 5 to 7 (+393, +416 and +358 added there), where main's late reference had narrowed the gap. Timed with a
+reference on wires, main's global route misses hold on the rx inputs by 3.6 ps, so its lower count rests on the late
+reference, as the proposal expected. The drain-buffer paths took 653 more, 452 of them on port 7's ingress into
+gather stage 6. The tree is the same there, but after a different repair at the tree the global-route estimate put
+port 7's ingress launch 5 ps earlier and gather stage 6's capture 4 ps later (gap 49.3 against 39.3 ps).
+
+Setup at global route is worse, at ``rx_ready[7]`` (-19.2 ps in the stage's report). The reference also sets the
+setup of the ``rx_ready`` outputs, through the reconvergence credit for the clock path that it shares with each port's
+ready register. Ranked again on the saved checkpoint, the trial's reference is gather stage 5's ``data_q[389]``, whose
+midpoint is 0.2 ps from the stage's register, and the worst output is then ``rx_ready[3]`` at -10.9 ps. We timed
+main's finished layout both ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Main's finish, extracted
+     - Reference ranked without wires (the flow)
+     - Reference ranked on the wires
+   * - Reference
+     - SRAM 0 ``wdata_q[10]``
+     - port 0's ingress ``data_q[271]``
+   * - Setup, worst
+     - +4.6 ps
+     - -25.1 ps (``rx_ready[4]``)
+   * - Credit on ``rx_ready[4]``
+     - 51.8 ps
+     - 13.4 ps
+   * - Hold, worst (``rx_data[3184]``)
+     - +10.3 ps
+     - +3.7 ps
+   * - Worst lane-input hold
+     - +21.5 ps
+     - +14.9 ps
+
+Sign-off read +11.0 ps of setup and +6.0 ps of hold on ``rx_data[3184]`` on that layout (section "Lane-input hold pad
+(d6dbf98)" of the top's sign-off record). So the ranking on wires brings the flow's rx hold nearer sign-off's, while
+the ready outputs fall far below sign-off's setup figure. We did not look up which register sign-off took at SS there.
+
+We stopped the trial at global route, because it came out there with 2,071 more hold cells and 13 ps less setup slack
+than main. The detailed-route stage had started and was stopped during its repair.
+
+What ran, and what did not:
+
+* The flow from floorplan to global route, and detailed routing up to the unrepaired route and its SPEF, with three
+  threads on three cores. The census and the gap report on the trial's 7_cts and 8_global_route checkpoints, and the
+  gap report on the unrepaired routes of both layouts. The census on main's checkpoints gave the counts of the
+  section above again (23,657 at the finish), and the gap report on main's global route gave its recorded lines.
+* Not run: the detailed-route repair, the port ECO, the finish and the GDS, and with them the census at the finish,
+  the cell count and area, the finish's setup and hold, ``make lane-input-slack``, ``make ldr_top-check-final`` and
+  ``make ci-gate-ldr_top``. Sign-off was not run.
+* The lane-load trial was not laid out again, so whether the ranking on wires narrows the swing between the two
+  layouts is not shown. The tile's stages were not laid out again either, since the trial stopped before make reached
+  them.
+* ``make lane-input-slack`` and the flow gate still read the constraints before the wires.
