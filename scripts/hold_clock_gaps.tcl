@@ -90,10 +90,9 @@ proc padding {end} {
 }
 
 # CONSTRAINTS AND WIRES
-# The constraints are read before the wires and, where the level's settings ask for it
-# (reference_on_wires), again after them, as the repair stages and the finish read them, so that
-# the port budgets' reference is the register that they chose. REFERENCE_ON_WIRES (0 or 1)
-# overrides the setting for a layout that was made in the other order.
+# The constraints are read before the wires, as main's stages read them. REFERENCE_ON_WIRES=1
+# reads them again after the wires, as the trial that ranks the reference on its wires did; that
+# needs read_constraints_on_wires from the trial's session script and stops without it.
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -107,6 +106,7 @@ switch $::env(WIRES) {
 }
 if {[info exists ::env(REFERENCE_ON_WIRES)]} { set ::reference_on_wires $::env(REFERENCE_ON_WIRES) }
 if {[info exists ::reference_on_wires] && $::reference_on_wires} {
+    if {[info procs read_constraints_on_wires] eq ""} { error "REFERENCE_ON_WIRES needs read_constraints_on_wires" }
     read_constraints_on_wires
     set reference [lindex [at_mean_arrival clk] 3]
 }
