@@ -571,6 +571,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - \-
      - \-
      - Main's top with the port budgets' reference ranked on each stage's wires (798920f): the reference within 0.2 ps of the mean at the tree, global route and detailed route (main +0.2, +10.6, +6.9 ps), but 23,543 hold cells at global route against main's 21,472 (rx inputs +1,298, port 7's ingress into gather stage 6 +452) and setup -19.2 ps at rx_ready[7] against -6.0 ps; stopped before the detailed-route repair; main's finish timed with the reference on wires reads -25.1 ps at rx_ready[4] and +3.7 ps rx hold; sign-off not run; see Top: hold buffers by path class, trial: the reference chosen on the stage's wires.
+   * - top
+     - final
+     - +4.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 14,797
+     - Main's top with the clock trunks kept to M6 and M7 in global routing (e4f4b8d): the global-route estimate puts the tree 18.4 ps at FF behind the routed tree against 58.8 ps on main, and global route adds 6,311 hold cells against 8,810 with setup +5.4 and hold +3.4 ps against -6.0 and -2.9 ps; the finish has 18,547 hold cells against 23,657 and 107,876 logic cells against 112,873, but every round of the routed repair that padded hold was undone and 29 fast hold endpoints stay under the 8 ps margin (worst +1.5 ps against main's +10.3 ps); not proposed for main on this layout; sign-off not run; see Top: hold buffers by path class, clock arrivals at global route.
 
 Records
 -------
@@ -586,7 +595,7 @@ Records
 * tile_gatesim_race.rst: the idle remap count and the edge that samples a lane-down.
 * top_fourstate_gates.rst: the TAP synchronizers' reset and the four-state check of both routed netlists.
 * top_ir_drop.rst: the top's static drop before and after the rows under the tiles went, with drop maps.
-* top_hold_buffers.rst: the top's hold buffers by path class, the ECO trial, the kit's delay cells in hold repair and why the count swings between layouts.
+* top_hold_buffers.rst: the top's hold buffers by path class, the ECO trial, the kit's delay cells in hold repair and why the count swings between layouts, and the clock arrivals at global route.
 * top_scan_hops.rst: the top's long scan hops by class, and the chain order and flop moves that remove them.
 * handoff_readback.rst: the hand-off views read back as an integrator would.
 * signoff_wall_time.rst: the wall time of make signoff from a clean checkout.

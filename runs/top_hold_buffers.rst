@@ -734,3 +734,300 @@ What ran, and what did not:
   layouts is not shown. The tile's stages were not laid out again either, since the trial stopped before make reached
   them.
 * ``make lane-input-slack`` and the flow gate still read the constraints before the wires.
+
+Clock arrivals at global route
+------------------------------
+
+Hold repair on global routes pads against the clock arrivals of the global-route estimate. On main's layout of
+09197d2 that estimate put the clk tree 28.6 ps at FF behind the placement estimate of the tree stage and 58.8 ps behind
+the routed tree, taking the mean of each register's early and late arrival over the 18,018 clk registers. We timed
+the tree under each estimate on main's checkpoints, found the cause in the layers on which the estimate prices the
+tree's trunks, and laid out main's top with the trunks kept to M6 and M7 in global routing (commit e4f4b8d).
+
+**Where the estimate goes wrong.** The tree has 1,080 nets. The 370 trunk nets, from the clk pin down to the nets that
+feed the leaf buffers and the tile clock pins, carry the tree's non-default rule, which keeps each layer's own width at
+twice its spacing. The 710 leaf nets have no rule and add about 2 ps of wire delay under every estimate. Along the
+trunks the mean register saw 150.8 ps of wire delay at SS under the global-route estimate against 101.8 ps routed, and
+426.7 ps in the tree's buffers against 398.1 ps, because heavier trunks also slow their drivers' edges.
+
+The global-route estimate prices each trunk on the layers of its global route, and global routing put 59% of the trunk
+wire on M3 and M4 (36 and 20 ohm/um in the flow's layer values). The router draws 85% of it on M6 and M7 (12 and
+13 ohm/um). The estimate therefore gave the trunks 43% more resistance than the extraction. Their capacitance came out
+21% higher too, since the layer values know nothing of the rule's double spacing, which holds the extracted coupling to
+18% of the trunks' capacitance. We ruled out the other suspects:
+
+* the rule's width, which is each layer's own;
+* the clock wire RC (``set_wire_rc -clock``), which the router does not use for trunks at the tree stage or at global
+  route, so setting it to M5 or M6 in the session moved no arrival;
+* via resistance, since the drawn trunks have more vias than their global routes (7,721 against 6,477);
+* the layer values that the flow reads from the platform, since with the trunks globally routed on M6 and M7 the
+  estimate's trunk resistance comes within 1% of the extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Per net, mean
+     - Placement estimate, tree stage
+     - Global-route estimate, main
+     - Global-route estimate, trial
+     - Extracted, main
+   * - Trunk wire on M6 and M7
+     - \-
+     - 25.2%
+     - 96.2%
+     - 85.0%
+   * - Trunk resistance (ohm)
+     - 1,345
+     - 1,475
+     - 1,038
+     - 1,033
+   * - Trunk capacitance (fF)
+     - 7.99
+     - 8.95
+     - 8.55
+     - 7.41
+   * - Leaf resistance (ohm)
+     - 1,578
+     - 2,560
+     - 2,559
+     - 2,177
+   * - Leaf capacitance (fF)
+     - 6.59
+     - 7.32
+     - 7.32
+     - 6.56
+
+Resistance is the sum over a net's wire pieces and vias. The trial's extracted trunks read 1,003 ohm and 7.39 fF a
+net, with 96.6% of their wire on M6 and M7.
+
+**The change.** The top's settings name M6 to M7 as the clock layer range, which the global-route stage and the port
+ECO pass to ``set_routing_layers -clock``. The range covers the nets that reach no register or macro clock pin, so the
+leaf nets and the tile clock pin nets keep the signal layers. Before the layout we routed main's tree-stage checkpoint
+again in a session of our own. The mean register then sat at 371.3 ps at FF with M3 to M7, 341.3 ps with M5 to M7 and
+328.9 ps with M6 to M7, against 311.7 ps on the routed tree.
+
+We ran ``make ldr_top-gds FLOW_THREADS=3 FLOW_CPUS=12-14`` from e4f4b8d in 513 s, with the tile copied from main's
+build. make kept the tile and only streamed its GDS again, with the same sha256. The top's placement came out with
+main's DEF and the tree stage with main's tree and report (-47.5 / +4.8 ps), so the two layouts part at global route.
+Clock arrivals by group, mean late arrival at SS and mean midpoint at FF (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Sinks (count)
+     - Placement estimate, tree stage
+     - Global-route estimate, main
+     - Global-route estimate, trial
+     - Routed, main
+     - Routed, trial
+   * - Tile clock pins (8)
+     - 351.2 / 216.6
+     - 388.3 / 243.3
+     - 348.8 / 207.7
+     - 324.2 / 194.7
+     - 322.4 / 193.0
+   * - Ingress registers, port 0 (657)
+     - 574.3 / 339.8
+     - 620.4 / 373.1
+     - 575.0 / 332.6
+     - 538.3 / 312.8
+     - 538.2 / 312.4
+   * - Ingress registers, port 1 (657)
+     - 574.4 / 346.1
+     - 612.3 / 374.2
+     - 565.9 / 331.9
+     - 535.7 / 315.4
+     - 537.5 / 316.1
+   * - Ingress registers, port 2 (657)
+     - 573.8 / 345.7
+     - 612.2 / 373.3
+     - 568.2 / 333.3
+     - 535.3 / 315.3
+     - 538.2 / 316.8
+   * - Ingress registers, port 3 (657)
+     - 574.4 / 344.1
+     - 631.7 / 383.3
+     - 577.7 / 336.5
+     - 544.5 / 318.3
+     - 540.3 / 314.8
+   * - Ingress registers, port 4 (657)
+     - 573.2 / 343.8
+     - 629.6 / 381.9
+     - 576.0 / 335.7
+     - 544.9 / 319.7
+     - 539.4 / 315.4
+   * - Ingress registers, port 5 (657)
+     - 573.4 / 340.9
+     - 604.6 / 361.7
+     - 560.7 / 322.4
+     - 530.9 / 307.0
+     - 529.1 / 305.1
+   * - Ingress registers, port 6 (657)
+     - 573.5 / 340.6
+     - 603.0 / 361.3
+     - 556.4 / 320.1
+     - 527.9 / 305.3
+     - 527.1 / 304.2
+   * - Ingress registers, port 7 (657)
+     - 572.4 / 340.3
+     - 595.5 / 355.6
+     - 557.8 / 320.8
+     - 532.4 / 308.5
+     - 529.9 / 305.7
+   * - Gather stages (3,840)
+     - 573.8 / 343.6
+     - 617.8 / 374.8
+     - 567.4 / 330.0
+     - 534.6 / 312.2
+     - 532.6 / 310.5
+   * - Gather write register (642)
+     - 574.1 / 343.5
+     - 626.5 / 379.9
+     - 576.0 / 335.3
+     - 542.3 / 317.2
+     - 539.3 / 314.7
+   * - Scatter nodes (3,840)
+     - 573.2 / 344.3
+     - 605.7 / 367.5
+     - 560.2 / 326.2
+     - 529.3 / 309.8
+     - 529.3 / 309.2
+   * - SRAM write and read registers (1,536)
+     - 574.1 / 341.4
+     - 627.5 / 378.5
+     - 577.0 / 334.7
+     - 545.5 / 317.7
+     - 542.9 / 315.5
+   * - SRAM clock pins (3)
+     - 612.5 / 366.4
+     - 655.1 / 393.0
+     - 607.6 / 351.7
+     - 554.1 / 320.8
+     - 554.0 / 319.7
+   * - All clk registers (18,018)
+     - 573.6 / 341.9
+     - 614.3 / 370.5
+     - 567.7 / 328.9
+     - 535.3 / 311.7
+     - 534.3 / 310.5
+
+The routed tree stays within 5.5 ps of main's at SS and 4.3 ps at FF in every group, and within 1.2 ps over all
+registers. At global route the estimate now sits 18.4 ps at FF behind its routed tree, against 58.8 ps in main, and
+what is left is the trunks' capacitance (8.55 against 7.39 fF a net). The tile clock pins are the insertion of the top alone, and the insertion cap is read at the tiles' flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Top
+     - Main (09197d2)
+     - Trial (e4f4b8d)
+   * - Reference at global route, offset at FF
+     - +10.6 ps
+     - +6.8 ps
+   * - Mean rx gap at global route (FF, mean of the ports)
+     - 40.4 ps
+     - 38.0 ps
+   * - Setup / hold, global route stage report
+     - -6.0 / -2.9 ps
+     - +5.4 / +3.4 ps
+   * - Hold cells at the tree, added at global route, added at detailed route, removed by the port ECO
+     - 12,662, 8,810, 3,297, 1,112
+     - 12,662, 6,311, 1, 427
+   * - Hold cells at the finish (um2)
+     - 23,657 (1,559.7)
+     - 18,547 (1,235.7)
+   * - of these rx inputs, straight
+     - 2,990
+     - 2,571
+   * - rx inputs, behind the ingress load mux
+     - 7,986
+     - 7,374
+   * - chain hops and lockup latches
+     - 8,772
+     - 5,940
+   * - gather, scatter and drain-buffer paths
+     - 3,596
+     - 2,385
+   * - other internal paths
+     - 313
+     - 277
+   * - Logic cells, area (um2)
+     - 112,873, 15,093.7
+     - 107,876, 14,797.1
+   * - Setup / hold at the finish
+     - +4.6 / +10.3 ps
+     - +4.8 / +1.5 ps
+   * - Fast hold endpoints under the routed margin of 8 ps
+     - 0
+     - 29
+   * - Router violations at the finish
+     - 0
+     - 0
+   * - Floorplan check on the routed top, lane inputs with a hold cell
+     - passed, 122
+     - passed, 117
+   * - Flow gate (``make ci-gate-ldr_top``)
+     - not run
+     - 9 passed, 0 failed
+
+At global route the trial added 2,499 fewer hold cells, and both its slacks improved. The chain hops (-1,719) and the
+drain-buffer paths (-752) gained most. The rx inputs took the same number in all (10,371 against 10,372), since the
+smaller derate spread and the reference's smaller offset cancel on most ports. Main's chain hops and drain-buffer
+paths had been padded against the derate spread of a tree that the estimate put 59 ps later than the routed one.
+
+**The finish is worse on hold.** Main's routed repair kept its first round, and the stage added 3,297 hold cells. In
+the trial every round that padded hold was undone. The three rounds with the delay cells each lost setup once routed
+(-72, -60 and -56 ps). The first round of the pass with plain buffers had reached 11.3 ps of hold at +4.6 ps setup,
+but it left seven pins over their slew or load limit against one before. The later rounds of that pass changed few
+cells and added one hold cell, so 29 endpoints kept 1.5 to 7.9 ps of fast hold. Of these, 26 are scan inputs with over
+400 ps of setup slack (14 fed from scatter node 4 into port 5's ingress registers, 7 from the gather stages), one is
+SRAM 0's write enable, and two are rx inputs (``rx_data[4966]`` at 2.9 ps and ``rx_data[4510]`` at 7.9 ps) with 127 to
+131 ps of setup slack. Padding them would not cost their setup, and we did not find which paths broke setup in the
+undone rounds. Hold is met in the flow and the gate passes, but the finish stands 8.8 ps below main's and under the
+routed margin. We do not propose the change for main on this layout alone.
+
+Lines from the gap report at global route (main, then the trial)::
+
+   MEAN FF midpoint 370.5 (from 343.7 to 407.0), reference 381.1
+   PAIR rx_3 ingress_3 640 54.3 47.0 61.5 23.0 -0.0 45.2 443
+   CHAIN credit_10_to_20 574 45.7 53.4 574
+
+   MEAN FF midpoint 328.9 (from 305.3 to 364.5), reference 335.7
+   PAIR rx_3 ingress_3 640 46.0 42.5 50.2 25.8 -0.0 40.7 526
+   CHAIN credit_10_to_20 1054 35.3 37.9 1046
+
+and from the stage summaries and the flow gate of the trial::
+
+   global_route_summary.txt  setup_wns_ps 5.4   hold_wns_ps 3.4
+   final_summary.txt         setup_wns_ps 4.8   hold_wns_ps 1.5
+   FIGURE flow_ldr_top_hold_wns_ps 1.5
+
+**Left open.**
+
+* The tree stage has the same cause. Its placement estimate puts the tree 30.2 ps at FF behind the routed one, and its
+  repair adds 12,662 hold cells against that. The stage names no clock layer range, and with M6 to M7 named in a
+  session on main's 7_cts the estimate came to 305.3 ps, 6.4 ps ahead of the routed tree. The tree builder may read the
+  range as well, so this needs a layout of its own.
+* The trunks' capacitance stays 15% over the extraction, since no OpenROAD command sets it for the rule's spacing
+  alone. The router's own estimate from the extraction rules, which OpenROAD's commands do not reach, put the tree at
+  305.6 ps (6.1 ps early) with the trunks within 3% in resistance and capacitance. It would need a hook in tools/ and
+  changes every net's estimate, and it was not laid out.
+* Why the routed repair's rounds broke setup on this layout, and whether a hold pass on the scan inputs alone would
+  take the 29 endpoints above 8 ps.
+
+What ran, and what did not:
+
+* Router sessions of our own on main's 7_cts (placement estimate), 8_global_route (its estimate) and 10_finish
+  (final.spef): the arrival of every pin of the clk tree at FF and SS, each clock net's resistance and capacitance in
+  the estimate's SPEF against final.spef, and wire length by layer of the global and drawn routes. In the
+  global-route session we also changed the clock wire RC and the router's estimate modes, and routed 7_cts again with
+  the clock range at M3 to M7, M5 to M7 and M6 to M7. These sessions and their parsers are not in the repository.
+* The trial's layout from floorplan to GDS with three threads on three cores, the census (scripts/hold_buffers.tcl)
+  on the 7_cts, 8_global_route, 9_detail_route, 9_eco and 10_finish checkpoints of both tops, the gap report on both
+  global routes, ``make ldr_top-check-final`` on the trial and the same check in a session on main's finish, and
+  ``make ci-gate-ldr_top`` on the trial.
+* Not run: sign-off, ``make lane-input-slack``, the equivalence proof, scan-shift simulation, IR drop and power on the
+  trial. The tile was not laid out again, and neither change of the first two open items was laid out.
