@@ -742,7 +742,7 @@ Hold repair on global routes pads against the clock arrivals of the global-route
 09197d2 that estimate put the clk tree 28.6 ps at FF behind the placement estimate of the tree stage and 58.8 ps behind
 the routed tree, taking the mean of each register's early and late arrival over the 18,018 clk registers. We timed
 the tree under each estimate on main's checkpoints, found the cause in the layers on which the estimate prices the
-tree's trunks, and laid out main's top with the trunks kept to M6 and M7 in global routing (commit e4f4b8d).
+tree's trunks, and laid out main's top with the trunks kept to M6 and M7 in global routing (commit e4f4b8d on the trial branch grclock, not merged).
 
 **Where the estimate goes wrong.** The tree has 1,080 nets. The 370 trunk nets, from the clk pin down to the nets that
 feed the leaf buffers and the tile clock pins, carry the tree's non-default rule, which keeps each layer's own width at
