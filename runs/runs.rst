@@ -575,11 +575,11 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - final
      - +4.8
      - 0
-     - +1.5
+     - +8.0
      - 0
      - 0
-     - 14,797
-     - Main's top with the clock trunks kept to M6 and M7 in global routing (e4f4b8d): the global-route estimate puts the tree 18.4 ps at FF behind the routed tree against 58.8 ps on main, and global route adds 6,311 hold cells against 8,810 with setup +5.4 and hold +3.4 ps against -6.0 and -2.9 ps; the finish has 18,547 hold cells against 23,657 and 107,876 logic cells against 112,873, but every round of the routed repair that padded hold was undone and 29 fast hold endpoints stay under the 8 ps margin (worst +1.5 ps against main's +10.3 ps); not proposed for main on this layout; sign-off not run; see Top: hold buffers by path class, clock arrivals at global route.
+     - 14,799
+     - Main's top with the clock trunks kept to M6 and M7 in global routing (e4f4b8d): the global-route estimate puts the tree 18.4 ps at FF behind the routed tree against 58.8 ps on main, and global route adds 6,311 hold cells against 8,810 with setup +5.4 and hold +3.4 ps against -6.0 and -2.9 ps; the finish has 18,547 hold cells against 23,657 and 107,876 logic cells against 112,873, but every round of the routed repair that padded hold was undone, because the limit repair in each round rebuffers long wires across the die and cost 56 to 72 ps of setup, and 29 fast hold endpoints stayed under the 8 ps margin (+1.5 ps); with a hold step at the end of the port ECO (54ec07b), a delay cell in front of each end left under the margin, the finish reads +4.8 / +8.0 ps with no end under the margin and 18,576 hold cells, and main's ECO and finish come out byte for byte; sign-off not run; see Top: hold buffers by path class, clock arrivals at global route.
 
 Records
 -------
