@@ -666,6 +666,20 @@ the release.
 
 The captured status crosses from ``clk`` on a handshake of its own and is held stable while it crosses.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - SCANCFG DR bits
+     - Capture
+     - Update
+   * - 0
+     - SRAM bypass
+     - SRAM bypass in test mode, held until the next update and reset to 0 by ``trst_n``
+   * - 7:1
+     - 0
+     -
+
 MBIST starts and the core reset
 -------------------------------
 
@@ -685,20 +699,6 @@ because ``tck`` may be stopped during a core reset.
   reset on either side of the edge. The start can then be taken with part of its select, for instance 3'b100 in place
   of 3'b110, and run on SRAM2 alone. The status holds no select, so that run would read as a pass of the SRAMs that
   were asked for (design review, S7).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 70
-
-   * - SCANCFG DR bits
-     - Capture
-     - Update
-   * - 0
-     - SRAM bypass
-     - SRAM bypass in test mode, held until the next update and reset to 0 by ``trst_n``
-   * - 7:1
-     - 0
-     -
 
 MBIST start
 ===========
