@@ -19,7 +19,8 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 	$(MAKE) flow-gate-bad floorplan-check-bad
-	@echo "CI: function, flow, gate, equivalence, early sign-off and floorplan checks passed"
+	$(MAKE) ci-maps ci-maps-bad
+	@echo "CI: function, flow, gate, equivalence, early sign-off, floorplan and interface map checks passed"
 
 ci-function:
 	$(SIGNOFF) run signoff/ldr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
@@ -63,3 +64,22 @@ endef
 $(foreach level,ldr_tile ldr_top,$(eval $(call floorplan_gate_rules,$(level))))
 
 ci-floorplan: ci-floorplan-ldr_tile ci-floorplan-ldr_top
+
+# Register and TAP maps from the interface specification, as the hand-off writes them. The
+# bad input puts a subsection between the TAP's field tables, which leaves SCANCFG's table
+# outside the TAP section.
+ci-maps:
+	@mkdir -p $(CI_OUT)/maps
+	python3 scripts/interface_maps.py doc/interface.rst --registers $(CI_OUT)/maps/ldr_top_registers.csv --tap $(CI_OUT)/maps/ldr_top_tap.csv
+
+ci-maps-bad:
+	@mkdir -p $(CI_OUT)/maps/bad
+	@sed -f tests/cases/interface_tap_subsection.sed doc/interface.rst > $(CI_OUT)/maps/bad/interface.rst
+	@if cmp -s doc/interface.rst $(CI_OUT)/maps/bad/interface.rst; then echo "ci-maps-bad: the document was not changed"; exit 1; fi
+	@if python3 scripts/interface_maps.py $(CI_OUT)/maps/bad/interface.rst --registers $(CI_OUT)/maps/bad/registers.csv \
+		--tap $(CI_OUT)/maps/bad/tap.csv > $(CI_OUT)/maps/bad/maps.log 2>&1; then \
+		cat $(CI_OUT)/maps/bad/maps.log; echo "interface maps passed a bad input"; exit 1; fi
+	@grep -q "TAP instruction SCANCFG has no field table" $(CI_OUT)/maps/bad/maps.log \
+		&& echo "interface maps fail their bad input, as they must" \
+		|| (cat $(CI_OUT)/maps/bad/maps.log; echo "interface maps failed for another reason"; exit 1)
+.PHONY: ci-maps ci-maps-bad
