@@ -36,14 +36,34 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rules,$(mode))))
 
 # SIGN-OFF'S NETLISTS AND PARASITICS
-# Only `make signoff` writes them; the hand-off stops on a copy older than its layout.
+# Only `make signoff` writes them. The hand-off stops unless every built file that each
+# level's sign-off run read (its report's input list) still has the content it judged, so a
+# layout made again bit for bit keeps its sign-off, and any other layout loses it.
 SIGNOFF_VIEWS = $(foreach level,ldr_tile ldr_top,$(SIGNOFF_OUT)/$(level)/layout/final.v $(SIGNOFF_OUT)/$(level)/layout/final.pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
 define signoff_view_rules
-$(SIGNOFF_OUT)/$(1)/%: $(BUILD)/$(1)/final.def
-	@echo "$$@ is missing or older than $$<: run make signoff on this layout first"; exit 1
+$(SIGNOFF_OUT)/$(1)/%:
+	@echo "$$@ is missing: run make signoff on this layout first"; exit 1
 endef
 $(foreach level,ldr_tile ldr_top,$(eval $(call signoff_view_rules,$(level))))
+
+signoff-current:
+	python3 scripts/signoff_current.py $(SIGNOFF_OUT) $(BUILD) ldr_tile ldr_top
+
+# BAD INPUT
+# The top's sign-off report with the digest of its final DEF changed must fail.
+SIGNOFF_CURRENT_FAULT := $(BUILD)/handoff_checks/faults/signoff_current
+signoff-current-fault:
+	@rm -rf $(SIGNOFF_CURRENT_FAULT) && mkdir -p $(SIGNOFF_CURRENT_FAULT)/ldr_tile $(SIGNOFF_CURRENT_FAULT)/ldr_top
+	@cp $(SIGNOFF_OUT)/ldr_tile/report.json $(SIGNOFF_CURRENT_FAULT)/ldr_tile/
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+		r["inputs"]["build/ldr_top/final.def"] = "0" * 64; json.dump(r, open(sys.argv[2], "w"))' \
+		$(SIGNOFF_OUT)/ldr_top/report.json $(SIGNOFF_CURRENT_FAULT)/ldr_top/report.json
+	python3 scripts/signoff_current.py $(SIGNOFF_CURRENT_FAULT) $(BUILD) ldr_tile ldr_top
+.PHONY: signoff-current signoff-current-fault
+
+CHECK_FAULTS += signoff-current-fault
+FAULT_REASON_signoff-current-fault := ^signoff_current: ldr_top: .*final.def differs from the file that sign-off judged
 
 # HAND-OFF
 HANDOFF_INPUTS = $(BUILD)/ldr_top/final.gds $(BUILD)/ldr_top/ldr_top.lef $(BUILD)/ldr_top/ldr_top_supply.tsv \
@@ -54,6 +74,7 @@ HANDOFF_INPUTS = $(BUILD)/ldr_top/final.gds $(BUILD)/ldr_top/ldr_top.lef $(BUILD
 LIBERTY_NOTE := Paths through the fakeram7_256x256 SRAMs rest on its typical-only model, derated by 10 percent.
 
 handoff: $(HANDOFF_INPUTS)
+	python3 scripts/signoff_current.py $(SIGNOFF_OUT) $(BUILD) ldr_tile ldr_top
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc/source $(HANDOFF)/doc
 	cp $(BUILD)/ldr_top/final.gds $(HANDOFF)/ldr_top.gds
 	$(PIN) python3 flow/handoff_views.py lef $(BUILD)/ldr_top/ldr_top.lef $(BUILD)/ldr_top/ldr_top_supply.tsv -o $(HANDOFF)/ldr_top.lef
