@@ -526,6 +526,15 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - \-
      - Lane-input hold pad of 8 ps in the repair stages (d6dbf98): worst lane-input hold in the flow +21.5 ps, 23,657 hold cells (1,559.7 um2). Sign-off of slack, clocks and electrical only: setup +11.0 ps, hold +6.0 ps (an rx input, was +2.0 on a lane input), clock slew 30.3 ps; deck clean in its 488 windows; the full run was stopped for memory beside the release run; see top_signoff.rst.
+   * - top
+     - sign-off
+     - +11.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 15,094
+     - Release 1.3 (7363430; sign-off run of fc40471, the layout of d6dbf98 file for file) under the release bar: SIGNOFF FAIL on electrical alone, the listed port-buffer tool row (5,254 ports); record passed; clock slew 30.3 ps, port skew 21.5 ps, drop VDD 1.12% VSS 0.71%, 268.7 mW; deck clean in five draws (seeds 1 to 5, about 1,033 of 2,438 windows); tile PASS, also under the bar; hand-off read back; see release_1.3.rst.
    * - tile
      - final
      - +7.7
@@ -604,6 +613,8 @@ Records
 * release_1.0.rst: the release run, its verdicts, own checks and hand-off files.
 * release_1.1.rst: the release run of 8556856, its verdicts, own checks and hand-off files.
 * release_1.2.rst: the release run of d630baf, its verdicts, own checks and hand-off files.
+* release_1.3.rst: the release run of release 1.3 (sign-off of fc40471, hand-off at 7363430), its verdicts, own checks and hand-off files.
+* ldr_top_signoff_release_1.3.txt and ldr_tile_signoff_release_1.3.txt: the sign-off excerpts of release 1.3.
 * top_drc_v0.rst: the V0.M1.AUX.3 marker of release 1.1 and the trial that routes signals from M2.
 * top_sram_clock.rst: the SRAM clock leaves, three ways to mend the clock slew, and the port budgets' reference.
 * tile_lane_load.rst: the load on the tile's lane outputs in the routed top, its effect on the tile, and the layout built with it.

@@ -99,3 +99,8 @@ read-back 1 min 42 s, 4 h 2 min in all. The machine carried a second layout and 
 took up to seven cores; the top's run was 18 minutes longer than that of b1890a0 on the same layout. A full sign-off of
 a second top beside it does not fit in 47 GB: the kernel stopped the second run three minutes in, while the first
 kept running.
+
+Release 1.3 ran the same steps from a clean checkout of commit fc40471 (release_1.3.rst): layouts 5 min 59 s, tile
+sign-off 16 min 36 s, top sign-off under the release bar 3 h 27 min 41 s, own and floorplan checks 3 min 17 s, 3 h 54 min
+in all to the end of the checks. Four more draws of the deck ran beside it on up to six cores, and layout trials on
+three more. Its hand-off stopped twice and ran at 7363430 in 31 s, with the read-back in 1 min 38 s.

@@ -9,41 +9,47 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Release 1.2** is commit d630baf (`runs/release_1.2.rst`); its hand-off is the latest. It was built from a clean
-checkout with an empty build folder, and its layouts equal those of b1890a0 file for file. Against release 1.1 the top
-routes signals from M2, which removes release 1.1's one deck marker (`runs/top_drc_v0.rst`); hold repair takes the
-kit's delay cells (`runs/top_hold_buffers.rst`); and repair's moves of scan flops into long hops are undone
-(`runs/top_scan_hops.rst`).
+**Release 1.3** is commit 7363430 (`runs/release_1.3.rst`); its hand-off is the latest. Its sign-off is the run of
+fc40471 from a clean checkout with an empty build folder, and 7363430 rebuilds those layouts file for file. Against
+release 1.2 (d630baf) the top's repair stages time the lane inputs' hold 8 ps early, because sign-off read those paths
+7.6 ps below the flow (`runs/top_signoff.rst`, lane-input hold pad); sign-off's worst hold rose from +2.0 to +6.0 ps.
 
 The tile is signed off: SIGNOFF PASS, also under sign-off's release bar. The top is not signed off, on one item that
 the sign-off command cannot judge for this design. Its run under the release bar ends
 `SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical`, where the release bar fails listed items too.
-The one failed item is the port-buffer item: it takes each pin of the hardened tile as logic, so the 5,270 lane ports
+The one failed item is the port-buffer item: it takes each pin of the hardened tile as logic, so the 5,254 lane ports
 that join a tile pin straight count as unbuffered, although the tile buffers each of those pins itself. It is a tool
-row in `signoff/pending`, and the own check `make port-buffers` stands in for it and passes. Every other check passed,
-record and the deck among them.
+row in `signoff/pending`, tried again in this run with the same result, and the own check `make port-buffers` stands
+in for it and passes. Every other check passed, record and the deck among them. The own checks and the routed
+floorplan checks pass, and the hand-off reads back.
 
-Main has moved on since release 1.2 in one layout change and in documents and tests:
+Release 1.3 also carries, in documents and tests:
 
-* Commit d6dbf98 makes the top's repair stages time the lane inputs' hold 8 ps early, because sign-off read those
-  paths 7.6 ps below the flow (`runs/top_signoff.rst`, lane-input hold pad). On that layout sign-off's slack, clocks and
-  electrical checks give hold +6.0 ps (was +2.0) and setup +11.0 ps, and the deck found no judged marker in its 488 windows;
-  a full sign-off run of it has not been made.
-* The open rows of the design review are closed in the documents and the testbench, but for L3 and parts of L4, L7 and
-  L10 (`doc/design_review.rst`), among them a rule that `rst_n` carries no pulse shorter than its minimum length (S11)
-  and a drop analysis on half the bumps (L9: VDD 1.56%, VSS 0.94%).
-* The tile's mutant survivors 8, 31 and 101 are proved with the open tools, and the top's survivor 18 is argued
-  (`runs/mutant_survivors.rst`); the testability note gives the routed netlists of d6dbf98 (`doc/testability.rst`).
+* The tile's mutant survivors 8, 31 and 101 proved with the open tools (`make survivors-pdr`); survivor 8's proof takes
+  the remap manager's hold on build, which `make survivors-build-hold` proves on the manager alone
+  (`runs/mutant_survivors.rst`).
+* The load on the tile's lane outputs measured in the routed top (design review L3, still open): 4.25 to 4.32 fF
+  against the tile's 4 fF, a listed miss (`runs/tile_lane_load.rst`).
+* The design review's other rows closed in the documents and the testbench, but for parts of L4, L7 and L10
+  (`doc/design_review.rst`).
+* The interface maps generated from the specification in CI, after an edit of the document had stopped the hand-off
+  of fc40471, and a hand-off that takes sign-off's outputs as current by the digests of the files that sign-off read
+  rather than by their dates (`make signoff-current`).
 
-The figures below come from the release run of d630baf unless a row names another run. The RTL froze at commit 5ca00cf;
-one change since then is listed in the specification (RTL freeze). The tools behind each step are in
+Since release 1.3, main records three layout trials on the top's hold cells (`runs/top_hold_buffers.rst`). None is
+merged or signed off. Keeping the clock trunks to M6 and M7 in global routing, with a hold step at the end of the port
+ECO (branch `grclock`), gave 18,576 hold cells against 23,657 with flow setup +4.8 ps and hold +8.0 ps, and is the
+candidate for the next layout once a full sign-off run has judged it.
+
+The figures below come from the release run of release 1.3 unless a row names another run. The RTL froze at commit
+5ca00cf; one change since then is listed in the specification (RTL freeze). The tools behind each step are in
 `tools/README.rst`.
 
 ## Targets against results
 
-Figures from the release run of d630baf (`runs/release_1.2.rst`, `runs/ldr_top_signoff_release_1.2.txt`,
-`runs/ldr_tile_signoff_release_1.2.txt`) and the own checks run after it in the same build, unless the row says
-otherwise.
+Figures from the release run of release 1.3, the sign-off run of fc40471 (`runs/release_1.3.rst`,
+`runs/ldr_top_signoff_release_1.3.txt`, `runs/ldr_tile_signoff_release_1.3.txt`), and the own checks run after it in
+the same build, unless the row says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -51,19 +57,18 @@ otherwise.
 | Accept to last lane_valid | <= 8 cycles | 8 | tile sign-off, bench (rates run, k = 4 and 5) | met |
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
-| Top setup / hold, all modes and corners | >= 0 | +11.0 ps (SS), +2.0 ps (FF) | top sign-off (slack, twelve sessions) | met |
-| Top setup / hold on main's layout (d6dbf98) | >= 0 | +11.0 ps (SS), +6.0 ps (FF) | sign-off of slack, clocks and electrical only on that layout (`runs/top_signoff.rst`) | met, not a full run |
-| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +5.8 / +9.6 ps | top finish stage | met |
-| Flat timing across the hierarchy | >= 0 | +10.7 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
+| Top setup / hold, all modes and corners | >= 0 | +11.0 ps (SS), +6.0 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +4.6 / +10.3 ps | top finish stage | met |
+| Flat timing across the hierarchy | >= 0 | +11.0 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
-| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 0.69% | top sign-off (ir) | met |
+| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 0.71% | top sign-off (ir) | met |
 | Top static IR drop on half the bumps (design review L9) | <= 1.6% | VDD 1.56%, VSS 0.94% | `make ir-checkerboard` on the layout of b1890a0 (`runs/top_ir_drop.rst`) | met |
-| Port buffers | at each port | top: 5,393 in the top, 5,270 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
+| Port buffers | at each port | top: 5,409 in the top, 5,254 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 577.4 ps | own insertion check | met |
-| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 30.6 ps, none over | sign-off clocks | met |
-| Port skew, clk | <= 34 ps | 20.7 ps (FF) | top sign-off clocks | met |
+| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 30.3 ps, none over | sign-off clocks | met |
+| Port skew, clk | <= 34 ps | 21.5 ps (SS), 21.4 ps (FF) | top sign-off clocks | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check | met |
-| SLVT share | <= 32% | tile 5.55%, top 7.37%, all 6.11% | own SLVT check | met |
+| SLVT share | <= 32% | tile 5.55%, top 7.58%, all 6.17% | own SLVT check | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
 | Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | sign-off goals at both levels | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
@@ -74,9 +79,9 @@ otherwise.
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
-| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in four more draws on the same GDS (about 1,026 distinct windows of 2,438 in all); d6dbf98: 0 in 488 | sign-off drc; drc alone with --seed 2 to 5 (`runs/release_1.2.rst`) and on d6dbf98 | met where run |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in four more draws on the same GDS (about 1,033 distinct windows of 2,438 in all) | sign-off drc; drc alone with --seed 2 to 5 (`runs/release_1.3.rst`) | met where run |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
-| Hold cells of the top | (no limit) | 23,330 cells, 1,540.5 um2 (release 1.1: 27,634, 2,255.8 um2; d6dbf98: 23,657, 1,559.7 um2) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`, `runs/top_signoff.rst`) | reduced |
+| Hold cells of the top | (no limit) | 23,657 cells, 1,559.7 um2 (release 1.1: 27,634, 2,255.8 um2; release 1.2: 23,330, 1,540.5 um2; trial on branch `grclock`: 18,576, 1,237.4 um2, not signed off) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`) | reduced |
 
 ## What is closed and open
 
@@ -89,23 +94,24 @@ chains within the 15 um hop limit (`runs/top_scan_hops.rst`); the top's fill wit
 (`runs/top_fill.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; a
 four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_gates.rst`), and on the RTL with
 `rst_n` at its minimum length and `tck` stopped or with one edge (since 1ebc6ee); the clock-domain crossings of the
-top, listed and checked; the hand-off views of release 1.2 and their read-back (`runs/release_1.2.rst`); the
-testability study on the routed netlists of d6dbf98 (`doc/testability.rst`); coverage in CI.
+top, listed and checked; the hand-off views of release 1.3 and their read-back (`runs/release_1.3.rst`); the
+testability study on the routed netlists of d6dbf98, the layout of release 1.3 (`doc/testability.rst`); coverage in CI.
 
 Open:
 
 * The top is not signed off: sign-off's port-buffer item cannot see the tile's own pin buffers, so it stays a tool
-  row in `signoff/pending`, with the own check standing in. Every other item of release 1.2 passed.
-* Main's layout (d6dbf98, the lane-input hold pad) has had sign-off's slack, clocks, electrical and deck checks, not a
-  full run; its LVS, drop, routing and the rest have not run on it, so main is one full run from its own verdict.
-* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 1,026 distinct windows (42%) over the
-  five draws run on the layout of release 1.2, and one draw on d6dbf98. The rest of the die was not checked.
-* Hold at sign-off is +2.0 ps at FF in release 1.2 and +6.0 ps on d6dbf98, where the worst path is now an rx input.
-  Sign-off reads port paths 4 to 8 ps below the flow, because its extraction and timer differ from the flow's and it
-  picks its reference register per corner (`runs/top_signoff.rst`); the flow pads only the lane inputs for that.
-* The top carries 23,330 hold cells (23,657 on d6dbf98), most on the rx inputs and the chain hops. The rx-input class
-  comes from the derate spread between the port reference register and the ingress registers on a tree as deep as the
-  tiles' insertion; that cause is not removed (`runs/top_hold_buffers.rst`).
+  row in `signoff/pending`, with the own check standing in. Every other item of release 1.3 passed.
+* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 1,033 distinct windows (42%) over the five draws run on
+  the layout of release 1.3. The rest of the die was not checked.
+* Hold at sign-off is +6.0 ps at FF in release 1.3, on an rx input. Sign-off reads port paths 4 to 8 ps below the
+  flow, because its extraction and timer differ from the flow's and it picks its reference register per corner
+  (`runs/top_signoff.rst`); the flow pads only the lane inputs for that.
+* The top carries 23,657 hold cells, most on the rx inputs and the chain hops. Their count swings by thousands between
+  layouts with the port reference register, which the flow picks on arrivals without wires, and with where the tree
+  splits related registers; the global-route estimate also priced the clock trunks on the wrong layers, about 59 ps at
+  FF behind the routed tree. Kept to M6 and M7, with a hold step in the port ECO, the trunks gave 18,576 hold cells on
+  a trial layout that has no sign-off run yet. The derate spread on a tree as deep as the tiles' insertion is not
+  removed (`runs/top_hold_buffers.rst`).
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
 * Design review: L3 is open. The tile's constraints load its lane outputs with 4 fF, and on the routed top each
   drives 4.25 to 4.32 fF (`make lane-output-load`, a listed miss in `signoff/pending`). Timed at that load the tile
@@ -139,7 +145,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size (both levels to
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
-`signoff/pending`. It took 32 minutes on this machine at commit 8e00e4d, beside other runs. Other targets: `make signoff` (both levels to GDS, the
+`signoff/pending`, and the register and TAP maps generated from the interface specification, with their bad input.
+It took 32 minutes on this machine at commit 8e00e4d, beside other runs. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
