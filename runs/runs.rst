@@ -622,5 +622,5 @@ Records
 * ldr_top_signoff_release_1.2.txt and ldr_tile_signoff_release_1.2.txt: the sign-off excerpts of release 1.2.
 * ldr_top_signoff_d6dbf98_partial.txt: the slack, clocks and electrical run on the layout of d6dbf98.
 
-The pictures are ldr_top_floorplan.png (floorplan of the layout of b1890a0, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the layout of release 1.3, the run of fc40471, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.
