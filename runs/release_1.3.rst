@@ -32,11 +32,12 @@ chain record and its three timing views all have the MD5 sums of the run of fc40
 
 The hand-off stopped a second time, on its own guard, which took sign-off's netlists as stale because they were older
 than the layout made again. Commit 7363430 replaces that date test by a test of content: each level's sign-off report
-lists the digest of every built file that it read, and the hand-off now starts only while all of them match
-(``make signoff-current``, with a bad input in ``make check-faults``). At 7363430 it read 3 files of the tile's run and
-8 of the top's as sign-off judged them, and ``make handoff`` and ``make handoff-readback`` passed. The sign-off outputs
-that the hand-off copies are those of the run of fc40471. Between fc40471 and 7363430 the RTL, the constraints, the
-sign-off configurations and the tools' settings did not change.
+lists the digest of every built file that it read, and the hand-off now starts only while all of them match (``make
+signoff-current``; its bad input, a report with the top DEF's digest changed, failed as it must). At 7363430 it read 3
+files of the tile's run and 8 of the top's as sign-off judged them, and ``make handoff`` and ``make handoff-readback``
+passed. The sign-off outputs that the hand-off copies are those of the run of fc40471. Between fc40471 and 7363430 the
+RTL, the constraints, the sign-off configurations and the tools' settings did not change. The pending list gained one
+row, for the own lane output load measurement, which names no sign-off item.
 
 Wall time
 ---------
