@@ -36,8 +36,8 @@ Release 1.3 also carries, in documents and tests:
   of fc40471, and a hand-off that takes sign-off's outputs as current by the digests of the files that sign-off read
   rather than by their dates (`make signoff-current`).
 
-Since release 1.3, main records three layout trials on the top's hold cells (`runs/top_hold_buffers.rst`). None is
-merged or signed off. Keeping the clock trunks to M6 and M7 in global routing, with a hold step at the end of the port
+The records also hold three layout trials made on branches beside the release (`runs/tile_lane_load.rst`,
+`runs/top_hold_buffers.rst`). None is in the release's layout, and none has a sign-off run. Keeping the clock trunks to M6 and M7 in global routing, with a hold step at the end of the port
 ECO (branch `grclock`), gave 18,576 hold cells against 23,657 with flow setup +4.8 ps and hold +8.0 ps, and is the
 candidate for the next layout once a full sign-off run has judged it.
 
