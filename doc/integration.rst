@@ -5,9 +5,10 @@ Integration notes
 Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
 drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
 the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
-block is released as 1.2 (commit d630baf) without sign-off of the top (see Open items).
+block is released as 1.3 (commit 7363430) without sign-off of the top (see Open items). Its sign-off is the run of
+commit fc40471, whose layouts release 1.3 builds file for file.
 
-The figures of release 1.2 are collected under Figures, with the run that each comes from.
+The figures of release 1.3 are collected under Figures, with the run that each comes from.
 
 Outline and pins
 ================
@@ -15,7 +16,7 @@ Outline and pins
 The block is 1058.4 x 230 um, with its origin at the lower left. The tiles stand in a row along the south edge, each
 under its port's pins, and the strip above them holds the ingress, the drain buffer and the control. The outline is
 derived in the specification (Floorplan, Outline). The east end of the strip (x above 988.9 um) holds no logic, only
-taps, fill, 22 hold buffers of tile 7's lane inputs beside its keep-out, and the power grid.
+taps, fill, 12 hold cells of tile 7's lane inputs beside its keep-out, and the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +134,13 @@ x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writ
 This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. Where the chip's bump array
 has 50 um between neighbouring bumps of either rail, each rail has half as many. With every other bump of each rail,
 sign-off's drop analysis of the layout of b1890a0 gave VDD 1.56% and VSS 0.94% at peak load, within the top's 1.6%,
-and the busiest bump then carries 18.44 mA on VDD and 30.38 mA on VSS. Release 1.2 has that layout file for file,
-and this analysis was not run again on it. The 16 um pad is a model of the drop analysis only and is not drawn.
+and the busiest bump then carries 18.44 mA on VDD and 30.38 mA on VSS. Release 1.3 has a later layout, with a hold
+pad on the lane inputs, and this analysis has not been run on it. The 16 um pad is a model of the drop analysis only
+and is not drawn.
 
-With every bump in place, the drop analysis of the release run gives the busiest bump 10.59 mA on VDD and 17.09 mA on
-VSS at peak load, as in the sign-off run of b1890a0. Electromigration is not checked, since the kit gives no current
-limit (specification, power grid and IR drop).
+With every bump in place, the drop analysis of the sign-off run of fc40471 gives the busiest bump 10.59 mA on VDD and
+17.09 mA on VSS at peak load, as in the sign-off run of b1890a0. Electromigration is not checked, since the kit gives
+no current limit (specification, power grid and IR drop).
 
 The static drop is limited to 3% of the 0.7 V supply per rail at 1.25 times peak load, which is 2.4% at peak load.
 The drops of the two levels add, because the tiles draw their current through the top's grid. The 2.4% is shared as
@@ -269,7 +271,8 @@ Views
 
 ``make handoff`` runs after ``make signoff`` in the same build folder and writes the views of the routed block into
 ``build/handoff``. The netlists and parasitics are the ones that sign-off timed, so a hand-off stops if they are
-missing or older than the layout. ``SHA256SUMS`` lists every file.
+missing or if any built file that a level's sign-off run read no longer has the digest in its report. ``SHA256SUMS``
+lists every file.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +333,7 @@ Paths through the SRAMs rest on the typical-only model of ``fakeram7_256x256``, 
 at SS and FF. Five bits of ``ahb_hrdata`` (24, 25, 28, 29 and 31) are 0 in every register and have no arc.
 
 The insertion delay inside the block at each clock pin is given by the min and max clock-tree-path arcs of the pin.
-The table reads them from the views of release 1.2 for a rising edge at the pin with an ideal (0 ps) slew:
+The table reads them from the views of release 1.3 for a rising edge at the pin with an ideal (0 ps) slew:
 
 .. list-table::
    :header-rows: 1
@@ -341,24 +344,24 @@ The table reads them from the views of release 1.2 for a rising edge at the pin 
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 453.29 to 521.28
-     - 342.58 to 394.53
-     - 278.21 to 327.95
+     - 455.21 to 522.37
+     - 344.88 to 397.41
+     - 280.43 to 330.66
    * - ``hclk``
-     - 130.95 to 149.54
-     - 101.60 to 115.88
-     - 85.10 to 96.84
+     - 130.77 to 149.31
+     - 101.47 to 115.72
+     - 85.00 to 96.72
    * - ``tck``
-     - 123.38 to 130.62
-     - 95.42 to 101.43
-     - 79.38 to 84.54
+     - 122.76 to 129.97
+     - 94.87 to 100.86
+     - 78.89 to 84.04
 
 ``tck`` has a second pair of arcs, for the flops clocked on its falling edge. From a falling edge at the pin they give
-132.30 to 136.94 ps at SS, 97.66 to 101.24 ps at TT and 79.00 to 81.89 ps at FF. A timer that reads the view may
-merge the two pairs, and the read-back's timer reports ``tck`` at SS as 132.30 ps early and 136.94 ps late. For
+131.65 to 136.29 ps at SS, 97.03 to 100.61 ps at TT and 78.44 to 81.34 ps at FF. A timer that reads the view may
+merge the two pairs, and the read-back's timer reports ``tck`` at SS as 131.65 ps early and 136.29 ps late. For
 ``clk`` and ``hclk`` it reports the figures of the table.
 
-The power figures of release 1.2's Liberty come from the timer at each corner on the routed layout, the top and one
+The power figures of release 1.3's Liberty come from the timer at each corner on the routed layout, the top and one
 tile each, with the tiles' figures counted eight times. The SRAMs add nothing to these figures. The port words toggle
 on half of the ``clk`` cycles (random data at full rate), the test pins are still, the resets are released and other
 inputs keep the timer's default activity. The whole dynamic energy is put on ``clk``, half on each edge, and ``hclk``
@@ -373,17 +376,17 @@ and ``tck`` carry none. These are estimates, not a measured workload.
      - Energy of a ``clk`` cycle (pJ)
      - At 1.47 GHz (mW)
    * - SS
-     - 3.782
-     - 225.6
-     - 331.7
+     - 3.982
+     - 226.9
+     - 333.7
    * - TT
-     - 0.835
-     - 277.4
-     - 407.9
+     - 0.867
+     - 278.8
+     - 410.0
    * - FF
-     - 0.668
-     - 355.5
-     - 522.7
+     - 0.688
+     - 357.5
+     - 525.7
 
 Netlists, parasitics and constraints
 ------------------------------------
@@ -392,7 +395,7 @@ For flat timing, read both netlists, link ``ldr_top``, read a mode's constraints
 SPEF once for each instance (``read_spef -path gen_port[p].u_tile``). The router's SPEF writer leaves bare the brackets
 of names such as ``scan_out[3]_chain``, and a timer that reads the tile's file under an instance then finds no such net.
 ``make handoff`` escapes them (4 names in the tile's files, 36 in the top's). Every driver with a load then has
-parasitics. The 525 drivers without them in the read-back of release 1.2 have no load: outputs that synthesis left
+parasitics. The 525 drivers without them in the read-back of release 1.3 have no load: outputs that synthesis left
 open and the unread AHB-Lite inputs.
 
 The written constraints hold the derates, uncertainties, port budgets and exceptions of each mode. Note that the
@@ -476,28 +479,29 @@ parasitics with their bare brackets.
 Figures
 =======
 
-These figures come from the release run of release 1.2 (commit d630baf). It ran the steps of ``make signoff`` and
-``make handoff`` once from a clean checkout with an empty build folder, with the top's sign-off under the release bar
-and the tile's sign-off under the release bar beside it. The tile's runs end ``SIGNOFF PASS ldr_tile`` with and
-without the release bar. The top's run ends ``SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical``
-(see Open items), with record passing in 19 of 19 items. ``make handoff-readback`` passed, and its three bad inputs
-failed as they must.
+These figures come from the sign-off run of release 1.3, which ran the steps of ``make signoff`` once on commit
+fc40471 from a clean checkout with an empty build folder, with the top's sign-off under the release bar and the
+tile's sign-off under the release bar beside it. The tile's runs end ``SIGNOFF PASS ldr_tile`` with and without the
+release bar. The top's run ends ``SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical`` (see Open
+items), with record passing in 19 of 19 items. Built again at commit d314bf0, the layouts came out with the same MD5
+sums, and ``make handoff`` and ``make handoff-readback`` then ran at 7363430 in the same build folder. The read-back
+passed, and its three bad inputs failed as they must.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 30 38
 
    * - Figure
-     - Release 1.2
+     - Release 1.3
      - Run
    * - Setup and hold of the top, every mode and corner
-     - +11.0 ps (SS), +2.0 ps (FF)
+     - +11.0 ps (SS), +6.0 ps (FF, ``rx_data[3184]``)
      - top sign-off (slack)
    * - Setup and hold of the tile, every mode and corner
      - +33.1 ps, +8.9 ps
      - tile sign-off (slack)
    * - Setup and hold between registers across the hierarchy (flat)
-     - +10.7 ps (SS), +8.9 ps (FF)
+     - +11.0 ps (SS), +8.9 ps (FF)
      - own flat-timing check on the sign-off's netlists and parasitics
    * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
      - 577.4 ps
@@ -509,10 +513,10 @@ failed as they must.
      - VDD 0.74%, VSS 0.74%
      - tile sign-off (ir)
    * - Static drop in the top (share 1.6%)
-     - VDD 1.12%, VSS 0.69%
+     - VDD 1.12%, VSS 0.71%
      - top sign-off (ir), bump sources as under Supply
    * - Power at peak load (estimate)
-     - 267.4 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
+     - 268.7 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
      - top sign-off (power), tile power from the tile sign-off (22.05 mW a tile)
    * - Chain lengths
      - 2,495 and 2,496 in each tile, 4,622 to 4,624 in the top
@@ -527,26 +531,26 @@ failed as they must.
 At 100 MHz a load of 4,624 shift cycles, the top's longest chain, takes 46.2 us.
 
 The flat check leaves the port paths to each level's own sign-off, whose slack items all pass (84 in the top, 45 in
-the tile). Read flat with the top's port budgets, the worst setup is -3.8 ps at SS and the worst hold is +1.2 ps
-at FF.
-
-Since d630baf the repository's main has gained a hold pad on the lane inputs in the top's repair stages (commit
-d6dbf98), so the next hand-off's netlists and parasitics will differ slightly from these, and a run of the slack,
-clocks and electrical checks alone, which is not a sign-off, reads its hold as +6.0 ps against +2.0 ps.
+the tile). Read flat with the top's port budgets, the worst setup is -11.1 ps at SS and the worst hold is -0.0 ps
+at FF, below zero by less than 0.05 ps.
 
 Open items
 ==========
 
 * The top is not signed off. Its run under the release bar fails only in electrical, on the port-buffer item, which
-  names 5,270 lane ports that join a tile pin straight (5,248 lane outputs and 22 lane inputs without a hold cell of
-  the top). This is the tool row listed in signoff/pending, since the check takes each pin of the hardened tile as
-  logic and does not see the tile's own buffer behind it. The project's own port-buffer check stands in and passes
-  (5,393 ports meet a buffer of the top and 5,270 a tile pin with the tile's buffer, none without). The tile is signed
-  off.
+  names 5,254 lane ports that join a tile pin straight (5,248 lane outputs and six lane inputs without a cell of the
+  top). This is the tool row listed in signoff/pending, since the check takes each pin of the hardened tile as logic
+  and does not see the tile's own buffer behind it. The project's own port-buffer check stands in and passes (5,409
+  ports meet a buffer of the top and 5,254 a tile pin with the tile's buffer, none without). The tile is signed off.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The kit's DRC deck ran on 488 of the top's 2,438 windows, as sign-off draws them for each run, and on 36 of the
-  tile's 99. The other windows of the release GDS were not checked.
+  tile's 99. Four more draws on the top's GDS passed, and the five draws together cover about 1,033 of its 2,438
+  windows. The other windows of the release GDS were not checked.
+* Each of the 5,248 tile lane outputs drives 4.25 to 4.32 fF, the die pin's 4 fF and 0.25 to 0.32 fF of the top's
+  wire, against the 4 fF that the tile's constraints put on every output (design review, L3). The miss is listed in
+  signoff/pending. Timed at 4.32 fF, the routed tile loses 0.74 ps of lane output setup (11.62 ps left at SS), and its
+  pin slew and power rise by 2.4 ps and 0.08 mW, all within its budgets.
 * The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a
   new layout.
 * No ATPG patterns are delivered. The testability study gives random-pattern coverage as an estimate.
