@@ -146,7 +146,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
 `signoff/pending`, and the register and TAP maps generated from the interface specification, with their bad input.
-It took 32 minutes on this machine at commit 8e00e4d, beside other runs. Other targets: `make signoff` (both levels to GDS, the
+It took 32 min 30 s on this machine at commit d314bf0, beside other runs. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
