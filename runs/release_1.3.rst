@@ -185,6 +185,12 @@ Own checks
 The lane output load (``make lane-output-load``) is not among the checks of ``make signoff``. On this layout it fails,
 as listed in the pending list (tile_lane_load.rst).
 
+After the release we ran ``make check-faults`` in the same build at 7363430, every bad input of the own checks in one
+run (238 s). Fifteen of the sixteen failed as they must. The SLVT check's bad input failed for another reason: it swaps
+every tile cell to its SLVT twin, and the router refused the swap on the tile's lane delay cells, which the flow keeps
+from repair (ODB-0368). Commit 58e9ebc frees them first, and at 58e9ebc that bad input fails with 100% SLVT in the tile,
+as it must. This does not touch the release's checks, which passed.
+
 Hand-off
 --------
 
