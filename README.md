@@ -163,7 +163,8 @@ content changes).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
 synthesis, place-and-route, simulation and equivalence tools described in `tools/README.rst`, the ASAP7 platform under
-`$FLOW_HOME`, KLayout, Verilator, Python 3 and Tcl. `build/` may be a link to a cache folder.
+`$FLOW_HOME`, KLayout, Verilator, Python 3 and Tcl, and for the survivor proofs outside CI Yosys with ABC (0.69 here)
+and SymbiYosys (0.68 here). `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
