@@ -67,8 +67,9 @@ set_input_delay {*}$tck_mean -max 10000 [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tck_mean -min 0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tck_mean -clock_fall -max 10000 [get_ports tap_tdo]
 set_output_delay {*}$tck_mean -clock_fall -min 0 [get_ports tap_tdo]
-# trst_n clears the TAP asynchronously and has no clock of its own. Its release
-# must reach every TAP flop within half a tck period.
+# trst_n clears the TAP asynchronously and has no clock of its own. The TAP's
+# update registers take the falling edge, so its release must reach every TAP
+# flop within half a tck period.
 set_max_delay -ignore_clock_latency [expr {$tck_period / 2}] -from [get_ports trst_n]
 # trst_n has no hold relation to tck, see above.
 set_false_path -hold -from [get_ports trst_n]

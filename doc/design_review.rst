@@ -191,8 +191,9 @@ Testbench runs are named by their plusarg.
 
    * - S7
      - moderate
-     - A TAP MBIST start with select 3'b110 is updated at the ``tck`` edge at which the rise of ``rst_n`` reaches the
-       ``tck`` half. ``start_pending`` and the three ``pending_select`` flops leave reset on either side of that edge,
+     - A TAP MBIST start with select 3'b110 is updated at the falling ``tck`` edge in Update-DR at which the rise of
+       ``rst_n`` reaches the ``tck`` half. ``start_req`` and the three ``start_select`` flops (or ``start_pending`` and
+       ``pending_select`` while an earlier start waits) leave reset on either side of that edge,
        so the start can be taken with select 3'b100 and run on SRAM2 alone. The MBIST status holds no select, so the
        run reads as a pass on the set that was asked for. A start updated while ``rst_n`` is low is dropped, and the
        status then reads 0 rather than refused. The specification states neither case.
@@ -200,7 +201,7 @@ Testbench runs are named by their plusarg.
        within one ``tck`` period of the ``rst_n`` rise, before or after it. It states that a start updated while
        ``rst_n`` is low, or unanswered when it falls, is dropped with no refusal. The MBIST DR then reads 0 during the
        reset and after it, so a tester that captures busy, done and refused at 0 twelve ``tck`` cycles after its
-       update knows the start was dropped. The ``+test=resets`` run now updates a TAP start while ``rst_n`` is low and
+       update knows the start was dropped. The ``+test=resets`` run updates a TAP start while ``rst_n`` is low and
        reads the status back (0, no run follows), and the TAP driver fails the run if a start update falls within
        one ``tck`` period of an ``rst_n`` rise on either side; a reset pulse cut short enough to break the rule was
        seen to fail it. The race itself stays in the RTL and is excluded by the rule.

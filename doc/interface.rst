@@ -600,7 +600,9 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001, and Test-Logic-Reset selects
-IDCODE. Registers shift least significant bit first. The block has no boundary-scan register. ``trst_n`` clears the
+IDCODE. Registers shift least significant bit first. The instruction and the data registers' update fields change on
+the falling ``tck`` edge in Update-IR and Update-DR, so ``tck`` may stop low after an update. The block has no
+boundary-scan register. ``trst_n`` clears the
 TAP asynchronously, and ``tap_tms`` must be held high while it rises, so that the TAP stays in Test-Logic-Reset across
 the release.
 
@@ -693,10 +695,10 @@ because ``tck`` may be stopped during a core reset.
 * A start that is taken reads busy, or done once its run has ended, and a refused start reads bit 17, in every capture
   from the twelfth ``tck`` cycle after its update. A tester that captures busy, done and refused all at 0 by then
   knows that its start was dropped, and updates it again.
-* No MBIST start (Update-DR with the MBIST instruction and bit 0 at 1) may be updated at a rising ``tck`` edge within
-  one ``tck`` period (20 ns) of the rise of ``rst_n``, before or after it. The ``tck`` half leaves reset
-  asynchronously at that rise, and at an update edge close to it the start flag and its three select flops can leave
-  reset on either side of the edge. The start can then be taken with part of its select, for instance 3'b100 in place
+* No MBIST start (Update-DR with the MBIST instruction and bit 0 at 1) may be updated at a falling ``tck`` edge in
+  Update-DR within one ``tck`` period (20 ns) of the rise of ``rst_n``, before or after it. The ``tck`` half leaves
+  reset asynchronously at that rise, and at an update edge close to it the start flag and its three select flops can
+  leave reset on either side of the edge. The start can then be taken with part of its select, for instance 3'b100 in place
   of 3'b110, and run on SRAM2 alone. The status holds no select, so that run would read as a pass of the SRAMs that
   were asked for (design review, S7).
 

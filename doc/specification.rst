@@ -718,7 +718,7 @@ with an asynchronous reset, so every flop on a chain is reset synchronously.
      - ``tck``
      - 1 ``tck`` cycle (20 ns)
      - It clears the TAP asynchronously and clears no handshake, so it needs no edge of any clock. One period covers
-       the clear and the recovery time before the next rising ``tck``.
+       the clear and the recovery time before the next ``tck`` edge of either direction.
 
 Core reset
 ----------
@@ -747,7 +747,8 @@ A reset of ``rst_n`` alone:
   to the fourth after the rise (the fifth when the first synchronizer stage resolves late). A reset of at least five
   ``clk`` edges, which the minimum of 16 covers, therefore has all four toggles at 0 before the release, and both
   synchronizers on ``tck`` see a steady 0 across it. Every flop of the ``tck`` half then keeps its reset value at the
-  release, unless a TAP start is updated in that ``tck`` cycle, which the interface specification forbids (TAP).
+  release, unless a TAP start is updated at the falling ``tck`` edge in Update-DR in that ``tck`` cycle, which the
+  interface specification forbids (TAP).
 * sets the core-in-reset flag on ``hclk`` through two flops, and clears it the same way. While the flag is set, every
   register write that needs the core ends with ERROR, including one pending when it sets. Reads go on, and the status
   mirror holds its last values.

@@ -266,7 +266,7 @@ module ldr_remap_mgr (
               if (mask_q != active_q) begin
                 commit[p] <= 1'b1;
                 active_q <= mask_q;
-                event_remap_done[p] <= 1'b1;
+                event_remap_done[p] <= (mask_q != 8'd0);
               end
               started_q <= 1'b1;
               if (mask_q == 8'd0) begin

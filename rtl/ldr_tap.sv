@@ -102,15 +102,22 @@ module ldr_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'b0000;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tap_tdi, ir_shift[3:1]};
+    end
+  end
+
+  // The instruction and the data registers' parallel outputs change on the falling tck edge in
+  // their update state, as IEEE 1149.1 has it, so that tck may stop low right after an update.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tap_tdi, ir_shift[3:1]};
-        UPDATE_IR:        ir <= ir_shift;
-        default:          ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -144,7 +151,7 @@ module ldr_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       scancfg_sram_bypass <= 1'b0;
     end else if (state == UPDATE_DR && ir == IR_SCANCFG) begin
@@ -181,14 +188,19 @@ module ldr_tap (
     .q     (start_ack_tck)
   );
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  // A start goes out at its update edge when the previous one has been answered, so that it
+  // reaches clk even if tck stops after the update. Otherwise it waits here for the answer.
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       pending_select <= 3'd0;
       start_req <= 1'b0;
       start_select <= 3'd0;
     end else begin
-      if (update_start && !start_pending) begin
+      if (update_start && !start_pending && start_req == start_ack_tck) begin
+        start_req <= ~start_req;
+        start_select <= dr_shift[3:1];
+      end else if (update_start && !start_pending) begin
         start_pending <= 1'b1;
         pending_select <= dr_shift[3:1];
       end else if (start_pending && start_req == start_ack_tck) begin
@@ -304,7 +316,7 @@ module ldr_tap (
   end
 
   property start_toggle_after_ack;
-    @(posedge tck) disable iff (!rst_n || !past_valid_tck) (start_req != $past(start_req)) |-> ($past(start_req) == $past(start_ack_tck));
+    @(negedge tck) disable iff (!rst_n || !past_valid_tck) (start_req != $past(start_req)) |-> ($past(start_req) == $past(start_ack_tck));
   endproperty
   assert property (start_toggle_after_ack);
 
