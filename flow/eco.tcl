@@ -81,6 +81,30 @@ proc eco_buffer_delay {inst scene side} {
     expr {$at_out - $at_in}
 }
 
+# A delay cell ahead of the buffer would drive the buffer's own wire once the
+# buffer is out. On a long wire that costs more than the buffer's delay: one
+# HB1xp67 on a 30 um wire to a tile pin took 106 ps.
+set eco_weak_driver_wire_um 10.0
+
+proc eco_weak_driver_on_long_wire {inst_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { return 1 }
+    set in_net "NULL"
+    set out_net "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+    }
+    if {$in_net eq "NULL" || $out_net eq "NULL"} { return 1 }
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    if {![string match HB* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set wire [$out_net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    expr {[$wire getLength] / double([$block getDbUnitsPerMicron]) > $::eco_weak_driver_wire_um}
+}
+
 eco_timing
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
@@ -111,6 +135,7 @@ foreach name [lmap item $order { lindex $item 1 }] {
             set setup [expr {$setup + $slow}]
             continue
         }
+        if {[eco_weak_driver_on_long_wire $inst_name]} continue
         set fast [eco_buffer_delay $inst FF min]
         if {$fast eq ""} continue
         set cost [expr {$fast + $eco_fast_cost_pad}]
