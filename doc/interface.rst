@@ -77,8 +77,8 @@ Lane n of port p is n = 8p + l. Widths are in bits. Reset values hold while the 
      - 5120
      - ``clk``
      - S
-     - 0
-     - slice of lane n in bits 80n+79 to 80n
+     -
+     - slice of lane n in bits 80n+79 to 80n, valid only while ``lane_valid[n]`` is high
    * - ``lane_credit``
      - in
      - 64
@@ -284,7 +284,7 @@ Tile ports
      - 1
      - flop; the shadow is complete for the last build, cleared by ``build`` and ``commit``
 
-Parameters are ``FIFO_DEPTH`` (default 10, range 2 to 10) and ``LANE_CREDITS`` (8). The tile registers ``stall`` and
+Parameters are ``FIFO_DEPTH`` (default 10, range 4 to 10) and ``LANE_CREDITS`` (8). The tile registers ``stall`` and
 ``commit`` before use. Every other input except ``lane_down`` and ``lane_credit`` comes from a register in the top.
 
 Tile control
@@ -481,7 +481,7 @@ changes on a read.
      - core in reset (the ``hclk`` flag, not mirrored)
    * -
      - 1
-     - buffer busy (a port holds it, or MBIST runs)
+     - a port holds the buffer
    * -
      - 4:2
      - port that holds the buffer

@@ -33,7 +33,7 @@ The block is built in ASAP7 at 1.47 GHz (period 0.680 ns) as two levels:
    * - Register port, TAP
      - AHB-Lite on ``hclk`` (2.0 ns), IEEE 1149.1 on ``tck`` (20 ns), both asynchronous to ``clk``
    * - Parameters
-     - ``FIFO_DEPTH`` = 10 (range 2 to 10), ``LANE_CREDITS`` = 8
+     - ``FIFO_DEPTH`` = 10 (range 4 to 10), ``LANE_CREDITS`` = 8
    * - Drain buffer
      - 256 entries of 768 bits, one port at a time, gather stops at 246 entries
 
@@ -78,7 +78,8 @@ Each lane has a FIFO of ``FIFO_DEPTH`` entries of 80 bits in flops, a credit cou
 is loaded with ``LANE_CREDITS`` (8), counts down for each slice sent and up for each ``lane_credit`` pulse, and a lane
 sends only with a credit. Eight credits cover the round trip of about 5 cycles with room to spare, so a lane runs at one
 slice a cycle when its adapter keeps up. A full FIFO holds back only its own lane's slice of the beat, through the sent
-mask.
+mask. The FIFO's room flag reserves the crossbar register and the next slice without counting the pop of the next
+cycle, so a FIFO of fewer than four entries holds its lane below one slice a cycle.
 
 Latency
 -------
@@ -282,7 +283,7 @@ utilization the tile needs 9,850 um2, which is 112 x 88 um. The top holds about 
 about 330,000 placed cells. The FIFOs hold 60% of the tile's flops, so ``FIFO_DEPTH`` moves the size most. At 2 entries
 the total drops by about a third.
 
-``FIFO_DEPTH`` is planned at 8. It is set from the first synthesis count, within 2 to 10, to the value whose tile comes
+``FIFO_DEPTH`` is planned at 8. It is set from the first synthesis count, within 4 to 10, to the value whose tile comes
 nearest 38,000 cells. The tile limit allows 76,000 cells and the top 58,000.
 
 The first synthesis gave 21,813 cells per tile at ``FIFO_DEPTH`` = 8, far under the plan's 38,000, because the
