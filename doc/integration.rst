@@ -253,9 +253,9 @@ Through the TAP:
 #. Shift 1000 (MBIST) into the instruction register.
 #. Shift 32 bits into the data register, with bit 0 set and bits 3:1 selecting the SRAMs (bit i for SRAM i, 0 for all
    three), and pass Update-DR. The start crosses to ``clk`` and is taken or refused there.
-#. Read the status by Capture-DR and Shift-DR with bit 0 clear, so that Update-DR starts nothing. Bit 4 is busy,
-   bit 5 done, bit 6 fail, bits 8:7 the first failing SRAM, bits 16:9 the first failing address and bit 17 a refused
-   start.
+#. Read the status by Capture-DR and all 32 bits of Shift-DR, the first bit shifted in at 0, so that Update-DR starts
+   nothing. Bit 4 is busy, bit 5 done, bit 6 fail, bits 8:7 the first failing SRAM, bits 16:9 the first failing address
+   and bit 17 a refused start.
 
 Through the register port, a write to ``MBIST_CTRL`` (0x020) with bit 0 set and bits 3:1 as above starts a run. The
 write ends with ERROR if the start is refused or the core is in reset. ``MBIST_STATUS`` (0x024) shows busy, done and

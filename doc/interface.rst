@@ -284,8 +284,9 @@ Tile ports
      - 1
      - flop; the shadow is complete for the last build, cleared by ``build`` and ``commit``
 
-Parameters are ``FIFO_DEPTH`` (default 10, range 4 to 10) and ``LANE_CREDITS`` (8). The tile registers ``stall`` and
-``commit`` before use. Every other input except ``lane_down`` and ``lane_credit`` comes from a register in the top.
+Parameters are ``FIFO_DEPTH`` (default 10, range 4 to 10) and ``LANE_CREDITS`` (8). ``in_ready`` takes ``stall`` and
+``commit`` as they arrive, and the rest of the tile registers them first. Every other input except ``lane_down`` and
+``lane_credit`` comes from a register in the top.
 
 Tile control
 ------------
@@ -298,7 +299,7 @@ Tile control
   crossbar registers, FIFOs and output registers are empty, and every active lane's credit counter is at
   ``LANE_CREDITS``.
 * ``build`` starts a build of 8 cycles, one phase a cycle. A ``build`` during a build restarts it. ``built`` rises when
-  phase 7 is written.
+  phase 7 is written (``built`` is high from the ninth cycle after the cycle in which ``build`` is high).
 * ``commit`` is sent only after ``built``, when the tile is empty. In one cycle it copies shadow to active, resets
   the phase to 0, clears the sent mask and the window, loads every crossbar select, sets ``lane_active`` to the last
   ``build_mask`` and loads ``LANE_CREDITS`` into the counter of every lane that joins. A commit of an empty mask stops
@@ -354,12 +355,13 @@ follows:
 A remap whose new mask equals the active one sends no commit, so ``lane_active`` and the stream continue unchanged.
 
 ``lane_down[n]`` is a level. One cycle high on an active lane starts a remap of its port. It does nothing on a lane that
-is not active. Its fall does not bring the lane back, which only a register write does, and a lane is never taken into a
-calendar while its ``lane_down`` is high.
+is neither active nor in the port's target, and it takes a joining lane out of the target. Its fall does not bring the
+lane back, which only a register write does, and a lane is never taken into a calendar while its ``lane_down`` is high.
 
-After a core reset ``lane_active`` is 0 until the port's first commit, which takes only lanes whose ``lane_down`` is low.
-Slices that the adapters still hold from before the reset belong to no epoch. The adapters must drop them or finish
-crediting them before ``lane_active`` rises again.
+After a core reset ``lane_active`` is 0 until the port's first commit, which takes only lanes whose ``lane_down`` is
+low. ``lane_down`` is sampled for it from the ninth rising ``clk`` edge after ``rst_n`` rises (the tenth when the
+synchronizer resolves late) until the commit. Slices that the adapters still hold from before the reset belong to no
+epoch. The adapters must drop them or finish crediting them before ``lane_active`` rises again.
 
 Register port
 =============
@@ -373,9 +375,9 @@ The register port is an AHB-Lite slave on ``hclk`` with a 4 KB map, 32-bit littl
 * Reads take no wait state. Unmapped addresses and write-only registers read 0.
 * Writes to registers marked OKAY below take no wait state. Writes to unmapped addresses and read-only registers are
   ignored with OKAY.
-* A write to a register marked core takes one wait state while it is decoded. If it needs the core it passes to
-  ``clk`` through a handshake, and ``ahb_hreadyout`` stays low until the ``clk`` side has taken it, at most 10
-  ``hclk`` cycles in all. The answer is then OKAY, or ERROR if the write is refused or if the core-in-reset flag is
+* A write to a register marked core takes one wait state while it is decoded. If it needs the core it passes to ``clk``
+  through a handshake, and the wait states go on until the ``clk`` side has taken it. ``ahb_hreadyout`` stays low for at
+  most 10 ``hclk`` cycles. The answer is then OKAY, or ERROR if the write is refused or if the core-in-reset flag is
   set. A write pending when the flag sets also ends with ERROR.
 * ERROR is the two-cycle AHB-Lite response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
 
@@ -463,8 +465,9 @@ Registers on ``hclk`` (``IRQ_STATUS``, ``IRQ_ENABLE``, ``PORT_LANES``) are reset
 returns to 0xFF while the core-in-reset flag is set, since the core's own request set returns to 0xFF then. The status
 values (``STATUS`` bits other than bit 0, ``PARITY_COUNT``, ``MBIST_STATUS``, ``PORT_STATUS``, ``PORT_REMAPS``) belong to
 the core, are reset by ``rst_n`` and reach ``hclk`` through a held, handshaked mirror. A value read is at most 12 ``hclk``
-cycles old. The mirror holds its last values while the core is in reset. Undefined bits read 0, and no register
-changes on a read.
+cycles old. Against the pins, ``lane_active``, ``lane_down`` and the commit count are at most 12 ``hclk`` and 2 ``clk``
+cycles old, and may lead ``lane_active`` by up to 4 ``clk`` cycles. The mirror holds its last values while the core is
+in reset. Undefined bits read 0, and no register changes on a read.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +487,7 @@ changes on a read.
      - a port holds the buffer
    * -
      - 4:2
-     - port that holds the buffer
+     - port that holds the buffer; while bit 1 is 0, the last port that held it (0 after a core reset)
    * -
      - 5
      - MBIST busy
@@ -592,7 +595,8 @@ A second arm replaces one still pending. MBIST writes are not affected.
 Interrupts
 ----------
 
-Events cross from ``clk`` with the mirror and are never lost while both domains are out of reset. Each sets its
+Events cross from ``clk`` with the mirror and are never lost while both domains are out of reset. An event of a commit
+or a failure sets its bit within 15 ``hclk`` cycles of the ``lane_active`` change that shows it. Each event sets its
 ``IRQ_STATUS`` bit, and events of one bit between two clears merge. A write of 1 clears a bit, and a write of 0 leaves
 it.
 
@@ -658,13 +662,14 @@ the release.
      - first failing address
      -
    * - 17
-     - last start refused
+     - the last start request, from either side, was refused
      -
    * - 31:18
      - 0
      -
 
-The captured status crosses from ``clk`` on a handshake of its own and is held stable while it crosses.
+The captured status crosses from ``clk`` on a handshake of its own and is held stable while it crosses. A scan of fewer
+than 32 bits leaves captured status in bit 0, so its update can request a run.
 
 .. list-table::
    :header-rows: 1

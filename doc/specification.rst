@@ -168,8 +168,9 @@ words on the active calendar (``lane_active`` is still high), releases the buffe
 It then builds and commits an empty mask, which drops ``lane_active``, holds ``rx_ready`` low, reports port-failed and
 raises ``ahb_irq`` (design review, S3). The target is looked at again when the drain ends and during the empty build,
 so a register request that arrives on the way, and leaves four or more healthy lanes, is built and committed instead
-and the port does not fail. A request during the failure replay waits for the replay to end. A failed port returns
-only by a register request that leaves four or more healthy lanes.
+and the port does not fail. A request during the failure replay waits for the replay to end. A port whose first target
+after a core reset, or a request that joins INIT, leaves fewer than four healthy lanes goes to FAILED without a commit
+and reports port-failed. A failed port returns only by a register request that leaves four or more healthy lanes.
 
 Resume budget
 -------------
@@ -196,6 +197,9 @@ Resume budget
    * - Total without the buffer (the commit, then a new word through the five registers)
      - about 44
 
+The 64 cycles hold for adapters that consume at least 0.904 slices a cycle and return each credit within 6 cycles of
+its slice.
+
 A port that remaps without the buffer accepts nothing from the stall to the commit. With the buffer about 21 words are
 accepted during one drain, against 256 entries. The ingress drops ``rx_ready[p]`` at 246 entries, because up to ten
 words can still be in the ingress and the gather chain when the buffer fills (design review, R10).
@@ -203,7 +207,8 @@ words can still be in the ingress and the gather chain when the buffer fills (de
 Drain buffer
 ============
 
-The buffer holds 256 words of 768 bits in three ``fakeram7_256x256`` macros, used as a ring.
+The buffer holds 256 words of 768 bits in three ``fakeram7_256x256`` macros, used as a ring. The ring starts at address
+0 after a core reset, and an MBIST run leaves its position unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -861,7 +866,8 @@ The testbench reports three figures. Targets:
        has filled (the margin over 940 is under 0.1%)
      - 940 Gb/s or more
    * - ``latency_cycles``
-     - worst uncontended accept at the ``rx`` pins to the last slice's ``lane_valid``
+     - worst uncontended accept at the ``rx`` pins to the last slice's ``lane_valid`` (uncontended: no remap or replay
+       of the port while the word is in the block, and every credit returned within 5 cycles of its slice)
      - 8 or fewer
    * - ``resume_cycles``
      - worst ``lane_down`` edge to the first ``lane_valid`` of the new epoch
