@@ -33,7 +33,7 @@ The block is built in ASAP7 at 1.47 GHz (period 0.680 ns) as two levels:
    * - Register port, TAP
      - AHB-Lite on ``hclk`` (2.0 ns), IEEE 1149.1 on ``tck`` (20 ns), both asynchronous to ``clk``
    * - Parameters
-     - ``FIFO_DEPTH`` = 10 (range 2 to 10), ``LANE_CREDITS`` = 8
+     - ``FIFO_DEPTH`` = 10 (range 4 to 10), ``LANE_CREDITS`` = 8
    * - Drain buffer
      - 256 entries of 768 bits, one port at a time, gather stops at 246 entries
 
@@ -78,7 +78,8 @@ Each lane has a FIFO of ``FIFO_DEPTH`` entries of 80 bits in flops, a credit cou
 is loaded with ``LANE_CREDITS`` (8), counts down for each slice sent and up for each ``lane_credit`` pulse, and a lane
 sends only with a credit. Eight credits cover the round trip of about 5 cycles with room to spare, so a lane runs at one
 slice a cycle when its adapter keeps up. A full FIFO holds back only its own lane's slice of the beat, through the sent
-mask.
+mask. The FIFO's room flag reserves the crossbar register and the next slice without counting the pop of the next
+cycle, so a FIFO of fewer than four entries holds its lane below one slice a cycle.
 
 Latency
 -------
@@ -167,8 +168,9 @@ words on the active calendar (``lane_active`` is still high), releases the buffe
 It then builds and commits an empty mask, which drops ``lane_active``, holds ``rx_ready`` low, reports port-failed and
 raises ``ahb_irq`` (design review, S3). The target is looked at again when the drain ends and during the empty build,
 so a register request that arrives on the way, and leaves four or more healthy lanes, is built and committed instead
-and the port does not fail. A request during the failure replay waits for the replay to end. A failed port returns
-only by a register request that leaves four or more healthy lanes.
+and the port does not fail. A request during the failure replay waits for the replay to end. A port whose first target
+after a core reset, or a request that joins INIT, leaves fewer than four healthy lanes goes to FAILED without a commit
+and reports port-failed. A failed port returns only by a register request that leaves four or more healthy lanes.
 
 Resume budget
 -------------
@@ -195,6 +197,9 @@ Resume budget
    * - Total without the buffer (the commit, then a new word through the five registers)
      - about 44
 
+The 64 cycles hold for adapters that consume at least 0.904 slices a cycle and return each credit within 6 cycles of
+its slice.
+
 A port that remaps without the buffer accepts nothing from the stall to the commit. With the buffer about 21 words are
 accepted during one drain, against 256 entries. The ingress drops ``rx_ready[p]`` at 246 entries, because up to ten
 words can still be in the ingress and the gather chain when the buffer fills (design review, R10).
@@ -202,7 +207,8 @@ words can still be in the ingress and the gather chain when the buffer fills (de
 Drain buffer
 ============
 
-The buffer holds 256 words of 768 bits in three ``fakeram7_256x256`` macros, used as a ring.
+The buffer holds 256 words of 768 bits in three ``fakeram7_256x256`` macros, used as a ring. The ring starts at address
+0 after a core reset, and an MBIST run leaves its position unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +288,7 @@ utilization the tile needs 9,850 um2, which is 112 x 88 um. The top holds about 
 about 330,000 placed cells. The FIFOs hold 60% of the tile's flops, so ``FIFO_DEPTH`` moves the size most. At 2 entries
 the total drops by about a third.
 
-``FIFO_DEPTH`` is planned at 8. It is set from the first synthesis count, within 2 to 10, to the value whose tile comes
+``FIFO_DEPTH`` is planned at 8. It is set from the first synthesis count, within 4 to 10, to the value whose tile comes
 nearest 38,000 cells. The tile limit allows 76,000 cells and the top 58,000.
 
 The first synthesis gave 21,813 cells per tile at ``FIFO_DEPTH`` = 8, far under the plan's 38,000, because the
@@ -861,7 +867,8 @@ The testbench reports three figures. Targets:
        has filled (the margin over 940 is under 0.1%)
      - 940 Gb/s or more
    * - ``latency_cycles``
-     - worst uncontended accept at the ``rx`` pins to the last slice's ``lane_valid``
+     - worst uncontended accept at the ``rx`` pins to the last slice's ``lane_valid`` (uncontended: no remap or replay
+       of the port while the word is in the block, and every credit returned within 5 cycles of its slice)
      - 8 or fewer
    * - ``resume_cycles``
      - worst ``lane_down`` edge to the first ``lane_valid`` of the new epoch
