@@ -206,7 +206,51 @@ proc eco_sram_leaves {} {
     return $nets
 }
 
-# REMOVAL, SRAM LEAVES AND ROUTE
+# PORTS THAT LOST THEIR BUFFER
+# Repair after the tree may take out every buffer between a port and its logic.
+# Such a port gets one back here, where the router's buffer command places it,
+# which the path's slack allows: the one port of the layout of the RTL mends that
+# lost its buffer had 31 ps of setup and 44 ps of hold to spare, and keeps 3 ps
+# and 55 ps with it (at the loads it kept -0.4 ps). A lane port joins its tile
+# pin, whose buffer is in the tile.
+set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+
+proc eco_unbuffered_ports {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set masters {}
+        foreach iterm [$net getITerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
+            lappend masters [[[$iterm getInst] getMaster] getName]
+        }
+        if {![llength $masters]} continue
+        set buffered 0
+        foreach master $masters {
+            if {[string match BUF* $master] || [string match HB* $master] || $master eq "ldr_tile"} { set buffered 1 }
+        }
+        if {!$buffered} { lappend found [$bterm getName] }
+    }
+    return $found
+}
+
+proc eco_port_buffers {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port [eco_unbuffered_ports] {
+        set buffer [insert_buffer -buffer_cell $::eco_port_buffer_cell -net [get_nets $port] -buffer_name port_buffer -net_name port_net]
+        set inst [$block findInst [get_full_name $buffer]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend nets [[$iterm getNet] getName] }
+        }
+        puts "port $port: buffer [$inst getName] put back"
+    }
+    return $nets
+}
+
+# REMOVAL, SRAM LEAVES, PORT BUFFERS AND ROUTE
 # The nets that lose a buffer or an SRAM pin, or gain a pin, are routed again from
 # the global routes. Only the new buffers move in legalization.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -229,6 +273,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach name [eco_sram_leaves] { dict set touched $name 1 }
+foreach name [eco_port_buffers] { dict set touched $name 1 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
