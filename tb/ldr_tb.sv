@@ -29,7 +29,10 @@ module ldr_tb;
   end
 
   // DUT
-  logic rst_n = 0;
+  // rst_n starts high and falls with the first reset. A simulator applies an
+  // asynchronous clear only at an edge, so a reset held low from time zero would
+  // leave uncleared every flop whose clock has no active edge during it.
+  logic rst_n = 1;
   logic [7:0] rx_valid = 0;
   logic [7:0] rx_ready;
   logic [5119:0] rx_data = 0;
