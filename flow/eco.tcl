@@ -293,8 +293,95 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# REPORT
 eco_timing
+
+# PORT PATHS TO A FASTER THRESHOLD
+# Where taking out hold buffers left a port path under its setup target, the
+# path's cells move to a faster threshold, one cell and one step at a time (R to
+# L to SL), as long as every endpoint that the cell feeds keeps the hold floor. A
+# swap keeps footprint and pins, so nothing is routed again. On the layout of the
+# RTL mends sign-off read the rx_data paths 13 ps above this session and the
+# session with the slow corner alone 6 ps above sign-off: the port reference that
+# each picks has its own spread between early and late arrival.
+set eco_vt_setup_target 15.0
+
+proc eco_faster_master {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { return "" }
+    return $stem[dict get {R L L SL} $vt]
+}
+
+# Worst port path into or out of a pin at SS, and its slack.
+proc eco_port_path {pin side} {
+    if {$side eq "in"} {
+        set path [lindex [find_timing_paths -from [all_inputs] -to $pin -path_delay max -scenes SS] 0]
+    } else {
+        set path [lindex [find_timing_paths -to $pin -path_delay max -scenes SS] 0]
+    }
+    return [list $path [get_property $path slack]]
+}
+
+proc eco_path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq ""} continue
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {[regexp {^(SDF|DFF|DLL|ICG)} $master] || [eco_faster_master $master] eq ""} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# Hold of every endpoint that a cell feeds, at its worse corner.
+proc eco_hold_kept {inst} {
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    foreach end [get_fanout -from $out -endpoints_only] {
+        set slack [get_property $end slack_min]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$slack < $::eco_port_hold_floor} { return 0 }
+    }
+    return 1
+}
+
+set short_ports {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -scenes SS -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $eco_vt_setup_target] {
+    lappend short_ports [list [get_property $path slack] [get_property $path endpoint] in]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes SS -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $eco_vt_setup_target] {
+    lappend short_ports [list [get_property $path slack] [get_property $path endpoint] out]
+}
+set swaps {}
+set vt_short 0
+foreach item [lsort -real -index 0 $short_ports] {
+    lassign $item slack pin side
+    lassign [eco_port_path $pin $side] path slack
+    foreach inst [eco_path_cells $path] {
+        if {$slack >= $eco_vt_setup_target} break
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        while {$slack < $eco_vt_setup_target && [set faster [eco_faster_master $master]] ne ""} {
+            replace_cell $inst $faster
+            if {![eco_hold_kept $inst]} {
+                replace_cell $inst $master
+                break
+            }
+            lappend swaps [list [get_full_name $inst] $master $faster [get_full_name $pin]]
+            set master $faster
+            lassign [eco_port_path $pin $side] path slack
+        }
+    }
+    if {$slack < $eco_vt_setup_target} { incr vt_short }
+}
+set vt_file [open $reports/eco_vt.tsv w]
+puts $vt_file "instance\tfrom\tto\tendpoint"
+foreach swap $swaps { puts $vt_file [join $swap \t] }
+close $vt_file
+puts "ECO: [llength $swaps] threshold steps on [llength $short_ports] port paths under $eco_vt_setup_target ps; $vt_short stay under"
+
+# REPORT
 set summary [open $reports/eco_summary.txt w]
 puts $summary "removed_hold_buffers [llength $removals]"
 puts $summary "endpoints_changed $planned"
@@ -303,6 +390,8 @@ puts $summary "setup_wns_ps_before [format %.1f $before_setup]"
 puts $summary "hold_wns_ps_before [format %.1f $before_hold]"
 puts $summary "setup_wns_ps_after [format %.1f [sta::worst_slack -max]]"
 puts $summary "hold_wns_ps_after [format %.1f [sta::worst_slack -min]]"
+puts $summary "threshold_steps [llength $swaps]"
+puts $summary "port_paths_short_after_steps $vt_short"
 close $summary
 report_checks -path_delay max -from [all_inputs] -scenes SS -group_path_count 10 > $reports/eco_port_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 > $reports/eco_hold.rpt
