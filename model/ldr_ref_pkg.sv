@@ -279,17 +279,28 @@ package ldr_ref_pkg;
   endclass
 
   // REGISTERS
+  // An event reaches IRQ_STATUS at most 12 hclk cycles after the core raised it, which is a few clk
+  // cycles before the pins show it. A clear or a register-port reset within EVENT_CROSSING_NS after
+  // an event, a core reset in that time, or an event during a register-port reset leave the bit open
+  // until the next clear.
+  localparam realtime EVENT_CROSSING_NS = 30.0;
+
   class ldr_register_model;
     bit [31:0] irq_status;
+    bit [31:0] irq_open;
+    realtime event_time[32];
     bit [31:0] irq_enable;
     bit [7:0] port_lanes[PORTS];
 
     function new();
+      irq_status = 0;
+      irq_open = 0;
+      foreach (event_time[b]) event_time[b] = -1.0e9;
       reset();
     endfunction
 
+    // registers that a test writes, after a register-port reset; IRQ_STATUS follows clear_bits
     function void reset();
-      irq_status = 0;
       irq_enable = 0;
       foreach (port_lanes[p]) port_lanes[p] = 8'hFF;
     endfunction
@@ -328,8 +339,7 @@ package ldr_ref_pkg;
     function void write(bit [11:0] address, bit [31:0] data);
       int port;
       int index;
-      if (address == REG_IRQ_STATUS) irq_status &= ~data;
-      else if (address == REG_IRQ_ENABLE) irq_enable = data & 32'h0007_FFFF;
+      if (address == REG_IRQ_ENABLE) irq_enable = data & 32'h0007_FFFF;
       else if (is_port_register(address, port, index) && index == 4) port_lanes[port] = data[7:0];
     endfunction
 
@@ -344,8 +354,39 @@ package ldr_ref_pkg;
       return -1;
     endfunction
 
-    function void event_bits(bit [31:0] bits);
-      irq_status |= bits;
+    // EVENTS
+    // time is when the pins show the event, or when it is due for an event that no pin shows
+    function void event_bits(bit [31:0] bits, realtime time_ns, bit register_reset);
+      for (int b = 0; b < 32; b++) begin
+        if (!bits[b]) continue;
+        event_time[b] = time_ns;
+        irq_status[b] = 1;
+        irq_open[b] = register_reset;
+      end
+    endfunction
+
+    // an IRQ_STATUS write that ended at time_ns, or a register-port reset with every bit
+    function void clear_bits(bit [31:0] bits, realtime time_ns);
+      for (int b = 0; b < 32; b++) begin
+        if (!bits[b]) continue;
+        irq_status[b] = 0;
+        irq_open[b] = time_ns - event_time[b] < EVENT_CROSSING_NS;
+      end
+    endfunction
+
+    // a core reset may lose an event that has not crossed yet
+    function void core_reset(realtime time_ns);
+      for (int b = 0; b < 32; b++)
+        if (time_ns - event_time[b] < EVENT_CROSSING_NS) irq_open[b] = 1;
+    endfunction
+
+    // bits of an IRQ_STATUS value read at time_ns that differ from the model, under a mask, leaving out
+    // open bits and events still crossing
+    function bit [31:0] irq_mismatch(bit [31:0] value, bit [31:0] under, realtime time_ns);
+      bit [31:0] judged = under & ~irq_open;
+      for (int b = 0; b < 32; b++)
+        if (time_ns - event_time[b] < EVENT_CROSSING_NS) judged[b] = 0;
+      return (value ^ irq_status) & judged;
     endfunction
 
     function bit irq_expected();

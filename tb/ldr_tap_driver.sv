@@ -8,7 +8,8 @@ module ldr_tap_driver
   output logic trst_n,
   output logic tms,
   output logic tdi,
-  input  logic tdo
+  input  logic tdo,
+  output logic tck_hold                   // keeps tck low from its next falling edge
 );
 
   ldr_tap_model model = new();
@@ -21,6 +22,7 @@ module ldr_tap_driver
     trst_n = 0;
     tms = 1;
     tdi = 0;
+    tck_hold = 0;
   end
 
   function automatic void fail(string text);
@@ -29,18 +31,25 @@ module ldr_tap_driver
   endfunction
 
   // MBIST START UPDATES AGAINST THE RST_N RISE
-  // No start may be updated within one tck period of a rise of rst_n, before or after it. The data
-  // register is followed bit by bit. Its captured status bits count as ones, so that a short shift
-  // that leaves one of them in bit 0 counts as a start.
+  // No start may be updated within one tck period of a rise of rst_n, before or after it. A start is
+  // updated at the falling edge in Update-DR. The data register is followed bit by bit. Its captured
+  // status bits count as ones, so that a short shift that leaves one of them in bit 0 counts as a
+  // start. The period is taken as twice the high phase, which a stop with tck low leaves alone.
   bit [31:0] mbist_dr = '0;
   realtime tck_period = 0;
   realtime last_posedge = -1;
   realtime last_start_update = -1;
   realtime last_rst_rise = -1;
 
-  always @(posedge tck) begin
-    if (last_posedge >= 0) tck_period = $realtime - last_posedge;
-    last_posedge = $realtime;
+  always @(posedge tck) last_posedge = $realtime;
+
+  always @(negedge tck) begin
+    if (last_posedge >= 0) tck_period = 2 * ($realtime - last_posedge);
+    if (model.state == TAP_UPDATE_DR && model.ir == IR_MBIST && mbist_dr[0]) begin
+      last_start_update = $realtime;
+      if (last_rst_rise >= 0 && $realtime - last_rst_rise < tck_period)
+        fail($sformatf("MBIST start updated %.3f ns after rst_n rose", $realtime - last_rst_rise));
+    end
   end
 
   always @(posedge rst_n) begin
@@ -54,13 +63,6 @@ module ldr_tap_driver
     case (model.state)
       TAP_CAPTURE_DR: mbist_dr = {14'h0, 14'h3FFF, 4'h0};
       TAP_SHIFT_DR: mbist_dr = {tdi_bit, mbist_dr[31:1]};
-      TAP_UPDATE_DR: begin
-        if (mbist_dr[0]) begin
-          last_start_update = $realtime;
-          if (last_rst_rise >= 0 && $realtime - last_rst_rise < tck_period)
-            fail($sformatf("MBIST start updated %.3f ns after rst_n rose", $realtime - last_rst_rise));
-        end
-      end
       default: ;
     endcase
   endfunction
@@ -68,6 +70,11 @@ module ldr_tap_driver
   // one tck cycle; returns tap_tdo as sampled on the rising edge
   task automatic clock(input bit tms_bit, input bit tdi_bit, output bit tdo_bit);
     @(negedge tck);
+    rise(tms_bit, tdi_bit, tdo_bit);
+  endtask
+
+  // the rest of a cycle from a falling edge
+  task automatic rise(input bit tms_bit, input bit tdi_bit, output bit tdo_bit);
     tms = tms_bit;
     tdi = tdi_bit;
     @(posedge tck);
@@ -119,6 +126,13 @@ module ldr_tap_driver
 
   task automatic shift_dr(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
     bit out;
+    shift_dr_to_update(length, data_in, data_out);
+    clock(0, 0, out);
+  endtask
+
+  // from Run-Test/Idle into Update-DR, returning at the rising edge that enters it
+  task automatic shift_dr_to_update(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
+    bit out;
     data_out = 0;
     if (model.state == TAP_RESET) clock(0, 0, out);
     clock(1, 0, out);
@@ -129,7 +143,33 @@ module ldr_tap_driver
       data_out[i] = out;
     end
     clock(1, 0, out);
-    clock(0, 0, out);
+  endtask
+
+  // A scan that stops tck low after the falling edge in Update-DR, and the step that lets it run
+  // again into Run-Test/Idle.
+  task automatic shift_dr_stop(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
+    shift_dr_to_update(length, data_in, data_out);
+    @(negedge tck);
+    tck_hold = 1;
+  endtask
+
+  task automatic resume();
+    bit out;
+    tck_hold = 0;
+    rise(0, 0, out);
+  endtask
+
+  // A scan with a trst_n pulse inside the low phase of tck in Update-DR, delay after its falling
+  // edge. tap_tms is still high, so the TAP stays in Test-Logic-Reset across the release.
+  task automatic shift_dr_reset_in_update(input int length, input bit [63:0] data_in, input realtime delay,
+                                          input realtime length_ns, output bit [63:0] data_out);
+    shift_dr_to_update(length, data_in, data_out);
+    @(negedge tck);
+    #(delay);
+    trst_n = 0;
+    #(length_ns);
+    trst_n = 1;
+    model.reset();
   endtask
 
   // Capture, Exit1 and Update with no Shift cycle, on the IR or the DR path

@@ -23,9 +23,15 @@ module ldr_tb;
     forever #(hclk_period / 2) hclk = ~hclk;
   end
 
+  // the TAP driver can hold tck low, as a tester may stop it
+  logic tck_hold;
+
   initial begin
     #1.7;
-    forever #(tck_period / 2) tck = ~tck;
+    forever begin
+      #(tck_period / 2);
+      if (tck || !tck_hold) tck = ~tck;
+    end
   end
 
   // DUT
@@ -119,7 +125,8 @@ module ldr_tb;
     .trst_n(trst_n),
     .tms(tap_tms),
     .tdi(tap_tdi),
-    .tdo(tap_tdo)
+    .tdo(tap_tdo),
+    .tck_hold(tck_hold)
   );
 
   // MODELS AND RUN STATE
@@ -148,6 +155,7 @@ module ldr_tb;
   longint worst_latency = -1;
   longint worst_latency_k[9];
   longint commits[PORTS];
+  bit failed_before[PORTS];
   longint accepted[PORTS];
   longint failed_since[PORTS];
   longint last_commit_cycle[PORTS];
@@ -155,7 +163,7 @@ module ldr_tb;
   bit [7:0] epoch_masks[PORTS][$];
   int hreset_low = 0;
   bit hclk_started = 0;
-  int offsets_race[3] = '{20, 25, 30};
+  int offsets_race[3] = '{0, 5, 10};
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -236,6 +244,7 @@ module ldr_tb;
               fail($sformatf("port %0d commits %02h with lane %0d down since cycle %0d", p, active, l, down_since[8*p+l]));
           end
           if (verbose) $display("cycle %0d: port %0d lane_active %02h -> %02h, lane_down %02h", cycle, p, previous, active, lane_down[8*p +: 8]);
+          registers.event_bits(active == 0 ? 32'(1) << p : 32'(1) << (8 + p), $realtime, hresetn !== 1'b1);
           receiver[p].new_epoch(active, cycle);
           commits[p]++;
           last_commit_cycle[p] = cycle;
@@ -244,6 +253,14 @@ module ldr_tb;
         end
       end
       last_active = lane_active;
+    end
+
+    // A port that fails before its first commit raises port-failed without a commit, when its
+    // first decision is due.
+    for (int p = 0; p < PORTS; p++) begin
+      if (rst_n === 1'b1 && remap.failed[p] && !failed_before[p] && commits[p] == 0)
+        registers.event_bits(32'(1) << p, $realtime + 100 * clk_period, hresetn !== 1'b1);
+      failed_before[p] = rst_n === 1'b1 && remap.failed[p];
     end
 
     // lanes
@@ -385,6 +402,23 @@ module ldr_tb;
     end
   end
 
+  // PORT EVENTS IN IRQ_STATUS
+  // Every IRQ_STATUS write on the bus, whichever step made it, clears its bits in the model at the
+  // end of its data phase. Commits at the pins and failures before a first commit set them.
+  bit irq_write = 0;
+
+  always @(posedge hclk) begin : irq_writes
+    if (hresetn !== 1'b1) irq_write = 0;
+    else if (ahb_hreadyout === 1'b1) begin
+      if (irq_write && ahb_hresp === 1'b0) registers.clear_bits(ahb_hwdata, $realtime);
+      irq_write = ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_hsize === 3'd2
+                  && ahb_haddr === REG_IRQ_STATUS;
+    end
+  end
+
+  always @(negedge hresetn) registers.clear_bits('1, $realtime);
+  always @(negedge rst_n) registers.core_reset($realtime);
+
   // COMMON STEPS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -502,10 +536,17 @@ module ldr_tb;
     if (verbose) $display("cycle %0d: port %0d request %02h %s, lane_down %02h", cycle, p, mask, error ? "ERROR" : "OKAY", lane_down[8*p +: 8]);
   endtask
 
-  // remap counters against the commits seen at lane_active
+  // remap counters against the commits seen at lane_active, and the port events in IRQ_STATUS
   task automatic check_remap_counts(string tag);
+    bit [31:0] value;
+    bit [31:0] differ;
     wait_cycles(30);
     for (int p = 0; p < PORTS; p++) read_check(12'h108 + 12'(16 * p), 32'hFFFF, 32'(commits[p]), $sformatf("%s PORT_REMAPS %0d", tag, p));
+    read_register(REG_IRQ_STATUS, value);
+    differ = registers.irq_mismatch(value, 32'hFFFF, $realtime);
+    if (differ != 0)
+      fail($sformatf("%s: IRQ_STATUS %08h differs from the port events in bits %04h (open %04h)", tag, value,
+                     differ[15:0], registers.irq_open[15:0]));
   endtask
 
   task automatic check_port_status(string tag);
@@ -984,6 +1025,8 @@ module ldr_tb;
   task automatic test_mbist();
     bit [31:0] status;
     bit [31:0] captured;
+    bit [3:0] ir_capture;
+    bit [63:0] out;
     bit error;
     reset_all('0);
     set_traffic(904);
@@ -1040,13 +1083,13 @@ module ldr_tb;
     settle("replay");
     flush("replay");
 
-    // TAP and register port starts a few cycles apart
+    // register-port starts around the update of a TAP start, which comes 5 hclk cycles after update_dr
     foreach (offsets_race[i]) begin
       bit ahb_error;
       fork
         tap_mbist(32'h1, captured);
         begin
-          @(tap.exit1_dr);
+          @(tap.update_dr);
           repeat (offsets_race[i]) @(negedge hclk);
           ahb.write(REG_MBIST_CTRL, 32'h1, ahb_error);
         end
@@ -1094,6 +1137,31 @@ module ldr_tb;
     mbist_fault_sweep(0);
     for (int sram = 0; sram < 3; sram++)
       mbist_fault(3'(1 << ((sram + 1) % 3)) | 3'(1 << ((sram + 2) % 3)), sram, 256 - 3 * sram - 1, sram % 2, 8'(77 * sram), 0);
+
+    // A TAP start is updated at the falling edge in Update-DR. With tck held low after it, the run
+    // must start, and the rise that leaves Update-DR must not start another. The last run came from
+    // the register port, so the source bit tells this one.
+    tap.shift_ir(IR_MBIST, ir_capture);
+    tap.shift_dr_stop(32, 64'h1, out);
+    #1000;
+    read_register(REG_MBIST_STATUS, status);
+    if (status[17:16] !== 2'b10 || status[0] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %08h 1 us after a TAP start with tck held low in Update-DR, a TAP run expected", status));
+    tap.resume();
+    mbist_wait("TAP start with tck held low", status);
+    if (status[17:16] !== 2'b10 || status[2:0] !== 3'b010)
+      fail($sformatf("MBIST_STATUS %08h after a TAP start with tck held low in Update-DR", status));
+
+    // the same start with trst_n low inside the half cycle after that edge still reaches the core
+    tap.shift_ir(IR_MBIST, ir_capture);
+    tap.shift_dr_reset_in_update(32, 64'h1, 3.0, 4.0, out);
+    #1000;
+    read_register(REG_MBIST_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %08h 1 us after a TAP start followed by trst_n in Update-DR, a run expected", status));
+    mbist_wait("TAP start followed by trst_n", status);
+    if (status[17:16] !== 2'b10 || status[2:0] !== 3'b010)
+      fail($sformatf("MBIST_STATUS %08h after a TAP start followed by trst_n in Update-DR", status));
     check_remap_counts("mbist");
   endtask
 
@@ -1631,11 +1699,16 @@ module ldr_tb;
     saturate();
     wait_cycles(100);
 
+    // The events of the first commits are cleared, so that each failure below must show port-failed
+    // and no remap-done. The empty commit is no new calendar.
+    ahb.write(REG_IRQ_STATUS, 32'h7_FFFF, error);
+
     // port 0 drops to three lanes holding the buffer
     @(posedge clk);
     lane_down <= port_down(0, 8'h18);
     wait_cycles(300);
     settle("port 0 below four");
+    read_check(REG_IRQ_STATUS, 32'h0101, 32'h0001, "port 0 failed with the buffer");
 
     // port 1 takes the buffer, port 2 drops below four without it
     down = port_down(1, 8'h01);
@@ -1644,21 +1717,43 @@ module ldr_tb;
     lane_down <= down;
     wait_cycles(300);
     settle("port 2 below four");
+    read_check(REG_IRQ_STATUS, 32'h0404, 32'h0004, "port 2 failed without the buffer");
 
-    // port 3 drops below four during its replay
-    start_commits = commits[3];
-    @(posedge clk);
-    lane_down <= port_down(3, 8'h08);
-    while (commits[3] == start_commits && waited < 300) begin
+    // Port 3 drops below four during its replay. The remap-done of its first commit is cleared once it
+    // has crossed, and its adapters hold their credits for 60 cycles, so that the clear comes well
+    // before the empty commit.
+    begin
+      longint cleared = 0;
+      start_commits = commits[3];
       @(posedge clk);
-      waited++;
+      lane_down <= port_down(3, 8'h08);
+      while (commits[3] == start_commits && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      fork
+        begin
+          wait_cycles(3);
+          lane_down <= port_down(3, 8'h10);
+          set_port_consume(3, 0);
+          wait_cycles(60);
+          set_port_consume(3, 1000);
+        end
+        begin
+          #(EVENT_CROSSING_NS);
+          ahb.write(REG_IRQ_STATUS, 32'h0800, error);
+          cleared = cycle;
+        end
+      join
+      wait_cycles(300);
+      settle("port 3 below four in replay");
+      if (commits[3] != start_commits + 2 || last_commit_cycle[3] <= cleared)
+        fail($sformatf("port 3: %0d commits, the last at cycle %0d, bit 11 cleared at cycle %0d", commits[3] - start_commits,
+                       last_commit_cycle[3], cleared));
+      $display("port 3: empty commit %0d cycles after the clear of its remap-done", last_commit_cycle[3] - cleared);
     end
-    wait_cycles(3);
-    lane_down <= port_down(3, 8'h10);
-    wait_cycles(300);
-    settle("port 3 below four in replay");
     flush("failover");
-    read_check(REG_IRQ_STATUS, 32'h0D, 32'h0D, "port failed events");
+    read_check(REG_IRQ_STATUS, 32'h0D0D, 32'h000D, "port failed events");
     check_port_status("failed");
 
     // port 0 rejoins by register write
@@ -1694,6 +1789,7 @@ module ldr_tb;
     lane_down <= port_down(4, 8'h01);
     wait_cycles(200);
     settle("port 4 lane 0");
+    ahb.write(REG_IRQ_STATUS, 32'h3030, error);
     lanes_request(4, 8'h0E, error);
     wait_cycles(200);
     settle("port 4 shut down by request");
@@ -1704,10 +1800,11 @@ module ldr_tb;
     wait_cycles(200);
     settle("port 5 shut down during its build");
     flush("shut down");
-    read_check(REG_IRQ_STATUS, 32'h30, 32'h30, "ports 4 and 5 failed");
+    read_check(REG_IRQ_STATUS, 32'h3030, 32'h0030, "ports 4 and 5 failed by request");
 
     // port 7 at k = 6 replays a single gathered word, then fails holding one
     for (int round = 0; round < 2; round++) begin
+      if (round == 1) ahb.write(REG_IRQ_STATUS, 32'h8080, error);
       mac[7].offer_permille = 1000;
       mac[7].words_left = 1;
       wait_cycles(8);
@@ -1721,6 +1818,7 @@ module ldr_tb;
       settle($sformatf("port 7 single word round %0d", round));
       flush($sformatf("port 7 single word round %0d", round));
     end
+    read_check(REG_IRQ_STATUS, 32'h8080, 32'h0080, "port 7 failed holding a gathered word");
     check_remap_counts("failover");
     check_port_status("failover");
 
@@ -1780,7 +1878,6 @@ module ldr_tb;
   task automatic clear_port2_events();
     bit error;
     ahb.write(REG_IRQ_STATUS, 32'h0404, error);
-    registers.write(REG_IRQ_STATUS, 32'h0404);
   endtask
 
   // back to all eight lanes, events cleared
@@ -1823,7 +1920,7 @@ module ldr_tb;
     if (epoch_masks[2].size() != 1 || epoch_masks[2][0] != 8'h00)
       fail($sformatf("three lanes in the replay: port 2 went through %p, expected ff -> 00", epoch_masks[2]));
     empty_delay = epoch_cycles[2].size() != 0 ? epoch_cycles[2][0] - replay_end : 0;
-    read_check(REG_IRQ_STATUS, 32'h04, 32'h04, "three lanes in the replay: port failed");
+    read_check(REG_IRQ_STATUS, 32'h0404, 32'h0004, "three lanes in the replay: port failed alone");
     check_port_status("three lanes in the replay");
     restore_port2("port 2 back from FAILED");
 
@@ -2231,6 +2328,24 @@ module ldr_tb;
     if (commits[5] != earlier) fail("a request equal to the active mask committed");
     check_remap_counts("software remaps");
 
+    // a port shut down by request raises port-failed alone, because its empty commit is no new calendar
+    ahb.write(REG_IRQ_STATUS, 32'h7_FFFF, error);
+    read_check(REG_IRQ_STATUS, 32'h7_FFFF, 32'h0, "IRQ_STATUS cleared before port 3 shuts down");
+    lanes_request(3, 8'h00, error);
+    if (error) fail("PORT_LANES write of 00 answered ERROR");
+    waits = 0;
+    while (lane_active[31:24] !== 8'h00 && waits < 1000) begin
+      @(posedge clk);
+      waits++;
+    end
+    if (lane_active[31:24] !== 8'h00) fail("port 3 still active 1000 cycles after a write of 00");
+    repeat (30) @(posedge hclk);
+    read_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h8, "IRQ_STATUS after port 3 was shut down by request");
+    settle("port 3 shut down");
+    lanes_request(3, 8'hFF, error);
+    settle("port 3 back from FAILED");
+    read_check(REG_IRQ_STATUS, 32'h7_FFFF, 32'h808, "IRQ_STATUS after port 3 came back");
+
     // TAP instructions
     tap.pulse_reset(20);
     tap.shift_dr(32, 0, out);
@@ -2284,6 +2399,28 @@ module ldr_tb;
     tap.scan_without_shift(1);
     tap.shift_dr(32, 0, out);
     if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %08h after an IR scan with no shift", out[31:0]));
+
+    // SCANCFG takes its bit at the falling edge in Update-DR. With tck held low after that edge the
+    // SRAM bypass must already act in test mode. The read registers then load the registered write
+    // data in place of the macro output, so a March C- run on SRAM0 fails.
+    @(posedge clk);
+    test_mode <= 1;
+    tap.shift_ir(IR_SCANCFG, ir_capture);
+    tap.shift_dr_stop(8, 64'h01, out);
+    ahb.write(REG_MBIST_CTRL, 32'h3, error);
+    if (error) fail("MBIST start on SRAM0 in test mode answered ERROR");
+    else begin
+      mbist_wait("MBIST in test mode with tck held in Update-DR", value);
+      if (value[2:0] !== 3'b110 || value[5:4] !== 2'd0)
+        fail($sformatf("MBIST_STATUS %08h in test mode after a SCANCFG update of 01 with tck held low, SRAM bypass not in effect",
+                       value));
+    end
+    tap.resume();
+    tap.shift_dr(8, 64'h00, out);
+    if (out[7:0] !== 8'h01) fail($sformatf("SCANCFG read %02h after an update with tck held low, 01 expected", out[7:0]));
+    @(posedge clk);
+    test_mode <= 0;
+    wait_cycles(4);
 
     mbist_fault_sweep(1);
     flush("registers");
