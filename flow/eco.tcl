@@ -81,6 +81,30 @@ proc eco_buffer_delay {inst scene side} {
     expr {$at_out - $at_in}
 }
 
+# A delay cell ahead of the buffer would drive the buffer's own wire once the
+# buffer is out. On a long wire that costs more than the buffer's delay: one
+# HB1xp67 on a 30 um wire to a tile pin took 106 ps.
+set eco_weak_driver_wire_um 10.0
+
+proc eco_weak_driver_on_long_wire {inst_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { return 1 }
+    set in_net "NULL"
+    set out_net "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+    }
+    if {$in_net eq "NULL" || $out_net eq "NULL"} { return 1 }
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    if {![string match HB* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set wire [$out_net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    expr {[$wire getLength] / double([$block getDbUnitsPerMicron]) > $::eco_weak_driver_wire_um}
+}
+
 eco_timing
 set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
@@ -111,6 +135,7 @@ foreach name [lmap item $order { lindex $item 1 }] {
             set setup [expr {$setup + $slow}]
             continue
         }
+        if {[eco_weak_driver_on_long_wire $inst_name]} continue
         set fast [eco_buffer_delay $inst FF min]
         if {$fast eq ""} continue
         set cost [expr {$fast + $eco_fast_cost_pad}]
@@ -181,7 +206,51 @@ proc eco_sram_leaves {} {
     return $nets
 }
 
-# REMOVAL, SRAM LEAVES AND ROUTE
+# PORTS THAT LOST THEIR BUFFER
+# Repair after the tree may take out every buffer between a port and its logic.
+# Such a port gets one back here, where the router's buffer command places it,
+# which the path's slack allows: the one port of the layout of the RTL mends that
+# lost its buffer had 31 ps of setup and 44 ps of hold to spare, and keeps 3 ps
+# and 55 ps with it (at the loads it kept -0.4 ps). A lane port joins its tile
+# pin, whose buffer is in the tile.
+set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+
+proc eco_unbuffered_ports {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set masters {}
+        foreach iterm [$net getITerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
+            lappend masters [[[$iterm getInst] getMaster] getName]
+        }
+        if {![llength $masters]} continue
+        set buffered 0
+        foreach master $masters {
+            if {[string match BUF* $master] || [string match HB* $master] || $master eq "ldr_tile"} { set buffered 1 }
+        }
+        if {!$buffered} { lappend found [$bterm getName] }
+    }
+    return $found
+}
+
+proc eco_port_buffers {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port [eco_unbuffered_ports] {
+        set buffer [insert_buffer -buffer_cell $::eco_port_buffer_cell -net [get_nets $port] -buffer_name port_buffer -net_name port_net]
+        set inst [$block findInst [get_full_name $buffer]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend nets [[$iterm getNet] getName] }
+        }
+        puts "port $port: buffer [$inst getName] put back"
+    }
+    return $nets
+}
+
+# REMOVAL, SRAM LEAVES, PORT BUFFERS AND ROUTE
 # The nets that lose a buffer or an SRAM pin, or gain a pin, are routed again from
 # the global routes. Only the new buffers move in legalization.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -204,6 +273,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach name [eco_sram_leaves] { dict set touched $name 1 }
+foreach name [eco_port_buffers] { dict set touched $name 1 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
