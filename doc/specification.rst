@@ -950,3 +950,13 @@ Changes after the freeze:
        asynchronously by ``rst_n`` (``ldr_sync_aclr``), with the rest of the ``tck`` half.
      - A four-state gate-level run of the mbist test on the routed top started the status handshake from an unknown
        toggle, because these two synchronizers had no reset.
+   * - 09c752a
+     - The remap manager sets a port's commit event (``IRQ_STATUS`` bit 8+p) only for a commit of a mask that is not
+       empty.
+     - The empty commit of a failure also set the bit, so software read a new calendar for a port that had just
+       failed (``IRQ_STATUS`` 0x808 where 0x008 is right).
+   * - 09c752a
+     - The TAP loads the instruction, the SCANCFG bypass and the MBIST start on the falling ``tck`` edge in its update
+       state, and a start goes out at that edge when no earlier start is unanswered.
+     - They were loaded on the rising edge that leaves the update state, so a start updated with ``tck`` then stopped
+       low never ran, against IEEE 1149.1.
