@@ -205,8 +205,8 @@ Testbench runs are named by their plusarg.
        reads the status back (0, no run follows), and the TAP driver fails the run if a start update falls within
        one ``tck`` period of an ``rst_n`` rise on either side; a reset pulse cut short enough to break the rule was
        seen to fail it. The race itself stays in the RTL and is excluded by the rule.
-     - ``+test=resets``, a TAP start updated while ``rst_n`` is low and in the first ``tck`` cycle after it rises, with
-       the status read back; with the rule, a testbench assertion that no TAP start is updated within one ``tck``
+     - ``+test=resets``, a TAP start updated while ``rst_n`` is low, with the status read back; with the rule, a
+       testbench assertion that no TAP start is updated at the falling ``tck`` edge in Update-DR within one ``tck``
        period of the rise
    * - S8
      - minor
