@@ -468,7 +468,7 @@ East end
 --------
 
 The east end has no use in the layout. East of tile 7's keep-out (x > 988.904 um) the routed top holds 2,282 tap
-cells, fill and a few hold cells (12 in the routed top of release 1.3). The buffers belong to tile 7's lane inputs and stand in the two bottom rows within
+cells, fill and a few hold cells (17 in the routed top of 6d7fa2e). The buffers belong to tile 7's lane inputs and stand in the two bottom rows within
 1.4 um of the keep-out (x up to 990.3 um), so no signal wire goes further east, and the east edge has no pins. Only
 the M8 and M9 straps cross it, and one VDD and one VSS strap group with their bumps lie in it (about x = 1038 and 1013
 um).

@@ -590,6 +590,61 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 14,799
      - Main's top with the clock trunks kept to M6 and M7 in global routing (e4f4b8d): the global-route estimate puts the tree 18.4 ps at FF behind the routed tree against 58.8 ps on main, and global route adds 6,311 hold cells against 8,810 with setup +5.4 and hold +3.4 ps against -6.0 and -2.9 ps; the finish has 18,547 hold cells against 23,657 and 107,876 logic cells against 112,873, but every round of the routed repair that padded hold was undone, because the limit repair in each round rebuffers long wires across the die and cost 56 to 72 ps of setup, and 29 fast hold endpoints stayed under the 8 ps margin (+1.5 ps); with a hold step at the end of the port ECO (54ec07b), a delay cell in front of each end left under the margin, the finish reads +4.8 / +8.0 ps with no end under the margin and 18,576 hold cells, and main's ECO and finish come out byte for byte; sign-off not run; see Top: hold buffers by path class, clock arrivals at global route.
 
+   * - top
+     - final
+     - -53.2
+     - -6,138
+     - +8.3
+     - 0
+     - 0
+     - 15,252
+     - RTL mends (09c752a), top laid out again with the flow of release 1.3: -8.7 ps after detailed routing, but the port ECO took out the BUFx2 ahead of 30 to 55 um wires to four tile lane inputs and left an HB1xp67 to drive them (106 ps on lane_down[25]); 28,637 hold cells; see top_rtl_mends.rst.
+   * - top
+     - final
+     - -22.0
+     - -5,845
+     - +8.3
+     - 0
+     - 0
+     - 15,252
+     - ECO keeps a buffer whose driver is a delay cell and whose wire is over 10 um (5c25710), and puts a buffer back on a port that repair left without one (4963455, rx_data[2377]); -5.2 ps at SS in a session with the slow corner alone; see top_rtl_mends.rst.
+   * - top
+     - sign-off
+     - -8.8
+     - -181
+     - +7.3
+     - 0
+     - 0
+     - 15,252
+     - Sign-off of 4963455, stopped after slack: setup missed on 78 rx inputs into the ingress registers in func, capture and mbist, through two or three delay cells each; electrical open on the tool row alone; see top_rtl_mends.rst.
+   * - top
+     - final
+     - +2.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 15,252
+     - ECO threshold step (6d7fa2e): port paths still under 15 ps move cells from R to L to SL while the fed endpoints keep the hold floor, 1,296 steps on 900 paths, nothing routed again; see top_rtl_mends.rst.
+   * - top
+     - sign-off
+     - +13.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 15,252
+     - Sign-off run of b8ca0f2 on the layout of 6d7fa2e with --record: not ended at 04:56 UTC; every check that had ended passed but the tool row (22 passed), with exceptions, clocks, sdc, constrained, levels, goals and record still to come; see top_rtl_mends.rst.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - Run of b8ca0f2 on the layout of release 1.3 beside the top's: SIGNOFF PASS; the run on the RTL mends before 2a23767 had failed gatesim in five runs from random start states, a TAP start that the bench's reset held from time zero did not clear; see top_rtl_mends.rst and ldr_tile_signoff_b8ca0f2.txt.
+
 Records
 -------
 
@@ -621,6 +676,8 @@ Records
 * ldr_top_signoff_b1890a0.txt and ldr_tile_signoff_b1890a0.txt: the sign-off excerpts of the run of b1890a0.
 * ldr_top_signoff_release_1.2.txt and ldr_tile_signoff_release_1.2.txt: the sign-off excerpts of release 1.2.
 * ldr_top_signoff_d6dbf98_partial.txt: the slack, clocks and electrical run on the layout of d6dbf98.
+* top_rtl_mends.rst: the top laid out again for the RTL mends of 09c752a, the three ECO changes it took, the bench's reset at time zero, and the sign-off runs of 4963455 and b8ca0f2.
+* ldr_top_signoff_b8ca0f2_partial.txt and ldr_tile_signoff_b8ca0f2.txt: the sign-off excerpts of the run of b8ca0f2, the top's as far as it had run.
 
-The pictures are ldr_top_floorplan.png (floorplan of the layout of release 1.3, the run of fc40471, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the layout of 6d7fa2e, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

@@ -9,47 +9,43 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Release 1.3** is commit 7363430 (`runs/release_1.3.rst`); its hand-off is the latest. Its sign-off is the run of
-fc40471 from a clean checkout with an empty build folder, and 7363430 rebuilds those layouts file for file. Against
-release 1.2 (d630baf) the top's repair stages time the lane inputs' hold 8 ps early, because sign-off read those paths
-7.6 ps below the flow (`runs/top_signoff.rst`, lane-input hold pad); sign-off's worst hold rose from +2.0 to +6.0 ps.
+**Release 1.3** is commit 7363430 (`runs/release_1.3.rst`); its hand-off is still the latest. Main has moved on: it
+mends two defects of the top's RTL that release 1.3 carries (09c752a). The empty commit of a failing port set the
+port's commit interrupt (`IRQ_STATUS` bit 8+p), and the TAP loaded the MBIST start, SCANCFG and the instruction on the
+rising `tck` edge that leaves the update state, where IEEE 1149.1 asks for the falling edge in it. The testbench has
+cases for both, which failed on the old RTL, and the top was laid out again (`runs/top_rtl_mends.rst`).
 
-The tile is signed off: SIGNOFF PASS, also under sign-off's release bar. The top is not signed off, on one item that
-the sign-off command cannot judge for this design. Its run under the release bar ends
-`SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical`, where the release bar fails listed items too.
-The one failed item is the port-buffer item: it takes each pin of the hardened tile as logic, so the 5,254 lane ports
-that join a tile pin straight count as unbuffered, although the tile buffers each of those pins itself. It is a tool
-row in `signoff/pending`, tried again in this run with the same result, and the own check `make port-buffers` stands
-in for it and passes. Every other check passed, record and the deck among them. The own checks and the routed
-floorplan checks pass, and the hand-off reads back.
+The tile is signed off: SIGNOFF PASS in the run of b8ca0f2, its layout unchanged since release 1.3. The top's
+sign-off run of b8ca0f2, on the layout of 6d7fa2e and with `--record` to renew the record (the cell area had moved
+by 2.9%), had not ended when this was written, and the end of the working session stops it: 22 checks had passed (lock, size, design, structure, bench, placement, coverage, equiv, crossings, rtl, gatesim, mutants, power, grid, macros, parasitics, slack, corners, lvs, ir, drc and routing), electrical was open on the listed port-buffer item alone, and exceptions, clocks, sdc, constrained, levels, goals and record had not ended, the exceptions audit of the mbist mode among them. The top is not signed off in any case: its port-buffer
+item takes each pin of the hardened tile as logic, so the 5,248 lane outputs that join a tile pin straight count as
+unbuffered, although the tile buffers each of those pins itself. That item is a tool row in `signoff/pending`, tried
+again in this run with the same result, and the own check `make port-buffers` stands in for it and passes. The own
+checks pass, and so do the routed floorplan checks but for the top's worst scan hop, 35.34 um against 15 um on one
+chain, a listed miss. No hand-off of the new layout has been made, since it waits for the run's report.
 
-Release 1.3 also carries, in documents and tests:
+Getting the new layout to timing took three changes to the top's port ECO, each found on this layout: a hold buffer
+whose driver is a delay cell stays in when its wire is long (one such removal had cost 106 ps on a tile input), a
+port whose buffers the repair took out gets one back, and port paths still under 15 ps after the buffer step move
+their cells to a faster threshold (1,296 steps). The first sign-off run of the new layout had missed setup by 8.8 ps
+on 78 rx inputs before the last change. The testbench now starts `rst_n` high, so that the first reset's fall clears
+the TAP's falling-edge flops in simulation as the level does in silicon.
 
-* The tile's mutant survivors 8, 31 and 101 proved with the open tools (`make survivors-pdr`); survivor 8's proof takes
-  the remap manager's hold on build, which `make survivors-build-hold` proves on the manager alone
-  (`runs/mutant_survivors.rst`).
-* The load on the tile's lane outputs measured in the routed top (design review L3, still open): 4.25 to 4.32 fF
-  against the tile's 4 fF, a listed miss (`runs/tile_lane_load.rst`).
-* The design review's other rows closed in the documents and the testbench, but for parts of L4, L7 and L10
-  (`doc/design_review.rst`).
-* The interface maps generated from the specification in CI, after an edit of the document had stopped the hand-off
-  of fc40471, and a hand-off that takes sign-off's outputs as current by the digests of the files that sign-off read
-  rather than by their dates (`make signoff-current`).
+The records also hold layout trials made beside release 1.3 (`runs/tile_lane_load.rst`, `runs/top_hold_buffers.rst`),
+whose commits are not on main. Keeping the clock trunks to M6 and M7 in global routing, with a hold step at the end of
+the port ECO, gave 18,576 hold cells against 23,657 on release 1.3's layout, with flow setup +4.8 ps and hold +8.0
+ps; no sign-off run has judged it, and it is not in this layout.
 
-The records also hold three layout trials made on branches beside the release (`runs/tile_lane_load.rst`,
-`runs/top_hold_buffers.rst`). None is in the release's layout, and none has a sign-off run. Keeping the clock trunks to M6 and M7 in global routing, with a hold step at the end of the port
-ECO (branch `grclock`), gave 18,576 hold cells against 23,657 with flow setup +4.8 ps and hold +8.0 ps, and is the
-candidate for the next layout once a full sign-off run has judged it.
-
-The figures below come from the release run of release 1.3 unless a row names another run. The RTL froze at commit
-5ca00cf; one change since then is listed in the specification (RTL freeze). The tools behind each step are in
+The figures below come from the sign-off run of b8ca0f2 on the layout of 6d7fa2e unless a row names another run. The RTL froze at commit
+5ca00cf; the changes since then are listed in the specification (RTL freeze). The tools behind each step are in
 `tools/README.rst`.
 
 ## Targets against results
 
-Figures from the release run of release 1.3, the sign-off run of fc40471 (`runs/release_1.3.rst`,
-`runs/ldr_top_signoff_release_1.3.txt`, `runs/ldr_tile_signoff_release_1.3.txt`), and the own checks run after it in
-the same build, unless the row says otherwise.
+Figures from the sign-off run of b8ca0f2 on the layout of 6d7fa2e (`runs/top_rtl_mends.rst`,
+`runs/ldr_top_signoff_b8ca0f2_partial.txt`, `runs/ldr_tile_signoff_b8ca0f2.txt`), and the own checks run after it in
+the same build, unless the row says otherwise. The top's clock checks had not run when this was written; their row
+gives release 1.3's figures.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -57,70 +53,77 @@ the same build, unless the row says otherwise.
 | Accept to last lane_valid | <= 8 cycles | 8 | tile sign-off, bench (rates run, k = 4 and 5) | met |
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
-| Top setup / hold, all modes and corners | >= 0 | +11.0 ps (SS), +6.0 ps (FF) | top sign-off (slack, twelve sessions) | met |
-| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +4.6 / +10.3 ps | top finish stage | met |
-| Flat timing across the hierarchy | >= 0 | +11.0 ps setup (SS), +8.9 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
+| Top setup / hold, all modes and corners | >= 0 | +13.5 ps (SS), +7.3 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +2.2 / +8.3 ps | top finish stage | met |
+| Flat timing across the hierarchy | >= 0 | +15.3 ps setup (SS), +7.3 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
-| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 0.71% | top sign-off (ir) | met |
-| Top static IR drop on half the bumps (design review L9) | <= 1.6% | VDD 1.56%, VSS 0.94% | `make ir-checkerboard` on the layout of b1890a0 (`runs/top_ir_drop.rst`) | met |
-| Port buffers | at each port | top: 5,409 in the top, 5,254 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
-| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 577.4 ps | own insertion check | met |
-| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 30.3 ps, none over | sign-off clocks | met |
-| Port skew, clk | <= 34 ps | 21.5 ps (SS), 21.4 ps (FF) | top sign-off clocks | met |
+| Top static IR drop | <= 1.6% | VDD 0.93%, VSS 0.70% | top sign-off (ir) | met |
+| Top static IR drop on half the bumps (design review L9) | <= 1.6% | VDD 1.56%, VSS 0.94% | `make ir-checkerboard` on the layout of 6d7fa2e (as on that of b1890a0, `runs/top_ir_drop.rst`) | met |
+| Port buffers | at each port | top: 5,415 in the top, 5,248 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
+| Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 579.0 ps | own insertion check | met |
+| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 30.3 ps, none over (release 1.3) | sign-off clocks; not yet run on the top of 6d7fa2e | met on release 1.3 |
+| Port skew, clk | <= 34 ps | 21.5 ps (SS), 21.4 ps (FF) (release 1.3) | top sign-off clocks; not yet run on the top of 6d7fa2e | met on release 1.3 |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check | met |
-| SLVT share | <= 32% | tile 5.55%, top 7.58%, all 6.17% | own SLVT check | met |
+| SLVT share | <= 32% | tile 5.55%, top 7.94%, all 6.31% | own SLVT check | met |
 | Tile utilization | 66% | 65.5% placed, 72.3% routed | tile sign-off, placement | met at placement |
 | Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | sign-off goals at both levels | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
-| Chains within 2% | | tile 2495/2496, top 4622 to 4624 | own floorplan check, routed | met |
-| Scan hop | <= 15 um | tile 13.01 um, top 13.96 um | own floorplan check, routed | met |
+| Chains within 2% | | tile 2495/2496, top 4623 in each of four | own floorplan check, routed | met |
+| Scan hop | <= 15 um | tile 13.01 um, top 35.34 um (two hops on chain 1) | own floorplan check, routed | missed at the top, listed in `signoff/pending` |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
 | No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
-| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows, and 0 in four more draws on the same GDS (about 1,033 distinct windows of 2,438 in all) | sign-off drc; drc alone with --seed 2 to 5 (`runs/release_1.3.rst`) | met where run |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows (one draw on this GDS; release 1.3's five draws covered about 1,033) | sign-off drc | met where run |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
-| Hold cells of the top | (no limit) | 23,657 cells, 1,559.7 um2 (release 1.1: 27,634, 2,255.8 um2; release 1.2: 23,330, 1,540.5 um2; trial on branch `grclock`: 18,576, 1,237.4 um2, not signed off) | hold-cell census on the routed top (`runs/top_hold_buffers.rst`) | reduced |
+| Hold cells of the top | (no limit) | 28,637 cells, 1,895.2 um2 (release 1.3: 23,657 cells, 1,559.7 um2; release 1.2: 23,330; a trial on release 1.3's layout: 18,576, not signed off) | hold-cell count on the routed top | grown |
 
 ## What is closed and open
 
 Closed: specification, interface and review documents; remap protocol models; full RTL of every unit, frozen;
 reference model and self-checking testbench (12 runs, BENCH PASS); constraints by mode; the tile to GDS with views,
-signed off, also under the release bar; the top to GDS with scan, clock tree, static drop within its share (also on
-half the bumps), timing met in every mode and corner, clock slews within 60 ps, its exceptions, constraints,
-crossings and record passed, no router violation, and no judged deck marker in the windows drawn; the top's scan
-chains within the 15 um hop limit (`runs/top_scan_hops.rst`); the top's fill with decoupling cells first
+signed off; the top to GDS with scan, clock tree, static drop within its share (also on half the bumps), timing met in
+every mode and corner,
+crossings passed, no router violation, and no judged deck marker in the windows drawn; the top's fill with decoupling
+cells first
 (`runs/top_fill.rst`); scan shift through all 36 chains and MBIST of all three SRAMs on the routed netlists; a
 four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_gates.rst`), and on the RTL with
 `rst_n` at its minimum length and `tck` stopped or with one edge (since 1ebc6ee); the clock-domain crossings of the
 top, listed and checked; the hand-off views of release 1.3 and their read-back (`runs/release_1.3.rst`); the
-testability study on the routed netlists of d6dbf98, the layout of release 1.3 (`doc/testability.rst`); coverage in CI.
+testability study on the routed netlists of d6dbf98, the layout of release 1.3 (`doc/testability.rst`, not run on
+the layout of 6d7fa2e); coverage in CI.
 
 Open:
 
 * The top is not signed off: sign-off's port-buffer item cannot see the tile's own pin buffers, so it stays a tool
-  row in `signoff/pending`, with the own check standing in. Every other item of release 1.3 passed.
-* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, about 1,033 distinct windows (42%) over the five draws run on
-  the layout of release 1.3. The rest of the die was not checked.
-* Hold at sign-off is +6.0 ps at FF in release 1.3, on an rx input. Sign-off reads port paths 4 to 8 ps below the
-  flow, because its extraction and timer differ from the flow's and it picks its reference register per corner
-  (`runs/top_signoff.rst`); the flow pads only the lane inputs for that.
-* The top carries 23,657 hold cells, most on the rx inputs and the chain hops. Their count swings by thousands between
-  layouts with the port reference register, which the flow picks on arrivals without wires, and with where the tree
-  splits related registers; the global-route estimate also priced the clock trunks on the wrong layers, about 59 ps at
-  FF behind the routed tree. Kept to M6 and M7, with a hold step in the port ECO, the trunks gave 18,576 hold cells on
-  a trial layout that has no sign-off run yet. The derate spread on a tree as deep as the tiles' insertion is not
-  removed (`runs/top_hold_buffers.rst`).
+  row in `signoff/pending`, with the own check standing in. Of its sign-off run of b8ca0f2, exceptions, clocks, sdc, constrained, levels, goals and record had not ended at 04:56 UTC, when this was written; every other check passed but that item.
+* The top's worst scan hop is 35.34 um on the layout of 6d7fa2e, against the 15 um limit: the chain walk visits a few
+  of ports 5 and 6's control flops placed 35 um above port 5's ingress data rows, and the scan repair after
+  legalization only returns flops that legalization moved. It is listed in `signoff/pending`; release 1.3's layout
+  had 13.96 um.
+* The deck runs on a sample of windows: 488 of the top's 2,438 per draw. A second draw (--seed 2) on the same GDS passed as well, so two draws of 488 windows ran on this layout; their overlap was not counted, and release 1.3's five draws covered about 1,033 windows of its own GDS. The rest of the die was not
+  checked.
+* Setup and hold at sign-off are +13.5 ps and +7.3 ps. The flow reads the port paths differently from sign-off,
+  because each picks its own port reference register and the candidates differ in their early-late spread: on
+  the layout of 6d7fa2e the flow's two-corner session read the rx inputs 13 ps below sign-off, and a session with the
+  slow corner alone 6 ps above it (`runs/top_rtl_mends.rst`). The port ECO's threshold step aims at 15 ps in the
+  flow's terms for that reason.
+* The top carries 28,637 hold cells (23,657 in release 1.3), most on the rx inputs and the chain hops. Their count
+  swings by thousands between layouts with the port reference register and with where the tree splits related
+  registers; the global-route estimate also prices the clock trunks on the wrong layers, about 59 ps at FF behind the
+  routed tree on release 1.3's layout. Kept to M6 and M7, with a hold step in the port ECO, the trunks gave 18,576
+  hold cells on a trial of release 1.3's layout that has no sign-off run and is not in the layout of 6d7fa2e
+  (`runs/top_hold_buffers.rst`).
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
 * Design review: L3 is open. The tile's constraints load its lane outputs with 4 fF, and on the routed top each
   drives 4.25 to 4.32 fF (`make lane-output-load`, a listed miss in `signoff/pending`). Timed at that load the tile
-  stays within its budgets (0.74 ps less lane output setup, 2.4 ps more pin slew, 0.08 mW). A trial layout with the
+  stays within its budgets (0.75 ps less lane output setup, 2.4 ps more pin slew, 0.08 mW). A trial layout with the
   measured load in the tile's constraints came out with 4,039 more hold cells in the top, which the load does not
   explain, so it is not adopted (`runs/tile_lane_load.rst`). L4, L7 and L10 are partly fixed
   (`doc/design_review.rst`). The specification forbids pulses on `rst_n` shorter than its minimum length
   (S11), since such a pulse starts an MBIST run that nobody asked for: `make bench-reset-glitch` shows it and stays
-  listed in `signoff/pending`, and noise on that net is not analysed. Electromigration is not checked, since the kit
+  listed in `signoff/pending` (it still fails with the TAP mends), and noise on that net is not analysed. Electromigration is not checked, since the kit
   gives no current limit.
 * Mutants: the top's survivors 10 and 29 are proved equal to the RTL (`make survivors-equiv`), and survivor 18 (the
   TAP's status request seen inverted) is argued to change no output while `clk` runs, not proved. Of the tile's
@@ -146,7 +149,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
 `signoff/pending`, and the register and TAP maps generated from the interface specification, with their bad input.
-It took 32 min 30 s on this machine at commit d314bf0, beside other runs. Other targets: `make signoff` (both levels to GDS, the
+It took 47 min 48 s on this machine at commit 4963288, beside the top's sign-off run. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
