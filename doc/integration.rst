@@ -542,6 +542,11 @@ Open items
   top). This is the tool row listed in signoff/pending, since the check takes each pin of the hardened tile as logic
   and does not see the tile's own buffer behind it. The project's own port-buffer check stands in and passes (5,409
   ports meet a buffer of the top and 5,254 a tile pin with the tile's buffer, none without). The tile is signed off.
+* Release 1.3 carries two defects of the top's RTL that later commits mend (09c752a), so they hold for this hand-off.
+  A failing port's empty commit also sets its commit event, ``IRQ_STATUS`` bit 8+p, so software must read that bit
+  together with bit p, which is set with it. The TAP acts on an update at the rising ``tck`` edge that leaves Update-DR
+  or Update-IR, not at the falling edge in it, so ``tck`` must give one more rising edge after an update, with
+  ``trst_n`` high, before it stops.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The kit's DRC deck ran on 488 of the top's 2,438 windows, as sign-off draws them for each run, and on 36 of the
