@@ -5,10 +5,10 @@ Integration notes
 Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
 drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
 the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
-block is released as 1.3 (commit 7363430) without sign-off of the top (see Open items). Its sign-off is the run of
-commit fc40471, whose layouts release 1.3 builds file for file.
+block is released as 1.4 without sign-off of the top (see Open items). Its sign-off is the run of
+commit b8ca0f2, whose layouts release 1.4 builds file for file.
 
-The figures of release 1.3 are collected under Figures, with the run that each comes from.
+The figures of release 1.4 are collected under Figures, with the run that each comes from.
 
 Outline and pins
 ================
@@ -16,7 +16,7 @@ Outline and pins
 The block is 1058.4 x 230 um, with its origin at the lower left. The tiles stand in a row along the south edge, each
 under its port's pins, and the strip above them holds the ingress, the drain buffer and the control. The outline is
 derived in the specification (Floorplan, Outline). The east end of the strip (x above 988.9 um) holds no logic, only
-taps, fill, 12 hold cells of tile 7's lane inputs beside its keep-out, and the power grid.
+taps, fill, 17 hold cells of tile 7's lane inputs beside its keep-out, and the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +133,14 @@ x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writ
 
 This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. Where the chip's bump array
 has 50 um between neighbouring bumps of either rail, each rail has half as many. With every other bump of each rail,
-sign-off's drop analysis of the layout of b1890a0 gave VDD 1.56% and VSS 0.94% at peak load, within the top's 1.6%,
-and the busiest bump then carries 18.44 mA on VDD and 30.38 mA on VSS. Release 1.3 has a later layout, with a hold
-pad on the lane inputs, and this analysis has not been run on it. The 16 um pad is a model of the drop analysis only
+sign-off's drop analysis gave VDD 1.56% and VSS 0.94% at peak load, within the top's 1.6%, on the layout of b1890a0
+and again on that of release 1.4. On the layout of b1890a0 the busiest bump then carried 18.44 mA on VDD and 30.38
+mA on VSS; the bump currents of that analysis were not read on release 1.4. The 16 um pad is a model of the drop analysis only
 and is not drawn.
 
-With every bump in place, the drop analysis of the sign-off run of fc40471 gives the busiest bump 10.59 mA on VDD and
-17.09 mA on VSS at peak load, as in the sign-off run of b1890a0. Electromigration is not checked, since the kit gives
+With every bump in place, the drop analysis of the sign-off run of fc40471 gave the busiest bump 10.59 mA on VDD and
+17.09 mA on VSS at peak load. Release 1.4's run left the tiles' current out of that analysis, so it gives no bump
+currents for this layout. Electromigration is not checked, since the kit gives
 no current limit (specification, power grid and IR drop).
 
 The static drop is limited to 3% of the 0.7 V supply per rail at 1.25 times peak load, which is 2.4% at peak load.
@@ -333,7 +334,7 @@ Paths through the SRAMs rest on the typical-only model of ``fakeram7_256x256``, 
 at SS and FF. Five bits of ``ahb_hrdata`` (24, 25, 28, 29 and 31) are 0 in every register and have no arc.
 
 The insertion delay inside the block at each clock pin is given by the min and max clock-tree-path arcs of the pin.
-The table reads them from the views of release 1.3 for a rising edge at the pin with an ideal (0 ps) slew:
+The table reads them from the views of release 1.4 for a rising edge at the pin with an ideal (0 ps) slew:
 
 .. list-table::
    :header-rows: 1
@@ -344,24 +345,24 @@ The table reads them from the views of release 1.3 for a rising edge at the pin 
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 455.21 to 522.37
-     - 344.88 to 397.41
-     - 280.43 to 330.66
+     - 441.58 to 522.83
+     - 329.26 to 393.93
+     - 265.95 to 321.00
    * - ``hclk``
-     - 130.77 to 149.31
-     - 101.47 to 115.72
-     - 85.00 to 96.72
+     - 127.08 to 142.93
+     - 97.44 to 111.14
+     - 80.66 to 93.18
    * - ``tck``
-     - 122.76 to 129.97
-     - 94.87 to 100.86
-     - 78.89 to 84.04
+     - 131.12 to 136.58
+     - 100.40 to 104.51
+     - 82.67 to 85.97
 
 ``tck`` has a second pair of arcs, for the flops clocked on its falling edge. From a falling edge at the pin they give
-131.65 to 136.29 ps at SS, 97.03 to 100.61 ps at TT and 78.44 to 81.34 ps at FF. A timer that reads the view may
+135.29 to 142.84 ps at SS, 99.61 to 105.29 ps at TT and 80.39 to 85.04 ps at FF. A timer that reads the view may
 merge the two pairs, and the read-back's timer reports ``tck`` at SS as 131.65 ps early and 136.29 ps late. For
 ``clk`` and ``hclk`` it reports the figures of the table.
 
-The power figures of release 1.3's Liberty come from the timer at each corner on the routed layout, the top and one
+The power figures of release 1.4's Liberty come from the timer at each corner on the routed layout, the top and one
 tile each, with the tiles' figures counted eight times. The SRAMs add nothing to these figures. The port words toggle
 on half of the ``clk`` cycles (random data at full rate), the test pins are still, the resets are released and other
 inputs keep the timer's default activity. The whole dynamic energy is put on ``clk``, half on each edge, and ``hclk``
@@ -376,17 +377,17 @@ and ``tck`` carry none. These are estimates, not a measured workload.
      - Energy of a ``clk`` cycle (pJ)
      - At 1.47 GHz (mW)
    * - SS
-     - 3.982
-     - 226.9
-     - 333.7
+     - 3.909
+     - 234.9
+     - 345.4
    * - TT
-     - 0.867
-     - 278.8
-     - 410.0
+     - 0.856
+     - 289.0
+     - 424.9
    * - FF
-     - 0.688
-     - 357.5
-     - 525.7
+     - 0.681
+     - 370.2
+     - 544.4
 
 Netlists, parasitics and constraints
 ------------------------------------
@@ -479,32 +480,30 @@ parasitics with their bare brackets.
 Figures
 =======
 
-These figures come from the sign-off run of release 1.3, which ran the steps of ``make signoff`` once on commit
-fc40471 from a clean checkout with an empty build folder, with the top's sign-off under the release bar and the
-tile's sign-off under the release bar beside it. The tile's runs end ``SIGNOFF PASS ldr_tile`` with and without the
-release bar. The top's run ends ``SIGNOFF FAIL ldr_top (not signed off): 29 passed; failed: electrical`` (see Open
-items), with record passing in 19 of 19 items. Built again at commit d314bf0, the layouts came out with the same MD5
-sums, and ``make handoff`` and ``make handoff-readback`` then ran at 7363430 in the same build folder. The read-back
-passed, and its three bad inputs failed as they must.
+These figures come from the sign-off run of release 1.4, which ran the steps of ``make signoff`` one by one on commit
+b8ca0f2, the top's sign-off with the record renewed rather than under the release bar. The tile's run ends
+``SIGNOFF PASS ldr_tile``. The top's run ends ``SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record``. Levels failed only because the tile's run, started beside it, had not written its report when the top's run began; run alone afterwards, levels passed, and the power figure was taken again with the tiles counted (see Open items). ``make handoff`` and
+``make handoff-readback`` then ran at the release commit in the same build folder. The read-back passed, and its three bad inputs
+failed as they must.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 30 38
 
    * - Figure
-     - Release 1.3
+     - Release 1.4
      - Run
    * - Setup and hold of the top, every mode and corner
-     - +11.0 ps (SS), +6.0 ps (FF, ``rx_data[3184]``)
+     - +13.5 ps (SS), +7.3 ps (FF, SRAM0's ``addr_in[6]``)
      - top sign-off (slack)
    * - Setup and hold of the tile, every mode and corner
      - +33.1 ps, +8.9 ps
      - tile sign-off (slack)
    * - Setup and hold between registers across the hierarchy (flat)
-     - +11.0 ps (SS), +8.9 ps (FF)
+     - +15.3 ps (SS), +7.3 ps (FF)
      - own flat-timing check on the sign-off's netlists and parasitics
    * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
-     - 577.4 ps
+     - 579.0 ps
      - own insertion check, routed top
    * - Insertion delay inside a tile (SS, derated, cap 380 ps)
      - 238.9 ps
@@ -513,13 +512,13 @@ passed, and its three bad inputs failed as they must.
      - VDD 0.74%, VSS 0.74%
      - tile sign-off (ir)
    * - Static drop in the top (share 1.6%)
-     - VDD 1.12%, VSS 0.71%
-     - top sign-off (ir), bump sources as under Supply
+     - VDD 1.56%, VSS 0.94% on every other bump of each rail
+     - ``make ir-checkerboard`` (sign-off's ir); the release run's own analysis with every bump left the tiles' current out
    * - Power at peak load (estimate)
-     - 268.7 mW at TT, the eight tiles included (22.05 mW each) and the SRAMs counted at 5 mW each
-     - top sign-off (power), tile power from the tile sign-off (22.05 mW a tile)
+     - 267.2 mW at TT, the eight tiles included (21.98 mW each) and the SRAMs counted at 5 mW each
+     - top sign-off (power, run again alone with the tiles counted), tile power from the tile sign-off (21.98 mW a tile)
    * - Chain lengths
-     - 2,495 and 2,496 in each tile, 4,622 to 4,624 in the top
+     - 2,495 and 2,496 in each tile, 4,623 in each of the top's four
      - own floorplan check, routed
    * - Scan shift through every chain
      - 36 of 36 chains
@@ -531,30 +530,25 @@ passed, and its three bad inputs failed as they must.
 At 100 MHz a load of 4,624 shift cycles, the top's longest chain, takes 46.2 us.
 
 The flat check leaves the port paths to each level's own sign-off, whose slack items all pass (84 in the top, 45 in
-the tile). Read flat with the top's port budgets, the worst setup is -11.1 ps at SS and the worst hold is -0.0 ps
-at FF, below zero by less than 0.05 ps.
+the tile). Read flat with the top's port budgets, the worst setup is +5.4 ps at SS and the worst hold +7.3 ps at FF.
 
 Open items
 ==========
 
-* The top is not signed off. Its run under the release bar fails only in electrical, on the port-buffer item, which
-  names 5,254 lane ports that join a tile pin straight (5,248 lane outputs and six lane inputs without a cell of the
-  top). This is the tool row listed in signoff/pending, since the check takes each pin of the hardened tile as logic
-  and does not see the tile's own buffer behind it. The project's own port-buffer check stands in and passes (5,409
-  ports meet a buffer of the top and 5,254 a tile pin with the tile's buffer, none without). The tile is signed off.
-* Release 1.3 carries two defects of the top's RTL that later commits mend (09c752a), so they hold for this hand-off.
-  A failing port's empty commit also sets its commit event, ``IRQ_STATUS`` bit 8+p, so software must read that bit
-  together with bit p, which is set with it. The TAP acts on an update at the rising ``tck`` edge that leaves Update-DR
-  or Update-IR, not at the falling edge in it, so ``tck`` must give one more rising edge after an update, with
-  ``trst_n`` high, before it stops.
+* The top is not signed off. Its run leaves only the port-buffer item of electrical open, which names the 5,248 lane
+  outputs that join a tile pin straight. This is the tool row listed in signoff/pending, since the check takes each
+  pin of the hardened tile as logic and does not see the tile's own buffer behind it. The project's own port-buffer
+  check stands in and passes (5,415 ports meet a buffer of the top and 5,248 a tile pin with the tile's buffer, none
+  without). The tile is signed off.
+* The top's worst scan hop is 35.34 um on one chain, against the 15 um of the floorplan targets. Scan shift and
+  sign-off's shift-mode timing pass with it, and the chain file gives the order as built.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The kit's DRC deck ran on 488 of the top's 2,438 windows, as sign-off draws them for each run, and on 36 of the
-  tile's 99. Four more draws on the top's GDS passed, and the five draws together cover about 1,033 of its 2,438
-  windows. The other windows of the release GDS were not checked.
+  tile's 99. A second draw (``--seed 2``) on the same GDS passed as well; the overlap of the two draws was not counted. The other windows of the release GDS were not checked.
 * Each of the 5,248 tile lane outputs drives 4.25 to 4.32 fF, the die pin's 4 fF and 0.25 to 0.32 fF of the top's
   wire, against the 4 fF that the tile's constraints put on every output (design review, L3). The miss is listed in
-  signoff/pending. Timed at 4.32 fF, the routed tile loses 0.74 ps of lane output setup (11.62 ps left at SS), and its
+  signoff/pending. Timed at 4.32 fF, the routed tile loses 0.75 ps of lane output setup (11.61 ps left at SS), and its
   pin slew and power rise by 2.4 ps and 0.08 mW, all within its budgets.
 * The IDCODE manufacturer field is 0. It is a constant in the TAP's RTL, so another value needs an RTL change and a
   new layout.

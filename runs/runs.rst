@@ -634,7 +634,7 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - 0
      - 15,252
-     - Sign-off run of b8ca0f2 on the layout of 6d7fa2e with --record: not ended at 04:56 UTC; every check that had ended passed but the tool row (22 passed), with exceptions, clocks, sdc, constrained, levels, goals and record still to come; see top_rtl_mends.rst.
+     - Sign-off run of b8ca0f2 on the layout of 6d7fa2e with --record: SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record (levels: the tile run, started beside it, had no report yet; --only levels afterwards passes), the listed port-buffer tool row (5,248 lane outputs) open; clock slew 29.4 ps, port skew 20.7 / 21.4 ps, drop VDD 0.93% VSS 0.70% without the tiles' current (1.56% / 0.94% with it on half the bumps), 267.1 mW; deck clean in two draws; see top_rtl_mends.rst and release_1.4.rst.
    * - tile
      - sign-off
      - +33.1
@@ -677,7 +677,8 @@ Records
 * ldr_top_signoff_release_1.2.txt and ldr_tile_signoff_release_1.2.txt: the sign-off excerpts of release 1.2.
 * ldr_top_signoff_d6dbf98_partial.txt: the slack, clocks and electrical run on the layout of d6dbf98.
 * top_rtl_mends.rst: the top laid out again for the RTL mends of 09c752a, the three ECO changes it took, the bench's reset at time zero, and the sign-off runs of 4963455 and b8ca0f2.
-* ldr_top_signoff_b8ca0f2_partial.txt and ldr_tile_signoff_b8ca0f2.txt: the sign-off excerpts of the run of b8ca0f2, the top's as far as it had run.
+* release_1.4.rst: release 1.4, its sign-off run (b8ca0f2), own checks and hand-off files.
+* ldr_top_signoff_b8ca0f2.txt and ldr_tile_signoff_b8ca0f2.txt: the sign-off excerpts of the run of b8ca0f2.
 
-The pictures are ldr_top_floorplan.png (floorplan of the layout of 6d7fa2e, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the layout of 6d7fa2e, release 1.4, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

@@ -97,7 +97,12 @@ the record, had moved by more than 2%, and the tile with ``-j 4``, beside it:
 The tile's run ends ``SIGNOFF PASS ldr_tile: 28 passed`` in 49 minutes (ldr_tile_signoff_b8ca0f2.txt); its layout is
 that of release 1.3, and the bench's workload now takes 1,727 cycles.
 
-When this record was written (04:56 UTC), the top's run had not ended, and the end of the working session stops it. 22 checks had passed (lock, size, design, structure, bench, placement, coverage, equiv, crossings, rtl, gatesim, mutants, power, grid, macros, parasitics, slack, corners, lvs, ir, drc and routing), electrical was open on the listed port-buffer item alone, and exceptions, clocks, sdc, constrained, levels, goals and record had not ended, the exceptions audit of the mbist mode among them. Its excerpt so far is ldr_top_signoff_b8ca0f2_partial.txt.
+The top's run ended at 05:46 UTC with ``SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record`` (ldr_top_signoff_b8ca0f2.txt). Levels failed: the tile's run had been
+started beside the top's and had not written its report when the top's run began, so the top found no tile run for
+the tile's GDS, and its power figure left the tiles out for the same reason. Run alone afterwards with their own
+output folders, ``--only levels`` passed and ``--only power --record`` renewed the power figure with the tiles
+counted. The other item outside PASS is the port-buffer item of electrical, the listed tool row, which names the
+5,248 lane outputs; every lane input now has a hold cell of the top. The record was renewed in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +119,22 @@ When this record was written (04:56 UTC), the top's run had not ended, and the e
      - +7.3 ps (SRAM0's ``addr_in[6]`` from its address register)
    * - Static drop VDD / VSS
      - 1.12% / 0.71%
-     - 0.93% / 0.70%
+     - 0.93% / 0.70%, without the tiles' current
    * - Placed cells, cell area
      - 112,873, 15,094 um2
      - 118,840, 15,252 um2
    * - Router violations, deck markers judged
      - 0, 0
      - 0, 0 (488 of 2,438 windows)
+   * - Clock slew at TT, worst clock pin
+     - 30.3 ps
+     - 29.4 ps, none over 60
+   * - Port skew (``clk``), SS / FF
+     - 21.5 / 21.4 ps
+     - 20.7 / 21.4 ps
+   * - Power at TT on the workload
+     - 268.7 mW
+     - 267.1 mW
 
 Own checks on the same build
 ----------------------------
@@ -157,8 +171,10 @@ layout of b1890a0. Not run on this layout: the testability study. A second draw 
 ``make check-faults`` in the same build (5 min 37 s): 15 of its 16 bad inputs failed as they must. The sign-off
 guard's bad input (``signoff-current-fault``) failed for another reason, because the top's run had written no report
 yet; it was not run again. ``make lane-output-load`` fails as listed (4.250 to 4.323 fF against 4 fF), and ``make
-bump-current`` on the run's drop analysis gives the busiest bump 9.66 mA on VDD and 9.62 mA on VSS (10.59 and 17.09 mA
-in the run of fc40471; the change on VSS was not traced).
+bump-current`` on the run's drop analysis gives the busiest bump 9.66 mA on VDD and 9.62 mA on VSS, against 10.59 and
+17.09 mA in the run of fc40471: that analysis, like the power figure, left the tiles' current out (see above), so its
+drop and bump currents are low. The drop on every other bump, from a run made after the tile's, counts the tiles and
+reads VDD 1.56% and VSS 0.94%. A run of ir alone after the tile's had not ended when this was written.
 
 The test command of CI (``.ci/run`` with an empty HOME) passed on a clean clone of 4963288 in 47 min 48 s, beside the
 top's sign-off run, and rebuilt both layouts with the same MD5 sums as the main build folder (top DEF, tile GDS).
