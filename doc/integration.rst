@@ -359,7 +359,7 @@ The table reads them from the views of release 1.4 for a rising edge at the pin 
 
 ``tck`` has a second pair of arcs, for the flops clocked on its falling edge. From a falling edge at the pin they give
 135.29 to 142.84 ps at SS, 99.61 to 105.29 ps at TT and 80.39 to 85.04 ps at FF. A timer that reads the view may
-merge the two pairs, and the read-back's timer reports ``tck`` at SS as 131.65 ps early and 136.29 ps late. For
+merge the two pairs, and the read-back's timer reports ``tck`` at SS as 135.29 ps early and 142.84 ps late. For
 ``clk`` and ``hclk`` it reports the figures of the table.
 
 The power figures of release 1.4's Liberty come from the timer at each corner on the routed layout, the top and one
@@ -396,8 +396,9 @@ For flat timing, read both netlists, link ``ldr_top``, read a mode's constraints
 SPEF once for each instance (``read_spef -path gen_port[p].u_tile``). The router's SPEF writer leaves bare the brackets
 of names such as ``scan_out[3]_chain``, and a timer that reads the tile's file under an instance then finds no such net.
 ``make handoff`` escapes them (4 names in the tile's files, 36 in the top's). Every driver with a load then has
-parasitics. The 525 drivers without them in the read-back of release 1.3 have no load: outputs that synthesis left
-open and the unread AHB-Lite inputs.
+parasitics, but for 32 drivers with a load that the read-back of release 1.4 found without parasitics at SS, which
+were not traced. The 494 other drivers without them have no load: outputs that synthesis left open and
+the unread AHB-Lite inputs.
 
 The written constraints hold the derates, uncertainties, port budgets and exceptions of each mode. Note that the
 budgets count from the reference register that the block's own run found nearest the mean clock arrival.
