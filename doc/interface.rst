@@ -356,12 +356,14 @@ A remap whose new mask equals the active one sends no commit, so ``lane_active``
 
 ``lane_down[n]`` is a level. One cycle high on an active lane starts a remap of its port. It does nothing on a lane that
 is neither active nor in the port's target, and it takes a joining lane out of the target. Its fall does not bring the
-lane back, which only a register write does, and a lane is never taken into a calendar while its ``lane_down`` is high.
+lane back, which only a register write does, and a lane is never taken into a calendar while its ``lane_down`` is high,
+except that a lane whose ``lane_down`` rises within seven rising ``clk`` edges before the ``lane_active`` change of a
+commit can still be taken into that calendar, and the port then remaps it out.
 
 After a core reset ``lane_active`` is 0 until the port's first commit, which takes only lanes whose ``lane_down`` is
-low. ``lane_down`` is sampled for it from the ninth rising ``clk`` edge after ``rst_n`` rises (the tenth when the
-synchronizer resolves late) until the commit. Slices that the adapters still hold from before the reset belong to no
-epoch. The adapters must drop them or finish crediting them before ``lane_active`` rises again.
+low. ``lane_down`` is sampled for it from the eighth rising ``clk`` edge after ``rst_n`` rises (the ninth when the
+synchronizer resolves late). Slices that the adapters still hold from before the reset belong to no epoch. The adapters
+must drop them or finish crediting them before ``lane_active`` rises again.
 
 Register port
 =============
