@@ -326,7 +326,8 @@ proc eco_path_cells {path} {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
         set inst [get_cells -quiet -of_objects $pin]
-        if {$inst eq ""} continue
+        # an output port ends the path: its cell is the top itself
+        if {$inst eq "" || [get_full_name $inst] eq ""} continue
         set master [get_property [get_lib_cells -of_objects $inst] name]
         if {[regexp {^(SDF|DFF|DLL|ICG)} $master] || [eco_faster_master $master] eq ""} continue
         lappend cells $inst
