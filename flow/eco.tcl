@@ -6,8 +6,9 @@
 # This stage takes out hold buffers that stand in a single-load chain right before
 # such a register's data pin, until the register's slow-corner setup slack reaches
 # eco_port_setup_target, while its fast-corner hold slack stays above
-# eco_port_hold_floor. Each SRAM clock pin also gets a leaf of its own here. The
-# touched nets are routed again in detail.
+# eco_port_hold_floor. Each SRAM clock pin also gets a leaf of its own here, and a
+# short scan run that the chain enters and leaves across a gap moves beside its
+# chain neighbours. The touched nets are routed again in detail.
 #
 # The targets are set above zero on purpose: this session times both corners with
 # one reference register for the port budgets, which sign-off picks per corner, and
@@ -250,6 +251,83 @@ proc eco_port_buffers {} {
     return $nets
 }
 
+# SCAN RUNS ACROSS A GAP
+# The chain walk joins a few flops that stand apart from every other flop of
+# their clock by entering and leaving them across the gap: two hops over the
+# limit around a short run. Such a run of at most eco_scan_run flops moves beside
+# its two chain neighbours, if those stand within the limit of each other and
+# every path through the run has eco_scan_slack to spare at the slow corner. Only
+# these flops move, and only their nets are routed again.
+set eco_scan_limit [expr {$scan_max_hop - $scan_repair_margin}]
+set eco_scan_run 4
+set eco_scan_slack 40.0
+
+proc eco_scan_centre {inst} {
+    set box [$inst getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+}
+
+proc eco_scan_hop {a b} {
+    lassign [eco_scan_centre $a] ax ay
+    lassign [eco_scan_centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Worst slow-corner slack of the paths into and out of a flop, in ps.
+proc eco_scan_flop_slack {name} {
+    set worst 1e18
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# Runs to move, from the chains as the flow recorded them: {flops x_um y_um}.
+proc eco_scan_runs {} {
+    set block [ord::get_db_block]
+    set chains {}
+    set file [open $::build_dir/scan_chains.tsv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] chain position name
+        dict lappend chains $chain $name
+    }
+    close $file
+    set runs {}
+    dict for {chain names} $chains {
+        set insts [lmap name $names { $block findInst $name }]
+        set count [llength $insts]
+        for {set i 1} {$i < $count} {incr i} {
+            if {[eco_scan_hop [lindex $insts [expr {$i - 1}]] [lindex $insts $i]] <= $::eco_scan_limit} continue
+            for {set j [expr {$i + 1}]} {$j < $count && $j - $i <= $::eco_scan_run} {incr j} {
+                if {[eco_scan_hop [lindex $insts [expr {$j - 1}]] [lindex $insts $j]] > $::eco_scan_limit} break
+            }
+            if {$j >= $count || $j - $i > $::eco_scan_run} continue
+            set before [lindex $insts [expr {$i - 1}]]
+            set after [lindex $insts $j]
+            set run [lmap inst [lrange $insts $i [expr {$j - 1}]] { $inst getName }]
+            if {[eco_scan_hop $before $after] > $::eco_scan_limit} {
+                puts "scan run [join $run {, }] not moved: its neighbours stand [format %.1f [eco_scan_hop $before $after]] um apart"
+                continue
+            }
+            set slack [tcl::mathfunc::min {*}[lmap name $run { eco_scan_flop_slack $name }]]
+            if {$slack < $::eco_scan_slack} {
+                puts "scan run [join $run {, }] not moved: [format %.1f $slack] ps of slack"
+                continue
+            }
+            lassign [eco_scan_centre $before] bx by
+            lassign [eco_scan_centre $after] ax ay
+            lappend runs [list $run [expr {($bx + $ax) / 2}] [expr {($by + $ay) / 2}] $slack]
+            set i $j
+        }
+    }
+    return $runs
+}
+set scan_runs [eco_scan_runs]
+
 # REMOVAL, SRAM LEAVES, PORT BUFFERS AND ROUTE
 # The nets that lose a buffer or an SRAM pin, or gain a pin, are routed again from
 # the global routes. Only the new buffers move in legalization.
@@ -274,6 +352,23 @@ foreach inst [$block getInsts] {
 }
 foreach name [eco_sram_leaves] { dict set touched $name 1 }
 foreach name [eco_port_buffers] { dict set touched $name 1 }
+set scan_moved {}
+foreach item $scan_runs {
+    lassign $item run x y slack
+    foreach name $run {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set unit [$block getDbUnitsPerMicron]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {round($x * $unit - ([$box xMax] - [$box xMin]) / 2.0)}] [expr {round($y * $unit - ([$box yMax] - [$box yMin]) / 2.0)}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
+        }
+        lappend scan_moved $name
+    }
+    puts "scan run [join $run {, }] moved beside its chain neighbours ([format %.1f $slack] ps of slack before)"
+}
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
@@ -393,6 +488,8 @@ puts $summary "setup_wns_ps_after [format %.1f [sta::worst_slack -max]]"
 puts $summary "hold_wns_ps_after [format %.1f [sta::worst_slack -min]]"
 puts $summary "threshold_steps [llength $swaps]"
 puts $summary "port_paths_short_after_steps $vt_short"
+puts $summary "scan_flops_moved [llength $scan_moved]"
+foreach name $scan_moved { puts $summary "scan_flop_slack_after [format %.1f [eco_scan_flop_slack $name]] $name" }
 close $summary
 report_checks -path_delay max -from [all_inputs] -scenes SS -group_path_count 10 > $reports/eco_port_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 > $reports/eco_hold.rpt
