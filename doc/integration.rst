@@ -5,10 +5,11 @@ Integration notes
 Criccieth-LDR is delivered as one hard block, ``ldr_top``, which contains its eight ``ldr_tile`` instances and the three
 drain-buffer SRAMs. The chip places it eight times, once for each group of eight ports. The ports, the register map,
 the TAP and the receiver's rules are specified in the interface document, which is handed over with these notes. The
-block is released as 1.4 without sign-off of the top (see Open items). Its sign-off is the run of
-commit b8ca0f2, whose layouts release 1.4 builds file for file.
-
-The figures of release 1.4 are collected under Figures, with the run that each comes from.
+block is released as 1.4 without sign-off of the top (see Open items). The hand-off of release 1.4 holds the layout
+of 6d7fa2e. The present layout (commit 5bdbc32) differs from it only in four scan flops of the top, moved beside their
+chain neighbours so that no scan hop exceeds 15 um, and its sign-off is the run of commit 7955d12; the hand-off has not
+been made again from it. The views and read-back figures below are release 1.4's; the figures under Figures and the
+drop and bump figures under Supply come from the run of 7955d12.
 
 Outline and pins
 ================
@@ -133,15 +134,13 @@ x = 38 + 50n um and the VSS groups at about x = 13 + 50n um. The grid stage writ
 
 This pattern puts a bump of each rail every 50 um, and neighbouring bumps 35.4 um apart. Where the chip's bump array
 has 50 um between neighbouring bumps of either rail, each rail has half as many. With every other bump of each rail,
-sign-off's drop analysis gave VDD 1.56% and VSS 0.94% at peak load, within the top's 1.6%, on the layout of b1890a0
-and again on that of release 1.4. On the layout of b1890a0 the busiest bump then carried 18.44 mA on VDD and 30.38
-mA on VSS; the bump currents of that analysis were not read on release 1.4. The 16 um pad is a model of the drop analysis only
-and is not drawn.
+sign-off's drop analysis of the block's present layout (``make ir-checkerboard``, with the tiles' current) gives VDD 1.56% and VSS 0.94% at
+peak load, within the top's 1.6%, and the busiest bump carries 18.37 mA on VDD and 30.27 mA on VSS. The 16 um pad is
+a model of the drop analysis only and is not drawn.
 
-With every bump in place, the drop analysis of the sign-off run of fc40471 gave the busiest bump 10.59 mA on VDD and
-17.09 mA on VSS at peak load. Release 1.4's run left the tiles' current out of that analysis, so it gives no bump
-currents for this layout. Electromigration is not checked, since the kit gives
-no current limit (specification, power grid and IR drop).
+With every bump in place, the drop analysis of the block's sign-off run of 7955d12 gives VDD 1.12% and VSS 0.70%, and the
+busiest bump carries 10.56 mA on VDD and 17.02 mA on VSS at peak load, of 381.7 mA a rail. Electromigration is not checked, since the
+kit gives no current limit (specification, power grid and IR drop).
 
 The static drop is limited to 3% of the 0.7 V supply per rail at 1.25 times peak load, which is 2.4% at peak load.
 The drops of the two levels add, because the tiles draw their current through the top's grid. The 2.4% is shared as
@@ -481,27 +480,25 @@ parasitics with their bare brackets.
 Figures
 =======
 
-These figures come from the sign-off run of release 1.4, which ran the steps of ``make signoff`` one by one on commit
-b8ca0f2, the top's sign-off with the record renewed rather than under the release bar. The tile's run ends
-``SIGNOFF PASS ldr_tile``. The top's run ends ``SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record``. Levels failed only because the tile's run, started beside it, had not written its report when the top's run began; run alone afterwards, levels passed, and the power figure was taken again with the tiles counted (see Open items). ``make handoff`` and
-``make handoff-readback`` then ran at the release commit in the same build folder. The read-back passed, and its three bad inputs
-failed as they must.
+These figures come from the sign-off run of commit 7955d12 on the present layout, made in the order that ``make
+signoff`` gives: the tile's run first, then one full run of the top at every mode and corner. The tile's run ends
+``SIGNOFF PASS ldr_tile``. The top's run ends ``SIGNOFF OPEN ldr_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults``; its levels, power and drop count the tiles, and its one open item is the port-buffer tool row (see Open items).
 
 .. list-table::
    :header-rows: 1
    :widths: 32 30 38
 
    * - Figure
-     - Release 1.4
+     - Value
      - Run
    * - Setup and hold of the top, every mode and corner
-     - +13.5 ps (SS), +7.3 ps (FF, SRAM0's ``addr_in[6]``)
+     - +12.2 ps (SS), +7.3 ps (FF, SRAM0's ``addr_in[6]``)
      - top sign-off (slack)
    * - Setup and hold of the tile, every mode and corner
      - +33.1 ps, +8.9 ps
      - tile sign-off (slack)
    * - Setup and hold between registers across the hierarchy (flat)
-     - +15.3 ps (SS), +7.3 ps (FF)
+     - +15.4 ps (SS), +7.3 ps (FF)
      - own flat-timing check on the sign-off's netlists and parasitics
    * - Insertion delay, ``clk`` pin to any flop (SS, derated, cap 645 ps)
      - 579.0 ps
@@ -513,11 +510,11 @@ failed as they must.
      - VDD 0.74%, VSS 0.74%
      - tile sign-off (ir)
    * - Static drop in the top (share 1.6%)
-     - VDD 1.56%, VSS 0.94% on every other bump of each rail
-     - ``make ir-checkerboard`` (sign-off's ir); the release run's own analysis with every bump left the tiles' current out
+     - VDD 1.12%, VSS 0.70% with every bump; VDD 1.56%, VSS 0.94% on every other bump of each rail
+     - top sign-off (ir); ``make ir-checkerboard`` (sign-off's ir)
    * - Power at peak load (estimate)
      - 267.2 mW at TT, the eight tiles included (21.98 mW each) and the SRAMs counted at 5 mW each
-     - top sign-off (power, run again alone with the tiles counted), tile power from the tile sign-off (21.98 mW a tile)
+     - top sign-off (power), tile power from the tile sign-off (21.98 mW a tile)
    * - Chain lengths
      - 2,495 and 2,496 in each tile, 4,623 in each of the top's four
      - own floorplan check, routed
@@ -541,12 +538,10 @@ Open items
   pin of the hardened tile as logic and does not see the tile's own buffer behind it. The project's own port-buffer
   check stands in and passes (5,415 ports meet a buffer of the top and 5,248 a tile pin with the tile's buffer, none
   without). The tile is signed off.
-* The top's worst scan hop is 35.34 um on one chain, against the 15 um of the floorplan targets. Scan shift and
-  sign-off's shift-mode timing pass with it, and the chain file gives the order as built.
 * The SRAMs are ``fakeram7_256x256`` black boxes with a typical-only timing view and no power data. The SRAM read
   path (about 330 ps of 680), the power and the drop rest on them and are estimates until the chip's memories are in.
 * The kit's DRC deck ran on 488 of the top's 2,438 windows, as sign-off draws them for each run, and on 36 of the
-  tile's 99. A second draw (``--seed 2``) on the same GDS passed as well; the overlap of the two draws was not counted. The other windows of the release GDS were not checked.
+  tile's 99, one draw on the present GDS. The other windows were not checked.
 * Each of the 5,248 tile lane outputs drives 4.25 to 4.32 fF, the die pin's 4 fF and 0.25 to 0.32 fF of the top's
   wire, against the 4 fF that the tile's constraints put on every output (design review, L3). The miss is listed in
   signoff/pending. Timed at 4.32 fF, the routed tile loses 0.75 ps of lane output setup (11.61 ps left at SS), and its

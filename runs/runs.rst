@@ -644,6 +644,42 @@ and FF for hold, with 5% OCV and the specification's uncertainty. "Placement" ro
      - 0
      - 5,984
      - Run of b8ca0f2 on the layout of release 1.3 beside the top's: SIGNOFF PASS; the run on the RTL mends before 2a23767 had failed gatesim in five runs from random start states, a TAP start that the bench's reset held from time zero did not clear; see top_rtl_mends.rst and ldr_tile_signoff_b8ca0f2.txt.
+   * - top
+     - final
+     - -30.5
+     - -451
+     - +9.5
+     - 0
+     - 0
+     - \-
+     - Trial: small far scan trees moved at the stitch (top_scan_far_trees_trial.patch): the two 35 um hops went, but the layout from legalization on came out -30.5 ps at the finish (lane-down relay of tile 7, SRAM 1 write data behind hold cells, SRAM 0 read); not adopted; see top_scan_run_eco.rst.
+   * - top
+     - final
+     - +2.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 15,252
+     - Scan run ECO on the routed design (5bdbc32): the four flops that chain 1 entered and left across 35 um move beside their chain neighbours (26.8 ps worst slack after); worst routed hop 13.93 um; the rest as 6d7fa2e; see top_scan_run_eco.rst.
+   * - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,984
+     - Run of 7955d12 (make signoff-tile, -j 6), before the top's: SIGNOFF PASS ldr_tile: 28 passed, in 32 min; see ldr_tile_signoff_7955d12.txt.
+   * - top
+     - sign-off
+     - +12.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 15,253
+     - Run of 7955d12 on the layout of 5bdbc32 (make signoff-top, -j 11), after the tile's: SIGNOFF OPEN ldr_top (not signed off): 29 passed; open: electrical (the listed port-buffer tool row, 5,248 lane outputs); levels and record passed; drop VDD 1.12% VSS 0.70% with the tiles' current, busiest bump 10.56 / 17.02 mA; 267.2 mW; clock slew 29.5 ps; deck clean in 488 windows; 4 h 58 min; see top_scan_run_eco.rst and ldr_top_signoff_7955d12.txt.
 
 Records
 -------
@@ -679,6 +715,8 @@ Records
 * top_rtl_mends.rst: the top laid out again for the RTL mends of 09c752a, the three ECO changes it took, the bench's reset at time zero, and the sign-off runs of 4963455 and b8ca0f2.
 * release_1.4.rst: release 1.4, its sign-off run (b8ca0f2), own checks and hand-off files.
 * ldr_top_signoff_b8ca0f2.txt and ldr_tile_signoff_b8ca0f2.txt: the sign-off excerpts of the run of b8ca0f2.
+* top_scan_run_eco.rst: the top's scan hops of 35 um, the trial at the stitch (top_scan_far_trees_trial.patch), the scan run ECO on the routed design, and the sign-off run of 7955d12.
+* ldr_top_signoff_7955d12.txt and ldr_tile_signoff_7955d12.txt: the sign-off excerpts of the run of 7955d12.
 
-The pictures are ldr_top_floorplan.png (floorplan of the layout of 6d7fa2e, release 1.4, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
+The pictures are ldr_top_floorplan.png (floorplan of the layout of 5bdbc32, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and
 ldr_top_placed.png (an earlier placed top). Sign-off excerpts are in ldr_tile_signoff.txt and ldr_top_signoff.txt.

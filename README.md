@@ -9,46 +9,33 @@ which also holds the remap manager, an AHB-Lite register port, an IEEE 1149.1 TA
 
 ![Floorplan of the routed top: eight tiles along the south edge under their lane pins, the rx pins above them on the north edge, three SRAMs in the strip with the drain buffer around them, the register port, TAP and MBIST at the west end by their pins](runs/ldr_top_floorplan.png)
 
-**Release 1.4** is commit 0075a10 (`runs/release_1.4.rst`); its hand-off is the latest. It mends two defects of the
-top's RTL that release 1.3 carries (09c752a): the empty commit of a failing port set the port's commit interrupt
-(`IRQ_STATUS` bit 8+p), and the TAP loaded the MBIST start, SCANCFG and the instruction on the rising `tck` edge that
-leaves the update state, where IEEE 1149.1 asks for the falling edge in it. The testbench has cases for both, which
-failed on the old RTL, and the top was laid out again (`runs/top_rtl_mends.rst`). Its sign-off is the run of commit
-b8ca0f2 on the layout of 6d7fa2e, with the record renewed (`--record`), since the top's cell area had moved by 2.9%.
-That run was not made under the release bar, where the listed tool row below fails as it did for release 1.3.
+**State of main.** The tile's layout is that of release 1.3. The top's layout is that of commit 5bdbc32: the RTL
+mends of release 1.4 (09c752a), laid out with the flow of release 1.4, whose port ECO stage now also moves a short
+scan run that the chain enters and leaves across a gap beside its chain neighbours (`runs/top_scan_run_eco.rst`).
+Sign-off ran in the order that `make signoff` gives, on commit 7955d12: the tile's run first, then one full run of
+the top at every mode and corner, started after the tile's report was written.
 
-The tile is signed off: SIGNOFF PASS in the run of b8ca0f2, its layout unchanged since release 1.3. The top is not
-signed off. Its run ends `SIGNOFF FAIL ldr_top (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record`. Levels failed because the tile's run, started beside it, had not yet written
-its report when the top's run began, so the top found no tile run for the tile's GDS and also left the tiles' current
-out of its power and drop figures. Run alone after the tile's (`--only levels` and `--only power --record`, each with
-its own output folder), levels passes and the power figure counts the tiles; the drop analysis on half the bumps, also
-run after the tile's, counts them too (VDD 1.56%, VSS 0.94%). The other item outside PASS is the port-buffer item, which takes
-each pin of the hardened tile as logic, so the 5,248 lane outputs that join a tile pin straight count as unbuffered,
-although the tile buffers each of those pins itself. It is a tool row in `signoff/pending`, tried again in this run with the same
-result, and the own check `make port-buffers` stands in for it and passes. The own checks pass, and so do the routed
-floorplan checks but for the top's worst scan hop, 35.34 um against 15 um on one chain, a listed miss.
+* Tile: `SIGNOFF PASS ldr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`. The
+  tile is signed off.
+* Top: `SIGNOFF OPEN ldr_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt,
+  faults`. Levels, power and the drop count the tiles' current. The one open item is sign-off's port-buffer item,
+  which takes each pin of the hardened tile as logic, so the 5,248 lane outputs that join a tile pin straight count as
+  unbuffered, although the tile buffers each of those pins itself. It is a tool row in `signoff/pending`, tried again
+  in this run with the same result; the own check `make port-buffers` stands in and passes. The own checks pass,
+  among them the routed floorplan checks of both levels.
 
-Getting the new layout to timing took three changes to the top's port ECO, each found on this layout: a hold buffer
-whose driver is a delay cell stays in when its wire is long (one such removal had cost 106 ps on a tile input), a
-port whose buffers the repair took out gets one back, and port paths still under 15 ps after the buffer step move
-their cells to a faster threshold (1,296 steps). The first sign-off run of the new layout had missed setup by 8.8 ps
-on 78 rx inputs before the last change. The testbench now starts `rst_n` high, so that the first reset's fall clears
-the TAP's falling-edge flops in simulation as the level does in silicon.
+**Release 1.4** is commit 0075a10 (`runs/release_1.4.rst`); its hand-off is the latest. Its top layout is that of
+6d7fa2e, whose worst scan hop is 35.34 um against the 15 um limit; the layout on main is not handed off.
 
-The records also hold layout trials made beside release 1.3 (`runs/tile_lane_load.rst`, `runs/top_hold_buffers.rst`),
-whose commits are not on main. Keeping the clock trunks to M6 and M7 in global routing, with a hold step at the end of
-the port ECO, gave 18,576 hold cells against 23,657 on release 1.3's layout, with flow setup +4.8 ps and hold +8.0
-ps; no sign-off run has judged it, and it is not in this layout.
-
-The figures below come from the sign-off run of b8ca0f2 on the layout of 6d7fa2e unless a row names another run. The RTL froze at commit
+The figures below come from the sign-off run of 7955d12 unless a row names another run. The RTL froze at commit
 5ca00cf; the changes since then are listed in the specification (RTL freeze). The tools behind each step are in
 `tools/README.rst`.
 
 ## Targets against results
 
-Figures from the sign-off run of b8ca0f2 on the layout of 6d7fa2e (`runs/top_rtl_mends.rst`,
-`runs/ldr_top_signoff_b8ca0f2.txt`, `runs/ldr_tile_signoff_b8ca0f2.txt`, `runs/release_1.4.rst`), and the own checks
-run after it in the same build, unless the row says otherwise.
+Figures from the sign-off run of 7955d12 on the layout of 5bdbc32 (`runs/top_scan_run_eco.rst`,
+`runs/ldr_top_signoff_7955d12.txt`, `runs/ldr_tile_signoff_7955d12.txt`), and the own checks run after it in the same
+build, unless the row says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -56,15 +43,15 @@ run after it in the same build, unless the row says otherwise.
 | Accept to last lane_valid | <= 8 cycles | 8 | tile sign-off, bench (rates run, k = 4 and 5) | met |
 | Resume after lane-down | <= 64 cycles | 43 | tile sign-off, bench (multidown run) | met |
 | Tile setup / hold, all modes and corners | >= 0 | +33.1 / +8.9 ps | tile sign-off | met |
-| Top setup / hold, all modes and corners | >= 0 | +13.5 ps (SS), +7.3 ps (FF) | top sign-off (slack, twelve sessions) | met |
+| Top setup / hold, all modes and corners | >= 0 | +12.2 ps (SS), +7.3 ps (FF) | top sign-off (slack, twelve sessions) | met |
 | Top setup / hold in the flow (SS / FF, extracted) | >= 0 | +2.2 / +8.3 ps | top finish stage | met |
-| Flat timing across the hierarchy | >= 0 | +15.3 ps setup (SS), +7.3 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
+| Flat timing across the hierarchy | >= 0 | +15.4 ps setup (SS), +7.3 ps hold (FF), between registers, every mode | own flat-timing check on the run's netlists and parasitics | met |
 | Tile static IR drop | <= 0.8% | VDD 0.74%, VSS 0.74% | tile sign-off (ir) | met |
-| Top static IR drop | <= 1.6% | VDD 0.93%, VSS 0.70% without the tiles' current, which this run left out (see above); VDD 1.56%, VSS 0.94% with it on half the bumps | top sign-off (ir); `make ir-checkerboard` | met on half the bumps, which bounds the drop with all of them |
-| Top static IR drop on half the bumps (design review L9) | <= 1.6% | VDD 1.56%, VSS 0.94% | `make ir-checkerboard` on the layout of 6d7fa2e (as on that of b1890a0, `runs/top_ir_drop.rst`) | met |
+| Top static IR drop | <= 1.6% | VDD 1.12%, VSS 0.70%, every bump, the tiles' current counted; busiest bump 10.56 mA (VDD), 17.02 mA (VSS) | top sign-off (ir); `make bump-current` | met |
+| Top static IR drop on half the bumps (design review L9) | <= 1.6% | VDD 1.56%, VSS 0.94%; busiest bump 18.37 mA (VDD), 30.27 mA (VSS) | `make ir-checkerboard` after the tile's run | met |
 | Port buffers | at each port | top: 5,415 in the top, 5,248 at the tile's own buffer, none without | own port-buffers check (delay cells counted, on this run's databases); sign-off's item is a tool row | met by the own check |
 | Top insertion delay, pin to any flop (SS, derated) | <= 645 ps | 579.0 ps | own insertion check | met |
-| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 29.4 ps, none over | sign-off clocks | met |
+| Clock slew at clock pins, TT | <= 60 ps | tile 28.9 ps; top 29.5 ps, none over | sign-off clocks | met |
 | Port skew, clk | <= 34 ps | 20.7 ps (SS), 21.4 ps (FF) | top sign-off clocks | met |
 | Tile insertion delay (SS, derated) | <= 380 ps | 238.9 ps | own insertion check | met |
 | SLVT share | <= 32% | tile 5.55%, top 7.94%, all 6.31% | own SLVT check | met |
@@ -72,13 +59,13 @@ run after it in the same build, unless the row says otherwise.
 | Die and tile area (goals) | <= 248,000 / 8,700 um2 | 243,432 / 8,527.8 um2 | sign-off goals at both levels | met |
 | Channels between tiles | <= 12 um | 11.88 um | own floorplan check, routed | met |
 | Chains within 2% | | tile 2495/2496, top 4623 in each of four | own floorplan check, routed | met |
-| Scan hop | <= 15 um | tile 13.01 um, top 35.34 um (two hops on chain 1) | own floorplan check, routed | missed at the top, listed in `signoff/pending` |
+| Scan hop | <= 15 um | tile 13.01 um, top 13.93 um, the worst of every chain | own floorplan check, routed | met |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
 | No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
 | Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
 | Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
-| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows (one draw on this GDS; release 1.3's five draws covered about 1,033) | sign-off drc | met where run |
+| Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows (one draw on this GDS) | sign-off drc | met where run |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
 | Hold cells of the top | (no limit) | 28,637 cells, 1,895.2 um2 (release 1.3: 23,657 cells, 1,559.7 um2; release 1.2: 23,330; a trial on release 1.3's layout: 18,576, not signed off) | hold-cell count on the routed top | grown |
 
@@ -96,28 +83,26 @@ four-state check of both routed netlists in `make signoff` (`runs/top_fourstate_
 `rst_n` at its minimum length and `tck` stopped or with one edge (since 1ebc6ee); the clock-domain crossings of the
 top, listed and checked; the hand-off views of release 1.4 and their read-back (`runs/release_1.4.rst`); the
 testability study on the routed netlists of d6dbf98, the layout of release 1.3 (`doc/testability.rst`, not run on
-the layout of 6d7fa2e); coverage in CI.
+main's layout); scan hops within 15 um on every chain of both levels; coverage in CI.
 
 Open:
 
 * The top is not signed off: sign-off's port-buffer item cannot see the tile's own pin buffers, so it stays a tool
-  row in `signoff/pending`, with the own check standing in. Every other item of release 1.4 passed.
-* The top's worst scan hop is 35.34 um on the layout of 6d7fa2e, against the 15 um limit: the chain walk visits a few
-  of ports 5 and 6's control flops placed 35 um above port 5's ingress data rows, and the scan repair after
-  legalization only returns flops that legalization moved. It is listed in `signoff/pending`; release 1.3's layout
-  had 13.96 um.
-* The deck runs on a sample of windows: 488 of the top's 2,438 per draw. A second draw (--seed 2) on the same GDS passed as well, so two draws of 488 windows ran on this layout; their overlap was not counted, and release 1.3's five draws covered about 1,033 windows of its own GDS. The rest of the die was not
-  checked.
-* Setup and hold at sign-off are +13.5 ps and +7.3 ps. The flow reads the port paths differently from sign-off,
+  row in `signoff/pending`, with the own check standing in. Every other item of the run of 7955d12 passed.
+* Main's layout is not handed off: the hand-off of release 1.4 has the layout of 6d7fa2e, with the 35.34 um scan
+  hops; `make handoff` was not run on main's layout.
+* The deck runs on a sample of windows: 488 of the top's 2,438 per draw, one draw on this GDS (release 1.4's two
+  draws and release 1.3's five ran on their own GDS). The rest of the die was not checked.
+* Setup and hold at sign-off are +12.2 ps and +7.3 ps. The flow reads the port paths differently from sign-off,
   because each picks its own port reference register and the candidates differ in their early-late spread: on
-  the layout of 6d7fa2e the flow's two-corner session read the rx inputs 13 ps below sign-off, and a session with the
-  slow corner alone 6 ps above it (`runs/top_rtl_mends.rst`). The port ECO's threshold step aims at 15 ps in the
+  the layout of 6d7fa2e, which main's layout keeps but for four scan flops, the flow's two-corner session read the rx
+  inputs 13 ps below sign-off, and a session with the slow corner alone 6 ps above it (`runs/top_rtl_mends.rst`). The port ECO's threshold step aims at 15 ps in the
   flow's terms for that reason.
 * The top carries 28,637 hold cells (23,657 in release 1.3), most on the rx inputs and the chain hops. Their count
   swings by thousands between layouts with the port reference register and with where the tree splits related
   registers; the global-route estimate also prices the clock trunks on the wrong layers, about 59 ps at FF behind the
   routed tree on release 1.3's layout. Kept to M6 and M7, with a hold step in the port ECO, the trunks gave 18,576
-  hold cells on a trial of release 1.3's layout that has no sign-off run and is not in the layout of 6d7fa2e
+  hold cells on a trial of release 1.3's layout that has no sign-off run and is not in main's layout
   (`runs/top_hold_buffers.rst`).
 * The decoupling cells have no Liberty view in the kit, so their leakage is in no power figure.
 * Design review: L3 is open. The tile's constraints load its lane outputs with 4 fF, and on the routed top each
@@ -153,7 +138,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
 `signoff/pending`, and the register and TAP maps generated from the interface specification, with their bad input.
-It took 47 min 48 s on this machine at commit 4963288, beside the top's sign-off run. Other targets: `make signoff` (both levels to GDS, the
+It took 61 min 17 s on this machine on a clean clone of commit 7955d12, niced beside the top's sign-off run. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
