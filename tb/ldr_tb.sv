@@ -600,11 +600,16 @@ module ldr_tb;
     return value;
   endfunction
 
-  // words each listed port takes from eight cycles after a lane-down to its commit
+  // Words each listed port takes from eight cycles after a lane-down to its commit. In that time
+  // rx_ready of the port rises at most once. Without the buffer it stays low from the stall to the
+  // commit. With the buffer it rises when the ingress starts to gather, stays high until the drain
+  // ends or 246 entries are taken, and then stays low until the replay has ended, after the commit.
   task automatic stall_intake(bit [7:0] ports, output longint taken[PORTS]);
     longint start[PORTS];
     longint start_commits[PORTS];
     bit [7:0] open_ports = ports;
+    bit [7:0] ready_before;
+    bit [7:0] rose = '0;
     int waited = 0;
     wait_cycles(8);
     foreach (start[p]) begin
@@ -612,14 +617,23 @@ module ldr_tb;
       start_commits[p] = commits[p];
       taken[p] = -1;
     end
+    ready_before = rx_ready;
     while (open_ports != 0 && waited < 400) begin
       @(posedge clk);
       waited++;
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
         if (open_ports[p] && commits[p] != start_commits[p]) begin
           taken[p] = accepted[p] - start[p];
           open_ports[p] = 0;
         end
+        if (open_ports[p] && rx_ready[p] === 1'b1 && ready_before[p] !== 1'b1) begin
+          if (rose[p])
+            fail($sformatf("port %0d: rx_ready rose again %0d cycles after the lane-down, before its commit", p,
+                           8 + waited));
+          rose[p] = 1;
+        end
+        ready_before[p] = rx_ready[p];
+      end
     end
     if (open_ports != 0) fail($sformatf("ports %02h did not commit within 400 cycles", open_ports));
   endtask
