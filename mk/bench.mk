@@ -72,3 +72,31 @@ BENCH_GLITCH := $(BUILD)/bench_reset_glitch
 bench-reset-glitch: BENCH_RUNS := tests/cases/bench_reset_glitch_runs.txt
 bench-reset-glitch:
 	$(call bench_assert_run,$(BENCH_GLITCH),$(call bench_files,))
+
+# GATHER STOP MUTANT
+# The ingress's one_below with its first term read as an OR with ~gather_valid closes the gather
+# after every word that follows a cycle without one. Each run that counts the words taken between a
+# lane-down and its commit must fail on it at the check of the rises of rx_ready.
+BENCH_MUTANT := $(BUILD)/bench_mutant_one_below
+BENCH_MUTANT_SED := tests/cases/ingress_one_below_or.sed
+BENCH_MUTANT_RUNS := multidown mbist inplace
+
+.PHONY: bench-mutant-one-below
+bench-mutant-one-below:
+	@rm -rf $(BENCH_MUTANT)/rtl
+	@mkdir -p $(BENCH_MUTANT)
+	@cp -r rtl $(BENCH_MUTANT)/rtl
+	@sed -i -f $(BENCH_MUTANT_SED) $(BENCH_MUTANT)/rtl/ldr_ingress.sv
+	@if cmp -s rtl/ldr_ingress.sv $(BENCH_MUTANT)/rtl/ldr_ingress.sv; then echo "the change did not apply"; echo FAIL; exit 1; fi
+	@rm -f $(BENCH_MUTANT)/runs.txt
+	@for run in $(BENCH_MUTANT_RUNS); do grep "+test=$$run " $(BENCH_RUNS) >> $(BENCH_MUTANT)/runs.txt || \
+		{ echo "no run $$run in $(BENCH_RUNS)"; echo FAIL; exit 1; }; done
+	@if $(MAKE) --no-print-directory bench-assert BENCH_ASSERT=$(BENCH_MUTANT) BENCH_RTL=$(BENCH_MUTANT)/ \
+		BENCH_RUNS=$(BENCH_MUTANT)/runs.txt > $(BENCH_MUTANT)/make.log 2>&1; then \
+		echo "the bench passed the mutant"; echo FAIL; exit 1; fi
+	@test -f $(BENCH_MUTANT)/obj/ldr_tb || { tail -5 $(BENCH_MUTANT)/make.log; echo "the bench did not build"; echo FAIL; exit 1; }
+	@failed=0; number=0; for run in $(BENCH_MUTANT_RUNS); do number=$$((number + 1)); \
+		if grep -q "rx_ready rose again" $(BENCH_MUTANT)/runs/$$number.log; then \
+			echo "$$run: $$(grep -m1 'rx_ready rose again' $(BENCH_MUTANT)/runs/$$number.log)"; \
+		else echo "$$run: not failed at the check of the rises of rx_ready"; failed=1; fi; \
+	done; if [ $$failed = 1 ]; then echo FAIL; exit 1; fi; echo "the mutant fails every listed run"; echo PASS
