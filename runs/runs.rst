@@ -716,6 +716,7 @@ Records
 * release_1.4.rst: release 1.4, its sign-off run (b8ca0f2), own checks and hand-off files.
 * ldr_top_signoff_b8ca0f2.txt and ldr_tile_signoff_b8ca0f2.txt: the sign-off excerpts of the run of b8ca0f2.
 * top_scan_run_eco.rst: the top's scan hops of 35 um, the trial at the stitch (top_scan_far_trees_trial.patch), the scan run ECO on the routed design, and the sign-off run of 7955d12.
+* bench_gather_stop.rst: a gather that stops after every word passed every run, the check of the rises of rx_ready in a stall window that catches it, and make bench-mutant-one-below.
 * ldr_top_signoff_7955d12.txt and ldr_tile_signoff_7955d12.txt: the sign-off excerpts of the run of 7955d12.
 
 The pictures are ldr_top_floorplan.png (floorplan of the layout of 5bdbc32, written by make ldr_top-floorplan-picture), ldr_tile_routed.png (routed tile), ldr_top_routed.png (routed top, M4 to M7 and outlines) and

@@ -24,6 +24,12 @@ the top at every mode and corner, started after the tile's report was written.
   in this run with the same result; the own check `make port-buffers` stands in and passes. The own checks pass,
   among them the routed floorplan checks of both levels.
 
+Since 7955d12 only the testbench and its notes have changed: a lane-down's stall window now also checks that
+`rx_ready` rises at most once before the commit, which catches a gather that stops after every word that follows an
+idle cycle (`make bench-mutant-one-below`). The RTL, the constraints and the flow are those of 7955d12, so the layout
+and its sign-off stand. The lock, design, bench, coverage and mutants checks of both levels were run again on
+bc1e253 on their own (`signoff run --only`) and pass, with the figures below.
+
 **Release 1.4** is commit 0075a10 (`runs/release_1.4.rst`); its hand-off is the latest. Its top layout is that of
 6d7fa2e, whose worst scan hop is 35.34 um against the 15 um limit; the layout on main is not handed off.
 
@@ -62,8 +68,8 @@ build, unless the row says otherwise.
 | Scan hop | <= 15 um | tile 13.01 um, top 13.93 um, the worst of every chain | own floorplan check, routed | met |
 | Scan shift through every chain | pass | 36 of 36 chains | own scan-shift check, routed netlists | met |
 | No control output unknown after reset | 0 | 0 at both levels (RTL and routed netlists) | own four-state checks | met |
-| Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19 | tile sign-off | met |
-| Coverage, lines and branches | >= 90% | tile 100% / 100% | tile sign-off | met |
+| Mutants, all modules / control | >= 26 of 30 / 14 of 20 | tile 28 / 19; top 27 / 20 | function checks of bc1e253 (the tile's the same in the tile sign-off of 7955d12) | met |
+| Coverage, lines and branches | >= 90% | tile 100% / 100%; top 98.93% / 98.77% | function checks of bc1e253 | met |
 | Router DRC | 0 | tile 0, top 0 | finish stage, check_drc | met |
 | Kit deck, judged rules | 0 | tile 0 in 36 of 99 windows; top 0 in 488 of 2,438 windows (one draw on this GDS) | sign-off drc | met where run |
 | Routed netlist equal to RTL | proved | tile and top | sign-off equiv and rtl checks | met |
