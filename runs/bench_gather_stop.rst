@@ -68,6 +68,15 @@ Runs
      - lines and branches 100% (240 of 240, 68 of 68); mutants 28 of 30 and 19 of 20, survivors 8, 31 and 101 as
        before
 
+The test command of CI (``.ci/run``, empty HOME, niced beside the bench build of c905572's testbench) passed on a
+clean clone of 94f6e75 in 54 min 28 s: function checks, the flow of both levels to GDS, the flow gate, the
+equivalence of both routed netlists, early sign-off, the floorplan checks and the interface maps. The top's DEF
+(MD5 ad7e300a...) and the tile's GDS (66a379d6...) are the files of 7955d12.
+
+On that CI build, an electrical-only run of the sign-off command (``--only electrical``, 28 min) tried the
+port-buffer tool row again: ``OPEN electrical 24 of 25 items passed``, ``port_buffers: 5248 ports meet logic with no
+buffer or pad between``, the same lane outputs as in the run of 7955d12.
+
 The sign-off command's own mutant draws were unchanged by the new check: the same survivors remain, and the draw does
 not contain this change. The RTL, the constraints and the flow did not change, so the layouts and the sign-off runs of
 7955d12 were not made again.

@@ -21,7 +21,7 @@ the top at every mode and corner, started after the tile's report was written.
   faults`. Levels, power and the drop count the tiles' current. The one open item is sign-off's port-buffer item,
   which takes each pin of the hardened tile as logic, so the 5,248 lane outputs that join a tile pin straight count as
   unbuffered, although the tile buffers each of those pins itself. It is a tool row in `signoff/pending`, tried again
-  in this run with the same result; the own check `make port-buffers` stands in and passes. The own checks pass,
+  in this run and in an electrical-only run on the CI build of 94f6e75, with the same 5,248 lane outputs; the own check `make port-buffers` stands in and passes. The own checks pass,
   among them the routed floorplan checks of both levels.
 
 Since 7955d12 only the testbench and its notes have changed: a lane-down's stall window now also checks that
@@ -144,7 +144,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 GDS, the tile's views), the flow gate on each level's routed database, the equivalence of both routed netlists with the
 RTL, early sign-off on both placed levels and the floorplan checks on both routed levels, each against
 `signoff/pending`, and the register and TAP maps generated from the interface specification, with their bad input.
-It took 61 min 17 s on this machine on a clean clone of commit 7955d12, niced beside the top's sign-off run. Other targets: `make signoff` (both levels to GDS, the
+It took 54 min 28 s on this machine on a clean clone of commit 94f6e75 with an empty HOME, niced beside a bench build,
+and gave the same top DEF and tile GDS, byte for byte, as the layout signed off on 7955d12. Other targets: `make signoff` (both levels to GDS, the
 sign-off command at each level and the own checks), `make handoff` (after `make signoff`: GDS, LEF, Liberty with
 power, netlists, SPEF and constraints of every mode, the scan-chain file, register and TAP maps; see
 `doc/integration.rst`), `make handoff-readback` (reads the hand-off as the chip would, and its bad inputs), `make model` (protocol models, outside CI), `make checks` and `make check-faults` (own checks, among them the four-state run of
