@@ -24,11 +24,12 @@ the top at every mode and corner, started after the tile's report was written.
   in this run and in an electrical-only run on the CI build of 94f6e75, with the same 5,248 lane outputs; the own check `make port-buffers` stands in and passes. The own checks pass,
   among them the routed floorplan checks of both levels.
 
-Since 7955d12 only the testbench and its notes have changed: a lane-down's stall window now also checks that
-`rx_ready` rises at most once before the commit, which catches a gather that stops after every word that follows an
-idle cycle (`make bench-mutant-one-below`). The RTL, the constraints and the flow are those of 7955d12, so the layout
-and its sign-off stand. The lock, design, bench, coverage and mutants checks of both levels were run again on
-bc1e253 on their own (`signoff run --only`) and pass, with the figures below.
+Since 7955d12 only the testbench, one bench target and the notes have changed: a lane-down's stall window now also
+checks that `rx_ready` rises at most once before the commit, which catches a gather that stops after every word that
+follows an idle cycle (`make bench-mutant-one-below`, `runs/bench_gather_stop.rst`). The RTL, the constraints and the
+flow are those of 7955d12, and CI rebuilt the same layout byte for byte, so the sign-off run of 7955d12 still
+describes it; no full sign-off run was made on a later commit. The lock, design, bench, coverage and mutants checks
+of both levels were run again on bc1e253 on their own (`signoff run --only`) and pass, with the figures below.
 
 **Release 1.4** is commit 0075a10 (`runs/release_1.4.rst`); its hand-off is the latest. Its top layout is that of
 6d7fa2e, whose worst scan hop is 35.34 um against the 15 um limit; the layout on main is not handed off.
